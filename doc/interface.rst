@@ -1,0 +1,481 @@
+Raichur-ETE interface
+=====================
+
+This manual gives what is seen at the ports of the top (``ete_top``) and of
+the partition (``ete_part``): the ports, the link words and configuration
+packets, the registers, the partition bus words, the record format and the
+outcome wherever two requests can meet. The function behind it is in the
+specification.
+
+All times are counted in ticks of 0.5 ns. Link times are 16 bits wide. Inside
+the block every time is extended to 18 bits (two epoch bits above the link
+time), and every time comparison is wrap-safe over 18 bits: ``a`` is later than
+``b`` when ``(a - b) mod 2**18`` lies in ``[1, 2**17 - 1]``. Records carry the
+low 16 bits.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz (8.695 ns); 25 MHz in scan shift
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``link0_data`` .. ``link3_data``
+     - in
+     - 20 each
+     - ``core_clk``
+     - front-end link words
+   * - ``link0_valid`` .. ``link3_valid``
+     - in
+     - 1 each
+     - ``core_clk``
+     - a word is present on the link in this cycle
+   * - ``up_clk``
+     - in
+     - 1
+     -
+     - uplink clock, 100 MHz (10.0 ns); 25 MHz in scan shift
+   * - ``up_rst_n``
+     - in
+     - 1
+     - async
+     - uplink domain reset, active low
+   * - ``rec_data``
+     - out
+     - 32
+     - ``up_clk``
+     - record word
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``up_clk``
+     - ``rec_data`` holds a word
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``up_clk``
+     - the receiver takes the word in this cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - static in a mode
+     - shift enable of every chain
+   * - ``scan_mode``
+     - in
+     - 1
+     - static in a mode
+     - test mode: reset synchronizer outputs forced inactive
+   * - ``scan_in``
+     - in
+     - 18
+     - shift clock
+     - chain inputs: bits 4p to 4p+3 for partition p, bit 16 the top's
+       core chain, bit 17 the top's uplink chain
+   * - ``scan_out``
+     - out
+     - 18
+     - shift clock
+     - chain outputs, numbered as ``scan_in``
+
+The links have no ready signal. A word offered while the core domain is in
+reset, or while a link's input FIFO is full, is discarded. The FIFO case is
+counted (top counter 2).
+
+The record bus follows the usual valid/ready rule. A word is transferred in
+every ``up_clk`` cycle in which ``rec_valid`` and ``rec_ready`` are both 1.
+Once ``rec_valid`` is 1, it and ``rec_data`` hold until the transfer. Only
+``up_rst_n`` can withdraw an offered word, and it clears ``rec_valid``
+asynchronously. A reset of the core domain alone never changes ``rec_valid``
+or ``rec_data`` while a word is offered.
+
+Link words
+----------
+
+Link ``k`` carries layers ``4k`` to ``4k+3``. Each link word has a type in
+bits 19:18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - bits
+   * - ``00``
+     - time word
+     - 15:0 the link's current time; 17:16 zero
+   * - ``01``
+     - hit head
+     - 17:16 layer within the link (layer = ``4k`` + value), 15:10 tube,
+       9:2 time over threshold, 1:0 zero
+   * - ``10``
+     - hit tail
+     - 15:0 leading-edge time of the hit; 17:16 zero
+   * - ``11``
+     - configuration word
+     - 17:16 kind (``00`` header, ``01`` data, ``10`` and ``11`` ignored),
+       15:0 address (header) or value (data)
+
+A hit is a head followed by its tail as the next valid word of the same link.
+A head followed by anything but a tail, and a tail with no head before it, are
+discarded and counted as framing errors (top counter 1). Configuration words
+are accepted on link 0 only; on links 1 to 3 they are discarded and counted as
+framing errors.
+
+On each link the times of time words and hit tails never decrease. The
+front end sends a time word at least every 64 words, also inside a
+configuration packet, and whenever it is idle it may send time words or
+leave ``valid`` low.
+
+The straw of a hit is ``{layer[3:0], tube[5:0]}`` (0 to 1023).
+
+Configuration packets
+---------------------
+
+A packet on link 0 is a header word that sets the address, followed by any
+number of data words. Each data word writes its value to the current address
+and then increments the address. Time words and hits may be interleaved with
+the words of a packet. Link 0 sends at most one data word in any two cycles,
+because a straw table write shares its bank with the lookups of two links. A
+write to an unmapped address is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - reset value
+   * - ``0x0000`` - ``0x03FF``
+     - straw table entry for straw = address
+     - 15 mask (1 discards the straw's hits), 14:8 spare (stored, unused),
+       7:0 time offset in ticks
+     - none: the SRAM keeps its contents over a reset and is undefined after
+       power-up
+   * - ``0x1000``
+     - ``SKEW``, link skew allowance in ticks
+     - 8:0
+     - 128
+   * - ``0x1001``
+     - ``LINK_TIMEOUT``, cycles of ``valid`` low after which a link leaves
+       the arrival mark
+     - 15:0
+     - 2048
+   * - ``0x1002``
+     - ``STATUS_REQUEST``: any write sends every status record
+     - value ignored
+     -
+   * - ``0x1010 + 2p``
+     - ``DEAL_LOW[p]``, lowest tube dealt to partition p
+     - 5:0
+     - ``max(0, 16p - 1)``
+   * - ``0x1011 + 2p``
+     - ``DEAL_HIGH[p]``, highest tube dealt to partition p
+     - 5:0
+     - ``min(63, 16p + 16)``
+   * - ``0x2000 + 0x100 p + a``
+     - partition p register ``a`` (table below)
+     - 15:0
+     -
+   * - ``0x2F00 + a``
+     - partition register ``a`` in all four partitions
+     - 15:0
+     -
+
+Top registers return to their reset values on a core reset. The straw table
+must be loaded once after power-up before hits are sent. A straw's time offset
+may not exceed ``SKEW`` less the largest time difference between the links.
+
+Partition registers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``a``
+     - register
+     - bits
+     - reset value
+   * - ``0x00`` - ``0x0F``
+     - ``PWL[k]``, radius segment k
+     - 15:8 slope, 7:0 base
+     - base ``16k``, slope 16
+   * - ``0x10`` - ``0x1E``
+     - ``GEOM[L]``, projected wire separation of layers L and L+1
+     - 7:0
+     - 250
+   * - ``0x20``
+     - ``SEED_LOW``, lowest tube of the partition's own seeds
+     - 5:0
+     - 0, then ``16p`` from the top
+   * - ``0x21``
+     - ``SEED_HIGH``, highest tube of the partition's own seeds
+     - 5:0
+     - 63, then ``16p + 15`` from the top
+   * - ``0x22``
+     - ``SEED_LAYERS``, mask of the seed layers
+     - 15:0
+     - ``0x0001``
+   * - ``0x23``
+     - ``WIDEN``, widening of the log range in ticks
+     - 9:0
+     - 256
+   * - ``0x24``
+     - ``AGE_LIMIT``, seed age in ticks at which a seed is dropped
+     - 15:0
+     - 30000
+   * - ``0xFF``
+     - ``STATUS_REQUEST``: any write sends the partition's counters
+     - value ignored
+     -
+
+Partition registers return to their reset values on a reset of the
+partition. After every core reset the top writes ``SEED_LOW = 16p`` and
+``SEED_HIGH = 16p + 15`` to partition p before it deals any hit, so the block
+works from reset with its straw table loaded. ``WIDEN`` must be at least
+``2 x SKEW``.
+
+Partition ports
+---------------
+
+Every partition port is on the partition's south edge and is registered inside
+the partition. ``LANES`` (L) is the partition's only parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, from a register of the top (timed as a
+       synchronous input)
+   * - ``hit_data``, ``hit_kind``
+     - in
+     - 32, 2
+     - bus word and its kind (table below)
+   * - ``hit_valid``, ``hit_ready``
+     - in, out
+     - 1 each
+     - handshake; a word moves when both are 1
+   * - ``res_data``, ``res_kind``
+     - out
+     - 32, 2
+     - result stream word and its kind (table below)
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1 each
+     - handshake; a word moves when both are 1
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - the partition's chains
+
+``hit_ready`` and ``res_valid`` are 0 while the partition is in reset.
+
+Hit bus words
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hit_kind``
+     - word
+     - ``hit_data``
+   * - ``00``
+     - hit
+     - 31:28 layer, 27:22 tube, 21:14 time over threshold, 13:0 corrected
+       time bits 13:0
+   * - ``01``
+     - arrival mark
+     - 17:0 the 18-bit arrival mark; 31:18 zero
+   * - ``10``
+     - configuration
+     - 31:24 register ``a``, 23:16 zero, 15:0 value
+   * - ``11``
+     - reserved, ignored
+     -
+
+The partition restores the time of a hit from the last arrival mark M that it
+received: the time is the one 18-bit value ``T`` with ``T mod 2**14`` equal to
+bits 13:0 and ``T - M`` in ``[-8192, 8191]``.
+
+Result stream words
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_kind``
+     - word
+     - ``res_data``
+   * - ``00``
+     - result, first word
+     - 17:0 event time (18 bits), 23:18 hit count, 24 hit cap flag, 25 pair
+       cap flag, 31:26 zero
+   * - ``01``
+     - result, second word
+     - 13:0 score, 20:14 pair count, 31:21 zero
+   * - ``10``
+     - lower bound
+     - 17:0 the partition's lower bound (18 bits); 31:18 zero
+   * - ``11``
+     - status
+     - 31:28 counter index, 15:0 counter value, 27:16 zero
+
+The two words of a result are always sent back to back. Results leave in
+event-time order, and a result leaves only once its event time is at or below
+the partition's lower bound. A lower bound word is sent only when no held
+result is at or below it, so no later result is earlier than a bound already
+sent.
+
+Record format
+-------------
+
+Every record word carries its type in bits 31:30. An event record is two
+words, a status record one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 31:30
+     - word
+     - other bits
+   * - ``01``
+     - event record, first word
+     - 29:28 partition, 27 hit cap flag, 26 pair cap flag, 25:20 hit count,
+       19:16 zero, 15:0 event time
+   * - ``00``
+     - event record, second word
+     - 29:23 pair count, 22:14 zero, 13:0 score
+   * - ``10``
+     - status record
+     - 29:27 source (0 to 3 partition, 4 top), 26:24 counter index, 23:16
+       zero, 15:0 counter value
+   * - ``11``
+     - not used
+     -
+
+Event records leave in event-time order. Records with equal event times leave
+in partition order, and those of one partition in seed order. Status records
+are not ordered against event records.
+
+Counters
+--------
+
+Every counter is 16 bits wide, saturates at ``0xFFFF``, clears on a reset of
+its domain and is not cleared by a status request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - index
+     - counts
+   * - partition
+     - 0
+     - seeds accepted into the seed queue
+   * - partition
+     - 1
+     - seeds dropped at the age limit
+   * - partition
+     - 2
+     - seeds dropped because their first log row was overwritten
+   * - partition
+     - 3
+     - seeds dropped because the seed queue was full
+   * - partition
+     - 4
+     - seeds dropped to free a full result buffer
+   * - partition
+     - 5
+     - windows that reached the 32-hit cap
+   * - partition
+     - 6
+     - windows that reached the 64-pair cap
+   * - top
+     - 0
+     - event records dropped while the uplink domain was in reset
+   * - top
+     - 1
+     - link framing errors
+   * - top
+     - 2
+     - link words lost to a full link FIFO
+   * - top
+     - 3
+     - link timeouts (a live link left the arrival mark)
+
+A status request makes every partition send its seven counters (indices 0 to
+6, in order) and the top send its four, after the request has passed the
+dealer. Status records can come before or after event records that are in
+flight.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - straw table write and a lookup of the same bank
+     - the write takes the bank for one cycle and the lookup waits a cycle;
+       no hit is lost
+   * - straw table write and a hit of the same straw
+     - a hit whose tail arrives 8 or more cycles after the data word gets the
+       new entry, one whose tail arrives 8 or more cycles before it gets the
+       old one; in between the order is free
+   * - configuration of a partition register during traffic
+     - takes effect at the word's place in that partition's bus stream;
+       which windows are searched with the old value is free
+   * - sorter write and loader read of one log row
+     - both ports of the SRAM are free-running; a seed is dropped (counter 2)
+       if, when its window load starts, 496 or more rows have been written
+       since its first row, so the loader never reads a row that is being
+       overwritten
+   * - seed queue full
+     - the new seed is dropped (counter 3); its hit is still logged
+   * - result buffer full
+     - the search waits; if the buffer is full, a finished result is waiting
+       and the buffer's earliest result is later than the lower bound, the
+       oldest unfinished seed is dropped (counter 4)
+   * - link FIFO full
+     - the word is discarded (top counter 2)
+   * - uplink FIFO full
+     - the merge waits, and back pressure reaches the partitions and the
+       dealer
+   * - uplink FIFO empty
+     - ``rec_valid`` stays 0; a word written on ``core_clk`` is offered at
+       the earliest four ``up_clk`` cycles later
+   * - equal event times in the merge
+     - the lower partition index leaves first
+   * - a partition that has sent no lower bound since reset
+     - the merge releases nothing until it has one from every partition
+   * - status request during traffic
+     - the status words are sent as soon as the result stream allows; their
+       order against event records is free

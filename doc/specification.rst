@@ -1,0 +1,234 @@
+Raichur-ETE specification
+=========================
+
+Raichur-ETE assigns event times to straw-tube hits for one azimuthal sector of
+a tracker. Four front-end links bring hits of 1,024 straws (16 layers of 64
+tubes). The top corrects each hit time by its straw's offset and deals the
+hits by tube range to four copies of one partition. Each partition takes every
+hit on its seed layers and tubes as a seed, gathers the hits of the seed's
+drift window, and scores 32 event-time candidates against them. The top merges
+the four partitions' results in event-time order and sends them as records on
+a 32-bit valid/ready bus in the uplink clock domain. The ports, registers and
+word formats are given in the interface manual.
+
+The block is built on IHP SG13G2 with the product's restricted cell list at
+115 MHz. It follows the hit word of the PANDA straw tube tracker (FPGA Helix
+Tracking Algorithm for PANDA, slide 4) and the practice of scoring every
+hypothesis of a drift-time fit.
+
+Time base
+---------
+
+A tick is 0.5 ns. Links carry 16-bit times, which wrap every 32.768 us. The
+top extends every time to 18 bits by two epoch bits, so that results up to
+65 us old still compare correctly in the merge. Every comparison of two times
+inside the block is wrap-safe over 18 bits (the interface manual gives the
+rule). The event time in a record is the low 16 bits.
+
+Each link keeps its latest time ``latest[k]`` (18 bits). A time word ``T``
+sets ``latest[k] = latest[k] + sext16(T - latest[k][15:0])``. For the first
+time word after reset, and the first after a link timeout, the reference is
+the arrival mark plus ``SKEW`` when a mark exists, and zero otherwise. A hit
+tail's time is extended in the same way against ``latest[k]`` (or the same
+reference before the link's first time word).
+
+The corrected time of a hit is its extended time less its straw's offset,
+modulo ``2**18``. A masked straw's hits are discarded.
+
+Arrival mark
+------------
+
+A link is live from its first time word after reset, or after a timeout,
+until its ``valid`` has been low for ``LINK_TIMEOUT`` cycles in a row. The
+arrival mark is the oldest ``latest[k]`` of the live links less ``SKEW``. It
+never moves back: a computed mark that is not later than the current one is
+ignored. Before any link is live there is no mark, and nothing is loaded or
+released.
+
+A link's time is taken into the mark only when the time word has passed the
+straw table, so every hit that came before it on that link has already been
+dealt. The dealer then puts the mark into every partition's bus stream behind
+those hits, at least every 16 cycles while the mark moves. Two rules follow,
+and the partition relies on them:
+
+- every hit dealt after a mark ``M`` has a corrected time of at least ``M``;
+- every hit dealt while the mark is ``M`` has a corrected time of at most
+  ``M + 2 x SKEW``.
+
+The first holds because each link's times never decrease and an offset is at
+most ``SKEW`` less the link skew. The second holds because the links lie within
+``SKEW`` of each other. A silent link leaves the mark after its timeout, so
+the other three keep the mark moving, and it rejoins on its next time word.
+
+Dealing
+-------
+
+A corrected hit goes to every partition p with ``DEAL_LOW[p] <= tube <=
+DEAL_HIGH[p]``. The default ranges give each partition its 16 tubes and one
+tube on each side, so that every neighbouring pair of a partition's own seeds
+is seen. Each partition has its own queue. Arrival marks and configuration
+words enter the queues in stream order with the hits. When a queue is full,
+the dealer and the straw table stall and the link FIFOs take up the
+difference.
+
+The straw table is two single-port 512x16 SRAMs. Bank 0 holds layers 0 to 7
+(links 0 and 1) and bank 1 layers 8 to 15 (links 2 and 3), so each bank looks
+up at most one hit per cycle (a link brings at most one hit every two
+cycles). A configuration write takes its bank for one cycle.
+
+Hit log
+-------
+
+The sorter writes every hit word that it receives into its log: hits on even
+layers into bank 0, odd layers into bank 1. Each bank is a two-port 512x32
+SRAM used as a circular log in arrival order. A row holds ``layer[3:1]``,
+``tube``, ``time[13:0]`` and time over threshold (31 bits, bit 31 zero). Each
+bank has a 10-bit write count, whose low 9 bits are the row address.
+
+The sorter keeps a table of the write counts at the last eight 256-tick
+buckets of the arrival mark. When a mark enters a new bucket, the current
+write count of each bank is recorded for that bucket and for every bucket it
+skipped.
+
+A hit on a layer in ``SEED_LAYERS`` with a tube in ``[SEED_LOW, SEED_HIGH]``
+is a seed. Its seed entry records its time ``t`` and, for each bank, the first
+row ``start = table[b]`` for ``b = (t - 500 - WIDEN) >> 8``, held to the
+eight buckets in the table. By the second rule above, no hit of the window is
+in an earlier row. When the arrival mark first passes ``t + 500`` (is later
+than ``t + 500``), the seed records each bank's write count as its end row. By
+the first rule, every hit of the window is then logged. The seed queue holds
+16 seeds; a seed that finds it full is dropped and counted.
+
+The loader starts on the oldest seed once its end rows are recorded and the
+other window buffer is free. At that moment the seed is dropped if its age
+(mark less ``t``) is ``AGE_LIMIT`` or more, or if 496 or more rows have been
+written in either bank since its first row.
+
+Window
+------
+
+The drift window of a seed at ``t`` is ``[t - 500, t + 500]``. The loader
+reads both banks' row ranges at once, restores each row's time from ``t``
+(``T`` with ``T mod 2**14`` equal to the stored bits and ``T - t`` in
+``[-8192, 8191]``) and keeps the hits inside the window. The window order is
+all kept bank 0 hits in row order, then all kept bank 1 hits in row order. The
+first 32 hits are kept and the rest are dropped, with the hit cap flag set.
+
+The pair list holds every pair ``(i, j)`` of window hits with ``i < j`` in
+window order whose layers differ by one and whose tubes are neighbours. With
+the lower layer L and its tube ``a``, the tube ``b`` of the hit on layer L+1
+is a neighbour when ``b`` is ``a - 1`` or ``a`` for even L, and ``a`` or
+``a + 1`` for odd L (odd layers are shifted by half a tube). Pairs are listed
+by ``j``, then by ``i``. The first 64 are kept, with the pair cap flag set if
+any is dropped. The window is double-buffered, so the next window is loaded
+while the current one is searched.
+
+Scoring
+-------
+
+A candidate event time ``c`` gives each hit the drift time ``d = T - c``. A
+drift time is valid when ``0 <= d <= 500``. A valid drift time gives the
+radius
+
+``r = min(255, base[k] + ((slope[k] * f) >> 5))``, with ``k = d >> 5`` and
+``f = d mod 32``,
+
+from the segment registers ``PWL[k]``. For a pair with both drift times valid,
+the radii ``r_i`` and ``r_j`` and the separation ``g = GEOM[L]`` of its lower
+layer give
+
+``e = min(255, | r_i + r_j - g |, | | r_i - r_j | - g |)``,
+
+the distance of the pair from the nearer of the common tangents through the
+wires' projected positions. A pair with either drift time invalid scores the
+saturated 255, so that an impossible hit counts against the candidate. The
+candidate's score is the sum of ``e`` over the pair list (at most 16,320, 14
+bits).
+
+Search
+------
+
+The coarse candidates are ``t - 484 + 32k`` for k = 0 to 15. The coarse best
+``b`` is the first candidate with the smallest score. The fine candidates are
+``b - 16 + 2m`` for m = 0 to 15, each held to ``[t - 500, t]``. The event time
+is the first fine candidate with the smallest score, and the result carries
+that score, the window's hit count and pair count, and the two cap flags. A
+window with no pair scores 0 everywhere and gives ``t - 500``.
+
+The partition has L residual lanes and R = (L + 1) / 2 radius units. A
+candidate with H window hits and P pairs takes ``C = max(ceil(P / L),
+ceil(H / R))`` issue cycles. The radius units compute the radii of the next
+candidate while the lanes use the current one, and a lane waits on the
+ready flag of each radius that it reads. A score is complete at most 11 cycles
+after its candidate's last pair group issues. The final add of the candidate
+sum, the compare with the running best and the update of the best are done in
+one cycle. The fine phase starts when the coarse best is known.
+
+Result order and lower bound
+----------------------------
+
+A partition's lower bound is ``min(M, t0) - 500 - WIDEN``, where ``M`` is its
+arrival mark and ``t0`` the time of its oldest unfinished seed (searched,
+loaded or queued), or ``M - 500 - WIDEN`` when no seed is unfinished. Every
+result still to come is at or after it: a queued seed arrived after the
+oldest one, so its time is at least the mark at that arrival, which is at
+least ``t0 - WIDEN``, and a result lies at most 500 ticks before its seed.
+
+``ete_result_order`` holds up to eight finished results sorted by event time
+(equal times in seed order) and releases the earliest while it is at or below
+the lower bound. It sends a new lower bound when the bound has changed and no
+held result is at or below it. When the buffer is full, a finished result is
+waiting and the earliest held result is later than the bound, the oldest
+unfinished seed is dropped and counted. This frees the bound, so a cluster of
+close seeds can never stall the sector.
+
+Merge
+-----
+
+The merge holds the head result and the latest lower bound of each
+partition. It sends the head of partition p when, for every other partition
+q, q's head (or, with no head, q's bound) is later than p's head, or equal to
+it with q above p. It then writes the event record's two words to the uplink
+FIFO. Status words are passed on as soon as they reach a partition's head.
+
+Clocks, resets and modes
+------------------------
+
+The core clock (115 MHz) runs the top and all four partitions. The uplink
+clock (100 MHz) runs the FIFO's read side and the record bus. The two are
+asynchronous. The only crossings are the FIFO's Gray-coded pointers, its reset
+handshake and the reset synchronizers.
+
+``core_rst_n`` and ``up_rst_n`` assert asynchronously and are released
+through each domain's reset synchronizer. The partitions take ``rst_n`` from a
+register of the top. In ``scan_mode`` every reset synchronizer output, and the
+partition reset, is forced inactive.
+
+A reset of the core domain alone clears every core register and the four
+partitions and empties the FIFO. The straw table keeps its contents. The
+uplink side finishes the record word that it is offering, then takes no new
+word until the FIFO has been cleared. Link words in the reset are discarded,
+and a word in the first cycle after the release is taken.
+
+A reset of the uplink domain alone clears ``rec_valid`` at once and empties
+the FIFO. While the core side sees the uplink in reset, the merge drops and
+counts event records (top counter 0), so the partitions never stall on a
+reset receiver. A word on ``rec_ready`` in the first cycle after the release
+is ignored until a record is offered.
+
+The FIFO is cleared by a handshake, so that neither side ever sees the other
+side's pointer change in one step by more than one Gray code. Each side has a
+stop flag, set while its own reset is asserted or while the synchronized
+reset of the other side is seen, and passed to the other side through a
+synchronizer. A side that is stopped writes or reads no new entry (the uplink
+side still completes the word it is offering). Once a side sees both stop
+flags, it clears its own pointer and its copy of the other side's pointer on
+its own clock, then sets a clear flag, which is also synchronized across. A
+side restarts when its own reset and the other side's are over and both clear
+flags have been seen; both flags then drop. A pointer never changes
+asynchronously, and while a side's clock is stopped its pointer holds.
+
+In ``shift`` the tester drives both clock ports at 25 MHz with ``scan_mode``
+and ``scan_en`` at 1. Scan uses muxed-D flops (``sg13g2_sdfrbp``). A
+partition has four chains. The top has its own core chain and uplink chain,
+and no chain mixes the two clocks.
