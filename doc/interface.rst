@@ -136,9 +136,10 @@ are accepted on link 0 only; on links 1 to 3 they are discarded and counted as
 framing errors.
 
 On each link the times of time words and hit tails never decrease. The
-front end sends a time word at least every 64 words, also inside a
-configuration packet, and whenever it is idle it may send time words or
-leave ``valid`` low.
+front end sends a time word or a hit tail at least every 16 cycles, also
+inside a configuration packet, so ``valid`` is never low for more than 15
+cycles on a working link. A link whose ``valid`` stays low for
+``LINK_TIMEOUT`` cycles is taken as failed.
 
 The straw of a hit is ``{layer[3:0], tube[5:0]}`` (0 to 1023).
 
@@ -148,9 +149,15 @@ Configuration packets
 A packet on link 0 is a header word that sets the address, followed by any
 number of data words. Each data word writes its value to the current address
 and then increments the address. Time words and hits may be interleaved with
-the words of a packet. Link 0 sends at most one data word in any two cycles,
-because a straw table write shares its bank with the lookups of two links. A
-write to an unmapped address is ignored.
+the words of a packet. A write to an unmapped address is ignored.
+
+A straw table bank serves the lookups of two links and the writes to its
+half of the table, one a cycle. Over any 32 cycles, the hit tails of the
+bank's two links and the data words written to the bank must be at most 32;
+during a full table load this leaves the two links at most 0.5 hits a cycle
+together when link 0 sends a data word every second cycle. If link 0's FIFO
+overflows, data words are ignored until the next header, so a lost word can
+never shift the rest of a packet.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +178,9 @@ write to an unmapped address is ignored.
      - 128
    * - ``0x1001``
      - ``LINK_TIMEOUT``, cycles of ``valid`` low after which a link leaves
-       the arrival mark
-     - 15:0
-     - 2048
+       the arrival mark (at least 16)
+     - 7:0
+     - 32
    * - ``0x1002``
      - ``STATUS_REQUEST``: any write sends every status record
      - value ignored
@@ -232,7 +239,7 @@ Partition registers
    * - ``0x23``
      - ``WIDEN``, widening of the log range in ticks
      - 9:0
-     - 256
+     - 1000
    * - ``0x24``
      - ``AGE_LIMIT``, seed age in ticks at which a seed is dropped
      - 15:0
@@ -246,7 +253,8 @@ Partition registers return to their reset values on a reset of the
 partition. After every core reset the top writes ``SEED_LOW = 16p`` and
 ``SEED_HIGH = 16p + 15`` to partition p before it deals any hit, so the block
 works from reset with its straw table loaded. ``WIDEN`` must be at least
-``2 x SKEW``.
+``2 x SKEW`` plus 560 ticks (the movement of the mark over 16 cycles of link
+words and 16 cycles of mark words), which the reset values meet.
 
 Partition ports
 ---------------
@@ -296,6 +304,9 @@ the partition. ``LANES`` (L) is the partition's only parameter.
      - the partition's chains
 
 ``hit_ready`` and ``res_valid`` are 0 while the partition is in reset.
+Outside reset ``hit_ready`` never depends on the result stream, so back
+pressure on the results never stops the hit bus. Hit words received before
+the first arrival mark after a reset are discarded.
 
 Hit bus words
 ~~~~~~~~~~~~~
@@ -322,7 +333,7 @@ Hit bus words
 
 The partition restores the time of a hit from the last arrival mark M that it
 received: the time is the one 18-bit value ``T`` with ``T mod 2**14`` equal to
-bits 13:0 and ``T - M`` in ``[-8192, 8191]``.
+bits 13:0 and ``T - M`` in ``[-4096, 12287]``.
 
 Result stream words
 ~~~~~~~~~~~~~~~~~~~
@@ -382,7 +393,10 @@ words, a status record one.
 
 Event records leave in event-time order. Records with equal event times leave
 in partition order, and those of one partition in seed order. Status records
-are not ordered against event records.
+are not ordered against event records. A reset of the core domain alone can
+cut an event record after its first word, when that word is being offered and
+the second is still in the FIFO: a receiver discards a first word that is not
+followed by a second word.
 
 Counters
 --------
@@ -444,12 +458,12 @@ Where requests meet
    * - case
      - outcome
    * - straw table write and a lookup of the same bank
-     - the write takes the bank for one cycle and the lookup waits a cycle;
-       no hit is lost
+     - the bank takes one request a cycle, in turn between the two links and
+       the write; a waiting request stays in its link FIFO
    * - straw table write and a hit of the same straw
-     - a hit whose tail arrives 8 or more cycles after the data word gets the
-       new entry, one whose tail arrives 8 or more cycles before it gets the
-       old one; in between the order is free
+     - a hit whose tail arrives 32 or more cycles after the data word gets
+       the new entry, one whose tail arrives 32 or more cycles before it gets
+       the old one; in between the order is free
    * - configuration of a partition register during traffic
      - takes effect at the word's place in that partition's bus stream;
        which windows are searched with the old value is free
@@ -467,8 +481,9 @@ Where requests meet
    * - link FIFO full
      - the word is discarded (top counter 2)
    * - uplink FIFO full
-     - the merge waits, and back pressure reaches the partitions and the
-       dealer
+     - the merge waits and the partitions' result buffers fill; their
+       searches then wait and new seeds are dropped at a full seed queue
+       (counter 3), while hits and marks keep flowing
    * - uplink FIFO empty
      - ``rec_valid`` stays 0; a word written on ``core_clk`` is offered at
        the earliest four ``up_clk`` cycles later

@@ -25,12 +25,14 @@ top extends every time to 18 bits by two epoch bits, so that results up to
 inside the block is wrap-safe over 18 bits (the interface manual gives the
 rule). The event time in a record is the low 16 bits.
 
-Each link keeps its latest time ``latest[k]`` (18 bits). A time word ``T``
-sets ``latest[k] = latest[k] + sext16(T - latest[k][15:0])``. For the first
-time word after reset, and the first after a link timeout, the reference is
-the arrival mark plus ``SKEW`` when a mark exists, and zero otherwise. A hit
-tail's time is extended in the same way against ``latest[k]`` (or the same
-reference before the link's first time word).
+Each link keeps its latest time ``latest[k]`` (18 bits). Link times never
+decrease, so a time word or hit tail ``T`` is extended forward:
+``latest[k] = latest[k] + ((T - latest[k][15:0]) mod 2**16)``. Both kinds of
+word advance ``latest[k]``. The first word of a link after reset, and the
+first after a link timeout, is extended from the arrival mark plus ``SKEW``
+when a mark exists, and from zero otherwise. A gap of 65,536 ticks or more on
+a link is seen as a shorter one, which changes only the epoch bits and none
+of the record's time bits.
 
 The corrected time of a hit is its extended time less its straw's offset,
 modulo ``2**18``. A masked straw's hits are discarded.
@@ -38,14 +40,15 @@ modulo ``2**18``. A masked straw's hits are discarded.
 Arrival mark
 ------------
 
-A link is live from its first time word after reset, or after a timeout,
-until its ``valid`` has been low for ``LINK_TIMEOUT`` cycles in a row. The
+A link is live from its first time word or hit tail after reset, or after a
+timeout, until its ``valid`` has been low for ``LINK_TIMEOUT`` cycles in a
+row. The
 arrival mark is the oldest ``latest[k]`` of the live links less ``SKEW``. It
 never moves back: a computed mark that is not later than the current one is
 ignored. Before any link is live there is no mark, and nothing is loaded or
 released.
 
-A link's time is taken into the mark only when the time word has passed the
+A link's time is taken into the mark only when its word has passed the
 straw table, so every hit that came before it on that link has already been
 dealt. The dealer then puts the mark into every partition's bus stream behind
 those hits, at least every 16 cycles while the mark moves. Two rules follow,
@@ -53,12 +56,20 @@ and the partition relies on them:
 
 - every hit dealt after a mark ``M`` has a corrected time of at least ``M``;
 - every hit dealt while the mark is ``M`` has a corrected time of at most
-  ``M + 2 x SKEW``.
+  ``M + WIDEN``.
 
 The first holds because each link's times never decrease and an offset is at
 most ``SKEW`` less the link skew. The second holds because the links lie within
-``SKEW`` of each other. A silent link leaves the mark after its timeout, so
-the other three keep the mark moving, and it rejoins on its next time word.
+``SKEW`` of each other, every link brings a time at least every 16 cycles
+(278 ticks) and the mark words follow the mark within 16 cycles, so a hit is
+at most ``2 x SKEW + 560`` ticks ahead of the mark that a partition holds.
+
+A silent link leaves the mark after ``LINK_TIMEOUT`` cycles (32 by default,
+556 ticks), so the other three keep the mark moving, and it rejoins on its
+next word. Windows whose seeds fall within the timeout can miss hits of the
+other links, because the mark stood still while they were logged. If every
+link is silent, the mark holds, and held results wait until a link is live
+again.
 
 Dealing
 -------
@@ -80,10 +91,14 @@ Hit log
 -------
 
 The sorter writes every hit word that it receives into its log: hits on even
-layers into bank 0, odd layers into bank 1. Each bank is a two-port 512x32
-SRAM used as a circular log in arrival order. A row holds ``layer[3:1]``,
-``tube``, ``time[13:0]`` and time over threshold (31 bits, bit 31 zero). Each
-bank has a 10-bit write count, whose low 9 bits are the row address.
+layers into bank 0, odd layers into bank 1. Hit words that arrive before the
+first mark after a reset are discarded, because their times cannot be
+restored. Each bank is a two-port 512x32 SRAM used as a circular log in
+arrival order. A row holds ``layer[3:1]``, ``tube``, ``time[13:0]`` and time
+over threshold (31 bits, bit 31 zero). Each bank has a 13-bit write count,
+whose low 9 bits are the row address. At most one row is written a cycle and
+a seed is dropped at ``AGE_LIMIT`` (at most 65,535 ticks, 3,768 cycles), so
+the count cannot wrap between a seed's first row and its load.
 
 The sorter keeps a table of the write counts at the last eight 256-tick
 buckets of the arrival mark. When a mark enters a new bucket, the current
@@ -207,14 +222,16 @@ partition reset, is forced inactive.
 A reset of the core domain alone clears every core register and the four
 partitions and empties the FIFO. The straw table keeps its contents. The
 uplink side finishes the record word that it is offering, then takes no new
-word until the FIFO has been cleared. Link words in the reset are discarded,
+word until the FIFO has been cleared. When that word is the first word of an
+event record, the record is cut (the interface manual gives the receiver's
+rule). Link words in the reset are discarded,
 and a word in the first cycle after the release is taken.
 
 A reset of the uplink domain alone clears ``rec_valid`` at once and empties
 the FIFO. While the core side sees the uplink in reset, the merge drops and
-counts event records (top counter 0), so the partitions never stall on a
-reset receiver. A word on ``rec_ready`` in the first cycle after the release
-is ignored until a record is offered.
+counts event records (top counter 0) and drops status records, so the
+partitions never stall on a reset receiver. A high ``rec_ready`` in the first
+cycle after the release moves nothing until a record is offered.
 
 The FIFO is cleared by a handshake, so that neither side ever sees the other
 side's pointer change in one step by more than one Gray code. Each side has a

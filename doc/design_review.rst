@@ -1,0 +1,232 @@
+Raichur-ETE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. Each row below is a fault that
+was shown with a concrete failing case, the change made to the plan, and the
+test or run that covers it. Rows 1 to 10 come from the review of the first
+plan, rows 11 to 16 from a second review of the same plan, and rows 17 to 25
+from a review of the plan as changed for rows 11 to 16. Bench runs are
+named by their plusargs, ``ete_top_tb`` for the top and ``ete_part_tb`` for
+the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - Results leave a partition in seed order while event times fall
+       anywhere in ``[t - 500, t]``. Seed A at 10,000 with drift 20 gives
+       9,980, seed B at 10,300 with drift 480 gives 9,820 and would leave
+       after A.
+     - high
+     - ``ete_result_order`` holds eight results sorted and releases one only
+       at or below the partition's lower bound.
+     - ``ete_top_tb`` ``wrap`` (the two seeds above); every run checks that
+       records leave in event-time order
+   * - 2
+     - A core reset alone cleared the FIFO write pointer asynchronously. The
+       uplink side saw a torn Gray pointer (0x056 to 0x040) and sent about
+       900 phantom records with ``up_clk`` stopped during the reset.
+     - high
+     - The FIFO is cleared by a stop and clear handshake. No pointer changes
+       asynchronously, and a pointer holds while its clock is stopped.
+     - ``ete_top_tb`` ``core_reset``; the check that no record is duplicated
+       or invented runs in every run
+   * - 3
+     - A hit needs 34 bits (layer, tube, 16-bit time, time over threshold)
+       on a 32-bit bus.
+     - high
+     - The bus carries ``time[13:0]``, and the partition restores the upper
+       bits from its arrival mark. A log row stores 31 bits and the loader
+       restores the time from the seed's time.
+     - ``ete_top_tb`` ``wrap``; ``ete_part_tb`` ``p_wrap``
+   * - 4
+     - A ring of 64 buckets of 8 rows (8.19 us) dropped about 3.5% of seeds at
+       full windows and 1.2 M seeds/s.
+     - high
+     - Each bank is a circular log in arrival order, 512 rows, with a table
+       of bucket start rows. Seeds record their own start and end rows.
+     - ``ete_top_tb`` ``nominal`` (no seed dropped) and ``workload`` (figure
+       recorded in ``runs/``)
+   * - 5
+     - The last coarse candidate was ``t - 20`` and the fine steps reached
+       ``t - 6``, so a seed with zero drift was 6 ticks early, and the fine
+       steps went below ``t - 500``.
+     - medium
+     - Coarse candidates ``t - 484 + 32k``, fine candidates held to
+       ``[t - 500, t]``.
+     - ``ete_top_tb`` ``wrap`` (drift 0 and drift 500 seeds)
+   * - 6
+     - A nominal window (16 hits, 15 pairs) issues its pairs in 2 cycles at
+       L = 8, but its radii take 4 cycles with 4 radius units, so the lanes
+       read stale radii.
+     - medium
+     - A candidate takes ``max(ceil(P / L), ceil(H / R))`` cycles, and the
+       lanes wait on a ready flag per radius.
+     - ``ete_top_tb`` ``nominal``; ``ete_part_tb`` ``p_normal``
+   * - 7
+     - At L = 6 a full window takes at least 374 cycles, which gives the
+       sector under 1.2 M windows/s.
+     - medium
+     - ``LANES`` is held to 7 to 10.
+     - ``ete_top_tb`` ``workload`` prints ``windows_per_ms``
+   * - 8
+     - A straw table reload is over 2,048 words with no time word in it, so
+       the arrival mark stops for 17.8 us.
+     - medium
+     - Link 0 sends a time word at least every 64 words, also inside a
+       packet.
+     - ``ete_top_tb`` ``table_load`` (no seed dropped)
+   * - 9
+     - The floorplan table did not add up (2,960 um wide, 2,500 um tall
+       against 2,980 x 2,480).
+     - medium
+     - The outline is derived in the specification from the synthesized
+       area and checked by script.
+     - floorplan check in CI (``scripts/check_floorplan.py``)
+   * - 10
+     - The channel rule counted Metal2 and Metal4 everywhere, but the
+       horizontal channel's wires run on Metal3 and Metal5. The vertical
+       channel reached 82 of 83 half-tracks with the north-east partition's
+       reset and scan wires.
+     - medium
+     - The rule is per direction, and the north-east partition's reset and
+       scan wires use the east margin.
+     - global route congestion per channel of the placed top (``runs/``)
+   * - 11
+     - Nine close seeds of one interaction fill the result buffer. The next
+       seed cannot be searched, so the lower bound cannot pass the held
+       results and the merge stops for the whole sector.
+     - high
+     - When the buffer is full, a finished result is waiting and the
+       earliest held result is later than the bound, the oldest unfinished
+       seed is dropped and counted (partition counter 4).
+     - ``ete_top_tb`` ``cluster``; ``ete_part_tb`` ``p_cluster``
+   * - 12
+     - With 16-bit times a result about 40,000 ticks old compares as later
+       than a 3,000-tick-old result of another partition, so the merge sends
+       them in the wrong order.
+     - high
+     - Every time inside the block carries two epoch bits (18 bits), and the
+       record keeps the low 16.
+     - ``ete_top_tb`` ``old_result``; ``ete_part_tb`` ``p_wrap``
+   * - 13
+     - A reset of one domain alone changed ``rec_valid`` and the FIFO
+       pointers asynchronously while the other domain ran, so a receiver saw
+       an offered record withdrawn before ready.
+     - high
+     - Each side sees the other's reset only through a synchronizer, stops,
+       lets an offered word finish and clears its own pointer on its own
+       clock. Only ``up_rst_n`` clears ``rec_valid``.
+     - ``ete_top_tb`` ``core_reset`` (``rec_ready`` held low across the
+       reset) and ``up_reset``; the sign-off crossings check
+   * - 14
+     - Candidates make drift times outside 0 to 500 ticks in ordinary
+       windows (a hit at 600 under candidate 996). Skipping such pairs lets a
+       candidate that invalidates most pairs win with a sum near zero.
+     - medium
+     - A pair with either drift time outside 0 to 500 ticks adds the
+       saturated residual 255.
+     - ``ete_top_tb`` ``wrap``; ``ete_part_tb`` ``p_normal``
+   * - 15
+     - A link that loses its front end freezes the arrival mark, so no seed
+       loads in any partition, and the restored upper time bits go wrong.
+     - medium
+     - A link leaves the mark after ``LINK_TIMEOUT`` cycles with ``valid``
+       low and rejoins on its next time word (top counter 3).
+     - ``ete_top_tb`` ``silent_link``
+   * - 16
+     - Drop counters had no path out of the block, so lost seeds could not be
+       told from quiet straws, and synthesis could remove the counters.
+     - medium
+     - A status request returns every counter as a status record. The
+       partition's ``res_kind`` is two bits, and every record word carries a
+       type field.
+     - every run ends with a status request; ``ete_top_tb`` ``overflow``,
+       ``ete_part_tb`` ``p_drops``
+   * - 17
+     - The mark moved only on time words, which could be 64 words apart, so
+       it lagged a link by about 1,100 ticks. A seed at 10,500 arriving after
+       a mark jump from 9,172 to 10,268 took its first row from the jump, and
+       the window's hits from 10,000 to 10,395 were never loaded.
+     - high
+     - Every link brings a time word or hit tail at least every 16 cycles,
+       both advance the link's time, and ``WIDEN`` (1,000 ticks) covers twice
+       the skew plus 560 ticks of mark movement.
+     - ``ete_top_tb`` ``normal`` and ``nominal`` (times at the rule's limit);
+       ``ete_part_tb`` ``p_normal``
+   * - 18
+     - A live link that stayed idle for 480 cycles held the mark back far
+       enough that a seed 8,476 ticks ahead was restored 16,384 ticks early,
+       and a sparse link's 33,000-tick step turned the 16-bit extension
+       backwards.
+     - high
+     - Times are extended forward only, and ``LINK_TIMEOUT`` is 32 cycles by
+       default (8 bits). The partition restores times in ``[M - 4096,
+       M + 12287]``.
+     - ``ete_top_tb`` ``silent_link`` and ``wrap``
+   * - 19
+     - After all links fell silent for 20 us, the first time word was
+       extended backwards from the held mark, so hits were dealt 25,000 ticks
+       behind it.
+     - medium
+     - The first word after a timeout is extended forward from the mark.
+       With every link silent the mark holds, and held results wait.
+     - ``ete_top_tb`` ``silent_link``
+   * - 20
+     - Straw table writes on link 0 interleaved with hits overloaded bank 0
+       (7/6 requests a cycle), and one lost data word shifted every later
+       entry of the packet.
+     - medium
+     - A bank takes one request a cycle in turn, the interface manual states
+       the load limit, and after a link 0 FIFO overflow data words are
+       ignored until the next header.
+     - ``ete_top_tb`` ``table_load``
+   * - 21
+     - The 10-bit write count wrapped before the age limit, so a seed whose
+       rows had been overwritten twice passed the overwrite check.
+     - medium
+     - Write counts are 13 bits, more than the rows one bank can take before
+       ``AGE_LIMIT``.
+     - ``ete_part_tb`` ``p_drops``
+   * - 22
+     - A full uplink FIFO stopped the dealer through one partition's
+       ``hit_ready``, so the other partitions' bounds stopped and the merge
+       deadlocked.
+     - medium
+     - ``hit_ready`` never depends on the result stream. Searches wait and
+       seeds drop at a full queue, while hits and marks keep flowing.
+     - ``ete_part_tb`` ``p_backpressure``; ``ete_top_tb`` ``workload``
+   * - 23
+     - A hit dealt in the first cycle after a core reset, before any mark,
+       was restored against zero and gave a record near 3,400 instead of
+       19,800.
+     - medium
+     - A partition discards hit words until its first mark after a reset.
+     - ``ete_top_tb`` ``core_reset``; ``ete_part_tb`` ``p_reset``
+   * - 24
+     - Status records reaching the merge during an uplink reset were neither
+       written nor dropped, so they blocked every partition's stream.
+     - low
+     - Status records are dropped while the uplink is in reset.
+     - ``ete_top_tb`` ``up_reset``
+   * - 25
+     - A core reset alone could deliver only the first word of an event
+       record.
+     - low
+     - The cut is stated, with the receiver's rule, in the interface manual.
+     - ``ete_top_tb`` ``core_reset``
+
+A claim that link input hold needs about ten delay cells a bit was checked
+and not taken, because port delays count from the mean clock arrival at the
+port registers, so the clock insertion adds no hold requirement there.
+
+The changes for rows 11 to 16 also changed the plan's word formats (two-word
+event records, a two-bit ``res_kind``, 18-bit times on the partition bus
+words) and added the link timeout and the FIFO handshake.
