@@ -466,7 +466,9 @@ Where requests meet
        the old one; in between the order is free
    * - configuration of a partition register during traffic
      - takes effect at the word's place in that partition's bus stream;
-       which windows are searched with the old value is free
+       which windows use the old value is free, and a window under search
+       when a ``PWL`` or ``GEOM`` write lands can use both, so tables are
+       changed while no seed is pending
    * - sorter write and loader read of one log row
      - both ports of the SRAM are free-running; a seed is dropped (counter 2)
        if, when its window load starts, 496 or more rows have been written

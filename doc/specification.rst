@@ -192,9 +192,12 @@ least ``t0 - WIDEN``, and a result lies at most 500 ticks before its seed.
 ``ete_result_order`` holds up to eight finished results sorted by event time
 (equal times in seed order) and releases the earliest while it is at or below
 the lower bound. It sends a new lower bound when the bound has changed and no
-held result is at or below it. When the buffer is full, a finished result is
-waiting and the earliest held result is later than the bound, the oldest
-unfinished seed is dropped and counted. This frees the bound, so a cluster of
+held result is at or below it. A finished result that waits for room in the
+buffer still counts as unfinished, so the bound never passes it. When the
+buffer is full, a finished result is waiting and the earliest held result is
+later than the bound, the oldest unfinished seed is dropped and counted. That
+seed is the waiting result's own seed, because seeds finish in order, so the
+waiting result is discarded. This frees the bound, so a cluster of
 close seeds can never stall the sector.
 
 Merge
