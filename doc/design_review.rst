@@ -192,8 +192,9 @@ the partition.
      - The 10-bit write count wrapped before the age limit, so a seed whose
        rows had been overwritten twice passed the overwrite check.
      - medium
-     - Write counts are 13 bits, more than the rows one bank can take before
-       ``AGE_LIMIT``.
+     - Every queued seed is checked against the write counts at least every
+       16 cycles and keeps an overwrite flag, so a wrapped count cannot hide
+       it.
      - ``ete_part_tb`` ``p_drops``
    * - 22
      - A full uplink FIFO stopped the dealer through one partition's

@@ -471,9 +471,9 @@ Where requests meet
        changed while no seed is pending
    * - sorter write and loader read of one log row
      - both ports of the SRAM are free-running; a seed is dropped (counter 2)
-       if, when its window load starts, 496 or more rows have been written
-       since its first row, so the loader never reads a row that is being
-       overwritten
+       if, before its window load starts, 496 or more rows have been written
+       in either bank since its first row, so the loader never reads a row
+       that is being overwritten
    * - seed queue full
      - the new seed is dropped (counter 3); its hit is still logged
    * - result buffer full

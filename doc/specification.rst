@@ -95,10 +95,11 @@ layers into bank 0, odd layers into bank 1. Hit words that arrive before the
 first mark after a reset are discarded, because their times cannot be
 restored. Each bank is a two-port 512x32 SRAM used as a circular log in
 arrival order. A row holds ``layer[3:1]``, ``tube``, ``time[13:0]`` and time
-over threshold (31 bits, bit 31 zero). Each bank has a 13-bit write count,
-whose low 9 bits are the row address. At most one row is written a cycle and
-a seed is dropped at ``AGE_LIMIT`` (at most 65,535 ticks, 3,768 cycles), so
-the count cannot wrap between a seed's first row and its load.
+over threshold (31 bits, bit 31 zero). Each bank has a write count, whose
+low 9 bits are the row address. Every queued seed is checked against the
+write counts at least every 16 cycles and keeps a flag once 496 or more rows
+have been written in either bank since its first row, so a count that wraps
+cannot hide an overwritten seed.
 
 The sorter keeps a table of the write counts at the last eight 256-tick
 buckets of the arrival mark. When a mark enters a new bucket, the current
@@ -116,8 +117,8 @@ the first rule, every hit of the window is then logged. The seed queue holds
 
 The loader starts on the oldest seed once its end rows are recorded and the
 other window buffer is free. At that moment the seed is dropped if its age
-(mark less ``t``) is ``AGE_LIMIT`` or more, or if 496 or more rows have been
-written in either bank since its first row.
+(mark less ``t``) is ``AGE_LIMIT`` or more (counter 1), or else if its
+overwrite flag is set (counter 2).
 
 Window
 ------
