@@ -1,5 +1,5 @@
 module ete_part #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,32 @@
+# floorplan
+set utilization 0.52
+set core_margin {4.80 3.78}
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_halo {10.08 11.34}
+set pin_layer Metal4
+set pin_pitch 3.84
+set control_gap 23.04
+
+# scan
+set clock_ports {core_clk clk}
+set sync_first_stage {*.meta*}
+set scan_first 0
+set scan_clocks {core_clk core_clk core_clk core_clk}
+set scan_column 40.0
+
+# power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 50.4
+set macro_strap_width 1.8
+set macro_strap_pitch 15.0
+
+# placement
+set place_density 0.62
+
+# routing
+set min_layer Metal2
+set max_layer Metal5
+
+# pictures
+set picture_width 800

@@ -1,0 +1,39 @@
+# floorplan
+set utilization 0.52
+set core_margin {4.80 3.78}
+set channel {39.84 37.8}
+set die_margin {39.84 37.8}
+set die_ratio 1.2
+set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_halo {10.08 11.34}
+set partition_halo {1.92 3.78}
+set side_pin_layer Metal5
+set side_pin_pitch 3.36
+set south_pin_layer Metal4
+set south_pin_pitch 3.84
+
+# scan
+set clock_ports {core_clk core_clk up_clk up_clk}
+set sync_first_stage {*.meta*}
+set scan_first 16
+set scan_clocks {core_clk up_clk}
+set scan_column 40.0
+
+# power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 50.4
+set macro_strap_width 1.8
+set macro_strap_pitch 15.0
+set die_strap_width 10.0
+set die_strap_pitch 100.8
+
+# placement
+set place_density 0.60
+
+# routing
+set min_layer Metal2
+set max_layer TopMetal1
+
+# pictures
+set picture_width 1400

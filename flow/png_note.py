@@ -1,0 +1,14 @@
+#!/usr/bin/env python3
+import struct
+import sys
+import zlib
+
+# copies a PNG with a tEXt chunk after its header that names the generator
+source, target, note = sys.argv[1:4]
+data = open(source, "rb").read()
+if data[:8] != b"\x89PNG\r\n\x1a\n" or data[12:16] != b"IHDR":
+    sys.exit(f"{source}: not a PNG")
+header_end = 8 + 12 + struct.unpack(">I", data[8:12])[0]
+body = b"Comment\0" + note.encode()
+chunk = struct.pack(">I", len(body)) + b"tEXt" + body + struct.pack(">I", zlib.crc32(b"tEXt" + body))
+open(target, "wb").write(data[:header_end] + chunk + data[header_end:])
