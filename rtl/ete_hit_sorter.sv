@@ -312,14 +312,14 @@ module ete_hit_sorter (
 
     ete_clock_gate u_push_gate (
       .clk         (clk),
-      .enable      (entry_push),
+      .enable      (entry_push || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (push_clk)
     );
 
     ete_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (entry_capture),
+      .enable      (entry_capture || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );

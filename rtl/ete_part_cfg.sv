@@ -15,7 +15,9 @@ module ete_part_cfg (
   output logic         status_request
 );
 
-  // one gated clock per register, written only by configuration words
+  // one gated clock per register, written only by configuration words; the
+  // gates stay open in reset so that the reset also acts on a clock edge, which
+  // a simulator that starts with rst_n already low relies on
   logic [35:0] load;
   logic [35:0] load_clk;
 
@@ -26,7 +28,7 @@ module ete_part_cfg (
 
     ete_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[index]),
+      .enable      (load[index] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (load_clk[index])
     );

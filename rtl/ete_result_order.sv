@@ -225,7 +225,7 @@ module ete_result_order (
 
     ete_clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert && free == 3'(slot)),
+      .enable      ((insert && free == 3'(slot)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

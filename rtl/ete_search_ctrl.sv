@@ -163,7 +163,7 @@ module ete_search_ctrl #(
 
   ete_clock_gate u_radius_gate (
     .clk         (clk),
-    .enable      (radius_enable),
+    .enable      (radius_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (radius_clk)
   );
@@ -343,7 +343,7 @@ module ete_search_ctrl #(
 
   ete_clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (fetch_enable),
+    .enable      (fetch_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
   );

@@ -329,7 +329,7 @@ module ete_window_loader (
 
     ete_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store && hit_count == 6'(slot)),
+      .enable      ((store && hit_count == 6'(slot)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -443,7 +443,7 @@ module ete_window_loader (
 
     ete_clock_gate u_gate (
       .clk         (clk),
-      .enable      (pair_write && pair_slot == 6'(slot)),
+      .enable      ((pair_write && pair_slot == 6'(slot)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -478,7 +478,7 @@ module ete_window_loader (
 
   ete_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (copy),
+    .enable      (copy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
