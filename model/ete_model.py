@@ -1,0 +1,1001 @@
+import bisect
+import math
+from collections import deque
+
+MASK14 = 0x3FFF
+MASK16 = 0xFFFF
+MASK18 = 0x3FFFF
+HALF_WINDOW = 500
+HIT_CAP = 32
+PAIR_CAP = 64
+ROW_LIMIT = 496
+COUNT_SPAN = 1 << 13
+RESULT_SLOTS = 8
+SEED_SLOTS = 16
+COUNTER_MAX = 0xFFFF
+RESTORE_BELOW = 4096
+MARK_WORD_LAG = 16
+TABLE_ORDER_FREE = 32
+STATUS_SETTLE = 64
+DEFAULT_WIDEN = 1000
+DEFAULT_TIMEOUT = 32
+DEFAULT_SKEW = 128
+
+KIND_HIT = 0
+KIND_MARK = 1
+KIND_CONFIG = 2
+
+RESULT_FIRST = 0
+RESULT_SECOND = 1
+RESULT_STATUS = 3
+
+
+class CaseError(Exception):
+    pass
+
+
+def sext(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def extend(reference, low_bits, width):
+    return reference + sext(low_bits - reference, width)
+
+
+def forward(reference, low_bits):
+    return reference + ((low_bits - reference) & MASK16)
+
+
+def restore_from_mark(mark, low_bits):
+    lowest = mark - RESTORE_BELOW
+    return lowest + ((low_bits - lowest) & MASK14)
+
+
+def saturate(value):
+    return min(value, COUNTER_MAX)
+
+
+def default_pwl():
+    return [(16 << 8) | (16 * k) for k in range(16)]
+
+
+def radius(pwl, drift):
+    segment = pwl[drift >> 5]
+    slope = segment >> 8
+    base = segment & 0xFF
+    return min(255, base + ((slope * (drift & 31)) >> 5))
+
+
+def residual(radius_i, radius_j, separation):
+    return min(255, abs(radius_i + radius_j - separation), abs(abs(radius_i - radius_j) - separation))
+
+
+def lower_layer_of_pair(layer_a, tube_a, layer_b, tube_b):
+    if layer_b == layer_a + 1:
+        low_layer, low_tube, high_tube = layer_a, tube_a, tube_b
+    elif layer_a == layer_b + 1:
+        low_layer, low_tube, high_tube = layer_b, tube_b, tube_a
+    else:
+        return None
+    if low_layer % 2 == 0:
+        neighbour = high_tube in (low_tube - 1, low_tube)
+    else:
+        neighbour = high_tube in (low_tube, low_tube + 1)
+    return low_layer if neighbour else None
+
+
+def build_pairs(hits):
+    pairs = []
+    for j in range(len(hits)):
+        for i in range(j):
+            lower = lower_layer_of_pair(hits[i].layer, hits[i].tube, hits[j].layer, hits[j].tube)
+            if lower is not None:
+                pairs.append((i, j, lower))
+    return pairs
+
+
+def candidate_score(times, pairs, candidate, pwl, geom):
+    radii = []
+    for time in times:
+        drift = time - candidate
+        radii.append(radius(pwl, drift) if 0 <= drift <= HALF_WINDOW else None)
+    total = 0
+    for i, j, lower in pairs:
+        radius_i = radii[i]
+        radius_j = radii[j]
+        if radius_i is None or radius_j is None:
+            total += 255
+        else:
+            total += residual(radius_i, radius_j, geom[lower])
+    return total
+
+
+def search(seed_time, times, pairs, pwl, geom):
+    best = None
+    coarse = None
+    for k in range(16):
+        candidate = seed_time - 484 + 32 * k
+        score = candidate_score(times, pairs, candidate, pwl, geom)
+        if best is None or score < best:
+            best = score
+            coarse = candidate
+    best = None
+    event = None
+    for m in range(16):
+        candidate = min(seed_time, max(seed_time - HALF_WINDOW, coarse - 16 + 2 * m))
+        score = candidate_score(times, pairs, candidate, pwl, geom)
+        if best is None or score < best:
+            best = score
+            event = candidate
+    return event, best, coarse
+
+
+def candidate_cycles(hits, pairs, lanes):
+    units = (lanes + 1) // 2
+    return max(math.ceil(pairs / lanes), math.ceil(hits / units), 1)
+
+
+def window_cycles(hits, pairs, lanes, lead=10, latency=11, emit=4):
+    return 2 * (lead + 16 * candidate_cycles(hits, pairs, lanes) + latency) + emit
+
+
+class Row:
+    __slots__ = ('time', 'bits', 'layer', 'tube', 'tot', 'link', 'tag', 'bank', 'index')
+
+    def __init__(self, time, layer, tube, tot, link, tag, bank, index):
+        self.time = time
+        self.bits = time & MASK14
+        self.layer = layer
+        self.tube = tube
+        self.tot = tot
+        self.link = link
+        self.tag = tag
+        self.bank = bank
+        self.index = index
+
+
+class WindowHit:
+    __slots__ = ('time', 'layer', 'tube', 'row')
+
+    def __init__(self, time, row):
+        self.time = time
+        self.layer = row.layer
+        self.tube = row.tube
+        self.row = row
+
+
+class Result:
+    __slots__ = ('event', 'score', 'hits', 'pairs', 'hit_cap', 'pair_cap', 'coarse', 'window', 'all_hits', 'all_pairs')
+
+    def first_word(self):
+        return (self.event & MASK18) | (self.hits << 18) | (self.hit_cap << 24) | (self.pair_cap << 25)
+
+    def second_word(self):
+        return self.score | (self.pairs << 14)
+
+
+def evaluate(seed_time, candidates, pwl, geom):
+    kept = candidates[:HIT_CAP]
+    pairs = build_pairs(kept)
+    result = Result()
+    result.all_hits = len(candidates)
+    result.all_pairs = len(pairs)
+    result.hit_cap = int(len(candidates) > HIT_CAP)
+    result.pair_cap = int(len(pairs) > PAIR_CAP)
+    pairs = pairs[:PAIR_CAP]
+    times = [hit.time for hit in kept]
+    result.event, result.score, result.coarse = search(seed_time, times, pairs, pwl, geom)
+    result.hits = len(kept)
+    result.pairs = len(pairs)
+    result.window = kept
+    return result
+
+
+class Timing:
+    def __init__(self, name, lanes, lead, latency, emit, load_extra, word_latency, queue_counts_buffers):
+        self.name = name
+        self.lanes = lanes
+        self.lead = lead
+        self.latency = latency
+        self.emit = emit
+        self.load_extra = load_extra
+        self.word_latency = word_latency
+        self.queue_counts_buffers = queue_counts_buffers
+
+    def search_cycles(self, hits, pairs):
+        return window_cycles(hits, pairs, self.lanes, self.lead, self.latency, self.emit)
+
+
+# the two settings bracket a reasonable implementation, and an outcome that differs between them is timing dependent
+FAST = Timing('fast', lanes=10, lead=2, latency=4, emit=2, load_extra=2, word_latency=2, queue_counts_buffers=False)
+SLOW = Timing('slow', lanes=7, lead=14, latency=11, emit=12, load_extra=12, word_latency=16, queue_counts_buffers=True)
+TIMINGS = (FAST, SLOW)
+
+
+class Seed:
+    __slots__ = ('seq', 'time', 'phase', 'link', 'tag', 'arrival', 'start', 'end', 'end_cycle', 'fate',
+                 'result', 'ready', 'finish', 'released', 'partition', 'config', 'load_cycle', 'load_age',
+                 'load_rows', 'widen')
+
+    def __init__(self, seq, time, phase, link, tag, arrival):
+        self.seq = seq
+        self.time = time
+        self.phase = phase
+        self.link = link
+        self.tag = tag
+        self.arrival = arrival
+        self.start = None
+        self.end = None
+        self.end_cycle = None
+        self.fate = None
+        self.result = None
+        self.ready = None
+        self.finish = None
+        self.released = None
+        self.partition = None
+        self.config = None
+        self.load_cycle = None
+        self.load_age = None
+        self.load_rows = None
+        self.widen = None
+
+
+class Partition:
+    def __init__(self, index, timing, mark_lag=0, start_cycle=0):
+        self.index = index
+        self.timing = timing
+        self.mark_lag = mark_lag
+        self.cycle = start_cycle
+        self.phase = 0
+        self.sink = None
+        self.hold_until = -1
+        self.seq = 0
+        self.released = []
+        self.status = []
+        self.seeds = []
+        self.uncaptured = []
+        self.pwl = default_pwl()
+        self.geom = [250] * 15
+        self.seed_low = 0
+        self.seed_high = 63
+        self.seed_layers = 0x0001
+        self.widen = DEFAULT_WIDEN
+        self.age_limit = 30000
+        self.mark = None
+        self.mark_log = deque()
+        self.max_ahead = None
+        self.discarded = 0
+        self.rows = [[], []]
+        self.by_time = []
+        self.buckets = {}
+        self.last_bucket = None
+        self.counters = [0] * 7
+        self.count_log = []
+        self.queue = deque()
+        self.buffers = []
+        self.loader_free = start_cycle
+        self.searching = None
+        self.waiting = None
+        self.held = []
+        self.release_free = start_cycle
+        self.sent_bound = None
+        self.max_held = [0]
+
+    def count(self, index):
+        self.counters[index] = saturate(self.counters[index] + 1)
+        self.count_log.append(self.cycle)
+
+    def oldest_unfinished(self):
+        if self.waiting is not None:
+            return self.waiting
+        if self.buffers:
+            return self.buffers[0]
+        if self.queue:
+            return self.queue[0]
+        return None
+
+    def bound(self):
+        if self.mark is None:
+            return None
+        oldest = self.oldest_unfinished()
+        base = self.mark if oldest is None else min(self.mark, oldest.time)
+        return base - HALF_WINDOW - self.widen
+
+    def can_release(self, cycle):
+        if cycle < self.hold_until or cycle < self.release_free:
+            return False
+        if self.sink is not None:
+            return self.sink.can_accept(self.index)
+        return True
+
+    def release(self, cycle):
+        seed = self.held.pop(0)
+        seed.released = cycle
+        self.released.append(seed)
+        self.release_free = cycle + 2
+        if self.sink is not None:
+            self.sink.accept(self.index, seed)
+
+    # the waiting result counts as unfinished, so it is the oldest unfinished seed and the one dropped
+    def settle(self, cycle):
+        while True:
+            bound = self.bound()
+            if self.held and bound is not None and self.held[0].result.event <= bound and self.can_release(cycle):
+                self.release(cycle)
+                continue
+            if self.waiting is not None and len(self.held) < RESULT_SLOTS:
+                self.insert_held(self.waiting)
+                self.max_held.append(len(self.held))
+                self.waiting = None
+                continue
+            if self.waiting is not None and bound is not None and self.held[0].result.event > bound:
+                self.waiting.fate = 'stall'
+                self.count(4)
+                self.waiting = None
+                continue
+            break
+
+    def insert_held(self, seed):
+        position = len(self.held)
+        while position > 0 and self.held[position - 1].result.event > seed.result.event:
+            position -= 1
+        self.held.insert(position, seed)
+
+    def advertise(self):
+        bound = self.bound()
+        if bound is None:
+            return
+        if self.held and self.held[0].result.event <= bound:
+            return
+        if self.sent_bound is None or bound > self.sent_bound:
+            self.sent_bound = bound
+
+    def step(self, cycle):
+        if self.searching is not None and cycle >= self.searching.finish:
+            seed = self.searching
+            self.searching = None
+            self.buffers.remove(seed)
+            self.waiting = seed
+        if self.held or self.waiting is not None:
+            self.settle(cycle)
+        if self.searching is None and self.waiting is None and self.buffers:
+            seed = self.buffers[0]
+            if cycle >= seed.ready:
+                self.searching = seed
+                seed.finish = cycle + self.timing.search_cycles(seed.result.hits, seed.result.pairs)
+        if self.queue and len(self.buffers) < 2 and cycle >= self.loader_free:
+            self.load(cycle)
+        self.advertise()
+
+    def load(self, cycle):
+        while self.queue:
+            seed = self.queue[0]
+            if seed.end is None:
+                return
+            self.queue.popleft()
+            seed.load_cycle = cycle
+            seed.load_age = self.mark - seed.time
+            seed.load_rows = max(len(self.rows[bank]) - seed.start[bank] for bank in (0, 1))
+            if seed.load_rows >= COUNT_SPAN:
+                raise CaseError('partition %d: %d rows written since the first row of seed %d, beyond the write count'
+                                % (self.index, seed.load_rows, seed.seq))
+            if seed.load_age >= self.age_limit:
+                seed.fate = 'age'
+                self.count(1)
+                continue
+            if seed.load_rows >= ROW_LIMIT:
+                seed.fate = 'overwrite'
+                self.count(2)
+                continue
+            seed.config = (tuple(self.pwl), tuple(self.geom))
+            seed.result = self.window_result(seed)
+            if seed.result.hit_cap:
+                self.count(5)
+            if seed.result.pair_cap:
+                self.count(6)
+            rows = max(seed.end[bank] - seed.start[bank] for bank in (0, 1))
+            seed.ready = cycle + rows + self.timing.load_extra
+            self.loader_free = seed.ready
+            self.buffers.append(seed)
+            return
+
+    def advance(self, target):
+        while self.cycle < target:
+            self.step(self.cycle)
+            self.cycle += 1
+
+    def push(self, cycle, kind, data, info=None):
+        self.advance(cycle)
+        if kind == KIND_MARK:
+            self.on_mark(data, info)
+        elif kind == KIND_HIT:
+            self.on_hit(data, info)
+        elif kind == KIND_CONFIG:
+            self.on_config(data)
+
+    def on_mark(self, data, info):
+        value = data & MASK18
+        if info is not None and 'abs' in info:
+            if info['abs'] & MASK18 != value:
+                raise CaseError('mark word does not match its absolute time')
+            value = info['abs']
+        elif self.mark is not None:
+            value = extend(self.mark, value, 18)
+        if self.mark is not None and value <= self.mark:
+            return
+        self.mark = value
+        self.mark_log.append((self.cycle, value))
+        bucket = value >> 8
+        counts = (len(self.rows[0]), len(self.rows[1]))
+        if self.last_bucket is None:
+            self.buckets = {bucket: counts}
+        elif bucket > self.last_bucket:
+            for entry in range(max(self.last_bucket + 1, bucket - 7), bucket + 1):
+                self.buckets[entry] = counts
+            for entry in [entry for entry in self.buckets if entry < bucket - 7]:
+                del self.buckets[entry]
+        self.last_bucket = bucket if self.last_bucket is None else max(bucket, self.last_bucket)
+        if self.uncaptured:
+            waiting = []
+            for seed in self.uncaptured:
+                if value > seed.time + HALF_WINDOW:
+                    seed.end = counts
+                    seed.end_cycle = self.cycle
+                else:
+                    waiting.append(seed)
+            self.uncaptured = waiting
+
+    # the oldest mark that the partition can still hold, since mark words may trail the mark by 16 cycles
+    def lagged_mark(self):
+        log = self.mark_log
+        while len(log) > 1 and log[1][0] <= self.cycle - self.mark_lag:
+            log.popleft()
+        return log[0][1]
+
+    def on_hit(self, data, info):
+        layer = (data >> 28) & 15
+        tube = (data >> 22) & 63
+        tot = (data >> 14) & 255
+        bits = data & MASK14
+        true_time = None if info is None else info.get('time')
+        link = None if info is None else info.get('link')
+        tag = None if info is None else info.get('tag')
+        if self.mark is None:
+            self.discarded += 1
+            return
+        time = restore_from_mark(self.mark, bits)
+        if true_time is not None and time != true_time:
+            raise CaseError('partition %d: hit time %d restores as %d' % (self.index, true_time, time))
+        if time < self.mark:
+            raise CaseError('partition %d: hit at %d before the mark %d' % (self.index, time, self.mark))
+        ahead = time - self.lagged_mark()
+        if ahead > self.widen:
+            raise CaseError('partition %d: hit at %d is %d ticks beyond the mark it may hold, WIDEN is %d'
+                            % (self.index, time, ahead, self.widen))
+        self.max_ahead = ahead if self.max_ahead is None else max(self.max_ahead, ahead)
+        bank = layer & 1
+        row = Row(time, layer, tube, tot, link, tag, bank, len(self.rows[bank]))
+        self.rows[bank].append(row)
+        bisect.insort(self.by_time, (time, bank, row.index))
+        if (self.seed_layers >> layer) & 1 and self.seed_low <= tube <= self.seed_high:
+            seed = Seed(self.seq, time, self.phase, link, tag, self.cycle)
+            seed.partition = self.index
+            self.seq += 1
+            seed.widen = self.widen
+            occupancy = len(self.queue)
+            if self.timing.queue_counts_buffers:
+                occupancy += len(self.buffers) + (self.waiting is not None)
+            bucket = (time - HALF_WINDOW - self.widen) >> 8
+            bucket = min(max(bucket, min(self.buckets)), max(self.buckets))
+            seed.start = self.buckets[bucket]
+            self.seeds.append(seed)
+            self.uncaptured.append(seed)
+            if occupancy >= SEED_SLOTS:
+                seed.fate = 'queue'
+                self.count(3)
+            else:
+                self.count(0)
+                self.queue.append(seed)
+
+    def on_config(self, data):
+        address = (data >> 24) & 0xFF
+        value = data & 0xFFFF
+        if address <= 0x0F:
+            self.note_change('pwl')
+            self.pwl[address] = value
+        elif 0x10 <= address <= 0x1E:
+            self.note_change('geom')
+            self.geom[address - 0x10] = value & 0xFF
+        elif address == 0x20:
+            self.seed_low = value & 63
+        elif address == 0x21:
+            self.seed_high = value & 63
+        elif address == 0x22:
+            self.seed_layers = value
+        elif address == 0x23:
+            self.widen = value & 0x3FF
+        elif address == 0x24:
+            self.note_change('age')
+            self.age_limit = value
+        elif address == 0xFF:
+            self.status.append((self.cycle, list(self.counters)))
+
+    def note_change(self, what):
+        busy = [seed for seed in self.seeds if seed.end is not None and seed.fate is None and seed.finish is None]
+        busy += [seed for seed in self.seeds if seed.finish is not None and seed.finish > self.cycle]
+        if busy:
+            raise CaseError('partition %d: %s changed while seed %d (t=%d) is in flight'
+                            % (self.index, what, busy[0].seq, busy[0].time))
+
+    def window_candidates(self, seed, rows_from_range=True):
+        if rows_from_range:
+            candidates = []
+            for bank in (0, 1):
+                for row in self.rows[bank][seed.start[bank]:seed.end[bank]]:
+                    restored = extend(seed.time, row.bits, 14)
+                    if abs(restored - seed.time) <= HALF_WINDOW:
+                        if restored != row.time:
+                            raise CaseError('partition %d: row time %d aliases into the window of seed %d'
+                                            % (self.index, row.time, seed.time))
+                        candidates.append(WindowHit(restored, row))
+            return candidates
+        low = bisect.bisect_left(self.by_time, (seed.time - HALF_WINDOW, -1, -1))
+        high = bisect.bisect_right(self.by_time, (seed.time + HALF_WINDOW, 2, 1 << 30))
+        selected = sorted(self.by_time[low:high], key=lambda entry: (entry[1], entry[2]))
+        return [WindowHit(time, self.rows[bank][index]) for time, bank, index in selected]
+
+    def window_result(self, seed):
+        candidates = self.window_candidates(seed, rows_from_range=seed.end is not None)
+        ideal = self.window_candidates(seed, rows_from_range=False)
+        if [hit.row for hit in candidates] != [hit.row for hit in ideal]:
+            raise CaseError('partition %d: the log range of seed %d (t=%d) misses window hits'
+                            % (self.index, seed.seq, seed.time))
+        if len(candidates) > HIT_CAP or len(build_pairs(candidates[:HIT_CAP])) > PAIR_CAP:
+            for bank in (0, 1):
+                links = {hit.row.link for hit in candidates if hit.row.bank == bank}
+                if len(links) > 1:
+                    raise CaseError('partition %d: capped window of seed %d (t=%d) mixes links %s in bank %d'
+                                    % (self.index, seed.seq, seed.time, sorted(links), bank))
+        pwl, geom = seed.config or (tuple(self.pwl), tuple(self.geom))
+        return evaluate(seed.time, candidates, pwl, geom)
+
+    def finish_pending(self, ideal=False):
+        for seed in self.seeds:
+            if seed.result is None and (ideal or (seed.end is not None and seed.fate is None)):
+                if seed.end is None:
+                    seed.end = (len(self.rows[0]), len(self.rows[1]))
+                seed.result = self.window_result(seed)
+
+    def outcomes(self, ideal=False):
+        self.finish_pending(ideal)
+        if ideal:
+            chosen = [seed for seed in self.seeds if seed.result is not None]
+        else:
+            chosen = [seed for seed in self.seeds if seed.result is not None and seed.fate is None]
+        return sorted(chosen, key=lambda seed: (seed.result.event, seed.seq))
+
+
+class Merge:
+    def __init__(self, parts):
+        self.parts = parts
+        self.heads = [None] * len(parts)
+        self.sent = []
+        self.largest_gap = {}
+        self.wrap_hazards = []
+
+    def can_accept(self, index):
+        return self.heads[index] is None
+
+    def accept(self, index, seed):
+        self.heads[index] = seed
+
+    def step(self, cycle):
+        for p, seed in enumerate(self.heads):
+            if seed is None:
+                continue
+            event = seed.result.event
+            go = True
+            blocking = []
+            for q, other in enumerate(self.heads):
+                if q == p:
+                    continue
+                if other is not None:
+                    value = other.result.event
+                else:
+                    value = self.parts[q].sent_bound
+                    if value is None:
+                        go = False
+                        blocking.append(None)
+                        continue
+                if abs(value - event) >= 1 << 17:
+                    raise CaseError('merge compares times %d and %d, more than 2**17 apart' % (value, event))
+                if value < event or (value == event and q < p):
+                    go = False
+                    gap = event - value
+                    blocking.append(gap)
+                    if gap > self.largest_gap.get((p, q), -1):
+                        self.largest_gap[(p, q)] = gap
+            if go:
+                self.sent.append((cycle, seed))
+                self.heads[p] = None
+                return
+            # a merge that compared only the low 16 bits would send this head now
+            if blocking and all(gap is not None and (1 << 15) < gap < (1 << 16) for gap in blocking):
+                self.wrap_hazards.append((cycle, p, min(blocking), max(blocking)))
+
+
+class Link:
+    def __init__(self):
+        self.live = False
+        self.latest = None
+        self.head = None
+        self.last_valid = None
+
+
+class Top:
+    def __init__(self, timing, notes=None, max_step=16384):
+        self.timing = timing
+        self.table = [None] * 1024
+        self.phase = 0
+        self.cycle = 0
+        self.generations = []
+        self.status_requests = []
+        self.table_writes = []
+        self.table_reads = []
+        self.up_resets = []
+        self.tags = {}
+        self.notes = notes or {}
+        self.max_step = max_step
+        self.ignored_words = 0
+        self.reset_core(0, 0)
+
+    def reset_core(self, cycle, length):
+        self.skew = DEFAULT_SKEW
+        self.timeout = DEFAULT_TIMEOUT
+        self.deal_low = [max(0, 16 * p - 1) for p in range(4)]
+        self.deal_high = [min(63, 16 * p + 16) for p in range(4)]
+        self.address = 0
+        self.config_ignored = False
+        self.links = [Link() for _ in range(4)]
+        self.mark = None
+        self.counters = [0] * 4
+        self.count_log = []
+        release = cycle + length
+        self.parts = [Partition(p, self.timing, MARK_WORD_LAG, release) for p in range(4)]
+        for part in self.parts:
+            part.phase = self.phase
+        self.merge = Merge(self.parts)
+        for part in self.parts:
+            part.sink = self.merge
+        self.sim_cycle = release
+        self.generations.append({'parts': self.parts, 'merge': self.merge, 'start': release,
+                                 'count_log': self.count_log})
+        for p, part in enumerate(self.parts):
+            part.push(release, KIND_CONFIG, (0x20 << 24) | (16 * p))
+            part.push(release, KIND_CONFIG, (0x21 << 24) | (16 * p + 15))
+
+    def count(self, index, cycle):
+        self.counters[index] = saturate(self.counters[index] + 1)
+        self.count_log.append(cycle)
+
+    def run_to(self, cycle):
+        while self.sim_cycle < cycle:
+            for part in self.parts:
+                part.advance(self.sim_cycle + 1)
+            self.merge.step(self.sim_cycle)
+            self.sim_cycle += 1
+
+    def deal(self, cycle, kind, data, info=None, only=None):
+        target = cycle + self.timing.word_latency
+        self.run_to(target)
+        for p, part in enumerate(self.parts):
+            if only is None or p in only:
+                part.push(target, kind, data, info)
+
+    def update_mark(self, cycle):
+        live = [link.latest for link in self.links if link.live]
+        if not live:
+            return
+        value = min(live) - self.skew
+        if self.mark is None or value > self.mark:
+            self.mark = value
+            self.deal(cycle, KIND_MARK, value & MASK18, {'abs': value})
+
+    # a link leaves once valid has been low for LINK_TIMEOUT cycles in a row
+    def process_timeouts(self, cycle):
+        while True:
+            due = [(link.last_valid + self.timeout, k) for k, link in enumerate(self.links)
+                   if link.live and link.last_valid + self.timeout < cycle]
+            if not due:
+                return
+            when, k = min(due)
+            self.links[k].live = False
+            self.count(3, when)
+            self.update_mark(when)
+
+    def entry(self, cycle, link_index, op, word):
+        self.process_timeouts(cycle)
+        self.cycle = cycle
+        if op == 0:
+            self.link_word(cycle, link_index, word)
+        elif op == 1:
+            self.run_to(cycle + self.timing.word_latency)
+            self.generations[-1]['end'] = cycle
+            self.reset_core(cycle, word)
+        elif op == 2:
+            self.up_resets.append((cycle, word))
+        elif op == 3:
+            self.phase = word
+            for part in self.parts:
+                part.phase = word
+
+    # forward extension of a time word or hit tail, from the link's own time or, for its first word, from the mark
+    def extended(self, index, low_bits):
+        link = self.links[index]
+        if link.live:
+            reference = link.latest
+        elif self.mark is not None:
+            reference = self.mark + self.skew
+        else:
+            return low_bits
+        value = forward(reference, low_bits)
+        if value - reference > self.max_step:
+            raise CaseError('link %d time %d steps %d ticks past %s %d' % (
+                index, low_bits, value - reference, 'its time' if link.live else 'mark + SKEW', reference))
+        return value
+
+    def advance_link(self, cycle, index, value):
+        link = self.links[index]
+        link.latest = value
+        link.live = True
+        self.update_mark(cycle)
+
+    def link_word(self, cycle, index, word):
+        link = self.links[index]
+        link.last_valid = cycle
+        kind = (word >> 18) & 3
+        if link.head is not None and kind != 2:
+            self.count(1, cycle)
+            link.head = None
+        if kind == 0:
+            self.advance_link(cycle, index, self.extended(index, word & MASK16))
+        elif kind == 1:
+            link.head = word
+        elif kind == 2:
+            if link.head is None:
+                self.count(1, cycle)
+                return
+            head = link.head
+            link.head = None
+            value = self.extended(index, word & MASK16)
+            self.hit(cycle, index, head, value)
+            self.advance_link(cycle, index, value)
+        else:
+            if index != 0:
+                self.count(1, cycle)
+                return
+            self.config_word(cycle, word)
+
+    def hit(self, cycle, index, head, raw):
+        link = self.links[index]
+        layer = 4 * index + ((head >> 16) & 3)
+        tube = (head >> 10) & 63
+        tot = (head >> 2) & 255
+        straw = (layer << 6) | tube
+        entry = self.table[straw]
+        self.table_reads.append((cycle, straw))
+        if entry is None:
+            raise CaseError('hit on straw %d before its table entry was loaded' % straw)
+        if link.live and raw < link.latest:
+            raise CaseError('link %d hit time %d before its latest time %d' % (index, raw, link.latest))
+        if entry >> 15:
+            return
+        corrected = raw - (entry & 0xFF)
+        if self.mark is not None and corrected < self.mark:
+            raise CaseError('hit at %d before the mark %d' % (corrected, self.mark))
+        data = (layer << 28) | (tube << 22) | (tot << 14) | (corrected & MASK14)
+        info = {'time': corrected, 'link': index, 'tag': self.tags.get((cycle, index))}
+        only = [p for p in range(4) if self.deal_low[p] <= tube <= self.deal_high[p]]
+        self.deal(cycle, KIND_HIT, data, info, only)
+
+    # data words that a link FIFO overflow may have lost must leave the table as it is
+    def config_word(self, cycle, word):
+        kind = (word >> 16) & 3
+        value = word & MASK16
+        if kind == 0:
+            self.address = value
+            self.config_ignored = False
+        elif kind == 1:
+            note = self.notes.get((cycle, 0))
+            if note == 'ignored':
+                self.config_ignored = True
+            if self.config_ignored:
+                self.ignored_words += 1
+                return
+            if note == 'unsure' and (self.address > 0x3FF or self.table[self.address] != value):
+                raise CaseError('data word at cycle %d may be lost but changes address %#x' % (cycle, self.address))
+            self.write(cycle, self.address, value)
+            self.address = (self.address + 1) & MASK16
+
+    def status_request(self, cycle, sources):
+        self.status_requests.append({'cycle': cycle, 'sources': sources, 'top': list(self.counters),
+                                     'parts': [len(part.status) for part in self.parts],
+                                     'generation': len(self.generations) - 1})
+
+    def write(self, cycle, address, value):
+        if address <= 0x3FF:
+            self.table_writes.append((cycle, address, self.table[address], value))
+            self.table[address] = value
+        elif address == 0x1000:
+            self.skew = value & 0x1FF
+        elif address == 0x1001:
+            self.timeout = value & 0xFF
+        elif address == 0x1002:
+            self.status_request(cycle, [0, 1, 2, 3, 4])
+            self.deal(cycle, KIND_CONFIG, 0xFF << 24)
+        elif 0x1010 <= address <= 0x1017:
+            p = (address - 0x1010) >> 1
+            if address & 1:
+                self.deal_high[p] = value & 63
+            else:
+                self.deal_low[p] = value & 63
+        elif 0x2000 <= address <= 0x23FF:
+            p = (address >> 8) & 3
+            if address & 0xFF == 0xFF:
+                self.status_request(cycle, [p])
+            self.deal(cycle, KIND_CONFIG, ((address & 0xFF) << 24) | value, only=[p])
+        elif 0x2F00 <= address <= 0x2FFF:
+            if address & 0xFF == 0xFF:
+                self.status_request(cycle, [0, 1, 2, 3])
+            self.deal(cycle, KIND_CONFIG, ((address & 0xFF) << 24) | value)
+
+    def finish(self, drain=20000):
+        self.run_to(self.sim_cycle + drain)
+        self.generations[-1]['end'] = None
+        for generation in self.generations:
+            for part in generation['parts']:
+                part.finish_pending()
+
+    def check_table_races(self, window=TABLE_ORDER_FREE):
+        reads = {}
+        for cycle, straw in self.table_reads:
+            reads.setdefault(straw, []).append(cycle)
+        for cycle, straw, old, new in self.table_writes:
+            if old == new or old is None:
+                continue
+            for read in reads.get(straw, []):
+                if abs(read - cycle) < window:
+                    raise CaseError('straw %d changes at cycle %d and is looked up at cycle %d' % (straw, cycle, read))
+
+    def status_dropped(self, cycle):
+        for start, length in self.up_resets:
+            if start - 4 <= cycle < start + length:
+                return True
+            if start - 300 <= cycle < start - 4 or start + length <= cycle < start + length + 300:
+                raise CaseError('status request at cycle %d is too close to the uplink reset at %d' % (cycle, start))
+        return False
+
+    # the counters are read when the status words leave, so none may change while a request is pending
+    def check_status_settled(self, final=True):
+        requests = [request for request in self.status_requests if not self.status_dropped(request['cycle'])]
+        last = len(requests) - 1
+        for number, request in enumerate(requests):
+            generation = self.generations[request['generation']]
+            until = None if final and number == last else request['cycle'] + STATUS_SETTLE
+            logs = [('top', generation['count_log'], request['cycle'])]
+            for p, part in enumerate(generation['parts']):
+                if p in request['sources'] and request['parts'][p] < len(part.status):
+                    logs.append(('partition %d' % p, part.count_log, part.status[request['parts'][p]][0]))
+            for name, log, start in logs:
+                for when in log:
+                    if when > start and (until is None or when <= until):
+                        raise CaseError('%s counter changes at cycle %d, after the status request at cycle %d'
+                                        % (name, when, request['cycle']))
+
+
+def event_record(partition, result):
+    first = (1 << 30) | (partition << 28) | (result.hit_cap << 27) | (result.pair_cap << 26) | (result.hits << 20) \
+        | (result.event & MASK16)
+    second = (result.pairs << 23) | result.score
+    return first, second
+
+
+def status_record(source, index, value):
+    return (2 << 30) | (source << 27) | (index << 24) | value
+
+
+def top_records(top, ideal=False):
+    entries = []
+    for generation in top.generations:
+        for part in generation['parts']:
+            for seed in part.outcomes(ideal):
+                entries.append(seed)
+    entries.sort(key=lambda seed: (seed.phase, seed.result.event, seed.partition, seed.seq))
+    return entries
+
+
+def top_status_words(top):
+    words = []
+    for request in top.status_requests:
+        if top.status_dropped(request['cycle']):
+            continue
+        generation = top.generations[request['generation']]
+        for p, part in enumerate(generation['parts']):
+            if p in request['sources']:
+                cycle, counters = part.status[request['parts'][p]]
+                for index, value in enumerate(counters):
+                    words.append(status_record(p, index, value))
+        if 4 in request['sources']:
+            for index, value in enumerate(request['top']):
+                words.append(status_record(4, index, value))
+    return words
+
+
+def run_top(entries, timing, tags=None, notes=None, drain=20000, max_step=16384):
+    top = Top(timing, notes, max_step)
+    if tags is not None:
+        top.tags = tags
+    for cycle, link, op, word in entries:
+        top.entry(cycle, link, op, word)
+    top.finish(drain)
+    top.check_table_races()
+    top.check_status_settled()
+    return top
+
+
+def check_partition_status(generations):
+    for number, part in enumerate(generations):
+        for index, (cycle, counters) in enumerate(part.status):
+            final = number == len(generations) - 1 and index == len(part.status) - 1
+            for when in part.count_log:
+                if when > cycle and (final or when <= cycle + STATUS_SETTLE):
+                    raise CaseError('partition counter changes at cycle %d, after the status request at cycle %d'
+                                    % (when, cycle))
+
+
+def run_partition(words, timing, index=0, drain=20000):
+    part = Partition(index, timing)
+    generations = [part]
+    for entry in words:
+        cycle = entry['cycle']
+        if entry['op'] == 'reset':
+            part.advance(cycle)
+            fresh = Partition(index, timing, 0, cycle + entry['length'])
+            fresh.phase = part.phase
+            part.reset_at = cycle
+            part = fresh
+            generations.append(part)
+        elif entry['op'] == 'hold':
+            part.advance(cycle)
+            part.hold_until = max(part.hold_until, cycle + entry['length'])
+        elif entry['op'] == 'phase':
+            part.phase = entry['phase']
+        else:
+            part.push(cycle, entry['kind'], entry['data'], entry.get('info'))
+    part.advance(part.cycle + drain)
+    for generation in generations:
+        generation.finish_pending()
+    check_partition_status(generations)
+    return generations
+
+
+def main(arguments):
+    if len(arguments) not in (2, 3):
+        print('usage: ete_model.py HITS PAIRS [LANES]')
+        return 2
+    hits = int(arguments[0])
+    pairs = int(arguments[1])
+    lanes = int(arguments[2]) if len(arguments) == 3 else 8
+    cycles = candidate_cycles(hits, pairs, lanes)
+    window = window_cycles(hits, pairs, lanes)
+    print('%d hits, %d pairs at LANES = %d: %d issue cycles a candidate, about %d cycles a window, '
+          '%.0f windows/ms a partition' % (hits, pairs, lanes, cycles, window, 115e3 / window))
+    return 0
+
+
+if __name__ == '__main__':
+    import sys
+    sys.exit(main(sys.argv[1:]))
