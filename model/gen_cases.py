@@ -596,7 +596,8 @@ def check_link_rules(name, plan):
                 raise model.CaseError('%s: link %d time goes back at cycle %d' % (name, link, cycle))
             gap = cycle - last_cycle
             if gap > MAX_GAP and not exempt_between(plan, link, last_cycle, cycle, ('silent', 'reset')):
-                raise model.CaseError('%s: link %d sends no time for %d cycles before cycle %d' % (name, link, gap, cycle))
+                raise model.CaseError('%s: link %d sends no time for %d cycles before cycle %d'
+                                      % (name, link, gap, cycle))
             if not exempt_between(plan, link, last_cycle, cycle, ('silent', 'reset')):
                 worst = max(worst, gap)
         previous[link] = (cycle, value)
@@ -761,7 +762,8 @@ def check_clean_tracks(name, seeds, tracks, tolerance=3):
         if not track.clean or result.hits != len(track.hits) or result.hit_cap or result.pair_cap:
             continue
         if abs(model.sext(result.event - track.event, 16)) > tolerance:
-            raise model.CaseError('%s: clean track %s at %d found at %d' % (name, track.name, track.event, result.event))
+            raise model.CaseError('%s: clean track %s at %d found at %d'
+                                  % (name, track.name, track.event, result.event))
         checked += 1
     return checked
 
@@ -779,12 +781,29 @@ def check_phases(name, top, seeds):
                                       % (name, first, latest, second, earliest))
 
 
+# The bench checks each record against the one before it on 16 bits, so records that follow each other,
+# also once the droppable ones are gone, must lie less than half the 16-bit range apart.
+RECORD_STEP = (1 << 15) - 2000
+
+
+def check_record_steps(name, top, seeds, may_skip=()):
+    for generation in top.generations:
+        chosen = [seed for seed in seeds if seed not in may_skip
+                  and any(seed in part.seeds for part in generation['parts'])]
+        for first, second in zip(chosen, chosen[1:]):
+            if second.result.event - first.result.event > RECORD_STEP:
+                raise model.CaseError('%s: record at %d follows one at %d, %d ticks apart'
+                                      % (name, second.result.event, first.result.event,
+                                         second.result.event - first.result.event))
+
+
 SUMMARY = []
 
 
-def write_top_case(out, name, plan, top, flags, ideal=False, status_minimum=None):
+def write_top_case(out, name, plan, top, flags, ideal=False, status_minimum=None, may_skip=()):
     seeds = model.top_records(top, ideal)
     check_phases(name, top, seeds)
+    check_record_steps(name, top, seeds, may_skip)
     words = []
     phase = 0
     for seed in seeds:
@@ -860,8 +879,9 @@ def isolated_tracks(rng, start, count, name, partitions=range(4), gap=2200):
 
 
 def pruned_traffic(rng, start, stop, name, deal_ranges=TOP_DEAL_RANGES, **options):
-    tracks, noise = physics_traffic(rng, start, stop, options.pop('track_gap', 2000), options.pop('noise_rate', 1.0 / 400),
-                                    name, **options)
+    track_gap = options.pop('track_gap', 2000)
+    noise_rate = options.pop('noise_rate', 1.0 / 400)
+    tracks, noise = physics_traffic(rng, start, stop, track_gap, noise_rate, name, **options)
     return prune_windows(tracks, noise, TOP_SEED_RANGES, deal_ranges)
 
 
@@ -893,12 +913,14 @@ def settle_held(plan, ticks=1200, cycles=3000):
     plan.resume()
 
 
-def build_top(out, name, plan, tracks=(), flags=0, allow_drops=False, ideal=False, status_minimum=None, drain=30000):
+def build_top(out, name, plan, tracks=(), flags=0, allow_drops=False, ideal=False, status_minimum=None, drain=30000,
+              may_skip=None):
     tops = run_top_models(plan, drain)
     compare_timings(name, tops, allow_drops)
     for top in tops:
         check_merge_order(name, top)
-    seeds = write_top_case(out, name, plan, tops[0], flags, ideal, status_minimum)
+    skipped = () if may_skip is None else may_skip(tops)
+    seeds = write_top_case(out, name, plan, tops[0], flags, ideal, status_minimum, skipped)
     clean = check_clean_tracks(name, seeds, list(tracks))
     if tracks:
         print('%-14s      clean single-track windows within 3 ticks: %d' % (name, clean))
@@ -907,6 +929,13 @@ def build_top(out, name, plan, tracks=(), flags=0, allow_drops=False, ideal=Fals
 
 def lone_hit(layer, tube, time, tag, tot=40):
     return Hit(layer, tube, time, tot, tag)
+
+
+# a clean track whose record keeps the records of a quiet stretch within half the 16-bit range
+def bridge(plan, table, rng, tag, partition=0, lead=300):
+    track = partition_track(rng, tag, int(plan.now + lead), partition, margin=1, clean=True)
+    plan.add_hits(track.hits, table)
+    return track
 
 
 def add_raw_hit(plan, layer, tube, raw, tag, tot=40):
@@ -955,6 +984,23 @@ def merged_between(top, first, last, generation=None):
             if first <= cycle <= last:
                 count += 1
     return count
+
+
+def seed_key(seed, top):
+    for number, generation in enumerate(top.generations):
+        if seed.partition is not None and seed in generation['parts'][seed.partition].seeds:
+            return number, seed.partition, seed.seq
+    return None
+
+
+def dropped_somewhere(tops):
+    keys = set()
+    for top in tops:
+        for number, generation in enumerate(top.generations):
+            for part in generation['parts']:
+                keys |= {(number, part.index, seed.seq) for seed in part.seeds if seed.fate is not None}
+    return {seed for generation in tops[0].generations for part in generation['parts'] for seed in part.seeds
+            if seed_key(seed, tops[0]) in keys}
 
 
 def finish_requests(plan, requests):
@@ -1032,9 +1078,9 @@ def top_core_reset(out):
     window = [seed for seed in seeds if seed.tag == 'probe']
     if len(window) != 1 or abs(window[0].time - first_time) > model.HALF_WINDOW:
         raise model.CaseError('%s: no window holds the time of the discarded first hit' % name)
+    held = min(merged_between(top, reset_cycle - 1950, reset_cycle - 20, 0) for top in tops)
     print('%-14s      records certain to wait in the FIFO at the reset: %d, probe window of %d hits around the '
-          'discarded first hit' % (name, min(merged_between(top, reset_cycle - 1950, reset_cycle - 20, 0) for top in tops),
-                                   window[0].result.hits))
+          'discarded first hit' % (name, held, window[0].result.hits))
 
 
 def top_up_reset(out):
@@ -1094,7 +1140,16 @@ def top_up_reset(out):
     def minimum(words):
         return [model.status_record(4, 0, lost) if word == model.status_record(4, 0, 0) else word for word in words]
 
-    build_top(out, name, plan, tracks + later + backlog + third, flags=1 | 4, status_minimum=minimum)
+    def skippable(tops):
+        keys = set()
+        for top in tops:
+            for cycle, seed in top.generations[0]['merge'].sent:
+                if long_cycle <= cycle <= long_cycle + length + 100:
+                    keys.add(seed_key(seed, top))
+        return {seed for part in tops[0].parts for seed in part.seeds if seed_key(seed, tops[0]) in keys}
+
+    build_top(out, name, plan, tracks + later + backlog + third, flags=1 | 4, status_minimum=minimum,
+              may_skip=skippable)
     print('%-14s      records certain to be dropped during the long uplink reset: %d, status request before it '
           'dropped: %s' % (name, lost, len(tops[0].status_requests) == 2 and tops[0].status_dropped(
               tops[0].status_requests[0]['cycle'])))
@@ -1213,6 +1268,7 @@ def top_overflow(out):
         add_raw_hit(plan, layer, tubes[index % len(tubes)], plan.link_time(layer // 4), 'w%d' % index)
     plan.drain()
     plan.resume()
+    bridge(plan, table, rng, 'r0', 0, 600)
     settle(plan)
 
     # Queue full: twenty seeds while the mark stands still. A short age limit written before any of them
@@ -1227,9 +1283,10 @@ def top_overflow(out):
     plan.write(0x2F24, [8000])
     plan.drain()
     plan.run(20)
-    plan.jump(20000)
+    plan.jump(10000)
     plan.run(8)
     plan.resume()
+    bridge(plan, table, rng, 'r1', 2, 600)
     settle(plan, 2000, 200)
     plan.write(0x2F24, [30000])
     plan.drain()
@@ -1258,6 +1315,9 @@ def top_overflow(out):
         hits.append(lone_hit(2, 28, int(base - 180 + 30 * index), 'x2%d' % index))
     plan.add_hits(hits, table)
     settle(plan, 2500, 1300)
+    bridge(plan, table, rng, 'r2', 3)
+    plan.drain()
+    plan.run(100)
 
     # link FIFO overflow: a table packet at a data word a cycle while link 1 takes a third of bank 0
     ignored = [sector_straw(7, tube) for tube in (4, 5, 6, 7, 8, 9, 20)]
@@ -1364,23 +1424,30 @@ def find_inversion(rng, base, partition, name):
 def top_wrap(out):
     name = 'wrap'
     rng, table, plan = new_top_case(0x5EED0006, start_time=60000, hold_load=True)
-    plan.max_step = 62000
+    plan.max_step = 63000
 
-    # across the 16-bit wrap at 65,536
+    # A forward step of more than half the 16-bit range before any record, which a nearest extension
+    # would take as a step back; records that follow each other must stay closer than that.
+    plan.jump(62000)
+    plan.run(2 * MAX_GAP)
+
+    # across the 16-bit wrap at 131,072
     start = plan.now + 600
-    tracks, noise = pruned_traffic(rng, start, start + 10000, 'w', double_fraction=0.1)
+    tracks, noise = pruned_traffic(rng, start, (1 << 17) + 4000, 'w', double_fraction=0.1)
     plan.add_hits(tracks_to_hits(tracks) + noise, table)
-    settle(plan, 2500, 1000)
+    settle(plan, 2500, 500)
 
-    # jumps of the link times bring the extended time just below the 18-bit wrap
+    # steps of the link times bring the extended time just below the 18-bit wrap, with a record after each
     base = 1 << 18
-    jumps = 3
-    step = (base - 6000 - plan.now) / jumps
-    if step >= plan.max_step:
-        raise model.CaseError('%s: jumps of %d ticks are too long' % (name, step))
-    for _ in range(jumps):
-        plan.jump(step)
+    target = base - 6000
+    index = 0
+    while plan.now < target:
+        bridge(plan, table, rng, 'j%d' % index, index % 4)
+        plan.drain()
+        plan.run(120)
+        plan.jump(min(24000, target - plan.now))
         plan.run(2 * MAX_GAP)
+        index += 1
 
     edges = [
         pattern_track('e0', base - 2000, 5, [0, 500] * 8),
@@ -1414,9 +1481,10 @@ def top_wrap(out):
     print('%-14s      inverted pair: earlier seed found %d, later seed found %d and leaves first'
           % (name, found['iva'] & 0xFFFF, found['ivb'] & 0xFFFF))
     for tag in ('e0', 'e1', 'e2', 'e3'):
-        print('%-14s      edge seed %s found %d (18-bit %d)' % (name, tag, found[tag] & 0xFFFF, found[tag] & model.MASK18))
-    if min(found.values()) >= base or max(found.values()) < base:
-        raise model.CaseError('%s: the records do not cross the 18-bit wrap' % name)
+        print('%-14s      edge seed %s found %d (18-bit %d)'
+              % (name, tag, found[tag] & 0xFFFF, found[tag] & model.MASK18))
+    if min(found.values()) >= (1 << 17) or max(found.values()) < base:
+        raise model.CaseError('%s: the records do not cross both wraps' % name)
 
 
 def top_nominal(out):
@@ -1457,12 +1525,13 @@ def top_workload(out):
         return [word & ~0xFFFF for word in words]
 
     tops, seeds = build_top(out, name, plan, flags=1 | 4, allow_drops=True, ideal=True, status_minimum=minimum,
-                            drain=60000)
+                            drain=60000, may_skip=dropped_somewhere)
     offered = len(seeds)
     full = sum(1 for seed in seeds if seed.result.hits == 32)
     rate = offered / (span * 0.5e-9) / 1e6
     cycles = model.window_cycles(32, 60, 8)
-    print('%-14s      windows offered %d (%d with 32 hits), %.2f M seeds/s per sector offered' % (name, offered, full, rate))
+    print('%-14s      windows offered %d (%d with 32 hits), %.2f M seeds/s per sector offered'
+          % (name, offered, full, rate))
     print('%-14s      a 32-hit, 60-pair window takes %d cycles at LANES = 8, so the sector can search %.2f M windows/s'
           % (name, cycles, 4 * 115e6 / cycles / 1e6))
     for top in tops:
@@ -1566,15 +1635,20 @@ def top_old_result(out):
     last_seed = max(track.hits[0].time for track in backlog)
     plan.run_until_time(last_seed + 500 + 128 + 100)
 
-    # the link times jump, so the backlog's results are far older than those of partition 1 that follow
-    jump = 34000
-    plan.jump(jump)
+    # The link times jump twice, so the backlog's results are far older than those of partition 1 that
+    # follow. A partition 0 seed between the jumps keeps the records within half the 16-bit range.
+    plan.jump(17000)
+    plan.run(2 * MAX_GAP)
+    middle = bridge(plan, table, rng, 'm', 0)
+    plan.drain()
+    plan.run(40)
+    plan.jump(17000)
     plan.run(2 * MAX_GAP)
     light = [partition_track(rng, 'h%d' % index, int(plan.now + 300 + 1800 * index), 1, margin=1, clean=True)
              for index in range(5)]
     plan.add_hits(tracks_to_hits(light), table)
     finish_case(plan, 3000, 2000)
-    tops, seeds = build_top(out, name, plan, light)
+    tops, seeds = build_top(out, name, plan, [middle] + light)
     for top in tops:
         merge = top.generations[0]['merge']
         hazards = [entry for entry in merge.wrap_hazards if entry[1] == 1]
@@ -1588,10 +1662,11 @@ def top_old_result(out):
                     worst = max(worst, (cycle - seed.arrival) * TICKS_PER_CYCLE)
         print('%-14s      %s timing: partition 1 results wait on partition 0 while %d to %d ticks later '
               '(2**15 = %d) in %d cycles, largest gap %d; the oldest backlog result leaves %.1f us of cycles after '
-              'its seed' % (name, top.timing.name, min(entry[2] for entry in hazards), max(entry[3] for entry in hazards),
-                            1 << 15, len(hazards), merge.largest_gap[(1, 0)], worst * 0.5e-3))
+              'its seed' % (name, top.timing.name, min(entry[2] for entry in hazards),
+                            max(entry[3] for entry in hazards), 1 << 15, len(hazards), merge.largest_gap[(1, 0)],
+                            worst * 0.5e-3))
     order = [seed.partition for seed in seeds]
-    oldest = max(seed.result.event for seed in seeds if seed.partition == 0)
+    oldest = max(seed.result.event for seed in seeds if seed.partition == 0 and seed.tag != 'm')
     competing = min(seed.result.event for seed in seeds if seed.partition == 1)
     print('%-14s      record partitions in order: %s; the last partition 0 result is %d ticks older than the first '
           'partition 1 result, %d beyond 2**15' % (name, ''.join(str(p) for p in order), competing - oldest,
@@ -1783,7 +1858,8 @@ def build_partition(out, name, plan, tracks=(), flags=0, allow_drops=False, inde
 def expect_counters(name, part, expected):
     for index, value in expected.items():
         if part.counters[index] != value:
-            raise model.CaseError('%s: counter %d is %d, the case needs %d' % (name, index, part.counters[index], value))
+            raise model.CaseError('%s: counter %d is %d, the case needs %d'
+                                  % (name, index, part.counters[index], value))
 
 
 def held_hits(plan, hits):
@@ -2001,7 +2077,8 @@ def part_backpressure(out):
     runs, seeds = build_partition(out, name, plan, tracks)
     for generations in runs:
         if max(generations[0].max_held) < model.RESULT_SLOTS:
-            raise model.CaseError('%s: the result buffer never fills under %s timing' % (name, generations[0].timing.name))
+            raise model.CaseError('%s: the result buffer never fills under %s timing'
+                                  % (name, generations[0].timing.name))
     expect_counters(name, runs[0][-1], {1: 0, 2: 0, 3: 0, 4: 0})
 
 
@@ -2131,7 +2208,8 @@ CASES = [
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases'))
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+    parser.add_argument('--out', default=cases)
     parser.add_argument('--only', nargs='*')
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -2145,7 +2223,8 @@ def main():
             print('%s: FAILED: %s' % (name, error))
             failed.append(name)
     print()
-    print('%-14s %-4s %7s %6s %8s %6s %6s %6s' % ('case', 'unit', 'cycles', 'seeds', 'records', 'drops', 'caps', 'flags'))
+    print('%-14s %-4s %7s %6s %8s %6s %6s %6s'
+          % ('case', 'unit', 'cycles', 'seeds', 'records', 'drops', 'caps', 'flags'))
     for name, level, cycles, seeds, records, drops, caps, flags in SUMMARY:
         print('%-14s %-4s %7d %6d %8d %6d %6s %6d' % (name, level, cycles, seeds, records, drops, caps, flags))
     print('top cycles in total: %d' % sum(entry[2] for entry in SUMMARY if entry[1] == 'top'))
