@@ -1,0 +1,123 @@
+BUILD := build
+PYTHON ?= python3
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+STAGE := $(PYTHON) scripts/stage.py --build $(BUILD)
+SIGNOFF := signoff
+SIGNOFF_CORES ?= 4
+
+include tools/tools.mk
+-include flow/flow.mk
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+PART_FILES := $(call design_files,ete_part)
+TOP_FILES := $(call design_files,ete_top)
+
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
+
+.PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
+        equiv-part check-withdrawn check-withdrawn-selftest ci signoff signoff-part signoff-top
+
+all: synth
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# restricted library
+lib:
+	$(STAGE) --level lib --stage lib --inputs $(KIT_LIBS) --script scripts/restricted_lib.py \
+	  --outputs $(LIBS) -- $(PYTHON) scripts/restricted_lib.py --out $(BUILD)/lib
+
+# synthesis
+synth: synth-part synth-top
+
+synth-part: lib
+	$(STAGE) --level ete_part --stage synth \
+	  --inputs $(PART_FILES) $(LIBS) constraints/ete_part_func.sdc \
+	  --script $(SYNTH_SCRIPT) --setting "$(SYNTH_VERSION)" \
+	  --outputs $(BUILD)/ete_part/synth.v \
+	  -- $(call synthesize,ete_part,sdc=constraints/ete_part_func.sdc reset=rst_n,$(PART_FILES))
+
+# the partitions stay black boxes, since the outline is drawn from this netlist before any
+# partition is placed
+synth-top: lib
+	$(STAGE) --level ete_top --stage synth \
+	  --inputs $(TOP_FILES) $(LIBS) constraints/ete_top_func.sdc \
+	  --script $(SYNTH_SCRIPT) --setting "$(SYNTH_VERSION)" \
+	  --outputs $(BUILD)/ete_top/synth.v \
+	  -- $(call synthesize,ete_top,sdc=constraints/ete_top_func.sdc reset=core_rst_n reset=up_rst_n blackbox=ete_part,$(TOP_FILES))
+
+# equivalence of the partition netlist with its RTL, in functional mode
+EQ_NETLIST ?= $(BUILD)/ete_part/synth.v
+
+equiv-part: synth-part
+	$(call prove,ete_part,$(EQ_NETLIST),--drop-output scan_out --hold scan_en=0)
+
+# testbench runs at both levels
+bench: bench-part bench-top
+
+bench-part:
+	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ete_part.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ete_top.bench
+
+# constraints before routing; the partition on its placed DEF, the top on its netlist
+CI_STAGE ?= 5_dpl
+EARLY_PART ?= $(BUILD)/ete_part/$(CI_STAGE).def
+EARLY_TOP ?= $(BUILD)/ete_top/synth.v
+
+early: early-part early-top
+
+early-part:
+	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --early $(EARLY_PART)
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP)
+
+# withdrawn cells
+WITHDRAWN_GDS := $(BUILD)/tests/withdrawn
+
+check-withdrawn-selftest:
+	mkdir -p $(WITHDRAWN_GDS)
+	$(LAYOUT_PYTHON) tests/cases/withdrawn_gds.py $(WITHDRAWN_GDS)
+	for bad in tests/cases/withdrawn_bad.v tests/cases/withdrawn_bad.def $(WITHDRAWN_GDS)/withdrawn_bad.gds; do \
+	  $(LAYOUT_PYTHON) scripts/check_withdrawn.py $$bad > $(WITHDRAWN_GDS)/bad.txt; \
+	  test $$? -eq 1 || { echo "withdrawn cell in $$bad not found"; exit 1; }; \
+	  grep -q 'withdrawn cells: .*sg13g2_nand4_1' $(WITHDRAWN_GDS)/bad.txt || { cat $(WITHDRAWN_GDS)/bad.txt; exit 1; }; \
+	  cat $(WITHDRAWN_GDS)/bad.txt; \
+	done
+	$(LAYOUT_PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_empty.v > $(WITHDRAWN_GDS)/empty.txt; \
+	  test $$? -eq 2 || { echo "an input without cells passed"; exit 1; }; \
+	  cat $(WITHDRAWN_GDS)/empty.txt
+	$(LAYOUT_PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_good.v $(WITHDRAWN_GDS)/withdrawn_good.gds
+
+FINAL_VIEWS := $(foreach level,ete_part ete_top,$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+
+check-withdrawn:
+	$(LAYOUT_PYTHON) scripts/check_withdrawn.py $(FINAL_VIEWS)
+
+# continuous integration: the partition is placed through legalization, which the floorplan
+# check reads, and its last netlist is proved against the RTL
+ci:
+	$(MAKE) check-withdrawn-selftest
+	$(MAKE) bench
+	$(MAKE) dpl-part
+	$(MAKE) equiv-part EQ_NETLIST=$(BUILD)/ete_part/$(CI_STAGE).v
+	$(MAKE) synth-top
+	$(LAYOUT_PYTHON) scripts/check_withdrawn.py $(BUILD)/ete_part/synth.v $(BUILD)/ete_part/$(CI_STAGE).def $(BUILD)/ete_top/synth.v
+	$(MAKE) early
+	$(MAKE) check-plan
+
+# sign-off of every level, the partition first, since the top takes its views
+signoff: signoff-part signoff-top check-withdrawn
+
+signoff-part: final-part
+	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-part final-top
+	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES)

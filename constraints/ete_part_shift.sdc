@@ -1,0 +1,43 @@
+# share of the period taken outside the partition at each port
+set input_share 0.60
+set output_share 0.50
+
+# shift clock from the tester on the core clock port
+set period 40.0
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# scan_mode is high while the chains shift and forces the reset inactive, so no reset can clear a chain
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en is high while the chains shift, which selects the scan input of every flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets against the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# scan chains
+set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# functional ports, which stay timed while the chains shift
+set inputs [get_ports {rst_n hit_data* hit_kind* hit_valid res_ready}]
+set_input_delay {*}$outside -max [expr {$input_share * $period}] $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set outputs [get_ports {hit_ready res_data* res_kind* res_valid}]
+set_output_delay {*}$outside -max [expr {$output_share * $period}] $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
