@@ -1,0 +1,81 @@
+module ete_cfg_decode (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        config_data,
+  input  logic [15:0] config_value,
+  input  logic        config_pop,
+  output logic        straw_write,
+  output logic        straw_bank,
+  output logic [8:0]  straw_address,
+  output logic [15:0] straw_value,
+  output logic        part_write,
+  output logic [3:0]  part_targets,
+  output logic [7:0]  part_register,
+  output logic        status_request,
+  output logic [8:0]  skew,
+  output logic [7:0]  link_timeout,
+  output logic [23:0] deal_low,
+  output logic [23:0] deal_high
+);
+
+  logic [15:0] address;
+
+  // address decode
+  logic top_write;
+
+  assign straw_write = config_data && address[15:10] == 6'd0;
+  assign straw_bank = address[9];
+  assign straw_address = address[8:0];
+  assign straw_value = config_value;
+  assign status_request = config_data && address == 16'h1002;
+  assign part_register = address[7:0];
+  assign top_write = config_pop && config_data;
+
+  always_comb begin
+    part_targets = 4'b0000;
+    if (address[15:10] == 6'b001000) begin
+      part_targets[address[9:8]] = 1'b1;
+    end else if (address[15:8] == 8'h2F) begin
+      part_targets = 4'b1111;
+    end
+  end
+
+  assign part_write = config_data && (part_targets != 4'b0000 || status_request);
+
+  // address register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 16'd0;
+    end else if (config_pop) begin
+      address <= config_data ? address + 16'd1 : config_value;
+    end
+  end
+
+  // top registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew <= 9'd128;
+      link_timeout <= 8'd32;
+      for (int p = 0; p < 4; p++) begin
+        deal_low[6*p +: 6] <= (p == 0) ? 6'd0 : 6'(16 * p - 1);
+        deal_high[6*p +: 6] <= (p == 3) ? 6'd63 : 6'(16 * p + 16);
+      end
+    end else if (top_write) begin
+      if (address == 16'h1000) begin
+        skew <= config_value[8:0];
+      end
+      if (address == 16'h1001) begin
+        link_timeout <= config_value[7:0];
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (address == 16'h1010 + 16'(2 * p)) begin
+          deal_low[6*p +: 6] <= config_value[5:0];
+        end
+        if (address == 16'h1011 + 16'(2 * p)) begin
+          deal_high[6*p +: 6] <= config_value[5:0];
+        end
+      end
+    end
+  end
+
+endmodule

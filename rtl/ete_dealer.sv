@@ -1,0 +1,267 @@
+module ete_dealer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [7:0]   reserve,
+  input  logic [1:0]   hit_valid,
+  input  logic [1:0]   hit_masked,
+  input  logic [7:0]   hit_targets,
+  input  logic [63:0]  hit_word,
+  input  logic         part_valid,
+  input  logic [3:0]   part_mask,
+  input  logic [31:0]  part_word,
+  input  logic         part_status,
+  input  logic [3:0]   part_pending,
+  input  logic [17:0]  mark,
+  input  logic         mark_valid,
+  input  logic         mark_moved,
+  output logic [7:0]   credit,
+  output logic [3:0]   block,
+  output logic         config_idle,
+  output logic         ready,
+  output logic         status_done,
+  output logic [127:0] bus_data,
+  output logic [7:0]   bus_kind,
+  output logic [3:0]   bus_valid,
+  input  logic [3:0]   bus_ready
+);
+
+  localparam int DEPTH = 4;
+  localparam int INDEX = $clog2(DEPTH);
+  localparam int COUNT = $clog2(DEPTH + 1);
+
+  // queue writes from the straw table, indexed 2p + bank; a partition can place a hit in time only
+  // after its first mark, so earlier hits are discarded
+  logic [3:0] marked;
+  logic [7:0] hit_write;
+  logic [7:0] release_slot;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        hit_write[2*p + b] = hit_valid[b] && hit_targets[4*b + p] && !hit_masked[b] && marked[p];
+        release_slot[2*p + b] = hit_valid[b] && hit_targets[4*b + p] && (hit_masked[b] || !marked[p]);
+      end
+    end
+  end
+
+  // seed ranges first, then configuration in stream order
+  localparam logic [1:0] INIT_LOW = 2'd0;
+  localparam logic [1:0] INIT_HIGH = 2'd1;
+  localparam logic [1:0] INIT_DONE = 2'd2;
+
+  logic [1:0]  init_phase;
+  logic [3:0]  config_pending;
+  logic [31:0] config_word;
+  logic        config_status;
+  logic [3:0]  token_write;
+  logic [3:0]  config_written;
+  logic [3:0]  config_left;
+
+  assign config_written = token_write & config_pending;
+  assign config_left = config_pending & ~config_written;
+  assign config_idle = init_phase == INIT_DONE && config_pending == 4'd0;
+  assign ready = init_phase == INIT_DONE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_phase <= INIT_LOW;
+      config_pending <= 4'b1111;
+      config_status <= 1'b0;
+      status_done <= 1'b0;
+    end else begin
+      status_done <= 1'b0;
+      config_pending <= config_left;
+      if (config_pending != 4'd0 && config_left == 4'd0) begin
+        if (init_phase == INIT_LOW) begin
+          init_phase <= INIT_HIGH;
+          config_pending <= 4'b1111;
+        end else if (init_phase == INIT_HIGH) begin
+          init_phase <= INIT_DONE;
+        end
+        status_done <= config_status;
+        config_status <= 1'b0;
+      end
+      if (part_valid) begin
+        config_pending <= part_mask;
+        config_status <= part_status;
+      end
+    end
+  end
+
+  logic config_clk;
+
+  ete_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (part_valid),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_word <= part_word;
+  end
+
+  // mark tokens every eight cycles while the mark moves, and a mark that has waited three cycles
+  // holds back new hits for its partition until it finds a free queue cycle
+  logic [2:0] mark_timer;
+  logic       mark_tick;
+  logic [3:0] mark_changed;
+  logic [3:0] mark_pending;
+  logic [1:0] mark_wait [4];
+
+  assign mark_tick = mark_timer == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_timer <= 3'd0;
+      mark_changed <= 4'd0;
+      mark_pending <= 4'd0;
+      marked <= 4'd0;
+      for (int p = 0; p < 4; p++) begin
+        mark_wait[p] <= 2'd0;
+      end
+    end else begin
+      mark_timer <= mark_timer + 3'd1;
+      for (int p = 0; p < 4; p++) begin
+        mark_wait[p] <= (mark_pending[p] && mark_wait[p] != 2'd3) ? mark_wait[p] + 2'd1 :
+                        (mark_pending[p] ? mark_wait[p] : 2'd0);
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (mark_tick) begin
+          mark_changed[p] <= mark_moved;
+          mark_pending[p] <= (mark_pending[p] && !(token_write[p] && !config_pending[p])) ||
+                             (mark_changed[p] && mark_valid);
+        end else begin
+          mark_changed[p] <= mark_changed[p] || mark_moved;
+          mark_pending[p] <= (mark_pending[p] && !(token_write[p] && !config_pending[p])) ||
+                             (mark_valid && !marked[p] && !token_write[p]);
+        end
+        if (token_write[p] && !config_pending[p]) begin
+          marked[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // a token needs both queues of its partition in one cycle
+  logic [COUNT-1:0] reserved [8];
+  logic [3:0]  token_ok;
+  logic [33:0] token_entry [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      token_ok[p] = reserved[2*p] < COUNT'(DEPTH) && reserved[2*p + 1] < COUNT'(DEPTH) &&
+                    !hit_write[2*p] && !hit_write[2*p + 1];
+      token_write[p] = token_ok[p] && (config_pending[p] || mark_pending[p]);
+      if (!config_pending[p]) begin
+        token_entry[p] = {2'b01, 14'd0, mark};
+      end else if (init_phase == INIT_LOW) begin
+        token_entry[p] = {2'b10, 8'h20, 8'h00, 10'd0, 2'(p), 4'h0};
+      end else if (init_phase == INIT_HIGH) begin
+        token_entry[p] = {2'b10, 8'h21, 8'h00, 10'd0, 2'(p), 4'hF};
+      end else begin
+        token_entry[p] = {2'b10, config_word};
+      end
+      block[p] = config_pending[p] || (mark_pending[p] && mark_wait[p] == 2'd3) || part_pending[p];
+    end
+  end
+
+  // queues, one per partition and bank
+  logic [INDEX:0] write_pointer [8];
+  logic [INDEX:0] read_pointer [8];
+  logic [7:0]  queue_write;
+  logic [33:0] queue_in [8];
+  logic [33:0] queue_head [8];
+  logic [7:0]  queue_valid;
+  logic [7:0]  queue_pop;
+
+  for (genvar q = 0; q < 8; q++) begin : g_queue
+    logic [33:0] entry [DEPTH];
+
+    assign queue_write[q] = hit_write[q] || token_write[q/2];
+    assign queue_in[q] = token_write[q/2] ? token_entry[q/2] : {2'b00, hit_word[32*(q%2) +: 32]};
+    assign queue_valid[q] = write_pointer[q] != read_pointer[q];
+    assign queue_head[q] = entry[read_pointer[q][INDEX-1:0]];
+
+    // a token written in this cycle takes the slot that a new hit would need
+    assign credit[q] = reserved[q] + COUNT'(token_write[q/2]) < COUNT'(DEPTH);
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic        entry_clk;
+      logic [33:0] stored;
+
+      ete_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (queue_write[q] && write_pointer[q][INDEX-1:0] == INDEX'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= queue_in[q];
+      end
+
+      assign entry[i] = stored;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer[q] <= '0;
+        read_pointer[q] <= '0;
+        reserved[q] <= '0;
+      end else begin
+        if (queue_write[q]) begin
+          write_pointer[q] <= write_pointer[q] + 1'b1;
+        end
+        if (queue_pop[q]) begin
+          read_pointer[q] <= read_pointer[q] + 1'b1;
+        end
+        reserved[q] <= reserved[q] + COUNT'(reserve[q]) + COUNT'(token_write[q/2]) - COUNT'(release_slot[q]) -
+                       COUNT'(queue_pop[q]);
+      end
+    end
+  end
+
+  // bus output registers
+  for (genvar p = 0; p < 4; p++) begin : g_bus
+    logic        hit0;
+    logic        hit1;
+    logic        token_both;
+    logic        turn;
+    logic        out_free;
+    logic        offer;
+    logic        emit;
+    logic        from_bank1;
+
+    assign hit0 = queue_valid[2*p] && queue_head[2*p][33:32] == 2'b00;
+    assign hit1 = queue_valid[2*p + 1] && queue_head[2*p + 1][33:32] == 2'b00;
+    assign token_both = queue_valid[2*p] && queue_valid[2*p + 1] && !hit0 && !hit1;
+    assign out_free = !bus_valid[p] || bus_ready[p];
+    assign offer = hit0 || hit1 || token_both;
+    assign emit = out_free && offer;
+    assign from_bank1 = hit1 && !(hit0 && !turn);
+    assign queue_pop[2*p] = emit && !from_bank1;
+    assign queue_pop[2*p + 1] = emit && (from_bank1 || token_both);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        turn <= 1'b0;
+        bus_valid[p] <= 1'b0;
+        bus_kind[2*p +: 2] <= 2'b00;
+        bus_data[32*p +: 32] <= 32'd0;
+      end else begin
+        if (emit && hit0 && hit1) begin
+          turn <= !turn;
+        end
+        if (out_free) begin
+          bus_valid[p] <= offer;
+          if (offer) begin
+            {bus_kind[2*p +: 2], bus_data[32*p +: 32]} <= from_bank1 ? queue_head[2*p + 1] : queue_head[2*p];
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,296 @@
+module ete_merge (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [127:0] res_data,
+  input  logic [7:0]   res_kind,
+  input  logic [3:0]   res_valid,
+  output logic [3:0]   res_ready,
+  input  logic         fifo_space,
+  input  logic         fifo_stopped,
+  output logic         write_valid,
+  output logic [31:0]  write_data,
+  input  logic         status_request,
+  input  logic [7:0]   framing_errors,
+  input  logic [7:0]   lost_words,
+  input  logic [3:0]   timeouts
+);
+
+  // two-word buffers take the result streams straight from the ports
+  logic [33:0] first [4];
+  logic [33:0] second [4];
+  logic [1:0]  count [4];
+  logic [3:0]  pop;
+  logic [3:0]  head_result;
+  logic [3:0]  head_bound;
+  logic [3:0]  head_status;
+  logic [3:0]  head_orphan;
+  logic [17:0] bound [4];
+  logic [3:0]  bound_valid;
+
+  for (genvar p = 0; p < 4; p++) begin : g_input
+    logic        arrived;
+    logic [1:0]  kept;
+    logic [1:0]  filled;
+    logic        write_slot;
+    logic        read_slot;
+    logic [33:0] slot [2];
+
+    assign arrived = res_valid[p] && res_ready[p];
+    assign kept = count[p] - 2'(pop[p]);
+    assign filled = kept + 2'(arrived);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        res_ready[p] <= 1'b0;
+        count[p] <= 2'd0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+      end else begin
+        res_ready[p] <= filled <= 2'd1;
+        count[p] <= filled;
+        if (arrived) begin
+          write_slot <= !write_slot;
+        end
+        if (pop[p]) begin
+          read_slot <= !read_slot;
+        end
+      end
+    end
+
+    // slots are read only below the count
+    for (genvar i = 0; i < 2; i++) begin : g_slot
+      logic        slot_clk;
+      logic [33:0] stored;
+
+      ete_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (arrived && write_slot == 1'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        stored <= {res_kind[2*p +: 2], res_data[32*p +: 32]};
+      end
+
+      assign slot[i] = stored;
+    end
+
+    assign first[p] = slot[read_slot];
+    assign second[p] = slot[!read_slot];
+
+    assign head_result[p] = count[p] == 2'd2 && first[p][33:32] == 2'b00 && second[p][33:32] == 2'b01;
+    assign head_bound[p] = count[p] != 2'd0 && first[p][33:32] == 2'b10;
+    assign head_status[p] = count[p] != 2'd0 && first[p][33:32] == 2'b11;
+    assign head_orphan[p] = (count[p] != 2'd0 && first[p][33:32] == 2'b01) ||
+                            (count[p] == 2'd2 && first[p][33:32] == 2'b00 && second[p][33:32] != 2'b01);
+
+    // the bound is read only once its flag is set, and only the flag needs the reset
+    logic        bound_clk;
+    logic [17:0] bound_time;
+
+    ete_clock_gate u_bound_gate (
+      .clk         (clk),
+      .enable      (head_bound[p]),
+      .test_enable (scan_en),
+      .gated_clk   (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+      bound_time <= first[p][17:0];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bound_valid[p] <= 1'b0;
+      end else if (head_bound[p]) begin
+        bound_valid[p] <= 1'b1;
+      end
+    end
+
+    assign bound[p] = bound_time;
+  end
+
+  // sort keys and pairwise order, two cycles behind the buffers
+  logic [17:0] key [4];
+  logic [3:0]  key_result;
+  logic [3:0]  precedes [4];
+  logic [3:0]  fresh_result;
+  logic [1:0]  recent [4];
+  logic        bounds_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        key[p] <= 18'd0;
+        precedes[p] <= 4'd0;
+        recent[p] <= 2'd0;
+      end
+      key_result <= 4'd0;
+      fresh_result <= 4'd0;
+      bounds_known <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        key[p] <= head_result[p] ? first[p][17:0] : bound[p];
+        recent[p] <= {recent[p][0], pop[p]};
+      end
+      key_result <= head_result;
+      fresh_result <= key_result;
+      bounds_known <= &bound_valid;
+      for (int p = 0; p < 4; p++) begin
+        for (int q = p + 1; q < 4; q++) begin
+          logic [17:0] difference;
+          difference = key[q] - key[p];
+          precedes[p][q] <= !difference[17];
+          precedes[q][p] <= difference[17] && difference != 18'h20000;
+        end
+        precedes[p][p] <= 1'b1;
+      end
+    end
+  end
+
+  // A record leaves once no other partition can still send an earlier one. A partition whose head
+  // has just changed waits two cycles until its key and order bits are rebuilt. The keys of the
+  // other partitions only ever lag behind their true values, so they can delay a record but never
+  // release one early.
+  logic [3:0] candidate;
+  logic [1:0] chosen;
+  logic       chosen_valid;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      candidate[p] = fresh_result[p] && bounds_known && recent[p] == 2'd0 && &precedes[p];
+    end
+    chosen_valid = candidate != 4'd0;
+    chosen = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (candidate[p]) begin
+        chosen = 2'(p);
+      end
+    end
+  end
+
+  // status words at a head
+  logic [1:0] status_source;
+  logic       status_valid;
+
+  always_comb begin
+    status_valid = head_status != 4'd0;
+    status_source = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (head_status[p]) begin
+        status_source = 2'(p);
+      end
+    end
+  end
+
+  // top counters
+  logic [15:0] counter [4];
+  logic        dropped;
+  logic [3:0]  increment [4];
+
+  function automatic logic [15:0] saturate(input logic [15:0] value, input logic [3:0] step);
+    logic [16:0] sum;
+    sum = {1'b0, value} + {13'd0, step};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  always_comb begin
+    increment[0] = {3'd0, dropped};
+    increment[1] = 4'(framing_errors[1:0]) + 4'(framing_errors[3:2]) + 4'(framing_errors[5:4]) +
+                   4'(framing_errors[7:6]);
+    increment[2] = 4'(lost_words[1:0]) + 4'(lost_words[3:2]) + 4'(lost_words[5:4]) + 4'(lost_words[7:6]);
+    increment[3] = 4'(timeouts[0]) + 4'(timeouts[1]) + 4'(timeouts[2]) + 4'(timeouts[3]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        counter[i] <= 16'd0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        counter[i] <= saturate(counter[i], increment[i]);
+      end
+    end
+  end
+
+  // output sequence
+  logic       second_pending;
+  logic       second_drop;
+  logic [1:0] second_source;
+  logic       top_active;
+  logic [1:0] top_index;
+  logic       go;
+  logic [3:0] record_pop;
+
+  assign go = fifo_space || fifo_stopped;
+
+  // one head is read for the record word of this cycle
+  logic [1:0]  source;
+  logic [2:0]  head_index;
+  logic [25:0] head_low;
+
+  always_comb begin
+    record_pop = 4'd0;
+    dropped = 1'b0;
+    source = status_source;
+    if (second_pending) begin
+      source = second_source;
+      record_pop[second_source] = 1'b1;
+    end else if (chosen_valid && go) begin
+      source = chosen;
+      record_pop[chosen] = 1'b1;
+      dropped = fifo_stopped;
+    end else if (status_valid && go) begin
+      record_pop[status_source] = 1'b1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      pop[p] = record_pop[p] || head_bound[p] ||
+               (head_orphan[p] && !(second_pending && second_source == 2'(p)));
+    end
+  end
+
+  assign head_index = first[source][30:28];
+  assign head_low = first[source][25:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_pending <= 1'b0;
+      second_drop <= 1'b0;
+      second_source <= 2'd0;
+      top_active <= 1'b0;
+      top_index <= 2'd0;
+      write_valid <= 1'b0;
+      write_data <= 32'd0;
+    end else begin
+      write_valid <= 1'b0;
+      if (status_request) begin
+        top_active <= 1'b1;
+      end
+      if (second_pending) begin
+        second_pending <= 1'b0;
+        write_valid <= !second_drop;
+        write_data <= {2'b00, head_low[20:14], 9'd0, head_low[13:0]};
+      end else if (chosen_valid && go) begin
+        second_pending <= 1'b1;
+        second_drop <= fifo_stopped;
+        second_source <= chosen;
+        write_valid <= !fifo_stopped;
+        write_data <= {2'b01, chosen, head_low[24], head_low[25], head_low[23:18], 4'd0, head_low[15:0]};
+      end else if (status_valid && go) begin
+        write_valid <= !fifo_stopped;
+        write_data <= {2'b10, 1'b0, status_source, head_index, 8'd0, head_low[15:0]};
+      end else if (top_active && go) begin
+        write_valid <= !fifo_stopped;
+        write_data <= {2'b10, 3'd4, 1'b0, top_index, 8'd0, counter[top_index]};
+        top_index <= top_index + 2'd1;
+        if (top_index == 2'd3) begin
+          top_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
