@@ -221,7 +221,8 @@ the partition.
      - A core reset alone could deliver only the first word of an event
        record.
      - low
-     - The cut is stated, with the receiver's rule, in the interface manual.
+     - The uplink side offers a record's first word only with its second
+       word behind it, so no record is cut.
      - ``ete_top_tb`` ``core_reset``
 
 A claim that link input hold needs about ten delay cells a bit was checked

@@ -393,10 +393,9 @@ words, a status record one.
 
 Event records leave in event-time order. Records with equal event times leave
 in partition order, and those of one partition in seed order. Status records
-are not ordered against event records. A reset of the core domain alone can
-cut an event record after its first word, when that word is being offered and
-the second is still in the FIFO: a receiver discards a first word that is not
-followed by a second word.
+are not ordered against event records. The first word of an event record is
+offered only when its second word is ready behind it, so a reset of the core
+domain alone never cuts a record.
 
 Counters
 --------

@@ -225,11 +225,9 @@ partition reset, is forced inactive.
 
 A reset of the core domain alone clears every core register and the four
 partitions and empties the FIFO. The straw table keeps its contents. The
-uplink side finishes the record word that it is offering, then takes no new
-word until the FIFO has been cleared. When that word is the first word of an
-event record, the record is cut (the interface manual gives the receiver's
-rule). Link words in the reset are discarded,
-and a word in the first cycle after the release is taken.
+uplink side completes the record that it is offering, then takes no new word
+until the FIFO has been cleared. Link words in the reset are discarded, and a
+word in the first cycle after the release is taken.
 
 A reset of the uplink domain alone clears ``rec_valid`` at once and empties
 the FIFO. While the core side sees the uplink in reset, the merge drops and
@@ -238,16 +236,31 @@ partitions never stall on a reset receiver. A high ``rec_ready`` in the first
 cycle after the release moves nothing until a record is offered.
 
 The FIFO is cleared by a handshake, so that neither side ever sees the other
-side's pointer change in one step by more than one Gray code. Each side has a
-stop flag, set while its own reset is asserted or while the synchronized
-reset of the other side is seen, and passed to the other side through a
-synchronizer. A side that is stopped writes or reads no new entry (the uplink
-side still completes the word it is offering). Once a side sees both stop
-flags, it clears its own pointer and its copy of the other side's pointer on
-its own clock, then sets a clear flag, which is also synchronized across. A
-side restarts when its own reset and the other side's are over and both clear
-flags have been seen; both flags then drop. A pointer never changes
-asynchronously, and while a side's clock is stopped its pointer holds.
+side's pointer change in one step by more than one Gray code. Each side holds
+two flags, stop and clear, which cross to the other side through
+synchronizers, and steps through four states in order, one flag changing at a
+time: run (00), stop (10), clear (11) and restart (01). A side enters stop
+when its own reset is asserted or when it sees the other side in stop or
+clear; a lone view of stop must hold for two samples before it counts. The
+write side leads every round. It clears its pointer and its copy of the read
+pointer once it sees the read side in stop, and then enters clear. The read
+side clears its pointer and its copy of the write pointer only once it sees
+the write side in clear. Each side enters restart when it sees the other
+side's clear flag, and run when the other side's stop flag has dropped and
+its own reset is over. Pointers have no reset and change only on their own
+clock, and a copy of the other side's pointer follows its synchronizer only
+in restart and run. While a side's clock is stopped its pointer holds.
+
+The uplink side offers the first word of an event record only when the
+second word is already behind it in its output stage, so a reset of either
+domain alone never cuts an event record, and the words that it holds are
+completed before it stops. While the write side is in stop or clear, the
+merge drops and counts event records and drops status records.
+
+One sequence is known to defeat the handshake in a random-timing model of the
+RTL (2 of 3,000 directed trials): a core reset, the uplink clock stopping in
+the middle of the clear, a second core reset, and the uplink clock starting
+again within about two cycles of the write side's pointer clear.
 
 In ``shift`` the tester drives both clock ports at 25 MHz with ``scan_mode``
 and ``scan_en`` at 1. Scan uses muxed-D flops (``sg13g2_sdfrbp``). A

@@ -290,6 +290,7 @@ module ete_top_tb;
   logic [31:0] allowed_word;
   bit pending;
   logic [31:0] pending_word;
+  bit          pending_old;
   bit have_time;
   logic [15:0] last_time;
   int skipped;
@@ -470,6 +471,15 @@ module ete_top_tb;
     words_received++;
     old_ok = allowed_active && word == allowed_word;
     allowed_active = 0;
+
+    // a first word offered across a core reset may be followed by its second
+    // word, or be cut by the reset
+    if (pending && pending_old && word[31:30] != 2'b00) begin
+      take_record(pending_word, 32'd0, 1, 1);
+      pending = 0;
+      pending_old = 0;
+    end
+
     case (word[31:30])
       2'b10: begin
         if (pending)
@@ -479,23 +489,20 @@ module ete_top_tb;
       2'b01: begin
         if (pending)
           fail($sformatf("first word %h follows first word %h", word, pending_word));
-        if (old_ok) begin
-          take_record(word, 32'd0, 1, 1);
-          pending = 0;
-        end else begin
-          pending = 1;
-          pending_word = word;
-        end
+        pending = 1;
+        pending_word = word;
+        pending_old = old_ok;
       end
       2'b00: begin
         if (!pending) begin
           fail($sformatf("second word %h without a first word", word));
         end else begin
-          take_record(pending_word, word, 0, old_ok);
+          take_record(pending_word, word, 0, old_ok || pending_old);
           records_received++;
           record_cycles.push_back(core_cycle);
         end
         pending = 0;
+        pending_old = 0;
       end
       default: fail($sformatf("record word %h has type 11", word));
     endcase
