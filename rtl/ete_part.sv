@@ -17,10 +17,23 @@ module ete_part #(
   output logic [3:0]  scan_out
 );
 
-  // shifting never resets a flop
+  // reset port register, so the reset tree starts from a flop and not from the
+  // port's outside delay; shifting never resets a flop
+  logic port_reset_n;
+  logic reset_q;
   logic reset_n;
 
-  assign reset_n = rst_n | scan_mode;
+  assign port_reset_n = rst_n | scan_mode;
+
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      reset_q <= 1'b0;
+    end else begin
+      reset_q <= 1'b1;
+    end
+  end
+
+  assign reset_n = reset_q | scan_mode;
 
   // chains are stitched in the layout
   assign scan_out = 4'd0;
