@@ -15,3 +15,8 @@ synthesize = $(SYNTH) --run-record $(BUILD)/$(1)/synth.run.json $(SYNTH_SCRIPT) 
 # equivalence of a netlist with the RTL, through the reference writer of synthesis and eqcheck
 # $(call prove,LEVEL,NETLIST,WORDS)
 prove = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(BUILD)/$(1)/synth_stages --out $(BUILD)/$(1)/eqcheck --restricted $(BUILD)/lib $(3)
+
+# netlist simulation in four states from X, with the kit's cell models and no timing; the
+# project's own checks fill in {files} and {top}
+SIM_THREADS ?= 4
+SIM_NETLIST = $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) -f {files} --top {top}
