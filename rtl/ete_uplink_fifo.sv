@@ -86,6 +86,7 @@ module ete_uplink_fifo (
   logic       read_side_stopped;
   logic       write_running;
   logic       write_clear;
+  logic       write_cleared;
   logic       write;
   logic [9:0] read_copy;
   logic [9:0] write_next;
@@ -105,8 +106,10 @@ module ete_uplink_fifo (
       read_state_last <= RUN;
       read_copy <= 10'd0;
       space <= 1'b0;
+      write_cleared <= 1'b0;
     end else begin
       read_state_last <= read_state_seen;
+      write_cleared <= write_clear;
       case (write_state)
         RUN: begin
           if (read_side_stopped) begin
@@ -114,7 +117,9 @@ module ete_uplink_fifo (
           end
         end
         STOP: begin
-          if (write_clear && write_binary == 10'd0 && read_copy == 10'd0) begin
+          // a clear cycle behind it leaves both pointers at zero; the flag stands in
+          // for comparing pointers that have no reset and are unknown at power-up
+          if (write_clear && write_cleared) begin
             write_state <= CLEAR;
           end
         end
@@ -157,6 +162,7 @@ module ete_uplink_fifo (
   logic        write_side_stopped;
   logic        read_running;
   logic        read_clear;
+  logic        read_cleared;
   logic        read;
   logic [9:0]  write_copy;
   logic        read_pending;
@@ -178,8 +184,10 @@ module ete_uplink_fifo (
       write_copy <= 10'd0;
       read_pending <= 1'b0;
       word_loaded <= 1'b0;
+      read_cleared <= 1'b0;
     end else begin
       write_state_last <= write_state_seen;
+      read_cleared <= read_clear;
       case (read_state)
         RUN: begin
           if (write_side_stopped) begin
@@ -187,7 +195,7 @@ module ete_uplink_fifo (
           end
         end
         STOP: begin
-          if (read_clear && read_binary == 10'd0 && write_copy == 10'd0) begin
+          if (read_clear && read_cleared) begin
             read_state <= CLEAR;
           end
         end
