@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 PART_FILES := $(call design_files,ete_part)
@@ -114,7 +115,7 @@ ci:
 	$(MAKE) check-plan
 
 # sign-off of every level, the partition first, since the top takes its views
-signoff: signoff-part signoff-top check-withdrawn
+signoff: signoff-part signoff-top checks
 
 signoff-part: final-part
 	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES)

@@ -1,0 +1,161 @@
+CHECKS = $(BUILD)/checks
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_LEVELS := ete_part ete_top
+CHECK_MODES := func shift
+CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
+
+CHECK_MODELS = $(addprefix $(CHECK_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+  $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x16_c2_bm_bist.v)
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+CHECK_PART_LEF = $(BUILD)/ete_part/ete_part.lef
+CHECK_LEF_WORDS = $(addprefix --lef ,$(CHECK_LEFS))
+
+OWN_CHECKS = scan-shift four-state flat-timing clock-tree channels hold-buffers utilization grid-em final-withdrawn
+
+.PHONY: checks checks-selftest $(addprefix check-,$(OWN_CHECKS))
+
+# every check in turn, each to its own report, and their result lines in the summary
+checks:
+	@mkdir -p $(CHECKS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check > $(CHECKS)/$$check.txt 2>&1 || failed="$$failed $$check"; \
+	done; \
+	{ \
+	  for check in $(OWN_CHECKS); do \
+	    grep -E '^[a-z_]+( [^:]*)?: (PASS|FAIL|ERROR)' $(CHECKS)/$$check.txt \
+	      || echo "$$check: ERROR, no result line in $(CHECKS)/$$check.txt"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; else echo "checks: PASS, $(words $(OWN_CHECKS)) checks"; fi; \
+	} > $(CHECKS)/summary.txt; \
+	cat $(CHECKS)/summary.txt; \
+	test -z "$$failed"
+
+# netlist simulations of each level, the top with the partitions' own netlist
+# $(call simulation_check,CHECK,LEVEL,NETLIST,WORK)
+simulation_check = $(PYTHON) scripts/check_$(1).py --level $(2) --netlist $(3) \
+  $$(test $(2) = ete_top && echo --part-netlist $(BUILD)/ete_part/final.v) $(addprefix --model ,$(CHECK_MODELS)) \
+  --simulator '$(SIM_NETLIST)' --work $(4) --timeout $(CHECK_TIMEOUT)
+
+check-scan-shift:
+	@worst=0; for level in $(CHECK_LEVELS); do \
+	  $(call simulation_check,scan_shift,$$level,$(BUILD)/$$level/final.v,$(CHECKS)/scan_shift/$$level); \
+	  status=$$?; test $$status -le $$worst || worst=$$status; \
+	done; exit $$worst
+
+check-four-state:
+	@worst=0; for level in $(CHECK_LEVELS); do \
+	  $(call simulation_check,four_state,$$level,$(BUILD)/$$level/final.v,$(CHECKS)/four_state/$$level); \
+	  status=$$?; test $$status -le $$worst || worst=$$status; \
+	done; exit $$worst
+
+# one timing session of the flat hierarchy, of which only the result line is shown
+# $(call timing_session,CHECK,LOG,ENVIRONMENT)
+timing_session = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$(BUILD)/lib CHECK_THREADS=$(CHECK_THREADS) \
+  $(3) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/check_$(1).tcl > $(2) 2>&1; status=$$?; \
+  grep -E '^$(1) [^:]*: (PASS|FAIL|ERROR)' $(2) || { echo "$(1): ERROR, no result in $(2) (exit $$status)"; status=2; }; \
+  test $$status -le 1 || status=2
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@worst=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  $(call timing_session,flat_timing,$(CHECKS)/flat_timing/$$mode.$$corner.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_SDC=constraints/ete_top_$$mode.sdc CHECK_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.rpt); \
+	  test $$status -le $$worst || worst=$$status; \
+	done; done; exit $$worst
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)/clock_tree
+	@worst=0; for corner in $(CHECK_CORNERS); do \
+	  $(call timing_session,clock_tree,$(CHECKS)/clock_tree/$$corner.log,CHECK_CORNER=$$corner \
+	    CHECK_SDC=constraints/ete_top_func.sdc); \
+	  test $$status -le $$worst || worst=$$status; \
+	done; exit $$worst
+
+check-channels:
+	@$(PYTHON) scripts/check_channels.py --def $(BUILD)/ete_top/final.def --lef $(CHECK_PART_LEF)
+
+check-hold-buffers:
+	@worst=0; for level in $(CHECK_LEVELS); do \
+	  $(PYTHON) scripts/check_hold_buffers.py --level $$level --def $(BUILD)/$$level/final.def $(CHECK_LEF_WORDS) \
+	    $$(test $$level = ete_top && echo --lef $(CHECK_PART_LEF)); \
+	  status=$$?; test $$status -le $$worst || worst=$$status; \
+	done; exit $$worst
+
+check-utilization:
+	@worst=0; for level in $(CHECK_LEVELS); do \
+	  $(PYTHON) scripts/check_utilization.py --level $$level --def $(BUILD)/$$level/final.def $(CHECK_LEF_WORDS) \
+	    $$(test $$level = ete_top && echo --lef $(CHECK_PART_LEF)); \
+	  status=$$?; test $$status -le $$worst || worst=$$status; \
+	done; exit $$worst
+
+# the currents that sign-off's drop analysis leaves for each supply net
+check-grid-em:
+	@worst=0; for level in $(CHECK_LEVELS); do \
+	  $(PYTHON) scripts/check_grid_em.py --level $$level --def $(BUILD)/$$level/final.def $(CHECK_LEF_WORDS) \
+	    $$(test $$level = ete_top && echo --lef $(CHECK_PART_LEF)) \
+	    --current VDD=$(BUILD)/signoff/$$level/ir/VDD.current.csv --current VSS=$(BUILD)/signoff/$$level/ir/VSS.current.csv \
+	    --newer-than $(BUILD)/$$level/final.def; \
+	  status=$$?; test $$status -le $$worst || worst=$$status; \
+	done; exit $$worst
+
+check-final-withdrawn:
+	@$(LAYOUT_PYTHON) scripts/check_withdrawn.py $(FINAL_VIEWS) $(BUILD)/ete_part/final.v $(BUILD)/ete_top/final.v; \
+	status=$$?; \
+	case $$status in \
+	  0) echo "withdrawn: PASS, no withdrawn cell in the final netlists, DEFs and GDS of both levels";; \
+	  1) echo "withdrawn: FAIL, withdrawn cells in a final view";; \
+	  *) echo "withdrawn: ERROR, a final view could not be read";; \
+	esac; \
+	exit $$status
+
+# every check once on a bad input, which must fail with the given status and message
+SELFTEST = $(CHECKS)/selftest
+
+# $(call expect_failure,STATUS,PATTERN,REPORT,COMMAND)
+expect_failure = ( $(4) ) > $(3) 2>&1; status=$$?; cat $(3); \
+  test $$status -eq $(1) || { echo "selftest: $(3): expected exit $(1), got $$status"; exit 1; }; \
+  grep -qE '$(2)' $(3) || { echo "selftest: $(3): no line matches '$(2)'"; exit 1; }
+
+checks-selftest:
+	@mkdir -p $(SELFTEST)
+# small partitions of four chains, intact and with a cut link, a swapped flop input or a flop left out
+	@$(PYTHON) tests/cases/owncheck_scan_cases.py $(SELFTEST)/scan
+	@$(call simulation_check,scan_shift,ete_part,$(SELFTEST)/scan/owncheck_scan_good.v,$(SELFTEST)/scan/good) \
+	  > $(SELFTEST)/scan_good.txt 2>&1 || { cat $(SELFTEST)/scan_good.txt; echo "selftest: the intact chains fail"; exit 1; }
+	@$(call expect_failure,1,FAIL chain 2,$(SELFTEST)/scan_cut.txt,\
+	  $(call simulation_check,scan_shift,ete_part,$(SELFTEST)/scan/owncheck_scan_cut.v,$(SELFTEST)/scan/cut))
+	@$(call expect_failure,1,FAIL chain 1,$(SELFTEST)/scan_swap.txt,\
+	  $(call simulation_check,scan_shift,ete_part,$(SELFTEST)/scan/owncheck_scan_swap.v,$(SELFTEST)/scan/swap))
+	@$(call expect_failure,1,the chains hold 11 flops,$(SELFTEST)/scan_bypass.txt,\
+	  $(call simulation_check,scan_shift,ete_part,$(SELFTEST)/scan/owncheck_scan_bypass.v,$(SELFTEST)/scan/bypass))
+# the final partition netlist with the reset of one control flop tied off
+	@$(PYTHON) tests/cases/owncheck_reset_tieoff.py $(BUILD)/ete_part/final.v $(SELFTEST)/four_state_bad.v u_order.bound_valid
+	@$(call expect_failure,1,FAIL u_order.bound_valid.*unknown in reset,$(SELFTEST)/four_state.txt,\
+	  $(call simulation_check,four_state,ete_part,$(SELFTEST)/four_state_bad.v,$(SELFTEST)/four_state))
+	@$(call expect_failure,1,flat_timing func slow_1p08V_125C: FAIL. setup -,$(SELFTEST)/flat_timing.txt,\
+	  $(call timing_session,flat_timing,$(SELFTEST)/flat_timing.log,CHECK_MODE=func CHECK_CORNER=slow_1p08V_125C \
+	    CHECK_SDC=tests/cases/owncheck_flat_timing_cut.sdc CHECK_REPORT=$(SELFTEST)/flat_timing.rpt); exit $$status)
+	@$(call expect_failure,1,insertion [0-9.]+ ns over 1.00,$(SELFTEST)/clock_tree.txt,\
+	  $(call timing_session,clock_tree,$(SELFTEST)/clock_tree.log,CHECK_CORNER=fast_1p32V_m40C \
+	    CHECK_SDC=constraints/ete_top_func.sdc CHECK_LIMITS=tests/cases/owncheck_clock_tree_limits.tcl); exit $$status)
+	@$(call expect_failure,1,64.80 um against at most 40,$(SELFTEST)/channels.txt,\
+	  $(PYTHON) scripts/check_channels.py --def tests/cases/owncheck_channels_moved.def --lef tests/cases/owncheck_channels_block.lef)
+	@$(call expect_failure,1,hold_buffers ete_part: FAIL,$(SELFTEST)/hold_buffers.txt,\
+	  $(PYTHON) scripts/check_hold_buffers.py --level ete_part --def tests/cases/owncheck_hold_buffers.def $(CHECK_LEF_WORDS))
+# the hold buffer case has no rows, so utilization has no placement area
+	@$(call expect_failure,2,has no rows,$(SELFTEST)/utilization.txt,\
+	  $(PYTHON) scripts/check_utilization.py --level ete_part --def tests/cases/owncheck_hold_buffers.def $(CHECK_LEF_WORDS))
+	@$(call expect_failure,2,ERROR,$(SELFTEST)/utilization_missing.txt,\
+	  $(PYTHON) scripts/check_utilization.py --level ete_part --def $(SELFTEST)/missing.def $(CHECK_LEF_WORDS))
+	@$(call expect_failure,1,2 segments or vias over their limit,$(SELFTEST)/grid_em.txt,\
+	  $(PYTHON) scripts/check_grid_em.py --level ete_part --def tests/cases/owncheck_grid_em.def $(CHECK_LEF_WORDS) \
+	    --current VDD=tests/cases/owncheck_grid_em.current.csv)
+	@$(MAKE) --no-print-directory check-withdrawn-selftest
+	@echo "checks-selftest: every check failed on its bad input, as it must"
