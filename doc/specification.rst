@@ -266,3 +266,73 @@ In ``shift`` the tester drives both clock ports at 25 MHz with ``scan_mode``
 and ``scan_en`` at 1. Scan uses muxed-D flops (``sg13g2_sdfrbp``). A
 partition has four chains. The top has its own core chain and uplink chain,
 and no chain mixes the two clocks.
+
+Sizes and budgets
+-----------------
+
+The figures below are derived from the first synthesis at ``LANES`` = 7
+(``runs/first_synthesis.rst``) and the floorplan that the flow draws from
+it. The outline solver in ``flow/outline.py`` computes both levels together,
+because the die ratio ties the partitions' shape to the band's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - partition cells
+     - 31,366
+     - synthesis; 8,269 flops, 623,517 um2 of cells, 120,026 um2 more once
+       every flop is a scan flop
+   * - partition SRAMs
+     - 301,300 um2
+     - two 512x32 two-port macros of 685.49 x 219.77 um
+   * - partition core
+     - 1,649.8 x 1,224.7 um
+     - (743,543 + 301,300) um2 at 52%, width set by the two SRAMs side by
+       side on the north edge, 51.7% drawn
+   * - partition outline
+     - 1,659.36 x 1,232.28 um
+     - core plus the row and site margins
+   * - top cells
+     - 12,585
+     - synthesis, partitions as black boxes
+   * - band
+     - 3,428.6 x 321.3 um of core
+     - the top's cells and its three SRAMs (241,269 um2) at 52%, over the
+       full die width
+   * - channels and margins
+     - 39.84 um vertical, 37.80 um horizontal
+     - 40 um rounded down to the site (0.48 um) and row (3.78 um) grids
+   * - die
+     - 3,438.24 x 2,865.24 um (1.2000:1)
+     - 3 x 39.84 + 2 x 1,659.36 wide; band, two partitions, channel and
+       north margin tall
+   * - full window
+     - 312 cycles at 32 hits and 60 pairs
+     - ``2 x (4 + 16 x 9 + 7) + 2``, with ``C = max(ceil(60 / 7),
+       ceil(32 / 4)) = 9``
+   * - throughput
+     - 1.47 M windows/s for the sector
+     - ``4 x 115 MHz / 312``, against the 1.2 M required
+   * - log span
+     - 29 us nominal, 16 us at full windows
+     - 512 rows a bank; a partition takes 18 of 64 tubes (35 M hits/s at
+       125 M hits/s a sector), half of them a bank; full windows bring 32 hits
+       in 500 ns
+   * - age limit
+     - 30,000 ticks (15 us)
+     - inside the log span at full windows, and far inside the 18-bit
+       wrap-safe range (65 us)
+   * - static IR drop
+     - 1.0% in a partition, 2.0% at the top
+     - the 3% budget shared between the levels, since their drops add
+   * - core clock insertion
+     - estimate 1.5 ns to a partition pin and 1.5 ns inside it
+     - against the 6.0 ns cap from the pad
+   * - partition port budgets
+     - inputs 60% of the period outside, outputs 50%
+     - every partition port is registered on both sides, so a wire across a
+       channel has most of a cycle; the figures are the starting budgets and
+       are checked against the placed top
