@@ -45,7 +45,9 @@
       "+test=p_backpressure",
       "+test=p_wrap",
       "+test=p_status",
-      "+test=p_reset"
+      "+test=p_reset",
+      "+test=p_mark",
+      "+test=p_backlog"
     ]
   },
   "spec": "doc/specification.rst",

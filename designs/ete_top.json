@@ -71,7 +71,8 @@
       "+test=workload",
       "+test=silent_link",
       "+test=cluster",
-      "+test=old_result"
+      "+test=old_result",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",

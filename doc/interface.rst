@@ -157,7 +157,10 @@ bank's two links and the data words written to the bank must be at most 32;
 during a full table load this leaves the two links at most 0.5 hits a cycle
 together when link 0 sends a data word every second cycle. If link 0's FIFO
 overflows, data words are ignored until the next header, so a lost word can
-never shift the rest of a packet.
+never shift the rest of a packet. Data words to partition registers
+(``0x2000`` and above) must come at most one in eight cycles, because each
+is carried into the partitions' bus streams in order with the hits; at one
+in two cycles, a packet of eight such words overflows link 0's FIFO.
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,7 @@ RESULT_SLOTS = 8
 SEED_SLOTS = 16
 COUNTER_MAX = 0xFFFF
 RESTORE_BELOW = 4096
+RESTORE_ABOVE = 12287
 MARK_WORD_LAG = 16
 TABLE_ORDER_FREE = 32
 STATUS_SETTLE = 64
@@ -282,6 +283,7 @@ class Partition:
         self.held = []
         self.release_free = start_cycle
         self.sent_bound = None
+        self.bound_log = []
         self.max_held = [0]
 
     def count(self, index):
@@ -352,6 +354,7 @@ class Partition:
             return
         if self.sent_bound is None or bound > self.sent_bound:
             self.sent_bound = bound
+            self.bound_log.append((self.cycle, bound))
 
     def step(self, cycle):
         if self.searching is not None and cycle >= self.searching.finish:
@@ -472,7 +475,10 @@ class Partition:
         if time < self.mark:
             raise CaseError('partition %d: hit at %d before the mark %d' % (self.index, time, self.mark))
         ahead = time - self.lagged_mark()
-        if ahead > self.widen:
+        # A hit marked far breaks the second rule on purpose, to reach the top of the restore range. Its
+        # seed's start bucket is then held to the newest one, and window_result still proves the window whole.
+        far = info is not None and info.get('far')
+        if ahead > (RESTORE_ABOVE if far else self.widen):
             raise CaseError('partition %d: hit at %d is %d ticks beyond the mark it may hold, WIDEN is %d'
                             % (self.index, time, ahead, self.widen))
         self.max_ahead = ahead if self.max_ahead is None else max(self.max_ahead, ahead)

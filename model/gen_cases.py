@@ -36,6 +36,10 @@ PART_LIMIT = 12
 # the overflow case assumes a link FIFO of at most this many words
 LINK_FIFO_MAX = 64
 
+# The interface gives no rate for partition register data words, and eight of them at one every two
+# cycles overflow link 0's FIFO, so packets of them go at one every eight cycles.
+PACED_GAP = 8
+
 
 def sector_straw(layer, tube):
     return (layer << 6) | tube
@@ -280,6 +284,8 @@ class LinkPlan:
         if not entry.data:
             return True
         if entry.mode == 'slow' and cycle - self.last_data_cycle < 2:
+            return False
+        if entry.mode == 'paced' and cycle - self.last_data_cycle < PACED_GAP:
             return False
         if entry.mode != 'burst' and self.config_address <= 0x3FF:
             return self.load_ok(self.bank_load[self.config_address >> 9], cycle, BANK_WINDOW, BANK_LIMIT)
@@ -1571,10 +1577,39 @@ def top_silent_link(out):
     plan.silence([0, 1, 2, 3])
     plan.run(all_cycles)
     plan.speak([0, 1, 2, 3])
+    settle(plan, 2000, 300)
+
+    # Links 0, 1 and 3 fall silent while link 2 alone carries the mark. Seeds whose windows end in that
+    # time are loaded young, and a short AGE_LIMIT would drop them if the mark stood still instead.
+    plan.write(0x2F24, [3000])
+    plan.drain()
+    plan.run(20)
+    event = int(plan.now + 300)
+    alone = [partition_track(rng, 'a%d' % p, event, p, margin=1, clean=True, first_radius=rng.randint(40, 140))
+             for p in range(4)]
+    plan.add_hits([hit for hit in tracks_to_hits(alone) if hit.layer // 4 == 2 or hit.time <= event + 300], table)
+    plan.run_until_time(event + 420)
+    while plan.pending[0] or plan.pending[1] or plan.pending[3] or any(due is not None for due in plan.tail_due):
+        plan.step()
+    if plan.mark >= min(track.hits[0].time for track in alone) + model.HALF_WINDOW:
+        raise model.CaseError('%s: the windows end before links 0, 1 and 3 fall silent' % name)
+    plan.silence([0, 1, 3])
+    plan.run(400)
+    plan.speak([0, 1, 3])
+    settle(plan, 2000, 300)
+    plan.write(0x2F24, [30000])
+    plan.drain()
+    plan.run(20)
     finish_case(plan)
     tops, seeds = build_top(out, name, plan, tracks)
-    if tops[0].counters[3] != 5:
-        raise model.CaseError('%s: %d link timeouts, the case needs 5' % (name, tops[0].counters[3]))
+    if tops[0].counters[3] != 8:
+        raise model.CaseError('%s: %d link timeouts, the case needs 8' % (name, tops[0].counters[3]))
+    young = [seed.load_age for top in tops for part in top.parts for seed in part.seeds if seed.tag in
+             ['a%d' % p for p in range(4)]]
+    if len(young) != 8 or max(young) >= 1500:
+        raise model.CaseError('%s: the seeds closed by link 2 alone are loaded at ages %s' % (name, young))
+    print('%-14s      seeds closed while link 2 alone carries the mark are loaded at ages %d to %d'
+          % (name, min(young), max(young)))
     if sum(part.counters[index] for part in tops[0].parts for index in (1, 2, 3, 4)):
         raise model.CaseError('%s: a seed was dropped' % name)
     after = sum(1 for seed in seeds if seed.time > all_end)
@@ -1675,6 +1710,129 @@ def top_old_result(out):
         raise model.CaseError('%s: the results are not far enough apart' % name)
 
 
+def unit_window(name, event):
+    # One pair pins the event time, with radii summing to the separation of 202 there only. Seven pairs
+    # have radii 203 and 2, whose difference lies one tick inside the separation.
+    hits = [lone_hit(2, 56, event + 222, name), lone_hit(3, 56, event + 182, name + 'p')]
+    for layer, tube in ((0, 50), (0, 54), (0, 58), (0, 62), (2, 49), (2, 52), (2, 60)):
+        hits.append(lone_hit(layer, tube, event + 4, '%s%d' % (name, tube)))
+        hits.append(lone_hit(layer + 1, tube, event + 406, '%s%du' % (name, tube)))
+    return hits
+
+
+def slot_window(name, base):
+    # twenty-three layer 0 hits ahead of the seed fill bank 0, and each has a layer 1 neighbour after it
+    hits = [lone_hit(2, 55, base, name)]
+    for index in range(23):
+        hits.append(lone_hit(0, 49 + index % 12, base - 450 + 15 * index, '%s%d' % (name, index)))
+    for index, tube in enumerate((49, 51, 53, 55, 57, 59, 50, 58)):
+        hits.append(lone_hit(1, tube, base - 300 + 30 * index, '%sn%d' % (name, index)))
+    return hits
+
+
+def top_config(out):
+    name = 'config'
+    rng, table, plan = new_top_case(0x5EED000C)
+
+    # While no seed is pending: segment 0 of every PWL table, and partition 3 with narrower wires,
+    # seeds on layer 2 and an even highest seed tube. Partitions 0 and 1 get an odd lowest and an even
+    # highest seed tube.
+    plan.write(0x2F00, [(20 << 8) | 0], 'paced')
+    plan.write(0x2310, [202] * 15, 'paced')
+    plan.write(0x2320, [48, 60, 0x0004], 'paced')
+    plan.write(0x2020, [1], 'paced')
+    plan.write(0x2121, [30], 'paced')
+    plan.drain()
+    plan.run(40)
+
+    start = plan.now + 400
+    tracks = [partition_track(rng, 'g%d' % index, int(start + 1300 * index), index % 2, margin=2, clean=True)
+              for index in range(4)]
+    tracks += [pattern_track('edge0', int(start + 300), 0, [200, 250, 300]),
+               pattern_track('edge1', int(start + 1600), 31, [200, 250, 300])]
+    time = start + 1300 * 4
+    pwl_tracks = []
+    for index, drifts in enumerate(([16, 480] * 8, [480, 16] * 8, [8, 24, 490, 6] * 4)):
+        pwl_tracks.append(pattern_track('z%d' % index, int(time), 34 + 4 * index, drifts))
+        time += 1300
+    unit_event = int(time + 200)
+    slot_base = int(time + 1800)
+    high = [pattern_track('h61', int(time + 3300), 61, [100, 150, 250, 300]),
+            pattern_track('h60', int(time + 4600), 60, [100, 150, 250, 300])]
+    hits = tracks_to_hits(tracks + pwl_tracks + high) + unit_window('unit', unit_event) + slot_window('slot', slot_base)
+    plan.add_hits(hits, table)
+    settle(plan, 2000, 300)
+
+    # Exact age at the load: the link times stand still on both sides of one jump, so the mark moves
+    # once, from below the window end to a known value. The first seed is then exactly AGE_LIMIT old.
+    seed_time = int(plan.now + 400)
+    aged = [short_track(rng, 'age0', seed_time - 150, 8, 150), short_track(rng, 'age1', seed_time - 149, 12, 150)]
+    plan.add_hits(tracks_to_hits(aged), table)
+    plan.run_until_time(seed_time + 560)
+    plan.drain()
+    plan.hold()
+    plan.run(2 * MAX_GAP)
+    if plan.mark >= seed_time + model.HALF_WINDOW - 10:
+        raise model.CaseError('%s: the mark %d has passed the window end of seed %d' % (name, plan.mark, seed_time))
+    # SKEW is written with its reset value right before the limit, so the mark at the load rests on
+    # the register as written
+    jump = 4000
+    limit = int(math.floor(plan.now + jump)) - max(plan.skews) - model.DEFAULT_SKEW - seed_time
+    plan.write(0x1000, [model.DEFAULT_SKEW])
+    plan.write(0x2024, [limit])
+    plan.drain()
+    plan.run(30)
+    plan.jump(jump)
+    plan.run(120)
+    plan.resume()
+    settle(plan, 1500, 300)
+    plan.write(0x2024, [30000])
+    plan.drain()
+    plan.run(20)
+
+    later = [partition_track(rng, 'l%d' % index, int(plan.now + 400 + 1300 * index), index, margin=2, clean=True)
+             for index in range(3)]
+    plan.add_hits(tracks_to_hits(later), table)
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan)
+
+    found = {}
+    for seed in seeds:
+        found.setdefault(seed.tag, []).append(seed)
+    if 'h61' in found or 'h60' not in found:
+        raise model.CaseError('%s: the highest seed tube of partition 3 is not at 60' % name)
+    if 'edge0' in found or 'edge1' in found:
+        raise model.CaseError('%s: a hit outside the seed tubes of partitions 0 and 1 opened a window' % name)
+    for seed in found['unit']:
+        pwl, geom = seed.config
+        window = seed.result.window
+        pairs = model.build_pairs(window)
+        if seed.result.event != unit_event or len(pairs) != 8 or window[pairs[0][1]].tube != 56:
+            raise model.CaseError('%s: the pinning pair does not decide the event time %d' % (name, seed.result.event))
+        for i, j, lower in pairs[1:]:
+            radii = [model.radius(pwl, window[k].time - unit_event) for k in (i, j)]
+            if blunt_inner_residual(radii[0], radii[1], geom[lower]) == model.residual(radii[0], radii[1], geom[lower]):
+                raise model.CaseError('%s: pair %d, %d does not depend on bit 1 of the separation' % (name, i, j))
+    for seed in found['slot']:
+        window = seed.result.window
+        pairs = model.build_pairs(window)
+        if len(window) < 30 or window[22].layer != 0 or not any(i == 22 for i, j, lower in pairs):
+            raise model.CaseError('%s: slot 22 of the filled window has no later neighbour' % name)
+    for track in pwl_tracks:
+        for seed in found[track.name]:
+            pwl, geom = seed.config
+            reset_pwl = list(pwl)
+            reset_pwl[0] = model.default_pwl()[0]
+            if window_score(seed.result, seed.result.event, reset_pwl, geom) == seed.result.score:
+                raise model.CaseError('%s: window %s does not depend on PWL[0]' % (name, track.name))
+    for top in tops:
+        fates = {seed.tag: (seed.fate, seed.load_age) for seed in top.parts[0].seeds if seed.tag in ('age0', 'age1')}
+        if fates != {'age0': ('age', limit), 'age1': (None, limit - 1)}:
+            raise model.CaseError('%s: seeds at the age limit end as %s under %s timing'
+                                  % (name, fates, top.timing.name))
+    print('%-14s      AGE_LIMIT %d: one seed exactly that old is dropped, one a tick younger is kept' % (name, limit))
+
+
 # partition level
 
 class BusPlan:
@@ -1712,14 +1870,22 @@ class BusPlan:
     def config(self, address, value, wait=0):
         self.offer(model.KIND_CONFIG, (address << 24) | (value & 0xFFFF), wait)
 
-    def hit(self, hit, wait=0):
-        if hit.time > self.mark + self.span - RULE_MARGIN or self.since_mark >= 12:
+    # keep_mark sends the hit under the mark as it stands, repeating it as the bus needs, and far lets
+    # the hit lie beyond the second rule
+    def hit(self, hit, wait=0, keep_mark=False, far=False):
+        if keep_mark:
+            if self.since_mark >= 12:
+                self.set_mark(self.mark)
+        elif hit.time > self.mark + self.span - RULE_MARGIN or self.since_mark >= 12:
             self.set_mark(max(self.mark, hit.time - 100))
         if hit.time < self.mark:
             raise model.CaseError('bus hit at %d before mark %d' % (hit.time, self.mark))
         data = (hit.layer << 28) | (hit.tube << 22) | (hit.tot << 14) | (hit.time & model.MASK14)
+        info = {'time': hit.time, 'link': 0, 'tag': hit.tag}
+        if far:
+            info['far'] = True
         # the bus is one stream, so its order is never in doubt
-        self.offer(model.KIND_HIT, data, wait, {'time': hit.time, 'link': 0, 'tag': hit.tag})
+        self.offer(model.KIND_HIT, data, wait, info)
         self.since_mark += 1
 
     def advance(self, time, step=150, wait=3):
@@ -1906,12 +2072,50 @@ def part_caps(out):
     base += 3000
     twins = twin_tracks(rng, 'full', base, 2, margin=1)
     hits += tracks_to_hits(twins)
+    boundaries = list(range(24, 31))
+    for boundary in boundaries:
+        base += 3000
+        hits += bank_boundary_window('k%d' % boundary, base, boundary)
     bus_traffic(plan, hits)
     drain_bus(plan)
     plan.status()
     plan.idle(50)
     runs, seeds = build_partition(out, name, plan)
     expect_counters(name, runs[0][-1], {5: 3, 6: 2})
+    for boundary in boundaries:
+        check_bank_boundary(name, seeds, 'k%d' % boundary, boundary)
+    print('%-14s      full windows with bank 0 ending at slots %d to %d, bank 1 hits beside the last one'
+          % (name, boundaries[0], boundaries[-1]))
+
+
+# Thirty-two hits with bank 0 ending at slot `boundary` on layer 2, and bank 1 hits on layers 1 and 3
+# after it: beside its tube, on its tube and far from it.
+BOUNDARY_ODD = ((3, 29), (1, 36), (1, 29), (3, 33), (3, 30), (1, 31), (3, 28))
+
+
+def bank_boundary_window(tag, base, boundary):
+    hits = [lone_hit(0, 10, base, tag)]
+    for index in range(boundary - 1):
+        hits.append(lone_hit(6 + 2 * (index % 5), 40 + index % 20, base - 450 + 15 * index, '%sf%d' % (tag, index)))
+    hits.append(lone_hit(2, 30, base + 300, tag + 'last'))
+    for index in range(31 - boundary):
+        layer, tube = BOUNDARY_ODD[index]
+        hits.append(lone_hit(layer, tube, base - 200 + 40 * index, '%so%d' % (tag, index)))
+    return hits
+
+
+def check_bank_boundary(name, seeds, tag, boundary):
+    found = [seed for seed in seeds if seed.tag == tag]
+    if len(found) != 1:
+        raise model.CaseError('%s: window %s not found' % (name, tag))
+    window = found[0].result.window
+    if len(window) != model.HIT_CAP or found[0].result.hit_cap or found[0].result.pair_cap:
+        raise model.CaseError('%s: window %s holds %d hits' % (name, tag, len(window)))
+    if window[boundary].row.tag != tag + 'last' or any(hit.layer % 2 == 0 for hit in window[boundary + 1:]):
+        raise model.CaseError('%s: window %s does not end bank 0 at slot %d' % (name, tag, boundary))
+    pairs = model.build_pairs(window)
+    if boundary < model.HIT_CAP - 2 and not any(i == boundary for i, j, lower in pairs):
+        raise model.CaseError('%s: window %s pairs no later hit with slot %d' % (name, tag, boundary))
 
 
 def part_drops(out):
@@ -2037,9 +2241,67 @@ def part_config(out):
     third += [partition_track(rng, 'e%d' % index, int(start + 1500 * index), 3, margin=1) for index in range(2)]
     bus_traffic(plan, tracks_to_hits(third))
     drain_bus(plan)
+
+    # the last segment climbs past 255, so radii from drift 483 up saturate
+    plan.config(15, (255 << 8) | 240)
+    plan.idle(40)
+    patterns = ([495, 10] * 8, [10, 495] * 8, [492, 8] * 8, [486, 14, 497, 3] * 4)
+    fourth = [pattern_track('s%d' % index, int(plan.mark + 700 + 1500 * index), 12 + 6 * index, drifts)
+              for index, drifts in enumerate(patterns)]
+    bus_traffic(plan, tracks_to_hits(fourth))
+    drain_bus(plan)
     plan.status()
     plan.idle(50)
-    build_partition(out, name, plan, first + second + third)
+    runs, seeds = build_partition(out, name, plan, first + second + third)
+
+    # each of these windows scores differently at its event time if the saturation or PWL[15] is wrong
+    low_saturation = lambda pwl, drift: saturated_radius(pwl, drift, 191)
+    for seed in seeds:
+        if seed.tag not in [track.name for track in fourth]:
+            continue
+        pwl, geom = seed.config
+        reset_pwl = list(pwl)
+        reset_pwl[15] = model.default_pwl()[15]
+        score = window_score(seed.result, seed.result.event, pwl, geom)
+        if score != seed.result.score:
+            raise model.CaseError('%s: window %s rescores as %d' % (name, seed.tag, score))
+        if window_score(seed.result, seed.result.event, pwl, geom, low_saturation) == score:
+            raise model.CaseError('%s: window %s does not depend on the radius saturation' % (name, seed.tag))
+        if window_score(seed.result, seed.result.event, reset_pwl, geom) == score:
+            raise model.CaseError('%s: window %s does not depend on PWL[15]' % (name, seed.tag))
+    print('%-14s      windows on the saturating last segment: %d'
+          % (name, sum(1 for seed in seeds if seed.tag in [track.name for track in fourth])))
+
+
+def saturated_radius(pwl, drift, limit):
+    segment = pwl[drift >> 5]
+    value = (segment & 0xFF) + (((segment >> 8) * (drift & 31)) >> 5)
+    return limit if value > 255 else value
+
+
+def window_score(result, candidate, pwl, geom, radius=model.radius, residual=model.residual):
+    radii = []
+    for hit in result.window:
+        drift = hit.time - candidate
+        radii.append(radius(pwl, drift) if 0 <= drift <= model.HALF_WINDOW else None)
+    total = 0
+    for i, j, lower in model.build_pairs(result.window)[:model.PAIR_CAP]:
+        if radii[i] is None or radii[j] is None:
+            total += 255
+        else:
+            total += residual(radii[i], radii[j], geom[lower])
+    return total
+
+
+# the inner tangent's distance taken with a compare that reads the separation without its bit 1
+def blunt_inner_residual(radius_i, radius_j, separation):
+    outer = abs(radius_i + radius_j - separation)
+    difference = abs(radius_i - radius_j)
+    if difference >= separation & ~2:
+        inner = (difference - separation) & 0xFF
+    else:
+        inner = separation - difference
+    return min(255, outer if outer < inner else inner)
 
 
 def part_backpressure(out):
@@ -2182,6 +2444,126 @@ def part_reset(out):
 
 
 
+def send_window(plan, hits):
+    hits = sorted(hits, key=lambda hit: hit.time)
+    plan.set_mark(max(plan.mark, hits[0].time))
+    for hit in hits:
+        plan.hit(hit, keep_mark=True)
+
+
+def part_mark(out):
+    name = 'p_mark'
+    rng = random.Random(0x5EED100A)
+    plan = BusPlan(rng, 170000)
+    before, start = isolated_tracks(rng, 170400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(before))
+    drain_bus(plan)
+
+    # Two windows 8,200 to 12,287 ticks ahead of the one mark word before them, at both ends of the
+    # part of the restore range that lies beyond 8,191 ticks. Their start buckets lie ahead of the table.
+    mark = plan.mark
+    near = partition_track(rng, 'far0', mark + 8300, 1, margin=1, clean=True)
+    upper = pattern_track('far1', mark + 11787, 40, [0] + [250] * 14 + [500])
+    far = tracks_to_hits([near, upper])
+    for hit in sorted(far, key=lambda hit: hit.time):
+        if not 8192 <= hit.time - mark <= model.RESTORE_ABOVE:
+            raise model.CaseError('%s: hit at %d is %d ticks ahead of the mark' % (name, hit.time, hit.time - mark))
+        plan.hit(hit, keep_mark=True, far=True)
+    plan.idle(20)
+    plan.advance(mark + 12900)
+    drain_bus(plan)
+
+    # Seed B arrives after seed A with a time 960 ticks earlier, and its result lies 80 ticks above
+    # the bound that A holds while the mark is between A's time and A's window end.
+    origin = plan.mark + 2000
+    seed_b = origin + 20
+    seed_a = origin + 980
+    track_b = pattern_track('bound_b', seed_b - 460, 20, [460, 40] * 4)
+    track_a = pattern_track('bound_a', seed_a - 40, 44, [40, 460] * 4)
+    send_window(plan, [hit for hit in track_b.hits if hit.layer % 2])
+    plan.set_mark(origin)
+    for track in (track_a, track_b):
+        for hit in [hit for hit in track.hits if hit.layer % 2 == 0]:
+            plan.hit(hit, keep_mark=True)
+    plan.set_mark(seed_a + 320)
+    plan.idle(150)
+    for hit in [hit for hit in track_a.hits if hit.layer % 2]:
+        plan.hit(hit, keep_mark=True)
+    plan.idle(150)
+    plan.advance(seed_a + 1200, step=50)
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    runs, seeds = build_partition(out, name, plan, before + [near])
+
+    found = {seed.tag: seed for seed in seeds}
+    for tag in ('far0', 'far1'):
+        if tag not in found or found[tag].result.hits < 16:
+            raise model.CaseError('%s: window %s is not whole' % (name, tag))
+    result_b = found['bound_b'].result.event
+    for generations in runs:
+        part = generations[-1]
+        seed = [seed for seed in part.seeds if seed.tag == 'bound_b'][0]
+        sent = [bound for cycle, bound in part.bound_log if cycle < seed.released]
+        if not sent or not 0 <= result_b - max(sent) < 100:
+            raise model.CaseError('%s: the result of seed B at %d is not just above a bound sent before it (%s)'
+                                  % (name, result_b, max(sent) if sent else None))
+    print('%-14s      windows restored %d and %d ticks ahead of the mark; seed B result %d ticks above the bound'
+          % (name, found['far0'].time - mark, found['far1'].time - mark, result_b - (seed_a - 1500)))
+
+
+def part_backlog(out):
+    name = 'p_backlog'
+    rng = random.Random(0x5EED100B)
+    start = 190000
+    plan = BusPlan(rng, start)
+    plan.config(0x24, 60000)
+
+    # two pairs of full windows keep the search busy while nine small windows close behind them
+    base = start + 600
+    windows = [tracks_to_hits(twin_tracks(rng, 'u%d' % index, base + 1500 * index, 1)) for index in range(2)]
+    small = []
+    for index in range(9):
+        tube = 4 + 6 * index
+        small.append(short_track(rng, 'v%d' % index, base + 3000 + 1500 * index, tube, rng.randint(100, 300), 4))
+    windows += [track.hits for track in small]
+    for hits in windows:
+        send_window(plan, hits)
+    last = max(hit.time for hit in small[-1].hits)
+    plan.set_mark(last + 600)
+
+    # Each small seed then gets a row 16,284 ticks after its own time, which restores into its window
+    # if its end row follows the write count past its capture.
+    alias = {}
+    for track in small:
+        seed_time = track.hits[0].time
+        hit = lone_hit(1, track.hits[0].tube, seed_time + 16384 - 100, track.name + 'x')
+        plan.set_mark(hit.time - 100)
+        plan.hit(hit, keep_mark=True)
+        alias[track.name] = plan.cycle
+    drain_bus(plan)
+    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'w', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(after))
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    runs, seeds = build_partition(out, name, plan, after)
+
+    exposed = None
+    for generations in runs:
+        part = generations[-1]
+        chosen = set()
+        for seed in part.seeds:
+            if seed.tag in alias and seed.end_cycle < alias[seed.tag] and seed.load_cycle > alias[seed.tag] + 30:
+                chosen.add(seed.seq)
+        exposed = chosen if exposed is None else exposed & chosen
+    expect_counters(name, runs[0][-1], {1: 0, 2: 0, 3: 0, 4: 0})
+    if not set(range(4, 13)) <= exposed:
+        raise model.CaseError('%s: seeds %s wait behind the backlog while their late rows arrive, 4 to 12 needed'
+                              % (name, sorted(exposed)))
+    print('%-14s      seeds %s wait with late rows logged behind their end rows' % (name, sorted(exposed)))
+
+
 CASES = [
     ('normal', top_normal),
     ('p_normal', part_normal),
@@ -2195,6 +2577,7 @@ CASES = [
     ('silent_link', top_silent_link),
     ('cluster', top_cluster),
     ('old_result', top_old_result),
+    ('config', top_config),
     ('p_caps', part_caps),
     ('p_drops', part_drops),
     ('p_cluster', part_cluster),
@@ -2203,6 +2586,8 @@ CASES = [
     ('p_wrap', part_wrap),
     ('p_status', part_status),
     ('p_reset', part_reset),
+    ('p_mark', part_mark),
+    ('p_backlog', part_backlog),
 ]
 
 
