@@ -62,10 +62,10 @@ equiv-part: synth-part
 bench: bench-part bench-top
 
 bench-part:
-	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ete_part.bench
+	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_part.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ete_top.bench
+	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_top.bench
 
 # constraints before routing; the partition on its placed DEF, the top on its netlist
 CI_STAGE ?= 5_dpl

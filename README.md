@@ -32,6 +32,14 @@ Targets and results
 | hold buffers | under 8% of cell area | not measured yet | |
 | static IR drop | 1.0% partition, 2.0% top | not measured yet | |
 
+RTL freeze
+----------
+
+The RTL is frozen at commit `6568fee` (the last change to `rtl/`). Later
+changes to the RTL come as ECO patches in `eco/`. At the 52% starting
+utilization the die outline is 3,438.24 x 2,865.24 um (1.2:1), with
+partitions of 1,659.36 x 1,232.28 um, as `doc/specification.rst` derives.
+
 The design is not signed off. Every check that does not pass yet stands in
 `signoff/pending` with its reason.
 
