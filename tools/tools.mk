@@ -20,3 +20,6 @@ prove = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2)
 # project's own checks fill in {files} and {top}
 SIM_THREADS ?= 4
 SIM_NETLIST = $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) -f {files} --top {top}
+
+# the router's tree builder spends skew on timing unless a limit bounds it
+PNR_CTS_OPTIONS := -max_skew 0.3
