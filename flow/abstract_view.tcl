@@ -2,9 +2,18 @@ source [file dirname [info script]]/common.tcl
 
 # one corner a session, so that no view takes another corner's delays
 set corner [dict get $corner_names $::env(VIEW_CORNER)]
+set stage $::env(VIEW_STAGE)
 read_corner_libraries $corner
-read_db $results/5_dpl.odb
-read_sdc $results/abstract.sdc
+read_db $results/$stage.odb
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $results/$stage.spef]} {
+  read_spef $results/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built [expr {$stage ni {4_gpl 5_dpl}}]
+read_sdc $results/abstract.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib

@@ -80,6 +80,175 @@ proc load_stage {stage {scenes {slow fast}}} {
   restrict_cells
 }
 
+# the functional constraints hold the test controls by case analysis, and repairs leave the
+# nets of such ports unbuffered and the shift paths without hold cells, so the cases are
+# lifted while a repair runs
+proc lift_case_analysis {} {
+  set cases {}
+  set file [open $::env(SDC_FILE)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_case_analysis\s+\S+\s+(.+)$} $line -> objects]} {
+      lappend cases $line
+      eval unset_case_analysis $objects
+    }
+  }
+  close $file
+  return $cases
+}
+
+proc restore_case_analysis {cases} {
+  foreach line $cases {
+    eval $line
+  }
+}
+
+# port budgets follow the tree, so the constraints are read again once it stands
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  tee -variable ::sdc_log "read_sdc $::env(SDC_FILE)"
+  set_propagated_clock [all_clocks]
+}
+
+proc repair_after_tree {} {
+  global hold_margin
+  estimate_parasitics -placement
+  set cases [lift_case_analysis]
+  repair_design
+  repair_timing -setup -hold -hold_margin $hold_margin
+  restore_case_analysis $cases
+  detailed_placement
+  check_placement -verbose
+}
+
+# clock nets that reach no register or macro, from the root to the last buffers before the leaves
+proc clock_trunk_nets {} {
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set leaves 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        incr leaves
+      }
+    }
+    if {$loads > 0 && $leaves == 0} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}
+
+proc assign_trunk_rule {nets} {
+  if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -width *2 -spacing *2
+  }
+  foreach net $nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts "clock: [llength $nets] trunk nets at double width and spacing"
+}
+
+# {pin {early late}} of the rising clock at each register and macro clock pin, at one corner
+proc clock_latencies {clock scene} {
+  set head "([get_name $clock] ^) r "
+  set found {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    tee -quiet -variable text "report_arrival -scene $scene -digits 4 $pin"
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set found [get_full_name $pin] [list $early $late]
+    }
+  }
+  return $found
+}
+
+# the tree delay inside the partition by its view at one corner, at the slew at its clock
+# pin, to its last sink (max) or its first (min)
+proc view_insertion {corner slew {side max}} {
+  set file [open $::env(PART_DIR)/ete_part_$corner.lib]
+  set text [read $file]
+  close $file
+  set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\)}]
+  if {![regexp $pattern $text -> index values]} {
+    error "clock: ete_part_$corner.lib has no ${side}_clock_tree_path"
+  }
+  set values [split $values ,]
+  if {$index eq ""} {
+    return [lindex $values 0]
+  }
+  set index [split $index ,]
+  set last [expr {[llength $index] - 1}]
+  for {set k 0} {$k < $last - 1 && [lindex $index [expr {$k + 1}]] < $slew} {incr k} {}
+  set x0 [lindex $index $k]
+  set x1 [lindex $index [expr {$k + 1}]]
+  set y0 [lindex $values $k]
+  set y1 [lindex $values [expr {$k + 1}]]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# the partitions' registers as the views give them, the pin's arrival and the tree inside
+proc partition_arrivals {partitions} {
+  set arrivals {}
+  if {![llength $partitions]} {
+    return {}
+  }
+  foreach {scene corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set first {}
+    set last {}
+    foreach partition $partitions {
+      set pin [get_pins "[$partition getName]/clk"]
+      tee -quiet -variable text "report_arrival -scene $scene -digits 4 $pin"
+      regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late
+      set slew [get_property $pin slew_max_rise]
+      lappend first [expr {$late + [view_insertion $corner $slew min]}]
+      lappend last [expr {$late + [view_insertion $corner $slew max]}]
+    }
+    lappend arrivals [list core_clk $scene partition_first] $first [list core_clk $scene partition_last] $last
+  }
+  return $arrivals
+}
+
+# insertion and spread of the late arrivals at each clock's registers and macros, at each corner
+proc report_clock_tree {file_name {scenes {slow fast}} {extra {}}} {
+  set block [ord::get_db_block]
+  set file [open $file_name w]
+  puts $file [format "%-8s %-6s %-15s %6s %8s %8s %8s %8s" clock corner sinks count min_ns mean_ns max_ns spread_ns]
+  foreach clock [all_clocks] {
+    foreach scene $scenes {
+      set groups {}
+      dict for {pin times} [clock_latencies $clock $scene] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+        if {[[$inst getMaster] getName] eq "ete_part"} {
+          continue
+        }
+        set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+        dict lappend groups $kind [lindex $times 1]
+        dict lappend groups all [lindex $times 1]
+      }
+      foreach {kind values} $extra {
+        if {[lindex $kind 0] eq [get_name $clock] && [lindex $kind 1] eq $scene} {
+          dict set groups [lindex $kind 2] $values
+          dict lappend groups all {*}$values
+        }
+      }
+      foreach kind [lsort [dict keys $groups]] {
+        set values [lsort -real [dict get $groups $kind]]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $file [format "%-8s %-6s %-15s %6d %8.3f %8.3f %8.3f %8.3f" [get_name $clock] $scene $kind [llength $values] \
+          [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+      }
+    }
+  }
+  close $file
+}
+
 proc save_stage {stage} {
   global results
   write_db $results/$stage.odb
@@ -161,7 +330,7 @@ proc check_stage {{grid_options -floorplanning}} {
 }
 
 # cells and SRAMs over the placement area, the core of a partition or the band of the top
-proc report_stage {stage {timing 1}} {
+proc report_stage {stage {timing 1} {extra {}}} {
   global results
   source $results/outline.tcl
   set area [expr {[info exists outline_band] ? $outline_band : $outline_core}]
@@ -169,13 +338,20 @@ proc report_stage {stage {timing 1}} {
   set unit [$block getDbUnitsPerMicron]
   set cells 0.0
   set macros 0.0
+  set hold 0.0
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {[$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {![$master isBlock]} {
       set cells [expr {$cells + $size}]
       incr count
+      if {[string match hold* [$inst getName]]} {
+        set hold [expr {$hold + $size}]
+      }
     } elseif {[$master getName] ne "ete_part"} {
       set macros [expr {$macros + $size}]
     }
@@ -192,11 +368,145 @@ proc report_stage {stage {timing 1}} {
   }
   puts $file "cells $count"
   puts $file "cell_area [format %.0f $cells]"
+  puts $file "hold_buffer_area [format %.0f $hold]"
   puts $file "macro_area [format %.0f $macros]"
   puts $file "placement_area [format %.0f $placement]"
   puts $file "utilization [format %.4f [expr {($cells + $macros) / $placement}]]"
+  foreach {name value} $extra {
+    puts $file "$name $value"
+  }
   puts $file "runtime_s [format %.1f [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]"
   close $file
+}
+
+# a diode beside each input pin of the blocks and beside each gate that a block output
+# drives, legalized to the nearest free site
+proc protect_block_pins {blocks} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst $blocks {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        lappend places $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend places $load
+          }
+        }
+      }
+      foreach place $places {
+        lassign [$place getAvgXY] found x y
+        set diode [odb::dbInst_create $block $master antenna_block_[incr count]]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    }
+  }
+  puts "antenna: $count diodes at the pins of [llength $blocks] blocks"
+  detailed_placement
+  global_connect
+}
+
+# a cell centred at the legal site nearest to x y, fixed, so that the placement blockages
+# of the channels and later legalization leave it there
+proc place_at_site {inst x y} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $unit)}]
+  set y [expr {round($y * $unit)}]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x - $width / 2 || [$box xMax] < $x + $width / 2} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    error "no row under [$inst getName] at [expr {$x / double($unit)}] [expr {$y / double($unit)}]"
+  }
+  set row [lindex $best 1]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set left [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# the halves of the channels and margins that are closed, {direction left bottom right top}
+# each: along the partitions' sides in the vertical channel, on the far side from the north
+# partitions' pins in the horizontal channel, and along the die's edge in the margins
+proc channel_strips {} {
+  global channel_strip
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_width [expr {[$die xMax] / double($unit)}]
+  set die_height [expr {[$die yMax] / double($unit)}]
+  set boxes {}
+  foreach partition [instances_of ete_part] {
+    set box [$partition getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($unit)}}]
+  }
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set west_right [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set east_left [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 0}]]
+  set south_top [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 3}]]
+  set north_bottom [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 1}]]
+  set side [expr {$channel_strip * ($east_left - $west_right) / 2}]
+  list \
+    [list vertical $west_right $bottom [expr {$west_right + $side}] $south_top] \
+    [list vertical [expr {$east_left - $side}] $bottom $east_left $south_top] \
+    [list vertical $west_right $north_bottom [expr {$west_right + $side}] $top] \
+    [list vertical [expr {$east_left - $side}] $north_bottom $east_left $top] \
+    [list vertical 0 $bottom [expr {$channel_strip * $left}] $top] \
+    [list vertical [expr {$die_width - $channel_strip * ($die_width - $right)}] $bottom $die_width $top] \
+    [list horizontal 0 $south_top $die_width [expr {$south_top + $channel_strip * ($north_bottom - $south_top)}]] \
+    [list horizontal 0 [expr {$die_height - $channel_strip * ($die_height - $top)}] $die_width $die_height]
+}
+
+proc close_channel_strips {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set unit [$block getDbUnitsPerMicron]
+  foreach strip [channel_strips] {
+    lassign $strip direction left bottom right top
+    foreach layer [dict get {vertical {Metal2 Metal4} horizontal {Metal3 Metal5}} $direction] {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($left * $unit)}] [expr {round($bottom * $unit)}] \
+        [expr {round($right * $unit)}] [expr {round($top * $unit)}]
+    }
+  }
+}
+
+# markers in the router's report, one 'violation type' line each
+proc router_violations {file_name} {
+  set count 0
+  if {[file exists $file_name]} {
+    set file [open $file_name]
+    foreach line [split [read $file] \n] {
+      if {[string match "*violation type*" $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
 }
 
 proc check_pins_placed {names} {
@@ -265,6 +575,19 @@ proc bus_bits {name} {
     lappend bits [get_full_name $port]
   }
   lsort -dictionary $bits
+}
+
+# slow corner setup, hold at both corners, and the failing ends by unit
+proc report_stage_timing {stage} {
+  global results
+  set timing $results/${stage}_timing.rpt
+  tee -file $timing {report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3}
+  tee -file $timing -append {report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3}
+  tee -file $timing -append {report_tns -digits 3}
+  tee -file $timing -append {report_wns -digits 3}
+  tee -file $timing -append {report_worst_slack -min -digits 3}
+  tee -file $timing -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  report_units_by_slack $results/${stage}_units.rpt
 }
 
 # failing setup endpoints by the unit that holds them, with each unit's worst path

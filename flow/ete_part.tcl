@@ -24,9 +24,21 @@ set macro_strap_pitch 15.0
 # placement
 set place_density 0.62
 
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_trunk_layers Metal4-Metal5
+set hold_margin 0.1
+
 # routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set route_slack_limit -0.1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set min_layer Metal2
 set max_layer Metal5
 
 # pictures
-set picture_width 800
+set picture_width 600

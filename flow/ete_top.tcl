@@ -7,6 +7,11 @@ set die_ratio 1.2
 set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_halo {10.08 11.34}
 set partition_halo {1.92 3.78}
+set channel_strip 0.52
+set bus_depth 26.0
+set bus_rows 6
+set bus_pitch 28.8
+set bus_gap 12.0
 set side_pin_layer Metal5
 set side_pin_pitch 3.36
 set south_pin_layer Metal4
@@ -31,9 +36,26 @@ set die_strap_pitch 100.8
 # placement
 set place_density 0.60
 
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_trunk_layers Metal5-TopMetal1
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 600.0
+set trunk_run_depth 20.0
+set branch_run_depth 8.0
+set tap_delay_buffer sg13g2_buf_2
+set hold_margin 0.1
+
 # routing
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin 10
+set route_slack_limit -0.1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set min_layer Metal2
 set max_layer TopMetal1
 
 # pictures
-set picture_width 1400
+set picture_width 800

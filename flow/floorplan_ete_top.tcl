@@ -54,8 +54,21 @@ foreach sram [concat $tables $fifos] {
 
 # the channels and margins carry only wires, with a whole cycle between registers in
 # the band and in the partitions. The placer drifts logic into them, so they are closed
-# to placement, and the clock tree's trunk buffers need them opened again
+# to placement until the clock tree opens them to the trunk and to the repeaters of the
+# long wires to the north partitions
 create_blockage -region [list $core_left $band_top $core_right $core_top]
+
+# half the width of each channel and margin is closed to cells here, and to wires in its
+# own direction once the grid stands, so that the router can never fill more than half
+# of its tracks
+foreach strip [channel_strips] {
+  lassign $strip direction left bottom right top
+  set left [expr {max($left, $core_left)}]
+  set right [expr {min($right, $core_right)}]
+  set bottom [expr {max($bottom, $core_bottom)}]
+  set top [expr {min($top, $core_top)}]
+  create_blockage -region [list $left $bottom $right $top]
+}
 
 # links on the west edge in link order, link 0 southmost, each valid beside its data
 set west_pins {}
@@ -103,6 +116,63 @@ set south_pins [concat $west_scan $east_scan]
 
 check_pins_placed [concat $west_pins $east_pins core_clk $south_pins]
 swap_scan_flops
+
+# the registers on the north partitions' buses stand at the foot of the margin or the channel
+# that their wires take, so that the router takes that way: the north-west hits at the west
+# margin, its results at the west side of the vertical channel, the north-east hits at its
+# east side and its results at the east margin. They fill every other row below the clock
+# trunk's rows, in the order of the pins
+proc bus_registers {partition pattern} {
+  set found {}
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set driver [expr {[$iterm isInputSignal] && [$other isOutputSignal]}]
+      set load [expr {[$iterm isOutputSignal] && [$other isInputSignal]}]
+      if {($driver || $load) && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend found [list $x [$inst getName] $inst]
+      }
+    }
+  }
+  lmap item [lsort -integer -index 0 [lsort -unique -index 1 $found]] {lindex $item 2}
+}
+
+foreach partition $partitions {
+  set box [$partition getBBox]
+  if {[$box xMax] / double($unit) < $die_width / 2} {
+    set west_right [expr {[$box xMax] / double($unit)}]
+  } else {
+    set east_left [expr {[$box xMin] / double($unit)}]
+  }
+}
+set channel_x [expr {($west_right + $east_left) / 2}]
+set bus_top [expr {$band_top - $bus_depth}]
+foreach partition $partitions {
+  set box [$partition getBBox]
+  if {[$box yMin] / double($unit) < $band_top + 1.0} {
+    continue
+  }
+  set west [expr {[$box xMin] / double($unit) < $channel_x}]
+  set feet [list hit_* [expr {$west ? $core_left + $bus_gap : $channel_x + $bus_gap}] 1 \
+    res_* [expr {$west ? $channel_x - $bus_gap : $core_right - $bus_gap}] -1]
+  foreach {pattern start step} $feet {
+    set registers [bus_registers $partition $pattern]
+    set columns [expr {int(ceil([llength $registers] / double($bus_rows)))}]
+    set k 0
+    foreach register $registers {
+      set column [expr {$k / $bus_rows}]
+      set x [expr {$step > 0 ? $start + $column * $bus_pitch : $start - ($columns - 1 - $column) * $bus_pitch}]
+      place_at_site $register $x [expr {$bus_top - 2 * 3.78 * ($k % $bus_rows)}]
+      incr k
+    }
+    puts "floorplan: [llength $registers] registers on [$partition getName] $pattern, from x [format %.0f $start]"
+  }
+}
 
 report_stage 2_floorplan 0
 save_stage 2_floorplan

@@ -16,9 +16,21 @@ PART_SRAMS := $(call sram_views,RM_IHPSG13_2P_512x32_c2_bm_bist)
 TOP_SRAMS := $(PART_SRAMS) $(call sram_views,RM_IHPSG13_1P_512x16_c2_bm_bist)
 PART_ABSTRACT := $(PART)/ete_part.lef $(foreach corner,$(FLOW_CORNERS),$(PART)/ete_part_$(corner).lib)
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
+GDS_TECH := $(FLOW_PLATFORM)/sg13g2.lyt
+CELL_GDS := $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+sram_gds = $(foreach master,$(1),$(FLOW_KIT)/sg13g2_sram/gds/$(master).gds)
+PART_SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_SRAM_MASTERS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+# the SRAM layouts leave their bit cell's corner and edge cells empty
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# the views of the partition that the top takes, from its final layout or, for a first
+# pass of the top, from its clock tree stage
+PART_VIEW_STAGE ?= final
 
 flow_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(FLOW_PLATFORM) LIB_DIR=$(BUILD)/lib \
-  NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc PART_DIR=$(PART)
+  NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc PART_DIR=$(PART) \
+  CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
 
 # $(call layout_stage,LEVEL,STAGE,INPUTS,TCL,OUTPUTS[,ENVIRONMENT])
 layout_stage = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)_func.sdc $(FLOW_LIBS) \
@@ -27,8 +39,9 @@ layout_stage = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)
 
 stage_files = $(foreach suffix,$(2),$(BUILD)/$(1)/$(suffix))
 
-.PHONY: outline floorplan-part pdn-part gpl-part dpl-part abstract-part picture-part layout-part \
-        floorplan-top pdn-top gpl-top dpl-top picture-top layout-top \
+.PHONY: outline floorplan-part pdn-part gpl-part dpl-part cts-part grt-part drt-part fill-part final-part \
+        abstract-part picture-part layout-part floorplan-top pdn-top gpl-top dpl-top cts-top grt-top drt-top \
+        fill-top final-top picture-top layout-top \
         check-plan check-plan-part check-plan-top check-plan-bad doc-pictures
 
 # outline of both levels from both synthesized netlists, at the starting utilization
@@ -57,20 +70,57 @@ dpl-part: gpl-part
 	@$(call layout_stage,ete_part,dpl,$(PART)/4_gpl.odb $(PART_SRAMS),dpl.tcl,\
 	  $(call stage_files,ete_part,5_dpl.odb 5_dpl.def 5_dpl.v 5_dpl.rpt 5_dpl_timing.rpt 5_dpl_units.rpt))
 
-view_stage = $(call layout_stage,ete_part,view_$(1),$(PART)/5_dpl.odb $(PART)/abstract.sdc $(PART_SRAMS),abstract_view.tcl,\
-  $(PART)/ete_part_$(filter $(1)%,$(FLOW_CORNERS)).lib,VIEW_CORNER=$(1))
+cts-part: dpl-part
+	@$(call layout_stage,ete_part,cts,$(PART)/5_dpl.odb $(PART_SRAMS),cts_ete_part.tcl,\
+	  $(call stage_files,ete_part,6_cts.odb 6_cts.def 6_cts.v 6_cts.rpt 6_cts_clock.rpt 6_cts_timing.rpt))
 
-# the abstract of the placed partition, and a timing view of each corner in a session of its own
-abstract-part: dpl-part
-	@$(call layout_stage,ete_part,abstract,$(PART)/5_dpl.odb,abstract.tcl,$(PART)/ete_part.lef $(PART)/abstract.sdc)
+grt-part: cts-part
+	@$(call layout_stage,ete_part,grt,$(PART)/6_cts.odb $(PART_SRAMS),grt.tcl,\
+	  $(call stage_files,ete_part,7_grt.odb 7_grt.def 7_grt.v 7_grt.guide 7_grt.rpt 7_grt_timing.rpt))
+
+drt-part: grt-part
+	@$(call layout_stage,ete_part,drt,$(PART)/7_grt.odb $(PART)/7_grt.guide $(PART)/7_grt.rpt $(PART_SRAMS),drt.tcl,\
+	  $(call stage_files,ete_part,8_drt.odb 8_drt.def 8_drt.v 8_drt.rpt))
+
+fill-part: drt-part
+	@$(call layout_stage,ete_part,fill,$(PART)/8_drt.odb,fill.tcl,$(call stage_files,ete_part,9_fill.odb 9_fill.def 9_fill.v))
+
+# final database, netlist, constraints and parasitics, then the layout merged with the kit's cells
+final-part: fill-part
+	@$(call layout_stage,ete_part,final,$(PART)/9_fill.odb $(PART_SRAMS),final.tcl,\
+	  $(call stage_files,ete_part,final.odb final.def final.v final.sdc final.spef final.rpt final_timing.rpt final_clock.rpt))
+	@$(call gds_stage,ete_part,$(CELL_LEFS) $(filter %.lef,$(PART_SRAMS)),$(CELL_GDS) $(call sram_gds,$(PART_SRAM_MASTERS)))
+
+# $(call gds_stage,LEVEL,LEFS,LAYOUTS[,BLOCK LAYOUTS])
+gds_stage = $(STAGE) --level $(1) --stage gds --inputs $(BUILD)/$(1)/final.def $(2) $(3) $(4) $(GDS_TECH) \
+  --script flow/merge_gds.py --outputs $(BUILD)/$(1)/final.gds \
+  -- $(LAYOUT_PYTHON) flow/merge_gds.py --tech $(GDS_TECH) --def $(BUILD)/$(1)/final.def --top $(1) \
+  $(addprefix --lef ,$(2)) $(addprefix --gds ,$(3)) $(addprefix --block ,$(4)) --allow-empty '$(SRAM_EMPTY_CELLS)' \
+  --out $(BUILD)/$(1)/final.gds
+
+view_stage = $(call layout_stage,ete_part,view_$(1),$(PART)/$(PART_VIEW_STAGE).odb $(PART)/abstract.sdc $(PART_SRAMS) \
+  $(wildcard $(PART)/$(PART_VIEW_STAGE).spef),abstract_view.tcl,$(PART)/ete_part_$(filter $(1)%,$(FLOW_CORNERS)).lib,\
+  VIEW_CORNER=$(1) VIEW_STAGE=$(PART_VIEW_STAGE))
+
+# the abstract of the partition and a timing view of each corner in a session of its own,
+# with the layout and the netlist that the top takes
+abstract-part: $(if $(filter final,$(PART_VIEW_STAGE)),final-part,cts-part)
+	@$(call layout_stage,ete_part,abstract,$(PART)/$(PART_VIEW_STAGE).odb,abstract.tcl,\
+	  $(PART)/ete_part.lef $(PART)/abstract.sdc,VIEW_STAGE=$(PART_VIEW_STAGE))
 	@$(foreach corner,slow typ fast,$(call view_stage,$(corner)) &&) true
+	@$(if $(filter final,$(PART_VIEW_STAGE)),$(STAGE) --level ete_part --stage handoff \
+	  --inputs $(PART)/final.gds $(PART)/final.v --outputs $(PART)/ete_part.gds $(PART)/ete_part.v \
+	  -- sh -c 'cp $(PART)/final.gds $(PART)/ete_part.gds && cp $(PART)/final.v $(PART)/ete_part.v',true)
 
-picture-part: dpl-part
-	@$(STAGE) --level ete_part --stage picture --inputs $(PART)/5_dpl.def --script flow/picture.tcl flow/ete_part.tcl \
-	  --outputs $(PART)/5_dpl.png -- env $(call flow_env,ete_part) PICTURE_STAGE=5_dpl QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) flow/picture.tcl
+picture-part: final-part
+	@$(call picture_stage,ete_part,final,)
 
-layout-part: abstract-part picture-part
+# $(call picture_stage,LEVEL,STAGE,LEFS)
+picture_stage = $(STAGE) --level $(1) --stage picture_$(2) --inputs $(BUILD)/$(1)/$(2).def $(3) \
+  --script flow/picture.tcl flow/$(1).tcl --outputs $(BUILD)/$(1)/$(2).png \
+  -- env $(call flow_env,$(1)) PICTURE_STAGE=$(2) QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl
+
+layout-part: final-part abstract-part picture-part
 
 # top, with the placed partition as a hard macro
 floorplan-top: outline abstract-part
@@ -88,12 +138,39 @@ dpl-top: gpl-top
 	@$(call layout_stage,ete_top,dpl,$(TOP)/4_gpl.odb $(TOP_SRAMS) $(PART_ABSTRACT),dpl.tcl,\
 	  $(call stage_files,ete_top,5_dpl.odb 5_dpl.def 5_dpl.v 5_dpl.rpt 5_dpl_timing.rpt 5_dpl_units.rpt))
 
-picture-top: dpl-top
-	@$(STAGE) --level ete_top --stage picture --inputs $(TOP)/5_dpl.def $(PART)/ete_part.lef \
-	  --script flow/picture.tcl flow/ete_top.tcl --outputs $(TOP)/5_dpl.png \
-	  -- env $(call flow_env,ete_top) PICTURE_STAGE=5_dpl QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl
+cts-top: dpl-top
+	@$(call layout_stage,ete_top,cts,$(TOP)/5_dpl.odb $(TOP_SRAMS) $(PART_ABSTRACT),cts_ete_top.tcl,\
+	  $(call stage_files,ete_top,6_cts.odb 6_cts.def 6_cts.v 6_cts.rpt 6_cts_clock.rpt 6_cts_balance.rpt 6_cts_timing.rpt))
 
-layout-top: dpl-top picture-top
+grt-top: cts-top
+	@$(call layout_stage,ete_top,grt,$(TOP)/6_cts.odb $(TOP_SRAMS) $(PART_ABSTRACT),grt.tcl,\
+	  $(call stage_files,ete_top,7_grt.odb 7_grt.def 7_grt.v 7_grt.guide 7_grt.rpt 7_grt_timing.rpt))
+	@$(call channel_stage,7_grt,guides,$(TOP)/7_grt.guide)
+
+drt-top: grt-top
+	@$(call layout_stage,ete_top,drt,$(TOP)/7_grt.odb $(TOP)/7_grt.guide $(TOP)/7_grt.rpt $(TOP_SRAMS) $(PART_ABSTRACT),drt.tcl,\
+	  $(call stage_files,ete_top,8_drt.odb 8_drt.def 8_drt.v 8_drt.rpt))
+
+fill-top: drt-top
+	@$(call layout_stage,ete_top,fill,$(TOP)/8_drt.odb $(PART_ABSTRACT),fill.tcl,$(call stage_files,ete_top,9_fill.odb 9_fill.def 9_fill.v))
+
+final-top: fill-top
+	@$(call layout_stage,ete_top,final,$(TOP)/9_fill.odb $(TOP_SRAMS) $(PART_ABSTRACT),final.tcl,\
+	  $(call stage_files,ete_top,final.odb final.def final.v final.sdc final.spef final.rpt final_timing.rpt final_clock.rpt))
+	@$(call gds_stage,ete_top,$(CELL_LEFS) $(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef,\
+	  $(CELL_GDS) $(call sram_gds,$(TOP_SRAM_MASTERS)),$(PART)/ete_part.gds)
+	@$(call channel_stage,final,routed,$(TOP)/final.def)
+
+# use of the tracks in the channels and margins, each in its own direction
+channel_stage = $(STAGE) --level ete_top --stage channels_$(1) --inputs $(TOP)/2_floorplan.def $(PART)/ete_part.lef $(3) \
+  --script flow/channel_usage.py --outputs $(TOP)/$(1)_channels.rpt \
+  -- $(PYTHON) flow/channel_usage.py --floorplan $(TOP)/2_floorplan.def --lef $(PART)/ete_part.lef --$(2) $(3) \
+  --out $(TOP)/$(1)_channels.rpt
+
+picture-top: final-top
+	@$(call picture_stage,ete_top,final,$(PART)/ete_part.lef)
+
+layout-top: final-top picture-top
 
 # floorplan and scan targets, on the legalized placement because global placement still
 # overlaps the halos. The check is first seen to fail on the bad cases
@@ -129,9 +206,15 @@ check-plan-bad:
 	done
 	@echo "check-plan-bad: the floorplan check failed on every bad case, as it must"
 
-# the committed pictures in doc/ are copies of the placed levels' pictures
+# the committed pictures in doc/ are copies of the levels' pictures, placed and final
 doc-pictures: picture-part picture-top
+	@$(call picture_stage,ete_part,5_dpl,)
+	@$(call picture_stage,ete_top,5_dpl,$(PART)/ete_part.lef)
 	$(PYTHON) flow/png_note.py $(PART)/5_dpl.png doc/floorplan_ete_part.png \
 	  "generated by flow/picture.tcl from the placed partition (make doc-pictures)"
 	$(PYTHON) flow/png_note.py $(TOP)/5_dpl.png doc/floorplan_ete_top.png \
 	  "generated by flow/picture.tcl from the placed top (make doc-pictures)"
+	$(PYTHON) flow/png_note.py $(PART)/final.png doc/layout_ete_part.png \
+	  "generated by flow/picture.tcl from the final partition (make doc-pictures)" $(PART)/final.rpt
+	$(PYTHON) flow/png_note.py $(TOP)/final.png doc/layout_ete_top.png \
+	  "generated by flow/picture.tcl from the final top (make doc-pictures)" $(TOP)/final.rpt

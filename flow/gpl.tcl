@@ -9,21 +9,11 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains
 estimate_parasitics -placement
 
-# the functional constraints hold the test controls by case analysis, and the repair
-# leaves the nets of such ports unbuffered, so the cases are lifted for the repair alone
-set cases {}
-set file [open $::env(SDC_FILE)]
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*set_case_analysis\s+\S+\s+(.+)$} $line -> objects]} {
-    lappend cases $line
-    eval unset_case_analysis $objects
-  }
-}
-close $file
+# every port gets a buffer, and the test controls a tree, with the case analysis lifted
+set cases [lift_case_analysis]
+buffer_ports -inputs -outputs
 repair_design
-foreach line $cases {
-  eval $line
-}
+restore_case_analysis $cases
 
 global_placement -incremental -timing_driven -density $place_density
 

@@ -33,6 +33,9 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen
 
+# the closed halves of the channels and margins, once the grid's vias stand in them
+close_channel_strips
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

@@ -3,8 +3,17 @@ import struct
 import sys
 import zlib
 
-# copies a PNG with a tEXt chunk after its header that names the generator
+# copies a PNG with a tEXt chunk after its header that names the generator and, given a
+# stage report, the run's figures
 source, target, note = sys.argv[1:4]
+if len(sys.argv) > 4:
+    figures = {}
+    for line in open(sys.argv[4]):
+        words = line.split()
+        if len(words) == 2:
+            figures[words[0]] = words[1]
+    keys = ("setup_wns", "setup_tns", "hold_wns", "cells", "cell_area", "utilization")
+    note += "; " + ", ".join(f"{key} {figures[key]}" for key in keys if key in figures)
 data = open(source, "rb").read()
 if data[:8] != b"\x89PNG\r\n\x1a\n" or data[12:16] != b"IHDR":
     sys.exit(f"{source}: not a PNG")
