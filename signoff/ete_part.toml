@@ -34,3 +34,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 scheme = "static"
 from = ["scan_en", "scan_mode"]
 reason = "test controls that the tester holds constant in each mode"
+
+[decks]
+extra_rules = false

@@ -65,3 +65,6 @@ reason = "Gray-coded FIFO pointers, of which one bit changes at each step"
 scheme = "synchroniser"
 from = ["u_uplink_fifo.write_state", "u_uplink_fifo.read_state"]
 reason = "each side's reset handshake state, which steps through run, stop, clear and restart with one flag changing at a time"
+
+[decks]
+extra_rules = false
