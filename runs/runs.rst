@@ -39,3 +39,53 @@ the SRAMs.
      - 
      - 779,481
      - ``first_placement.rst``
+   * - first placement
+     - top
+     - detailed placement
+     - +1.156
+     - 0
+     - -0.571
+     -
+     -
+     - 345,505
+     - ``first_placement.rst``
+   * - tree without a skew bound
+     - partition
+     - routed
+     - +0.759
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 823,542
+     - ``first_route.rst``
+   * - first routed build
+     - partition
+     - routed, GDS
+     - +1.244
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 825,323
+     - ``first_route.rst``
+   * - half of each channel closed
+     - top
+     - global route, failed
+     -
+     -
+     -
+     - 299 nets over 180 tracks
+     -
+     -
+     - ``first_route.rst``
+   * - first routed build
+     - top
+     - routed, GDS
+     - +1.575
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 396,626
+     - ``first_route.rst``
