@@ -46,12 +46,6 @@ modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its own domain's ete_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "up_rst_n"]
-modes = ["shift"]
-reason = "scan_mode forces every reset synchronizer output inactive while the chains shift"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_en", "scan_mode"]
 reason = "test controls that the tester holds constant in each mode"
