@@ -76,4 +76,50 @@ pins. The top's drop adds to it.
 The top's first whole run passed every check that it reached except LVS,
 which stayed open because the partition had not yet passed a whole run of
 its own ("nothing shows that this macro is clean"). That run was stopped
-during DRC and started again once the partition had passed.
+during DRC and started again once the partition had passed
+(``signoff run signoff/ete_top.toml -j 12 --record``, 20 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 855 s
+   PASS  lvs          12 of 12 items passed, 893 s
+   PASS  drc          3 of 3 items passed, 919 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS ete_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - value
+   * - setup slack, slow corner
+     - +1.414 ns
+   * - hold slack, fast corner
+     - +0.060 ns
+   * - clock latency, register skew
+     - 3.054 ns, 0.365 ns
+   * - power, workload run
+     - 106.2 mW
+   * - static IR drop
+     - 0.205% (limit 2.0%)
+   * - placed cells of the top, all levels
+     - 18,494, 130,342
+   * - bench windows per ms (goal at least 1,200)
+     - 1,467
+   * - DRC (without the kit's extra rules, as at a release of this size)
+     - 0
+
+The project's own checks then passed on the same layouts (``make checks``):
+scan shift through all 18 chains, the four-state check at both levels, flat
+timing at slow and fast in both modes (setup +1.218 ns, hold +0.051 ns),
+core insertion 3.431 ns and skew 0.397 ns, channels of 39.84 and 37.80 um,
+hold buffers at 0.99% and 1.72% of cell area, and the grid's worst segment at
+19.5% of its DC electromigration limit. The electromigration check first
+stopped because 23,510 of the sign-off currents ran inside cell supply pins
+and beside via pads, which the check did not know; it now places them on the
+cells' and macros' pin shapes and on the nearest via, and fails on any
+segment that it still cannot place.
+
+Not run: ``make signoff`` in one piece from a clean checkout, and the kit's
+extra DRC rules on the top.

@@ -3,33 +3,46 @@
 import argparse
 import collections
 import csv
+import math
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_views import Unreadable, read_def, read_lefs, section, statements, transform  # noqa: E402
+from layout_views import Unreadable, is_block, read_def, read_lefs, section, statements, transform  # noqa: E402
 
-BUCKET = 50.0
+BUCKET = 10.0
 TOLERANCE = 0.002
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
 
 
-# rectangles of one net by layer, found by point
+# rectangles of one net by layer, found by point or by area
 class Shapes:
     def __init__(self):
         self.buckets = collections.defaultdict(list)
+        self.reach = 0.0
 
     def add(self, layer, box, item):
+        self.reach = max(self.reach, box[2] - box[0], box[3] - box[1])
         for i in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
             for j in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
                 self.buckets[layer, i, j].append((box, item))
 
     def at(self, layer, x, y):
         for box, item in self.buckets.get((layer, int(x // BUCKET), int(y // BUCKET)), []):
-            if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
+            if holds(box, x, y):
                 yield box, item
+
+    # items within the largest shape's size of an area, each once
+    def near(self, layer, area):
+        seen = set()
+        for i in range(int((area[0] - self.reach) // BUCKET), int((area[2] + self.reach) // BUCKET) + 1):
+            for j in range(int((area[1] - self.reach) // BUCKET), int((area[3] + self.reach) // BUCKET) + 1):
+                for box, item in self.buckets.get((layer, i, j), []):
+                    if id(item) not in seen:
+                        seen.add(id(item))
+                        yield item
 
 
 # each via of the DEF and of the LEF as {layer: box about its origin} and its cut count
@@ -159,20 +172,21 @@ def net_geometry(design, library, net):
             wires.add(layer, box, ("wire", width, box))
             counts["wires"] += 1
 
-    # supply pins of the placed macros
+    # supply pins of the placed cells and macros
     macros = library["macros"]
     for name, component in design["components"].items():
         macro = macros.get(component["master"])
-        if macro is None or not (macro.get("class") or "").startswith("BLOCK"):
+        if macro is None or component["origin"] is None:
             continue
+        kind = "macro pin" if is_block(macro) else "cell pin"
         width, height = macro["size"]
         x, y = component["origin"]
         for pin, data in macro["pins"].items():
             if pin in pin_names and data["use"] in ("POWER", "GROUND"):
                 for layer, box in data["shapes"]:
                     placed = transform(component["orient"], x, y, width, height, box)
-                    wires.add(layer, placed, ("macro pin", min(placed[2] - placed[0], placed[3] - placed[1]), placed))
-                    counts["macro pin shapes"] += 1
+                    wires.add(layer, placed, (kind, narrow(placed), placed))
+                    counts[f"{kind} shapes"] += 1
     return wires, vias, counts
 
 
@@ -211,45 +225,96 @@ def judge(net, rows, wires, vias, library):
         if layer0 not in layers or layer1 not in layers:
             raise Unreadable(f"{net}: unknown layer in {row}")
         if layer0 == layer1:
-            boxes = [box for box, item in wires.at(layer0, x0, y0)
-                     if box[0] - TOLERANCE <= x1 <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y1 <= box[3] + TOLERANCE]
-            if not boxes:
+            found = segment_width(wires, layer0, (x0, y0), (x1, y1))
+            if found is None:
                 unmatched.append(row)
                 continue
-            # the widest shape that holds both nodes, measured across the current
-            if abs(y0 - y1) < TOLERANCE and abs(x0 - x1) >= TOLERANCE:
-                width = max(box[3] - box[1] for box in boxes)
-            elif abs(x0 - x1) < TOLERANCE and abs(y0 - y1) >= TOLERANCE:
-                width = max(box[2] - box[0] for box in boxes)
-            else:
-                width = max(min(box[2] - box[0], box[3] - box[1]) for box in boxes)
+            width, kind = found
             density = layers[layer0]["density"]
             if density is None:
                 raise Unreadable(f"the technology LEF gives {layer0} no DCCURRENTDENSITY")
             limit = density * width / 1000.0
-            record(worst, over, layer0, current, limit, f"{layer0} {width:.2f} um wide at ({x0:.2f}, {y0:.2f})")
+            record(worst, over, layer0, current, limit,
+                   f"{layer0} {kind} {width:.2f} um wide, ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
         else:
             below, above = sorted((layer0, layer1), key=order.index)
             low = (x0, y0) if layer0 == below else (x1, y1)
             high = (x1, y1) if layer0 == below else (x0, y0)
-            cut = order[order.index(below) + 1]
-            found = [item for box, item in vias.at(cut, *low)
-                     if item[7] == below and item[8] == above
-                     and item[6][0] - TOLERANCE <= high[0] <= item[6][2] + TOLERANCE
-                     and item[6][1] - TOLERANCE <= high[1] <= item[6][3] + TOLERANCE]
-            if not found:
+            item = segment_via(wires, vias, order, below, above, low, high)
+            if item is None:
                 unmatched.append(row)
                 continue
-            nearest = min(found, key=lambda item: (item[1] - low[0]) ** 2 + (item[2] - low[1]) ** 2)
-            via_current[nearest[:3]] += current
-            via_items[nearest[:3]] = nearest
+            via_current[item[:3]] += current
+            via_items[item[:3]] = item
     for key, current in via_current.items():
         name, x, y, cut, cuts = via_items[key][:5]
         density = layers[cut]["density"]
         if density is None:
             raise Unreadable(f"the technology LEF gives {cut} no DCCURRENTDENSITY")
-        record(worst, over, cut, current, density * cuts / 1000.0, f"{name} ({cuts} cuts) at ({x:.2f}, {y:.2f})")
+        record(worst, over, cut, current, density * cuts / 1000.0, f"{name} ({cuts} cuts) at ({x:.3f}, {y:.3f})")
     return worst, over, unmatched
+
+
+# width of a segment on one layer and the kind of shape that sets it, or None off the net's shapes
+def segment_width(wires, layer, start, end):
+    first = list(wires.at(layer, *start))
+    second = list(wires.at(layer, *end))
+
+    # the widest shape that holds both nodes, measured across the current
+    both = [(box, item) for box, item in first if holds(box, *end)]
+    if both:
+        if abs(start[1] - end[1]) < TOLERANCE and abs(start[0] - end[0]) >= TOLERANCE:
+            box, item = max(both, key=lambda pair: pair[0][3] - pair[0][1])
+            return box[3] - box[1], item[0]
+        if abs(start[0] - end[0]) < TOLERANCE and abs(start[1] - end[1]) >= TOLERANCE:
+            box, item = max(both, key=lambda pair: pair[0][2] - pair[0][0])
+            return box[2] - box[0], item[0]
+        box, item = max(both, key=lambda pair: narrow(pair[0]))
+        return narrow(box), item[0]
+
+    # nodes on two touching shapes, such as a rail and the finger of a cell's supply pin, take the narrower one
+    pairs = []
+    for box0, item0 in first:
+        for box1, item1 in second:
+            if touches(box0, box1):
+                pairs.append(min((narrow(box0), item0[0]), (narrow(box1), item1[0])))
+    return max(pairs) if pairs else None
+
+
+# the via that joins two nodes on adjacent layers: its metal touches a shape under each node
+def segment_via(wires, vias, order, below, above, low, high):
+    cut = order[order.index(below) + 1]
+    found = {}
+    for box0, _ in wires.at(below, *low):
+        for box1, _ in wires.at(above, *high):
+            region = overlap(box0, box1)
+            if region is None:
+                continue
+            for item in vias.near(cut, region):
+                if item[7] == below and item[8] == above and touches(item[5], box0) and touches(item[6], box1):
+                    found[item[:3]] = item
+    if not found:
+        return None
+    return min(found.values(), key=lambda item: math.dist(item[1:3], low) + math.dist(item[1:3], high))
+
+
+def narrow(box):
+    return min(box[2] - box[0], box[3] - box[1])
+
+
+def holds(box, x, y):
+    return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
+
+
+def touches(first, second):
+    return overlap(first, second) is not None
+
+
+def overlap(first, second):
+    box = (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
+    if box[0] > box[2] + TOLERANCE or box[1] > box[3] + TOLERANCE:
+        return None
+    return box
 
 
 def record(worst, over, layer, current, limit, where):
@@ -285,14 +350,15 @@ def main():
             rows = read_currents(path)
             wires, vias, counts = net_geometry(design, library, net)
             worst, over, unmatched = judge(net, rows, wires, vias, library)
-            print(f"{net}: {len(rows)} segments from {path}, on {counts['wires']} wires, {counts['vias']} vias "
-                  f"and {counts['macro pin shapes']} macro pin shapes")
+            print(f"{net}: {len(rows)} segments from {path}, on {counts['wires']} wires, {counts['vias']} vias, "
+                  f"{counts['macro pin shapes']} macro and {counts['cell pin shapes']} cell supply pin shapes")
             for layer in sorted(worst, key=library["order"].index):
                 share, current, limit, where = worst[layer]
                 print(f"  {layer:10s} worst {1e3 * current:8.4f} mA of {1e3 * limit:8.3f} mA ({100 * share:5.1f}%), {where}")
             if unmatched:
                 shown = ", ".join(f"{r[0]} ({r[1]:.3f}, {r[2]:.3f}) to {r[3]} ({r[4]:.3f}, {r[5]:.3f})" for r in unmatched[:3])
-                raise Unreadable(f"{net}: {len(unmatched)} segments lie on no wire or via of the DEF, such as {shown}")
+                raise Unreadable(f"{net}: {len(unmatched)} segments lie on no wire, via or supply pin of the net, "
+                                 f"such as {shown}")
             for share, layer, current, limit, where in sorted(over, reverse=True)[:10]:
                 print(f"FAIL {net} {where}: {1e3 * current:.4f} mA over the limit of {1e3 * limit:.3f} mA")
             if over:

@@ -157,5 +157,11 @@ checks-selftest:
 	@$(call expect_failure,1,2 segments or vias over their limit,$(SELFTEST)/grid_em.txt,\
 	  $(PYTHON) scripts/check_grid_em.py --level ete_part --def tests/cases/owncheck_grid_em.def $(CHECK_LEF_WORDS) \
 	    --current VDD=tests/cases/owncheck_grid_em.current.csv)
+	@$(call expect_failure,1,1 segments or vias over their limit,$(SELFTEST)/grid_em_cells.txt,\
+	  $(PYTHON) scripts/check_grid_em.py --level ete_part --def tests/cases/owncheck_grid_em.cells.def $(CHECK_LEF_WORDS) \
+	    --current VDD=tests/cases/owncheck_grid_em.cells.current.csv)
+	@$(call expect_failure,2,segments lie on no wire,$(SELFTEST)/grid_em_stray.txt,\
+	  $(PYTHON) scripts/check_grid_em.py --level ete_part --def tests/cases/owncheck_grid_em.def $(CHECK_LEF_WORDS) \
+	    --current VDD=tests/cases/owncheck_grid_em.stray.current.csv)
 	@$(MAKE) --no-print-directory check-withdrawn-selftest
 	@echo "checks-selftest: every check failed on its bad input, as it must"

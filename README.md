@@ -10,7 +10,7 @@ event-time order as records on a 32-bit valid/ready bus in the uplink clock
 domain. It is built on IHP SG13G2 with the product's restricted cell list at
 115 MHz, with 11 SRAMs, under a shared top (`ete_top`).
 
-![Top-level layout](doc/floorplan_ete_top.png)
+![Top-level layout, routed](doc/layout_ete_top.png)
 
 The specification (`doc/specification.rst`), the interface manual
 (`doc/interface.rst`) and the design review (`doc/design_review.rst`) are in
@@ -19,18 +19,38 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
+Figures come from the whole sign-off runs of the routed build
+(`runs/signoff_first.rst`, `runs/signoff.csv`), the project's own checks on
+the same layouts (`make checks`, `build/checks/summary.txt`) and the bench
+run under the sign-off command (`make bench`).
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition +0.752 ns setup slack after placement, ideal clocks | `runs/first_placement.rst` |
-| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | `make bench`, workload run |
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +1.237 ns, top +1.414 ns; flat +1.218 ns | sign-off; `make checks` (flat timing) |
+| hold at slow and fast | no negative slack | partition +0.056 ns, top +0.060 ns; flat +0.051 ns | sign-off; flat timing |
+| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | bench, workload run |
+| core insertion delay | at most 6.0 ns from the pad | 3.431 ns (slow), flat | `make checks` (clock tree) |
+| skew | within 0.7 ns per domain | core 0.397 ns, uplink 0.023 ns (slow), flat | `make checks` (clock tree) |
+| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | `make checks` (channels) |
+| channel tracks | at most half, per direction | at most 0.48 (vertical channel, Metal4) | `runs/first_route.rst` |
+| hold buffers | under 8% of cell area | 0.99% partition, 1.72% top | `make checks` (hold buffers) |
+| static IR drop | 1.0% partition, 2.0% top | 0.018% partition, 0.205% top (grid fed at its pins) | sign-off |
+| DC electromigration | within the kit's limits | worst segment 19.5% of its limit (top, Metal1 rail), 8.3% in the partition | `make checks` (grid EM) |
+| withdrawn cells | none in any final netlist or GDS | none in either level | `make checks` (withdrawn) |
+| scan | full scan, 18 chains | every flop on a chain, all chains shift | `make checks` (scan shift) |
 | SRAMs | 11 | 11 (2 in each partition, 3 in the top) | synthesis |
-| placed cells | about 83,000 | 137,561 at synthesis (4 x 31,244 + 12,585) | `runs/first_synthesis.rst` |
-| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | floorplan check |
-| withdrawn cells | none in any final netlist or GDS | none in either synthesized netlist or the placed partition | `make ci` |
-| setup and hold, slow and fast, 5% OCV | no negative slack | not measured on a routed layout yet | |
-| insertion delay, skew | 6.0 ns, 0.7 ns a domain | not measured yet | |
-| hold buffers | under 8% of cell area | not measured yet | |
-| static IR drop | 1.0% partition, 2.0% top | not measured yet | |
+| placed cells | about 83,000 | 183,534 placed (4 x 41,260 + 18,494); 137,561 at synthesis | `runs/first_synthesis.rst` |
+
+Both levels gave SIGNOFF PASS in whole runs of the sign-off command on the
+routed build of the frozen RTL (28 checks at the partition, 30 at the top,
+the top's levels check on the partition's passing run), and the project's
+own checks all pass on the same layouts (`runs/signoff_first.rst`). The
+build was made stage by stage and not by one `make signoff` from a clean
+checkout, which remains to be run. The one open item in `signoff/pending`
+is the planned cell count. The cell
+count misses the planned 83,000 by a wide margin: the window buffers, the
+seed queue and the lanes' radius multiplexers make each partition about 1.7
+times its estimate, and no `LANES` setting comes near the plan.
 
 RTL freeze
 ----------
@@ -40,8 +60,6 @@ changes to the RTL come as ECO patches in `eco/`. At the 52% starting
 utilization the die outline is 3,438.24 x 2,865.24 um (1.2:1), with
 partitions of 1,659.36 x 1,232.28 um, as `doc/specification.rst` derives.
 
-The design is not signed off. Every check that does not pass yet stands in
-`signoff/pending` with its reason.
 
 Building and testing
 --------------------
