@@ -71,7 +71,10 @@ netlist against the RTL, the early sign-off run at both levels, the
 withdrawn-cell check with its self-test, and the floorplan and scan check.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
-the sign-off command and the project's own checks. `make cases` regenerates
+the sign-off command and the project's own checks (`make checks`: scan
+shift, four-state simulation, flat timing, clock insertion and skew,
+channels, hold buffers, utilization, grid electromigration and withdrawn
+cells; `make checks-selftest` shows each of them failing on a bad input). `make cases` regenerates
 the test cases in `tests/cases/` from the reference model.
 
 Make `build/` a link to a folder outside the checkout (for example under
