@@ -54,3 +54,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_windows_per_ms"
 min = 1200
+
+[[goal]]
+figure = "die_area_um2"
+max = 9851383
