@@ -21,7 +21,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci signoff signoff-part signoff-top
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release
 
 all: synth
 
@@ -102,11 +102,14 @@ FINAL_VIEWS := $(foreach level,ete_part ete_top,$(BUILD)/$(level)/synth.v $(BUIL
 check-withdrawn:
 	$(LAYOUT_PYTHON) scripts/check_withdrawn.py $(FINAL_VIEWS)
 
-# continuous integration: the partition is placed through legalization, which the floorplan
-# check reads, and its last netlist is proved against the RTL
+# continuous integration: the benches of both levels run beside the layout part, in which the
+# partition is placed through legalization, which the floorplan check reads, and its last
+# netlist is proved against the RTL
 ci:
 	$(MAKE) check-withdrawn-selftest
-	$(MAKE) bench
+	$(MAKE) -j 3 --output-sync=target bench-part bench-top ci-layout
+
+ci-layout:
 	$(MAKE) dpl-part
 	$(MAKE) equiv-part EQ_NETLIST=$(BUILD)/ete_part/$(CI_STAGE).v
 	$(MAKE) synth-top
@@ -117,8 +120,16 @@ ci:
 # sign-off of every level, the partition first, since the top takes its views
 signoff: signoff-part signoff-top checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff-part: final-part
-	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-part final-top
-	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# the release bars at both levels, on the build that make signoff left
+release:
+	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_part.release
+	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_top.release
