@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import struct
 import sys
 import zlib
@@ -14,6 +15,10 @@ if len(sys.argv) > 4:
             figures[words[0]] = words[1]
     keys = ("setup_wns", "setup_tns", "hold_wns", "cells", "cell_area", "utilization")
     note += "; " + ", ".join(f"{key} {figures[key]}" for key in keys if key in figures)
+    # the stage's digest beside its report names the exact run
+    digest_file = os.path.join(os.path.dirname(sys.argv[4]), figures.get("stage", "") + ".hash")
+    if os.path.isfile(digest_file):
+        note += f"; stage {figures['stage']} digest {open(digest_file).read().strip()[:16]}"
 data = open(source, "rb").read()
 if data[:8] != b"\x89PNG\r\n\x1a\n" or data[12:16] != b"IHDR":
     sys.exit(f"{source}: not a PNG")
