@@ -118,7 +118,7 @@ ci-layout:
 	$(MAKE) check-plan
 
 # sign-off of every level, the partition first, since the top takes its views
-signoff: signoff-part signoff-top checks
+signoff: signoff-part signoff-top checks port-wire-timing
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

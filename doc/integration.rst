@@ -1,9 +1,22 @@
 Raichur-ETE integration notes
 =============================
 
-The block is delivered as one hard macro, ``ete_top``, with its partition
-``ete_part`` placed four times inside it. Chip integration receives the
-views that ``make signoff`` builds under ``build/``:
+Raichur-ETE is delivered to the chip as one hard macro, ``ete_top``, which
+holds four copies of the partition ``ete_part``, three SRAMs and the top
+logic. It takes four 20-bit front-end links on its west edge and sends
+records on a 32-bit valid/ready bus on its east edge. Its ports, words and
+registers are given in the interface manual, its function in the
+specification.
+
+Unless a figure names another source, it comes from the layout of commit
+324f4d4, the routed build on which both levels passed the sign-off command
+(``runs/signoff_first.rst``). "Slow" is the slow_1p08V_125C corner, "fast" the
+fast_1p32V_m40C corner and "typical" typ_1p20V_25C.
+
+Views
+-----
+
+``make signoff`` builds both levels under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -13,52 +26,536 @@ views that ``make signoff`` builds under ``build/``:
    * - layout
      - ``build/ete_top/final.gds``, with the partition's and the kit's cells
        merged in
+   * - abstract
+     - the top's LEF abstract, built by ``make views``
    * - database and DEF
      - ``build/ete_top/final.odb``, ``build/ete_top/final.def``
    * - netlist
      - ``build/ete_top/final.v`` and ``build/ete_part/final.v``
    * - parasitics
-     - ``build/ete_top/final.spef`` and ``build/ete_part/final.spef``
+     - ``build/ete_top/final.spef`` and ``build/ete_part/final.spef`` (the
+       layout's own extraction); ``build/signoff/<level>/parasitics/`` holds
+       the sign-off extraction of each corner
    * - constraints
      - ``constraints/ete_top_func.sdc`` and ``constraints/ete_top_shift.sdc``
    * - partition views
      - ``build/ete_part/ete_part.lef``, ``ete_part.gds``, ``ete_part.v`` and
        ``ete_part_<corner>.lib`` for the slow, typical and fast corners
 
-Placement and power
--------------------
+Outline
+-------
 
-The outline is 3,438.24 x 2,865.24 um. The core clock pin is at the
-south-west corner, the link pins on the west edge (link 0 southmost), the
-record bus and the uplink clock on the east edge, and the test pins on the
-south edge. Signals use Metal1 to TopMetal1. The supplies are TopMetal2
-straps across the die, fed at the west and east edges, where the die's ring
-is expected. The static drop budget is 2.0% at the top and 1.0% inside a
-partition.
+The outline is a rectangle of 3,438.24 x 2,865.24 um (1.2:1), fixed at RTL
+freeze. Origin is the south-west corner, and the block is placed R0 in the
+chip so that the link pins face west.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` (115 MHz) comes from the die's clock pad at the south-west
-corner, and its insertion inside the block is at most 3.32 ns, so the
-chip's tree should allow for that much latency to the block's registers.
-``up_clk`` (100 MHz) is asynchronous to it. Each reset asserts
-asynchronously and is released through the block's own synchronizers, so
-either can come straight from the chip's reset logic. The straw table SRAMs
-keep their contents over a core reset and must be loaded once after
-power-up.
+   * - region
+     - extent (um)
+   * - band (top logic, straw table SRAMs at its west end, FIFO SRAM at its
+       east end)
+     - full width, 0 to 325.08 up
+   * - ``u_part0`` (south-west), ``u_part1`` (south-east)
+     - 1,659.36 x 1,232.28 each, at (39.84, 325.08) and (1,739.04, 325.08)
+   * - ``u_part2`` (north-west), ``u_part3`` (north-east)
+     - at (39.84, 1,595.16) and (1,739.04, 1,595.16)
+   * - channels and margins
+     - 39.84 wide between the columns and at the west and east edges, 37.80
+       between the rows and at the north edge
+
+The block's cells, wires and supply straps fill the whole outline, and every
+routing layer up to TopMetal2 is used inside it. The outline is therefore a
+keep-out for the chip's cells and wires on every layer. The standard-cell rows
+start 4.80 um inside the west and east edges and 3.78 um inside the south and
+north edges. Nothing of the block lies outside the outline, and the chip's
+supply ring must run along the west and east edges (see Supply).
+
+Pins
+----
+
+Signal pins sit on the outline, each edge in the order given (south to north
+on the side edges, west to east on the south edge). The LEF abstract gives
+every pin's shape and coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer
+     - pitch (um)
+   * - west
+     - ``link0_data[0]`` to ``link0_data[19]``, ``link0_valid``, then links
+       1, 2 and 3 likewise, then ``core_rst_n``
+     - Metal5
+     - 3.36
+   * - east
+     - ``rec_valid``, ``rec_ready``, ``rec_data[0]`` to ``rec_data[31]``,
+       ``up_clk``, ``up_rst_n``
+     - Metal5
+     - 3.36
+   * - south, at the west corner
+     - ``core_clk``
+     - Metal4
+     -
+   * - south, middle
+     - ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and ``scan_out[k]``
+       in turn for chains 0 to 3, 8 to 11 and 16
+     - Metal4
+     - 3.84
+   * - south, west of the FIFO SRAM
+     - ``scan_in[k]`` and ``scan_out[k]`` in turn for chains 4 to 7, 12 to
+       15 and 17
+     - Metal4
+     - 3.84
+   * - west and east
+     - ``VDD`` (28 straps) and ``VSS`` (29 straps), at both ends of every
+       strap
+     - TopMetal2
+     - 100.8 per net
+
+The link pins span 23.10 to 305.34 um up the west edge and the record bus
+105.42 to 223.02 um up the east edge, both inside the band. Each signal input
+is timed with an ``sg13g2_buf_4`` as its driver and each output with a 10 fF
+load (see Port budgets).
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.20 V nominal. Both
+are TopMetal2 straps 10.0 um wide at a pitch of 100.8 um per net, running
+west to east across the die, with ``VDD`` and ``VSS`` alternating every
+50.4 um. Their pins are the strap ends, 2.0 x 10.0 um, at the west and east
+edges. The chip must feed every strap at both ends from the die's ring along
+those two edges. Below the straps, the partitions' TopMetal1 supply pins and
+the band's own TopMetal1 straps (4.0 um at 50.4 um pitch) carry the supply
+down to Metal1 rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, workload run
+     - current per rail at 1.20 V
+     - source
+   * - whole block
+     - 106.2 mW
+     - 88.5 mA
+     - sign-off run of ``ete_top``, typical corner
+   * - one partition
+     - 22.46 mW
+     - 18.7 mA
+     - sign-off run of ``ete_part``, typical corner
+
+The figures are averages over the bench's sustained workload, not peaks.
+
+The static drop allowed on each rail is 3% of the supply, shared as 2.0% at
+the top and 1.0% inside a partition, since the two add. The top's share is
+taken from the strap ends at the west and east edges, where the die's ring
+lies, to the partitions' supply pins and the band's cells. The drop of each
+rail at these feed points is not yet given here.
+
+Clocks
+------
+
+``core_clk`` comes from the die's clock pad at the south-west corner and
+drives the top and all four partitions. Inside the block it runs east along
+the band to the foot of the vertical channel and up to a node, from which
+four matched branches of ``sg13g2_buf_8`` on Metal5 and TopMetal1 reach the
+partitions' clock pins. The band's registers hang off taps balanced to the
+partitions' insertion. ``up_clk`` enters on the east edge and clocks only the
+FIFO's read side and the record bus. The two clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional / shift
+     - insertion to the last flop, slow / fast
+     - skew, slow / fast
+     - mean arrival at the registers, slow / typical / fast
+   * - ``core_clk``
+     - 8.695 ns / 40 ns
+     - 3.431 / 1.423 ns
+     - 0.397 / 0.170 ns
+     - 3.054 / 1.905 / 1.255 ns
+   * - ``up_clk``
+     - 10.0 ns / 40 ns
+     - 0.699 / 0.281 ns
+     - 0.023 / 0.016 ns
+     - 0.647 / 0.398 / 0.256 ns
+
+Insertion and skew are from the pin to every flop of the domain, partitions
+included, as the clock tree check (``make check-clock-tree``) measured them
+with the sign-off extraction. The limits are 6.0 ns of core insertion from the
+pad and 0.7 ns of skew per domain. The mean arrivals are from the sign-off
+run of ``ete_top`` and are the reference of the port budgets.
+
+The constraints drive every input, both clock pins included, from an
+``sg13g2_buf_4``, and the trees were built and timed for that edge: 0.125 ns
+at ``core_clk`` and 0.122 ns at ``up_clk`` at the slow corner, 0.046 and
+0.045 ns at the fast corner (sign-off timing reports of ``ete_top``). The
+chip's clock drivers must give an edge at the pin no slower than these, or
+the insertion grows.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - release
+     - clears
+   * - ``core_rst_n``
+     - west edge, north of the links
+     - two ``core_clk`` edges after deassertion, the partitions' reset pins
+       one edge later
+     - every core register and the four partitions, and the uplink FIFO;
+       the straw table keeps its contents
+   * - ``up_rst_n``
+     - east edge
+     - two ``up_clk`` edges after deassertion
+     - ``rec_valid`` at once, and the uplink FIFO
+
+Both resets are active low, assert asynchronously and are released through
+each domain's own synchronizer, so either can come straight from the chip's
+reset logic. Each must reach every synchronizer within 8.0 ns of the pin, and
+their release has no hold relation to either clock. They may be asserted
+and released in any order, and either may be pulsed alone during traffic
+(the specification, "Clocks, resets and modes", gives the outcome).
+
+At power-up both resets are held low while both clocks run (the testbench
+holds them for 20 core cycles), then released. The straw table SRAMs are
+undefined after power-up and must be loaded over link 0 before hits are
+sent. The FIFO is cleared by a handshake between the two clocks, so
+``up_clk`` must run while ``core_rst_n`` is pulsed: one sequence with
+``up_clk`` stopped in the middle of the clear and a second core reset is known
+to defeat it.
 
 Test
 ----
 
-In ``shift`` the tester drives both clock ports at 25 MHz with ``scan_mode``
-and ``scan_en`` high. There are 18 chains: four for each partition and the
-top's core and uplink chains, each between ``scan_in[k]`` and
-``scan_out[k]``. No chain mixes the two clocks.
+The block is full scan with muxed-D flops (``sg13g2_sdfrbp*``) and 18
+chains, each from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
+clocks. The lengths are those of the scan shift check on the final netlists
+(``make check-scan-shift``), which shifted every chain at 25 MHz.
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-The link inputs are budgeted 3.5 ns of outside delay and the record bus
-outputs 4.5 ns, both counted from the mean clock arrival at the port
-registers, with an ``sg13g2_buf_4`` as driver and 10 fF of load.
+   * - chains
+     - clock
+     - flops
+     - where
+   * - 0 to 3
+     - ``core_clk``
+     - 2,067, 2,068, 2,067, 2,068
+     - ``u_part0``
+   * - 4 to 7, 8 to 11, 12 to 15
+     - ``core_clk``
+     - as chains 0 to 3
+     - ``u_part1``, ``u_part2``, ``u_part3``
+   * - 16
+     - ``core_clk``
+     - 3,772
+     - top, core side
+   * - 17
+     - ``up_clk``
+     - 164
+     - top, uplink side
+
+All 37,016 flops are on a chain. At 25 MHz the longest chain takes 150.9 us to
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``core_clk`` 115 MHz, ``up_clk`` 100 MHz
+   * - scan shift
+     - 1
+     - 1
+     - both pins at 25 MHz from the tester
+
+Both controls are static in a mode and are timed by case analysis, so the
+chip must hold them constant and never switch them while a clock runs.
+``scan_mode`` forces every reset synchronizer output and the partition resets
+inactive. ``scan_en`` selects every flop's scan input and opens every clock
+gate. Capture (``scan_mode`` 1, ``scan_en`` 0) has no constraints of its own
+and has not been timed.
+
+Port budgets
+------------
+
+Every budget is counted from the mean clock arrival at the port registers of
+its clock (table in Clocks), with an ``sg13g2_buf_4`` driving every input and
+10 fF on every output. An input delay of 3.5 ns thus lets the chip's data
+reach the pin up to 3.5 ns after the clock edge reaches the block's
+registers, which at the slow corner is 3.054 ns after the edge at the
+``core_clk`` pin. The chip's own timing of the links and the record bus must
+allow for these insertion delays. Setup is checked at the slow corner with 5% OCV and
+0.26 ns (``core_clk``) or 0.30 ns (``up_clk``) of uncertainty, 0.30 ns for
+both in shift. Hold is checked at the slow and fast corners with 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, max / min
+   * - ``link*_data``, ``link*_valid``
+     - ``core_clk``
+     - input 3.5 / 0 ns
+   * - ``rec_data``, ``rec_valid``
+     - ``up_clk``
+     - output 4.5 / 0 ns
+   * - ``rec_ready``
+     - ``up_clk``
+     - input 4.5 / 0 ns
+   * - ``scan_in[0]`` to ``scan_in[16]``
+     - ``core_clk``
+     - input 3.5 / 0 ns
+   * - ``scan_out[0]`` to ``scan_out[16]``
+     - ``core_clk``
+     - output 4.5 / 0 ns
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``up_clk``
+     - input 3.5 / 0 ns, output 4.5 / 0 ns
+   * - ``core_rst_n``, ``up_rst_n``
+     - none
+     - 8.0 ns to every synchronizer, clock latency ignored; no hold check
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - static
+
+The budgets are the same in both modes, only the periods change.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each partition was closed with 60% of the period outside its inputs and 50%
+outside its outputs, counted from the mean clock arrival at its own port
+registers, with a minimum of 0 (``constraints/ete_part_func.sdc`` and
+``ete_part_shift.sdc``): 5.217 and 4.348 ns in the functional mode, 24.0
+and 20.0 ns in shift.
+
+Three wires between the top and the partitions pass through gates in the top
+instead of running from register to register, so the top's side of their
+budget depends on its placement:
+
+- ``hit_ready`` (partition output) enters the dealer's bus output stage.
+  With ``bus_valid`` it decides whether the stage takes a new word, which
+  steers the queue pops, the bank turn flag and the load of ``bus_valid``,
+  ``bus_kind`` and ``bus_data``. Its worst path at the slow corner runs
+  through 17 gates and buffers in the top to ``u_dealer.bus_data``.
+- ``res_valid`` (partition output) enters the merge's input buffer, where it
+  is ANDed with ``res_ready`` into the buffer count, the write slot, the next
+  ``res_ready`` and the enables of the slots' clock gates.
+- ``res_ready`` (partition input) leaves the register ``u_merge.res_ready[p]``,
+  but the same net feeds the merge's own gate above, and the repair added two
+  inverters on the way to ``u_part3``, its worst case. Inside the partition it
+  steers the result output register and its skid entry through gates.
+
+Each is covered by the flat timing of both levels together, with both
+netlists and the sign-off extraction. The table gives the worst slack of
+the paths through each pin, over the four partitions (``u_part3`` for setup
+and ``u_part1`` for hold in every case), from ``make port-wire-timing`` on
+the layout of commit 324f4d4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire
+     - direction
+     - budget (ns)
+     - mode
+     - corner
+     - worst setup (ns)
+     - worst hold (ns)
+   * - ``hit_ready``
+     - output
+     - 4.348
+     - functional
+     - slow
+     - +2.129
+     - +1.321
+   * - ``hit_ready``
+     - output
+     - 4.348
+     - functional
+     - fast
+     - +5.981
+     - +0.460
+   * - ``hit_ready``
+     - output
+     - 20.000
+     - shift
+     - slow
+     - +33.394
+     - +1.321
+   * - ``hit_ready``
+     - output
+     - 20.000
+     - shift
+     - fast
+     - +37.246
+     - +0.460
+   * - ``res_valid``
+     - output
+     - 4.348
+     - functional
+     - slow
+     - +4.237
+     - +1.296
+   * - ``res_valid``
+     - output
+     - 4.348
+     - functional
+     - fast
+     - +6.776
+     - +0.462
+   * - ``res_valid``
+     - output
+     - 20.000
+     - shift
+     - slow
+     - +35.502
+     - +1.296
+   * - ``res_valid``
+     - output
+     - 20.000
+     - shift
+     - fast
+     - +38.041
+     - +0.462
+   * - ``res_ready``
+     - input
+     - 5.217
+     - functional
+     - slow
+     - +3.895
+     - +1.032
+   * - ``res_ready``
+     - input
+     - 5.217
+     - functional
+     - fast
+     - +6.783
+     - +0.353
+   * - ``res_ready``
+     - input
+     - 24.000
+     - shift
+     - slow
+     - +35.160
+     - +1.032
+   * - ``res_ready``
+     - input
+     - 24.000
+     - shift
+     - fast
+     - +38.048
+     - +0.353
+
+``make port-wire-timing`` writes the worst paths through every one of the
+twelve pins to ``build/checks/port_wires/<mode>.<corner>.rpt``, and this table
+to ``build/checks/port_wires/summary.txt``. It fails on any negative slack,
+and ``make port-wire-timing-selftest`` shows it failing with the three wires
+held to 2.0 ns (``tests/cases/owncheck_port_wire_cut.sdc``).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - clock trunk
+     - supply
+   * - partition
+     - Metal2 to Metal5
+     - Metal4 and Metal5
+     - Metal1 rails, TopMetal1 straps (its supply pins), Metal5 straps over
+       the SRAMs
+   * - top
+     - Metal2 to TopMetal1
+     - Metal5 and TopMetal1, double width and spacing
+     - Metal1 rails, TopMetal1 straps in the band, TopMetal2 straps across
+       the die, Metal5 straps over the SRAMs
+
+No chip wire may pass over the block on any layer.
+
+Antennas
+--------
+
+Before global routing the top flow places an ``sg13g2_antennanp`` diode
+beside every partition input pin and beside every gate that a partition
+output drives (355 diodes), so that no wire across a partition's edge rests
+on the antenna figures of the partition's abstract. After global routing the router repairs the remaining nets with
+the same diode at a ratio margin of 10% (23 diodes, 21 of them on the top's
+own input pins), and the routed layout has no antenna violation in the
+router's check or the sign-off check.
+
+The top's own pins get no diode of their own beyond that repair. The chip's
+router must check its wires to the block's pins against the antenna figures of
+the top's LEF abstract, or place a diode at each input pin.
+
+Restricted cells
+----------------
+
+The product's cell list withdraws these groups of the kit's standard cells:
+the four-input NAND, NOR, AND and OR, the four-input mux, the 2-2-1 AOI,
+tri-state buffers and inverters, plain latches, the longest delay cell
+(``sg13g2_dlygate4sd3_1``) and the 16x buffer and inverter. The integrated
+clock gates stay.
+
+``scripts/restricted_lib.py`` (``make lib``) finds each group in the
+installed kit's Liberty files by name pattern and writes copies with those
+cells removed, for the slow, typical and fast corners, to ``build/lib/``, with
+the removed names in ``build/lib/dont_use.txt`` (23 cells). It changes
+nothing else in the copies, and it stops when a pattern finds no cell, when a
+latch is left that no pattern names, when a clock gate is missing or when the
+corners withdraw different cells, so a kit update cannot bring a withdrawn
+cell back unnoticed. Synthesis, the flow and the project's own checks read
+only these copies.
+
+``scripts/check_withdrawn.py`` reads Verilog netlists, DEFs and GDS files
+(the GDS through the KLayout Python module) and fails on any withdrawn cell,
+naming it. It exits 0 when every file is clean, 1 on a withdrawn cell and 2 on
+a file that cannot be read or holds no cell. ``make check-withdrawn`` runs it
+on the synthesized netlist, the final DEF and the final GDS of both levels,
+and ``make check-final-withdrawn`` also on both final netlists. On the layout
+of commit 324f4d4 the latter (in ``make checks``) found no withdrawn cell in
+any of them.
+``make check-withdrawn-selftest`` shows it failing on a netlist, a DEF and a
+GDS that hold ``sg13g2_nand4_1``. The chip can run the same script on its
+merged GDS.
+
+Known limits and open items
+---------------------------
+
+- The build was made stage by stage. One ``make signoff`` from a clean
+  checkout has not been run, nor have the kit's extra DRC rules on the top.
+- The block has 183,534 placed cells against the planned 83,000, because
+  each partition is about 1.7 times its estimate.
+- ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
+  every top port toward a partition is registered in the top. Their budgets
+  hold only as long as the flat slack above stays positive, so
+  ``make port-wire-timing`` must be run on every new layout.
+- Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not constrained or timed.
+- The FIFO's reset handshake can be defeated by the sequence in Resets.
+- The static drop of each rail at the real feed points is not yet given.
+- The top's LEF abstract is not part of the layout of commit 324f4d4. Its
+  antenna figures and obstructions are described here from the flow, not
+  from the file.

@@ -164,4 +164,49 @@ checks-selftest:
 	  $(PYTHON) scripts/check_grid_em.py --level ete_part --def tests/cases/owncheck_grid_em.def $(CHECK_LEF_WORDS) \
 	    --current VDD=tests/cases/owncheck_grid_em.stray.current.csv)
 	@$(MAKE) --no-print-directory check-withdrawn-selftest
+	@$(MAKE) --no-print-directory port-wire-timing-selftest
 	@echo "checks-selftest: every check failed on its bad input, as it must"
+
+# worst paths through the partition pins whose wires pass through gates in the top, each mode
+# and corner to its own report, and one table of the wires
+PORT_WIRES = $(CHECKS)/port_wires
+PORT_WIRE_NAMES := hit_ready res_valid res_ready
+
+# $(call port_wire_session,STEM,MODE,CORNER,SDC)
+port_wire_session = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$(BUILD)/lib CHECK_THREADS=$(CHECK_THREADS) \
+  CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_PART_SDC=constraints/ete_part_$(2).sdc CHECK_REPORT=$(1).rpt \
+  timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/port_wire_timing.tcl > $(1).log 2>&1; status=$$?; \
+  grep -E '^port_wire_timing [^:]*: (PASS|FAIL|ERROR)' $(1).log \
+    || { echo "port_wire_timing: ERROR, no result in $(1).log (exit $$status)"; status=2; }; \
+  test $$status -le 1 || status=2
+
+.PHONY: port-wire-timing port-wire-timing-selftest
+
+port-wire-timing:
+	@mkdir -p $(PORT_WIRES)
+	@worst=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  { $(call port_wire_session,$(PORT_WIRES)/$$mode.$$corner,$$mode,$$corner,constraints/ete_top_$$mode.sdc); } > /dev/null; \
+	  test $$status -le $$worst || worst=$$status; \
+	done; done; \
+	{ \
+	  printf '%-10s %-6s %9s  %-5s %-15s %9s %-7s %9s %-7s\n' wire dir budget_ns mode corner setup_ns at hold_ns at; \
+	  for wire in $(PORT_WIRE_NAMES); do for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	    grep -hE "^port_wire $$mode $$corner $$wire: " $(PORT_WIRES)/$$mode.$$corner.log | tr -d '(),:' | \
+	      awk '{ printf "%-10s %-6s %9s  %-5s %-15s %9s %-7s %9s %-7s\n", $$4, $$5, $$7, $$2, $$3, $$10, $$12, $$14, $$16 }'; \
+	  done; done; done; \
+	  for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	    grep -hE '^port_wire_timing [^:]*: (PASS|FAIL|ERROR)' $(PORT_WIRES)/$$mode.$$corner.log \
+	      || echo "port_wire_timing $$mode $$corner: ERROR, no result in $(PORT_WIRES)/$$mode.$$corner.log"; \
+	  done; done; \
+	} > $(PORT_WIRES)/summary.txt; \
+	cat $(PORT_WIRES)/summary.txt; \
+	exit $$worst
+
+# the three wires held to a cut budget, which every one of them exceeds
+port-wire-timing-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,1,port_wire_timing func slow_1p08V_125C: FAIL. worst setup -,$(SELFTEST)/port_wires.txt,\
+	  $(call port_wire_session,$(SELFTEST)/port_wires,func,slow_1p08V_125C,tests/cases/owncheck_port_wire_cut.sdc); exit $$status)
+	@grep -E '^port_wire func slow_1p08V_125C (hit_ready|res_valid|res_ready): .* setup -' $(SELFTEST)/port_wires.log \
+	  | wc -l | grep -qx 3 || { echo "selftest: not every wire failed its cut budget"; exit 1; }
+	@echo "port-wire-timing-selftest: the wires failed their cut budget, as they must"
