@@ -21,7 +21,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells
 
 all: synth
 
@@ -57,6 +57,11 @@ EQ_NETLIST ?= $(BUILD)/ete_part/synth.v
 
 equiv-part: synth-part
 	$(call prove,ete_part,$(EQ_NETLIST),--drop-output scan_out --hold scan_en=0)
+
+# cells of each synthesized netlist by block, as the specification's cell count gives them
+unit-cells: synth
+	$(PYTHON) scripts/unit_cells.py --level ete_part $(BUILD)/ete_part/synth.v
+	$(PYTHON) scripts/unit_cells.py --level ete_top $(BUILD)/ete_top/synth.v
 
 # testbench runs at both levels
 bench: bench-part bench-top

@@ -336,3 +336,104 @@ because the die ratio ties the partitions' shape to the band's height.
      - every partition port is registered on both sides, so a wire across a
        channel has most of a cycle; the figures are the starting budgets and
        are checked against the placed top
+
+Cell count
+~~~~~~~~~~
+
+The plan estimated 18,000 cells a partition and 11,000 at the top at
+``LANES`` = 8, 83,000 in all. The count is derived here again from the RTL at
+``LANES`` = 7, block by block, and compared with the synthesis of the frozen
+RTL in the signed-off build (commit 324f4d4, ``runs/signoff_first.rst``).
+Cells are counted as the sign-off size check counts them, without buffers and
+ties. The derivation uses these rules:
+
+- A flop is one cell, and every group of flops on a gated clock adds one clock
+  gate.
+- A flop that holds its value under an enable on the free-running clock adds
+  two cells a bit (an a22oi and an inverter, or a nand2 and an o21ai, which
+  synthesis prefers to the two-input mux).
+- A read of N entries of w bits costs w x (N - 1) cells. Because the
+  four-input mux is withdrawn, synthesis builds it as an and-or tree of a22oi
+  cells joined by nand and nor gates, and the bits share the select decode.
+- An adder or subtractor costs 4 cells a bit, since the list has no full
+  adder. A magnitude compare costs 2 cells a bit, an equality compare 1.5, a
+  counter 2 and a decoder 2 an output. An m x n multiplier costs m x n
+  and-terms and n - 1 adders of m bits, and an absolute difference two
+  subtractions and a select.
+
+Logic is counted with the registers that it loads, so a read belongs to its
+reader. The seed queue's head read is counted in the loader, the window's
+offsets in the radius units and its pairs in the pair fetch. The synthesized
+figures are taken from the flat netlist in the same way by
+``scripts/unit_cells.py`` (``make unit-cells``). Registers and clock gates go
+by name, and every other cell goes with the registers that it loads, split
+evenly where it loads several blocks. Block figures are rounded to tens.
+
+======================  =====  =======  ===========
+partition block         flops  derived  synthesized
+======================  =====  =======  ===========
+window buffers          3,298    3,590        3,760
+loader                    530    4,960        4,560
+seed queue              1,036    2,080        2,280
+hit sorter                355    1,620        1,130
+radius units              204    2,460        2,300
+radius file               595    2,060        2,080
+radius reads              119    4,620        4,930
+residual lanes            441    2,760        2,060
+pair fetch                159    1,570        1,380
+score sum                 140      610          630
+search control            145      850          750
+result order              779    3,440        3,200
+configuration             431      540          550
+hit input register         38       40           40
+total                   8,270   31,180       29,652
+======================  =====  =======  ===========
+
+======================  =====  =======  ===========
+top block               flops  derived  synthesized
+======================  =====  =======  ===========
+link FIFOs                640    1,700        1,190
+link receivers            485    1,410        1,720
+configuration decode       81      350          400
+straw table               390    1,170          920
+arrival mark              190    1,180        1,170
+dealer queues           1,160    2,600        2,140
+dealer                    207    1,500        1,390
+merge                     553    2,280        2,060
+uplink FIFO               153      380          460
+record output stage        69      270          260
+resets                      8       10           20
+total                   3,936   12,850       11,734
+======================  =====  =======  ===========
+
+The level totals give the derived count rounded to hundreds.
+
+=========  ========  =========  ===========
+level      estimate  corrected  synthesized
+=========  ========  =========  ===========
+partition    18,000     31,200       29,652
+top          11,000     12,800       11,734
+all          83,000    137,600      130,342
+=========  ========  =========  ===========
+
+The storage held in flops and the reads from it set the partition's size. The
+window buffers hold 3,298 flops (a loading window of 32 hits and 64 pairs, and
+a searched copy of 32 offsets and 64 pairs), the seed queue 1,036, the result
+order 779, the radius file 595 and the configuration 431. The reads from
+register storage come to about 9,500 cells, of which the lanes' radius reads
+(two 32-entry reads of 9 bits for each of the seven lanes, behind the select
+of the radius file's buffer) take 4,500. With the hold logic of the flops
+loaded under an enable (about 2,700 cells), storage and its reads come to
+about 20,400 cells, more than the 18,000 planned for the whole partition.
+``LANES`` is not the cause, because the first synthesis found only about
+1,000 cells more a partition at ``LANES`` = 8 than at 7, buffers and ties
+aside (``runs/first_synthesis.rst``). The top comes within 7% of its estimate.
+
+The derived count lies 5% above the synthesized one at the partition and 9% at
+the top. The rules overestimate the hit sorter (by 43%), whose arithmetic
+mostly takes constants, the residual lanes (34%), where synthesis shares the
+subtractions of each absolute difference, and the link FIFOs (42%), whose
+entry logic is shared with the link's own registers. They underestimate the
+link receivers and the uplink FIFO by about 18%. The layout adds the clock
+tree and the repair and port buffers, so the signed-off layouts hold 41,260
+placed cells a partition and 18,494 at the top, 183,534 in all.

@@ -43,11 +43,11 @@ The LANES = 7 figure was repeated on the committed RTL (``make synth-part``).
 
 The plan estimated 18,000 cells a partition and 11,000 at the top, 83,000 in
 all. The measured partition is about 1.7 times the estimate at every LANES.
-Most of the difference is registers: the two window buffers hold about 3,300
-flops and the seed queue about 1,000, and the lanes' radius read multiplexers
-(two reads of 32 entries a lane) are about 38% of the search datapath. LANES
-moves the total by only about 2,000 cells a partition, so no setting comes
-near 83,000. LANES = 7 comes nearest (4 x 31,244 + 12,585 = 137,561 cells at
+The difference is storage held in registers and the reads from it. The two
+window buffers hold about 3,300 flops and the seed queue about 1,000, and the
+lanes' radius read multiplexers (two reads of 32 entries a lane) are about
+38% of the search datapath. LANES moves the total by only about 2,000 cells a
+partition, so no setting comes near 83,000. LANES = 7 comes nearest (4 x 31,244 + 12,585 = 137,561 cells at
 synthesis) and still gives the throughput: a full window of 32 hits and 60
 pairs takes about 312 cycles at L = 7, which is about 1.47 M windows/s for
 the sector against the 1.2 M required. The bench's workload run measured
@@ -56,5 +56,10 @@ under the sign-off command, ``make bench``).
 
 LANES is set to 7 in ``rtl/ete_part.sv``. The size check of the sign-off
 command allows 1.5 times the locked ``cells`` figure (36,000 for the
-partition), so the partition passes it, but the total misses the planned
-83,000 cells, and this is listed as an open item.
+partition, 22,000 for the top), buffers and ties aside, and both levels pass
+it. The total still misses the planned 83,000 cells, because the estimate was
+low. The specification derives the count again from the RTL at LANES = 7
+(Sizes and budgets, Cell count) and finds about 31,200 cells a partition and
+12,800 at the top, 137,600 in all. That is about 6% above the synthesis of
+the frozen RTL in the first sign-off run (4 x 29,652 + 11,734 = 130,342 cells
+without buffers and ties, ``runs/signoff_first.rst``).
