@@ -42,7 +42,7 @@ stage_files = $(foreach suffix,$(2),$(BUILD)/$(1)/$(suffix))
 .PHONY: outline floorplan-part pdn-part gpl-part dpl-part cts-part grt-part drt-part fill-part final-part \
         abstract-part picture-part layout-part floorplan-top pdn-top gpl-top dpl-top cts-top grt-top drt-top \
         fill-top final-top picture-top layout-top \
-        check-plan check-plan-part check-plan-top check-plan-bad doc-pictures
+        check-plan check-plan-part check-plan-top check-plan-bad doc-pictures feed-points
 
 # outline of both levels from both synthesized netlists, at the starting utilization
 outline: synth-part synth-top
@@ -179,6 +179,17 @@ picture-top: final-top
 	  --lef $(PART)/ete_part.lef --part-def $(PART)/final.def --wires)
 
 layout-top: final-top picture-top
+
+# feed points of both levels' drop analysis, from the final top, for the [power] sections of
+# signoff/ete_top.toml and signoff/ete_part.toml. The two rows of partitions see different
+# crossings, and FEED_COPY names the copy whose crossings the partition takes
+FEED_COPY ?= u_part0
+
+feed-points:
+	@echo "# signoff/ete_top.toml"
+	@$(PYTHON) flow/feed_points.py --level top --def $(TOP)/final.def
+	@echo "# signoff/ete_part.toml"
+	@$(PYTHON) flow/feed_points.py --level block --def $(TOP)/final.def --lef $(PART)/ete_part.lef --copy $(FEED_COPY)
 
 # floorplan and scan targets, on the legalized placement because global placement still
 # overlaps the halos. The check is first seen to fail on the bad cases
