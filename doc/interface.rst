@@ -157,10 +157,39 @@ bank's two links and the data words written to the bank must be at most 32;
 during a full table load this leaves the two links at most 0.5 hits a cycle
 together when link 0 sends a data word every second cycle. If link 0's FIFO
 overflows, data words are ignored until the next header, so a lost word can
-never shift the rest of a packet. Data words to partition registers
-(``0x2000`` and above) must come at most one in eight cycles, because each
-is carried into the partitions' bus streams in order with the hits; at one
-in two cycles, a packet of eight such words overflows link 0's FIFO.
+never shift the rest of a packet.
+
+Data words to partition registers (``0x2000`` and above) and status requests
+(``0x1002``) are carried into the bus streams of the partitions that they
+address, all four for a status request. Such a word leaves link 0's FIFO when
+it is at the head and both bus queues of each of these partitions have room,
+as a hit does. In that cycle no hit for these partitions leaves any link FIFO,
+and three cycles later the word enters their queues. It therefore follows
+every hit of link 0 that came before it and precedes every later one. Its
+place among the hits of links 1 to 3 is free.
+
+A word that leaves the FIFO within three cycles after the last word that was
+taken is dropped whole, without waiting for room. No partition sees any part
+of it, a dropped status request sends no status record, the address still
+advances so that the rest of the packet lands where it should, and top
+counter 4 counts the word. A word leaves the FIFO two cycles after it arrives,
+later only while a hit or straw table write is waiting ahead of it or while
+it waits for room. Without such waits, a packet of eight such words sent back
+to back has its first and fifth words taken, at one in two or one in three
+cycles its first, third, fifth and seventh words are taken, and at one in
+four cycles or slower none is dropped. Words that come at most one in eight
+cycles are never dropped as long as no word waits more than four cycles.
+
+Each taken word holds back the hits for the partitions that it addresses for
+the cycle in which it leaves the FIFO and for every cycle that it waits for
+room. In the bank budget above it counts as a data word written to both banks.
+While it waits, link 0's FIFO is held too, so words sent back to back can then
+overflow it (top counter 2).
+
+After a core reset the top writes ``SEED_LOW`` and ``SEED_HIGH`` in the first
+two cycles, during which no link FIFO is read. A link word takes two cycles to
+reach the head of its FIFO, so no word waits for these writes and none is
+dropped because of them.
 
 .. list-table::
    :header-rows: 1
@@ -445,11 +474,15 @@ its domain and is not cleared by a status request.
    * - top
      - 3
      - link timeouts (a live link left the arrival mark)
+   * - top
+     - 4
+     - partition register writes and status requests dropped because they
+       left link 0's FIFO within three cycles after a taken one
 
 A status request makes every partition send its seven counters (indices 0 to
-6, in order) and the top send its four, after the request has passed the
-dealer. Status records can come before or after event records that are in
-flight.
+6, in order) and the top send its five (indices 0 to 4, in order), after the
+request has passed the dealer. Status records can come before or after event
+records that are in flight.
 
 Where requests meet
 -------------------
@@ -471,6 +504,10 @@ Where requests meet
        which windows use the old value is free, and a window under search
        when a ``PWL`` or ``GEOM`` write lands can use both, so tables are
        changed while no seed is pending
+   * - status request at a partition whose previous request has not yet
+       started its sequence
+     - the two requests give one sequence of the partition's counters; a
+       request that arrives during a sequence queues one more whole sequence
    * - sorter write and loader read of one log row
      - both ports of the SRAM are free-running; a seed is dropped (counter 2)
        if, before its window load starts, 496 or more rows have been written
@@ -482,6 +519,10 @@ Where requests meet
      - the search waits; if the buffer is full, a finished result is waiting
        and the buffer's earliest result is later than the lower bound, the
        oldest unfinished seed is dropped (counter 4)
+   * - partition register write or status request within three cycles
+       after a taken one
+     - the new word is dropped whole and the address advances (top counter
+       4); the taken one is not affected
    * - link FIFO full
      - the word is discarded (top counter 2)
    * - uplink FIFO full

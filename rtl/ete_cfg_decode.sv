@@ -4,6 +4,7 @@ module ete_cfg_decode (
   input  logic        config_data,
   input  logic [15:0] config_value,
   input  logic        config_pop,
+  input  logic        part_busy,
   output logic        straw_write,
   output logic        straw_bank,
   output logic [8:0]  straw_address,
@@ -15,7 +16,8 @@ module ete_cfg_decode (
   output logic [8:0]  skew,
   output logic [7:0]  link_timeout,
   output logic [23:0] deal_low,
-  output logic [23:0] deal_high
+  output logic [23:0] deal_high,
+  output logic        part_dropped
 );
 
   logic [15:0] address;
@@ -40,7 +42,20 @@ module ete_cfg_decode (
     end
   end
 
-  assign part_write = config_data && (part_targets != 4'b0000 || status_request);
+  // A partition word that finds the previous one still in the straw table pipeline is taken from
+  // the link fifo and dropped, so taken words are at least four cycles apart.
+  logic part_request;
+
+  assign part_request = config_data && (part_targets != 4'b0000 || status_request);
+  assign part_write = part_request && !part_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_dropped <= 1'b0;
+    end else begin
+      part_dropped <= config_pop && part_request && part_busy;
+    end
+  end
 
   // address register
   always_ff @(posedge clk or negedge rst_n) begin

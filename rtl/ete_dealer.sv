@@ -11,13 +11,11 @@ module ete_dealer (
   input  logic [3:0]   part_mask,
   input  logic [31:0]  part_word,
   input  logic         part_status,
-  input  logic [3:0]   part_pending,
   input  logic [17:0]  mark,
   input  logic         mark_valid,
   input  logic         mark_moved,
   output logic [7:0]   credit,
   output logic [3:0]   block,
-  output logic         config_idle,
   output logic         ready,
   output logic         status_done,
   output logic [127:0] bus_data,
@@ -45,32 +43,25 @@ module ete_dealer (
     end
   end
 
-  // seed ranges first, then configuration in stream order
+  // seed ranges after reset, written before any hit is dealt
   localparam logic [1:0] INIT_LOW = 2'd0;
   localparam logic [1:0] INIT_HIGH = 2'd1;
   localparam logic [1:0] INIT_DONE = 2'd2;
 
-  logic [1:0]  init_phase;
-  logic [3:0]  config_pending;
-  logic [31:0] config_word;
-  logic        config_status;
-  logic [3:0]  token_write;
-  logic [3:0]  config_written;
-  logic [3:0]  config_left;
+  logic [1:0] init_phase;
+  logic [3:0] config_pending;
+  logic [3:0] token_write;
+  logic [3:0] free_token;
+  logic [3:0] config_left;
 
-  assign config_written = token_write & config_pending;
-  assign config_left = config_pending & ~config_written;
-  assign config_idle = init_phase == INIT_DONE && config_pending == 4'd0;
+  assign config_left = config_pending & ~token_write;
   assign ready = init_phase == INIT_DONE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_phase <= INIT_LOW;
       config_pending <= 4'b1111;
-      config_status <= 1'b0;
-      status_done <= 1'b0;
     end else begin
-      status_done <= 1'b0;
       config_pending <= config_left;
       if (config_pending != 4'd0 && config_left == 4'd0) begin
         if (init_phase == INIT_LOW) begin
@@ -79,27 +70,22 @@ module ete_dealer (
         end else if (init_phase == INIT_HIGH) begin
           init_phase <= INIT_DONE;
         end
-        status_done <= config_status;
-        config_status <= 1'b0;
-      end
-      if (part_valid) begin
-        config_pending <= part_mask;
-        config_status <= part_status;
       end
     end
   end
 
-  logic config_clk;
+  // A partition word from the straw table reserved its slots as it left link 0's fifo, and no hit
+  // for its partitions was granted in that cycle, so it is written now ahead of any mark.
+  logic [3:0] part_token;
 
-  ete_clock_gate u_config_gate (
-    .clk         (clk),
-    .enable      (part_valid),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
+  assign part_token = part_valid ? part_mask : 4'b0000;
 
-  always_ff @(posedge config_clk) begin
-    config_word <= part_word;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_done <= 1'b0;
+    end else begin
+      status_done <= part_valid && part_status;
+    end
   end
 
   // mark tokens every eight cycles while the mark moves, and a mark that has waited three cycles
@@ -109,6 +95,7 @@ module ete_dealer (
   logic [3:0] mark_changed;
   logic [3:0] mark_pending;
   logic [1:0] mark_wait [4];
+  logic [3:0] mark_write;
 
   assign mark_tick = mark_timer == 3'd7;
 
@@ -130,21 +117,20 @@ module ete_dealer (
       for (int p = 0; p < 4; p++) begin
         if (mark_tick) begin
           mark_changed[p] <= mark_moved;
-          mark_pending[p] <= (mark_pending[p] && !(token_write[p] && !config_pending[p])) ||
-                             (mark_changed[p] && mark_valid);
+          mark_pending[p] <= (mark_pending[p] && !mark_write[p]) || (mark_changed[p] && mark_valid);
         end else begin
           mark_changed[p] <= mark_changed[p] || mark_moved;
-          mark_pending[p] <= (mark_pending[p] && !(token_write[p] && !config_pending[p])) ||
-                             (mark_valid && !marked[p] && !token_write[p]);
+          mark_pending[p] <= (mark_pending[p] && !mark_write[p]) || (mark_valid && !marked[p] && !mark_write[p]);
         end
-        if (token_write[p] && !config_pending[p]) begin
+        if (mark_write[p]) begin
           marked[p] <= 1'b1;
         end
       end
     end
   end
 
-  // a token needs both queues of its partition in one cycle
+  // a token needs both queues of its partition in one cycle; seed range and mark tokens take
+  // their slots when written, a partition word's were reserved
   logic [COUNT-1:0] reserved [8];
   logic [3:0]  token_ok;
   logic [33:0] token_entry [4];
@@ -153,17 +139,19 @@ module ete_dealer (
     for (int p = 0; p < 4; p++) begin
       token_ok[p] = reserved[2*p] < COUNT'(DEPTH) && reserved[2*p + 1] < COUNT'(DEPTH) &&
                     !hit_write[2*p] && !hit_write[2*p + 1];
-      token_write[p] = token_ok[p] && (config_pending[p] || mark_pending[p]);
-      if (!config_pending[p]) begin
+      free_token[p] = token_ok[p] && !part_token[p] && (config_pending[p] || mark_pending[p]);
+      mark_write[p] = free_token[p] && !config_pending[p];
+      token_write[p] = part_token[p] || free_token[p];
+      if (part_token[p]) begin
+        token_entry[p] = {2'b10, part_word};
+      end else if (!config_pending[p]) begin
         token_entry[p] = {2'b01, 14'd0, mark};
       end else if (init_phase == INIT_LOW) begin
         token_entry[p] = {2'b10, 8'h20, 8'h00, 10'd0, 2'(p), 4'h0};
-      end else if (init_phase == INIT_HIGH) begin
-        token_entry[p] = {2'b10, 8'h21, 8'h00, 10'd0, 2'(p), 4'hF};
       end else begin
-        token_entry[p] = {2'b10, config_word};
+        token_entry[p] = {2'b10, 8'h21, 8'h00, 10'd0, 2'(p), 4'hF};
       end
-      block[p] = config_pending[p] || (mark_pending[p] && mark_wait[p] == 2'd3) || part_pending[p];
+      block[p] = mark_pending[p] && mark_wait[p] == 2'd3;
     end
   end
 
@@ -185,7 +173,7 @@ module ete_dealer (
     assign queue_head[q] = entry[read_pointer[q][INDEX-1:0]];
 
     // a token written in this cycle takes the slot that a new hit would need
-    assign credit[q] = reserved[q] + COUNT'(token_write[q/2]) < COUNT'(DEPTH);
+    assign credit[q] = reserved[q] + COUNT'(free_token[q/2]) < COUNT'(DEPTH);
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic        entry_clk;
@@ -217,7 +205,7 @@ module ete_dealer (
         if (queue_pop[q]) begin
           read_pointer[q] <= read_pointer[q] + 1'b1;
         end
-        reserved[q] <= reserved[q] + COUNT'(reserve[q]) + COUNT'(token_write[q/2]) - COUNT'(release_slot[q]) -
+        reserved[q] <= reserved[q] + COUNT'(reserve[q]) + COUNT'(free_token[q/2]) - COUNT'(release_slot[q]) -
                        COUNT'(queue_pop[q]);
       end
     end

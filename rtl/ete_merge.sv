@@ -13,7 +13,8 @@ module ete_merge (
   input  logic         status_request,
   input  logic [7:0]   framing_errors,
   input  logic [7:0]   lost_words,
-  input  logic [3:0]   timeouts
+  input  logic [3:0]   timeouts,
+  input  logic         part_dropped
 );
 
   // two-word buffers take the result streams straight from the ports
@@ -186,9 +187,9 @@ module ete_merge (
   end
 
   // top counters
-  logic [15:0] counter [4];
+  logic [15:0] counter [5];
   logic        dropped;
-  logic [3:0]  increment [4];
+  logic [3:0]  increment [5];
 
   function automatic logic [15:0] saturate(input logic [15:0] value, input logic [3:0] step);
     logic [16:0] sum;
@@ -202,15 +203,16 @@ module ete_merge (
                    4'(framing_errors[7:6]);
     increment[2] = 4'(lost_words[1:0]) + 4'(lost_words[3:2]) + 4'(lost_words[5:4]) + 4'(lost_words[7:6]);
     increment[3] = 4'(timeouts[0]) + 4'(timeouts[1]) + 4'(timeouts[2]) + 4'(timeouts[3]);
+    increment[4] = {3'd0, part_dropped};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         counter[i] <= 16'd0;
       end
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         counter[i] <= saturate(counter[i], increment[i]);
       end
     end
@@ -221,7 +223,7 @@ module ete_merge (
   logic       second_drop;
   logic [1:0] second_source;
   logic       top_active;
-  logic [1:0] top_index;
+  logic [2:0] top_index;
   logic       go;
   logic [3:0] record_pop;
 
@@ -261,7 +263,7 @@ module ete_merge (
       second_drop <= 1'b0;
       second_source <= 2'd0;
       top_active <= 1'b0;
-      top_index <= 2'd0;
+      top_index <= 3'd0;
       write_valid <= 1'b0;
       write_data <= 32'd0;
     end else begin
@@ -284,9 +286,10 @@ module ete_merge (
         write_data <= {2'b10, 1'b0, status_source, head_index, 8'd0, head_low[15:0]};
       end else if (top_active && go) begin
         write_valid <= !fifo_stopped;
-        write_data <= {2'b10, 3'd4, 1'b0, top_index, 8'd0, counter[top_index]};
-        top_index <= top_index + 2'd1;
-        if (top_index == 2'd3) begin
+        write_data <= {2'b10, 3'd4, top_index, 8'd0, counter[top_index]};
+        top_index <= top_index + 3'd1;
+        if (top_index == 3'd4) begin
+          top_index <= 3'd0;
           top_active <= 1'b0;
         end
       end

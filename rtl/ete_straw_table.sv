@@ -7,7 +7,6 @@ module ete_straw_table (
   output logic [3:0]   pop,
   input  logic [7:0]   credit,
   input  logic [3:0]   block,
-  input  logic         config_idle,
   output logic         config_data,
   output logic [15:0]  config_value,
   output logic         config_pop,
@@ -28,7 +27,7 @@ module ete_straw_table (
   output logic [3:0]   part_mask,
   output logic [31:0]  part_word,
   output logic         part_status,
-  output logic [3:0]   part_pending
+  output logic         part_busy
 );
 
   // link fifo heads
@@ -48,10 +47,18 @@ module ete_straw_table (
   assign is_header = head_valid[0] && item[0][39:38] == 2'b10;
   assign is_data = head_valid[0] && item[0][39:38] == 2'b11;
 
+  // A partition word at link 0's head takes the queue cycle of its partitions, so their hits wait
+  // one cycle. Without this a hit granted with it would reach the same queue in the same cycle.
+  logic [3:0] config_mask;
+  logic [3:0] config_hold;
+
+  assign config_mask = status_request ? 4'b1111 : part_targets;
+  assign config_hold = (is_data && part_write) ? config_mask : 4'b0000;
+
   // a hit goes ahead only with room in every queue it reaches
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      hit_ok[l] = is_hit[l] && (block & item[l][37:34]) == 4'b0000;
+      hit_ok[l] = is_hit[l] && ((block | config_hold) & item[l][37:34]) == 4'b0000;
       for (int p = 0; p < 4; p++) begin
         if (item[l][34 + p] && !credit[2*p + l/2]) begin
           hit_ok[l] = 1'b0;
@@ -60,16 +67,21 @@ module ete_straw_table (
     end
   end
 
-  // configuration words from link 0
-  logic config_ok;
-  logic part_idle;
-  logic write_go;
+  // configuration words from link 0; a partition word waits for room in both queues of each
+  // partition it reaches, and a word to be dropped leaves at once
+  logic       config_ok;
+  logic [7:0] config_queues;
+  logic       part_room;
+  logic       part_take;
+  logic       write_go;
 
   assign config_data = is_data;
   assign config_value = item[0][15:0];
-  assign part_idle = config_idle && part_pending == 4'b0000;
-  assign config_ok = is_header || (is_data && (straw_write ? write_go : (!part_write || part_idle)));
+  assign config_queues = {{2{config_mask[3]}}, {2{config_mask[2]}}, {2{config_mask[1]}}, {2{config_mask[0]}}};
+  assign part_room = (config_queues & ~credit) == 8'd0;
+  assign config_ok = is_header || (is_data && (straw_write ? write_go : (!part_write || part_room)));
   assign config_pop = enable && config_ok;
+  assign part_take = enable && is_data && part_write && part_room;
 
   // each bank serves the two links and the table write in turn, one a cycle
   logic [1:0] grant_a;
@@ -137,7 +149,8 @@ module ete_straw_table (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 4; p++) begin
-        reserve[2*p + b] = (grant_a[b] && item[2*b][34 + p]) || (grant_b[b] && item[2*b + 1][34 + p]);
+        reserve[2*p + b] = (grant_a[b] && item[2*b][34 + p]) || (grant_b[b] && item[2*b + 1][34 + p]) ||
+                           (part_take && config_mask[p]);
       end
     end
   end
@@ -171,8 +184,8 @@ module ete_straw_table (
         sram_enable[b] <= grant_a[b] || grant_b[b] || straw_take[b];
         sram_write[b] <= straw_take[b];
       end
-      s1_part <= config_pop && is_data && part_write && !straw_write;
-      s1_mask <= status_request ? 4'b1111 : part_targets;
+      s1_part <= part_take;
+      s1_mask <= config_mask;
       s1_status <= status_request;
     end
   end
@@ -283,6 +296,6 @@ module ete_straw_table (
   assign part_status = s3_status;
 
   // partition configuration still in the pipeline
-  assign part_pending = (s1_part ? s1_mask : 4'd0) | (s2_part ? s2_mask : 4'd0) | (s3_part ? s3_mask : 4'd0);
+  assign part_busy = s1_part || s2_part || s3_part;
 
 endmodule

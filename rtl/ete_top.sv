@@ -115,6 +115,8 @@ module ete_top (
   logic [3:0]  part_targets;
   logic [7:0]  part_register;
   logic        status_request;
+  logic        part_dropped;
+  logic        part_busy;
 
   ete_cfg_decode u_cfg_decode (
     .clk            (core_clk),
@@ -122,6 +124,7 @@ module ete_top (
     .config_data    (config_data),
     .config_value   (config_value),
     .config_pop     (config_pop),
+    .part_busy      (part_busy),
     .straw_write    (straw_write),
     .straw_bank     (straw_bank),
     .straw_address  (straw_address),
@@ -133,14 +136,14 @@ module ete_top (
     .skew           (skew),
     .link_timeout   (link_timeout),
     .deal_low       (deal_low),
-    .deal_high      (deal_high)
+    .deal_high      (deal_high),
+    .part_dropped   (part_dropped)
   );
 
   // straw table lookup and correction
   logic        deal_ready;
   logic [7:0]  credit;
   logic [3:0]  block;
-  logic        config_idle;
   logic [7:0]  reserve;
   logic [1:0]  hit_valid;
   logic [1:0]  hit_masked;
@@ -150,7 +153,6 @@ module ete_top (
   logic [3:0]  part_mask;
   logic [31:0] part_word;
   logic        part_status;
-  logic [3:0]  part_pending;
 
   ete_straw_table u_straw_table (
     .clk            (core_clk),
@@ -161,7 +163,6 @@ module ete_top (
     .pop            (pop),
     .credit         (credit),
     .block          (block),
-    .config_idle    (config_idle),
     .config_data    (config_data),
     .config_value   (config_value),
     .config_pop     (config_pop),
@@ -182,7 +183,7 @@ module ete_top (
     .part_mask      (part_mask),
     .part_word      (part_word),
     .part_status    (part_status),
-    .part_pending   (part_pending)
+    .part_busy      (part_busy)
   );
 
   // arrival mark
@@ -223,13 +224,11 @@ module ete_top (
     .part_mask    (part_mask),
     .part_word    (part_word),
     .part_status  (part_status),
-    .part_pending (part_pending),
     .mark         (mark),
     .mark_valid   (mark_valid),
     .mark_moved   (mark_moved),
     .credit       (credit),
     .block        (block),
-    .config_idle  (config_idle),
     .ready        (deal_ready),
     .status_done  (status_done),
     .bus_data     (bus_data),
@@ -343,7 +342,8 @@ module ete_top (
     .status_request (status_done),
     .framing_errors (framing_errors),
     .lost_words     (lost_words),
-    .timeouts       (timeouts)
+    .timeouts       (timeouts),
+    .part_dropped   (part_dropped)
   );
 
   ete_uplink_fifo u_uplink_fifo (
