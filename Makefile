@@ -21,7 +21,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model
 
 all: synth
 
@@ -62,6 +62,19 @@ equiv-part: synth-part
 unit-cells: synth
 	$(PYTHON) scripts/unit_cells.py --level ete_part $(BUILD)/ete_part/synth.v
 	$(PYTHON) scripts/unit_cells.py --level ete_top $(BUILD)/ete_top/synth.v
+
+# the uplink FIFO's clear handshake: random timing and an exhaustive search, each first seen to
+# fail on the handshake that it replaced; FIFO_SEARCH_BITS=3 is the full search of make signoff
+FIFO_SEARCH_BITS ?= 2
+
+fifo-model:
+	mkdir -p $(BUILD)
+	$(PYTHON) model/fifo_clear_model.py --handshake old > $(BUILD)/fifo_model_old.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/fifo_model_old.txt; echo "the random model passed the old handshake"; exit 1; }
+	$(PYTHON) model/fifo_clear_search.py --handshake old --bits 2 > $(BUILD)/fifo_search_old.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/fifo_search_old.txt; echo "the search passed the old handshake"; exit 1; }
+	$(PYTHON) model/fifo_clear_model.py
+	$(PYTHON) model/fifo_clear_search.py --bits $(FIFO_SEARCH_BITS)
 
 # testbench runs at both levels
 bench: bench-part bench-top
@@ -112,7 +125,7 @@ check-withdrawn:
 # netlist is proved against the RTL
 ci:
 	$(MAKE) check-withdrawn-selftest
-	$(MAKE) -j 3 --output-sync=target bench-part bench-top ci-layout
+	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout fifo-model
 
 ci-layout:
 	$(MAKE) dpl-part
@@ -124,6 +137,7 @@ ci-layout:
 
 # sign-off of every level, the partition first, since the top takes its views
 signoff: signoff-part signoff-top checks port-wire-timing
+	$(MAKE) fifo-model FIFO_SEARCH_BITS=3
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

@@ -235,32 +235,96 @@ counts event records (top counter 0) and drops status records, so the
 partitions never stall on a reset receiver. A high ``rec_ready`` in the first
 cycle after the release moves nothing until a record is offered.
 
-The FIFO is cleared by a handshake, so that neither side ever sees the other
-side's pointer change in one step by more than one Gray code. Each side holds
-two flags, stop and clear, which cross to the other side through
-synchronizers, and steps through four states in order, one flag changing at a
-time: run (00), stop (10), clear (11) and restart (01). A side enters stop
-when its own reset is asserted or when it sees the other side in stop or
-clear; a lone view of stop must hold for two samples before it counts. The
-write side leads every round. It clears its pointer and its copy of the read
-pointer once it sees the read side in stop, and then enters clear. The read
-side clears its pointer and its copy of the write pointer only once it sees
-the write side in clear. Each side enters restart when it sees the other
-side's clear flag, and run when the other side's stop flag has dropped and
-its own reset is over. Pointers have no reset and change only on their own
-clock, and a copy of the other side's pointer follows its synchronizer only
-in restart and run. While a side's clock is stopped its pointer holds.
+The FIFO is cleared by a handshake, so that neither side follows the other
+side's pointer while that pointer is cleared. Each side holds a three-bit
+state, which crosses to the other side through synchronizers. A side acts on
+the other side's state only when two successive samples of it agree, because
+a reset can change more than one bit of a state at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - write side enters it
+     - read side enters it
+   * - run
+     - 000
+     - from restart, when the read side is seen in restart or run
+     - from restart, when the write side is seen in run
+   * - halt
+     - 100
+     - on a core reset, and from any state when the read side is seen in
+       request
+     - from any state when the write side is seen in halt
+   * - stop
+     - 110
+     - from halt, when the read side is seen in halt
+     - from halt, when the write side is seen in stop or clear
+   * - clear
+     - 111
+     - from stop, when the read side is seen in stop
+     - from stop, when the write side is seen in clear
+   * - restart
+     - 011
+     - from clear, when the read side is seen in clear
+     - from clear, when the write side is seen in restart
+   * - request
+     - 101
+     - never
+     - on an uplink reset, and when the write side is seen in a state that
+       cannot follow the read side's own
+
+The write side leads every round and the read side follows it one state
+behind. A side writes (or reads) and follows the other side's pointer only in
+run and restart. In the cycle in which a side enters clear it clears its own
+pointer and its copy of the other side's pointer. The states that cannot
+follow the read side's own are restart and run while it is in halt or stop,
+stop and run while it is in clear, stop and clear while it is in restart, and
+stop, clear and restart while it is in run. They are seen only after a
+reset, when the read side's synchronizers can still hold states from before
+it, and request then starts a new round.
+
+Pointers have no reset and change only on their own clock, and the clear in
+a round also gives them a known value after power-up. While a side's clock is
+stopped its state and pointer hold, and the other side waits for it.
 
 The uplink side offers the first word of an event record only when the
 second word is already behind it in its output stage, so a reset of either
 domain alone never cuts an event record, and the words that it holds are
-completed before it stops. While the write side is in stop or clear, the
-merge drops and counts event records and drops status records.
+completed before it stops. While the write side is in halt, stop or clear,
+the merge drops and counts event records and drops status records.
 
-One sequence is known to defeat the handshake in a random-timing model of the
-RTL (2 of 3,000 directed trials): a core reset, the uplink clock stopping in
-the middle of the clear, a second core reset, and the uplink clock starting
-again within about two cycles of the write side's pointer clear.
+Two checks in ``model/`` cover the handshake. ``fifo_clear_search.py``
+searches every reachable state of both sides with 3-bit pointers over a
+4-word memory. Core and uplink clock edges come in any order, so either clock
+can stop for any time, each reset can be asserted or released between any two
+edges, and the first stage of a synchronizer can resolve either way any bit
+that changed since its previous edge. The search fails if a word is read
+twice, read before it is written or after the clear that discarded it, if an
+unread word is overwritten, or if a word read before a stop is offered after
+it. It also fails if, once both resets are released, both clocks can keep
+running without both sides reaching run, or if a side leaves run without a
+reset. Its writer offers a word in the cycle in which it sees space, so the
+search keeps one word of margin where the FIFO keeps four (508 of 512) for the
+merge's two-word records. ``python3 model/fifo_clear_search.py`` reaches
+7,004,591 states and passes, in 213 s and 3.7 GB.
+
+``fifo_clear_model.py`` simulates both sides with 10-bit pointers and the
+merge's two-word writes, at random clock periods of 3 to 20 time units with
+5% jitter, where a bit that changed within 0.4 units before an edge is
+sampled either way. ``python3 model/fifo_clear_model.py`` runs 400 trials of
+3 to 11 random reset pulses of either or both domains, half of them with the
+other clock stopped, and 3,000 trials of a core reset, the uplink clock
+stopping during the clear, a second core reset, and the uplink clock starting
+again up to 120 units after that reset is released. All 3,400 trials pass.
+
+With ``--handshake old`` both checks run the earlier four-state handshake and
+fail. The search finds an uplink reset during the first clear after power-up
+after which the read side restarts on the write side's earlier clear and
+restart and reads a word that the write side has discarded (31 steps). The
+model fails 1 of its 3,000 directed trials. Neither check contains the
+record output stage or the SRAM, which the top testbench covers.
 
 In ``shift`` the tester drives both clock ports at 25 MHz with ``scan_mode``
 and ``scan_en`` at 1. Scan uses muxed-D flops (``sg13g2_sdfrbp``). A

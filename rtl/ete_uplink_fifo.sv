@@ -13,14 +13,18 @@ module ete_uplink_fifo (
   output logic        up_stopped
 );
 
-  // Each side steps through run 00, stop 10, clear 11 and restart 01, one flag at a time. The
-  // write side clears its pointer once it sees the read side stopped, and the read side clears
-  // its own once it sees the write side cleared, so the write side leads every round. A read side
-  // that is still cleared when a new round starts goes back to stop.
-  localparam logic [1:0] RUN = 2'b00;
-  localparam logic [1:0] STOP = 2'b10;
-  localparam logic [1:0] CLEAR = 2'b11;
-  localparam logic [1:0] RESTART = 2'b01;
+  // Both sides share one set of state codes. A reset puts the write side in halt and the read
+  // side in request, and the write side then leads a round of halt, stop, clear and restart that
+  // the read side follows one state behind. A read side that sees the write side in a state that
+  // does not follow its own goes back to request and so starts a new round. A reset can move
+  // several flags at once, so each side acts on the other's state only when two successive
+  // samples agree.
+  localparam logic [2:0] RUN = 3'b000;
+  localparam logic [2:0] HALT = 3'b100;
+  localparam logic [2:0] STOP = 3'b110;
+  localparam logic [2:0] CLEAR = 3'b111;
+  localparam logic [2:0] RESTART = 3'b011;
+  localparam logic [2:0] REQUEST = 3'b101;
 
   function automatic logic [9:0] to_gray(input logic [9:0] value);
     return value ^ (value >> 1);
@@ -35,20 +39,20 @@ module ete_uplink_fifo (
     return value;
   endfunction
 
-  logic [1:0] write_state;
-  logic [1:0] read_state;
+  logic [2:0] write_state;
+  logic [2:0] read_state;
   logic [9:0] write_binary;
   logic [9:0] write_gray;
   logic [9:0] read_binary;
   logic [9:0] read_gray;
 
   // crossings
-  logic [1:0] read_state_seen;
-  logic [1:0] write_state_seen;
+  logic [2:0] read_state_seen;
+  logic [2:0] write_state_seen;
   logic [9:0] read_gray_seen;
   logic [9:0] write_gray_seen;
 
-  for (genvar i = 0; i < 2; i++) begin : g_state_sync
+  for (genvar i = 0; i < 3; i++) begin : g_state_sync
     ete_sync u_to_core (
       .clk   (core_clk),
       .rst_n (core_rst_n),
@@ -81,61 +85,65 @@ module ete_uplink_fifo (
   end
 
   // write side
-  logic [1:0] read_state_last;
-  logic       read_side_stop;
-  logic       read_side_stopped;
+  logic [2:0] read_state_last;
+  logic       read_steady;
+  logic [2:0] write_state_next;
   logic       write_running;
   logic       write_clear;
-  logic       write_cleared;
   logic       write;
   logic [9:0] read_copy;
   logic [9:0] write_next;
 
-  // a lone stop view can be the two flags of a restart landing a cycle apart, so it must hold twice
-  assign read_side_stop = read_state_seen == STOP && read_state_last == STOP;
-  assign read_side_stopped = read_state_seen == CLEAR || read_side_stop;
-  assign write_running = !write_state[1];
-  assign write_clear = write_state == STOP && read_side_stop;
+  assign read_steady = read_state_seen == read_state_last;
+  assign write_running = write_state == RUN || write_state == RESTART;
+  assign write_clear = write_state == STOP && read_steady && read_state_seen == STOP;
   assign write = write_running && write_valid;
   assign write_next = write_binary + 10'(write);
   assign stopped = !write_running;
 
+  always_comb begin
+    write_state_next = write_state;
+    if (read_steady) begin
+      if (read_state_seen == REQUEST) begin
+        write_state_next = HALT;
+      end else begin
+        case (write_state)
+          HALT: begin
+            if (read_state_seen == HALT) begin
+              write_state_next = STOP;
+            end
+          end
+          STOP: begin
+            if (read_state_seen == STOP) begin
+              write_state_next = CLEAR;
+            end
+          end
+          CLEAR: begin
+            if (read_state_seen == CLEAR) begin
+              write_state_next = RESTART;
+            end
+          end
+          RESTART: begin
+            if (read_state_seen == RESTART || read_state_seen == RUN) begin
+              write_state_next = RUN;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_state <= STOP;
+      write_state <= HALT;
       read_state_last <= RUN;
       read_copy <= 10'd0;
       space <= 1'b0;
-      write_cleared <= 1'b0;
     end else begin
+      write_state <= write_state_next;
       read_state_last <= read_state_seen;
-      write_cleared <= write_clear;
-      case (write_state)
-        RUN: begin
-          if (read_side_stopped) begin
-            write_state <= STOP;
-          end
-        end
-        STOP: begin
-          // a clear cycle behind it leaves both pointers at zero; the flag stands in
-          // for comparing pointers that have no reset and are unknown at power-up
-          if (write_clear && write_cleared) begin
-            write_state <= CLEAR;
-          end
-        end
-        CLEAR: begin
-          if (read_state_seen[0]) begin
-            write_state <= RESTART;
-          end
-        end
-        default: begin
-          if (read_side_stop) begin
-            write_state <= STOP;
-          end else if (!read_state_seen[1]) begin
-            write_state <= RUN;
-          end
-        end
-      endcase
       if (write_clear) begin
         read_copy <= 10'd0;
       end else if (write_running) begin
@@ -145,7 +153,8 @@ module ete_uplink_fifo (
     end
   end
 
-  // the pointers have no reset, because a reset of one side alone must not move them
+  // The pointers have no reset, because a reset of one side alone must not move them. They are
+  // cleared as their side enters clear, which also gives them a defined value after power-up.
   always_ff @(posedge core_clk) begin
     if (write_clear) begin
       write_binary <= 10'd0;
@@ -157,63 +166,82 @@ module ete_uplink_fifo (
   end
 
   // read side
-  logic [1:0]  write_state_last;
-  logic        write_side_stop;
-  logic        write_side_stopped;
+  logic [2:0]  write_state_last;
+  logic        write_steady;
+  logic [2:0]  read_state_next;
   logic        read_running;
   logic        read_clear;
-  logic        read_cleared;
   logic        read;
   logic [9:0]  write_copy;
   logic        read_pending;
   logic        word_loaded;
   logic [31:0] read_data;
 
-  assign write_side_stop = write_state_seen == STOP && write_state_last == STOP;
-  assign write_side_stopped = write_state_seen == CLEAR || write_side_stop;
-  assign read_running = !read_state[1];
-  assign read_clear = read_state == STOP && write_state_seen == CLEAR;
+  assign write_steady = write_state_seen == write_state_last;
+  assign read_running = read_state == RUN || read_state == RESTART;
+  assign read_clear = read_state == STOP && write_steady && write_state_seen == CLEAR;
   assign read = read_running && read_binary != write_copy && 2'(read_pending) + 2'(word_loaded) < tx_free;
   assign up_stopped = !read_running;
   assign word_valid = word_loaded;
 
+  always_comb begin
+    read_state_next = read_state;
+    if (write_steady) begin
+      if (write_state_seen == HALT) begin
+        read_state_next = HALT;
+      end else begin
+        case (read_state)
+          HALT: begin
+            if (write_state_seen == STOP || write_state_seen == CLEAR) begin
+              read_state_next = STOP;
+            end else if (write_state_seen == RESTART || write_state_seen == RUN) begin
+              read_state_next = REQUEST;
+            end
+          end
+          STOP: begin
+            if (write_state_seen == CLEAR) begin
+              read_state_next = CLEAR;
+            end else if (write_state_seen == RESTART || write_state_seen == RUN) begin
+              read_state_next = REQUEST;
+            end
+          end
+          CLEAR: begin
+            if (write_state_seen == RESTART) begin
+              read_state_next = RESTART;
+            end else if (write_state_seen == STOP || write_state_seen == RUN) begin
+              read_state_next = REQUEST;
+            end
+          end
+          RESTART: begin
+            if (write_state_seen == RUN) begin
+              read_state_next = RUN;
+            end else if (write_state_seen == STOP || write_state_seen == CLEAR) begin
+              read_state_next = REQUEST;
+            end
+          end
+          RUN: begin
+            if (write_state_seen == STOP || write_state_seen == CLEAR ||
+                write_state_seen == RESTART) begin
+              read_state_next = REQUEST;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
   always_ff @(posedge up_clk or negedge up_rst_n) begin
     if (!up_rst_n) begin
-      read_state <= STOP;
+      read_state <= REQUEST;
       write_state_last <= RUN;
       write_copy <= 10'd0;
       read_pending <= 1'b0;
       word_loaded <= 1'b0;
-      read_cleared <= 1'b0;
     end else begin
+      read_state <= read_state_next;
       write_state_last <= write_state_seen;
-      read_cleared <= read_clear;
-      case (read_state)
-        RUN: begin
-          if (write_side_stopped) begin
-            read_state <= STOP;
-          end
-        end
-        STOP: begin
-          if (read_clear && read_cleared) begin
-            read_state <= CLEAR;
-          end
-        end
-        CLEAR: begin
-          if (write_side_stop) begin
-            read_state <= STOP;
-          end else if (write_state_seen[0]) begin
-            read_state <= RESTART;
-          end
-        end
-        default: begin
-          if (write_side_stop) begin
-            read_state <= STOP;
-          end else if (!write_state_seen[1]) begin
-            read_state <= RUN;
-          end
-        end
-      endcase
       if (read_clear) begin
         write_copy <= 10'd0;
       end else if (read_running) begin
