@@ -6,7 +6,9 @@ and got only the requirements and the plan. Each row below is a fault that
 was shown with a concrete failing case, the change made to the plan, and the
 test or run that covers it. Rows 1 to 10 come from the review of the first
 plan, rows 11 to 16 from a second review of the same plan, and rows 17 to 25
-from a review of the plan as changed for rows 11 to 16. Bench runs are
+from a review of the plan as changed for rows 11 to 16. Rows 26 and 27 were
+found after sign-off, by a model of the FIFO handshake and by a probe of the
+configuration path. Bench runs are
 named by their plusargs, ``ete_top_tb`` for the top and ``ete_part_tb`` for
 the partition.
 
@@ -34,10 +36,13 @@ the partition.
        uplink side saw a torn Gray pointer (0x056 to 0x040) and sent about
        900 phantom records with ``up_clk`` stopped during the reset.
      - high
-     - The FIFO is cleared by a stop and clear handshake. No pointer changes
-       asynchronously, and a pointer holds while its clock is stopped.
-     - ``ete_top_tb`` ``core_reset``; the check that no record is duplicated
-       or invented runs in every run
+     - The FIFO is cleared by a handshake between its two sides. No pointer
+       changes asynchronously, and a pointer holds while its clock is
+       stopped. Row 26 rebuilt the handshake.
+     - ``ete_top_tb`` ``core_reset``, ``up_reset`` and ``clock_stop``
+       (``up_clk`` stopped and restarted in mid-traffic and in mid-clear);
+       ``make fifo-model``; the check that no record is duplicated or
+       invented runs in every run
    * - 3
      - A hit needs 34 bits (layer, tube, 16-bit time, time over threshold)
        on a 32-bit bus.
@@ -224,6 +229,29 @@ the partition.
      - The uplink side offers a record's first word only with its second
        word behind it, so no record is cut.
      - ``ete_top_tb`` ``core_reset``
+   * - 26
+     - The first FIFO handshake was defeated in a random-timing model (2 of
+       3,000 directed trials): a core reset, ``up_clk`` stopping in the
+       clear, a second core reset and ``up_clk`` restarting near the write
+       side's pointer clear let the read side follow a pointer that was being
+       cleared. An exhaustive search found a shorter case, an uplink reset
+       during the first clear after power-up.
+     - high
+     - Each side has its own request, halt, stop, clear and restart states,
+       acts on the other side's state only when two successive synchronized
+       samples agree, and asks for a new round on a state that cannot follow
+       its own.
+     - ``make fifo-model`` (random and directed trials, exhaustive search,
+       each failing on the old handshake); ``ete_top_tb`` ``clock_stop``
+   * - 27
+     - Partition register writes on link 0 at one in two cycles overflowed
+       link 0's FIFO, and each taken write held back its partitions' hits for
+       about four cycles, so hits of every link could be lost.
+     - medium
+     - A partition word reserves queue room as a hit does and holds back
+       hits for one cycle; one that comes within three cycles after a taken
+       one is dropped whole and counted (top counter 4).
+     - ``ete_top_tb`` ``pacing``
 
 A claim that link input hold needs about ten delay cells a bit was checked
 and not taken, because port delays count from the mean clock arrival at the
