@@ -135,8 +135,10 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) check-plan
 
-# sign-off of every level, the partition first, since the top takes its views
-signoff: signoff-part signoff-top checks port-wire-timing
+# sign-off of every level, the partition first, since the top takes its views, and the
+# hand-off views of both levels
+signoff: views signoff-part signoff-top checks port-wire-timing
+	$(MAKE) handoff-timing
 	$(MAKE) fifo-model FIFO_SEARCH_BITS=3
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run

@@ -16,7 +16,9 @@ fast_1p32V_m40C corner and "typical" typ_1p20V_25C.
 Views
 -----
 
-``make signoff`` builds both levels under ``build/``.
+``make views``, which ``make signoff`` runs, gathers the views of each level
+in ``build/<level>/views/`` from its final database, with a ``MANIFEST.txt``
+that describes each file and gives its sha256. The top's set:
 
 .. list-table::
    :header-rows: 1
@@ -24,23 +26,34 @@ Views
    * - view
      - file
    * - layout
-     - ``build/ete_top/final.gds``, with the partition's and the kit's cells
-       merged in
+     - ``ete_top.gds``, with the partitions', the SRAMs' and the kit's cells
+       and fill merged in
    * - abstract
-     - the top's LEF abstract, built by ``make views``
-   * - database and DEF
-     - ``build/ete_top/final.odb``, ``build/ete_top/final.def``
+     - ``ete_top.lef``
+   * - timing models
+     - ``ete_top_<corner>.lib`` for the slow, typical and fast corners, each
+       written in a session of its own from the functional constraints
+       without drivers and case analysis
    * - netlist
-     - ``build/ete_top/final.v`` and ``build/ete_part/final.v``
+     - ``ete_top.v`` with the physical-only cells (fill, decap, well taps, end
+       caps and antenna diodes, by LEF class) and ``ete_top_logic.v``
+       without them
    * - parasitics
-     - ``build/ete_top/final.spef`` and ``build/ete_part/final.spef`` (the
-       layout's own extraction); ``build/signoff/<level>/parasitics/`` holds
-       the sign-off extraction of each corner
+     - ``ete_top_<corner>.spef``, the corners as sign-off extracts them: one
+       extraction at nominal, with the capacitance 12% higher at slow and 12%
+       lower at fast
    * - constraints
-     - ``constraints/ete_top_func.sdc`` and ``constraints/ete_top_shift.sdc``
-   * - partition views
-     - ``build/ete_part/ete_part.lef``, ``ete_part.gds``, ``ete_part.v`` and
-       ``ete_part_<corner>.lib`` for the slow, typical and fast corners
+     - ``ete_top_func.sdc`` and ``ete_top_shift.sdc``, written from the
+       final database with every port budget a number, against a reference
+       register's clock pin, and no file sourced
+   * - partition
+     - the same set for ``ete_part`` in ``build/ete_part/views/``
+
+The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
+Sign-off times the views with the cell Liberty of the flow platform, whose
+revision differs from the kit's own. ``make handoff-timing`` times the views
+alone and sets every endpoint against the sign-off run of the same layout
+(``runs/handoff_timing.rst``).
 
 Outline
 -------

@@ -6,7 +6,11 @@ set stage $::env(VIEW_STAGE)
 read_corner_libraries $corner
 read_db $results/$stage.odb
 source $platform/setRC.tcl
-if {[file exists $results/$stage.spef]} {
+# the top's views take the hand-off parasitics of the corner. The partition's keep the
+# layout's own extraction, since the top was built on them
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $results/$stage.spef]} {
   read_spef $results/$stage.spef
 } else {
   estimate_parasitics -placement

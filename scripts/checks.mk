@@ -165,6 +165,7 @@ checks-selftest:
 	    --current VDD=tests/cases/owncheck_grid_em.stray.current.csv)
 	@$(MAKE) --no-print-directory check-withdrawn-selftest
 	@$(MAKE) --no-print-directory port-wire-timing-selftest
+	@$(MAKE) --no-print-directory views-selftest
 	@echo "checks-selftest: every check failed on its bad input, as it must"
 
 # worst paths through the partition pins whose wires pass through gates in the top, each mode
