@@ -149,7 +149,9 @@ Configuration packets
 A packet on link 0 is a header word that sets the address, followed by any
 number of data words. Each data word writes its value to the current address
 and then increments the address. Time words and hits may be interleaved with
-the words of a packet. A write to an unmapped address is ignored.
+the words of a packet. A write to an unmapped address is ignored. A core
+reset ends any packet, and data words after it are ignored until the next
+header.
 
 A straw table bank serves the lookups of two links and the writes to its
 half of the table, one a cycle. Over any 32 cycles, the hit tails of the
@@ -464,7 +466,9 @@ its domain and is not cleared by a status request.
      - windows that reached the 64-pair cap
    * - top
      - 0
-     - event records dropped while the uplink domain was in reset
+     - event records dropped while the FIFO's write side is stopped by a
+       reset of either domain (halt, stop or clear in the specification's
+       FIFO handshake)
    * - top
      - 1
      - link framing errors
@@ -507,7 +511,8 @@ Where requests meet
    * - status request at a partition whose previous request has not yet
        started its sequence
      - the two requests give one sequence of the partition's counters; a
-       request that arrives during a sequence queues one more whole sequence
+       request that arrives during a sequence queues one more whole sequence.
+       The top's five counters follow the same rule
    * - sorter write and loader read of one log row
      - both ports of the SRAM are free-running; a seed is dropped (counter 2)
        if, before its window load starts, 496 or more rows have been written

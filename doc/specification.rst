@@ -225,9 +225,13 @@ partition reset, is forced inactive.
 
 A reset of the core domain alone clears every core register and the four
 partitions and empties the FIFO. The straw table keeps its contents. The
-uplink side completes the record that it is offering, then takes no new word
-until the FIFO has been cleared. Link words in the reset are discarded, and a
-word in the first cycle after the release is taken.
+uplink side sees the reset through its synchronizers, so it can still read
+and offer whole records that are in the FIFO for up to four ``up_clk``
+cycles after ``core_rst_n`` falls. It then completes the record that it is
+offering and takes no new word until the FIFO has been cleared. The core
+domain leaves reset at the second rising edge of ``core_clk`` after
+``core_rst_n`` rises. Link words up to that edge are discarded, and a word in
+the first cycle after it is taken.
 
 A reset of the uplink domain alone clears ``rec_valid`` at once and empties
 the FIFO. While the core side sees the uplink in reset, the merge drops and
@@ -293,7 +297,10 @@ The uplink side offers the first word of an event record only when the
 second word is already behind it in its output stage, so a reset of either
 domain alone never cuts an event record, and the words that it holds are
 completed before it stops. While the write side is in halt, stop or clear,
-the merge drops and counts event records and drops status records.
+the merge drops and counts event records and drops status records. The merge
+reads the write side's state one cycle before its word reaches the FIFO, so
+a record chosen in the cycle in which the write side halts is lost without
+being counted.
 
 Two checks in ``model/`` cover the handshake. ``fifo_clear_search.py``
 searches every reachable state of both sides with 3-bit pointers over a

@@ -187,7 +187,8 @@ module ete_link_rx #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      ignore_data <= 1'b0;
+      // the packet address restarts at zero, so data words wait for a new header
+      ignore_data <= 1'b1;
     end else begin
       if (CONFIG_ENABLE && item_valid && full) begin
         ignore_data <= 1'b1;

@@ -223,11 +223,14 @@ module ete_merge (
   logic       second_drop;
   logic [1:0] second_source;
   logic       top_active;
+  logic       top_queued;
   logic [2:0] top_index;
+  logic       top_send;
   logic       go;
   logic [3:0] record_pop;
 
   assign go = fifo_space || fifo_stopped;
+  assign top_send = top_active && go && !second_pending && !chosen_valid && !status_valid;
 
   // one head is read for the record word of this cycle
   logic [1:0]  source;
@@ -262,15 +265,10 @@ module ete_merge (
       second_pending <= 1'b0;
       second_drop <= 1'b0;
       second_source <= 2'd0;
-      top_active <= 1'b0;
-      top_index <= 3'd0;
       write_valid <= 1'b0;
       write_data <= 32'd0;
     end else begin
       write_valid <= 1'b0;
-      if (status_request) begin
-        top_active <= 1'b1;
-      end
       if (second_pending) begin
         second_pending <= 1'b0;
         write_valid <= !second_drop;
@@ -284,14 +282,30 @@ module ete_merge (
       end else if (status_valid && go) begin
         write_valid <= !fifo_stopped;
         write_data <= {2'b10, 1'b0, status_source, head_index, 8'd0, head_low[15:0]};
-      end else if (top_active && go) begin
+      end else if (top_send) begin
         write_valid <= !fifo_stopped;
         write_data <= {2'b10, 3'd4, top_index, 8'd0, counter[top_index]};
-        top_index <= top_index + 3'd1;
-        if (top_index == 3'd4) begin
-          top_index <= 3'd0;
-          top_active <= 1'b0;
-        end
+      end
+    end
+  end
+
+  // a request during the top's sequence queues one more whole sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_active <= 1'b0;
+      top_queued <= 1'b0;
+      top_index <= 3'd0;
+    end else begin
+      if (top_send) begin
+        top_index <= top_index == 3'd4 ? 3'd0 : top_index + 3'd1;
+      end
+      if (top_send && top_index == 3'd4) begin
+        top_active <= top_queued || status_request;
+        top_queued <= 1'b0;
+      end else if (status_request && top_active) begin
+        top_queued <= 1'b1;
+      end else if (status_request) begin
+        top_active <= 1'b1;
       end
     end
   end
