@@ -7,7 +7,10 @@ set die_ratio 1.2
 set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_halo {10.08 11.34}
 set partition_halo {1.92 3.78}
-set channel_strip 0.52
+# share of each channel and margin closed to its own layers. The router packs wires at the
+# layers' 0.42 um minimum pitch, off the 0.48 um tracks that the half-track rule counts, so
+# 44% of the width left open holds at most half of those tracks
+set channel_strip 0.56
 set bus_depth 26.0
 set bus_rows 6
 set bus_pitch 28.8
