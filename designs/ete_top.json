@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=normal",
-      "+test=core_reset",
+      "+test=core_reset,clock_stop",
       "+test=up_reset",
       "+test=table_load",
       "+test=overflow",
@@ -72,7 +72,7 @@
       "+test=silent_link",
       "+test=cluster",
       "+test=old_result",
-      "+test=config"
+      "+test=config,pacing"
     ]
   },
   "spec": "doc/specification.rst",

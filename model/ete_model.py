@@ -18,6 +18,11 @@ RESTORE_ABOVE = 12287
 MARK_WORD_LAG = 16
 TABLE_ORDER_FREE = 32
 STATUS_SETTLE = 64
+FIFO_PASS = 2
+FIFO_WAIT = 4
+WAIT_LOOKBACK = 8
+TAKEN_GAP = 4
+RESET_EDGES = 2
 DEFAULT_WIDEN = 1000
 DEFAULT_TIMEOUT = 32
 DEFAULT_SKEW = 128
@@ -652,11 +657,15 @@ class Top:
         self.table_writes = []
         self.table_reads = []
         self.up_resets = []
+        # clock stops and rec_ready patterns of the bench, unseen by the core domain while the uplink FIFO has room
+        self.clock_entries = []
         self.tags = {}
         self.notes = notes or {}
         self.max_step = max_step
         self.ignored_words = 0
         self.reset_core(0, 0)
+        # the bench starts a case once the core domain has left the power-up reset
+        self.awake = 0
 
     def reset_core(self, cycle, length):
         self.skew = DEFAULT_SKEW
@@ -664,12 +673,18 @@ class Top:
         self.deal_low = [max(0, 16 * p - 1) for p in range(4)]
         self.deal_high = [min(63, 16 * p + 16) for p in range(4)]
         self.address = 0
-        self.config_ignored = False
+        # a reset ends any packet, so data words wait for the next header
+        self.config_ignored = True
         self.links = [Link() for _ in range(4)]
         self.mark = None
-        self.counters = [0] * 4
+        self.counters = [0] * 5
         self.count_log = []
+        self.taken = None
+        self.link0_item = None
+        self.last_dealt = [None] * 4
         release = cycle + length
+        # the core domain leaves reset at the second rising edge after core_rst_n rises
+        self.awake = release + RESET_EDGES
         self.parts = [Partition(p, self.timing, MARK_WORD_LAG, release) for p in range(4)]
         for part in self.parts:
             part.phase = self.phase
@@ -725,7 +740,7 @@ class Top:
     def entry(self, cycle, link_index, op, word):
         self.process_timeouts(cycle)
         self.cycle = cycle
-        if op == 0:
+        if op == 0 and cycle >= self.awake:
             self.link_word(cycle, link_index, word)
         elif op == 1:
             self.run_to(cycle + self.timing.word_latency)
@@ -733,10 +748,12 @@ class Top:
             self.reset_core(cycle, word)
         elif op == 2:
             self.up_resets.append((cycle, word))
-        elif op == 3:
+        elif op == 3 and word >> 16 == 0:
             self.phase = word
             for part in self.parts:
                 part.phase = word
+        elif op == 3:
+            self.clock_entries.append((cycle, word))
 
     # forward extension of a time word or hit tail, from the link's own time or, for its first word, from the mark
     def extended(self, index, low_bits):
@@ -776,6 +793,8 @@ class Top:
                 return
             head = link.head
             link.head = None
+            if index == 0:
+                self.link0_item = cycle
             value = self.extended(index, word & MASK16)
             self.hit(cycle, index, head, value)
             self.advance_link(cycle, index, value)
@@ -797,6 +816,9 @@ class Top:
             raise CaseError('hit on straw %d before its table entry was loaded' % straw)
         if link.live and raw < link.latest:
             raise CaseError('link %d hit time %d before its latest time %d' % (index, raw, link.latest))
+        only = [p for p in range(4) if self.deal_low[p] <= tube <= self.deal_high[p]]
+        for p in only:
+            self.last_dealt[p] = cycle
         if entry >> 15:
             return
         corrected = raw - (entry & 0xFF)
@@ -804,7 +826,6 @@ class Top:
             raise CaseError('hit at %d before the mark %d' % (corrected, self.mark))
         data = (layer << 28) | (tube << 22) | (tot << 14) | (corrected & MASK14)
         info = {'time': corrected, 'link': index, 'tag': self.tags.get((cycle, index))}
-        only = [p for p in range(4) if self.deal_low[p] <= tube <= self.deal_high[p]]
         self.deal(cycle, KIND_HIT, data, info, only)
 
     # data words that a link FIFO overflow may have lost must leave the table as it is
@@ -823,10 +844,49 @@ class Top:
                 return
             if note == 'unsure' and (self.address > 0x3FF or self.table[self.address] != value):
                 raise CaseError('data word at cycle %d may be lost but changes address %#x' % (cycle, self.address))
-            self.write(cycle, self.address, value)
+            if self.address <= 0x3FF:
+                self.link0_item = cycle
+            targets = self.partition_targets(self.address)
+            if targets and not self.partition_word_taken(cycle, targets):
+                self.count(4, cycle)
+            else:
+                self.write(cycle, self.address, value)
             self.address = (self.address + 1) & MASK16
 
+    @staticmethod
+    def partition_targets(address):
+        if address == 0x1002 or 0x2F00 <= address <= 0x2FFF:
+            return [0, 1, 2, 3]
+        if 0x2000 <= address <= 0x23FF:
+            return [(address >> 8) & 3]
+        return []
+
+    # A partition word leaves link 0's FIFO FIFO_PASS cycles after it arrives. It can leave up to
+    # FIFO_WAIT cycles later behind a hit or table write of link 0, or while the queues of its
+    # partitions are full, which is taken as possible soon after a hit was dealt to them. One that
+    # leaves less than TAKEN_GAP cycles after the last word taken is dropped. An outcome that such a
+    # wait could change is refused.
+    def partition_word_taken(self, cycle, targets):
+        recent = [self.link0_item] + [self.last_dealt[p] for p in targets]
+        earliest = cycle + FIFO_PASS
+        latest = earliest
+        if any(when is not None and cycle - when <= WAIT_LOOKBACK for when in recent):
+            latest += FIFO_WAIT
+        if self.taken is not None:
+            first, last = self.taken
+            if latest < first + TAKEN_GAP:
+                return False
+            if earliest < last + TAKEN_GAP:
+                raise CaseError('partition word at cycle %d may leave link 0\'s FIFO less than %d cycles after the '
+                                'last word taken' % (cycle, TAKEN_GAP))
+        self.taken = (earliest, latest)
+        return True
+
+    # requests close enough to share one counter sequence are left out of the cases
     def status_request(self, cycle, sources):
+        for request in self.status_requests:
+            if cycle - request['cycle'] < STATUS_SETTLE and set(sources) & set(request['sources']):
+                raise CaseError('status requests at cycles %d and %d may give one sequence' % (request['cycle'], cycle))
         self.status_requests.append({'cycle': cycle, 'sources': sources, 'top': list(self.counters),
                                      'parts': [len(part.status) for part in self.parts],
                                      'generation': len(self.generations) - 1})

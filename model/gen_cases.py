@@ -36,8 +36,18 @@ PART_LIMIT = 12
 # the overflow case assumes a link FIFO of at most this many words
 LINK_FIFO_MAX = 64
 
-# The interface gives no rate for partition register data words, and eight of them at one every two
-# cycles overflow link 0's FIFO, so packets of them go at one every eight cycles.
+# bench entries of link.hex (op 3), by bits 19:16, and the rec_ready patterns
+BENCH_PHASE = 0
+BENCH_UP_STOP = 1
+BENCH_UP_START = 2
+BENCH_CORE_PAUSE = 3
+BENCH_READY = 4
+READY_RANDOM = 0
+READY_LOW = 1
+READY_TOGGLE = 2
+READY_HIGH = 3
+
+# partition register data words at one in eight cycles are never dropped
 PACED_GAP = 8
 
 
@@ -490,6 +500,19 @@ class LinkPlan:
         self.op(3, phase)
         self.skip()
 
+    # bench entries, applied at the falling core edge of the current cycle
+    def stop_up_clock(self):
+        self.op(3, BENCH_UP_STOP << 16)
+
+    def start_up_clock(self, delay_ps):
+        self.op(3, BENCH_UP_START << 16 | delay_ps)
+
+    def pause_core_clock(self, ns):
+        self.op(3, BENCH_CORE_PAUSE << 16 | ns)
+
+    def ready_pattern(self, mode):
+        self.op(3, BENCH_READY << 16 | mode)
+
     def clear_state(self):
         self.joined = [False] * 4
         self.live = [False] * 4
@@ -499,11 +522,12 @@ class LinkPlan:
         self.bank_load = [deque(), deque()]
         self.part_load = [deque() for _ in range(4)]
 
+    # link words wait for the core domain to leave reset, two edges after the release
     def core_reset(self, length):
         self.finish_tails()
-        self.exempt.append((self.cycle, self.cycle + length, 'reset', (0, 1, 2, 3)))
+        self.exempt.append((self.cycle, self.cycle + length + model.RESET_EDGES, 'reset', (0, 1, 2, 3)))
         self.op(1, length)
-        self.skip(length)
+        self.skip(length + model.RESET_EDGES)
         self.clear_state()
         self.skew_allowance = model.DEFAULT_SKEW
         self.timeout = model.DEFAULT_TIMEOUT
@@ -818,7 +842,7 @@ def write_top_case(out, name, plan, top, flags, ideal=False, status_minimum=None
             words.append(0xC0000000 | phase)
         first, second = model.event_record(seed.partition, seed.result)
         words.extend((first, second))
-    markers = [word for cycle, link, op, word in plan.entries if op == 3]
+    markers = [word for cycle, link, op, word in plan.entries if op == 3 and word >> 16 == BENCH_PHASE]
     for marker in markers:
         if marker > phase:
             words.append(0xC0000000 | marker)
@@ -839,7 +863,7 @@ def write_top_case(out, name, plan, top, flags, ideal=False, status_minimum=None
                 counters[index] += part.counters[index]
             if part.max_ahead is not None:
                 ahead = max(ahead, part.max_ahead)
-    tops_counters = [0] * 4
+    tops_counters = [0] * 5
     for request in top.status_requests:
         if 4 in request['sources']:
             tops_counters = request['top']
@@ -1058,7 +1082,7 @@ def top_core_reset(out):
     reset_cycle = plan.cycle
     plan.core_reset(30)
 
-    # first cycle after the release: a hit head on link 1, taken before any mark, so the partitions discard it
+    # first cycle after the reset ends: a hit head on link 1, taken before any mark, so the partitions discard it
     layer, tube = 5, 8
     if table.masked(sector_straw(layer, tube)):
         raise model.CaseError('%s: the first hit after the reset is on a masked straw' % name)
@@ -1833,6 +1857,216 @@ def top_config(out):
     print('%-14s      AGE_LIMIT %d: one seed exactly that old is dropped, one a tick younger is kept' % (name, limit))
 
 
+# Trials of the FIFO clear after a core reset: up_clk stops a number of cycles after the first
+# release, a second core reset follows while it is stopped, and it starts again a number of cycles
+# after the second release, with its first rising edge a delay in ps after that cycle's falling
+# core edge. Each tuple is (stop, second reset, start, delay). In the last four the read side can
+# see a stale clear at the start while the write side clears its pointer.
+CLEAR_TRIALS = ((6, 40, 4, 1000), (7, 60, 6, 2500), (8, 40, 4, 3000), (9, 40, 5, 3000), (10, 40, 6, 7000),
+                (11, 40, 7, 2000))
+
+# The same after an uplink reset: core_clk pauses a number of cycles after the release, for a time
+# in ns, and a second uplink reset follows a number of cycles after the pause.
+UP_CLEAR_TRIALS = ((1, 150, 30), (3, 400, 30), (5, 60, 40))
+
+
+# A lone tail in the last cycle of the reset is discarded, and would count as a framing error if taken.
+def seed_first_hit(plan, table, partition, name):
+    tube = 16 * partition + 7
+    if table.masked(sector_straw(0, tube)):
+        raise model.CaseError('%s: the first hit after a reset is on a masked straw' % name)
+    plan.entries.append((plan.cycle - 1, 2, 0, 2 << 18))
+    plan.first_hit(0, 0, tube)
+    plan.join([1, 2, 3])
+
+
+def top_clock_stop(out, trials=CLEAR_TRIALS, up_trials=UP_CLEAR_TRIALS):
+    name = 'clock_stop'
+    rng, table, plan = new_top_case(0x5EED000D)
+    start = plan.now + 400
+    tracks, noise = pruned_traffic(rng, start, start + 14000, 'a', double_fraction=0.1)
+    plan.add_hits(tracks_to_hits(tracks) + noise, table)
+
+    # up_clk stops in mid-traffic, first with rec_ready toggling, then with a word held offered,
+    # and core_clk pauses while the FIFO drains
+    plan.ready_pattern(READY_TOGGLE)
+    plan.run_until_time(start + 3000)
+    toggled = plan.cycle
+    plan.stop_up_clock()
+    plan.run(300)
+    plan.start_up_clock(3217)
+    toggled_end = plan.cycle
+    plan.ready_pattern(READY_LOW)
+    plan.run(220)
+    paused = plan.cycle
+    plan.pause_core_clock(800)
+    plan.ready_pattern(READY_RANDOM)
+    plan.run(60)
+    plan.ready_pattern(READY_LOW)
+    plan.run(200)
+    held = plan.cycle
+    plan.stop_up_clock()
+    plan.run(200)
+    plan.start_up_clock(1500)
+    plan.run(40)
+    plan.ready_pattern(READY_RANDOM)
+    settle(plan, 2500, 300)
+
+    # Every trial starts with the FIFO empty and its pointers away from zero. The first hit after
+    # each reset ends is a seed, which the partitions discard because no mark has reached them.
+    windows = []
+    resets = []
+    for number, (stop, gap, restart, delay) in enumerate(trials):
+        plan.finish_tails()
+        plan.marker(number + 1)
+        first_reset = plan.cycle
+        plan.core_reset(30)
+        seed_first_hit(plan, table, number % 4, name)
+        plan.run(stop - 4)
+        plan.stop_up_clock()
+        plan.run(gap)
+        plan.finish_tails()
+        plan.core_reset(30)
+        seed_first_hit(plan, table, (number + 1) % 4, name)
+        plan.run(restart - 4)
+        plan.start_up_clock(delay)
+        started = plan.cycle
+        plan.run(JOIN_FENCE)
+        after = isolated_tracks(rng, plan.now + 600, 3, 't%d' % number, gap=1500)[0]
+        plan.add_hits(tracks_to_hits(after), table)
+        windows += after
+        settle(plan, 2500, 500)
+        resets.append((first_reset, started))
+    for pause, length, gap in up_trials:
+        first_reset = plan.cycle
+        plan.up_reset(10)
+        plan.run(pause)
+        plan.pause_core_clock(length)
+        plan.run(gap)
+        plan.up_reset(10)
+        started = plan.cycle
+        after = isolated_tracks(rng, plan.now + 600, 3, 'u%d' % first_reset, gap=1500)[0]
+        plan.add_hits(tracks_to_hits(after), table)
+        windows += after
+        settle(plan, 2500, 500)
+        resets.append((first_reset, started))
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan, tracks + windows)
+
+    # records in the FIFO at each stop, none near a reset, and no more than the FIFO holds
+    for top in tops:
+        during = (merged_between(top, toggled, toggled_end - 10), merged_between(top, held - 190, held),
+                  merged_between(top, paused - 210, paused))
+        if min(during) < 1 or merged_between(top, toggled, toggled_end) > 200:
+            raise model.CaseError('%s: records merged at the stops %s under %s timing'
+                                  % (name, during, top.timing.name))
+        for first_reset, started in resets:
+            if merged_between(top, first_reset - 300, started + 100):
+                raise model.CaseError('%s: a record meets the FIFO clear after cycle %d under %s timing'
+                                      % (name, first_reset, top.timing.name))
+        if sum(part.discarded for generation in top.generations[1:] for part in generation['parts']) < 2 * len(trials):
+            raise model.CaseError('%s: a first hit after a reset was not discarded' % name)
+    print('%-14s      %d clear trials after core resets and %d after uplink resets, records merged at the stops: %s'
+          % (name, len(trials), len(up_trials), during))
+
+
+# Partition words wait for nothing when no hit or table write is ahead of them on link 0 and no
+# hit was dealt to their partitions just before, so the hits near a packet keep to other tubes.
+def quiet(hits, tracks, first, last, busy=lambda hit: True):
+    kept = [track for track in tracks
+            if not (first - 1000 <= track.event <= last and any(busy(hit) for hit in track.hits))]
+    return [hit for hit in hits if not (first - 400 <= hit.time <= last and busy(hit))], kept
+
+
+# hits on links 1 to 3 around a packet, for partitions other than those that it addresses
+def link_noise(rng, time, tubes):
+    hits = noise_hits(rng, time, time + 1000, 1.0 / 20, 'q%d' % time, layers=range(4, 16))
+    return [hit for hit in hits if hit.tube in tubes]
+
+
+def packet(plan, address, values, mode, partitions=range(4)):
+    def waiting():
+        dealt = [plan.part_load[p][-1] for p in partitions if plan.part_load[p]]
+        return max([plan.last_head[0]] + dealt) >= plan.cycle - model.WAIT_LOOKBACK - 2
+
+    while waiting():
+        plan.step()
+    plan.inject_time(0)
+    plan.write(address, values, mode)
+    first = plan.cycle
+    plan.drain()
+    return first
+
+
+def changes_a_record(seeds, segment, value):
+    for seed in seeds:
+        pwl, geom = seed.config
+        changed = list(pwl)
+        changed[segment] = value
+        result = seed.result
+        times = [hit.time for hit in result.window]
+        pairs = model.build_pairs(result.window)[:model.PAIR_CAP]
+        if model.search(seed.time, times, pairs, changed, geom)[:2] != (result.event, result.score):
+            return True
+    return False
+
+
+def top_pacing(out):
+    name = 'pacing'
+    rng, table, plan = new_top_case(0x5EED000E)
+
+    # While no seed is pending, eight PWL words to every partition back to back. The first and
+    # fifth are taken, PWL[2] and PWL[6].
+    segments = [(16 << 8) | (16 * k + 100) for k in range(2, 10)]
+    packet(plan, 0x2F02, segments, 'burst')
+    plan.run(40)
+
+    # During traffic on links 1 to 3 for the other partitions, eight words to partition 2 at one
+    # in two cycles. The first, third, fifth and seventh are taken: SEED_LOW 33, SEED_LAYERS with
+    # layer 1, AGE_LIMIT and register 0x26 at the values they hold. The dropped SEED_HIGH would
+    # change the records that follow. Then a status request two cycles behind a partition word
+    # is dropped.
+    start = plan.now + 400
+    seed_writes = start + 3000
+    status_drop = start + 5000
+    others = [tube for tube in range(64) if not 31 <= tube <= 48]
+    tracks, noise = pruned_traffic(rng, start, start + 9000, 'a', double_fraction=0.1, partitions=(0, 1, 3),
+                                   track_gap=900, noise_rate=1.0 / 120)
+    noise, tracks = quiet(noise, tracks, seed_writes, seed_writes + 500,
+                          lambda hit: hit.layer < 4 or 31 <= hit.tube <= 48)
+    noise, tracks = quiet(noise, tracks, status_drop, status_drop + 500)
+    late = [make_track(rng, 'low', int(start + 6000), 32), make_track(rng, 'high', int(start + 7000), 44)]
+    noise += link_noise(rng, seed_writes, others)
+    plan.add_hits(tracks_to_hits(tracks + late) + noise, table)
+    plan.run_until_time(seed_writes)
+    seed_cycle = packet(plan, 0x2220, [33, 40, 0x0003, model.DEFAULT_WIDEN, 30000, 0, 0, 0], 'slow', [2])
+    plan.run_until_time(status_drop)
+    packet(plan, 0x2F25, [0], 'burst')
+    plan.write(0x1002, [0], 'burst')
+    plan.drain()
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan)
+
+    for top in tops:
+        if top.counters[4] != 11 or top.counters[2] != 0:
+            raise model.CaseError('%s: %d partition words and %d link words dropped under %s timing, the case needs 11 '
+                                  'and 0' % (name, top.counters[4], top.counters[2], top.timing.name))
+    settled = [seed for seed in seeds if seed.config is not None and seed.config[0] != tuple(model.default_pwl())]
+    for segment, value in enumerate(segments, 2):
+        kept = segment in (2, 6)
+        wrong = model.default_pwl()[segment] if kept else value
+        if not changes_a_record(settled, segment, wrong):
+            raise model.CaseError('%s: no record shows whether PWL[%d] was written' % (name, segment))
+    part = tops[0].parts[2]
+    later = [seed for seed in part.seeds if seed.arrival > seed_cycle + 100 and seed.fate is None]
+    found = {seed.tag for seed in later}
+    layer_one = {row.time for row in part.rows[1] if row.layer == 1}
+    if 'low' in found or 'high' not in found or not any(seed.time in layer_one for seed in later):
+        raise model.CaseError('%s: the seed range writes to partition 2 are not all visible in the records' % name)
+    print('%-14s      partition words dropped: %d; kept PWL[2] and PWL[6], SEED_LOW and SEED_LAYERS; records after '
+          'the seed writes in partition 2: %d' % (name, tops[0].counters[4], len(later)))
+
+
 # partition level
 
 class BusPlan:
@@ -1908,6 +2142,11 @@ class BusPlan:
 
     def status(self, wait=0):
         self.config(0xFF, 0, wait)
+
+    # the bench checks that the latest bound word received is this value
+    def expect_bound(self, value):
+        self.entries.append((3 << 32) | 0xC1000000 | (value & model.MASK18))
+        return self.cycle
 
 
 def run_partition_models(plan, index=0, drain=30000):
@@ -2564,6 +2803,39 @@ def part_backlog(out):
     print('%-14s      seeds %s wait with late rows logged behind their end rows' % (name, sorted(exposed)))
 
 
+def part_bound(out):
+    name = 'p_bound'
+    rng = random.Random(0x5EED100C)
+    plan = BusPlan(rng, 210000)
+    before, start = isolated_tracks(rng, 210400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(before))
+    drain_bus(plan)
+    plan.reset(10)
+    plan.marker(1)
+
+    # The first mark after the reset puts the bound at zero, the reset value of the last bound sent,
+    # and holds it there until the check.
+    zero_mark = model.HALF_WINDOW + model.DEFAULT_WIDEN
+    plan.set_mark(zero_mark)
+    plan.idle(150)
+    check_cycle = plan.expect_bound(0)
+    after, stop = isolated_tracks(rng, zero_mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(after))
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    runs, seeds = build_partition(out, name, plan, before + after)
+
+    for generations in runs:
+        sent = [bound for cycle, bound in generations[-1].bound_log if cycle <= check_cycle]
+        if sent != [0]:
+            raise model.CaseError('%s: bounds %s sent after the reset before the check, the case needs [0]'
+                                  % (name, sent))
+    if len([seed for seed in seeds if seed.phase == 1]) != len(after):
+        raise model.CaseError('%s: not every window after the reset gives a result' % name)
+    print('%-14s      bound 0 sent after the reset, held for %d cycles' % (name, 150))
+
+
 CASES = [
     ('normal', top_normal),
     ('p_normal', part_normal),
@@ -2578,6 +2850,8 @@ CASES = [
     ('cluster', top_cluster),
     ('old_result', top_old_result),
     ('config', top_config),
+    ('clock_stop', top_clock_stop),
+    ('pacing', top_pacing),
     ('p_caps', part_caps),
     ('p_drops', part_drops),
     ('p_cluster', part_cluster),
@@ -2588,6 +2862,7 @@ CASES = [
     ('p_reset', part_reset),
     ('p_mark', part_mark),
     ('p_backlog', part_backlog),
+    ('p_bound', part_bound),
 ]
 
 

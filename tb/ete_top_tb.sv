@@ -5,6 +5,7 @@ module ete_top_tb;
   localparam int FILE_DEPTH = 262144;
   localparam int MAX_REPORTS = 25;
   localparam int POWER_UP_CYCLES = 20;
+  localparam int RESET_EDGES = 2;
   localparam int DRAIN_QUIET = 6000;
   localparam int DRAIN_SETTLE = 400;
   localparam int DROP_SETTLE = 1000;
@@ -22,9 +23,24 @@ module ete_top_tb;
 
   localparam int TOP_SOURCE = 4;
   localparam int PART_COUNTERS = 7;
-  localparam int TOP_COUNTERS = 4;
+  localparam int TOP_COUNTERS = 5;
 
+  // bench entries of link.hex (op 3), by bits 19:16
+  localparam logic [3:0] BENCH_PHASE = 4'd0;
+  localparam logic [3:0] BENCH_UP_STOP = 4'd1;
+  localparam logic [3:0] BENCH_UP_START = 4'd2;
+  localparam logic [3:0] BENCH_CORE_PAUSE = 4'd3;
+  localparam logic [3:0] BENCH_READY = 4'd4;
+
+  localparam int READY_RANDOM = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_HIGH = 3;
+
+  string run_name;
+  string case_names [$];
   string test_name;
+  int case_number;
   real core_period;
   int unsigned seed;
   int errors;
@@ -237,23 +253,53 @@ module ete_top_tb;
 
   // clocks
 
+  // A pause set at a falling core edge lengthens that low phase. A stopped up_clk stays low
+  // until a start, which gives its first rising edge at a set delay.
+  real core_pause;
+  bit up_running;
+  bit up_halted;
+  real up_start_delay;
+
   initial begin
     core_clk = 1'b0;
+    core_pause = 0.0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_pause > 0.0) begin
+        #(core_pause);
+        core_pause = 0.0;
+      end
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
     end
   end
 
   initial begin
     up_clk = 1'b0;
+    up_running = 1;
+    up_halted = 0;
+    up_start_delay = 0.0;
     #(UP_FIRST_EDGE);
     forever begin
-      up_clk = ~up_clk;
+      if (!up_running) begin
+        up_halted = 1;
+        wait (up_running);
+        #(up_start_delay);
+        up_halted = 0;
+      end
+      up_clk = 1'b1;
+      #(UP_HALF_PERIOD);
+      up_clk = 1'b0;
       #(UP_HALF_PERIOD);
     end
+  end
+
+  always @(rec_valid or rec_data) begin
+    if (up_halted && up_rst_n === 1'b1)
+      fail($sformatf("rec_valid %b or rec_data %h changed while up_clk is stopped", rec_valid, rec_data));
   end
 
   longint core_cycle;
@@ -268,6 +314,7 @@ module ete_top_tb;
     core_cycle++;
     if (watchdog_limit != 0 && core_cycle > watchdog_limit) begin
       fail($sformatf("watchdog: %0d core cycles", core_cycle));
+      check_case();
       finish_run();
     end
   end
@@ -277,6 +324,7 @@ module ete_top_tb;
   int stim_phase;
   int replay_cycle;
   bit hold_ready;
+  int ready_mode;
   bit up_reset_request;
   int core_reset_count;
   int core_reset_phase;
@@ -545,6 +593,7 @@ module ete_top_tb;
     bit first_sample;
     int seen_core_resets;
     int barrier_countdown;
+    int seen_case;
 
     up_rst_n = 1'b0;
     rec_ready = 1'b0;
@@ -558,6 +607,7 @@ module ete_top_tb;
     barrier_countdown = 0;
     @(negedge up_clk);
     void'($urandom(seed));
+    seen_case = case_number;
 
     forever begin
       logic valid_now;
@@ -568,6 +618,17 @@ module ete_top_tb;
       @(negedge up_clk);
       valid_now = rec_valid;
       data_now = rec_data;
+
+      // a later case of the run starts with both domains in reset
+      if (case_number != seen_case) begin
+        seen_case = case_number;
+        void'($urandom(seed));
+        prev_valid = 0;
+        prev_taken = 0;
+        reset_between = 1;
+        seen_core_resets = 0;
+        barrier_countdown = 0;
+      end
 
       // reset and handshake rules
       if (!up_rst_n) begin
@@ -613,8 +674,12 @@ module ete_top_tb;
         ready_next = 0;
       else if (first_after_release)
         ready_next = 1;
-      else if (hold_ready)
+      else if (hold_ready || ready_mode == READY_LOW)
         ready_next = 0;
+      else if (ready_mode == READY_TOGGLE)
+        ready_next = !rec_ready;
+      else if (ready_mode == READY_HIGH)
+        ready_next = 1;
       else
         ready_next = $urandom_range(99) < READY_PERCENT;
       if (up_rst_n)
@@ -682,20 +747,47 @@ module ete_top_tb;
           base = replay_cycle;
         end
         2'b10: begin
+          if (!up_running)
+            fail($sformatf("link.hex entry %0d: uplink reset while up_clk is stopped", i + 1));
           up_reset_request = 1'b0;
           repeat (duration)
             next_cycle();
           up_reset_request = 1'b1;
           base = replay_cycle;
         end
-        default: begin
-          if (int'(word[7:0]) < stim_phase)
-            fail($sformatf("link.hex entry %0d: phase %0d after phase %0d", i + 1, word[7:0], stim_phase));
-          stim_phase = int'(word[7:0]);
-        end
+        default: bench_entry(i, word);
       endcase
     end
     next_cycle();
+  endtask
+
+  task automatic bench_entry(input int i, input logic [19:0] word);
+    case (word[19:16])
+      BENCH_PHASE: begin
+        if (int'(word[7:0]) < stim_phase)
+          fail($sformatf("link.hex entry %0d: phase %0d after phase %0d", i + 1, word[7:0], stim_phase));
+        stim_phase = int'(word[7:0]);
+      end
+      BENCH_UP_STOP: begin
+        if (!up_running)
+          fail($sformatf("link.hex entry %0d: up_clk is already stopped", i + 1));
+        up_running = 0;
+        $display("up_clk stops at %0.1f ns, cycle %0d", $realtime, replay_cycle);
+      end
+      BENCH_UP_START: begin
+        if (up_running || !up_halted)
+          fail($sformatf("link.hex entry %0d: up_clk start while it runs", i + 1));
+        up_start_delay = real'(word[15:0]) / 1000.0;
+        up_running = 1;
+        $display("up_clk starts at %0.3f ns, cycle %0d", $realtime + up_start_delay, replay_cycle);
+      end
+      BENCH_CORE_PAUSE: begin
+        core_pause = real'(word[15:0]);
+        $display("core_clk pauses for %0d ns at %0.1f ns, cycle %0d", word[15:0], $realtime, replay_cycle);
+      end
+      BENCH_READY: ready_mode = int'(word[1:0]);
+      default: fail($sformatf("link.hex entry %0d: unknown bench entry %h", i + 1, word));
+    endcase
   endtask
 
   function automatic bit status_done();
@@ -779,7 +871,7 @@ module ete_top_tb;
     $display("FIGURE cycles %0d", cycles);
   endtask
 
-  task automatic finish_run();
+  task automatic check_case();
     if (pending)
       fail($sformatf("first word %h never got its second word", pending_word));
     for (int p = receive_phase; p < phase_number.size() - 1; p++)
@@ -808,6 +900,9 @@ module ete_top_tb;
       report_figures();
     $display("run %s: %0d records, %0d skipped, %0d lost at resets, drop counters %0d, %0d core cycles", test_name,
              records_received, skipped, lost, drop_total(), core_cycle);
+  endtask
+
+  task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -817,13 +912,24 @@ module ete_top_tb;
     end
   endtask
 
-  initial begin : core_side
-    errors = 0;
-    seed = 0;
+  task automatic clear_case();
+    link_entries.delete();
+    expect_first.delete();
+    expect_second.delete();
+    phase_number.delete();
+    phase_start.delete();
+    phase_end.delete();
+    phase_pointer.delete();
+    status_expect.delete();
+    status_used.delete();
+    hold_from.delete();
+    hold_to.delete();
+    record_cycles.delete();
+    replay_length = 0;
     stim_phase = 0;
     replay_cycle = 0;
     hold_ready = 0;
-    up_reset_request = 1'b0;
+    ready_mode = READY_RANDOM;
     core_reset_count = 0;
     core_reset_phase = 0;
     words_received = 0;
@@ -833,6 +939,7 @@ module ete_top_tb;
     allowed_word = '0;
     pending = 0;
     pending_word = '0;
+    pending_old = 0;
     have_time = 0;
     last_time = '0;
     skipped = 0;
@@ -848,38 +955,90 @@ module ete_top_tb;
       counter_banked[i] = 0;
       counter_seen[i] = 0;
     end
-    core_rst_n = 1'b0;
-    link_valid = '0;
-    for (int k = 0; k < 4; k++)
-      link_data[k] = '0;
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "";
+  // +test=NAME runs one case, +test=NAME,NAME runs several in turn with both domains reset between them
+  task automatic split_run_name();
+    int from;
+    from = 0;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        if (i > from)
+          case_names.push_back(run_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    if (case_names.size() == 0)
       fail("no +test=NAME given");
+  endtask
+
+  task automatic start_case(input string name);
+    int given;
+    clear_case();
+    test_name = name;
+    load_case();
+    plan_holds();
+    if ($value$plusargs("seed=%d", given)) begin
+      seed = given;
     end else begin
-      load_case();
-      plan_holds();
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
       for (int i = 0; i < test_name.len(); i++)
         seed = seed * 31 + int'(test_name[i]);
     end
     if (seed == 0)
       seed = 1;
-    if (errors != 0)
-      finish_run();
-    watchdog_limit = POWER_UP_CYCLES + replay_length + DRAIN_LIMIT;
+    case_number++;
+    watchdog_limit = core_cycle + POWER_UP_CYCLES + replay_length + DRAIN_LIMIT;
     $display("run %s: %0d link entries over %0d cycles, %0d records in %0d phases, %0d status words, flags %b, seed %0d",
              test_name, link_entries.size(), replay_length, expect_first.size(), phase_number.size(),
              status_expect.size(), info_flags[2:0], seed);
+  endtask
 
-    repeat (POWER_UP_CYCLES)
-      @(negedge core_clk);
-    core_rst_n = 1'b1;
-    up_reset_request = 1'b1;
-    replay();
-    drain();
+  initial begin : core_side
+    errors = 0;
+    seed = 0;
+    case_number = 0;
+    up_reset_request = 1'b0;
+    core_rst_n = 1'b0;
+    link_valid = '0;
+    for (int k = 0; k < 4; k++)
+      link_data[k] = '0;
+    clear_case();
+
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "";
+    split_run_name();
+    if (errors != 0)
+      finish_run();
+
+    foreach (case_names[c]) begin
+      int earlier;
+      if (c > 0) begin
+        core_rst_n = 1'b0;
+        up_reset_request = 1'b0;
+      end
+      earlier = errors;
+      start_case(case_names[c]);
+      if (errors != earlier) begin
+        check_case();
+        finish_run();
+      end
+      repeat (POWER_UP_CYCLES)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      up_reset_request = 1'b1;
+
+      // the core domain leaves reset at the second rising edge, and cycle 0 of the case follows it
+      repeat (RESET_EDGES)
+        @(negedge core_clk);
+      replay();
+      if (!up_running) begin
+        fail("up_clk is still stopped at the end of the stimulus");
+        up_start_delay = 0.0;
+        up_running = 1;
+      end
+      drain();
+      check_case();
+    end
     finish_run();
   end
 
