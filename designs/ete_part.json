@@ -47,7 +47,8 @@
       "+test=p_status",
       "+test=p_reset",
       "+test=p_mark",
-      "+test=p_backlog"
+      "+test=p_backlog",
+      "+test=p_bound"
     ]
   },
   "spec": "doc/specification.rst",

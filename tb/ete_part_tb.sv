@@ -19,6 +19,7 @@ module ete_part_tb;
   localparam int COUNTERS = 7;
   localparam logic [31:0] OP_HOLD_READY = 32'hFFFF_FFFF;
   localparam logic [31:0] OP_RESET = 32'hFFFF_FFFE;
+  localparam logic [7:0] OP_BOUND = 8'hC1;
 
   localparam logic [1:0] KIND_FIRST = 2'b00;
   localparam logic [1:0] KIND_SECOND = 2'b01;
@@ -134,6 +135,11 @@ module ete_part_tb;
     return kind == 2'b11 && data[31:8] == 24'hC000_00;
   endfunction
 
+  // the latest bound received must equal data[17:0]
+  function automatic bit is_bound_check(input logic [1:0] kind, input logic [31:0] data);
+    return kind == 2'b11 && data[31:24] == OP_BOUND && data[23:18] == 6'd0;
+  endfunction
+
   task automatic load_case();
     int count;
     bit have_first;
@@ -146,7 +152,7 @@ module ete_part_tb;
       hit_entries.push_back(entry);
       planned_cycles += longint'(entry[41:34]) + 1;
       if (entry[33:32] == 2'b11 && entry[31:0] != OP_HOLD_READY && entry[31:0] != OP_RESET
-          && !is_marker(entry[33:32], entry[31:0]))
+          && !is_marker(entry[33:32], entry[31:0]) && !is_bound_check(entry[33:32], entry[31:0]))
         $display("hit.hex entry %0d: reserved word %h is offered as it stands", i, entry[31:0]);
     end
 
@@ -431,12 +437,21 @@ module ete_part_tb;
         step = word[17:0] - last_bound;
         if (have_bound && step[17])
           fail($sformatf("bound %0d moved back from %0d", word[17:0], last_bound));
+        if (have_bound && step == 18'd0)
+          fail($sformatf("bound %0d sent again unchanged", word[17:0]));
         have_bound = 1;
         last_bound = word[17:0];
         bounds_received++;
       end
       default: take_status(word);
     endcase
+  endtask
+
+  task automatic check_bound(input logic [17:0] expected);
+    if (!have_bound)
+      fail($sformatf("no bound word since the reset, expected %0d", expected));
+    else if (last_bound != expected)
+      fail($sformatf("latest bound is %0d, expected %0d", last_bound, expected));
   endtask
 
   task automatic enter_reset(input int new_phase);
@@ -553,6 +568,8 @@ module ete_part_tb;
         if (int'(entry[7:0]) < stim_phase)
           fail($sformatf("hit.hex entry %0d: phase %0d after phase %0d", entry_index, entry[7:0], stim_phase));
         stim_phase = int'(entry[7:0]);
+      end else if (is_bound_check(entry[33:32], entry[31:0])) begin
+        check_bound(entry[17:0]);
       end else begin
         hit_kind = entry[33:32];
         hit_data = entry[31:0];
