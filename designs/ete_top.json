@@ -64,7 +64,7 @@
       "+test=normal",
       "+test=core_reset,clock_stop",
       "+test=up_reset",
-      "+test=table_load",
+      "+test=table_load,bank_turns",
       "+test=overflow",
       "+test=wrap",
       "+test=nominal",

@@ -1880,6 +1880,74 @@ def seed_first_hit(plan, table, partition, name):
     plan.join([1, 2, 3])
 
 
+# Links 0 and 1 and a table packet to bank 0, one burst of 17 requests in 15 cycles. The bank turns
+# keep both link FIFOs at two items or fewer. A bank that lets link 1 go again ahead of the waiting
+# writes fills link 0's FIFO, loses a data word and ignores the rest of the packet.
+TURN_LINK0 = 'DHTDHTDHTDDHTDD'
+TURN_LINK1 = '.HTHTHTHTHTHT'
+TURN_TUBES = (8, 24, 40, 56)
+TURN_SPACING = 64
+
+
+def turn_burst(plan, table, address):
+    plan.drain()
+    plan.finish_tails()
+    while any(plan.cycle - plan.last_advance[k] >= MAX_GAP - 4 for k in (0, 1)):
+        plan.step()
+    plan.silent |= {0, 1}
+    plan.emit(0, 0x3 << 18 | address)
+    plan.step()
+    plan.run(3)
+    hits = 0
+    layers = {0: (1, 2, 3), 1: (4, 5, 6, 7)}
+    heads = {}
+    for offset in range(max(len(TURN_LINK0), len(TURN_LINK1))):
+        for link, pattern in ((0, TURN_LINK0), (1, TURN_LINK1)):
+            symbol = pattern[offset] if offset < len(pattern) else '.'
+            if symbol == 'D':
+                plan.emit(0, 0x3 << 18 | 1 << 16 | table.values[address])
+                plan.bank_load[0].append(plan.cycle)
+                address += 1
+            elif symbol == 'H':
+                layer = layers[link][hits % len(layers[link])]
+                tube = TURN_TUBES[hits % len(TURN_TUBES)]
+                hits += 1
+                heads[link] = (layer, tube)
+                plan.emit(link, (1 << 18) | ((layer & 3) << 16) | (tube << 10) | (40 << 2))
+            elif symbol == 'T':
+                raw = max(plan.link_time(link), plan.last_value[link])
+                plan.emit(link, (2 << 18) | (raw & 0xFFFF))
+                plan.advanced(link, raw)
+                plan.bank_load[0].append(plan.cycle)
+        plan.step()
+    plan.silent -= {0, 1}
+    plan.config_address = address
+    return address
+
+
+def top_bank_turns(out):
+    name = 'bank_turns'
+    rng, table, plan = new_top_case(0x5EED0010)
+    start = plan.now + 400
+    before, start = isolated_tracks(rng, start, 4, 'c', gap=1200)
+    plan.add_hits(tracks_to_hits(before), table)
+    settle(plan, 1500, 100)
+
+    # the packets rewrite the loaded values, so the records do not depend on when a write lands
+    address = 0x0040
+    for burst in range(4):
+        address = turn_burst(plan, table, address)
+        plan.run(TURN_SPACING)
+    plan.status_request()
+    plan.drain()
+    plan.run(200)
+
+    after, stop = isolated_tracks(rng, plan.now + 400, 4, 'd', gap=1200)
+    plan.add_hits(tracks_to_hits(after), table)
+    finish_case(plan)
+    build_top(out, name, plan, before + after)
+
+
 def top_clock_stop(out, trials=CLEAR_TRIALS, up_trials=UP_CLEAR_TRIALS):
     name = 'clock_stop'
     rng, table, plan = new_top_case(0x5EED000D)
@@ -2852,6 +2920,7 @@ CASES = [
     ('config', top_config),
     ('clock_stop', top_clock_stop),
     ('pacing', top_pacing),
+    ('bank_turns', top_bank_turns),
     ('p_caps', part_caps),
     ('p_drops', part_drops),
     ('p_cluster', part_cluster),

@@ -1,0 +1,212 @@
+Mutant survivors
+================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic at each level, and runs the level's bench against each. It
+passes at 85% and 70% caught. This record gives the last run at each level and
+every mutant that survived it, with the run that now catches it or the reason
+that no port can show it. The design was not changed for any of them.
+
+Runs
+----
+
+Both levels were run with ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3``. The partition ran on the RTL and
+bench of commit 3d3a21b, which have not changed since. The top ran on commit
+5820e6c (RTL and bench as in 3d3a21b) with the uncommitted case
+``bank_turns`` added to the run ``table_load,bank_turns``.
+
+.. code-block:: text
+
+   ete_part  PASS  mutants  2 of 2 items passed, 247 s
+     96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+     90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   ete_top   PASS  mutants  2 of 2 items passed, 819 s
+     90 % (at least 85), 27 of 30 caught
+     95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before ``bank_turns``
+     - last run
+   * - partition
+     - all modules
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - partition
+     - control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - top
+     - all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - top
+     - control logic
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+
+The partition's ``p_bound`` run, from the earlier work on this record,
+catches mutant 110 (``u_order.bound_sent`` never reset).
+
+Bank turn case
+--------------
+
+Top mutant 1 inverts bit 1 of the next value of ``last_served[0]`` in
+``ete_straw_table``, the turn state of straw table bank 0. After a grant to
+either link the bank then serves link 0, then link 1, then the table write,
+so a table write waits for as long as link 1 has a hit waiting. The correct
+bank serves the write first after a grant to link 1 (Interface, Where
+requests meet: the bank takes the two links and the write in turn).
+
+``bank_turns`` sends four bursts of 15 cycles, 64 cycles apart. In each, link
+0 sends a table packet to bank 0 (a header, then seven data words that write
+back the values already loaded) mixed with four hits, and link 1 sends six
+hits back to back. A burst brings 17 bank requests in 15 cycles, and no 32
+cycles of the case hold more than 30 requests to one bank, inside the bank
+budget (Interface, Configuration packets). Taking turns, the bank keeps both link FIFOs at two items or
+fewer, so no word is lost. A status request follows the bursts, and the
+bench expects top counter 2 at 0. Because the packets change no entry, the
+records do not depend on when a write lands. Four isolated tracks before the
+bursts and four after give the case its records.
+
+The mutant serves link 1 ahead of the waiting writes, so link 0's FIFO fills
+with data words and the last data word of each burst is lost. The rest of
+that packet is then ignored until the next header.
+
+The case passes on the RTL. It fails with the change made by hand in a copy
+of ``rtl/ete_straw_table.sv`` (``last_served[0]`` takes its next value with
+bit 1 inverted), and with the sign-off check's own build of mutant 1:
+
+.. code-block:: text
+
+   BENCH FAIL at 17198.2 ns: status source 4 counter 2 is 4, expected 0
+   BENCH FAIL at 27238.2 ns: status source 4 counter 2 is 4, expected 0
+
+The hand-changed copy passes ``normal`` and ``table_load``, which is why the
+mutant survived before. The bank budget alone does not keep a link FIFO from
+overflowing in the correct design. A cycle model of the link FIFOs and the
+bank turns loses four words of link 0 when 15 data words to bank 0 arrive
+one a cycle while link 1 sends a hit every second cycle, which is 23 requests
+in 16 cycles. That burst was not run on the RTL, and the other cases were not
+checked against the model.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - level, draw
+     - mutant
+     - outcome
+   * - 9
+     - partition, all
+     - ``rtl/ete_sram_2p512x32.sv:17``: ``u_sorter.b_row[4]`` inverted at
+       pin ``A_DIN`` of ``u_log1.u_macro``
+     - Not observable. Bits 7:0 of a log row hold the time over threshold.
+       The loader reads only bits 30:8 of a row (layer, tube and time), and
+       no result or status word carries the time over threshold. Synthesis
+       removes the loader's row register bits 7:0 for want of a load, so no
+       scan chain holds them either.
+   * - 93
+     - partition, control
+     - ``rtl/ete_search_ctrl.sv:346``: ``!rst_n`` stuck at 0 in the enable
+       of ``u_search.u_fetch_gate``
+     - Not observable. The term only clocks the fetch registers during
+       reset. ``fetch_valid`` and ``fetch_last`` clear asynchronously
+       without a clock. The others (``fetch_i``, ``fetch_j``,
+       ``fetch_gap``, ``fetch_pair``, ``fetch_inside``) have no reset and
+       keep stale values, but a take clears ``fetch_done`` while
+       ``fetch_valid`` is 0, which opens the gate in the next cycle, so they
+       are loaded from the new window before ``fetch_valid`` can rise and a
+       group can issue. Until then the score sum ignores the lanes, because
+       its group tags are reset.
+   * - 94
+     - partition, control
+     - ``rtl/ete_search_ctrl.sv:190``: bit 1 of ``issue_left - 6'(UNITS)``
+       stuck at 1 in the update of ``u_search.issue_left``
+     - Not observable. The change can only raise the count of hits left for
+       the next radius batch, so every hit of the window still gets its
+       radius, and a later batch may also mark file entries at or above the
+       window's hit count valid. No pair reads those entries. The loader
+       builds every pair from two stored hits, and pair slots at or above the
+       pair count are masked by ``fetch_pair``, which forces their residual
+       to 0. The issue timing is set by ``batch_last`` and does not change.
+   * - 1
+     - top, all
+     - ``rtl/ete_straw_table.sv:132``: bit 1 of the next value of
+       ``u_straw_table.last_served`` inverted
+     - Caught by ``bank_turns`` in run ``table_load,bank_turns``.
+   * - 2
+     - top, all
+     - ``rtl/ete_dealer.sv:235``: ``u_dealer.g_bus[1].turn`` is never reset
+     - Changes only which of two hits that reach partition 1's two bank
+       queues in the same cycle goes first. That is an order between links
+       that the interface leaves free, so a test that caught it would pin an
+       order that the specification leaves open.
+   * - 28
+     - top, all
+     - ``rtl/ete_window_loader.sv:451``: ``u_part1.u_loader.g_pair[31].entry``
+       is never reset
+     - Not observable. The slot's clock gate is open throughout a reset, so
+       the slot loads ``pair_data``, which is itself reset to 0, at every
+       clock edge of the reset. The partition's internal reset always spans
+       a clock edge, because the top's reset synchronizer, its partition
+       reset register and the partition's own reset register each release on
+       an edge. The slot therefore ends every reset at 0. Apart from that,
+       the search reads slot 31 only in a window of more than 31 pairs, and
+       the load of that window writes the slot before the window is copied to
+       the search.
+   * - 29
+     - top, all
+     - ``rtl/ete_result_order.sv:153``: ``!head_due`` stuck at 0 in
+       ``u_part0.u_order.send_bound``
+     - Seen only in timing that the interface leaves free. Partition 0 never
+       records a bound as sent, so it offers its current bound in every cycle
+       in which its stream has nothing else to send. The merge pops each
+       bound word as it reaches the head and rewrites the same bound, so its
+       keys and the order of event records do not change. When the merge has
+       held ``res_ready`` low, the repeated words waiting in the output
+       register and skid entry go out ahead of partition 0's next result or
+       status words, which reach the merge up to two cycles later. The
+       interface gives no record latency and leaves status records unordered
+       against event records. The partition bench catches the same change in
+       every run.
+   * - 95
+     - top, control
+     - ``rtl/ete_arrival_mark.sv:53``: ``u_arrival_mark.candidate_valid`` is
+       never reset
+     - Not observable. The flop loads ``oldest_valid``, which is reset, at
+       every core edge, and the reset synchronizer holds the core domain in
+       reset for at least one edge after ``core_rst_n`` rises, so the flop is
+       0 whenever a reset ends.
+
+The check also proved these equivalent and drew others in their place:
+partition 12 (``u_sorter.b_bank`` never reset), 15 and 104, and top 107 (the
+sorter's bucket table write, which the first mark makes with write counts
+that are still 0).
+
+Reasons checked in simulation
+-----------------------------
+
+The reasons for 9, 93, 94, 28, 107 and 29 were tried in simulation in an
+earlier pass. Each change was made by hand in a copy of the RTL, for 28, 107
+and 29 in every pair slot, table entry or partition. The benches were rerun
+on copies that print every port transfer, starting once with every register
+at zero and once at all ones. The traces of 9, 93, 94, 28 and 107 matched the
+unchanged RTL cycle for cycle in all partition runs of that pass, and those of
+28 and 107 in all its top runs. With 29 in all four partitions every top run gave the same
+event records, and two runs differed only in timing (``old_result`` and
+``table_load``). The trace copies are not kept, and a trace match covers only
+those stimuli. The reasons for 2 and 95 were not tried in simulation.
+
+Notes
+-----
+
+The time over threshold is written into every log row and never read, so
+every mutant on row bits 7:0 of either bank will survive at both levels.
