@@ -154,12 +154,18 @@ reset ends any packet, and data words after it are ignored until the next
 header.
 
 A straw table bank serves the lookups of two links and the writes to its
-half of the table, one a cycle. Over any 32 cycles, the hit tails of the
-bank's two links and the data words written to the bank must be at most 32;
-during a full table load this leaves the two links at most 0.5 hits a cycle
-together when link 0 sends a data word every second cycle. If link 0's FIFO
-overflows, data words are ignored until the next header, so a lost word can
-never shift the rest of a packet.
+half of the table in turn, one a cycle. Each link FIFO holds four items, a hit
+or a configuration word each. Over any n consecutive cycles, the hit tails of
+the bank's two links and the words that count against the bank must be at
+most n + 2. Every configuration word of link 0 counts against bank 0, and a
+data word written to bank 1 counts there three times, because link 0's FIFO
+waits while bank 1 serves links 2 and 3. Data words written to bank 1, to
+partition registers or to ``0x1002`` count against bank 1. During a full
+table load, link 0 can send a data word every second cycle to bank 0, which
+leaves link 1 at most 0.5 hits a cycle, and every third cycle to bank 1,
+which leaves link 1 silent and links 2 and 3 at most two hits in three
+cycles together. If link 0's FIFO overflows, data words are ignored until
+the next header, so a lost word can never shift the rest of a packet.
 
 Data words to partition registers (``0x2000`` and above) and status requests
 (``0x1002``) are carried into the bus streams of the partitions that they
