@@ -89,3 +89,53 @@ the SRAMs.
      - 0
      - 396,626
      - ``first_route.rst``
+   * - clean ``make signoff``, run 1 (9bbb4bc)
+     - both
+     - sign-off, PASS
+     - +1.237 / +1.414
+     - 0
+     - +0.056 / +0.060
+     - 0
+     - 0
+     - 825,323 / 396,626
+     - ``signoff_clean.rst``
+   * - clean ``make signoff``, run 2 (6d65126)
+     - both
+     - sign-off, top FAIL (bench cases, channel at 0.51)
+     - +1.237 / +1.565 (flow)
+     - 0
+     - +0.056 / +0.086 (flow)
+     - 0
+     - 0
+     - 825,323 / 395,713
+     - ``signoff_clean.rst``
+   * - 56% of each channel closed
+     - top
+     - routed, GDS
+     - +1.071 (flow)
+     - 0
+     - +0.080 (flow)
+     - 0
+     -
+     - 402,877
+     - ``signoff_clean.rst``
+   * - 58% of each channel closed
+     - top
+     - global route, failed
+     -
+     -
+     -
+     - 127 nets over 114 tracks
+     -
+     -
+     - ``signoff_clean.rst``
+   * - clean ``make signoff``, run 3 (3d3a21b), of record
+     - both
+     - sign-off, PASS
+     - +1.237 / +1.148
+     - 0
+     - +0.056 / +0.077
+     - 0
+     - 0
+     - 825,323 / 402,877
+     - ``signoff_clean.rst``

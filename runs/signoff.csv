@@ -13,16 +13,16 @@ ete_part,timed_endpoints,40379
 ete_part,wire_length_um,2.09943e+06
 ete_top,bench_cycles,19831
 ete_top,bench_windows_per_ms,1467
-ete_top,cell_area_um2,396626
+ete_top,cell_area_um2,402877
 ete_top,core_area_um2,9.79796e+06
 ete_top,die_area_um2,9.85138e+06
-ete_top,excepted_endpoints,108
+ete_top,excepted_endpoints,116
 ete_top,exceptions,16
-ete_top,hold_slack_ns,0.060415
+ete_top,hold_slack_ns,0.076677
 ete_top,max_delays_ns,8
 ete_top,period_ns,8.695
-ete_top,power_mw,106.203
-ete_top,setup_slack_ns,1.41449
-ete_top,synth_cells,12283
-ete_top,timed_endpoints,17854
-ete_top,wire_length_um,1.6882e+06
+ete_top,power_mw,106.436
+ete_top,setup_slack_ns,1.14772
+ete_top,synth_cells,12399
+ete_top,timed_endpoints,17844
+ete_top,wire_length_um,1.72027e+06
