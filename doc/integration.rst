@@ -8,10 +8,11 @@ records on a 32-bit valid/ready bus on its east edge. Its ports, words and
 registers are given in the interface manual, its function in the
 specification.
 
-Unless a figure names another source, it comes from the layout of commit
-324f4d4, the routed build on which both levels passed the sign-off command
-(``runs/signoff_first.rst``). "Slow" is the slow_1p08V_125C corner, "fast" the
-fast_1p32V_m40C corner and "typical" typ_1p20V_25C.
+Unless a figure names another source, it comes from run 3 of
+``runs/signoff_clean.rst``, in which ``make signoff`` on a clean clone of
+commit 3d3a21b built both levels, passed the sign-off command at both and
+passed every one of the project's own checks. "Slow" is the slow_1p08V_125C
+corner, "fast" the fast_1p32V_m40C corner and "typical" typ_1p20V_25C.
 
 Views
 -----
@@ -51,9 +52,10 @@ that describes each file and gives its sha256. The top's set:
 
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 Sign-off times the views with the cell Liberty of the flow platform, whose
-revision differs from the kit's own. ``make handoff-timing`` times the views
-alone and sets every endpoint against the sign-off run of the same layout
-(``runs/handoff_timing.rst``).
+revision differs from the kit's own (see Known limits and open items).
+``make handoff-timing`` times the views alone and sets every endpoint against
+the sign-off run of the same layout (``runs/handoff_timing.rst``). In run 3
+every level, mode and corner agreed with sign-off within 2.9 ps.
 
 Outline
 -------
@@ -80,10 +82,12 @@ chip so that the link pins face west.
 
 The block's cells, wires and supply straps fill the whole outline, and every
 routing layer up to TopMetal2 is used inside it. The outline is therefore a
-keep-out for the chip's cells and wires on every layer. The standard-cell rows
-start 4.80 um inside the west and east edges and 3.78 um inside the south and
-north edges. Nothing of the block lies outside the outline, and the chip's
-supply ring must run along the west and east edges (see Supply).
+keep-out for the chip's cells and wires on every layer, and the top's LEF
+abstract obstructs the whole outline on Metal1 to TopMetal2. The
+standard-cell rows start 4.80 um inside the west and east edges and 3.78 um
+inside the south and north edges. Nothing of the block lies outside the
+outline, and the chip's supply ring must run along the west and east edges
+(see Supply).
 
 Pins
 ----
@@ -154,21 +158,49 @@ down to Metal1 rails.
      - current per rail at 1.20 V
      - source
    * - whole block
-     - 106.2 mW
-     - 88.5 mA
+     - 106.44 mW
+     - 88.7 mA
      - sign-off run of ``ete_top``, typical corner
    * - one partition
      - 22.46 mW
      - 18.7 mA
      - sign-off run of ``ete_part``, typical corner
 
-The figures are averages over the bench's sustained workload, not peaks.
+The figures are averages, not peaks. The top's is taken over the bench's
+sustained workload, with each partition counted at the figure of its own
+run, whose bench (``p_normal``) is not the top's saturating workload. The
+partitions' power under the top's workload was not measured.
 
 The static drop allowed on each rail is 3% of the supply, shared as 2.0% at
-the top and 1.0% inside a partition, since the two add. The top's share is
-taken from the strap ends at the west and east edges, where the die's ring
-lies, to the partitions' supply pins and the band's cells. The drop of each
-rail at these feed points is not yet given here.
+the top and 1.0% inside a partition, since the two add. Each level is
+analyzed from its real feed points, which ``make feed-points`` computes from
+the top's final DEF and the partition's abstract. The top is fed at both ends
+of every TopMetal2 strap at the west and east edges (28 ``VDD`` and 29
+``VSS`` straps), and the die's ring is taken as ideal there. A partition is
+fed where the top's TopMetal2 straps cross its TopMetal1 supply pins, at 384
+``VDD`` and 429 ``VSS`` crossings in the south row, whose worse rail drops
+slightly more than the north row's (``runs/ir_feed_points.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition (share 1.0%)
+     - top (share 2.0%)
+     - sum (limit 3%)
+   * - ``VDD``
+     - 0.0177% (0.212 mV)
+     - 0.2026% (2.43 mV)
+     - 0.220%
+   * - ``VSS``
+     - 0.0187% (0.224 mV)
+     - 0.2036% (2.44 mV)
+     - 0.222%
+
+The sums add each level's worst drop, wherever it falls. Every segment and
+via of both grids is within the DC electromigration limits of the technology
+LEF. The worst share is 19.5%, in a Metal1 rail at the top, and no strap end
+carries more than 5.7 mA.
 
 Clocks
 ------
@@ -191,14 +223,14 @@ FIFO's read side and the record bus. The two clocks are asynchronous.
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.695 ns / 40 ns
-     - 3.431 / 1.423 ns
-     - 0.397 / 0.170 ns
-     - 3.054 / 1.905 / 1.255 ns
+     - 3.495 / 1.470 ns
+     - 0.394 / 0.179 ns
+     - 3.115 / 1.951 / 1.294 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.699 / 0.281 ns
-     - 0.023 / 0.016 ns
-     - 0.647 / 0.398 / 0.256 ns
+     - 0.662 / 0.268 ns
+     - 0.022 / 0.011 ns
+     - 0.612 / 0.378 / 0.246 ns
 
 Insertion and skew are from the pin to every flop of the domain, partitions
 included, as the clock tree check (``make check-clock-tree``) measured them
@@ -207,9 +239,9 @@ pad and 0.7 ns of skew per domain. The mean arrivals are from the sign-off
 run of ``ete_top`` and are the reference of the port budgets.
 
 The constraints drive every input, both clock pins included, from an
-``sg13g2_buf_4``, and the trees were built and timed for that edge: 0.125 ns
-at ``core_clk`` and 0.122 ns at ``up_clk`` at the slow corner, 0.046 and
-0.045 ns at the fast corner (sign-off timing reports of ``ete_top``). The
+``sg13g2_buf_4``, and the trees were built and timed for that edge: 0.109 ns
+at ``core_clk`` and 0.096 ns at ``up_clk`` at the slow corner, 0.040 and
+0.036 ns at the fast corner (sign-off timing reports of ``ete_top``). The
 chip's clock drivers must give an edge at the pin no slower than these, or
 the insertion grows.
 
@@ -244,10 +276,17 @@ and released in any order, and either may be pulsed alone during traffic
 At power-up both resets are held low while both clocks run (the testbench
 holds them for 20 core cycles), then released. The straw table SRAMs are
 undefined after power-up and must be loaded over link 0 before hits are
-sent. The FIFO is cleared by a handshake between the two clocks, so
-``up_clk`` must run while ``core_rst_n`` is pulsed: one sequence with
-``up_clk`` stopped in the middle of the clear and a second core reset is known
-to defeat it.
+sent. A core reset also ends any configuration packet, and data words after
+it are ignored until the next header (the interface manual, "Configuration
+packets").
+
+The FIFO is cleared by a handshake between the two clocks. Either clock may
+stop at any time, also during a reset or in the middle of the clear, and
+either reset may be pulsed alone at any time. A side whose clock is stopped
+holds its state and the other side waits for it, and the clear completes
+once both clocks run with both resets released. ``make fifo-model`` runs a
+model of the handshake at random clock timing and an exhaustive search of
+its states, and both pass (the specification, "Clocks, resets and modes").
 
 Test
 ----
@@ -274,14 +313,14 @@ clocks. The lengths are those of the scan shift check on the final netlists
      - ``u_part1``, ``u_part2``, ``u_part3``
    * - 16
      - ``core_clk``
-     - 3,772
+     - 3,761
      - top, core side
    * - 17
      - ``up_clk``
-     - 164
+     - 167
      - top, uplink side
 
-All 37,016 flops are on a chain. At 25 MHz the longest chain takes 150.9 us to
+All 37,008 flops are on a chain. At 25 MHz the longest chain takes 150.4 us to
 load.
 
 .. list-table::
@@ -314,7 +353,7 @@ Every budget is counted from the mean clock arrival at the port registers of
 its clock (table in Clocks), with an ``sg13g2_buf_4`` driving every input and
 10 fF on every output. An input delay of 3.5 ns thus lets the chip's data
 reach the pin up to 3.5 ns after the clock edge reaches the block's
-registers, which at the slow corner is 3.054 ns after the edge at the
+registers, which at the slow corner is 3.115 ns after the edge at the
 ``core_clk`` pin. The chip's own timing of the links and the record bus must
 allow for these insertion delays. Setup is checked at the slow corner with 5% OCV and
 0.26 ns (``core_clk``) or 0.30 ns (``up_clk``) of uncertainty, 0.30 ns for
@@ -375,15 +414,18 @@ budget depends on its placement:
   is ANDed with ``res_ready`` into the buffer count, the write slot, the next
   ``res_ready`` and the enables of the slots' clock gates.
 - ``res_ready`` (partition input) leaves the register ``u_merge.res_ready[p]``,
-  but the same net feeds the merge's own gate above, and the repair added two
-  inverters on the way to ``u_part3``, its worst case. Inside the partition it
-  steers the result output register and its skid entry through gates.
+  but the same net feeds the merge's own gate above, and the repair added
+  four buffers on the way to ``u_part2``, its worst case. Inside the
+  partition it steers the result output register and its skid entry through
+  gates.
 
 Each is covered by the flat timing of both levels together, with both
 netlists and the sign-off extraction. The table gives the worst slack of
-the paths through each pin, over the four partitions (``u_part3`` for setup
-and ``u_part1`` for hold in every case), from ``make port-wire-timing`` on
-the layout of commit 324f4d4.
+the paths through each pin over the four partitions, from
+``make port-wire-timing``. The worst hold is at ``u_part1`` in every case.
+The worst setup is at ``u_part3`` for ``hit_ready``, at ``u_part2`` for
+``res_ready``, and for ``res_valid`` at ``u_part2`` at the slow corner and
+``u_part3`` at the fast.
 
 .. list-table::
    :header-rows: 1
@@ -400,85 +442,85 @@ the layout of commit 324f4d4.
      - 4.348
      - functional
      - slow
-     - +2.129
-     - +1.321
+     - +1.655
+     - +1.149
    * - ``hit_ready``
      - output
      - 4.348
      - functional
      - fast
-     - +5.981
-     - +0.460
+     - +5.881
+     - +0.406
    * - ``hit_ready``
      - output
      - 20.000
      - shift
      - slow
-     - +33.394
-     - +1.321
+     - +32.920
+     - +1.149
    * - ``hit_ready``
      - output
      - 20.000
      - shift
      - fast
-     - +37.246
-     - +0.460
+     - +37.146
+     - +0.406
    * - ``res_valid``
      - output
      - 4.348
      - functional
      - slow
-     - +4.237
-     - +1.296
+     - +3.901
+     - +1.279
    * - ``res_valid``
      - output
      - 4.348
      - functional
      - fast
-     - +6.776
-     - +0.462
+     - +6.751
+     - +0.447
    * - ``res_valid``
      - output
      - 20.000
      - shift
      - slow
-     - +35.502
-     - +1.296
+     - +35.166
+     - +1.278
    * - ``res_valid``
      - output
      - 20.000
      - shift
      - fast
-     - +38.041
-     - +0.462
+     - +38.016
+     - +0.447
    * - ``res_ready``
      - input
      - 5.217
      - functional
      - slow
-     - +3.895
-     - +1.032
+     - +4.107
+     - +1.288
    * - ``res_ready``
      - input
      - 5.217
      - functional
      - fast
-     - +6.783
-     - +0.353
+     - +6.777
+     - +0.437
    * - ``res_ready``
      - input
      - 24.000
      - shift
      - slow
-     - +35.160
-     - +1.032
+     - +35.372
+     - +1.288
    * - ``res_ready``
      - input
      - 24.000
      - shift
      - fast
-     - +38.048
-     - +0.353
+     - +38.042
+     - +0.437
 
 ``make port-wire-timing`` writes the worst paths through every one of the
 twelve pins to ``build/checks/port_wires/<mode>.<corner>.rpt``, and this table
@@ -516,13 +558,20 @@ Before global routing the top flow places an ``sg13g2_antennanp`` diode
 beside every partition input pin and beside every gate that a partition
 output drives (355 diodes), so that no wire across a partition's edge rests
 on the antenna figures of the partition's abstract. After global routing the router repairs the remaining nets with
-the same diode at a ratio margin of 10% (23 diodes, 21 of them on the top's
-own input pins), and the routed layout has no antenna violation in the
-router's check or the sign-off check.
+the same diode at a ratio margin of 10% (20 diodes), and detailed routing
+repairs the rest with 84 layer jumpers on 81 nets and 4 more diodes. Of these
+24 diodes, 22 sit on the top's own input pins (``core_clk`` and 21 link
+pins). The routed layout has no antenna violation in the router's check or
+the sign-off check.
 
-The top's own pins get no diode of their own beyond that repair. The chip's
-router must check its wires to the block's pins against the antenna figures of
-the top's LEF abstract, or place a diode at each input pin.
+The top's other pins get no diode. Its LEF abstract (``ete_top.lef``) gives
+antenna figures for every signal pin: the partial metal, side and cut areas
+inside the block on Metal4, Metal5 and TopMetal1, and for each of the 109
+inputs its gate area and the largest cumulative ratios on its path inside the
+block. The 51 outputs and the 22 inputs with a repair diode also carry a
+diffusion area. The largest cumulative area ratio is 1,742 on TopMetal1
+(``link0_data[16]``). The chip's router must check its wires to the block's
+pins against these figures, or place a diode at each input pin.
 
 Restricted cells
 ----------------
@@ -548,9 +597,8 @@ only these copies.
 naming it. It exits 0 when every file is clean, 1 on a withdrawn cell and 2 on
 a file that cannot be read or holds no cell. ``make check-withdrawn`` runs it
 on the synthesized netlist, the final DEF and the final GDS of both levels,
-and ``make check-final-withdrawn`` also on both final netlists. On the layout
-of commit 324f4d4 the latter (in ``make checks``) found no withdrawn cell in
-any of them.
+and ``make check-final-withdrawn`` also on both final netlists. In run 3 the
+latter (in ``make checks``) found no withdrawn cell in any of them.
 ``make check-withdrawn-selftest`` shows it failing on a netlist, a DEF and a
 GDS that hold ``sg13g2_nand4_1``. The chip can run the same script on its
 merged GDS.
@@ -558,17 +606,23 @@ merged GDS.
 Known limits and open items
 ---------------------------
 
-- The build was made stage by stage. One ``make signoff`` from a clean
-  checkout has not been run, nor have the kit's extra DRC rules on the top.
-- The block has 183,534 placed cells against the planned 83,000, because
-  each partition is about 1.7 times its estimate.
+- The kit's extra DRC rules were not run on either level, and density was not
+  checked, because the sign-off command leaves both out in a design of over
+  10,000 cells.
+- The block has 184,174 placed cells in all levels (4 x 41,260 in the
+  partitions and 19,134 at the top) against the planned 83,000. The
+  specification ("Cell count") derives 137,600 cells from the RTL, before
+  the layout adds the clock tree and the repair and port buffers.
+- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the
+  flow and the views' own Liberty models use the kit's revision 0.1.4. Timed
+  with 0.1.4 on the earlier layout, the worst slack of a level moved by up
+  to 83 ps and single endpoints by up to 322 ps
+  (``runs/handoff_timing.rst``).
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
   every top port toward a partition is registered in the top. Their budgets
   hold only as long as the flat slack above stays positive, so
   ``make port-wire-timing`` must be run on every new layout.
 - Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not constrained or timed.
-- The FIFO's reset handshake can be defeated by the sequence in Resets.
-- The static drop of each rail at the real feed points is not yet given.
-- The top's LEF abstract is not part of the layout of commit 324f4d4. Its
-  antenna figures and obstructions are described here from the flow, not
-  from the file.
+- No bench case sends two status requests four or five cycles apart, so the
+  outcome at those spacings (the interface manual, "Configuration packets")
+  is not tested.

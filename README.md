@@ -19,63 +19,132 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-Figures come from the whole sign-off runs of the routed build
-(`runs/signoff_first.rst`, `runs/signoff.csv`), the project's own checks on
-the same layouts (`make checks`, `build/checks/summary.txt`) and the bench
-run under the sign-off command (`make bench`).
+Every figure below comes from run 3 of `runs/signoff_clean.rst`: one
+`make signoff` on a clean clone of commit 3d3a21b, which gave SIGNOFF PASS at
+both levels, passed the project's own checks on the same layouts, and
+renewed `runs/signoff.csv`. Later commits change tests and documents only, so
+their layouts are the same. The top's mutant figure is that of the bench at
+commit f45ff39 (`runs/mutants.rst`).
 
-| target | limit | measured | run |
+| target | limit | measured | source in run 3 |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +1.237 ns, top +1.414 ns; flat +1.218 ns | sign-off; `make checks` (flat timing) |
-| hold at slow and fast | no negative slack | partition +0.056 ns, top +0.060 ns; flat +0.051 ns | sign-off; flat timing |
-| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | bench, workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.431 ns (slow), flat | `make checks` (clock tree) |
-| skew | within 0.7 ns per domain | core 0.397 ns, uplink 0.023 ns (slow), flat | `make checks` (clock tree) |
-| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | `make checks` (channels) |
-| channel tracks | at most half, per direction | at most 0.48 (vertical channel, Metal4) | `runs/first_route.rst` |
-| hold buffers | under 8% of cell area | 0.99% partition, 1.72% top | `make checks` (hold buffers) |
-| static IR drop | 1.0% partition, 2.0% top | 0.018% partition, 0.205% top (grid fed at its pins) | sign-off |
-| DC electromigration | within the kit's limits | worst segment 19.5% of its limit (top, Metal1 rail), 8.3% in the partition | `make checks` (grid EM) |
-| withdrawn cells | none in any final netlist or GDS | none in either level | `make checks` (withdrawn) |
-| scan | full scan, 18 chains | every flop on a chain, all chains shift | `make checks` (scan shift) |
-| SRAMs | 11 | 11 (2 in each partition, 3 in the top) | synthesis |
-| placed cells | about 83,000 | 183,534 placed (4 x 41,260 + 18,494); 137,561 at synthesis | `runs/first_synthesis.rst` |
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +1.237 ns, top +1.148 ns; flat +0.911 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.056 ns, top +0.077 ns; flat +0.050 ns | sign-off; flat timing |
+| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | sign-off bench, workload run |
+| core insertion delay | at most 6.0 ns from the pad | 3.495 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.394 ns, uplink 0.022 ns (slow), flat | clock tree check |
+| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | channels check |
+| channel tracks | at most half, per direction | 0.45 (vertical channel, Metal4) | routed channel report |
+| hold buffers | under 8% of cell area | 0.99% partition, 1.65% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.019%, top 0.204%, sum 0.222% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
+| DC electromigration | within the kit's limits | every segment and via within its limit | grid EM check |
+| withdrawn cells | none in any final netlist or GDS | none in either level | withdrawn-cell check |
+| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | scan shift check |
+| SRAMs | 11 | 11 (2 in each partition, 3 in the top) | sign-off macros check |
+| die outline | 3,438.24 x 2,865.24 um, fixed at RTL freeze | 9,851,383 um2; partition 2,044,796 um2 | sign-off goals |
+| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | `runs/mutants.rst` |
+| hand-off timing | within 10 ps of sign-off | within 2.9 ps at both levels, modes and corners | `make handoff-timing` |
 
-Both levels gave SIGNOFF PASS in whole runs of the sign-off command on the
-routed build of the frozen RTL (28 checks at the partition, 30 at the top,
-the top's levels check on the partition's passing run), and the project's
-own checks all pass on the same layouts (`runs/signoff_first.rst`). The
-build was made stage by stage and not by one `make signoff` from a clean
-checkout, which remains to be run. The one open item in `signoff/pending`
-is the planned cell count. The cell
-count misses the planned 83,000 by a wide margin: the window buffers, the
-seed queue and the lanes' radius multiplexers make each partition about 1.7
-times its estimate, and no `LANES` setting comes near the plan.
+Cells, against the plan's estimate and the count derived from the RTL
+(specification, "Cell count"):
+
+| level | estimate | derived at LANES = 7 | synthesized (placed) |
+|---|---|---|---|
+| partition | 18,000 | 31,200 | 29,652 (41,260) |
+| top | 11,000 | 12,800 | 11,851 (19,134) |
+| all levels | 83,000 | 137,600 | 130,459 (184,174) |
+
+The synthesized figures count cells without buffers and ties, as the
+sign-off size check does. The estimate of 18,000 cells a partition did not
+allow for the window buffers, the seed queue and the reads from them, so the
+block is about 1.6 times the plan's size. Both levels pass the size check.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged `release-1.0`. Its figures come from run 3
+(commit 3d3a21b), whose layouts it shares, since later commits change tests
+and documents only. The release run repeats `make signoff` on a clean clone of
+the tagged commit and then runs `make release`, the sign-off command with
+`--release` at both levels; its record is `runs/release_1.0.rst`.
+
+Closed in this release:
+
+- SIGNOFF PASS at both levels from one `make signoff` on a clean clone, with
+  the goals on die area and throughput, and the project's own checks passing
+  on the same layouts.
+- The uplink FIFO's clear handshake, rebuilt, with a random-timing model and
+  an exhaustive search that pass on it and fail on the old one
+  (`make fifo-model`), and a bench that stops and restarts both clocks.
+- Partition words on link 0 that come too fast are dropped whole and counted,
+  and hold back hits for one cycle. The top's status sequence is queued like
+  a partition's, and a core reset ends a packet.
+- IR drop at the real feed points, the hand-off views of both levels with
+  SDCs that stand alone, and layout pictures by unit.
+
+Open:
+
+- The block has about 184,000 placed cells against the plan's 83,000 (table
+  above).
+- `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
+  rather than starting and ending at registers. Their budgets and the flat
+  slack that covers them are in `doc/integration.rst`.
+- Hold margin after routing is 0.05 to 0.08 ns, and no hold repair runs after
+  routing.
+- The kit's extra DRC rules and the density rules are not run at either
+  level (`[decks] extra_rules = false`). The partition passed the extra rules
+  in an earlier run (`runs/signoff_first.rst`).
+- Capture with `scan_mode` 1 and `scan_en` 0 is not constrained or timed.
+- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the
+  flow and the views use the kit's (0.1.4). On the views the kit's revision
+  moves the worst slack by up to 83 ps (`runs/handoff_timing.rst`).
+- The FIFO's two-sample filters and its recovery branches cannot be reached
+  in a zero-delay simulation. Only the models in `model/` cover them.
+- No bench case sends two status requests four or five cycles apart, so the
+  top's queued status sequence is not simulated.
+- A partition word that waits for room in its partitions' queues holds link
+  0's FIFO, so words sent back to back can then overflow it (top counter 2),
+  as the interface manual states.
+- The straw table bank budget was checked by an exhaustive model with each
+  word type and with both banks for hits and data words, not with every word
+  type at once. Case `bank_turns` was not checked against the revised budget.
+- The two benches share about 50 lines of driver code.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit `6568fee` (the last change to `rtl/`). Later
-changes to the RTL come as ECO patches in `eco/`. At the 52% starting
-utilization the die outline is 3,438.24 x 2,865.24 um (1.2:1), with
-partitions of 1,659.36 x 1,232.28 um, as `doc/specification.rst` derives.
-
+The RTL was frozen at commit `6568fee` with the outline of 3,438.24 x
+2,865.24 um. It changed after sign-off for rows 26 and 27 of the design
+review and for the review of those changes (commits ca0d22f, f5b376b and
+e719b0a). Each change was rebuilt from synthesis, with equivalence, crossings
+and the layout run again, and the outline that the flow derives came out
+unchanged.
 
 Building and testing
 --------------------
 
 The test command is `make ci` (`.ci/run` calls it). It runs both testbenches
-under the sign-off command (`signoff run ... --only lock,design,bench`), the
+under the sign-off command (`signoff run ... --only
+lock,design,bench,coverage,mutants`), the FIFO handshake models with the
+small search, the
 partition flow through detailed placement, the equivalence proof of that
 netlist against the RTL, the early sign-off run at both levels, the
 withdrawn-cell check with its self-test, and the floorplan and scan check.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs
-the sign-off command and the project's own checks (`make checks`: scan
+`make signoff` rebuilds every level from a clean checkout to GDS, builds the
+hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
+command at each level and the project's own checks: `make checks` (scan
 shift, four-state simulation, flat timing, clock insertion and skew,
 channels, hold buffers, utilization, grid electromigration and withdrawn
-cells; `make checks-selftest` shows each of them failing on a bad input). `make cases` regenerates
-the test cases in `tests/cases/` from the reference model.
+cells), `make port-wire-timing` (the partition wires that pass through gates
+in the top), `make handoff-timing` (timing from the views alone against
+sign-off) and `make fifo-model` (the FIFO handshake models). `make
+checks-selftest` shows each check failing on a bad input.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make release` runs
+the release bars of both levels on the build that `make signoff` left.
+`make cases` regenerates the test cases in `tests/cases/` from the reference
+model, and `make unit-cells` counts each synthesized netlist's cells by
+block. `doc/integration.rst` is the reference for chip integration.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. It is never committed.
@@ -87,5 +156,6 @@ The project needs the sign-off command `signoff`, which is the project's
 sign-off, and the IHP SG13G2 kit under `$PDK_ROOT`. Synthesis, place and
 route, simulation and equivalence run through the make variables of
 `tools/tools.mk`; `tools/README.rst` names the tools, their versions and the
-step each one runs. OpenROAD draws the layout pictures, and KLayout reads the
-GDS.
+step each one runs. OpenROAD extracts the hand-off parasitics and draws the
+placement pictures, OpenSTA times the hand-off views, and KLayout reads the
+GDS and draws the routed pictures.
