@@ -4,19 +4,11 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from layout_views import Unreadable, read_text  # noqa: E402
+
 NETS = ("VDD", "VSS")
 PER_LINE = 4
-
-
-class Unreadable(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        raise Unreadable(f"{path}: {error}")
 
 
 def section(text, name, path):
