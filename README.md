@@ -130,8 +130,8 @@ small search, the partition flow through detailed placement, the equivalence
 proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
 check. The benches, the models and the layout part run side by side. On a
-clean clone of commit 4b5e9b9 it passed in 699 s, with a sign-off run going
-on beside it.
+clean clone with an empty HOME it passed in 699 s on commit 4b5e9b9, with a
+sign-off run going on beside it, and in 586 s on commit 61f7b63 alone.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
