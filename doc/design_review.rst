@@ -8,7 +8,8 @@ test or run that covers it. Rows 1 to 10 come from the review of the first
 plan, rows 11 to 16 from a second review of the same plan, and rows 17 to 25
 from a review of the plan as changed for rows 11 to 16. Rows 26 and 27 were
 found after sign-off, by a model of the FIFO handshake and by a probe of the
-configuration path. Bench runs are
+configuration path, and rows 28 and 29 by a review of the changes for them,
+which also corrected four statements of the documents. Bench runs are
 named by their plusargs, ``ete_top_tb`` for the top and ``ete_part_tb`` for
 the partition.
 
@@ -252,6 +253,22 @@ the partition.
        hits for one cycle; one that comes within three cycles after a taken
        one is dropped whole and counted (top counter 4).
      - ``ete_top_tb`` ``pacing``
+   * - 28
+     - Two status requests taken four or five cycles apart gave every
+       partition's counters twice and the top's once, because the end of the
+       top's sequence cleared the second request.
+     - medium
+     - A request during the top's sequence queues one more whole sequence,
+       as in a partition.
+     - none: the reference model refuses status requests this close, so no
+       case sends them
+   * - 29
+     - A core reset in the middle of a packet let the next data words write
+       the straw table from address 0, which set the mask of straw 0.
+     - medium
+     - Data words after a core reset wait for the next header.
+     - none: the reference model follows the rule, but no case sends a
+       packet across a core reset
 
 A claim that link input hold needs about ten delay cells a bit was checked
 and not taken, because port delays count from the mean clock arrival at the
