@@ -101,7 +101,8 @@ Open:
 - The FIFO's two-sample filters and its recovery branches cannot be reached
   in a zero-delay simulation. Only the models in `model/` cover them.
 - No bench case sends two status requests four or five cycles apart, so the
-  top's queued status sequence is not simulated.
+  top's queued status sequence is not simulated, and no case sends a
+  configuration packet across a core reset (design review, rows 28 and 29).
 - A partition word that waits for room in its partitions' queues holds link
   0's FIFO, so words sent back to back can then overflow it (top counter 2),
   as the interface manual states.
