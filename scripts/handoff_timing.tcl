@@ -66,25 +66,7 @@ proc own_endpoints {} {
   return $ends
 }
 
-# drivers of loaded nets that the parasitics leave out, which would time as ideal wires
-proc unannotated_drivers {} {
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
-    error "report_parasitic_annotation was not read"
-  }
-  set found {}
-  foreach line [split $text \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1 || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]} {
-      lappend found $name
-    }
-  }
-  return $found
-}
+source [file dirname [info script]]/annotation.tcl
 
 if {[catch {
   foreach file [concat $::env(HANDOFF_LIBS) $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC) $signoff \
