@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=normal",
-      "+test=core_reset,clock_stop",
+      "+test=core_reset,clock_stop,packet_reset",
       "+test=up_reset",
       "+test=table_load,bank_turns",
       "+test=overflow",
@@ -72,7 +72,7 @@
       "+test=silent_link",
       "+test=cluster",
       "+test=old_result",
-      "+test=config,pacing"
+      "+test=config,pacing,status_pair"
     ]
   },
   "spec": "doc/specification.rst",

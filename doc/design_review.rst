@@ -260,15 +260,16 @@ the partition.
      - medium
      - A request during the top's sequence queues one more whole sequence,
        as in a partition.
-     - none: the reference model refuses status requests this close, so no
-       case sends them
+     - ``ete_top_tb`` ``status_pair`` (requests 2 to 8 cycles apart with and
+       without hits, and a pair that partition 0 answers with one sequence
+       while its result waits in the merge)
    * - 29
      - A core reset in the middle of a packet let the next data words write
        the straw table from address 0, which set the mask of straw 0.
      - medium
      - Data words after a core reset wait for the next header.
-     - none: the reference model follows the rule, but no case sends a
-       packet across a core reset
+     - ``ete_top_tb`` ``packet_reset`` (data words after a core reset in
+       mid-packet, hits on straws 0 to 3, then a new packet)
 
 A claim that link input hold needs about ten delay cells a bit was checked
 and not taken, because port delays count from the mean clock arrival at the

@@ -518,7 +518,10 @@ Where requests meet
        started its sequence
      - the two requests give one sequence of the partition's counters; a
        request that arrives during a sequence queues one more whole sequence.
-       The top's five counters follow the same rule
+       The top's five counters follow the same rule. A top sequence that is
+       not queued behind another starts in the cycle that its request reaches
+       the merge, and its words go out in cycles that no event record or
+       partition status word takes
    * - sorter write and loader read of one log row
      - both ports of the SRAM are free-running; a seed is dropped (counter 2)
        if, before its window load starts, 496 or more rows have been written

@@ -22,6 +22,7 @@ FIFO_PASS = 2
 FIFO_WAIT = 4
 WAIT_LOOKBACK = 8
 TAKEN_GAP = 4
+STATUS_MARGIN = 32
 RESET_EDGES = 2
 DEFAULT_WIDEN = 1000
 DEFAULT_TIMEOUT = 32
@@ -663,6 +664,8 @@ class Top:
         self.notes = notes or {}
         self.max_step = max_step
         self.ignored_words = 0
+        self.sequences = None
+        self.sequence_held = {}
         self.reset_core(0, 0)
         # the bench starts a case once the core domain has left the power-up reset
         self.awake = 0
@@ -882,14 +885,85 @@ class Top:
         self.taken = (earliest, latest)
         return True
 
-    # requests close enough to share one counter sequence are left out of the cases
     def status_request(self, cycle, sources):
-        for request in self.status_requests:
-            if cycle - request['cycle'] < STATUS_SETTLE and set(sources) & set(request['sources']):
-                raise CaseError('status requests at cycles %d and %d may give one sequence' % (request['cycle'], cycle))
         self.status_requests.append({'cycle': cycle, 'sources': sources, 'top': list(self.counters),
                                      'parts': [len(part.status) for part in self.parts],
-                                     'generation': len(self.generations) - 1})
+                                     'generation': len(self.generations) - 1, 'taken': self.taken})
+        self.sequences = None
+
+    # Intervals in which a result of the partition has left it and waits in the merge, so that the
+    # partition's result stream, and with it a status sequence, stands still.
+    @staticmethod
+    def merge_waits(generation, index):
+        merged = {id(seed): cycle for cycle, seed in generation['merge'].sent}
+        return [(seed.released, merged.get(id(seed), math.inf)) for seed in generation['parts'][index].seeds
+                if seed.released is not None]
+
+    @staticmethod
+    def records_near(generation, first, last):
+        return any(first <= cycle <= last for cycle, seed in generation['merge'].sent)
+
+    # A request that comes before the source's pending sequence has started joins it, one that comes
+    # later queues one more whole sequence. A sequence starts within a few cycles of its request
+    # while no result waits in the merge (for the top, while no record is merged), and not before
+    # the waiting result leaves. A request whose outcome rests on timing that the model does not
+    # follow is refused.
+    def status_sequences(self):
+        if self.sequences is not None:
+            return self.sequences
+        requests = [request for request in self.status_requests if not self.status_dropped(request['cycle'])]
+        new = {}
+        latest = {}
+        self.sequence_held = {}
+        for number, request in enumerate(requests):
+            generation = self.generations[request['generation']]
+            for source in request['sources']:
+                previous = latest.get(source)
+                if previous is None or requests[previous[0]]['generation'] != request['generation']:
+                    new[(number, source)] = True
+                    latest[source] = (number, number, None)
+                    continue
+                if request['cycle'] - requests[previous[0]]['cycle'] >= STATUS_SETTLE:
+                    earlier = requests[previous[1]]['cycle']
+                    waits = [] if source == 4 else self.merge_waits(generation, source)
+                    for start, end in waits:
+                        if start <= earlier + self.timing.word_latency + STATUS_MARGIN \
+                                and end >= request['cycle'] - STATUS_MARGIN:
+                            raise CaseError('partition %d status request at cycle %d may find the sequence of the '
+                                            'request at cycle %d still waiting in the merge'
+                                            % (source, request['cycle'], earlier))
+                    new[(number, source)] = True
+                    latest[source] = (number, number, None)
+                    continue
+                last, group, blocked = previous
+                first = requests[group]
+                close = '%s status requests at cycles %d and %d' % (
+                    'top' if source == 4 else 'partition %d' % source, first['cycle'], request['cycle'])
+                if first['taken'] is None or request['taken'] is None or first['taken'][0] != first['taken'][1] \
+                        or request['taken'][0] != request['taken'][1]:
+                    raise CaseError('%s: a taken time is not exact' % close)
+                if request['taken'][0] - requests[last]['taken'][0] < TAKEN_GAP:
+                    raise CaseError('%s: taken less than %d cycles apart' % (close, TAKEN_GAP))
+                low = first['cycle'] - STATUS_MARGIN
+                high = request['cycle'] + self.timing.word_latency + STATUS_MARGIN
+                if source == 4:
+                    waits = []
+                    free = not self.records_near(generation, low, high)
+                else:
+                    waits = self.merge_waits(generation, source)
+                    free = not any(start <= high and end >= low for start, end in waits)
+                held = [end for start, end in waits if start <= low and end >= high]
+                if free and last == group and blocked is None:
+                    new[(number, source)] = True
+                    latest[source] = (number, number, 'queued')
+                elif held and blocked != 'queued':
+                    new[(number, source)] = False
+                    latest[source] = (number, group, held[0])
+                    self.sequence_held[(group, source)] = held[0]
+                else:
+                    raise CaseError('%s: the first sequence may or may not have started' % close)
+        self.sequences = (requests, new)
+        return self.sequences
 
     def write(self, cycle, address, value):
         if address <= 0x3FF:
@@ -944,20 +1018,26 @@ class Top:
                 raise CaseError('status request at cycle %d is too close to the uplink reset at %d' % (cycle, start))
         return False
 
-    # the counters are read when the status words leave, so none may change while a request is pending
+    # The counters are read when the status words leave, so none may change while a request is pending.
+    # A sequence that waits behind a result in the merge is read once that result has left.
     def check_status_settled(self, final=True):
-        requests = [request for request in self.status_requests if not self.status_dropped(request['cycle'])]
+        requests, new = self.status_sequences()
         last = len(requests) - 1
         for number, request in enumerate(requests):
             generation = self.generations[request['generation']]
             until = None if final and number == last else request['cycle'] + STATUS_SETTLE
-            logs = [('top', generation['count_log'], request['cycle'])]
+            logs = []
+            if 4 in request['sources']:
+                logs.append(('top', generation['count_log'], request['cycle'], until))
             for p, part in enumerate(generation['parts']):
                 if p in request['sources'] and request['parts'][p] < len(part.status):
-                    logs.append(('partition %d' % p, part.count_log, part.status[request['parts'][p]][0]))
-            for name, log, start in logs:
+                    limit = until
+                    if limit is not None and (number, p) in self.sequence_held:
+                        limit = max(limit, self.sequence_held[(number, p)] + STATUS_SETTLE)
+                    logs.append(('partition %d' % p, part.count_log, part.status[request['parts'][p]][0], limit))
+            for name, log, start, limit in logs:
                 for when in log:
-                    if when > start and (until is None or when <= until):
+                    if when > start and (limit is None or when <= limit):
                         raise CaseError('%s counter changes at cycle %d, after the status request at cycle %d'
                                         % (name, when, request['cycle']))
 
@@ -985,16 +1065,15 @@ def top_records(top, ideal=False):
 
 def top_status_words(top):
     words = []
-    for request in top.status_requests:
-        if top.status_dropped(request['cycle']):
-            continue
+    requests, new = top.status_sequences()
+    for number, request in enumerate(requests):
         generation = top.generations[request['generation']]
         for p, part in enumerate(generation['parts']):
-            if p in request['sources']:
+            if p in request['sources'] and new[(number, p)]:
                 cycle, counters = part.status[request['parts'][p]]
                 for index, value in enumerate(counters):
                     words.append(status_record(p, index, value))
-        if 4 in request['sources']:
+        if 4 in request['sources'] and new[(number, 4)]:
             for index, value in enumerate(request['top']):
                 words.append(status_record(4, index, value))
     return words

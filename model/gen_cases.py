@@ -2135,6 +2135,193 @@ def top_pacing(out):
           'the seed writes in partition 2: %d' % (name, tops[0].counters[4], len(later)))
 
 
+def config_word(address, data):
+    return (3 << 18) | (int(data) << 16) | (address & 0xFFFF)
+
+
+# Link 0 words at set cycles after a time word, with no other link 0 word among them. The caller
+# keeps hits away from link 0 and from the partitions addressed, so no taken word waits.
+def link0_words(plan, words):
+    while plan.pending[0] or plan.config or plan.inject[0] or plan.tail_due[0] is not None:
+        plan.step()
+    plan.inject_time(0)
+    while plan.inject[0]:
+        plan.step()
+    plan.silent.add(0)
+    start = plan.cycle
+    for offset, word in words:
+        while plan.cycle < start + offset:
+            plan.step()
+        plan.emit(0, word)
+    plan.step()
+    plan.silent.discard(0)
+    return start
+
+
+def request_pair(plan, first, second, spacing):
+    words = [(0, config_word(first, False)), (1, config_word(0, True))]
+    words += [(2, config_word(second, False)), (1 + spacing, config_word(0, True))]
+    return link0_words(plan, words)
+
+
+def clear_of_hits(plan, partitions=range(4), cycles=model.WAIT_LOOKBACK + 4):
+    def recent():
+        dealt = [plan.part_load[p][-1] for p in partitions if plan.part_load[p]]
+        return max([plan.last_head[0]] + dealt) >= plan.cycle - cycles
+
+    while recent():
+        plan.step()
+
+
+# Status requests 2 to 8 cycles apart on link 0, each pair well clear of the others, first without
+# hits and then among hits of links 1 to 3 that open no window. A second word less than four cycles
+# behind the first is dropped (top counter 4), so those pairs start with a request to partitions
+# only, whose counters the drop does not touch.
+STATUS_PAIRS = ((0x1002, 0x1002, 4), (0x1002, 0x1002, 5), (0x1002, 0x1002, 6), (0x2FFF, 0x1002, 8),
+                (0x21FF, 0x1002, 3), (0x20FF, 0x2FFF, 2))
+TRAFFIC_PAIRS = ((0x1002, 0x1002, 4), (0x1002, 0x1002, 5), (0x22FF, 0x1002, 3))
+PAIR_SPACING = 150
+HELD_PAIR_DELAY = 230
+
+
+def top_status_pair(out):
+    name = 'status_pair'
+    rng, table, plan = new_top_case(0x5EED0011)
+    start = plan.now + 400
+    before, start = isolated_tracks(rng, start, 4, 'c', gap=1200)
+    plan.add_hits(tracks_to_hits(before), table)
+    settle(plan, 1500, 200)
+
+    for first, second, spacing in STATUS_PAIRS:
+        clear_of_hits(plan)
+        request_pair(plan, first, second, spacing)
+        plan.run(PAIR_SPACING)
+    bridging = [bridge(plan, table, rng, 'b0', 1)]
+    settle(plan, 1500, 200)
+
+    # hits of layers 4 to 15 only, which seed no window, with a gap before each pair
+    start = plan.now + 300
+    times = [start + 1500 + index * PAIR_SPACING * TICKS_PER_CYCLE for index in range(len(TRAFFIC_PAIRS))]
+    stop = times[-1] + 1500
+    noise = noise_hits(rng, start, stop, 1.0 / 20, 'n', layers=range(4, 16))
+    noise = [hit for hit in noise if not any(time - 500 <= hit.time <= time + 250 for time in times)]
+    plan.add_hits(noise, table)
+    for time, (first, second, spacing) in zip(times, TRAFFIC_PAIRS):
+        plan.run_until_time(time)
+        clear_of_hits(plan)
+        request_pair(plan, first, second, spacing)
+    settle(plan, 1000, 200)
+
+    # A result of partition 0 waits in the merge while partition 1 searches two full windows of
+    # earlier seeds. The partition 0 sequence of the first request cannot start before the second
+    # request comes, so partition 0 sends one sequence for the pair.
+    event = int(plan.now + 600)
+    searched = [make_track(rng, 'w0', event - 150, 18), make_track(rng, 'w1', event - 150, 29)]
+    waiting = partition_track(rng, 'r0', event, 0, margin=2, layers=4)
+    plan.add_hits(tracks_to_hits(searched + [waiting]), table)
+    plan.drain()
+    plan.run_until_time(event + model.HALF_WINDOW + model.DEFAULT_WIDEN + 2 * model.DEFAULT_SKEW + 100)
+    plan.run(HELD_PAIR_DELAY)
+    clear_of_hits(plan)
+    held_cycle = request_pair(plan, 0x1002, 0x1002, 4)
+    settle(plan, 3000, 500)
+
+    after, stop = isolated_tracks(rng, plan.now + 400, 4, 'd', gap=1200)
+    plan.add_hits(tracks_to_hits(after), table)
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan, before + bridging + [waiting] + searched + after)
+
+    drops = sum(1 for first, second, spacing in STATUS_PAIRS + TRAFFIC_PAIRS if spacing < model.TAKEN_GAP)
+    for top in tops:
+        requests, new = top.status_sequences()
+        sequences = [sum(1 for (number, source), fresh in new.items() if fresh and source == s) for s in range(5)]
+        if top.counters[4] != drops or top.counters[2] != 0:
+            raise model.CaseError('%s: %d status requests and %d link words dropped under %s timing, the case needs '
+                                  '%d and 0' % (name, top.counters[4], top.counters[2], top.timing.name, drops))
+        waits = top.merge_waits(top.generations[0], 0)
+        held = [(start, end) for start, end in waits if start <= held_cycle <= end]
+        print('%-14s      %s timing: partition 0 result waits in the merge over cycles %s, pair at %d' % (
+            name, top.timing.name, held, held_cycle))
+        if not held or sequences[0] != sequences[1] - 1:
+            raise model.CaseError('%s: the held pair does not give one partition 0 sequence under %s timing'
+                                  % (name, top.timing.name))
+    taken = [request['taken'][0] for request in tops[0].status_requests]
+    gaps = [later - earlier for earlier, later in zip(taken, taken[1:]) if later - earlier < 20]
+    print('%-14s      close pairs taken %s cycles apart, %d dropped, sequences by source %s' % (
+        name, gaps, drops, sequences))
+
+
+# the values that data words after the reset would write to straws 0 to 3 if they were taken
+STRAY_VALUES = (0x8000 | 0x60, 0x0044, 0x8000 | 0x11, 0x0077)
+
+
+def straw_seeds(seeds, straw, phase):
+    return [seed for seed in seeds if seed.phase == phase and any(
+        sector_straw(hit.layer, hit.tube) == straw and hit.time == seed.time for hit in seed.result.window)]
+
+
+def top_packet_reset(out):
+    name = 'packet_reset'
+    rng, table, plan = new_top_case(0x5EED0012)
+    start = plan.now + 400
+    before, start = isolated_tracks(rng, start, 4, 'c', gap=1200)
+    plan.add_hits(tracks_to_hits(before), table)
+    settle(plan, 3000, 400)
+
+    # a packet to straws 16 to 23, cut by a core reset once its words are written
+    values = [rng.randint(0, 100) for _ in range(8)]
+    plan.write(0x0010, values)
+    plan.drain()
+    plan.run(40)
+    table.values[0x10:0x18] = values
+    plan.marker(1)
+    plan.core_reset(30)
+    plan.join()
+    plan.run(JOIN_FENCE + 4)
+
+    # data words without a header; taken from address 0, they would mask straws 0 and 2
+    for value in STRAY_VALUES:
+        plan.raw_word(0, config_word(value, True))
+    plan.run(20)
+
+    start = plan.now + 400
+    middle = [make_track(rng, 'a%d' % tube, int(start + 1200 * tube), tube) for tube in range(4)]
+    middle.append(make_track(rng, 'a17', int(start + 4800), 17))
+    plan.add_hits(tracks_to_hits(middle), table)
+    settle(plan, 1500, 200)
+
+    # a new packet lands from its own header
+    loaded = table.values[:4]
+    values = [rng.randint(0, 100) for _ in range(4)]
+    plan.write(0x0000, values)
+    plan.drain()
+    plan.run(40)
+    table.values[0:4] = values
+    start = plan.now + 400
+    after = [make_track(rng, 'b%d' % tube, int(start + 1200 * tube), tube) for tube in range(4)]
+    plan.add_hits(tracks_to_hits(after), table)
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan, before + middle + after)
+
+    for top in tops:
+        if top.ignored_words != len(STRAY_VALUES):
+            raise model.CaseError('%s: %d data words ignored under %s timing, the case sends %d after the reset'
+                                  % (name, top.ignored_words, top.timing.name, len(STRAY_VALUES)))
+    for straw in range(4):
+        for tag in ('a%d' % straw, 'b%d' % straw):
+            found = [seed for seed in straw_seeds(seeds, straw, 1) if seed.tag == tag]
+            if len(found) != 1:
+                raise model.CaseError('%s: no record of track %s seeded on straw %d' % (name, tag, straw))
+    if not [seed for seed in seeds if seed.tag == 'a17' and seed.phase == 1]:
+        raise model.CaseError('%s: no record of track a17 after the reset' % name)
+    changed = [straw for straw in range(4) if loaded[straw] != STRAY_VALUES[straw]]
+    if loaded[0] >> 15 or not STRAY_VALUES[0] >> 15 or len(changed) != 4:
+        raise model.CaseError('%s: the data words after the reset would not change straws 0 to 3' % name)
+    print('%-14s      data words ignored after the reset: %d; straw values kept %s; records seeded on straws 0 to '
+          '3 before and after the new packet: 8' % (name, tops[0].ignored_words,
+                                                    ['%#x' % value for value in loaded]))
+
+
 # partition level
 
 class BusPlan:
@@ -2921,6 +3108,8 @@ CASES = [
     ('clock_stop', top_clock_stop),
     ('pacing', top_pacing),
     ('bank_turns', top_bank_turns),
+    ('status_pair', top_status_pair),
+    ('packet_reset', top_packet_reset),
     ('p_caps', part_caps),
     ('p_drops', part_drops),
     ('p_cluster', part_cluster),

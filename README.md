@@ -100,9 +100,11 @@ Open:
   moves the worst slack by up to 83 ps (`runs/handoff_timing.rst`).
 - The FIFO's two-sample filters and its recovery branches cannot be reached
   in a zero-delay simulation. Only the models in `model/` cover them.
-- No bench case sends two status requests four or five cycles apart, so the
-  top's queued status sequence is not simulated, and no case sends a
-  configuration packet across a core reset (design review, rows 28 and 29).
+- Case `status_pair` sends status requests in pairs, 2 to 8 cycles apart.
+  Three requests that close together are not simulated, because the reference
+  model cannot tell when the top's sequence ends, and no pair has an event
+  record near it. Case `packet_reset` resets the core 40 cycles after the
+  last word of a packet, so no configuration word is in flight at the reset.
 - A partition word that waits for room in its partitions' queues holds link
   0's FIFO, so words sent back to back can then overflow it (top counter 2),
   as the interface manual states.
