@@ -139,3 +139,13 @@ the SRAMs.
      - 0
      - 825,323 / 402,877
      - ``signoff_clean.rst``
+   * - clean ``make signoff``, run 4 (aac52a9), sign-off command 1.6d
+     - both
+     - sign-off, PASS; release bars PASS
+     - +1.237 / +1.148
+     - 0
+     - +0.056 / +0.077
+     - 0
+     - 0
+     - 825,323 / 402,877
+     - ``signoff_clean.rst``

@@ -135,3 +135,35 @@ top lost 0.27 ns of setup, mostly to the wider closed strips of the channels,
 which lengthen the detours of the buses to the north partitions. The top's
 mutant figure is that of the bench at this commit. The case ``bank_turns``
 (commit f45ff39) raised it to 27 of 30 (``runs/mutants.rst``).
+
+Run 4, commit aac52a9
+---------------------
+
+The same run on a new machine with version 1.6d of the sign-off command,
+``SIGNOFF_CORES=8``, without ``--record``. ``make signoff`` took 24 minutes,
+and ``make release SIGNOFF_CORES=8`` on the build that it left passed the
+release bars at both levels. Commit aac52a9 differs from run 3 in tests,
+documents and the hand-off timing script (the unannotated-driver check moved
+to ``scripts/annotation.tcl``, and the hand-off copy now also compares the
+listed drivers with the report's count).
+
+.. code-block:: text
+
+   SIGNOFF PASS ete_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ete_top: 31 passed; not applicable: frozen, rebuilt, faults
+   checks: PASS, 9 checks
+   port_wire_timing func slow_1p08V_125C: PASS, worst setup 1.655 ns, hold 1.149 ns
+   handoff_timing ete_top func slow_1p08V_125C: PASS, setup 1.1448 ns against 1.1477 (-2.9 ps)
+
+   make release:
+   SIGNOFF PASS ete_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ete_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+All 27 figures of ``runs/signoff.csv`` came out equal to run 3's, as did the
+mutant scores (partition 29 of 30 and 18 of 20, top 27 of 30 and 19 of 20),
+the flat timing, clock tree and port wire lines, and the hand-off timing
+comparison (within 2.9 ps). The global-route channel estimate of the top
+printed ``FAIL: 3 layers of channels and margins over 50% of their tracks``
+from the coarse guides (vertical channel 0.83 on Metal2 and 0.78 on Metal4),
+an estimate of the kind that run 1 describes. The routed channel report gave
+0.43 and 0.45 there, and the channels check passed.
