@@ -21,7 +21,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
 
 all: synth
 
@@ -76,6 +76,18 @@ fifo-model:
 	$(PYTHON) model/fifo_clear_model.py
 	$(PYTHON) model/fifo_clear_search.py --bits $(FIFO_SEARCH_BITS)
 
+# the straw table bank budget: an exhaustive search of the link FIFOs and banks, first seen to fail
+# at a budget of n + 3, and the link streams of the cases against the budget, first seen to fail
+# on a stream over it
+bank-model:
+	mkdir -p $(BUILD)
+	$(PYTHON) model/bank_budget_search.py --slack 3 > $(BUILD)/bank_search_loose.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/bank_search_loose.txt; echo "the search passed a budget of n + 3"; exit 1; }
+	$(PYTHON) model/bank_budget_cases.py bank_budget_bad > $(BUILD)/bank_cases_bad.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/bank_cases_bad.txt; echo "the case check passed a stream over the budget"; exit 1; }
+	$(PYTHON) model/bank_budget_search.py
+	$(PYTHON) model/bank_budget_cases.py
+
 # testbench runs at both levels
 bench: bench-part bench-top
 
@@ -125,7 +137,7 @@ check-withdrawn:
 # netlist is proved against the RTL
 ci:
 	$(MAKE) check-withdrawn-selftest
-	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout fifo-model
+	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout fifo-model bank-model
 
 ci-layout:
 	$(MAKE) dpl-part
@@ -140,6 +152,7 @@ ci-layout:
 signoff: views signoff-part signoff-top checks port-wire-timing
 	$(MAKE) handoff-timing
 	$(MAKE) fifo-model FIFO_SEARCH_BITS=3
+	$(MAKE) bank-model
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

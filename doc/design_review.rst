@@ -9,7 +9,8 @@ plan, rows 11 to 16 from a second review of the same plan, and rows 17 to 25
 from a review of the plan as changed for rows 11 to 16. Rows 26 and 27 were
 found after sign-off, by a model of the FIFO handshake and by a probe of the
 configuration path, and rows 28 and 29 by a review of the changes for them,
-which also corrected four statements of the documents. Bench runs are
+which also corrected four statements of the documents. Row 30 was found
+while the straw table bank budget was checked. Bench runs are
 named by their plusargs, ``ete_top_tb`` for the top and ``ete_part_tb`` for
 the partition.
 
@@ -270,6 +271,17 @@ the partition.
      - Data words after a core reset wait for the next header.
      - ``ete_top_tb`` ``packet_reset`` (data words after a core reset in
        mid-packet, hits on straws 0 to 3, then a new packet)
+   * - 30
+     - Links 0 and 1 each send a hit every second cycle, all on tube 20. Bank
+       0 takes exactly one request a cycle, inside the bank budget, but
+       partition 1's bus also carries the arrival marks, so its queue fills
+       and hits of both links are lost from cycle 35 on.
+     - low
+     - The interface manual states the rate that one partition can take
+       (below seven hits in eight cycles; verified at 12 in 16), and what
+       happens beyond it.
+     - none in the bench: the case generator keeps each partition to 12 hits
+       in 16 cycles; ``runs/bank_budget.rst``
 
 A claim that link input hold needs about ten delay cells a bit was checked
 and not taken, because port delays count from the mean clock arrival at the

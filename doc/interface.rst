@@ -143,6 +143,15 @@ cycles on a working link. A link whose ``valid`` stays low for
 
 The straw of a hit is ``{layer[3:0], tube[5:0]}`` (0 to 1023).
 
+Each partition's bus carries one word a cycle: the partition's hits of both
+banks, its configuration words and its arrival marks, which the dealer sends
+every eight cycles while the mark moves. Hits dealt to one partition, where a
+hit on a tube that two partitions share counts in both, must therefore stay
+below seven in eight cycles on average, whatever the links' own rates. The
+block is verified with at most 12 such hits in any 16 cycles. When a
+partition gets more, its queues fill, hits for it wait at the heads of their
+link FIFOs, and those FIFOs overflow (top counter 2).
+
 Configuration packets
 ---------------------
 
@@ -167,6 +176,12 @@ which leaves link 1 silent and links 2 and 3 at most two hits in three
 cycles together. If link 0's FIFO overflows, data words are ignored until
 the next header, so a lost word can never shift the rest of a packet.
 
+The budget does not apply to the table load after power-up. Words that link 0
+sends before the tail of the first hit after power-up do not count, and the
+budget applies to every window that starts at or after that tail. No gap is
+needed between the last word of the load and the first hit, because link 0's
+FIFO holds at most one word at the end of a load without hits.
+
 Data words to partition registers (``0x2000`` and above) and status requests
 (``0x1002``) are carried into the bus streams of the partitions that they
 address, all four for a status request. Such a word leaves link 0's FIFO when
@@ -190,7 +205,7 @@ cycles are never dropped as long as no word waits more than four cycles.
 
 Each taken word holds back the hits for the partitions that it addresses for
 the cycle in which it leaves the FIFO and for every cycle that it waits for
-room. In the bank budget above it counts as a data word written to both banks.
+room. In the bank budget above it counts once against each bank.
 While it waits, link 0's FIFO is held too, so words sent back to back can then
 overflow it (top counter 2).
 

@@ -29,6 +29,14 @@ JOIN_FENCE = 8
 BANK_WINDOW = 32
 BANK_LIMIT = 32
 
+# Straw table bank budget, for the cases that keep it cycle by cycle: over any n cycles the bank's hit tails
+# and the configuration words that count against it are at most n + BUDGET_SLACK.
+BUDGET_SLACK = 2
+BUDGET_BANK1_WEIGHT = 3
+
+# table load pacing that leaves room for hits, in cycles between data words to each bank
+TABLE_GAP = (2, 3)
+
 # a partition takes one bus word a cycle, and the link FIFOs are small
 PART_WINDOW = 16
 PART_LIMIT = 12
@@ -151,6 +159,54 @@ class ConfigWord:
         self.note = note
 
 
+def budget_costs(address, data):
+    if not data:
+        return (1, 0)
+    if address <= 0x1FF:
+        return (1, 0)
+    if address <= 0x3FF:
+        return (BUDGET_BANK1_WEIGHT, 1)
+    if address == 0x1002 or 0x2000 <= address <= 0x23FF or 0x2F00 <= address <= 0x2FFF:
+        return (1, 1)
+    return (1, 0)
+
+
+class BankBudget:
+    def __init__(self, cycle):
+        self.cycle = cycle
+        self.excess = [0, 0]
+        self.costs = {}
+
+    def cost(self, cycle):
+        return self.costs.setdefault(cycle, [0, 0])
+
+    # The excess is the most words less cycles over windows that end before the current cycle.
+    def advance(self, cycle):
+        while self.cycle < cycle:
+            costs = self.costs.pop(self.cycle, (0, 0))
+            self.excess = [max(0, excess + cost - 1) for excess, cost in zip(self.excess, costs)]
+            self.cycle += 1
+
+    # Words of this cycle are decided link by link, and a head only adds its tail to the next cycle, so
+    # the costs of this cycle are final whenever a head is checked.
+    def fits(self, cycle, now=(0, 0), following=(0, 0)):
+        self.advance(cycle)
+        present = self.costs.get(cycle, (0, 0))
+        later = self.costs.get(cycle + 1, (0, 0))
+        for bank in (0, 1):
+            excess = self.excess[bank] + present[bank] + now[bank] - 1
+            if excess > BUDGET_SLACK or max(0, excess) + later[bank] + following[bank] - 1 > BUDGET_SLACK:
+                return False
+        return True
+
+    def add(self, cycle, costs):
+        if cycle < self.cycle:
+            raise model.CaseError('bank budget cost added to cycle %d after it was counted' % cycle)
+        total = self.cost(cycle)
+        for bank in (0, 1):
+            total[bank] += costs[bank]
+
+
 class LinkPlan:
     def __init__(self, rng, start_time, skews=(0, 3, 6, 2)):
         self.rng = rng
@@ -197,6 +253,7 @@ class LinkPlan:
         self.max_step = 16384
         self.silence_start = {}
         self.bank_limit = True
+        self.budget = None
 
     # time base
 
@@ -281,22 +338,32 @@ class LinkPlan:
         mark = self.lagged_mark(cycle)
         if mark is None or head.raw > mark + self.widen - RULE_MARGIN:
             return False
-        if self.bank_limit and not self.load_ok(self.bank_load[straw_bank(head.layer)], cycle + 1, BANK_WINDOW,
-                                                BANK_LIMIT):
+        if self.budget is None and self.bank_limit and not self.load_ok(self.bank_load[straw_bank(head.layer)],
+                                                                        cycle + 1, BANK_WINDOW, BANK_LIMIT):
             return False
-        return all(self.load_ok(self.part_load[p], cycle + 1, PART_WINDOW, PART_LIMIT)
-                   for p in self.partitions_of(head.tube))
+        if not all(self.load_ok(self.part_load[p], cycle + 1, PART_WINDOW, PART_LIMIT)
+                   for p in self.partitions_of(head.tube)):
+            return False
+        if self.budget is None:
+            return True
+        following = [0, 0]
+        following[straw_bank(head.layer)] = 1
+        return self.budget.fits(cycle, following=following)
 
     def config_ready(self, cycle):
         if not self.config:
             return False
         entry = self.config[0]
         if not entry.data:
-            return True
+            return self.budget is None or self.budget.fits(cycle, now=budget_costs(0, False))
         if entry.mode == 'slow' and cycle - self.last_data_cycle < 2:
             return False
         if entry.mode == 'paced' and cycle - self.last_data_cycle < PACED_GAP:
             return False
+        if entry.mode == 'table' and cycle - self.last_data_cycle < TABLE_GAP[self.config_address >> 9 & 1]:
+            return False
+        if self.budget is not None:
+            return self.budget.fits(cycle, now=budget_costs(self.config_address, True))
         if entry.mode != 'burst' and self.config_address <= 0x3FF:
             return self.load_ok(self.bank_load[self.config_address >> 9], cycle, BANK_WINDOW, BANK_LIMIT)
         return True
@@ -376,12 +443,18 @@ class LinkPlan:
             self.tags[(cycle + 1, link)] = hit.tag
             self.last_head[link] = cycle
             self.bank_load[straw_bank(hit.layer)].append(cycle + 1)
+            if self.budget is not None:
+                tail = [0, 0]
+                tail[straw_bank(hit.layer)] = 1
+                self.budget.add(cycle + 1, tail)
             for p in self.partitions_of(hit.tube):
                 self.part_load[p].append(cycle + 1)
         elif what == 'config':
             entry = self.config.popleft()
             self.emit(link, entry.word)
             value = entry.word & 0xFFFF
+            if self.budget is not None:
+                self.budget.add(cycle, budget_costs(self.config_address, entry.data))
             if not entry.data:
                 self.config_address = value
             else:
@@ -1185,8 +1258,10 @@ def top_up_reset(out):
               tops[0].status_requests[0]['cycle'])))
 
 
+# The reload runs during traffic, paced and within the bank budget from the first hit on.
 def top_table_load_plan(keep):
     rng, table, plan = new_top_case(0x5EED0004)
+    plan.budget = BankBudget(plan.cycle)
     values = list(table.values)
     for straw in rng.sample(range(1024), 400):
         values[straw] = rng.randint(0, 100)
@@ -1198,7 +1273,7 @@ def top_table_load_plan(keep):
     tracks, noise = pruned_traffic(rng, start, start + 34000, 't', double_fraction=0.1)
     plan.add_hits(tracks_to_hits(tracks) + noise, table)
     plan.run(300)
-    plan.write(0x0000, values)
+    plan.write(0x0000, values, 'table')
     settle(plan, 2500, 300)
     table.values = values
 

@@ -65,10 +65,17 @@ requests meet: the bank takes the two links and the write in turn).
 ``bank_turns`` sends four bursts of 15 cycles, 64 cycles apart. In each, link
 0 sends a table packet to bank 0 (a header, then seven data words that write
 back the values already loaded) mixed with four hits, and link 1 sends six
-hits back to back. A burst brings 17 bank requests in 15 cycles, and no 32
-cycles of the case hold more than 30 requests to one bank, inside the bank
-budget (Interface, Configuration packets). Taking turns, the bank keeps both link FIFOs at two items or
-fewer, so no word is lost. A status request follows the bursts, and the
+hits back to back. A burst brings 17 bank requests in 15 cycles. Taking
+turns, the bank keeps both link FIFOs at two items or fewer, so no word is
+lost. Each burst breaks the bank budget of the interface manual
+(Configuration packets) by one word, with 12 counted words in 9 cycles
+against 11, and ``make bank-model`` lists the case as breaking it on purpose.
+A kill by overflow needs that: the exhaustive search of
+``model/bank_budget_search.py``, run once on a copy with the mutant's turn
+order (bit 1 inverted at every grant, and at every cycle), found no stream
+within the budget that loses a word. That copy is not kept in the
+repository. A burst of six data words instead of seven is still over the
+budget (14 in 11 cycles against 13), and the hand-made mutant passes it. A status request follows the bursts, and the
 bench expects top counter 2 at 0. Because the packets change no entry, the
 records do not depend on when a write lands. Four isolated tracks before the
 bursts and four after give the case its records.
@@ -87,12 +94,13 @@ bit 1 inverted), and with the sign-off check's own build of mutant 1:
    BENCH FAIL at 27238.2 ns: status source 4 counter 2 is 4, expected 0
 
 The hand-changed copy passes ``normal`` and ``table_load``, which is why the
-mutant survived before. The bank budget alone does not keep a link FIFO from
-overflowing in the correct design. A cycle model of the link FIFOs and the
-bank turns loses four words of link 0 when 15 data words to bank 0 arrive
-one a cycle while link 1 sends a hit every second cycle, which is 23 requests
-in 16 cycles. That burst was not run on the RTL, and the other cases were not
-checked against the model.
+mutant survived before. The budget that the generator first applied (32
+requests to a bank in any 32 cycles) does not keep a link FIFO from
+overflowing in the correct design: a cycle model of the link FIFOs and the
+bank turns lost four words of link 0 when 15 data words to bank 0 arrived
+one a cycle while link 1 sent a hit every second cycle. The revised budget
+passes the exhaustive search, and every case's link streams are checked
+against it (``runs/bank_budget.rst``).
 
 Survivors
 ---------

@@ -108,9 +108,14 @@ Open:
 - A partition word that waits for room in its partitions' queues holds link
   0's FIFO, so words sent back to back can then overflow it (top counter 2),
   as the interface manual states.
-- The straw table bank budget was checked by an exhaustive model with each
-  word type and with both banks for hits and data words, not with every word
-  type at once. Case `bank_turns` was not checked against the revised budget.
+- The straw table bank budget passes an exhaustive search with every word
+  type at once, but the search takes the partitions' queues to have room, so
+  partition words that wait are outside it (`runs/bank_budget.rst`). Case
+  `bank_turns` breaks the budget by one word a burst on purpose, since only
+  such a burst kills top mutant 1.
+- A partition takes below seven hits in eight cycles (interface manual, Link
+  words; design review, row 30). The bench keeps each partition to 12 hits
+  in 16 cycles and has no case beyond that rate.
 - The two benches share about 50 lines of driver code.
 
 RTL freeze
@@ -129,7 +134,9 @@ Building and testing
 The test command is `make ci` (`.ci/run` calls it). It runs both testbenches
 under the sign-off command (`signoff run ... --only
 lock,design,bench,coverage,mutants`), the FIFO handshake models with the
-small search, the partition flow through detailed placement, the equivalence
+small search, the exhaustive search of the straw table bank budget with the
+check of every case against it (`make bank-model`), the partition flow
+through detailed placement, the equivalence
 proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
 check. The benches, the models and the layout part run side by side. On a
@@ -143,7 +150,8 @@ shift, four-state simulation, flat timing, clock insertion and skew,
 channels, hold buffers, utilization, grid electromigration and withdrawn
 cells), `make port-wire-timing` (the partition wires that pass through gates
 in the top), `make handoff-timing` (timing from the views alone against
-sign-off) and `make fifo-model` (the FIFO handshake models). `make
+sign-off), `make fifo-model` (the FIFO handshake models) and `make
+bank-model`. `make
 checks-selftest` shows each check failing on a bad input.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make release` runs
 the release bars of both levels on the build that `make signoff` left.
