@@ -338,13 +338,21 @@ load.
      - 1
      - 1
      - both pins at 25 MHz from the tester
+   * - capture
+     - 1
+     - 0
+     - both pins pulsed at 25 MHz from the tester
 
 Both controls are static in a mode and are timed by case analysis, so the
 chip must hold them constant and never switch them while a clock runs.
 ``scan_mode`` forces every reset synchronizer output and the partition resets
 inactive. ``scan_en`` selects every flop's scan input and opens every clock
-gate. Capture (``scan_mode`` 1, ``scan_en`` 0) has no constraints of its own
-and has not been timed.
+gate. Capture is constrained by ``constraints/ete_top_capture.sdc`` and timed
+flat across the partitions at the slow and fast corners by ``make checks``.
+The sign-off command does not time it, and the hand-off views have no SDC
+for it. Its slack equals that of scan shift, because the cells' Liberty
+checks both the functional and the scan input of a scan flop whatever
+``scan_en`` holds.
 
 Port budgets
 ------------
@@ -622,7 +630,7 @@ Known limits and open items
   every top port toward a partition is registered in the top. Their budgets
   hold only as long as the flat slack above stays positive, so
   ``make port-wire-timing`` must be run on every new layout.
-- Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not constrained or timed.
-- No bench case sends two status requests four or five cycles apart, so the
-  outcome at those spacings (the interface manual, "Configuration packets")
-  is not tested.
+- Capture is timed only by the flat timing check, not by the sign-off
+  command.
+- Three status requests within a few cycles are not tested, and no tested
+  pair of close requests has an event record near it.

@@ -3,6 +3,8 @@ CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LEVELS := ete_part ete_top
 CHECK_MODES := func shift
+# capture (scan_mode 1, scan_en 0) has no sign-off configuration of its own and is timed flat only
+FLAT_MODES := $(CHECK_MODES) capture
 CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
@@ -64,7 +66,7 @@ timing_session = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
-	@worst=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	@worst=0; for mode in $(FLAT_MODES); do for corner in $(CHECK_CORNERS); do \
 	  $(call timing_session,flat_timing,$(CHECKS)/flat_timing/$$mode.$$corner.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	    CHECK_SDC=constraints/ete_top_$$mode.sdc CHECK_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.rpt); \
 	  test $$status -le $$worst || worst=$$status; \

@@ -94,7 +94,8 @@ Open:
 - The kit's extra DRC rules and the density rules are not run at either
   level (`[decks] extra_rules = false`). The partition passed the extra rules
   in an earlier run (`runs/signoff_first.rst`).
-- Capture with `scan_mode` 1 and `scan_en` 0 is not constrained or timed.
+- Capture (`scan_mode` 1, `scan_en` 0) is timed flat by `make checks` at
+  both corners, not by the sign-off command, and has no hand-off SDC.
 - Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the
   flow and the views use the kit's (0.1.4). On the views the kit's revision
   moves the worst slack by up to 83 ps (`runs/handoff_timing.rst`).
