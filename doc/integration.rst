@@ -27,8 +27,8 @@ that describes each file and gives its sha256. The top's set:
    * - view
      - file
    * - layout
-     - ``ete_top.gds``, with the partitions', the SRAMs' and the kit's cells
-       and fill merged in
+     - ``ete_top.gds``, with the partitions', the SRAMs' and the kit's cells,
+       filler cells included, merged in, and no metal fill
    * - abstract
      - ``ete_top.lef``
    * - timing models
@@ -614,9 +614,13 @@ merged GDS.
 Known limits and open items
 ---------------------------
 
-- The kit's extra DRC rules were not run on either level, and density was not
-  checked, because the sign-off command leaves both out in a design of over
-  10,000 cells.
+- Neither level has metal fill, so both break the kit's density rules
+  (Activ at 33.6% against 35% at the top, Metal1 to Metal5 at 9% to 27%
+  against 35%, TopMetal1 and TopMetal2 under 25%; ``runs/signoff_clean.rst``).
+  The outline keeps out the chip's cells and wires but not its fill, which
+  must cover the outline on every layer from Metal1 to TopMetal2, and Activ
+  in the channels, before the chip's density check. Every other rule of the
+  main and extra decks passes at both levels.
 - The block has 184,174 placed cells in all levels (4 x 41,260 in the
   partitions and 19,134 at the top) against the planned 83,000. The
   specification ("Cell count") derives 137,600 cells from the RTL, before

@@ -167,3 +167,64 @@ printed ``FAIL: 3 layers of channels and margins over 50% of their tracks``
 from the coarse guides (vertical channel 0.83 on Metal2 and 0.78 on Metal4),
 an estimate of the kind that run 1 describes. The routed channel report gave
 0.43 and 0.45 there, and the channels check passed.
+
+Extra and density rules on run 4
+--------------------------------
+
+The drc check was run once more on the GDS of run 4 at each level, from a
+copy of each configuration with ``extra_rules = true`` and ``density =
+true`` (``signoff run ... --only drc``). Both levels passed every rule of
+the main and extra decks, and broke only the density rules, since neither
+level has metal fill:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 14 items passed, 1111 s        (partition)
+   FAIL  drc          3 of 16 items passed, 1749 s        (top)
+   fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+   fail rule/M2Fil.h: 56 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...'
+
+.. list-table:: Global density from the kit's density deck
+   :header-rows: 1
+
+   * - layer
+     - minimum
+     - partition
+     - top, all levels
+   * - Activ
+     - 35%
+     - 35.01%
+     - 33.57%
+   * - Metal1
+     - 35%
+     - 27.35%
+     - 26.46%
+   * - Metal2
+     - 35%
+     - 11.98%
+     - 11.67%
+   * - Metal3
+     - 35%
+     - 14.83%
+     - 14.54%
+   * - Metal4
+     - 35%
+     - 12.31%
+     - 12.09%
+   * - Metal5
+     - 35%
+     - 9.34%
+     - 9.83%
+   * - TopMetal1
+     - 25%
+     - 15.58%
+     - 15.92%
+   * - TopMetal2
+     - 25%
+     - 0.00%
+     - 20.41%
+
+The partition cannot meet the TopMetal2 rule alone, because that layer
+belongs to the top's grid. The extra rules are on at both levels from commit
+e309512; density stays off, and metal fill is left to chip integration
+(``doc/integration.rst``).

@@ -22,9 +22,12 @@ Targets and results
 Every figure below comes from run 3 of `runs/signoff_clean.rst`: one
 `make signoff` on a clean clone of commit 3d3a21b, which gave SIGNOFF PASS at
 both levels, passed the project's own checks on the same layouts, and
-renewed `runs/signoff.csv`. Later commits change tests and documents only, so
-their layouts are the same. The top's mutant figure is that of the bench at
-commit f45ff39 (`runs/mutants.rst`).
+renewed `runs/signoff.csv`. Later commits change tests, documents and
+checks only, so their layouts are the same. Run 4, on a clean clone of
+commit aac52a9 with version 1.6d of the sign-off command, gave every figure
+of `runs/signoff.csv` again. The top's mutant figure is that of the bench at
+commit f45ff39 (`runs/mutants.rst`), and the bench cases added since left it
+unchanged.
 
 | target | limit | measured | source in run 3 |
 |---|---|---|---|
@@ -91,9 +94,10 @@ Open:
   slack that covers them are in `doc/integration.rst`.
 - Hold margin after routing is 0.05 to 0.08 ns, and no hold repair runs after
   routing.
-- The kit's extra DRC rules and the density rules are not run at either
-  level (`[decks] extra_rules = false`). The partition passed the extra rules
-  in an earlier run (`runs/signoff_first.rst`).
+- Neither level has metal fill, so both break the kit's density rules, which
+  sign-off leaves out; the chip fills the outline. The extra rules pass at
+  both levels and run in `make signoff` from commit e309512
+  (`runs/signoff_clean.rst`).
 - Capture (`scan_mode` 1, `scan_en` 0) is timed flat by `make checks` at
   both corners, not by the sign-off command, and has no hand-off SDC.
 - Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the
