@@ -29,6 +29,7 @@
   "bench": {
     "top": "ete_part_tb",
     "files": [
+      "tb/ete_bench_pkg.sv",
       "tb/ete_part_tb.sv"
     ],
     "inc": [],

@@ -53,6 +53,7 @@
   "bench": {
     "top": "ete_top_tb",
     "files": [
+      "tb/ete_bench_pkg.sv",
       "tb/ete_top_tb.sv"
     ],
     "inc": [],

@@ -2,8 +2,8 @@
 
 module ete_part_tb;
 
-  localparam int FILE_DEPTH = 262144;
-  localparam int MAX_REPORTS = 25;
+  import ete_bench_pkg::*;
+
   localparam int POWER_UP_CYCLES = 20;
   localparam int DRAIN_QUIET = 5000;
   localparam int DRAIN_SETTLE = 300;
@@ -11,10 +11,6 @@ module ete_part_tb;
   localparam int DRAIN_LIMIT = 60000;
   localparam int STALL_LIMIT = 20000;
   localparam int READY_PERCENT = 80;
-
-  localparam int FLAG_DROPS = 0;
-  localparam int FLAG_PREFIX = 1;
-  localparam int FLAG_STATUS_MIN = 2;
 
   localparam int COUNTERS = 7;
   localparam logic [31:0] OP_HOLD_READY = 32'hFFFF_FFFF;
@@ -26,10 +22,8 @@ module ete_part_tb;
   localparam logic [1:0] KIND_BOUND = 2'b10;
   localparam logic [1:0] KIND_STATUS = 2'b11;
 
-  string test_name;
   real period;
   int unsigned seed;
-  int errors;
 
   logic clk;
   logic rst_n;
@@ -60,75 +54,11 @@ module ete_part_tb;
     .scan_out  (scan_out)
   );
 
-  longint cycle;
   longint watchdog_limit;
-
-  // reporting
-
-  task automatic fail(input string message);
-    errors++;
-    if (errors <= MAX_REPORTS)
-      $display("BENCH FAIL at %0.1f ns (cycle %0d): %s", $realtime, cycle, message);
-    if (errors == MAX_REPORTS)
-      $display("further failures are counted only");
-  endtask
-
-  // case files
-
-  logic [63:0] file_words [FILE_DEPTH];
-
-  task automatic read_case(input string suffix, input bit need_entries, output int count);
-    string path;
-    int handle;
-    path = {"tests/cases/", test_name, ".", suffix};
-    count = 0;
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      fail($sformatf("case file %s is missing", path));
-      return;
-    end
-    $fclose(handle);
-    for (int i = 0; i < FILE_DEPTH; i++)
-      file_words[i] = 64'h8000_0000_0000_0000;
-    $readmemh(path, file_words);
-    if (file_words[0][63]) begin
-      fail($sformatf("case file %s is empty", path));
-      return;
-    end
-    if (file_words[0] > 64'(FILE_DEPTH - 2)) begin
-      fail($sformatf("case file %s: count %0d is beyond the bench's %0d", path, file_words[0], FILE_DEPTH - 2));
-      return;
-    end
-    count = int'(file_words[0]);
-    for (int i = 1; i <= count; i++) begin
-      if (file_words[i][63]) begin
-        fail($sformatf("case file %s holds %0d entries, its count says %0d", path, i - 1, count));
-        count = i - 1;
-        break;
-      end
-    end
-    if (!file_words[count + 1][63])
-      fail($sformatf("case file %s holds more entries than its count %0d", path, count));
-    if (need_entries && count == 0)
-      fail($sformatf("case file %s has no entries", path));
-  endtask
 
   // stimulus and expectations
 
   logic [41:0] hit_entries [$];
-  logic [31:0] expect_first [$];
-  logic [31:0] expect_second [$];
-  int phase_number [$];
-  int phase_start [$];
-  int phase_end [$];
-  int phase_pointer [$];
-  logic [31:0] status_expect [$];
-  int info_results;
-  int info_seeds;
-  int info_flags;
-  bit drops_allowed;
-  bit prefix_only;
-  bit status_minimum;
   longint planned_cycles;
 
   function automatic bit is_marker(input logic [1:0] kind, input logic [31:0] data);
@@ -157,47 +87,23 @@ module ete_part_tb;
     end
 
     read_case("res.hex", 0, count);
-    phase_number.push_back(0);
-    phase_start.push_back(0);
+    start_results();
     have_first = 0;
     for (int i = 1; i <= count; i++) begin
       logic [1:0] kind;
       logic [31:0] data;
       kind = file_words[i][33:32];
       data = file_words[i][31:0];
-      if (is_marker(kind, data)) begin
-        if (data[7:0] == 8'd0 && phase_number.size() == 1 && expect_first.size() == 0)
-          continue;
-        if (have_first)
-          fail($sformatf("res.hex line %0d: phase marker inside a result", i));
-        if (int'(data[7:0]) <= phase_number[phase_number.size() - 1])
-          fail($sformatf("res.hex line %0d: phase %0d does not follow phase %0d", i, data[7:0],
-                         phase_number[phase_number.size() - 1]));
-        phase_end.push_back(expect_first.size());
-        phase_number.push_back(int'(data[7:0]));
-        phase_start.push_back(expect_first.size());
-      end else if (kind == KIND_FIRST) begin
-        if (have_first)
-          fail($sformatf("res.hex line %0d: first word follows a first word", i));
-        expect_first.push_back(data);
-        have_first = 1;
-      end else if (kind == KIND_SECOND) begin
-        if (!have_first)
-          fail($sformatf("res.hex line %0d: second word without a first word", i));
-        else
-          expect_second.push_back(data);
-        have_first = 0;
-      end else begin
+      if (is_marker(kind, data))
+        expect_marker(i, int'(data[7:0]), have_first);
+      else if (kind == KIND_FIRST)
+        expect_first_word(i, data, have_first);
+      else if (kind == KIND_SECOND)
+        expect_second_word(i, data, have_first);
+      else
         fail($sformatf("res.hex line %0d: kind %b is not a result word", i, kind));
-      end
     end
-    if (have_first) begin
-      fail("res.hex ends inside a result");
-      void'(expect_first.pop_back());
-    end
-    phase_end.push_back(expect_first.size());
-    foreach (phase_start[p])
-      phase_pointer.push_back(phase_start[p]);
+    end_results(have_first);
 
     read_case("pstat.hex", 0, count);
     for (int i = 1; i <= count; i++) begin
@@ -206,19 +112,7 @@ module ete_part_tb;
         fail($sformatf("pstat.hex line %0d: kind %b is not a status word", i, file_words[i][33:32]));
     end
 
-    read_case("info.hex", 1, count);
-    if (count < 3) begin
-      fail("info.hex holds fewer than three numbers");
-    end else begin
-      info_results = int'(file_words[1][31:0]);
-      info_seeds = int'(file_words[2][31:0]);
-      info_flags = int'(file_words[3][31:0]);
-    end
-    drops_allowed = info_flags[FLAG_DROPS];
-    prefix_only = info_flags[FLAG_PREFIX];
-    status_minimum = info_flags[FLAG_STATUS_MIN];
-    if (info_results != expect_first.size())
-      fail($sformatf("info.hex gives %0d results, res.hex holds %0d", info_results, expect_first.size()));
+    read_info();
   endtask
 
   // clock and watchdog
@@ -241,6 +135,7 @@ module ete_part_tb;
   always @(posedge clk) begin
     if (watchdog_limit != 0 && cycle > watchdog_limit) begin
       fail($sformatf("watchdog: %0d cycles", cycle));
+      check_case();
       finish_run();
     end
   end
@@ -248,115 +143,37 @@ module ete_part_tb;
   // scoreboard
 
   int stim_phase;
-  int receive_phase;
-  int barrier_index;
-  bit pending;
-  logic [31:0] pending_word;
   bit have_time;
   logic [17:0] last_time;
   bit have_bound;
   logic [17:0] last_bound;
   int status_pointer;
   int status_next;
-  int skipped;
-  int lost;
   int results_received;
   int bounds_received;
-  longint words_received;
   int counter_latest [COUNTERS];
   int counter_banked [COUNTERS];
   bit counter_seen [COUNTERS];
 
-  function automatic int phase_index(input int number);
-    int index;
-    index = -1;
-    foreach (phase_number[p])
-      if (phase_number[p] <= number)
-        index = p;
-    return index;
-  endfunction
-
-  function automatic string result_text(input logic [31:0] first, input logic [31:0] second);
-    return $sformatf("%h %h (time %0d, hits %0d, caps %b, score %0d, pairs %0d)", first, second, first[17:0],
-                     first[23:18], first[25:24], second[13:0], second[20:14]);
-  endfunction
-
-  task automatic note_loss(input int phase, input int first_missing, input int count, input string reason);
-    if (count <= 0)
-      return;
-    if (prefix_only)
-      lost += count;
-    else if (drops_allowed)
-      skipped += count;
-    else
-      fail($sformatf("phase %0d: %0d results %s, first %s", phase_number[phase], count, reason,
-                     result_text(expect_first[first_missing], expect_second[first_missing])));
-  endtask
-
-  task automatic close_phase(input int phase);
-    note_loss(phase, phase_pointer[phase], phase_end[phase] - phase_pointer[phase], "lost at a phase change");
-    phase_pointer[phase] = phase_end[phase];
-  endtask
-
-  function automatic int find_result(input int phase, input logic [31:0] first, input logic [31:0] second,
-                                     input bit first_only);
-    int last;
-    last = drops_allowed ? phase_end[phase] - 1 : phase_pointer[phase];
-    for (int i = phase_pointer[phase]; i <= last && i < phase_end[phase]; i++)
-      if (expect_first[i] == first && (first_only || expect_second[i] == second))
-        return i;
-    return -1;
-  endfunction
-
   task automatic take_result(input logic [31:0] first, input logic [31:0] second, input bit first_only);
-    int stim_index;
-    stim_index = phase_index(stim_phase);
-    for (int p = receive_phase; p < phase_number.size() && p <= stim_index; p++) begin
-      int index;
-      if (p < barrier_index)
-        continue;
-      index = find_result(p, first, second, first_only);
-      if (index >= 0) begin
-        for (int q = receive_phase; q < p; q++)
-          close_phase(q);
-        skipped += index - phase_pointer[p];
-        phase_pointer[p] = index + 1;
-        receive_phase = p;
-        if (first_only)
-          note_loss(p, index, 1, "cut by a reset");
-        return;
-      end
+    bit done;
+    int phase;
+    match_expected(phase_index(stim_phase), first, second, first_only, 0, done);
+    if (done)
+      return;
+    phase = unreached_phase(barrier_index, first, second, first_only);
+    if (phase >= 0) begin
+      fail($sformatf("result of phase %0d after the reset into phase %0d: %s", phase_number[phase],
+                     phase_number[barrier_index], result_text(first, second)));
+      return;
     end
-    for (int p = 0; p < phase_number.size(); p++)
-      for (int i = phase_start[p]; i < phase_pointer[p]; i++)
-        if (expect_first[i] == first && (first_only || expect_second[i] == second)) begin
-          fail($sformatf("duplicate or late result of phase %0d: %s", phase_number[p], result_text(first, second)));
-          return;
-        end
-    for (int p = 0; p < barrier_index && p < phase_number.size(); p++)
-      for (int i = phase_pointer[p]; i < phase_end[p]; i++)
-        if (expect_first[i] == first && (first_only || expect_second[i] == second)) begin
-          fail($sformatf("result of phase %0d after the reset into phase %0d: %s", phase_number[p],
-                         phase_number[barrier_index], result_text(first, second)));
-          return;
-        end
-    if (!first_only && receive_phase < phase_number.size())
-      for (int i = phase_pointer[receive_phase] + 1; i < phase_end[receive_phase]; i++)
-        if (expect_first[i] == first && expect_second[i] == second) begin
-          fail($sformatf("%0d results missing before %s, first missing %s", i - phase_pointer[receive_phase],
-                         result_text(first, second), result_text(expect_first[phase_pointer[receive_phase]],
-                         expect_second[phase_pointer[receive_phase]])));
-          phase_pointer[receive_phase] = i + 1;
-          return;
-        end
+    match_later(first, second, first_only, done);
+    if (done)
+      return;
     if (first_only)
       fail($sformatf("unexpected first word %h cut by a reset", first));
-    else if (receive_phase < phase_number.size() && phase_pointer[receive_phase] < phase_end[receive_phase])
-      fail($sformatf("result %s, expected %s", result_text(first, second),
-                     result_text(expect_first[phase_pointer[receive_phase]],
-                                 expect_second[phase_pointer[receive_phase]])));
     else
-      fail($sformatf("unexpected result %s", result_text(first, second)));
+      report_unexpected(first, second);
   endtask
 
   function automatic int drop_total();
@@ -527,6 +344,7 @@ module ete_part_tb;
       stall++;
       if (stall > STALL_LIMIT) begin
         fail($sformatf("hit word %b %h not taken in %0d cycles", hit_kind, hit_data, STALL_LIMIT));
+        check_case();
         finish_run();
       end
       return;
@@ -612,73 +430,37 @@ module ete_part_tb;
   endtask
 
   function automatic bit all_arrived();
-    if (pending || status_pointer < status_expect.size())
-      return 0;
-    for (int p = receive_phase; p < phase_number.size(); p++)
-      if (phase_pointer[p] != phase_end[p])
-        return 0;
-    return 1;
+    return status_pointer >= status_expect.size() && results_arrived();
   endfunction
 
   // end of run
 
-  task automatic finish_run();
-    if (pending)
-      fail($sformatf("first word %h never got its second word", pending_word));
-    for (int p = receive_phase; p < phase_number.size() - 1; p++)
-      close_phase(p);
-    if (phase_number.size() > 0) begin
-      int last;
-      int missing;
-      last = phase_number.size() - 1;
-      missing = phase_end[last] - phase_pointer[last];
-      if (missing > 0) begin
-        if (drops_allowed)
-          skipped += missing;
-        else
-          fail($sformatf("drain timeout: %0d expected results never arrived, first %s", missing,
-                         result_text(expect_first[phase_pointer[last]], expect_second[phase_pointer[last]])));
-      end
-    end
+  task automatic check_case();
+    check_results();
     for (int i = status_pointer; i < status_expect.size(); i++)
       fail($sformatf("expected status word %h never arrived", status_expect[i]));
-    if (drops_allowed && skipped > drop_total())
-      fail($sformatf("%0d results skipped, the drop counters give %0d", skipped, drop_total()));
+    check_skipped(drop_total());
     $display("run %s: %0d results, %0d bounds, %0d skipped, %0d lost at resets, drop counters %0d, %0d cycles",
              test_name, results_received, bounds_received, skipped, lost, drop_total(), cycle);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-      $fatal(1, "BENCH FAIL");
-    end
   endtask
 
   initial begin : run
     int quiet;
     longint seen;
 
+    result_bus = PARTITION_RESULTS;
+    report_cycle = 1;
     errors = 0;
+    clear_results();
     stim_phase = 0;
-    receive_phase = 0;
-    barrier_index = 0;
-    pending = 0;
-    pending_word = '0;
     have_time = 0;
     last_time = '0;
     have_bound = 0;
     last_bound = '0;
     status_pointer = 0;
     status_next = 0;
-    skipped = 0;
-    lost = 0;
     results_received = 0;
     bounds_received = 0;
-    words_received = 0;
-    info_results = 0;
-    info_seeds = 0;
-    info_flags = 0;
     for (int i = 0; i < COUNTERS; i++) begin
       counter_latest[i] = 0;
       counter_banked[i] = 0;
@@ -711,16 +493,12 @@ module ete_part_tb;
     end else begin
       load_case();
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-      for (int i = 0; i < test_name.len(); i++)
-        seed = seed * 31 + int'(test_name[i]);
-    end
-    if (seed == 0)
-      seed = 1;
+    seed = case_seed();
     void'($urandom(seed));
-    if (errors != 0)
+    if (errors != 0) begin
+      check_case();
       finish_run();
+    end
     watchdog_limit = POWER_UP_CYCLES + planned_cycles + 64 * hit_entries.size() + DRAIN_LIMIT;
     $display("run %s: %0d hit entries, %0d results in %0d phases, %0d status words, flags %b, seed %0d", test_name,
              hit_entries.size(), expect_first.size(), phase_number.size(), status_expect.size(), info_flags[2:0], seed);
@@ -753,6 +531,7 @@ module ete_part_tb;
         break;
       end
     end
+    check_case();
     finish_run();
   end
 

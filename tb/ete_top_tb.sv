@@ -2,8 +2,8 @@
 
 module ete_top_tb;
 
-  localparam int FILE_DEPTH = 262144;
-  localparam int MAX_REPORTS = 25;
+  import ete_bench_pkg::*;
+
   localparam int POWER_UP_CYCLES = 20;
   localparam int RESET_EDGES = 2;
   localparam int DRAIN_QUIET = 6000;
@@ -16,10 +16,6 @@ module ete_top_tb;
   localparam int READY_PERCENT = 80;
   localparam real UP_HALF_PERIOD = 5.0;
   localparam real UP_FIRST_EDGE = 3.217;
-
-  localparam int FLAG_DROPS = 0;
-  localparam int FLAG_PREFIX = 1;
-  localparam int FLAG_STATUS_MIN = 2;
 
   localparam int TOP_SOURCE = 4;
   localparam int PART_COUNTERS = 7;
@@ -39,11 +35,9 @@ module ete_top_tb;
 
   string run_name;
   string case_names [$];
-  string test_name;
   int case_number;
   real core_period;
   int unsigned seed;
-  int errors;
 
   logic core_clk;
   logic up_clk;
@@ -78,73 +72,10 @@ module ete_top_tb;
     .scan_out    (scan_out)
   );
 
-  // reporting
-
-  task automatic fail(input string message);
-    errors++;
-    if (errors <= MAX_REPORTS)
-      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
-    if (errors == MAX_REPORTS)
-      $display("further failures are counted only");
-  endtask
-
-  // case files
-
-  logic [63:0] file_words [FILE_DEPTH];
-
-  task automatic read_case(input string suffix, input bit need_entries, output int count);
-    string path;
-    int handle;
-    path = {"tests/cases/", test_name, ".", suffix};
-    count = 0;
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      fail($sformatf("case file %s is missing", path));
-      return;
-    end
-    $fclose(handle);
-    for (int i = 0; i < FILE_DEPTH; i++)
-      file_words[i] = 64'h8000_0000_0000_0000;
-    $readmemh(path, file_words);
-    if (file_words[0][63]) begin
-      fail($sformatf("case file %s is empty", path));
-      return;
-    end
-    if (file_words[0] > 64'(FILE_DEPTH - 2)) begin
-      fail($sformatf("case file %s: count %0d is beyond the bench's %0d", path, file_words[0], FILE_DEPTH - 2));
-      return;
-    end
-    count = int'(file_words[0]);
-    for (int i = 1; i <= count; i++) begin
-      if (file_words[i][63]) begin
-        fail($sformatf("case file %s holds %0d entries, its count says %0d", path, i - 1, count));
-        count = i - 1;
-        break;
-      end
-    end
-    if (!file_words[count + 1][63])
-      fail($sformatf("case file %s holds more entries than its count %0d", path, count));
-    if (need_entries && count == 0)
-      fail($sformatf("case file %s has no entries", path));
-  endtask
-
   // stimulus and expectations
 
   logic [35:0] link_entries [$];
-  logic [31:0] expect_first [$];
-  logic [31:0] expect_second [$];
-  int phase_number [$];
-  int phase_start [$];
-  int phase_end [$];
-  int phase_pointer [$];
-  logic [31:0] status_expect [$];
   bit status_used [$];
-  int info_records;
-  int info_seeds;
-  int info_flags;
-  bit drops_allowed;
-  bit prefix_only;
-  bit status_minimum;
 
   int hold_from [$];
   int hold_to [$];
@@ -159,48 +90,19 @@ module ete_top_tb;
       link_entries.push_back(file_words[i][35:0]);
 
     read_case("rec.hex", 0, count);
-    phase_number.push_back(0);
-    phase_start.push_back(0);
+    start_results();
     have_first = 0;
     for (int i = 1; i <= count; i++) begin
       logic [31:0] word;
       word = file_words[i][31:0];
       case (word[31:30])
-        2'b11: begin
-          if (word[7:0] == 8'd0 && phase_number.size() == 1 && expect_first.size() == 0)
-            continue;
-          if (have_first)
-            fail($sformatf("rec.hex line %0d: phase marker inside a record", i));
-          if (int'(word[7:0]) <= phase_number[phase_number.size() - 1])
-            fail($sformatf("rec.hex line %0d: phase %0d does not follow phase %0d", i, word[7:0],
-                           phase_number[phase_number.size() - 1]));
-          phase_end.push_back(expect_first.size());
-          phase_number.push_back(int'(word[7:0]));
-          phase_start.push_back(expect_first.size());
-        end
-        2'b01: begin
-          if (have_first)
-            fail($sformatf("rec.hex line %0d: first word follows a first word", i));
-          expect_first.push_back(word);
-          have_first = 1;
-        end
-        2'b00: begin
-          if (!have_first)
-            fail($sformatf("rec.hex line %0d: second word without a first word", i));
-          else
-            expect_second.push_back(word);
-          have_first = 0;
-        end
+        2'b11: expect_marker(i, int'(word[7:0]), have_first);
+        2'b01: expect_first_word(i, word, have_first);
+        2'b00: expect_second_word(i, word, have_first);
         default: fail($sformatf("rec.hex line %0d: status word %h among event records", i, word));
       endcase
     end
-    if (have_first) begin
-      fail("rec.hex ends inside a record");
-      void'(expect_first.pop_back());
-    end
-    phase_end.push_back(expect_first.size());
-    foreach (phase_start[p])
-      phase_pointer.push_back(phase_start[p]);
+    end_results(have_first);
 
     read_case("status.hex", 0, count);
     for (int i = 1; i <= count; i++) begin
@@ -210,19 +112,7 @@ module ete_top_tb;
         fail($sformatf("status.hex line %0d: %h is not a status word", i, file_words[i][31:0]));
     end
 
-    read_case("info.hex", 1, count);
-    if (count < 3) begin
-      fail("info.hex holds fewer than three numbers");
-    end else begin
-      info_records = int'(file_words[1][31:0]);
-      info_seeds = int'(file_words[2][31:0]);
-      info_flags = int'(file_words[3][31:0]);
-    end
-    drops_allowed = info_flags[FLAG_DROPS];
-    prefix_only = info_flags[FLAG_PREFIX];
-    status_minimum = info_flags[FLAG_STATUS_MIN];
-    if (info_records != expect_first.size())
-      fail($sformatf("info.hex gives %0d records, rec.hex holds %0d", info_records, expect_first.size()));
+    read_info();
   endtask
 
   // The waits are replayed once at load time, so that rec_ready can be held
@@ -328,68 +218,20 @@ module ete_top_tb;
   bit up_reset_request;
   int core_reset_count;
   int core_reset_phase;
-  longint words_received;
 
   // scoreboard
 
-  int receive_phase;
-  int barrier_index;
   bit allowed_active;
   logic [31:0] allowed_word;
-  bit pending;
-  logic [31:0] pending_word;
-  bit          pending_old;
+  bit pending_old;
   bit have_time;
   logic [15:0] last_time;
-  int skipped;
-  int lost;
   int records_received;
   longint record_cycles [$];
   int status_next [5];
   int counter_latest [40];
   int counter_banked [40];
   bit counter_seen [40];
-
-  function automatic int phase_index(input int number);
-    int index;
-    index = -1;
-    foreach (phase_number[p])
-      if (phase_number[p] <= number)
-        index = p;
-    return index;
-  endfunction
-
-  function automatic string record_text(input logic [31:0] first, input logic [31:0] second);
-    return $sformatf("%h %h (partition %0d, time %0d, hits %0d, pairs %0d, score %0d)", first, second,
-                     first[29:28], first[15:0], first[25:20], second[29:23], second[13:0]);
-  endfunction
-
-  task automatic note_loss(input int phase, input int first_missing, input int count, input string reason);
-    if (count <= 0)
-      return;
-    if (prefix_only)
-      lost += count;
-    else if (drops_allowed)
-      skipped += count;
-    else
-      fail($sformatf("phase %0d: %0d records %s, first %s", phase_number[phase], count, reason,
-                     record_text(expect_first[first_missing], expect_second[first_missing])));
-  endtask
-
-  task automatic close_phase(input int phase);
-    note_loss(phase, phase_pointer[phase], phase_end[phase] - phase_pointer[phase], "lost at a phase change");
-    phase_pointer[phase] = phase_end[phase];
-  endtask
-
-  function automatic int find_record(input int phase, input logic [31:0] first, input logic [31:0] second,
-                                     input bit first_only);
-    int last;
-    last = drops_allowed ? phase_end[phase] - 1 : phase_pointer[phase];
-    for (int i = phase_pointer[phase]; i <= last && i < phase_end[phase]; i++)
-      if (expect_first[i] == first && (first_only || expect_second[i] == second))
-        return i;
-    return -1;
-  endfunction
 
   task automatic check_time(input logic [15:0] event_time);
     logic [15:0] step;
@@ -402,56 +244,26 @@ module ete_top_tb;
 
   task automatic take_record(input logic [31:0] first, input logic [31:0] second, input bit first_only,
                              input bit old_ok);
-    int stim_index;
-    stim_index = phase_index(stim_phase);
+    bit done;
+    int phase;
     check_time(first[15:0]);
-    for (int p = receive_phase; p < phase_number.size() && p <= stim_index; p++) begin
-      int index;
-      if (p < barrier_index && !old_ok)
-        continue;
-      index = find_record(p, first, second, first_only);
-      if (index >= 0) begin
-        for (int q = receive_phase; q < p; q++)
-          close_phase(q);
-        skipped += index - phase_pointer[p];
-        phase_pointer[p] = index + 1;
-        receive_phase = p;
-        if (first_only)
-          note_loss(p, index, 1, "cut by a reset");
-        return;
-      end
+    match_expected(phase_index(stim_phase), first, second, first_only, old_ok, done);
+    if (done)
+      return;
+    phase = unreached_phase(receive_phase, first, second, first_only);
+    if (phase >= 0) begin
+      fail($sformatf("record of phase %0d after phase %0d began: %s", phase_number[phase],
+                     phase_number[receive_phase], result_text(first, second)));
+      return;
     end
-    for (int p = 0; p < phase_number.size(); p++)
-      for (int i = phase_start[p]; i < phase_pointer[p]; i++)
-        if (expect_first[i] == first && (first_only || expect_second[i] == second)) begin
-          fail($sformatf("duplicate or late record of phase %0d: %s", phase_number[p], record_text(first, second)));
-          return;
-        end
-    for (int p = 0; p < receive_phase; p++)
-      for (int i = phase_pointer[p]; i < phase_end[p]; i++)
-        if (expect_first[i] == first && (first_only || expect_second[i] == second)) begin
-          fail($sformatf("record of phase %0d after phase %0d began: %s", phase_number[p],
-                         phase_number[receive_phase], record_text(first, second)));
-          return;
-        end
-    if (!first_only && receive_phase < phase_number.size())
-      for (int i = phase_pointer[receive_phase] + 1; i < phase_end[receive_phase]; i++)
-        if (expect_first[i] == first && expect_second[i] == second) begin
-          fail($sformatf("%0d records missing before %s, first missing %s", i - phase_pointer[receive_phase],
-                         record_text(first, second), record_text(expect_first[phase_pointer[receive_phase]],
-                         expect_second[phase_pointer[receive_phase]])));
-          phase_pointer[receive_phase] = i + 1;
-          return;
-        end
+    match_later(first, second, first_only, done);
+    if (done)
+      return;
     if (first_only)
       fail($sformatf("unexpected first word %h after a reset (partition %0d, time %0d)", first, first[29:28],
                      first[15:0]));
-    else if (receive_phase < phase_number.size() && phase_pointer[receive_phase] < phase_end[receive_phase])
-      fail($sformatf("record %s, expected %s", record_text(first, second),
-                     record_text(expect_first[phase_pointer[receive_phase]],
-                                 expect_second[phase_pointer[receive_phase]])));
     else
-      fail($sformatf("unexpected record %s", record_text(first, second)));
+      report_unexpected(first, second);
   endtask
 
   function automatic int drop_total();
@@ -798,12 +610,7 @@ module ete_top_tb;
   endfunction
 
   function automatic bit all_arrived();
-    if (pending || !status_done())
-      return 0;
-    for (int p = receive_phase; p < phase_number.size(); p++)
-      if (phase_pointer[p] != phase_end[p])
-        return 0;
-    return 1;
+    return status_done() && results_arrived();
   endfunction
 
   task automatic drain();
@@ -872,28 +679,11 @@ module ete_top_tb;
   endtask
 
   task automatic check_case();
-    if (pending)
-      fail($sformatf("first word %h never got its second word", pending_word));
-    for (int p = receive_phase; p < phase_number.size() - 1; p++)
-      close_phase(p);
-    if (phase_number.size() > 0) begin
-      int last;
-      int missing;
-      last = phase_number.size() - 1;
-      missing = phase_end[last] - phase_pointer[last];
-      if (missing > 0) begin
-        if (drops_allowed)
-          skipped += missing;
-        else
-          fail($sformatf("drain timeout: %0d expected records never arrived, first %s", missing,
-                         record_text(expect_first[phase_pointer[last]], expect_second[phase_pointer[last]])));
-      end
-    end
+    check_results();
     foreach (status_used[i])
       if (!status_used[i])
         fail($sformatf("expected status word %h never arrived", status_expect[i]));
-    if (drops_allowed && skipped > drop_total())
-      fail($sformatf("%0d records skipped, the drop counters give %0d", skipped, drop_total()));
+    check_skipped(drop_total());
     if (test_name == "nominal" || test_name == "table_load")
       check_drops();
     if (test_name == "workload")
@@ -902,25 +692,9 @@ module ete_top_tb;
              records_received, skipped, lost, drop_total(), core_cycle);
   endtask
 
-  task automatic finish_run();
-    if (errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-      $fatal(1, "BENCH FAIL");
-    end
-  endtask
-
   task automatic clear_case();
+    clear_results();
     link_entries.delete();
-    expect_first.delete();
-    expect_second.delete();
-    phase_number.delete();
-    phase_start.delete();
-    phase_end.delete();
-    phase_pointer.delete();
-    status_expect.delete();
     status_used.delete();
     hold_from.delete();
     hold_to.delete();
@@ -932,22 +706,12 @@ module ete_top_tb;
     ready_mode = READY_RANDOM;
     core_reset_count = 0;
     core_reset_phase = 0;
-    words_received = 0;
-    receive_phase = 0;
-    barrier_index = 0;
     allowed_active = 0;
     allowed_word = '0;
-    pending = 0;
-    pending_word = '0;
     pending_old = 0;
     have_time = 0;
     last_time = '0;
-    skipped = 0;
-    lost = 0;
     records_received = 0;
-    info_records = 0;
-    info_seeds = 0;
-    info_flags = 0;
     for (int i = 0; i < 5; i++)
       status_next[i] = 0;
     for (int i = 0; i < 40; i++) begin
@@ -972,20 +736,11 @@ module ete_top_tb;
   endtask
 
   task automatic start_case(input string name);
-    int given;
     clear_case();
     test_name = name;
     load_case();
     plan_holds();
-    if ($value$plusargs("seed=%d", given)) begin
-      seed = given;
-    end else begin
-      seed = 1;
-      for (int i = 0; i < test_name.len(); i++)
-        seed = seed * 31 + int'(test_name[i]);
-    end
-    if (seed == 0)
-      seed = 1;
+    seed = case_seed();
     case_number++;
     watchdog_limit = core_cycle + POWER_UP_CYCLES + replay_length + DRAIN_LIMIT;
     $display("run %s: %0d link entries over %0d cycles, %0d records in %0d phases, %0d status words, flags %b, seed %0d",
@@ -994,6 +749,7 @@ module ete_top_tb;
   endtask
 
   initial begin : core_side
+    result_bus = TOP_RECORDS;
     errors = 0;
     seed = 0;
     case_number = 0;

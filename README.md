@@ -121,7 +121,6 @@ Open:
 - A partition takes below seven hits in eight cycles (interface manual, Link
   words; design review, row 30). The bench keeps each partition to 12 hits
   in 16 cycles and has no case beyond that rate.
-- The two benches share about 50 lines of driver code.
 
 RTL freeze
 ----------
