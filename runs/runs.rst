@@ -129,7 +129,7 @@ the SRAMs.
      -
      -
      - ``signoff_clean.rst``
-   * - clean ``make signoff``, run 3 (3d3a21b), of record
+   * - clean ``make signoff``, run 3 (3d3a21b)
      - both
      - sign-off, PASS
      - +1.237 / +1.148
@@ -142,6 +142,16 @@ the SRAMs.
    * - clean ``make signoff``, run 4 (aac52a9), sign-off command 1.6d
      - both
      - sign-off, PASS; release bars PASS
+     - +1.237 / +1.148
+     - 0
+     - +0.056 / +0.077
+     - 0
+     - 0
+     - 825,323 / 402,877
+     - ``signoff_clean.rst``
+   * - clean ``make signoff``, run 5 (e309512), extra DRC rules, of record
+     - both
+     - sign-off, PASS
      - +1.237 / +1.148
      - 0
      - +0.056 / +0.077

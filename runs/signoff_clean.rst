@@ -228,3 +228,36 @@ The partition cannot meet the TopMetal2 rule alone, because that layer
 belongs to the top's grid. The extra rules are on at both levels from commit
 e309512; density stays off, and metal fill is left to chip integration
 (``doc/integration.rst``).
+
+Run 5, commit e309512
+---------------------
+
+The run of record from this commit on, with the kit's extra DRC rules on at
+both levels, ``SIGNOFF_CORES=8`` and ``SIGNOFF_FLAGS=--record``. Since run 4
+the bench has the cases ``status_pair`` and ``packet_reset``, ``table_load``
+was generated again within the bank budget, ``make checks`` times the
+capture mode, and ``make signoff`` runs ``make bank-model``. ``make signoff``
+took 53 minutes, of which drc took 1,442 s in the partition and 1,079 s at
+the top.
+
+.. code-block:: text
+
+   SIGNOFF PASS ete_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ete_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   checks: PASS, 9 checks
+   flat_timing capture fast_1p32V_m40C: PASS, setup 7.565 ns (total 0.000), hold 0.050 ns
+   handoff_timing ete_top func slow_1p08V_125C: PASS, setup 1.1448 ns against 1.1477 (-2.9 ps)
+   PASS: no stream within the budget overflows a link fifo
+   PASS: every case keeps the budget except those that break it on purpose
+
+``make release SIGNOFF_CORES=8`` on the same build passed the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ete_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ete_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``--record`` wrote ``runs/signoff.csv`` again with the same content, so every
+recorded figure equals that of runs 3 and 4. The mutant scores and
+survivors are those of run 4, and the top's coverage rose from 1,504 to
+1,506 of 1,523 lines with the new cases.

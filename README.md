@@ -19,17 +19,15 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-Every figure below comes from run 3 of `runs/signoff_clean.rst`: one
-`make signoff` on a clean clone of commit 3d3a21b, which gave SIGNOFF PASS at
+Every figure below comes from run 5 of `runs/signoff_clean.rst`: one
+`make signoff` on a clean clone of commit e309512, with version 1.6d of the
+sign-off command and the kit's extra DRC rules, which gave SIGNOFF PASS at
 both levels, passed the project's own checks on the same layouts, and
-renewed `runs/signoff.csv`. Later commits change tests, documents and
-checks only, so their layouts are the same. Run 4, on a clean clone of
-commit aac52a9 with version 1.6d of the sign-off command, gave every figure
-of `runs/signoff.csv` again. The top's mutant figure is that of the bench at
-commit f45ff39 (`runs/mutants.rst`), and the bench cases added since left it
-unchanged.
+renewed `runs/signoff.csv`. Its layouts and figures equal those of runs 3
+(commit 3d3a21b) and 4. Later commits change the testbenches' shared code
+and documents only.
 
-| target | limit | measured | source in run 3 |
+| target | limit | measured | source in run 5 |
 |---|---|---|---|
 | core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +1.237 ns, top +1.148 ns; flat +0.911 ns | sign-off; flat timing |
 | hold at slow and fast | no negative slack | partition +0.056 ns, top +0.077 ns; flat +0.050 ns | sign-off; flat timing |
@@ -46,6 +44,7 @@ unchanged.
 | SRAMs | 11 | 11 (2 in each partition, 3 in the top) | sign-off macros check |
 | die outline | 3,438.24 x 2,865.24 um, fixed at RTL freeze | 9,851,383 um2; partition 2,044,796 um2 | sign-off goals |
 | mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | `runs/mutants.rst` |
+| DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | sign-off drc and lvs |
 | hand-off timing | within 10 ps of sign-off | within 2.9 ps at both levels, modes and corners | `make handoff-timing` |
 
 Cells, against the plan's estimate and the count derived from the RTL
@@ -85,7 +84,29 @@ Closed in this release:
 - IR drop at the real feed points, the hand-off views of both levels with
   SDCs that stand alone, and layout pictures by unit.
 
-Open:
+Since release 1.0
+-----------------
+
+These changes leave the layouts as they were. Run 5 of
+`runs/signoff_clean.rst` repeats the sign-off on commit e309512, which holds
+all but the last, with the figures of release 1.0. The last, the testbenches'
+shared package, left every bench, coverage and mutant figure unchanged, and
+its benches passed gate-level simulation on the netlists of run 4.
+
+- Bench cases for close status requests (`status_pair`) and for a packet
+  cut by a core reset (`packet_reset`), design review rows 28 and 29.
+- An exhaustive search of the straw table bank budget with every word type
+  at once, and a check of every case against the budget (`make bank-model`,
+  in CI and in `make signoff`, `runs/bank_budget.rst`). The interface manual
+  gains the rule for the table load after power-up and the rate that one
+  partition can take (design review, row 30).
+- Scan capture is timed flat at both corners.
+- The kit's extra DRC rules run at both levels and pass.
+- The two testbenches share one package for case files and result checks.
+
+Open
+----
+
 
 - The block has about 184,000 placed cells against the plan's 83,000 (table
   above).
@@ -95,9 +116,8 @@ Open:
 - Hold margin after routing is 0.05 to 0.08 ns, and no hold repair runs after
   routing.
 - Neither level has metal fill, so both break the kit's density rules, which
-  sign-off leaves out; the chip fills the outline. The extra rules pass at
-  both levels and run in `make signoff` from commit e309512
-  (`runs/signoff_clean.rst`).
+  sign-off leaves out; the chip fills the outline (`runs/signoff_clean.rst`,
+  `doc/integration.rst`).
 - Capture (`scan_mode` 1, `scan_en` 0) is timed flat by `make checks` at
   both corners, not by the sign-off command, and has no hand-off SDC.
 - Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the
@@ -144,8 +164,8 @@ through detailed placement, the equivalence
 proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
 check. The benches, the models and the layout part run side by side. On a
-clean clone with an empty HOME it passed in 699 s on commit 4b5e9b9, with a
-sign-off run going on beside it, and in 586 s on commit 61f7b63 alone.
+clean clone with an empty HOME it passed in 589 s on commit c49cd63, with a
+sign-off run going on beside it, and in 539 s on commit de591ab.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
