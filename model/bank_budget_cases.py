@@ -56,16 +56,6 @@ def read_entries(path):
     return entries
 
 
-def data_item(address):
-    if address <= 0x1FF:
-        return search.BANK0
-    if address <= 0x3FF:
-        return search.BANK1
-    if address == 0x1002 or address >> 10 == 0b001000 or address >> 8 == 0x2F:
-        return search.PART
-    return search.OTHER
-
-
 def worst_window(costs, first, last):
     best = None
     excess = None
@@ -191,7 +181,7 @@ def check_case(path, model, counted_before):
                     address = word & 0xFFFF
                     ignore_data = False
                 elif config_kind == 1 and not ignore_data:
-                    item = data_item(address)
+                    item = search.data_item(address)
                     address = (address + 1) & 0xFFFF
             head_pending[link] = kind == 1
 

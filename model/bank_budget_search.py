@@ -46,6 +46,17 @@ SERVED_B = 1
 SERVED_WRITE = 2
 
 
+# the link 0 item of a data word, by its address
+def data_item(address):
+    if address <= 0x1FF:
+        return BANK0
+    if address <= 0x3FF:
+        return BANK1
+    if address == 0x1002 or address >> 10 == 0b001000 or address >> 8 == 0x2F:
+        return PART
+    return OTHER
+
+
 def arbitrate(last, want_a, want_b, want_write):
     if last == SERVED_A:
         order = ((want_b, SERVED_B), (want_write, SERVED_WRITE), (want_a, SERVED_A))

@@ -8,6 +8,7 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import bank_budget_search as budget  # noqa: E402
 import ete_model as model  # noqa: E402
 
 TICKS_PER_CYCLE = 8.695 / 0.5
@@ -30,9 +31,8 @@ BANK_WINDOW = 32
 BANK_LIMIT = 32
 
 # Straw table bank budget, for the cases that keep it cycle by cycle: over any n cycles the bank's hit tails
-# and the configuration words that count against it are at most n + BUDGET_SLACK.
-BUDGET_SLACK = 2
-BUDGET_BANK1_WEIGHT = 3
+# and the configuration words that count against it are at most n + BUDGET.slack.
+BUDGET = budget.Model()
 
 # table load pacing that leaves room for hits, in cycles between data words to each bank
 TABLE_GAP = (2, 3)
@@ -160,15 +160,8 @@ class ConfigWord:
 
 
 def budget_costs(address, data):
-    if not data:
-        return (1, 0)
-    if address <= 0x1FF:
-        return (1, 0)
-    if address <= 0x3FF:
-        return (BUDGET_BANK1_WEIGHT, 1)
-    if address == 0x1002 or 0x2000 <= address <= 0x23FF or 0x2F00 <= address <= 0x2FFF:
-        return (1, 1)
-    return (1, 0)
+    item = budget.data_item(address) if data else budget.HEADER
+    return (BUDGET.weight0[item], BUDGET.weight1[item])
 
 
 class BankBudget:
@@ -195,7 +188,7 @@ class BankBudget:
         later = self.costs.get(cycle + 1, (0, 0))
         for bank in (0, 1):
             excess = self.excess[bank] + present[bank] + now[bank] - 1
-            if excess > BUDGET_SLACK or max(0, excess) + later[bank] + following[bank] - 1 > BUDGET_SLACK:
+            if excess > BUDGET.slack or max(0, excess) + later[bank] + following[bank] - 1 > BUDGET.slack:
                 return False
         return True
 
