@@ -242,14 +242,13 @@ doc-pictures: picture-part picture-top
 # from OpenROAD's own extraction of the final DEF, as sign-off's do, because the router's
 # extraction of the same layout gave 8% more capacitance
 VIEW_THREADS ?= $(PNR_THREADS)
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
 EXTRACTOR ?= openroad -no_splash -exit
 # the sign-off command's procedures, which the constraints source for their port budgets
 BUDGET_PROCS := /opt/signoff/sdc.tcl
 TOP_ABSTRACT := $(TOP)/ete_top.lef $(foreach corner,$(FLOW_CORNERS),$(TOP)/ete_top_$(corner).lib)
-VIEW_NOTE := Sign-off times these views with the cell Liberty of the flow platform \
-  ($(FLOW_PLATFORM)/lib, revision 0.1.3). The kit's own revision 0.1.4 in libs.ref moves the worst \
-  slack by up to 83 ps (runs/handoff_timing.rst).
+VIEW_NOTE := Synthesis, layout, repair, these views and sign-off all read the restricted cell \
+  Liberty that make lib writes from the kit's revision 0.1.4 (libs.ref/sg13g2_stdcell/lib).
 
 # $(call view_session,LEVEL,STAGE,INPUTS,TCL,OUTPUTS,ENVIRONMENT,COMMAND)
 view_session = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)_func.sdc $(FLOW_LIBS) \
@@ -297,14 +296,14 @@ abstract-top: final-top
 	  $(TOP)/ete_top_$(corner).lib,VIEW_CORNER=$(firstword $(subst _, ,$(corner))) VIEW_STAGE=final \
 	  VIEW_SPEF=$(TOP)/views/ete_top_$(corner).spef,$(PNR) -exit) &&) true
 
-# timing from the views alone, with the kit's cell and SRAM Liberty as sign-off reads them, set
+# timing from the views alone, with the restricted cell Liberty and the SRAM Liberty that sign-off reads, set
 # against the sign-off run of the same layout and constraints: each level, mode and corner in
 # a session of its own. OpenSTA times them, as in sign-off, because the router's timer takes
 # the early latency at the reference pin of an output budget, which gave the top's scan
 # outputs 128 ps less setup slack at the typical corner
 HANDOFF := $(BUILD)/handoff_timing
 HANDOFF_TIMER ?= sta -no_splash -exit
-HANDOFF_CELL_LIBS ?= $(FLOW_PLATFORM)/lib
+HANDOFF_CELL_LIBS ?= $(BUILD)/lib
 HANDOFF_LIMIT_PS ?= 10
 HANDOFF_TIMEOUT ?= 1800
 

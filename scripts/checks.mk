@@ -2,9 +2,8 @@ CHECKS = $(BUILD)/checks
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LEVELS := ete_part ete_top
-CHECK_MODES := func shift
-# capture (scan_mode 1, scan_en 0) has no sign-off configuration of its own and is timed flat only
-FLAT_MODES := $(CHECK_MODES) capture
+CHECK_MODES := func shift capture
+FLAT_MODES := $(CHECK_MODES)
 CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
