@@ -6,8 +6,7 @@ set stage $::env(VIEW_STAGE)
 read_corner_libraries $corner
 read_db $results/$stage.odb
 source $platform/setRC.tcl
-# the top's views take the hand-off parasitics of the corner. The partition's keep the
-# layout's own extraction, since the top was built on them
+# the final views of both levels take the hand-off parasitics of the corner
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 } elseif {[file exists $results/$stage.spef]} {

@@ -98,13 +98,17 @@ gds_stage = $(STAGE) --level $(1) --stage gds --inputs $(BUILD)/$(1)/final.def $
   $(addprefix --lef ,$(2)) $(addprefix --gds ,$(3)) $(addprefix --block ,$(4)) --allow-empty '$(SRAM_EMPTY_CELLS)' \
   --out $(BUILD)/$(1)/final.gds
 
+# the final views take the hand-off parasitics of their corner, so that the top is built and
+# signed off on the same extraction that the chip receives
+view_parasitics = $(if $(filter final,$(PART_VIEW_STAGE)),$(PART)/views/ete_part_$(filter $(1)%,$(FLOW_CORNERS)).spef)
 view_stage = $(call layout_stage,ete_part,view_$(1),$(PART)/$(PART_VIEW_STAGE).odb $(PART)/abstract.sdc $(PART_SRAMS) \
-  $(wildcard $(PART)/$(PART_VIEW_STAGE).spef),abstract_view.tcl,$(PART)/ete_part_$(filter $(1)%,$(FLOW_CORNERS)).lib,\
-  VIEW_CORNER=$(1) VIEW_STAGE=$(PART_VIEW_STAGE))
+  $(call view_parasitics,$(1)),abstract_view.tcl,$(PART)/ete_part_$(filter $(1)%,$(FLOW_CORNERS)).lib,\
+  VIEW_CORNER=$(1) VIEW_STAGE=$(PART_VIEW_STAGE) $(if $(call view_parasitics,$(1)),VIEW_SPEF=$(call view_parasitics,$(1))))
 
 # the abstract of the partition and a timing view of each corner in a session of its own,
 # with the layout and the netlist that the top takes
 abstract-part: $(if $(filter final,$(PART_VIEW_STAGE)),final-part,cts-part)
+	@$(if $(filter final,$(PART_VIEW_STAGE)),$(call spef_views,ete_part,$(filter %.lef,$(PART_SRAMS))),true)
 	@$(call layout_stage,ete_part,abstract,$(PART)/$(PART_VIEW_STAGE).odb,abstract.tcl,\
 	  $(PART)/ete_part.lef $(PART)/abstract.sdc,VIEW_STAGE=$(PART_VIEW_STAGE))
 	@$(foreach corner,slow typ fast,$(call view_stage,$(corner)) &&) true
@@ -279,7 +283,6 @@ level_views = \
 views: views-part views-top
 
 views-part: abstract-part
-	@$(call spef_views,ete_part,$(filter %.lef,$(PART_SRAMS)))
 	@$(call level_views,ete_part,$(PART_SRAMS),$(PART)/final.gds,$(PART_ABSTRACT))
 
 views-top: abstract-top
