@@ -150,7 +150,12 @@ def main():
             failed += share > LIMIT
             where = f"{'y' if vertical else 'x'} = {cut:.0f} um"
             lines.append(f"{name:<20} {layer:<7} {width:8.2f} {tracks:6d} {used:5d} {share:6.2f}  {where}")
-    lines.append(f"{'FAIL' if failed else 'PASS'}: {failed} layers of channels and margins over {LIMIT:.0%} of their tracks")
+    if args.guides:
+        # a guide covers whole gcells, so these counts overstate the wires and judge nothing
+        lines.append(f"estimate only: {failed} layers of channels and margins over {LIMIT:.0%} of their tracks "
+                     f"in the global route guides; the routed report is the check")
+    else:
+        lines.append(f"{'FAIL' if failed else 'PASS'}: {failed} layers of channels and margins over {LIMIT:.0%} of their tracks")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0
