@@ -10,7 +10,8 @@ from a review of the plan as changed for rows 11 to 16. Rows 26 and 27 were
 found after sign-off, by a model of the FIFO handshake and by a probe of the
 configuration path, and rows 28 and 29 by a review of the changes for them,
 which also corrected four statements of the documents. Row 30 was found
-while the straw table bank budget was checked. Bench runs are
+while the straw table bank budget was checked, and row 31 when the top was
+rebuilt with the partition models from the hand-off parasitics. Bench runs are
 named by their plusargs, ``ete_top_tb`` for the top and ``ete_part_tb`` for
 the partition.
 
@@ -282,6 +283,18 @@ the partition.
        happens beyond it.
      - none in the bench: the case generator keeps each partition to 12 hits
        in 16 cycles; ``runs/bank_budget.rst``
+   * - 31
+     - With the partition models written from the hand-off parasitics, the
+       top's global route left 433 gcell edges short of free tracks in the
+       vertical channel, also on the placement that had routed before. The
+       channel carried the north-west results and the north-east hits, 80
+       wires against 72 open Metal2 and Metal4 tracks.
+     - high
+     - 30% of the pins of each channel bus have their band registers at the
+       foot of the neighbouring margin, which leaves the channel about 59
+       wires (specification, Wires to the north partitions).
+     - the top's global route and the routed channel check
+       (``final_channels.rpt``, ``make check-channels``) of every run
 
 A claim that link input hold needs about ten delay cells a bit was checked
 and not taken, because port delays count from the mean clock arrival at the

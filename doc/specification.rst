@@ -408,6 +408,30 @@ because the die ratio ties the partitions' shape to the band's height.
        channel has most of a cycle; the figures are the starting budgets and
        are checked against the placed top
 
+Wires to the north partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between the band and a north partition crosses the south row of
+partitions through the west margin, the vertical channel or the east margin.
+Each way is 39.84 um wide with its outer 56% closed to its own layers, so it
+offers about 36 open Metal2 and 36 open Metal4 tracks at the 0.48 um pitch,
+and a few TopMetal1 tracks between the grid's straps. A partition's hit pins
+lie in the west third of its south edge, and its result, reset and scan
+pins in the east third. The shortest ways therefore give the west margin the
+north-west hits (36 wires), the east margin the north-east results, reset
+and scan wires (44), and the vertical channel the north-west results, reset
+and scan wires and the north-east hits (80) beside the clock trunk. That is
+more than the channel's 72 open Metal2 and Metal4 tracks, and the global
+route of the top overflowed it (design review row 31).
+
+The way that a bus takes is set by where its registers in the band stand
+(``flow/floorplan_ete_top.tcl``). The registers of the bits farthest from
+the channel, 30% of the pins of each of the two channel buses
+(``channel_relief``), stand at the foot of the margin beside that margin's
+own bus. The channel then carries about 59 wires, the west margin 46 and the
+east margin 55. The moved bits take about 2.4 mm more wire each, between
+registers in the band and in the partition with a whole cycle.
+
 Cell count
 ~~~~~~~~~~
 

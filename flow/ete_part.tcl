@@ -34,7 +34,6 @@ set hold_margin 0.1
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set critical_nets 10
 set antenna_margin 10
 set route_slack_limit -0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -15,6 +15,7 @@ set bus_depth 26.0
 set bus_rows 6
 set bus_pitch 28.8
 set bus_gap 12.0
+set channel_relief 0.3
 set side_pin_layer Metal5
 set side_pin_pitch 3.36
 set south_pin_layer Metal4
@@ -54,10 +55,6 @@ set hold_margin 0.1
 
 # routing
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-# global routing by slack takes the wires to the partitions, which have the most of a cycle,
-# straight up the vertical channel first and overflows it (GRT-0116 with the partition views
-# from the hand-off parasitics), so the top's nets are routed without timing
-set critical_nets 0
 set antenna_margin 10
 set route_slack_limit -0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

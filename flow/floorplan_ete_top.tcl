@@ -123,6 +123,11 @@ swap_scan_flops
 # east side and its results at the east margin. They fill every other row below the clock
 # trunk's rows, in the order of the pins
 proc bus_registers {partition pattern} {
+  concat {*}[bus_pins $partition $pattern]
+}
+
+# the registers of each pin, in the order of the pins from west to east
+proc bus_pins {partition pattern} {
   set found {}
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
@@ -130,16 +135,20 @@ proc bus_registers {partition pattern} {
       continue
     }
     lassign [$iterm getAvgXY] - x
+    set registers {}
     foreach other [$net getITerms] {
       set inst [$other getInst]
       set driver [expr {[$iterm isInputSignal] && [$other isOutputSignal]}]
       set load [expr {[$iterm isOutputSignal] && [$other isInputSignal]}]
       if {($driver || $load) && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        lappend found [list $x [$inst getName] $inst]
+        lappend registers [list [$inst getName] $inst]
       }
     }
+    if {[llength $registers]} {
+      lappend found [list $x [lmap item [lsort -index 0 $registers] {lindex $item 1}]]
+    }
   }
-  lmap item [lsort -integer -index 0 [lsort -unique -index 1 $found]] {lindex $item 2}
+  lmap item [lsort -integer -index 0 $found] {lindex $item 1}
 }
 
 foreach partition $partitions {
@@ -152,26 +161,47 @@ foreach partition $partitions {
 }
 set channel_x [expr {($west_right + $east_left) / 2}]
 set bus_top [expr {$band_top - $bus_depth}]
+
+# registers in columns of bus_rows from x, eastward (step 1) or ending at x (step -1)
+proc place_bus_feet {registers start step} {
+  global bus_rows bus_pitch bus_top
+  set columns [expr {int(ceil([llength $registers] / double($bus_rows)))}]
+  set k 0
+  foreach register $registers {
+    set column [expr {$k / $bus_rows}]
+    set x [expr {$step > 0 ? $start + $column * $bus_pitch : $start - ($columns - 1 - $column) * $bus_pitch}]
+    place_at_site $register $x [expr {$bus_top - 2 * 3.78 * ($k % $bus_rows)}]
+    incr k
+  }
+  return [expr {$columns * $bus_pitch}]
+}
+
+# the vertical channel takes the north-west results and the north-east hits. The registers
+# of the bits farthest from it, a share channel_relief of each bus, stand at the margin's
+# foot beside that margin's own bus instead, so that the three ways carry about as many wires
 foreach partition $partitions {
   set box [$partition getBBox]
   if {[$box yMin] / double($unit) < $band_top + 1.0} {
     continue
   }
   set west [expr {[$box xMin] / double($unit) < $channel_x}]
-  set feet [list hit_* [expr {$west ? $core_left + $bus_gap : $channel_x + $bus_gap}] 1 \
-    res_* [expr {$west ? $channel_x - $bus_gap : $core_right - $bus_gap}] -1]
-  foreach {pattern start step} $feet {
-    set registers [bus_registers $partition $pattern]
-    set columns [expr {int(ceil([llength $registers] / double($bus_rows)))}]
-    set k 0
-    foreach register $registers {
-      set column [expr {$k / $bus_rows}]
-      set x [expr {$step > 0 ? $start + $column * $bus_pitch : $start - ($columns - 1 - $column) * $bus_pitch}]
-      place_at_site $register $x [expr {$bus_top - 2 * 3.78 * ($k % $bus_rows)}]
-      incr k
-    }
-    puts "floorplan: [llength $registers] registers on [$partition getName] $pattern, from x [format %.0f $start]"
+  set margin_bus [bus_registers $partition [expr {$west ? "hit_*" : "res_*"}]]
+  set channel_pins [bus_pins $partition [expr {$west ? "res_*" : "hit_*"}]]
+  set moved [expr {int(round($channel_relief * [llength $channel_pins]))}]
+  if {$west} {
+    set relieved [concat {*}[lrange $channel_pins 0 [expr {$moved - 1}]]]
+    set channel_bus [concat {*}[lrange $channel_pins $moved end]]
+    set width [place_bus_feet $margin_bus [expr {$core_left + $bus_gap}] 1]
+    place_bus_feet $relieved [expr {$core_left + $bus_gap + $width}] 1
+    place_bus_feet $channel_bus [expr {$channel_x - $bus_gap}] -1
+  } else {
+    set relieved [concat {*}[lrange $channel_pins end-[expr {$moved - 1}] end]]
+    set channel_bus [concat {*}[lrange $channel_pins 0 end-$moved]]
+    set width [place_bus_feet $margin_bus [expr {$core_right - $bus_gap}] -1]
+    place_bus_feet $relieved [expr {$core_right - $bus_gap - $width}] -1
+    place_bus_feet $channel_bus [expr {$channel_x + $bus_gap}] 1
   }
+  puts "floorplan: [$partition getName] [llength $margin_bus] registers at the margin, [llength $relieved] of $moved more pins beside them, [llength $channel_bus] at the vertical channel"
 }
 
 report_stage 2_floorplan 0

@@ -13,7 +13,7 @@ if {[llength [instances_of ete_part]]} {
   protect_block_pins [instances_of ete_part]
 }
 
-global_route -critical_nets_percentage $critical_nets -congestion_report_file $results/7_grt_congestion.rpt
+global_route -congestion_report_file $results/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 set cases [lift_case_analysis]
 repair_design
@@ -23,16 +23,6 @@ restore_case_analysis $cases
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-
-# the reroute after the repair can send a wire round a crowded channel that the repair took
-# as short, so setup is repaired once more on the final routes
-estimate_parasitics -global_routing
-if {[sta::worst_slack -max] < 0} {
-  global_route -start_incremental
-  repair_timing -setup
-  detailed_placement
-  global_route -end_incremental
-}
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
