@@ -44,18 +44,34 @@ that describes each file and gives its sha256. The top's set:
        extraction at nominal, with the capacitance 12% higher at slow and 12%
        lower at fast
    * - constraints
-     - ``ete_top_func.sdc`` and ``ete_top_shift.sdc``, written from the
-       final database with every port budget a number, against a reference
-       register's clock pin, and no file sourced
+     - ``ete_top_func.sdc``, ``ete_top_shift.sdc`` and
+       ``ete_top_capture.sdc``, written from the final database with every
+       port budget a number, against a reference register's clock pin, and
+       no file sourced
    * - partition
      - the same set for ``ete_part`` in ``build/ete_part/views/``
 
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
-Sign-off times the views with the cell Liberty of the flow platform, whose
-revision differs from the kit's own (see Known limits and open items).
 ``make handoff-timing`` times the views alone and sets every endpoint against
 the sign-off run of the same layout (``runs/handoff_timing.rst``). In run 3
 every level, mode and corner agreed with sign-off within 2.9 ps.
+
+Cell library
+~~~~~~~~~~~~
+
+Every step reads one revision of the standard cells, the kit's 0.1.4
+(``libs.ref/sg13g2_stdcell/lib``), through the restricted copy that
+``make lib`` writes with the withdrawn cells removed
+(``scripts/restricted_lib.py``). Synthesis, placement, the clock tree,
+routing, every repair, the partition models, the hand-off views and their
+timing use it, and both sign-off configurations name it at each corner
+(``[[corner]]`` in ``signoff/ete_part.toml`` and ``signoff/ete_top.toml``).
+Revision 0.1.4 was kept because it is the kit's own and the one that the
+block was built and repaired with. Sign-off's default for this kit is the
+flow platform's copy of revision 0.1.3, which times the same layout up to
+83 ps differently, so a block signed off on it would not be signed off on the
+library that its views carry. The chip must time the views with revision
+0.1.4. The SRAM views are the kit's own at every step.
 
 Outline
 -------
@@ -347,12 +363,12 @@ Both controls are static in a mode and are timed by case analysis, so the
 chip must hold them constant and never switch them while a clock runs.
 ``scan_mode`` forces every reset synchronizer output and the partition resets
 inactive. ``scan_en`` selects every flop's scan input and opens every clock
-gate. Capture is constrained by ``constraints/ete_top_capture.sdc`` and timed
-flat across the partitions at the slow and fast corners by ``make checks``.
-The sign-off command does not time it, and the hand-off views have no SDC
-for it. Its slack equals that of scan shift, because the cells' Liberty
-checks both the functional and the scan input of a scan flop whatever
-``scan_en`` holds.
+gate. Capture is constrained at each level by ``constraints/<level>_capture.sdc``,
+signed off as a third mode at both levels, given its own hand-off SDC, and
+also timed flat across the partitions at the slow and fast corners by
+``make checks``. Its slack equals that of scan shift, because the cells'
+Liberty checks both the functional and the scan input of a scan flop
+whatever ``scan_en`` holds.
 
 Port budgets
 ------------
@@ -625,16 +641,9 @@ Known limits and open items
   partitions and 19,134 at the top) against the planned 83,000. The
   specification ("Cell count") derives 137,600 cells from the RTL, before
   the layout adds the clock tree and the repair and port buffers.
-- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the
-  flow and the views' own Liberty models use the kit's revision 0.1.4. Timed
-  with 0.1.4 on the earlier layout, the worst slack of a level moved by up
-  to 83 ps and single endpoints by up to 322 ps
-  (``runs/handoff_timing.rst``).
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
   every top port toward a partition is registered in the top. Their budgets
   hold only as long as the flat slack above stays positive, so
   ``make port-wire-timing`` must be run on every new layout.
-- Capture is timed only by the flat timing check, not by the sign-off
-  command.
 - Three status requests within a few cycles are not tested, and no tested
   pair of close requests has an event record near it.
