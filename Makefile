@@ -149,7 +149,7 @@ ci-layout:
 
 # sign-off of every level, the partition first, since the top takes its views, and the
 # hand-off views of both levels
-signoff: views signoff-part signoff-top checks port-wire-timing
+signoff: views signoff-part signoff-top checks port-budgets
 	$(MAKE) handoff-timing
 	$(MAKE) fifo-model FIFO_SEARCH_BITS=3
 	$(MAKE) bank-model

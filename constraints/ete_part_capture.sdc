@@ -1,10 +1,5 @@
-# share of the period taken outside the partition at each port
-set input_share 0.60
-set output_share 0.50
-
 # capture clock from the tester on the core clock port, pulsed at the shift rate
-set period 40.0
-create_clock -name core_clk -period $period [get_ports clk]
+create_clock -name core_clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -25,25 +20,30 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets against the mean clock arrival at the port registers
+# the functional figures, since the top's delays do not scale with the period
+# each is the outside delay that the routed top takes at the group, worst of the four partitions,
+# plus the specification's margin (Sizes and budgets). The top registers the hit bus, the reset and
+# the result words at its end, but hit_ready, res_valid and res_ready pass through its gates, and
+# the scan ports run to its own pins
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # hit bus and reset from the top
 set hit_side [get_ports {rst_n hit_data* hit_kind* hit_valid}]
-set_input_delay {*}$outside -max [expr {$input_share * $period}] $hit_side
-set_input_delay {*}$outside -min 0.0 $hit_side
-set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports hit_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports hit_ready]
+set_input_delay {*}$outside -max 4.9 $hit_side
+set_input_delay {*}$outside -min -0.3 $hit_side
+set_output_delay {*}$outside -max 6.6 [get_ports hit_ready]
+set_output_delay {*}$outside -min -0.05 [get_ports hit_ready]
 
 # result stream to the top
-set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports res_ready]
-set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
+set_input_delay {*}$outside -max 3.9 [get_ports res_ready]
+set_input_delay {*}$outside -min -0.15 [get_ports res_ready]
 set result_side [get_ports {res_data* res_kind* res_valid}]
-set_output_delay {*}$outside -max [expr {$output_share * $period}] $result_side
-set_output_delay {*}$outside -min 0.0 $result_side
+set_output_delay {*}$outside -max 4.4 $result_side
+set_output_delay {*}$outside -min -0.25 $result_side
 
 # scan chains, which hold their last bit through the capture cycle
-set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 6.5 [get_ports scan_in*]
+set_input_delay {*}$outside -min -0.25 [get_ports scan_in*]
+set_output_delay {*}$outside -max 6.3 [get_ports scan_out*]
+set_output_delay {*}$outside -min -0.25 [get_ports scan_out*]

@@ -1,10 +1,5 @@
-# share of the period taken outside the partition at each port
-set input_share 0.60
-set output_share 0.50
-
 # shift clock from the tester on the core clock port
-set period 40.0
-create_clock -name core_clk -period $period [get_ports clk]
+create_clock -name core_clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -25,19 +20,24 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets against the mean clock arrival at the port registers
+# the functional figures (Sizes and budgets), since the top's delays do not scale with the period
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # scan chains
-set_input_delay {*}$outside -max [expr {$input_share * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {$output_share * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 6.5 [get_ports scan_in*]
+set_input_delay {*}$outside -min -0.25 [get_ports scan_in*]
+set_output_delay {*}$outside -max 6.3 [get_ports scan_out*]
+set_output_delay {*}$outside -min -0.25 [get_ports scan_out*]
 
 # functional ports, which stay timed while the chains shift
-set inputs [get_ports {rst_n hit_data* hit_kind* hit_valid res_ready}]
-set_input_delay {*}$outside -max [expr {$input_share * $period}] $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
-set outputs [get_ports {hit_ready res_data* res_kind* res_valid}]
-set_output_delay {*}$outside -max [expr {$output_share * $period}] $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+set hit_side [get_ports {rst_n hit_data* hit_kind* hit_valid}]
+set_input_delay {*}$outside -max 4.9 $hit_side
+set_input_delay {*}$outside -min -0.3 $hit_side
+set_output_delay {*}$outside -max 6.6 [get_ports hit_ready]
+set_output_delay {*}$outside -min -0.05 [get_ports hit_ready]
+set_input_delay {*}$outside -max 3.9 [get_ports res_ready]
+set_input_delay {*}$outside -min -0.15 [get_ports res_ready]
+set result_side [get_ports {res_data* res_kind* res_valid}]
+set_output_delay {*}$outside -max 4.4 $result_side
+set_output_delay {*}$outside -min -0.25 $result_side

@@ -290,9 +290,9 @@ the partition.
        channel carried the north-west results and the north-east hits, 80
        wires against 72 open Metal2 and Metal4 tracks.
      - high
-     - 30% of the pins of each channel bus have their band registers at the
-       foot of the neighbouring margin, which leaves the channel about 59
-       wires (specification, Wires to the north partitions).
+     - The band registers of 60% of the north-west result pins stand at the
+       foot of the west margin, so that those wires take the margin
+       (specification, Wires to the north partitions).
      - the top's global route and the routed channel check
        (``final_channels.rpt``, ``make check-channels``) of every run
 

@@ -414,20 +414,52 @@ both in shift. Hold is checked at the slow and fast corners with 0.05 ns.
      - none
      - static
 
-The budgets are the same in both modes, only the periods change.
+The budgets are the same in every mode, only the periods change.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Each partition was closed with 60% of the period outside its inputs and 50%
-outside its outputs, counted from the mean clock arrival at its own port
-registers, with a minimum of 0 (``constraints/ete_part_func.sdc`` and
-``ete_part_shift.sdc``): 5.217 and 4.348 ns in the functional mode, 24.0
-and 20.0 ns in shift.
+Each partition is closed against the outside delay that the routed top takes
+at each group of its ports, counted from the mean clock arrival at the
+partition's own registers, with the margins that the specification derives
+(Sizes and budgets, Port budgets). The budgets are the same in every mode.
 
-Three wires between the top and the partitions pass through gates in the top
-instead of running from register to register, so the top's side of their
-budget depends on its placement:
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - outside delay, max / min (ns)
+   * - hit bus and reset
+     - ``rst_n``, ``hit_data``, ``hit_kind``, ``hit_valid``
+     - input
+     - 4.2 / -0.30
+   * - ``hit_ready``
+     - ``hit_ready``
+     - output
+     - 6.5 / -0.05
+   * - results
+     - ``res_data``, ``res_kind``, ``res_valid``
+     - output
+     - 3.7 / -0.25
+   * - ``res_ready``
+     - ``res_ready``
+     - input
+     - 3.2 / -0.20
+   * - scan inputs
+     - ``scan_in``
+     - input
+     - 6.8 / -0.25
+   * - scan outputs
+     - ``scan_out``
+     - output
+     - 6.9 / -0.25
+
+The top registers the hit bus and the reset before they leave it and the
+result words where they arrive. The scan ports run straight to the top's own
+scan pins. Three wires pass through gates in the top, so the top's side of
+their budget depends on its placement:
 
 - ``hit_ready`` (partition output) enters the dealer's bus output stage.
   With ``bus_valid`` it decides whether the stage takes a new word, which
@@ -443,114 +475,54 @@ budget depends on its placement:
   partition it steers the result output register and its skid entry through
   gates.
 
-Each is covered by the flat timing of both levels together, with both
-netlists and the sign-off extraction. The table gives the worst slack of
-the paths through each pin over the four partitions, from
-``make port-wire-timing``. The worst hold is at ``u_part1`` in every case.
-The worst setup is at ``u_part3`` for ``hit_ready``, at ``u_part2`` for
-``res_ready``, and for ``res_valid`` at ``u_part2`` at the slow corner and
-``u_part3`` at the fast.
+Bits 26, 27 and 31 of ``res_data`` have no load in the top. ``rst_n`` is held
+by case analysis in shift and capture, and ``scan_en`` and ``scan_mode`` in
+every mode.
 
-.. list-table::
-   :header-rows: 1
+``make port-budgets`` times both levels flat with both netlists and the
+sign-off extraction, in every mode at the slow and fast corners. For each
+group it takes the worst figure of the four partitions, counted as the budgets
+are, and sets it against the budget of that mode's partition constraints. It
+fails when a setup figure at the slow corner plus 0.4 ns, or a hold figure at
+either corner less 0.2 ns, no longer fits the budget, and on any negative
+slack through a group's pins. It writes the worst paths of each group to
+``build/checks/port_budgets/<mode>.<corner>.rpt``, and to
+``build/checks/port_budgets/table.rst`` the table below and one of each
+group's worst figures, budgets and what is left of them.
+``make port-budgets-selftest`` shows it failing on partition constraints with
+``hit_ready`` cut to 1.0 ns and the hit bus's -min raised to 0.5 ns
+(``tests/cases/owncheck_port_budget_cut.sdc``), and on the top's constraints
+with ``hit_ready``, ``res_valid`` and ``res_ready`` held to 2.0 ns
+(``tests/cases/owncheck_port_wire_cut.sdc``).
 
-   * - wire
-     - direction
-     - budget (ns)
-     - mode
-     - corner
-     - worst setup (ns)
-     - worst hold (ns)
-   * - ``hit_ready``
-     - output
-     - 4.348
-     - functional
-     - slow
-     - +1.655
-     - +1.149
-   * - ``hit_ready``
-     - output
-     - 4.348
-     - functional
-     - fast
-     - +5.881
-     - +0.406
-   * - ``hit_ready``
-     - output
-     - 20.000
-     - shift
-     - slow
-     - +32.920
-     - +1.149
-   * - ``hit_ready``
-     - output
-     - 20.000
-     - shift
-     - fast
-     - +37.146
-     - +0.406
-   * - ``res_valid``
-     - output
-     - 4.348
-     - functional
-     - slow
-     - +3.901
-     - +1.279
-   * - ``res_valid``
-     - output
-     - 4.348
-     - functional
-     - fast
-     - +6.751
-     - +0.447
-   * - ``res_valid``
-     - output
-     - 20.000
-     - shift
-     - slow
-     - +35.166
-     - +1.278
-   * - ``res_valid``
-     - output
-     - 20.000
-     - shift
-     - fast
-     - +38.016
-     - +0.447
-   * - ``res_ready``
-     - input
-     - 5.217
-     - functional
-     - slow
-     - +4.107
-     - +1.288
-   * - ``res_ready``
-     - input
-     - 5.217
-     - functional
-     - fast
-     - +6.777
-     - +0.437
-   * - ``res_ready``
-     - input
-     - 24.000
-     - shift
-     - slow
-     - +35.372
-     - +1.288
-   * - ``res_ready``
-     - input
-     - 24.000
-     - shift
-     - fast
-     - +38.042
-     - +0.437
+The table gives the worst flat slack through each group's pins over the four
+partitions. It comes from ``make port-budgets`` on the partition rebuilt on
+these budgets, inside the top of run 5 (``runs/port_budgets.rst``). The worst
+setup of every group is at ``u_part2`` or ``u_part3``, the north row, and the
+worst hold at ``u_part0`` or ``u_part1``.
 
-``make port-wire-timing`` writes the worst paths through every one of the
-twelve pins to ``build/checks/port_wires/<mode>.<corner>.rpt``, and this table
-to ``build/checks/port_wires/summary.txt``. It fails on any negative slack,
-and ``make port-wire-timing-selftest`` shows it failing with the three wires
-held to 2.0 ns (``tests/cases/owncheck_port_wire_cut.sdc``).
+=========  =======  =======================  ==========  ==========  =========  =========
+group      mode     budget -max / -min (ns)  setup slow  setup fast  hold slow  hold fast
+=========  =======  =======================  ==========  ==========  =========  =========
+hit        func     4.20 / -0.30             +3.054      +6.448      +1.417     +0.505
+hit        shift    4.20 / -0.30             +34.319     +37.713     +1.417     +0.505
+hit        capture  4.20 / -0.30             +34.319     +37.713     +1.417     +0.505
+hit_ready  func     6.50 / -0.05             +1.502      +5.819      +1.280     +0.459
+hit_ready  shift    6.50 / -0.05             +32.767     +37.084     +1.280     +0.459
+hit_ready  capture  6.50 / -0.05             +32.767     +37.084     +1.280     +0.459
+result     func     3.70 / -0.25             +3.011      +6.390      +1.404     +0.506
+result     shift    3.70 / -0.25             +34.276     +37.655     +1.404     +0.506
+result     capture  3.70 / -0.25             +34.276     +37.655     +1.404     +0.506
+res_ready  func     3.20 / -0.20             +2.282      +6.024      +1.743     +0.602
+res_ready  shift    3.20 / -0.20             +33.547     +37.289     +1.743     +0.602
+res_ready  capture  3.20 / -0.20             +33.547     +37.289     +1.743     +0.602
+scan_in    func     6.80 / -0.25             +0.568      +3.302      +1.090     +0.371
+scan_in    shift    6.80 / -0.25             +31.833     +34.567     +1.090     +0.371
+scan_in    capture  6.80 / -0.25             +31.833     +34.567     +1.090     +0.371
+scan_out   func     6.90 / -0.25             +0.610      +2.535      +1.164     +0.430
+scan_out   shift    6.90 / -0.25             +31.875     +33.800     +1.164     +0.430
+scan_out   capture  6.90 / -0.25             +31.875     +33.800     +1.164     +0.430
+=========  =======  =======================  ==========  ==========  =========  =========
 
 Routing layers
 --------------
@@ -642,8 +614,9 @@ Known limits and open items
   specification ("Cell count") derives 137,600 cells from the RTL, before
   the layout adds the clock tree and the repair and port buffers.
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
-  every top port toward a partition is registered in the top. Their budgets
-  hold only as long as the flat slack above stays positive, so
-  ``make port-wire-timing`` must be run on every new layout.
+  every top port toward a partition is registered in the top. The partition
+  budgets come from one routed top, so ``make port-budgets`` must be run on
+  every new layout of either level, and the budgets taken again when it
+  fails.
 - Three status requests within a few cycles are not tested, and no tested
   pair of close requests has an event record near it.

@@ -403,10 +403,76 @@ because the die ratio ties the partitions' shape to the band's height.
      - estimate 1.5 ns to a partition pin and 1.5 ns inside it
      - against the 6.0 ns cap from the pad
    * - partition port budgets
-     - inputs 60% of the period outside, outputs 50%
-     - every partition port is registered on both sides, so a wire across a
-       channel has most of a cycle; the figures are the starting budgets and
-       are checked against the placed top
+     - 3.9 to 6.6 ns outside a port, by group
+     - the outside delay that the routed top takes, plus margins (Port
+       budgets, below)
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition is closed against an outside delay at each group of its ports,
+counted from the mean clock arrival at its own registers, as the sign-off
+procedures count it (``at_mean_arrival``). The starting budgets of 60% of the
+period outside an input and 50% outside an output assumed a register at both
+ends of every wire. ``hit_ready``, ``res_valid`` and ``res_ready`` pass through
+gates on the way (integration notes, Partition ports), and the scan ports run
+to the top's own pins, so the budgets are taken from the routed top instead.
+
+``make port-budgets`` times both levels flat, with both netlists and the
+sign-off extraction, and takes for every pin of the four partitions the delay
+that the top spends outside it. At an input this is the latest arrival at the
+pin less the partition's mean clock arrival. At an output it is the next clock
+edge, less the setup uncertainty, plus that mean, less the latest time at which
+the top still accepts the data at the pin. The hold figures are counted in the
+same way from the earliest arrival at an input and from the hold requirement
+that the top sets at an output, so a -min budget must not exceed them.
+
+A figure moves whenever either level is rebuilt, because the top's repair
+spends whatever slack a budget leaves at a partition pin, and because the
+register at the far end of a wire can land anywhere within the core clock's
+skew of the partition's mean (0.394 ns at the slow corner, 0.179 ns at the
+fast corner, integration notes, Clocks). Over the five routed tops on which
+the budgets were taken or checked (``runs/port_budgets.rst``), a group's
+worst setup figure moved by up to 0.55 ns (the results, when the partition
+was rebuilt on wider output budgets) and its worst hold figure by up to
+0.08 ns. A -max budget is therefore the worst setup figure at the slow corner
+plus 0.8 ns, rounded up to 0.1 ns, and a -min budget the worst hold figure at
+either corner less 0.3 ns, rounded down to 0.05 ns. The 0.8 ns is twice the
+slow skew and covers the largest move seen with 0.25 ns to spare. The 0.3 ns
+is the fast skew and the largest hold move, rounded up.
+
+``make port-budgets`` then holds every layout 0.05 ns inside its setup and
+hold budgets. That margin covers what the flat session with the sign-off
+extraction does not share with sign-off itself, up to 6 ps in the hand-off
+and flat comparisons, rounded up.
+
+The figures below come from the top routed with the channel relief of
+Wires to the north partitions, around a partition closed on the budgets
+before these (``runs/port_budgets.rst``, fourth budgets). Setup is at the
+slow corner and hold at the fast corner, where every group's hold figure is
+smallest, both the worst of the four partitions.
+
+==================  ===========================  ======  =====  =====  =====  ======
+group               ports                        dir     setup  -max   hold   -min
+==================  ===========================  ======  =====  =====  =====  ======
+hit bus and reset   ``rst_n``, ``hit_data``,     in      4.038  4.9    0.015  -0.30
+                    ``hit_kind``, ``hit_valid``
+``hit_ready``       ``hit_ready``                out     5.796  6.6    0.295  -0.05
+results             ``res_data``, ``res_kind``,  out     3.535  4.4    0.090  -0.25
+                    ``res_valid``
+``res_ready``       ``res_ready``                in      3.034  3.9    0.160  -0.15
+scan inputs         ``scan_in``                  in      5.644  6.5    0.057  -0.25
+scan outputs        ``scan_out``                 out     5.478  6.3    0.088  -0.25
+==================  ===========================  ======  =====  =====  =====  ======
+
+Figures and budgets are in ns. ``scan_en`` and ``scan_mode`` are held by case
+analysis in every mode and take no budget. The scan figures are large because
+the top's own scan pins have budgets of 3.5 ns in and 4.5 ns out.
+
+The same budgets hold in shift and capture. They are delays of the top, which
+do not scale with the period, and every figure came out the same in all three
+modes. The 40 ns period then gives the room to the partition's own paths, where
+a share of it would set outside delays that the top never takes.
 
 Wires to the north partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,12 +491,15 @@ more than the channel's 72 open Metal2 and Metal4 tracks, and the global
 route of the top overflowed it (design review row 31).
 
 The way that a bus takes is set by where its registers in the band stand
-(``flow/floorplan_ete_top.tcl``). The registers of the bits farthest from
-the channel, 30% of the pins of each of the two channel buses
-(``channel_relief``), stand at the foot of the margin beside that margin's
-own bus. The channel then carries about 59 wires, the west margin 46 and the
-east margin 55. The moved bits take about 2.4 mm more wire each, between
-registers in the band and in the partition with a whole cycle.
+(``flow/floorplan_ete_top.tcl``). The result registers of the north-west
+bits farthest from the channel, 60% of the 32 result pins that end at a
+register (``channel_relief``, 19 pins), stand at the foot of the west margin
+beside the north-west hits. The north-east hits stay in the channel even when
+their registers stand at the east margin's foot, because the dealer's own
+logic loads the same nets. The moved bits take about 2.4 mm more wire each,
+between registers in the band and in the partition with a whole cycle. With
+the relief the top's global route finishes within the free tracks in every
+run, and the routed channel check passes (``final_channels.rpt``).
 
 Cell count
 ~~~~~~~~~~

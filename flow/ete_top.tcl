@@ -15,7 +15,7 @@ set bus_depth 26.0
 set bus_rows 6
 set bus_pitch 28.8
 set bus_gap 12.0
-set channel_relief 0.3
+set channel_relief 0.6
 set side_pin_layer Metal5
 set side_pin_pitch 3.36
 set south_pin_layer Metal4

@@ -176,32 +176,29 @@ proc place_bus_feet {registers start step} {
   return [expr {$columns * $bus_pitch}]
 }
 
-# the vertical channel takes the north-west results and the north-east hits. The registers
-# of the bits farthest from it, a share channel_relief of each bus, stand at the margin's
-# foot beside that margin's own bus instead, so that the three ways carry about as many wires
+# the vertical channel takes the north-west results and the north-east hits. The north-west
+# result registers of the bits farthest from it, a share channel_relief of the pins, stand at
+# the west margin's foot beside the north-west hits instead. The north-east hits stay, since
+# the dealer's own loads on their nets hold them to the channel wherever the register stands
 foreach partition $partitions {
   set box [$partition getBBox]
   if {[$box yMin] / double($unit) < $band_top + 1.0} {
     continue
   }
-  set west [expr {[$box xMin] / double($unit) < $channel_x}]
-  set margin_bus [bus_registers $partition [expr {$west ? "hit_*" : "res_*"}]]
-  set channel_pins [bus_pins $partition [expr {$west ? "res_*" : "hit_*"}]]
-  set moved [expr {int(round($channel_relief * [llength $channel_pins]))}]
-  if {$west} {
-    set relieved [concat {*}[lrange $channel_pins 0 [expr {$moved - 1}]]]
-    set channel_bus [concat {*}[lrange $channel_pins $moved end]]
-    set width [place_bus_feet $margin_bus [expr {$core_left + $bus_gap}] 1]
+  set hits [bus_registers $partition hit_*]
+  if {[$box xMin] / double($unit) < $channel_x} {
+    set result_pins [bus_pins $partition res_*]
+    set moved [expr {int(round($channel_relief * [llength $result_pins]))}]
+    set relieved [concat {*}[lrange $result_pins 0 [expr {$moved - 1}]]]
+    set channel_results [concat {*}[lrange $result_pins $moved end]]
+    set width [place_bus_feet $hits [expr {$core_left + $bus_gap}] 1]
     place_bus_feet $relieved [expr {$core_left + $bus_gap + $width}] 1
-    place_bus_feet $channel_bus [expr {$channel_x - $bus_gap}] -1
+    place_bus_feet $channel_results [expr {$channel_x - $bus_gap}] -1
+    puts "floorplan: [$partition getName] hits and $moved result pins at the west margin, [llength $result_pins] result pins in all"
   } else {
-    set relieved [concat {*}[lrange $channel_pins end-[expr {$moved - 1}] end]]
-    set channel_bus [concat {*}[lrange $channel_pins 0 end-$moved]]
-    set width [place_bus_feet $margin_bus [expr {$core_right - $bus_gap}] -1]
-    place_bus_feet $relieved [expr {$core_right - $bus_gap - $width}] -1
-    place_bus_feet $channel_bus [expr {$channel_x + $bus_gap}] 1
+    place_bus_feet $hits [expr {$channel_x + $bus_gap}] 1
+    place_bus_feet [bus_registers $partition res_*] [expr {$core_right - $bus_gap}] -1
   }
-  puts "floorplan: [$partition getName] [llength $margin_bus] registers at the margin, [llength $relieved] of $moved more pins beside them, [llength $channel_bus] at the vertical channel"
 }
 
 report_stage 2_floorplan 0

@@ -159,3 +159,43 @@ the SRAMs.
      - 0
      - 825,323 / 402,877
      - ``signoff_clean.rst``
+   * - partition on the port budgets from the routed top, first
+     - partition
+     - sign-off timing, PASS; port budget check FAIL
+     - +0.342
+     - 0
+     - +0.059
+     - 0
+     -
+     - 821,673
+     - ``port_budgets.rst``
+   * - partition on the port budgets from the routed top, second
+     - partition
+     - sign-off timing, PASS; port budget check PASS
+     - +0.011
+     - 0
+     - +0.057
+     - 0
+     -
+     - 822,747
+     - ``port_budgets.rst``
+   * - top on the partition of the port budgets
+     - top
+     - global route, failed
+     -
+     -
+     -
+     - 163 nets over 160 tracks
+     -
+     -
+     - ``port_budgets.rst``
+   * - partition on the fourth port budgets, and the top with the north-west results shared with the west margin
+     - both
+     - sign-off timing, PASS; port budget check PASS at 0.05 ns
+     - +0.227 / +0.966
+     - 0
+     - +0.032 / +0.054
+     - 0
+     -
+     -
+     - ``port_budgets.rst``

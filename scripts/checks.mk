@@ -165,50 +165,71 @@ checks-selftest:
 	  $(PYTHON) scripts/check_grid_em.py --level ete_part --def tests/cases/owncheck_grid_em.def $(CHECK_LEF_WORDS) \
 	    --current VDD=tests/cases/owncheck_grid_em.stray.current.csv)
 	@$(MAKE) --no-print-directory check-withdrawn-selftest
-	@$(MAKE) --no-print-directory port-wire-timing-selftest
+	@$(MAKE) --no-print-directory port-budgets-selftest
 	@$(MAKE) --no-print-directory views-selftest
 	@echo "checks-selftest: every check failed on its bad input, as it must"
 
-# worst paths through the partition pins whose wires pass through gates in the top, each mode
-# and corner to its own report, and one table of the wires
-PORT_WIRES = $(CHECKS)/port_wires
-PORT_WIRE_NAMES := hit_ready res_valid res_ready
+# outside delay that the routed top takes at each partition port group, counted as the partition's
+# budgets are, against those budgets with the specification's margins, and the flat slack through
+# every group, each mode and corner to its own report, and one table of the groups
+PORT_BUDGETS = $(CHECKS)/port_budgets
+PORT_SETUP_MARGIN := 0.05
+PORT_HOLD_MARGIN := 0.05
 
-# $(call port_wire_session,STEM,MODE,CORNER,SDC)
-port_wire_session = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$(BUILD)/lib CHECK_THREADS=$(CHECK_THREADS) \
-  CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_PART_SDC=constraints/ete_part_$(2).sdc CHECK_REPORT=$(1).rpt \
-  timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/port_wire_timing.tcl > $(1).log 2>&1; status=$$?; \
-  grep -E '^port_wire_timing [^:]*: (PASS|FAIL|ERROR)' $(1).log \
-    || { echo "port_wire_timing: ERROR, no result in $(1).log (exit $$status)"; status=2; }; \
-  test $$status -le 1 || status=2
+# the partition's constraints of a mode written back with every budget a number
+# $(call port_budget_sdc,WRITTEN,MODE,SDC)
+port_budget_sdc = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$(BUILD)/lib CHECK_MODE=$(2) \
+  CHECK_PART_SDC=$(3) CHECK_WRITTEN=$(1) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/port_budget_sdc.tcl > $(1).log 2>&1 \
+  || { cat $(1).log; echo "port_budgets $(2): ERROR, $(3) was not written back"; false; }
 
-.PHONY: port-wire-timing port-wire-timing-selftest
+# $(call port_budget_session,STEM,MODE,CORNER,TOP SDC,WRITTEN)
+port_budget_session = $(call timing_session,port_budgets,$(1).log,CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) \
+  CHECK_WRITTEN=$(5) CHECK_REPORT=$(1).rpt CHECK_TABLE=$(1).tsv \
+  CHECK_SETUP_MARGIN=$(PORT_SETUP_MARGIN) CHECK_HOLD_MARGIN=$(PORT_HOLD_MARGIN))
 
-port-wire-timing:
-	@mkdir -p $(PORT_WIRES)
-	@worst=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  { $(call port_wire_session,$(PORT_WIRES)/$$mode.$$corner,$$mode,$$corner,constraints/ete_top_$$mode.sdc); } > /dev/null; \
-	  test $$status -le $$worst || worst=$$status; \
-	done; done; \
+.PHONY: port-budgets port-budgets-selftest
+
+port-budgets:
+	@rm -rf $(PORT_BUDGETS)
+	@mkdir -p $(PORT_BUDGETS)
+	@worst=0; for mode in $(CHECK_MODES); do \
+	  $(call port_budget_sdc,$(PORT_BUDGETS)/$$mode.part.sdc,$$mode,constraints/ete_part_$$mode.sdc) || { worst=2; continue; }; \
+	  for corner in $(CHECK_CORNERS); do \
+	    { $(call port_budget_session,$(PORT_BUDGETS)/$$mode.$$corner,$$mode,$$corner,constraints/ete_top_$$mode.sdc,$(PORT_BUDGETS)/$$mode.part.sdc); } > /dev/null; \
+	    test $$status -le $$worst || worst=$$status; \
+	  done; \
+	done; \
 	{ \
-	  printf '%-10s %-6s %9s  %-5s %-15s %9s %-7s %9s %-7s\n' wire dir budget_ns mode corner setup_ns at hold_ns at; \
-	  for wire in $(PORT_WIRE_NAMES); do for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	    grep -hE "^port_wire $$mode $$corner $$wire: " $(PORT_WIRES)/$$mode.$$corner.log | tr -d '(),:' | \
-	      awk '{ printf "%-10s %-6s %9s  %-5s %-15s %9s %-7s %9s %-7s\n", $$4, $$5, $$7, $$2, $$3, $$10, $$12, $$14, $$16 }'; \
-	  done; done; done; \
+	  grep -h '^port_budget ' $(PORT_BUDGETS)/*.log; \
+	  echo; \
+	  $(PYTHON) scripts/port_budget_table.py --folder $(PORT_BUDGETS) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
+	    --setup-corner $(firstword $(CHECK_CORNERS)) --rst $(PORT_BUDGETS)/table.rst \
+	    --source "$(realpath $(BUILD)) at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- constraints scripts 2>/dev/null || echo ' with changes')" \
+	    || echo "port_budget_table: ERROR, no table of the port groups"; \
+	  echo; \
 	  for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	    grep -hE '^port_wire_timing [^:]*: (PASS|FAIL|ERROR)' $(PORT_WIRES)/$$mode.$$corner.log \
-	      || echo "port_wire_timing $$mode $$corner: ERROR, no result in $(PORT_WIRES)/$$mode.$$corner.log"; \
+	    grep -hE '^port_budgets [^:]*: (PASS|FAIL|ERROR)' $(PORT_BUDGETS)/$$mode.$$corner.log 2>/dev/null \
+	      || echo "port_budgets $$mode $$corner: ERROR, no result in $(PORT_BUDGETS)/$$mode.$$corner.log"; \
 	  done; done; \
-	} > $(PORT_WIRES)/summary.txt; \
-	cat $(PORT_WIRES)/summary.txt; \
+	} > $(PORT_BUDGETS)/summary.txt; \
+	cat $(PORT_BUDGETS)/summary.txt; \
+	grep -q '^port_budget_table: ERROR' $(PORT_BUDGETS)/summary.txt && worst=2; \
 	exit $$worst
 
-# the three wires held to a cut budget, which every one of them exceeds
-port-wire-timing-selftest:
+# hit_ready's budget cut below its routed departure and the hit bus's -min raised above the
+# earliest arrival, then the wires through the top's gates held to a bound that each exceeds
+port-budgets-selftest:
 	@mkdir -p $(SELFTEST)
-	@$(call expect_failure,1,port_wire_timing func slow_1p08V_125C: FAIL. worst setup -,$(SELFTEST)/port_wires.txt,\
-	  $(call port_wire_session,$(SELFTEST)/port_wires,func,slow_1p08V_125C,tests/cases/owncheck_port_wire_cut.sdc); exit $$status)
-	@grep -E '^port_wire func slow_1p08V_125C (hit_ready|res_valid|res_ready): .* setup -' $(SELFTEST)/port_wires.log \
-	  | wc -l | grep -qx 3 || { echo "selftest: not every wire failed its cut budget"; exit 1; }
-	@echo "port-wire-timing-selftest: the wires failed their cut budget, as they must"
+	@$(call port_budget_sdc,$(SELFTEST)/port_budgets_cut.part.sdc,func,tests/cases/owncheck_port_budget_cut.sdc)
+	@$(call expect_failure,1,port_budgets func fast_1p32V_m40C: FAIL. hit hold budget 0.5000 ns leaves -,$(SELFTEST)/port_budgets_cut_fast.txt,\
+	  $(call port_budget_session,$(SELFTEST)/port_budgets_cut_fast,func,fast_1p32V_m40C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_cut.part.sdc); exit $$status)
+	@$(call expect_failure,1,port_budgets func slow_1p08V_125C: FAIL. .*hit_ready setup budget 1.0000 ns leaves -,$(SELFTEST)/port_budgets_cut.txt,\
+	  $(call port_budget_session,$(SELFTEST)/port_budgets_cut,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_cut.part.sdc); exit $$status)
+	@$(call port_budget_sdc,$(SELFTEST)/port_budgets_func.part.sdc,func,constraints/ete_part_func.sdc)
+	@$(call expect_failure,1,port_budgets func slow_1p08V_125C: FAIL. .*flat slack setup -,$(SELFTEST)/port_budgets_wires.txt,\
+	  $(call port_budget_session,$(SELFTEST)/port_budgets_wires,func,slow_1p08V_125C,tests/cases/owncheck_port_wire_cut.sdc,$(SELFTEST)/port_budgets_func.part.sdc); exit $$status)
+	@for group in hit_ready result res_ready; do \
+	  grep -E '^port_budgets func slow_1p08V_125C: FAIL' $(SELFTEST)/port_budgets_wires.log | grep -q "$$group flat slack setup -" \
+	    || { echo "selftest: $$group did not fail its cut bound"; exit 1; }; \
+	done
+	@echo "port-budgets-selftest: the cut budgets and the cut wires failed, as they must"

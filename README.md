@@ -172,9 +172,10 @@ hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
 command at each level and the project's own checks: `make checks` (scan
 shift, four-state simulation, flat timing, clock insertion and skew,
 channels, hold buffers, utilization, grid electromigration and withdrawn
-cells), `make port-wire-timing` (the partition wires that pass through gates
-in the top), `make handoff-timing` (timing from the views alone against
-sign-off), `make fifo-model` (the FIFO handshake models) and `make
+cells), `make port-budgets` (the partition port budgets against the routed
+top, with the flat slack through every partition port), `make
+handoff-timing` (timing from the views alone against sign-off), `make
+fifo-model` (the FIFO handshake models) and `make
 bank-model`. `make
 checks-selftest` shows each check failing on a bad input.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make release` runs
