@@ -601,3 +601,83 @@ entry logic is shared with the link's own registers. They underestimate the
 link receivers and the uplink FIFO by about 18%. The layout adds the clock
 tree and the repair and port buffers, so the signed-off layouts hold 41,260
 placed cells a partition and 18,494 at the top, 183,534 in all.
+
+Routed ECO
+~~~~~~~~~~
+
+Each level passes through an ECO stage between detailed routing and fill
+(``flow/eco.tcl``, ``make eco-part`` and ``make eco-top``, which the final
+stages and ``make signoff`` pull in). It times the routed layout at the slow
+and fast corners with sign-off's own extraction of it, written by the script
+of the hand-off parasitics: OpenROAD's extractor with the kit's pattern rules,
+every cut at the technology LEF's resistance, and the capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast corner. The test controls are
+free while it judges and repairs, as in the flow's other repairs, so the shift
+paths are covered too.
+
+The stage repairs only the kinds of miss that it finds: setup at the slow
+corner under the setup margin, hold at either corner under the hold margin,
+and any slew, capacitance or fanout limit. It then legalizes the new and
+resized cells alone, takes the wires off every net whose pins changed or
+whose cells moved, and routes those nets again in an incremental global
+route and a detailed route. Cells whose names start with ``spare_`` are kept
+as they are, and the stage stops if one of them changes. When nothing needs
+repair, ``8_eco`` is a copy of ``8_drt`` and the log says
+``eco: nothing to repair``. The ``eco:`` lines of ``build/<level>/eco.log``
+give the worst figures before and after the repair, and
+``build/<level>/8_eco.rpt`` gives the margins, the cells added, removed and
+resized, the nets routed again and the router's and antenna violations left.
+``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` on the make command line raise
+the margins for a test.
+
+The ECO times the nets that it changes from their global routes, while
+sign-off extracts them after detailed routing, which also moves some wires of
+nets that the ECO left alone. Each margin is therefore the largest amount by
+which the ECO's own slack exceeded sign-off's at any endpoint, for setup at
+the slow corner and hold at the fast corner, plus 6 ps, rounded up to 5 ps.
+The 6 ps is the hold slack that a partition loses when it is timed flat with
+the top, 5 ps in run 1 and 6 ps in run 3 of the run record "Sign-off from a
+clean checkout". No flat setup difference of a path inside one level has been
+measured, so the same 6 ps is kept for setup. Two measurements were made,
+both recorded in the run record "Routed ECO stage": the routed layouts of
+commit d91604d as they stand, and the same layouts after a test ECO with the
+hold margin raised to 0.08 ns.
+
+.. list-table:: ECO slack above sign-off's, worst endpoint
+   :header-rows: 1
+
+   * - level
+     - check
+     - same layout
+     - after the test ECO
+     - margin
+   * - partition
+     - setup, slow
+     - 5.8 ps
+     - 47.6 ps
+     - 0.055 ns
+   * - partition
+     - hold, fast
+     - 1.1 ps
+     - 10.9 ps
+     - 0.020 ns
+   * - top
+     - setup, slow
+     - 1.6 ps
+     - 102.8 ps
+     - 0.110 ns
+   * - top
+     - hold, fast
+     - 1.6 ps
+     - 25.9 ps
+     - 0.035 ns
+
+After the test the largest setup differences lie on paths with over 7 ns of
+slack, into the SRAMs of both levels, and the largest hold difference at the
+top on a link input register. Hold at the slow corner is left out of the margins, although the
+ECO read up to 70 ps above sign-off there after the test, because no endpoint
+of either level has under 0.21 ns of hold slack at that corner. The ECO reads
+the output ports up to 256 ps below sign-off for setup, because the router's
+timer counts an output budget from the early arrival at its reference
+register (run record "Hand-off views and their timing"). That only makes a
+setup repair start early.

@@ -40,5 +40,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set min_layer Metal2
 set max_layer Metal5
 
+# routed ECO
+set eco_setup_margin 0.055
+set eco_hold_margin 0.020
+
 # pictures
 set picture_width 600

@@ -61,5 +61,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set min_layer Metal2
 set max_layer TopMetal1
 
+# routed ECO
+set eco_setup_margin 0.110
+set eco_hold_margin 0.035
+
 # pictures
 set picture_width 800

@@ -39,9 +39,9 @@ layout_stage = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)
 
 stage_files = $(foreach suffix,$(2),$(BUILD)/$(1)/$(suffix))
 
-.PHONY: outline floorplan-part pdn-part gpl-part dpl-part cts-part grt-part drt-part fill-part final-part \
+.PHONY: outline floorplan-part pdn-part gpl-part dpl-part cts-part grt-part drt-part eco-part fill-part final-part \
         abstract-part picture-part layout-part floorplan-top pdn-top gpl-top dpl-top cts-top grt-top drt-top \
-        fill-top final-top picture-top layout-top \
+        eco-top fill-top final-top picture-top layout-top \
         check-plan check-plan-part check-plan-top check-plan-bad doc-pictures feed-points
 
 # outline of both levels from both synthesized netlists, at the starting utilization
@@ -82,14 +82,33 @@ drt-part: grt-part
 	@$(call layout_stage,ete_part,drt,$(PART)/7_grt.odb $(PART)/7_grt.guide $(PART)/7_grt.rpt $(PART_SRAMS),drt.tcl,\
 	  $(call stage_files,ete_part,8_drt.odb 8_drt.def 8_drt.v 8_drt.rpt))
 
-fill-part: drt-part
-	@$(call layout_stage,ete_part,fill,$(PART)/8_drt.odb,fill.tcl,$(call stage_files,ete_part,9_fill.odb 9_fill.def 9_fill.v))
+eco-part: drt-part
+	@$(call eco_spef,ete_part,$(filter %.lef,$(PART_SRAMS)))
+	@$(call layout_stage,ete_part,eco,$(PART)/8_drt.odb $(call eco_spef_files,ete_part) $(PART_SRAMS),eco.tcl,\
+	  $(call stage_files,ete_part,8_eco.odb 8_eco.def 8_eco.v 8_eco.rpt),$(ECO_ENV))
+
+fill-part: eco-part
+	@$(call layout_stage,ete_part,fill,$(PART)/8_eco.odb,fill.tcl,$(call stage_files,ete_part,9_fill.odb 9_fill.def 9_fill.v))
 
 # final database, netlist, constraints and parasitics, then the layout merged with the kit's cells
 final-part: fill-part
 	@$(call layout_stage,ete_part,final,$(PART)/9_fill.odb $(PART_SRAMS),final.tcl,\
 	  $(call stage_files,ete_part,final.odb final.def final.v final.sdc final.spef final.rpt final_timing.rpt final_clock.rpt))
 	@$(call gds_stage,ete_part,$(CELL_LEFS) $(filter %.lef,$(PART_SRAMS)),$(CELL_GDS) $(call sram_gds,$(PART_SRAM_MASTERS)))
+
+# the routed ECO of each level times the routed layout with sign-off's extraction, written
+# by the same script as the hand-off parasitics. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN raise
+# the settings' margins for a test, and are empty otherwise
+ECO_SETUP_MARGIN ?=
+ECO_HOLD_MARGIN ?=
+ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+eco_spef_files = $(foreach corner,$(FLOW_CORNERS),$(BUILD)/$(1)/eco/$(1)_$(corner).spef)
+
+# $(call eco_spef,LEVEL,MACRO LEFS)
+eco_spef = $(STAGE) --level $(1) --stage eco_spef --inputs $(BUILD)/$(1)/8_drt.def $(CELL_LEFS) $(2) \
+  $(FLOW_PLATFORM)/rcx_patterns.rules --script flow/views_spef.tcl $(FLOW_COMMON) flow/$(1).tcl \
+  --outputs $(call eco_spef_files,$(1)) \
+  -- env $(call flow_env,$(1)) VIEWS_DIR=$(BUILD)/$(1)/eco SPEF_STAGE=8_drt $(EXTRACTOR) flow/views_spef.tcl
 
 # $(call gds_stage,LEVEL,LEFS,LAYOUTS[,BLOCK LAYOUTS])
 gds_stage = $(STAGE) --level $(1) --stage gds --inputs $(BUILD)/$(1)/final.def $(2) $(3) $(4) $(GDS_TECH) \
@@ -162,8 +181,13 @@ drt-top: grt-top
 	@$(call layout_stage,ete_top,drt,$(TOP)/7_grt.odb $(TOP)/7_grt.guide $(TOP)/7_grt.rpt $(TOP_SRAMS) $(PART_ABSTRACT),drt.tcl,\
 	  $(call stage_files,ete_top,8_drt.odb 8_drt.def 8_drt.v 8_drt.rpt))
 
-fill-top: drt-top
-	@$(call layout_stage,ete_top,fill,$(TOP)/8_drt.odb $(PART_ABSTRACT),fill.tcl,$(call stage_files,ete_top,9_fill.odb 9_fill.def 9_fill.v))
+eco-top: drt-top
+	@$(call eco_spef,ete_top,$(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef)
+	@$(call layout_stage,ete_top,eco,$(TOP)/8_drt.odb $(call eco_spef_files,ete_top) $(TOP_SRAMS) $(PART_ABSTRACT),eco.tcl,\
+	  $(call stage_files,ete_top,8_eco.odb 8_eco.def 8_eco.v 8_eco.rpt),$(ECO_ENV))
+
+fill-top: eco-top
+	@$(call layout_stage,ete_top,fill,$(TOP)/8_eco.odb $(PART_ABSTRACT),fill.tcl,$(call stage_files,ete_top,9_fill.odb 9_fill.def 9_fill.v))
 
 final-top: fill-top
 	@$(call layout_stage,ete_top,final,$(TOP)/9_fill.odb $(TOP_SRAMS) $(PART_ABSTRACT),final.tcl,\

@@ -4,9 +4,11 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # the database as the DEF gives it, so that every cut keeps the technology LEF's resistance,
-# ten times what the flow's setRC.tcl gives the vias for its own estimates
+# ten times what the flow's setRC.tcl gives the vias for its own estimates. The ECO stage
+# takes the same extraction of the routed layout (SPEF_STAGE 8_drt)
+set stage [expr {[info exists ::env(SPEF_STAGE)] ? $::env(SPEF_STAGE) : "final"}]
 read_physical
-read_def $results/final.def
+read_def $results/$stage.def
 
 # one extraction at nominal, with the capacitance spread of the kit's other rule sets: the
 # slow corner is timed with 12% more and the fast corner with 12% less, at nominal resistance

@@ -180,6 +180,27 @@ the SRAMs.
      - 822,747
      - ``port_budgets.rst``
    * - top on the partition of the port budgets
+   * - routed ECO at the specification's margins (d91604d, revision 0.1.4 at sign-off)
+     - both
+     - ECO, nothing to repair; timing only at sign-off
+     - +1.218 / +1.150
+     - 0
+     - +0.033 / +0.044
+     - 0
+     - 0
+     - 825,323 / 402,877
+     - ``eco_stage.rst``
+   * - routed ECO, hold margin raised to 0.08 ns (test)
+     - partition
+     - ECO, routed, GDS; sign-off timing, layout and logic groups PASS
+     - +1.219
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 832,655
+     - ``eco_stage.rst``
+   * - top on the repaired partition
      - top
      - global route, failed
      -
@@ -199,3 +220,17 @@ the SRAMs.
      -
      -
      - ``port_budgets.rst``
+     - 131 nets over 120 tracks
+     -
+     -
+     - ``eco_stage.rst``
+   * - routed ECO, hold margin raised to 0.08 ns (test), on the unrepaired partition
+     - top
+     - ECO, routed, GDS; sign-off timing, layout and logic groups PASS
+     - +1.150
+     - 0
+     - +0.112
+     - 2 gcell edges 2 tracks over the adjusted capacity
+     - 0
+     - 411,816
+     - ``eco_stage.rst``

@@ -113,8 +113,11 @@ Open
 - `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
   rather than starting and ending at registers. Their budgets and the flat
   slack that covers them are in `doc/integration.rst`.
-- Hold margin after routing is 0.05 to 0.08 ns, and no hold repair runs after
-  routing.
+- Hold slack after routing is small, +0.033 ns at the partition's fast corner
+  once sign-off reads the kit's revision 0.1.4 (run record "Routed ECO
+  stage"). The routed ECO stage repairs hold only under its margins of
+  0.020 ns in the partition and 0.035 ns at the top (specification, "Routed
+  ECO"), which neither level reaches.
 - Neither level has metal fill, so both break the kit's density rules, which
   sign-off leaves out; the chip fills the outline (`runs/signoff_clean.rst`,
   `doc/integration.rst`).
