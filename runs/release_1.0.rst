@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 4b5e9b9, tagged ``release-1.0``. On a clean clone of
-it, with ``../shared`` beside the clone, ``make signoff PNR_THREADS=4
+Release 1.0 is commit 4b5e9b9. On a clean clone of
+it, with the locked limits in place, ``make signoff PNR_THREADS=4
 SIGNOFF_CORES=8`` ran end to end, and ``make release SIGNOFF_CORES=8`` then
 ran the sign-off command with ``--release`` at both levels on the build that
 it left (``build/signoff/ete_part.release``, ``build/signoff/ete_top.release``).

@@ -2,8 +2,8 @@ Sign-off from a clean checkout
 ==============================
 
 Each run below is ``make signoff`` in one piece on a fresh clone with an empty
-build folder, ``PNR_THREADS=4``, with ``../shared`` beside the clone for the
-lock check. It builds both levels from synthesis to GDS and the hand-off
+build folder, ``PNR_THREADS=4``, with the locked limits in place for the lock
+check. It builds both levels from synthesis to GDS and the hand-off
 views, runs the sign-off command at each level (the partition first, since
 the top's levels check needs its passing run), the project's own checks
 (``make checks``), the partition wire report and, from commit 6d65126 on, the

@@ -64,10 +64,10 @@ block is about 1.6 times the plan's size. Both levels pass the size check.
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged `release-1.0`. Its figures come from run 3
+Release 1.0 is commit 4b5e9b9. Its figures come from run 3
 (commit 3d3a21b), whose layouts it shares, since later commits change tests
 and documents only. The release run repeats `make signoff` on a clean clone of
-the tagged commit and then runs `make release`, the sign-off command with
+that commit and then runs `make release`, the sign-off command with
 `--release` at both levels; its record is `runs/release_1.0.rst`.
 
 Closed in this release:
