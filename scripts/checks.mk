@@ -17,7 +17,7 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 CHECK_PART_LEF = $(BUILD)/ete_part/ete_part.lef
 CHECK_LEF_WORDS = $(addprefix --lef ,$(CHECK_LEFS))
 
-OWN_CHECKS = scan-shift four-state flat-timing clock-tree channels hold-buffers utilization grid-em final-withdrawn
+OWN_CHECKS = scan-shift four-state flat-timing edge-timing clock-tree channels hold-buffers utilization grid-em final-withdrawn
 
 .PHONY: checks checks-selftest $(addprefix check-,$(OWN_CHECKS))
 
@@ -68,6 +68,44 @@ check-flat-timing:
 	@worst=0; for mode in $(FLAT_MODES); do for corner in $(CHECK_CORNERS); do \
 	  $(call timing_session,flat_timing,$(CHECKS)/flat_timing/$$mode.$$corner.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	    CHECK_SDC=constraints/ete_top_$$mode.sdc CHECK_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.rpt); \
+	  test $$status -le $$worst || worst=$$status; \
+	done; done; exit $$worst
+
+# the paths across every partition edge, timed as sign-off times the top, with the partitions'
+# models, and flat, each in a session of its own, and compared pair by pair. OpenSTA times both,
+# as sign-off does, because the router's timer counts an output budget from the early arrival
+# at its reference register
+EDGE_TIMING = $(CHECKS)/edge_timing
+EDGE_TIMER ?= sta -no_splash -exit
+# the specification's figure (Sizes and budgets, Edge timing)
+EDGE_TOLERANCE_PS := 60
+EDGE_REPRODUCTION_PS := 5
+
+# $(call edge_session,STEM,MODE,CORNER,SDC,VIEW)
+edge_session = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$(BUILD)/lib CHECK_THREADS=$(CHECK_THREADS) \
+  CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_VIEW=$(5) CHECK_TABLE=$(1).$(5).tsv \
+  timeout $(CHECK_TIMEOUT) $(EDGE_TIMER) scripts/edge_paths.tcl > $(1).$(5).log 2>&1 \
+  || { grep -h '^edge_paths [^:]*: ERROR' $(1).$(5).log || echo "edge_paths $(2) $(3) $(5): ERROR, no result in $(1).$(5).log"; }
+
+# $(call edge_compare,STEM,MODE,CORNER,SDC,TOLERANCE)
+edge_compare = $(PYTHON) scripts/check_edge_timing.py --label "$(2) $(3)" --models $(1).models.tsv --flat $(1).flat.tsv \
+  --signoff-table $(BUILD)/signoff/ete_top/timing/$(2)/$(3)/sta.tsv \
+  --signed $(BUILD)/signoff/ete_top/report.json $(BUILD)/ete_part/ete_part_$(3).lib \
+  --signed $(BUILD)/signoff/ete_top/report.json $(BUILD)/ete_top/final.def \
+  --signed $(BUILD)/signoff/ete_top/report.json $(4) \
+  --signed $(BUILD)/signoff/ete_part/report.json $(BUILD)/ete_part/final.def \
+  --tolerance-ps $(5) --reproduction-ps $(EDGE_REPRODUCTION_PS) --pairs $(1).pairs.tsv > $(1).txt 2>&1; status=$$?; \
+  cat $(1).txt; grep -qE '^edge_timing [^:]*: (PASS|FAIL|ERROR)' $(1).txt || { echo "edge_timing $(2) $(3): ERROR, no result"; status=2; }; \
+  test $$status -le 1 || status=2
+
+check-edge-timing:
+	@mkdir -p $(EDGE_TIMING)
+	@worst=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  stem=$(EDGE_TIMING)/$$mode.$$corner; rm -f $$stem.models.tsv $$stem.flat.tsv; \
+	  for view in models flat; do \
+	    $(call edge_session,$$stem,$$mode,$$corner,constraints/ete_top_$$mode.sdc,$$view); \
+	  done; \
+	  $(call edge_compare,$$stem,$$mode,$$corner,constraints/ete_top_$$mode.sdc,$(EDGE_TOLERANCE_PS)); \
 	  test $$status -le $$worst || worst=$$status; \
 	done; done; exit $$worst
 
@@ -166,8 +204,31 @@ checks-selftest:
 	    --current VDD=tests/cases/owncheck_grid_em.stray.current.csv)
 	@$(MAKE) --no-print-directory check-withdrawn-selftest
 	@$(MAKE) --no-print-directory port-budgets-selftest
+	@$(MAKE) --no-print-directory edge-timing-selftest
 	@$(MAKE) --no-print-directory views-selftest
 	@echo "checks-selftest: every check failed on its bad input, as it must"
+
+# both views of the functional mode at the slow corner without the early cell derate, which the
+# models keep in their check tables, so the partitions' inputs must fail; then a table with a line
+# cut short and a missing table must stop the comparison
+.PHONY: edge-timing-selftest
+
+edge-timing-selftest:
+	@mkdir -p $(SELFTEST)/edge
+	@for view in models flat; do \
+	  $(call edge_session,$(SELFTEST)/edge/cut,func,slow_1p08V_125C,tests/cases/owncheck_edge_timing_cut.sdc,$$view); \
+	done
+	@$(call expect_failure,1,edge_timing func slow_1p08V_125C: FAIL,$(SELFTEST)/edge_timing.txt,\
+	  $(call edge_compare,$(SELFTEST)/edge/cut,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(EDGE_TOLERANCE_PS)); exit $$status)
+	@grep -qE '^  max u_part[0-9]/hit_data\[[0-9]+\] flat' $(SELFTEST)/edge_timing.txt \
+	  || { echo "selftest: no partition input was named"; exit 1; }
+	@{ cat $(SELFTEST)/edge/cut.models.tsv; echo "input max u_part0/hit_data[0]"; } > $(SELFTEST)/edge/short.models.tsv
+	@cp $(SELFTEST)/edge/cut.flat.tsv $(SELFTEST)/edge/short.flat.tsv
+	@$(call expect_failure,2,unread line,$(SELFTEST)/edge_timing_short.txt,\
+	  $(call edge_compare,$(SELFTEST)/edge/short,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(EDGE_TOLERANCE_PS)); exit $$status)
+	@$(call expect_failure,2,ERROR,$(SELFTEST)/edge_timing_missing.txt,\
+	  $(call edge_compare,$(SELFTEST)/edge/missing,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(EDGE_TOLERANCE_PS)); exit $$status)
+	@echo "edge-timing-selftest: the cut derate failed, and the cut and missing tables stopped the check, as they must"
 
 # outside delay that the routed top takes at each partition port group, counted as the partition's
 # budgets are, against those budgets with the specification's margins, and the flat slack through
