@@ -139,6 +139,7 @@ def main():
     # crosses a partition edge
     matched = 0
     mismatched = []
+    largest = 0.0
     for side, end, start, slack in signoff:
         if re.match(r"u_part\d+/", end):
             key = ("in", side, end, end)
@@ -146,15 +147,16 @@ def main():
             key = ("out", side, start, end)
         else:
             continue
+        matched += 1
         if key not in models:
             mismatched.append(f"{describe(key)} is in the sign-off table only")
             continue
         difference = (models[key][0] - slack) * 1e3
+        largest = max(largest, abs(difference))
         if abs(difference) > arguments.reproduction_ps:
             mismatched.append(f"{describe(key)} {models[key][0]:.4f} ns against sign-off's {slack:.4f} ({difference:+.1f} ps)")
-        matched += 1
     if matched == 0:
-        print(f"{label}: ERROR, no edge path of the sign-off table was found in the models' timing")
+        print(f"{label}: ERROR, the sign-off table holds no path across a partition edge")
         return 2
 
     compared = []
@@ -201,7 +203,8 @@ def main():
     worst = max(compared, key=lambda item: abs(item[0]))
     figures = (f"{len(compared)} pairs ({counts['in']} in, {counts['out']} out, {counts['through']} through), "
                f"furthest {worst[0]:+.1f} ps ({describe(worst[1])}) against {arguments.tolerance_ps:.0f} ps, "
-               f"{matched} sign-off rows within {arguments.reproduction_ps:.0f} ps, "
+               f"{matched - len(mismatched)} of {matched} sign-off rows within {arguments.reproduction_ps:.0f} ps "
+               f"(largest {largest:.1f}), "
                f"{len(models_only)} paths timed by the models only")
     if faults:
         for fault in faults[:20]:

@@ -220,7 +220,7 @@ edge-timing-selftest:
 	done
 	@$(call expect_failure,1,edge_timing func slow_1p08V_125C: FAIL,$(SELFTEST)/edge_timing.txt,\
 	  $(call edge_compare,$(SELFTEST)/edge/cut,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(EDGE_TOLERANCE_PS)); exit $$status)
-	@grep -qE '^  max u_part[0-9]/hit_data\[[0-9]+\] flat' $(SELFTEST)/edge_timing.txt \
+	@grep -qE '^  (max|min) u_part[0-9]/hit_data\[[0-9]+\] flat' $(SELFTEST)/edge_timing.txt \
 	  || { echo "selftest: no partition input was named"; exit 1; }
 	@{ cat $(SELFTEST)/edge/cut.models.tsv; echo "input max u_part0/hit_data[0]"; } > $(SELFTEST)/edge/short.models.tsv
 	@cp $(SELFTEST)/edge/cut.flat.tsv $(SELFTEST)/edge/short.flat.tsv
