@@ -474,6 +474,102 @@ do not scale with the period, and every figure came out the same in all three
 modes. The 40 ns period then gives the room to the partition's own paths, where
 a share of it would set outside delays that the top never takes.
 
+Edge timing
+~~~~~~~~~~~
+
+The top is signed off with a Liberty model of the partition at each corner,
+written by the router's timer from the partition's hand-off parasitics. The
+model holds the partition's paths as tables: a delay from ``clk`` to each
+output, by the clock's slew at the pin and the load, and a setup and a hold
+time at each input, by the clock's slew and the data's slew. A path across a
+partition edge is therefore timed twice, by sign-off with the models and by the
+flat timing of both netlists. ``make check-edge-timing`` compares the two
+in every mode at the slow and the fast corner, and every setup and hold slack
+must agree within 60 ps.
+
+The check times both views in OpenSTA, with the sign-off extraction of both
+levels and the mode's constraints. It pairs each input pin of the four copies
+with the worst path that reaches it, which ends at the model's setup or hold
+time in one view and at a register behind the pin in the other. It pairs each
+output pin with every endpoint in the top that the pin feeds. A path through a
+partition would be a third group, but the models have no arc from an input to
+an output, and every port is registered. A pair that only the flat timing
+times fails. A pair that only the models time is counted, since it can only
+make sign-off stricter. Sign-off's own table gives the worst path at each
+endpoint only, so the models' side is timed again with sign-off's inputs, and
+each endpoint of that table whose worst path crosses an edge must match within
+5 ps.
+
+Three differences between a model and flat timing cancel in this design:
+
+- The 5% OCV derates. The model's delay arcs are written without derates, and
+  the top's derates scale them as flat timing scales the same cells and wires
+  (the arc from ``clk`` to ``scan_out[0]`` of ``u_part3`` is 2.962 ns in the slow table and
+  3.109 ns in the top's timing, 5.0% more). Its setup and hold tables are
+  written with the partition's own derates, late on the data and early on the
+  clock for setup and the reverse for hold, as flat timing derates them. Both
+  levels must therefore keep the same derates.
+- The clock latency inside the partition. The model gives one range of it at
+  the clock pin, which serves latency and skew reports only. Each arc holds the
+  latency of its own register as a function of the clock's slew.
+- Common path pessimism. The launch and capture clocks of an edge path part in
+  the top's tree, ahead of the partition's clock pin, in both views, so both
+  give the same credit.
+
+The figure is the sum of what remains, taken at the slow corner, where every
+term is largest (run record "Edge timing of the partition models"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - output pin
+     - input pin
+     - derivation
+   * - table interpolation
+     - 28.0 ps
+     - 11.1 ps
+     - an eighth of the step squared times the tables' second difference, the
+       largest over the slow model's tables in the range that the top uses:
+       26.4 ps on the load axis (``res_data[8]``, 0.023 to 0.18 pF) and 1.6 ps on
+       the clock slew axis of the delay arcs, 9.9 ps on the data slew axis up to
+       1.26 ns and 1.2 ps on the clock slew axis of the check tables; the clock
+       pins see at most 0.070 ns and the inputs at most 1.248 ns
+   * - load of the stage across the edge
+     - 23.8 ps
+     - 28.1 ps
+     - the model holds the partition's side of that stage into a lumped load,
+       where flat timing drives both levels' wires as one network; allowed as
+       2% of the slowest such stage, 1.19 ns at an output (a delay cell that
+       drives ``res_data[6]``) and 1.40 ns at an input (an inverter that drives
+       ``hit_data[23]`` of a north partition)
+   * - parasitics
+     - 1.0 ps
+     - 1.0 ps
+     - the models read the hand-off SPEF and flat timing the partition's
+       sign-off extraction, with the same totals on every net; the partition
+       timed from each agreed within 0.9 ps on an earlier build (run record
+       "Hand-off views and their timing")
+   * - timing of the models' side
+     - 5.0 ps
+     - 5.0 ps
+     - held to sign-off's table by the check
+   * - sum
+     - 57.8 ps
+     - 45.2 ps
+     - 60 ps, the larger rounded up to 10 ps
+
+The 2% of the load term is an allowance, not a bound. The interpolation term
+takes the tables' second difference as the curvature inside each step, which
+it need not be.
+
+A port budget of the top counts from the clock arrival at the register nearest
+the mean arrival. The models hide the partitions' registers, so sign-off takes
+that register from the top alone and flat timing from all registers, and the
+two arrivals differ (by 52 ps at the slow corner in the functional mode). The
+check takes that arrival out of both slacks of a pair that starts or ends at a
+top port, which are the scan chains' links, before it compares them.
+
 Wires to the north partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

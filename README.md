@@ -173,9 +173,9 @@ sign-off run going on beside it, and in 539 s on commit de591ab.
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
 command at each level and the project's own checks: `make checks` (scan
-shift, four-state simulation, flat timing, clock insertion and skew,
-channels, hold buffers, utilization, grid electromigration and withdrawn
-cells), `make port-budgets` (the partition port budgets against the routed
+shift, four-state simulation, flat timing, the paths across the partition
+edges against the partition models, clock insertion and skew, channels, hold
+buffers, utilization, grid electromigration and withdrawn cells), `make port-budgets` (the partition port budgets against the routed
 top, with the flat slack through every partition port), `make
 handoff-timing` (timing from the views alone against sign-off), `make
 fifo-model` (the FIFO handshake models) and `make
