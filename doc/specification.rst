@@ -504,11 +504,12 @@ Three differences between a model and flat timing cancel in this design:
 
 - The 5% OCV derates. The model's delay arcs are written without derates, and
   the top's derates scale them as flat timing scales the same cells and wires
-  (the arc from ``clk`` to ``scan_out[0]`` of ``u_part3`` is 2.962 ns in the slow table and
-  3.109 ns in the top's timing, 5.0% more). Its setup and hold tables are
-  written with the partition's own derates, late on the data and early on the
-  clock for setup and the reverse for hold, as flat timing derates them. Both
-  levels must therefore keep the same derates.
+  (the arc from ``clk`` to ``scan_out[0]`` of ``u_part3`` is 2.962 ns in the
+  slow table and 3.109 ns in the top's timing, 5.0% more). Its setup and hold
+  tables are written with the partition's own derates, late on the data and
+  early on the clock for setup and the reverse for hold, as flat timing
+  derates them. Both levels must therefore keep the same derates, and the
+  check fails on a top without its early derate.
 - The clock latency inside the partition. The model gives one range of it at
   the clock pin, which serves latency and skew reports only. Each arc holds the
   latency of its own register as a function of the clock's slew.

@@ -234,3 +234,13 @@ the SRAMs.
      - 0
      - 411,816
      - ``eco_stage.rst``
+   * - partition models from the hand-off parasitics, edge timing against flat
+     - both
+     - sign-off timing, PASS; edge timing PASS, every pair within 9 ps of flat
+     - +0.227 / +0.966
+     - 0
+     - +0.032 / +0.054
+     -
+     -
+     -
+     - ``edge_timing.rst``
