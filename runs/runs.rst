@@ -180,6 +180,25 @@ the SRAMs.
      - 822,747
      - ``port_budgets.rst``
    * - top on the partition of the port budgets
+     - top
+     - global route, failed
+     -
+     -
+     -
+     - 163 nets over 160 tracks
+     -
+     -
+     - ``port_budgets.rst``
+   * - partition on the fourth port budgets, and the top with the north-west results shared with the west margin
+     - both
+     - sign-off timing, PASS; port budget check PASS at 0.05 ns
+     - +0.227 / +0.966
+     - 0
+     - +0.032 / +0.054
+     - 0
+     -
+     -
+     - ``port_budgets.rst``
    * - routed ECO at the specification's margins (d91604d, revision 0.1.4 at sign-off)
      - both
      - ECO, nothing to repair; timing only at sign-off
@@ -206,20 +225,6 @@ the SRAMs.
      -
      -
      -
-     - 163 nets over 160 tracks
-     -
-     -
-     - ``port_budgets.rst``
-   * - partition on the fourth port budgets, and the top with the north-west results shared with the west margin
-     - both
-     - sign-off timing, PASS; port budget check PASS at 0.05 ns
-     - +0.227 / +0.966
-     - 0
-     - +0.032 / +0.054
-     - 0
-     -
-     -
-     - ``port_budgets.rst``
      - 131 nets over 120 tracks
      -
      -
