@@ -3,6 +3,9 @@ source [file dirname [info script]]/common.tcl
 load_stage 4_gpl
 set_routing_layers -signal $min_layer-$max_layer
 
+# spare cells, after the scan chains are stitched so that none joins a chain
+source $flow_dir/spares.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

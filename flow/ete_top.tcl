@@ -40,6 +40,12 @@ set die_strap_pitch 100.8
 # placement
 set place_density 0.60
 
+# spare cells, every input tied low but those of the spare_high cells, so that the flop
+# stays in reset with its clock low
+set spare_share 0.0188
+set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_sdfrbpq_1}
+set spare_high {sg13g2_nand2_1 sg13g2_a21oi_1}
+
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8

@@ -67,8 +67,8 @@ gpl-part: pdn-part
 	  $(call stage_files,ete_part,4_gpl.odb 4_gpl.def 4_gpl.v 4_gpl.rpt))
 
 dpl-part: gpl-part
-	@$(call layout_stage,ete_part,dpl,$(PART)/4_gpl.odb $(PART_SRAMS),dpl.tcl,\
-	  $(call stage_files,ete_part,5_dpl.odb 5_dpl.def 5_dpl.v 5_dpl.rpt 5_dpl_timing.rpt 5_dpl_units.rpt))
+	@$(call layout_stage,ete_part,dpl,$(PART)/4_gpl.odb $(PART_SRAMS) flow/spares.tcl,dpl.tcl,\
+	  $(call stage_files,ete_part,5_dpl.odb 5_dpl.def 5_dpl.v 5_dpl.rpt 5_dpl_timing.rpt 5_dpl_units.rpt 5_dpl_spares.rpt))
 
 cts-part: dpl-part
 	@$(call layout_stage,ete_part,cts,$(PART)/5_dpl.odb $(PART_SRAMS),cts_ete_part.tcl,\
@@ -165,8 +165,8 @@ gpl-top: pdn-top
 	  $(call stage_files,ete_top,4_gpl.odb 4_gpl.def 4_gpl.v 4_gpl.rpt))
 
 dpl-top: gpl-top
-	@$(call layout_stage,ete_top,dpl,$(TOP)/4_gpl.odb $(TOP_SRAMS) $(PART_ABSTRACT),dpl.tcl,\
-	  $(call stage_files,ete_top,5_dpl.odb 5_dpl.def 5_dpl.v 5_dpl.rpt 5_dpl_timing.rpt 5_dpl_units.rpt))
+	@$(call layout_stage,ete_top,dpl,$(TOP)/4_gpl.odb $(TOP_SRAMS) $(PART_ABSTRACT) flow/spares.tcl,dpl.tcl,\
+	  $(call stage_files,ete_top,5_dpl.odb 5_dpl.def 5_dpl.v 5_dpl.rpt 5_dpl_timing.rpt 5_dpl_units.rpt 5_dpl_spares.rpt))
 
 cts-top: dpl-top
 	@$(call layout_stage,ete_top,cts,$(TOP)/5_dpl.odb $(TOP_SRAMS) $(PART_ABSTRACT),cts_ete_top.tcl,\

@@ -20,6 +20,7 @@ UNITS = {
         ("partition configuration", r"u_cfg\.", "#17becf"),
         ("port registers", r"(in_|skid_|res_|hit_ready|reset_q)", "#bcbd22"),
         ("SRAM tie cells", r"u_log\d\.", "#606060"),
+        ("spare cells", r"spare_", "#ff00ff"),
     ],
     "ete_top": [
         ("link receivers", r"g_link\[\d+\]\.u_link_rx\.", "#1f77b4"),
@@ -31,6 +32,7 @@ UNITS = {
         ("uplink FIFO", r"u_uplink_fifo\.", "#8c564b"),
         ("record output stage", r"u_record_tx\.", "#e377c2"),
         ("reset registers", r"(u_core_reset\.|u_up_reset\.|part_reset_q)", "#bcbd22"),
+        ("spare cells", r"spare_", "#ff00ff"),
     ],
 }
 
