@@ -65,8 +65,18 @@ if {[catch {
     dict set figures $clock [list $insertion $skew]
   }
 
-  # every flop of the hierarchy is a sink of one of the two clocks
-  set all_flops [llength [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*df*"]]
+  # every flop of the hierarchy but the spares, whose clock is tied low, is a sink of one of
+  # the two clocks
+  set all_flops 0
+  set spares 0
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*df*"] {
+    if {[string match spare_* [get_name $cell]]} {
+      incr spares
+    } else {
+      incr all_flops
+    }
+  }
+  lappend lines "$spares spare flops left out"
   if {$all_flops != $counted} {
     lappend faults "$counted flops reached by the clocks of $all_flops in the netlists"
   }

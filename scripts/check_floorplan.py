@@ -585,7 +585,8 @@ def check_chains(report, level, settings, macros, placed):
     port_clock = {port: clock for clock, port in clock_ports.items()}
     clocks = settings["scan_clocks"] if isinstance(settings["scan_clocks"], list) else [settings["scan_clocks"]]
     first = int(settings["scan_first"])
-    flops = {n for n, c in placed["components"].items() if SCAN_FLOP.match(c["master"])}
+    # spare flops are placed after stitching and belong to no chain
+    flops = {n for n, c in placed["components"].items() if SCAN_FLOP.match(c["master"]) and not n.startswith("spare_")}
 
     domain = {}
     for flop in flops:

@@ -13,6 +13,7 @@ from layout_views import Unreadable, is_block, is_filler, read_def, read_lefs  #
 HOLD_LIMIT = 0.08
 # the timing repair names each buffer that it adds for hold hold<N>
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE = "spare_"
 
 
 def main():
@@ -28,6 +29,7 @@ def main():
         cell_area = 0.0
         hold_area = 0.0
         cells = 0
+        spares = 0
         holds = collections.Counter()
         for name, component in design["components"].items():
             macro = macros.get(component["master"])
@@ -36,6 +38,10 @@ def main():
             if is_filler(macro) or is_block(macro):
                 continue
             area = macro["size"][0] * macro["size"][1]
+            # spare cells would dilute the share, so they are left out of the cell area
+            if name.startswith(SPARE):
+                spares += 1
+                continue
             cell_area += area
             cells += 1
             if HOLD_NAME.match(name):
@@ -49,7 +55,7 @@ def main():
 
     share = hold_area / cell_area
     masters = ", ".join(f"{master} {count}" for master, count in sorted(holds.items())) or "none"
-    print(f"{sum(holds.values())} hold buffers ({masters}) of {cells} cells")
+    print(f"{sum(holds.values())} hold buffers ({masters}) of {cells} cells, {spares} spare cells left out")
     figures = (f"{hold_area:.0f} of {cell_area:.0f} um2 of cell area, {100 * share:.2f}% "
                f"against under {100 * HOLD_LIMIT:.0f}%")
     if share >= HOLD_LIMIT:

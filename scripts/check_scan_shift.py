@@ -14,6 +14,7 @@ LEVELS = {
 HALF_PERIOD_NS = 20.0
 WINDOW = 256
 SEED = 0x5EED
+SPARE = "spare_"
 
 
 def testbench(level, port_list, cycles, out_file):
@@ -105,6 +106,11 @@ def chain_length(driven, seen, longest):
     return found
 
 
+# spare flops are placed after the chains are stitched and belong to none
+def chained(cells):
+    return [name for name in flops(cells) if not name.lstrip("\\").startswith(SPARE)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
@@ -129,7 +135,8 @@ def main():
             raise Unreadable(f"scan_in and scan_out are {widths['scan_in']} and {widths['scan_out']} bits, expected {chains}")
 
         cells = instances(args.netlist, args.level)
-        total = len(flops(cells))
+        total = len(chained(cells))
+        spares = len(flops(cells)) - total
         files = list(args.model)
         if args.level == "ete_top":
             if not args.part_netlist:
@@ -137,12 +144,15 @@ def main():
             copies = [name for name, (master, _) in cells.items() if master == "ete_part"]
             if len(copies) != 4:
                 raise Unreadable(f"the top holds {len(copies)} partitions, expected 4")
-            part_flops = len(flops(instances(args.part_netlist, "ete_part")))
+            part_cells = instances(args.part_netlist, "ete_part")
+            part_flops = len(chained(part_cells))
+            spares += len(copies) * (len(flops(part_cells)) - part_flops)
             total += len(copies) * part_flops
             files.append(args.part_netlist)
             print(f"{total} flops: {total - 4 * part_flops} in the top and {part_flops} in each of {len(copies)} partitions")
         else:
             print(f"{total} flops")
+        print(f"{spares} spare flops left out, on no chain")
         if total == 0:
             raise Unreadable("the netlist holds no flop")
         files.append(args.netlist)

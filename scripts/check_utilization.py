@@ -42,6 +42,7 @@ def main():
             raise Unreadable("the placement area is empty")
 
         cells = cell_area = macro_area = 0.0
+        spares = spare_area = 0.0
         outside = outside_area = 0.0
         for name, component in design["components"].items():
             macro = macros[component["master"]]
@@ -58,6 +59,9 @@ def main():
             else:
                 cells += 1
                 cell_area += size
+                if name.startswith("spare_"):
+                    spares += 1
+                    spare_area += size
     except Unreadable as error:
         print(f"utilization {args.level}: ERROR, {error}")
         return 2
@@ -66,6 +70,7 @@ def main():
     where = "core" if args.level == "ete_part" else "band"
     print(f"placement area: the {where}, ({region[0]:.2f}, {region[1]:.2f}) to ({region[2]:.2f}, {region[3]:.2f}), {area:.0f} um2")
     print(f"cells: {cells:.0f} of {cell_area:.0f} um2, macros {macro_area:.0f} um2, fill left out")
+    print(f"spare cells: {spares:.0f} of {spare_area:.0f} um2 among the cells, {100 * spare_area / area:.2f} points")
     if outside:
         print(f"outside the {where}: {outside:.0f} cells of {outside_area:.0f} um2, left out")
     print(f"utilization {args.level}: PASS, {100 * utilization:.1f}% of the {where}, "

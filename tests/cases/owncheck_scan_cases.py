@@ -5,7 +5,7 @@ CHAINS = 4
 STAGES = 3
 
 
-# a small partition of four chains of three flops, intact or with one fault
+# a small partition of four chains of three flops and a spare flop, intact or with one fault
 def netlist(fault):
     lines = [
         "module ete_part (clk, rst_n, scan_en, scan_mode, scan_in, scan_out);",
@@ -41,6 +41,8 @@ def netlist(fault):
             lines.append(f" sg13g2_sdfrbpq_1 chain{chain}_flop{stage} (.CLK(clk), .D({data}), .RESET_B(reset_n), "
                          f".SCD({scan}), .SCE(scan_en), .Q(q_{chain}_{stage}));")
     lines += [f" sg13g2_buf_1 out_{chain} (.A(q_{chain}_{STAGES - 1}), .X(scan_out[{chain}]));" for chain in range(CHAINS)]
+    # a spare flop, tied low and on no chain, which the check leaves out of its count
+    lines.append(" sg13g2_sdfrbpq_1 spare_001_sdfrbpq_1 (.CLK(low), .D(low), .RESET_B(low), .SCD(low), .SCE(low), .Q());")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
