@@ -147,7 +147,7 @@ set_dont_touch [get_cells $spares]
 set_dont_touch [get_nets spare_*]
 global_connect
 
-# the middle of each group as placed, and the distance from every logic cell to the nearest
+# the middle of each group, and the distance from every logic cell to the nearest, once legal
 set centres {}
 foreach group $groups {
   lassign $group prefix - - - cells
@@ -159,8 +159,18 @@ foreach group $groups {
     [expr {([tcl::mathfunc::min {*}$bottoms] + [tcl::mathfunc::max {*}$tops]) / 2}]]
 }
 set units {}
-foreach cell $logic {
-  lassign $cell name x y
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match spare_* $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMin] >= $region_top} {
+    continue
+  }
   set nearest 1e18
   dict for {prefix centre} $centres {
     set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
