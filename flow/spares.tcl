@@ -66,20 +66,25 @@ foreach name [concat $spare_cells $group_masters] {
   incr group_width [$master getWidth]
 }
 
-# the pitch that gives the share over the open rows, fitted to the span of the logic
+# the pitch that gives the share over the open rows. Whole rows of squares are fitted to the
+# height of the logic first, no taller than the pitch, and then as many columns as keep each
+# square at the pitch's area, because the band of the top is only 2.4 pitches tall
 set pitch [expr {sqrt($row_area * $group_area / ($spare_share * $cell_area))}]
 set xs [lsort -integer [lmap cell $logic {lindex $cell 1}]]
 set ys [lsort -integer [lmap cell $logic {lindex $cell 2}]]
 set left [lindex $xs 0]
 set bottom [lindex $ys 0]
-set columns [expr {max(1, int(ceil(([lindex $xs end] - $left) / ($pitch * $unit))))}]
-set rows [expr {max(1, int(ceil(([lindex $ys end] - $bottom) / ($pitch * $unit))))}]
-set pitch_x [expr {([lindex $xs end] - $left) / double($columns) + 1}]
-set pitch_y [expr {([lindex $ys end] - $bottom) / double($rows) + 1}]
+set width [expr {[lindex $xs end] - $left + 1}]
+set height [expr {[lindex $ys end] - $bottom + 1}]
+set rows [expr {max(1, int(ceil($height / ($pitch * $unit))))}]
+set pitch_y [expr {$height / double($rows)}]
+set columns [expr {max(1, int(ceil($width * $pitch_y / ($pitch * $pitch * $unit * $unit))))}]
+set pitch_x [expr {$width / double($columns)}]
 puts [format "spares: %.0f um2 of cells on %.0f um2 of open rows, group of %.1f um2, share %.4f, pitch %.1f um, grid %d x %d of %.1f x %.1f um" \
   $cell_area $row_area $group_area $spare_share $pitch $columns $rows [expr {$pitch_x / $unit}] [expr {$pitch_y / $unit}]]
 
-# a group at the centre of the logic in each square that holds some
+# a group in the middle of the span of the logic in each square that holds some, which keeps
+# the farthest cell of a square at its edge within half the square's sides
 set squares {}
 foreach cell $logic {
   lassign $cell name x y
@@ -89,8 +94,10 @@ set groups {}
 set count 0
 foreach key [lsort -dictionary [dict keys $squares]] {
   set points [dict get $squares $key]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  set square_xs [lmap point $points {lindex $point 0}]
+  set square_ys [lmap point $points {lindex $point 1}]
+  set x [expr {([tcl::mathfunc::min {*}$square_xs] + [tcl::mathfunc::max {*}$square_xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$square_ys] + [tcl::mathfunc::max {*}$square_ys]) / 2.0}]
   set prefix [format spare_%03d [incr count]]
 
   set cells {}
