@@ -336,8 +336,9 @@ clocks. The lengths are those of the scan shift check on the final netlists
      - 167
      - top, uplink side
 
-All 37,008 flops are on a chain. At 25 MHz the longest chain takes 150.4 us to
-load.
+All 37,008 flops are on a chain. The 439 spare flops (Spare cells) are on
+none, because they are placed after the chains are stitched. At 25 MHz the
+longest chain takes 150.4 us to load.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +569,75 @@ block. The 51 outputs and the 22 inputs with a repair diode also carry a
 diffusion area. The largest cumulative area ratio is 1,742 on TopMetal1
 (``link0_data[16]``). The chip's router must check its wires to the block's
 pins against these figures, or place a diode at each input pin.
+
+Spare cells
+-----------
+
+Each level carries fixed groups of spare cells for metal-only fixes, 95 in
+each partition and 59 in the top's band, 439 groups in all. A group holds
+these cells, named ``spare_<group>_<cell>`` with a three-digit group number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - instance
+     - inputs
+   * - ``sg13g2_nand2_1``
+     - ``spare_017_nand2_1``
+     - ``A`` and ``B`` high
+   * - ``sg13g2_nor2_1``
+     - ``spare_017_nor2_1``
+     - ``A`` and ``B`` low
+   * - ``sg13g2_inv_1``
+     - ``spare_017_inv_1``
+     - ``A`` low
+   * - ``sg13g2_buf_2``
+     - ``spare_017_buf_2``
+     - ``A`` low
+   * - ``sg13g2_mux2_1``
+     - ``spare_017_mux2_1``
+     - ``A0``, ``A1`` and ``S`` low
+   * - ``sg13g2_a21oi_1``
+     - ``spare_017_a21oi_1``
+     - ``A1``, ``A2`` and ``B1`` high
+   * - ``sg13g2_sdfrbpq_1``
+     - ``spare_017_sdfrbpq_1``
+     - ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` low
+   * - ``sg13g2_tielo``
+     - ``spare_017_tielo_0``, ``spare_017_tielo_1``
+     - drive the nets ``spare_017_low_0`` and ``spare_017_low_1``, six inputs each
+   * - ``sg13g2_tiehi``
+     - ``spare_017_tiehi_0``
+     - drives the net ``spare_017_high_0``, five inputs
+
+The outputs are open, and the spare flop stays in reset with its clock low,
+so its output is 0 from power-up. In the top's flat views the partitions'
+spares are ``u_part0/spare_001_nand2_1`` and so on.
+
+The groups stand on a grid derived in the specification ("Spare cells"), one
+in the middle of the placed logic of each square that holds any, numbered
+row by row from the south-west. The partition's squares are 137.2 x 126.5 um
+in 12 columns and 9 rows, and the top's 163.2 x 107.0 um in 21 columns and
+3 rows over the band. Every logic cell of the partition lies within 131.2 um
+of a group along the wires, and every cell of the band within 134.3 um.
+``build/<level>/5_dpl_spares.rpt``, written by the detailed placement stage,
+gives the middle of every group in micrometres and the distance from each
+unit's farthest cell to a group. The figures here are those of the run record
+"Spare cells".
+
+Every spare is ``FIXED`` in the DEF and ``dont_touch`` in the database, its
+tie nets too, and the routed ECO stage stops if one changes. An ECO script
+finds them by name. In OpenROAD or OpenSTA, ``get_cells spare_*`` gives every
+spare, ``get_cells spare_*_mux2_1`` every spare mux and ``get_cells
+spare_017_*`` one group. In the database, ``[$block findInst
+spare_017_mux2_1]`` gives one cell, and a loop over ``[$block getInsts]``
+that keeps the names matching ``spare_*`` and compares ``[$inst getLocation]``
+finds the group nearest a point. To use a spare, the script clears its
+``dont_touch`` (``unset_dont_touch``), disconnects the inputs that it needs
+from the tie net (``[$iterm disconnect]``), connects them and the output to
+the fix's nets and routes those nets again. The tie cells of the group stay
+in place and can give the fix a constant.
 
 Restricted cells
 ----------------

@@ -778,3 +778,91 @@ the output ports up to 256 ps below sign-off for setup, because the router's
 timer counts an output budget from the early arrival at its reference
 register (run record "Hand-off views and their timing"). That only makes a
 setup repair start early.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+can be made in the metal layers alone. A group holds one each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_2``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and the scan flop ``sg13g2_sdfrbpq_1``,
+all in the restricted list, with two ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` that tie their inputs. The NAND and AOI inputs are tied high
+and every other input low, so the flop stays in reset with its clock low.
+Each low tie drives six inputs and the high tie five, within the library's
+fanout limit of 8. The outputs are left open. A group covers 141.52 um2, or
+37.44 um of row.
+
+A metal-only fix is expected to correct a control term, such as a missing
+qualifier, a wrong decode or a flag that is needed a cycle later. That takes
+two to four gates and at most one flop, so one group serves a fix. The buffer
+has drive 2 so that it can also drive a wire that the fix lengthens.
+
+The group must lie close to the logic that it joins. At the slow corner a
+drive-1 gate of the list gains 4.3 ps per fF of load (``sg13g2_nand2_1``
+between 23 and 39 fF), and the flow's estimate for a signal wire is
+0.173 fF/um, so each micrometre of wire costs 0.75 ps. A fix runs one wire to
+the spare and one back, together at most twice the distance between spare
+and logic along the wires. To keep them under 0.2 ns, inside the 0.227 ns of
+setup slack that the partition had before it carried spares (run record
+"Partition port budgets from the routed top"), that distance must stay
+under 133 um. The groups stand on a grid of squares with a group in
+the middle of the logic of each square, so a logic cell lies within half the
+sum of the square's sides of its group, which makes the pitch p = 133 um.
+
+One group on each p x p of rows gives the share of cell area
+s = A / (p\ :sup:`2` d), where A is the group's area and d the density of the
+placed rows, their cell area over the row area open to cells. The figures are
+those of the placement on which the spares were first designed in (run record
+"Spare cells"), before any spare.
+
+==========  ==========  ==============  =====  ======
+level       cells, um2  open rows, um2  d      s
+==========  ==========  ==============  =====  ======
+partition      773,056       1,694,265  0.456  1.75%
+top            351,017         826,177  0.425  1.88%
+==========  ==========  ==============  =====  ======
+
+These shares are the ``spare_share`` settings of the two levels. Detailed
+placement (``flow/spares.tcl``) computes the pitch back from the share, the
+level's cell area and its open rows. It fits whole rows of squares to the
+height of the placed logic, none taller than the pitch, then as many columns
+as keep each square at the area p\ :sup:`2`, and places a group in the middle
+of the span of the logic in every square that holds any. At the top only the
+band counts, because the channels and margins are closed to cells and hold
+only the clock trunk and the repeaters. A square that holds no logic, such
+as one over an SRAM and its halo, gets no group. The groups are then legalized, fixed and
+held ``dont_touch`` with their tie nets, so that the clock tree, every repair
+and the routed ECO leave them alone. They are placed after the scan chains
+are stitched, so no spare flop is on a chain.
+
+The spares are counted in every figure of cell count, cell area and
+utilization, except the hold buffer share, which leaves them out of the cell
+area because they would dilute it. ``build/<level>/5_dpl_spares.rpt`` lists
+the groups and, for every unit, the distance from its farthest cell to a
+group. The figures below are those of the run record "Spare cells".
+
+=========  ======  =============  ======  =====  =========  ========  ========
+level      grid    square, um     groups  cells  area, um2  of cells  farthest
+=========  ======  =============  ======  =====  =========  ========  ========
+partition  12 x 9  137.2 x 126.5      95    950     13,445     1.74%  131.2 um
+top        21 x 3  163.2 x 107.0      59    590      8,350     2.39%  134.3 um
+=========  ======  =============  ======  =====  =========  ========  ========
+
+The shares are taken against the level's cell area before the spares at
+detailed placement. The partition comes within 1% of its share. The top
+places 59 groups where its share asks for 46, because its squares tile the
+whole band (1,101,622 um2 against 826,177 um2 of open rows), and the squares
+over the SRAMs at the band's ends still hold a few cells beside them, each
+of which then gets a group. The spares cost the partition 0.67 points of
+utilization (13,445 um2 of a 2,020,494 um2 core) and the top 0.76 points of
+its band (8,350 of 1,101,622 um2). In the same run the sign-off setup slack
+fell from +0.227 to +0.191 ns at the partition and from +0.966 to +0.737 ns
+at the top, where the worst path moved into the merge. That cause was not
+traced, so the loss is not known to come from the spares alone.
+
+The spare flop is a scan flop. The sign-off equivalence check compares the
+final netlist with the synthesized one register by register, and the check
+against the RTL does the same with the RTL. Both prove the final netlists
+equal with the 95 spare flops of the partition and the 59 of the top in them,
+so the groups keep their flop. No sign-off setting is needed for the spares.
