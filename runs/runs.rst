@@ -249,3 +249,23 @@ the SRAMs.
      -
      -
      - ``edge_timing.rst``
+   * - spare cells, 95 groups a partition
+     - partition
+     - sign-off, every check PASS but record
+     - +0.191
+     - 0
+     - +0.033
+     - first global route 11 gcell edges over capacity (21 before), routed clean
+     - 0
+     - 838,741
+     - ``spare_cells.rst``
+   * - spare cells, 59 groups in the band
+     - top
+     - sign-off, every check PASS but record and levels
+     - +0.737
+     - 0
+     - +0.037
+     - first global route 749 gcell edges over capacity (738 before), routed clean
+     - 0
+     - 396,778
+     - ``spare_cells.rst``
