@@ -150,5 +150,8 @@ the chains. ``make checks-selftest`` failed every check on its bad input,
 among them the scan cases and the hold buffer case that now carry spare
 cells.
 
-Not run: ``make signoff`` from a clean checkout, ``make port-budgets`` and
-``make handoff-timing`` on these layouts.
+``make port-budgets`` then held both layouts inside the partition's port
+budgets with the 0.05 ns margins in every mode at both corners.
+
+Not run: ``make signoff`` from a clean checkout and ``make handoff-timing``
+on these layouts.
