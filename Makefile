@@ -91,10 +91,10 @@ bank-model:
 # testbench runs at both levels
 bench: bench-part bench-top
 
-bench-part:
+bench-part: lib
 	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_part.bench
 
-bench-top:
+bench-top: lib
 	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_top.bench
 
 # constraints before routing; the partition on its placed DEF, the top on its netlist
@@ -137,6 +137,7 @@ check-withdrawn:
 # netlist is proved against the RTL
 ci:
 	$(MAKE) check-withdrawn-selftest
+	$(MAKE) lib
 	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout fifo-model bank-model
 
 ci-layout:
