@@ -8,10 +8,12 @@ records on a 32-bit valid/ready bus on its east edge. Its ports, words and
 registers are given in the interface manual, its function in the
 specification.
 
-Unless a figure names another source, it comes from run 3 of
-``runs/signoff_clean.rst``, in which ``make signoff`` on a clean clone of
-commit 3d3a21b built both levels, passed the sign-off command at both and
-passed every one of the project's own checks. "Slow" is the slow_1p08V_125C
+Unless a figure names another source, it comes from the release 1.1 run
+(``runs/release_1.1.rst``), in which ``make signoff`` on a clean clone of
+commit e714d9b built both levels, passed the sign-off command at both in
+every mode and passed every one of the project's own checks. Figures that
+the text marks as run 3 come from release 1.0's run of
+``runs/signoff_clean.rst`` (commit 3d3a21b) and were not measured again. "Slow" is the slow_1p08V_125C
 corner, "fast" the fast_1p32V_m40C corner and "typical" typ_1p20V_25C.
 
 Views
@@ -53,8 +55,8 @@ that describes each file and gives its sha256. The top's set:
 
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 ``make handoff-timing`` times the views alone and sets every endpoint against
-the sign-off run of the same layout (``runs/handoff_timing.rst``). In run 3
-every level, mode and corner agreed with sign-off within 2.9 ps.
+the sign-off run of the same layout (``runs/handoff_timing.rst``). In the
+release 1.1 run every level, mode and corner agreed with sign-off within 4.1 ps.
 
 Cell library
 ~~~~~~~~~~~~
@@ -174,12 +176,12 @@ down to Metal1 rails.
      - current per rail at 1.20 V
      - source
    * - whole block
-     - 106.44 mW
-     - 88.7 mA
+     - 108.78 mW
+     - 90.6 mA
      - sign-off run of ``ete_top``, typical corner
    * - one partition
-     - 22.46 mW
-     - 18.7 mA
+     - 22.99 mW
+     - 19.2 mA
      - sign-off run of ``ete_part``, typical corner
 
 The figures are averages, not peaks. The top's is taken over the bench's
@@ -205,18 +207,18 @@ slightly more than the north row's (``runs/ir_feed_points.rst``).
      - top (share 2.0%)
      - sum (limit 3%)
    * - ``VDD``
-     - 0.0177% (0.212 mV)
-     - 0.2026% (2.43 mV)
-     - 0.220%
+     - 0.0175% (0.21 mV)
+     - 0.2059% (2.47 mV)
+     - 0.223%
    * - ``VSS``
-     - 0.0187% (0.224 mV)
-     - 0.2036% (2.44 mV)
-     - 0.222%
+     - 0.0183% (0.22 mV)
+     - 0.2044% (2.45 mV)
+     - 0.223%
 
 The sums add each level's worst drop, wherever it falls. Every segment and
 via of both grids is within the DC electromigration limits of the technology
-LEF. The worst share is 19.5%, in a Metal1 rail at the top, and no strap end
-carries more than 5.7 mA.
+LEF. In run 3 the worst share was 19.5%, in a Metal1 rail at the top, and no
+strap end carried more than 5.7 mA.
 
 Clocks
 ------
@@ -239,14 +241,14 @@ FIFO's read side and the record bus. The two clocks are asynchronous.
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.695 ns / 40 ns
-     - 3.495 / 1.470 ns
-     - 0.394 / 0.179 ns
-     - 3.115 / 1.951 / 1.294 ns
+     - 3.559 / 1.502 ns
+     - 0.305 / 0.155 ns
+     - 3.222 / 2.023 / 1.341 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.662 / 0.268 ns
-     - 0.022 / 0.011 ns
-     - 0.612 / 0.378 / 0.246 ns
+     - 0.656 / 0.265 ns
+     - 0.017 / 0.007 ns
+     - 0.609 / 0.377 / 0.245 ns
 
 Insertion and skew are from the pin to every flop of the domain, partitions
 included, as the clock tree check (``make check-clock-tree``) measured them
@@ -255,7 +257,7 @@ pad and 0.7 ns of skew per domain. The mean arrivals are from the sign-off
 run of ``ete_top`` and are the reference of the port budgets.
 
 The constraints drive every input, both clock pins included, from an
-``sg13g2_buf_4``, and the trees were built and timed for that edge: 0.109 ns
+``sg13g2_buf_4``, and the trees were built and timed for that edge (run 3): 0.109 ns
 at ``core_clk`` and 0.096 ns at ``up_clk`` at the slow corner, 0.040 and
 0.036 ns at the fast corner (sign-off timing reports of ``ete_top``). The
 chip's clock drivers must give an edge at the pin no slower than these, or
@@ -378,7 +380,7 @@ Every budget is counted from the mean clock arrival at the port registers of
 its clock (table in Clocks), with an ``sg13g2_buf_4`` driving every input and
 10 fF on every output. An input delay of 3.5 ns thus lets the chip's data
 reach the pin up to 3.5 ns after the clock edge reaches the block's
-registers, which at the slow corner is 3.115 ns after the edge at the
+registers, which at the slow corner is 3.222 ns after the edge at the
 ``core_clk`` pin. The chip's own timing of the links and the record bus must
 allow for these insertion delays. Setup is checked at the slow corner with 5% OCV and
 0.26 ns (``core_clk``) or 0.30 ns (``up_clk``) of uncertainty, 0.30 ns for
@@ -435,27 +437,27 @@ partition's own registers, with the margins that the specification derives
    * - hit bus and reset
      - ``rst_n``, ``hit_data``, ``hit_kind``, ``hit_valid``
      - input
-     - 4.2 / -0.30
+     - 4.9 / -0.30
    * - ``hit_ready``
      - ``hit_ready``
      - output
-     - 6.5 / -0.05
+     - 6.6 / -0.05
    * - results
      - ``res_data``, ``res_kind``, ``res_valid``
      - output
-     - 3.7 / -0.25
+     - 4.4 / -0.25
    * - ``res_ready``
      - ``res_ready``
      - input
-     - 3.2 / -0.20
+     - 3.9 / -0.15
    * - scan inputs
      - ``scan_in``
      - input
-     - 6.8 / -0.25
+     - 6.5 / -0.25
    * - scan outputs
      - ``scan_out``
      - output
-     - 6.9 / -0.25
+     - 6.3 / -0.25
 
 The top registers the hit bus and the reset before they leave it and the
 result words where they arrive. The scan ports run straight to the top's own
@@ -484,8 +486,8 @@ every mode.
 sign-off extraction, in every mode at the slow and fast corners. For each
 group it takes the worst figure of the four partitions, counted as the budgets
 are, and sets it against the budget of that mode's partition constraints. It
-fails when a setup figure at the slow corner plus 0.4 ns, or a hold figure at
-either corner less 0.2 ns, no longer fits the budget, and on any negative
+fails when a setup figure at the slow corner plus 0.05 ns, or a hold figure at
+either corner less 0.05 ns, no longer fits the budget, and on any negative
 slack through a group's pins. It writes the worst paths of each group to
 ``build/checks/port_budgets/<mode>.<corner>.rpt``, and to
 ``build/checks/port_budgets/table.rst`` the table below and one of each
@@ -497,32 +499,30 @@ with ``hit_ready``, ``res_valid`` and ``res_ready`` held to 2.0 ns
 (``tests/cases/owncheck_port_wire_cut.sdc``).
 
 The table gives the worst flat slack through each group's pins over the four
-partitions. It comes from ``make port-budgets`` on the partition rebuilt on
-these budgets, inside the top of run 5 (``runs/port_budgets.rst``). The worst
-setup of every group is at ``u_part2`` or ``u_part3``, the north row, and the
-worst hold at ``u_part0`` or ``u_part1``.
+partitions. It comes from ``make port-budgets`` in the release 1.1 run
+(``runs/release_1.1.rst``).
 
 =========  =======  =======================  ==========  ==========  =========  =========
 group      mode     budget -max / -min (ns)  setup slow  setup fast  hold slow  hold fast
 =========  =======  =======================  ==========  ==========  =========  =========
-hit        func     4.20 / -0.30             +3.054      +6.448      +1.417     +0.505
-hit        shift    4.20 / -0.30             +34.319     +37.713     +1.417     +0.505
-hit        capture  4.20 / -0.30             +34.319     +37.713     +1.417     +0.505
-hit_ready  func     6.50 / -0.05             +1.502      +5.819      +1.280     +0.459
-hit_ready  shift    6.50 / -0.05             +32.767     +37.084     +1.280     +0.459
-hit_ready  capture  6.50 / -0.05             +32.767     +37.084     +1.280     +0.459
-result     func     3.70 / -0.25             +3.011      +6.390      +1.404     +0.506
-result     shift    3.70 / -0.25             +34.276     +37.655     +1.404     +0.506
-result     capture  3.70 / -0.25             +34.276     +37.655     +1.404     +0.506
-res_ready  func     3.20 / -0.20             +2.282      +6.024      +1.743     +0.602
-res_ready  shift    3.20 / -0.20             +33.547     +37.289     +1.743     +0.602
-res_ready  capture  3.20 / -0.20             +33.547     +37.289     +1.743     +0.602
-scan_in    func     6.80 / -0.25             +0.568      +3.302      +1.090     +0.371
-scan_in    shift    6.80 / -0.25             +31.833     +34.567     +1.090     +0.371
-scan_in    capture  6.80 / -0.25             +31.833     +34.567     +1.090     +0.371
-scan_out   func     6.90 / -0.25             +0.610      +2.535      +1.164     +0.430
-scan_out   shift    6.90 / -0.25             +31.875     +33.800     +1.164     +0.430
-scan_out   capture  6.90 / -0.25             +31.875     +33.800     +1.164     +0.430
+hit        func     4.90 / -0.30             +1.638      +6.061      +1.375     +0.552
+hit        shift    4.90 / -0.30             +32.903     +37.326     +1.375     +0.552
+hit        capture  4.90 / -0.30             +32.903     +37.326     +1.375     +0.552
+hit_ready  func     6.60 / -0.05             +1.301      +5.800      +1.094     +0.373
+hit_ready  shift    6.60 / -0.05             +32.566     +37.065     +1.094     +0.373
+hit_ready  capture  6.60 / -0.05             +32.566     +37.065     +1.094     +0.373
+result     func     4.40 / -0.25             +2.724      +6.318      +1.585     +0.531
+result     shift    4.40 / -0.25             +33.989     +37.583     +1.585     +0.531
+result     capture  4.40 / -0.25             +33.989     +37.583     +1.585     +0.531
+res_ready  func     3.90 / -0.15             +3.194      +6.464      +1.651     +0.557
+res_ready  shift    3.90 / -0.15             +34.459     +37.729     +1.651     +0.557
+res_ready  capture  3.90 / -0.15             +34.459     +37.729     +1.651     +0.557
+scan_in    func     6.50 / -0.25             +1.286      +3.517      +1.181     +0.435
+scan_in    shift    6.50 / -0.25             +32.551     +34.782     +1.181     +0.435
+scan_in    capture  6.50 / -0.25             +32.551     +34.782     +1.181     +0.435
+scan_out   func     6.30 / -0.25             +1.049      +2.787      +1.637     +0.552
+scan_out   shift    6.30 / -0.25             +32.314     +34.052     +1.637     +0.552
+scan_out   capture  6.30 / -0.25             +32.314     +34.052     +1.637     +0.552
 =========  =======  =======================  ==========  ==========  =========  =========
 
 Routing layers
@@ -551,12 +551,12 @@ No chip wire may pass over the block on any layer.
 Antennas
 --------
 
-Before global routing the top flow places an ``sg13g2_antennanp`` diode
+In run 3, before global routing the top flow placed an ``sg13g2_antennanp`` diode
 beside every partition input pin and beside every gate that a partition
 output drives (355 diodes), so that no wire across a partition's edge rests
-on the antenna figures of the partition's abstract. After global routing the router repairs the remaining nets with
+on the antenna figures of the partition's abstract. After global routing the router repaired the remaining nets with
 the same diode at a ratio margin of 10% (20 diodes), and detailed routing
-repairs the rest with 84 layer jumpers on 81 nets and 4 more diodes. Of these
+repaired the rest with 84 layer jumpers on 81 nets and 4 more diodes. Of these
 24 diodes, 22 sit on the top's own input pins (``core_clk`` and 21 link
 pins). The routed layout has no antenna violation in the router's check or
 the sign-off check.
@@ -663,7 +663,8 @@ only these copies.
 naming it. It exits 0 when every file is clean, 1 on a withdrawn cell and 2 on
 a file that cannot be read or holds no cell. ``make check-withdrawn`` runs it
 on the synthesized netlist, the final DEF and the final GDS of both levels,
-and ``make check-final-withdrawn`` also on both final netlists. In run 3 the
+and ``make check-final-withdrawn`` also on both final netlists. In the release
+1.1 run the
 latter (in ``make checks``) found no withdrawn cell in any of them.
 ``make check-withdrawn-selftest`` shows it failing on a netlist, a DEF and a
 GDS that hold ``sg13g2_nand4_1``. The chip can run the same script on its
@@ -679,8 +680,8 @@ Known limits and open items
   must cover the outline on every layer from Metal1 to TopMetal2, and Activ
   in the channels, before the chip's density check. Every other rule of the
   main and extra decks passes at both levels.
-- The block has 184,174 placed cells in all levels (4 x 41,260 in the
-  partitions and 19,134 at the top) against the planned 83,000. The
+- The block has 187,353 placed cells in all levels (4 x 42,189 in the
+  partitions and 18,597 at the top, spare cells included) against the planned 83,000. The
   specification ("Cell count") derives 137,600 cells from the RTL, before
   the layout adds the clock tree and the repair and port buffers.
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that

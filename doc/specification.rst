@@ -430,8 +430,9 @@ that the top sets at an output, so a -min budget must not exceed them.
 A figure moves whenever either level is rebuilt, because the top's repair
 spends whatever slack a budget leaves at a partition pin, and because the
 register at the far end of a wire can land anywhere within the core clock's
-skew of the partition's mean (0.394 ns at the slow corner, 0.179 ns at the
-fast corner, integration notes, Clocks). Over the five routed tops on which
+skew of the partition's mean (0.394 ns at the slow corner and 0.179 ns at
+the fast corner in release 1.0, 0.305 and 0.155 ns in release 1.1,
+integration notes, Clocks). Over the five routed tops on which
 the budgets were taken or checked (``runs/port_budgets.rst``), a group's
 worst setup figure moved by up to 0.55 ns (the results, when the partition
 was rebuilt on wider output budgets) and its worst hold figure by up to

@@ -269,3 +269,13 @@ the SRAMs.
      - 0
      - 396,778
      - ``spare_cells.rst``
+   * - release 1.1, ``make signoff`` and ``make release`` on a clean clone of e714d9b
+     - both
+     - GDS, SIGNOFF PASS at both levels in three modes, own checks PASS
+     - +0.191 / +0.737
+     - 0
+     - +0.033 / +0.037
+     - 0
+     - 0
+     - 838,741 / 396,778
+     - ``release_1.1.rst``

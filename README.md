@@ -19,47 +19,114 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-Every figure below comes from run 5 of `runs/signoff_clean.rst`: one
-`make signoff` on a clean clone of commit e309512, with version 1.6d of the
-sign-off command and the kit's extra DRC rules, which gave SIGNOFF PASS at
-both levels, passed the project's own checks on the same layouts, and
-renewed `runs/signoff.csv`. Its layouts and figures equal those of runs 3
-(commit 3d3a21b) and 4. Later commits change the testbenches' shared code
-and documents only.
+Every figure below comes from the release 1.1 run (`runs/release_1.1.rst`):
+one `make signoff` on a clean clone of commit e714d9b, with version 1.6d of
+the sign-off command, which gave SIGNOFF PASS at both levels in the
+functional, shift and capture modes, passed the project's own checks on the
+same layouts and renewed `runs/signoff.csv`, followed by `make release`.
 
-| target | limit | measured | source in run 5 |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +1.237 ns, top +1.148 ns; flat +0.911 ns | sign-off; flat timing |
-| hold at slow and fast | no negative slack | partition +0.056 ns, top +0.077 ns; flat +0.050 ns | sign-off; flat timing |
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.191 ns, top +0.737 ns; flat +0.737 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.033 ns, top +0.037 ns; flat +0.033 ns | sign-off; flat timing |
 | throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | sign-off bench, workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.495 ns (slow), flat | clock tree check |
-| skew | within 0.7 ns per domain | core 0.394 ns, uplink 0.022 ns (slow), flat | clock tree check |
+| core insertion delay | at most 6.0 ns from the pad | 3.559 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.305 ns, uplink 0.017 ns (slow), flat | clock tree check |
 | plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | channels check |
-| channel tracks | at most half, per direction | 0.45 (vertical channel, Metal4) | routed channel report |
-| hold buffers | under 8% of cell area | 0.99% partition, 1.65% top | hold buffer check |
-| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.019%, top 0.204%, sum 0.222% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
+| channel tracks | at most half, per direction | 0.48 (west margin, Metal4) | routed channel report |
+| hold buffers | under 8% of cell area | 1.32% partition, 1.89% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.018%, top 0.206%, sum 0.224% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
 | DC electromigration | within the kit's limits | every segment and via within its limit | grid EM check |
 | withdrawn cells | none in any final netlist or GDS | none in either level | withdrawn-cell check |
 | scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | scan shift check |
 | SRAMs | 11 | 11 (2 in each partition, 3 in the top) | sign-off macros check |
 | die outline | 3,438.24 x 2,865.24 um, fixed at RTL freeze | 9,851,383 um2; partition 2,044,796 um2 | sign-off goals |
-| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | `runs/mutants.rst` |
+| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | sign-off mutants (`runs/mutants.rst`) |
 | DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | sign-off drc and lvs |
-| hand-off timing | within 10 ps of sign-off | within 2.9 ps at both levels, modes and corners | `make handoff-timing` |
+| hand-off timing | within 10 ps of sign-off | within 4.1 ps at both levels, modes and corners | `make handoff-timing` |
+| partition edge | sign-off within 60 ps of flat timing | within 11.8 ps in every mode at slow and fast | `make check-edge-timing` |
 
 Cells, against the plan's estimate and the count derived from the RTL
 (specification, "Cell count"):
 
 | level | estimate | derived at LANES = 7 | synthesized (placed) |
 |---|---|---|---|
-| partition | 18,000 | 31,200 | 29,652 (41,260) |
-| top | 11,000 | 12,800 | 11,851 (19,134) |
-| all levels | 83,000 | 137,600 | 130,459 (184,174) |
+| partition | 18,000 | 31,200 | 29,519 (42,189) |
+| top | 11,000 | 12,800 | 11,851 (18,597) |
+| all levels | 83,000 | 137,600 | 129,927 (187,353) |
 
 The synthesized figures count cells without buffers and ties, as the
-sign-off size check does. The estimate of 18,000 cells a partition did not
-allow for the window buffers, the seed queue and the reads from them, so the
-block is about 1.6 times the plan's size. Both levels pass the size check.
+sign-off size check does, and the placed figures include the spare cells.
+The estimate of 18,000 cells a partition did not allow for the window
+buffers, the seed queue and the reads from them, so the block is about 1.6
+times the plan's size. Both levels pass the size check.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e714d9b. Its figures come from the release run on a
+clean clone of that commit (`runs/release_1.1.rst`). Later commits change
+documents only.
+
+Changed since release 1.0:
+
+- The locked limits put a third mode, `capture`, beside `shift`. Capture
+  (`scan_mode` 1, `scan_en` 0, both clocks at 40 ns) is signed off at both
+  levels with its own SDC, and the hand-off views carry a capture SDC.
+- Synthesis, layout, every repair, the views and sign-off read one revision
+  of the restricted cell library, the kit's 0.1.4, at every corner
+  (integration notes, Cell library).
+- The partition models with which the top is built and signed off are
+  written from the partition's hand-off parasitics, and `make
+  check-edge-timing` holds the top's sign-off timing of every path across a
+  partition edge to the flat timing of the same layouts within 60 ps
+  (specification, "Edge timing"; `runs/edge_timing.rst`).
+- The partition port budgets are taken from the routed top with the
+  specification's margins (specification, "Port budgets"), and `make
+  port-budgets` checks every layout against them. Part of the north-west
+  partition's result bus is registered at the west margin's foot, which
+  relieves the vertical channel (`runs/port_budgets.rst`).
+- A routed ECO stage on each level repairs setup, hold, slew, capacitance
+  and fanout under the margins that the specification derives ("Routed
+  ECO"). In this release it found nothing to repair at either level.
+  `runs/eco_stage.rst` shows it repairing hold with raised margins.
+- Spare cells for metal-only fixes stand on a grid at both levels
+  (specification and integration notes, "Spare cells").
+- The channel use of the global route guides is printed as an estimate, and
+  the routed channel report stays the check.
+- Bench cases for close status requests and a packet cut by a core reset,
+  the exhaustive search of the straw table bank budget (`make bank-model`),
+  flat timing of capture and the kit's extra DRC rules, which came after
+  release 1.0, are part of this release.
+
+Figures before and after. Before is release 1.0 (run 3 of
+`runs/signoff_clean.rst`, equal to run 5), after is the release 1.1 run.
+Setup is at the slow corner and hold the worst of the slow and fast corners,
+in every mode that each release signs off.
+
+| figure | release 1.0, partition / top | release 1.1, partition / top |
+|---|---|---|
+| setup slack, sign-off (ns) | +1.237 / +1.148 | +0.191 / +0.737 |
+| hold slack, sign-off (ns) | +0.056 / +0.077 | +0.033 / +0.037 |
+| setup / hold slack, flat (ns) | +0.911 / +0.050 | +0.737 / +0.033 |
+| placed cells | 41,260 / 19,134 (184,174 in all) | 42,189 / 18,597 (187,353 in all) |
+| cell area (um2) | 825,323 / 402,877 | 838,741 / 396,778 |
+| power, workload, typical (mW) | 22.46 / 106.44 | 22.99 / 108.78 |
+| static IR drop, worst rail | 0.0187% / 0.2036% | 0.0183% / 0.2059% |
+| hold buffers, share of cell area | 0.99% / 1.65% | 1.32% / 1.89% |
+| spare cells | none | 95 groups, 950 cells / 59 groups, 590 cells |
+
+The partition's setup slack fell by about 1 ns because its worst path now
+starts at a scan input in the functional mode, whose budget from the routed
+top leaves 6.5 ns outside the partition where the starting share left
+5.2 ns. The top's fell with the new partition models, the spare cells and a
+new worst path in the merge (`runs/spare_cells.rst`), whose cause was not
+traced. Hold at the partition's fast corner moved with the library revision.
+
+Closed in this release: capture in sign-off, one library revision, the
+partition models from the hand-off parasitics with the edge comparison, port
+budgets from the routed top, the routed ECO stage, spare cells and the
+channel estimate.
 
 Release 1.0
 -----------
@@ -68,64 +135,35 @@ Release 1.0 is commit 4b5e9b9. Its figures come from run 3
 (commit 3d3a21b), whose layouts it shares, since later commits change tests
 and documents only. The release run repeats `make signoff` on a clean clone of
 that commit and then runs `make release`, the sign-off command with
-`--release` at both levels; its record is `runs/release_1.0.rst`.
-
-Closed in this release:
-
-- SIGNOFF PASS at both levels from one `make signoff` on a clean clone, with
-  the goals on die area and throughput, and the project's own checks passing
-  on the same layouts.
-- The uplink FIFO's clear handshake, rebuilt, with a random-timing model and
-  an exhaustive search that pass on it and fail on the old one
-  (`make fifo-model`), and a bench that stops and restarts both clocks.
-- Partition words on link 0 that come too fast are dropped whole and counted,
-  and hold back hits for one cycle. The top's status sequence is queued like
-  a partition's, and a core reset ends a packet.
-- IR drop at the real feed points, the hand-off views of both levels with
-  SDCs that stand alone, and layout pictures by unit.
-
-Since release 1.0
------------------
-
-These changes leave the layouts as they were. Run 5 of
-`runs/signoff_clean.rst` repeats the sign-off on commit e309512, which holds
-all but the last, with the figures of release 1.0. The last, the testbenches'
-shared package, left every bench, coverage and mutant figure unchanged, and
-its benches passed gate-level simulation on the netlists of run 4.
-
-- Bench cases for close status requests (`status_pair`) and for a packet
-  cut by a core reset (`packet_reset`), design review rows 28 and 29.
-- An exhaustive search of the straw table bank budget with every word type
-  at once, and a check of every case against the budget (`make bank-model`,
-  in CI and in `make signoff`, `runs/bank_budget.rst`). The interface manual
-  gains the rule for the table load after power-up and the rate that one
-  partition can take (design review, row 30).
-- Scan capture is timed flat at both corners.
-- The kit's extra DRC rules run at both levels and pass.
-- The two testbenches share one package for case files and result checks.
+`--release` at both levels; its record is `runs/release_1.0.rst`. Release 1.0
+stays buildable from its commit.
 
 Open
 ----
 
-
-- The block has about 184,000 placed cells against the plan's 83,000 (table
+- The block has about 187,000 placed cells against the plan's 83,000 (table
   above).
 - `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
   rather than starting and ending at registers. Their budgets and the flat
-  slack that covers them are in `doc/integration.rst`.
-- Hold slack after routing is small, +0.033 ns at the partition's fast corner
-  once sign-off reads the kit's revision 0.1.4 (run record "Routed ECO
-  stage"). The routed ECO stage repairs hold only under its margins of
+  slack that covers them are in `doc/integration.rst`. The budgets come from
+  routed tops, on which a group's figure moved by up to 0.55 ns between
+  rebuilds, so `make port-budgets` must pass on every new layout and the
+  budgets must be taken again when it fails.
+- Hold slack after routing is small, +0.033 ns at the partition's fast
+  corner. The routed ECO stage repairs hold only under its margins of
   0.020 ns in the partition and 0.035 ns at the top (specification, "Routed
-  ECO"), which neither level reaches.
+  ECO"). Where it did repair, with the margin raised for the test, it added
+  about 11 buffers an endpoint (`runs/eco_stage.rst`).
+- The 60 ps of the edge comparison rests partly on an allowance of 2% for
+  the stage across the edge, not on a bound (specification, "Edge timing").
+  The check adds about 21 minutes to `make checks`.
+- The top carries 59 spare groups where its share asks for 46, since its
+  squares tile the whole band and squares beside the SRAMs hold a few cells.
 - Neither level has metal fill, so both break the kit's density rules, which
   sign-off leaves out; the chip fills the outline (`runs/signoff_clean.rst`,
   `doc/integration.rst`).
-- Capture (`scan_mode` 1, `scan_en` 0) is timed flat by `make checks` at
-  both corners, not by the sign-off command, and has no hand-off SDC.
-- Sign-off reads the flow platform's cell Liberty (revision 0.1.3), while the
-  flow and the views use the kit's (0.1.4). On the views the kit's revision
-  moves the worst slack by up to 83 ps (`runs/handoff_timing.rst`).
+- The top's west margin is routed at 0.48 of its Metal4 tracks and the
+  vertical channel at 0.45, close to the limit of half.
 - The FIFO's two-sample filters and its recovery branches cannot be reached
   in a zero-delay simulation. Only the models in `model/` cover them.
 - Case `status_pair` sends status requests in pairs, 2 to 8 cycles apart.
