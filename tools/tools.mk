@@ -23,3 +23,13 @@ SIM_NETLIST = $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) 
 
 # the router's tree builder spends skew on timing unless a limit bounds it
 PNR_CTS_OPTIONS := -max_skew 0.3
+
+# synthesis of a level into a folder of its own, as a functional ECO's new netlist
+# $(call synthesize_into,LEVEL,WORDS,FILES,FOLDER)
+synthesize_into = $(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) top=$(1) out=$(4) restricted=$(BUILD)/lib $(2) -- $(3)
+
+# register-by-register comparison of two netlists of one level through eqcheck, as a command
+# with {golden}, {candidate} and {out} for the ECO plan
+# $(call compare_netlists,TOP,LIBERTY,CLOCKS,WORDS)
+compare_netlists = $(PYTHON) tools/compare_netlists.py --golden {golden} --candidate {candidate} --out {out} \
+  --top $(1) $(addprefix --lib ,$(2)) $(addprefix --clock ,$(3)) $(4)
