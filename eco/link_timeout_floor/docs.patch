@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a82731f..ff119aa 100644
+index a82731f..959d2d9 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -233,7 +233,7 @@ dropped because of them.
@@ -7,7 +7,7 @@ index a82731f..ff119aa 100644
     * - ``0x1001``
       - ``LINK_TIMEOUT``, cycles of ``valid`` low after which a link leaves
 -       the arrival mark (at least 16)
-+       the arrival mark; a value below 16 takes effect as 16
++       the arrival mark, at least 16 (a value below 16 is stored as 16)
       - 7:0
       - 32
     * - ``0x1002``
@@ -32,17 +32,20 @@ index a82731f..ff119aa 100644
  must be loaded once after power-up before hits are sent. A straw's time offset
  may not exceed ``SKEW`` less the largest time difference between the links.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9380229..f24a8e7 100644
+index 9380229..e547607 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -66,7 +66,9 @@ at most ``2 x SKEW + 560`` ticks ahead of the mark that a partition holds.
+@@ -66,8 +66,11 @@ at most ``2 x SKEW + 560`` ticks ahead of the mark that a partition holds.
  
  A silent link leaves the mark after ``LINK_TIMEOUT`` cycles (32 by default,
  556 ticks), so the other three keep the mark moving, and it rejoins on its
 -next word. Windows whose seeds fall within the timeout can miss hits of the
+-other links, because the mark stood still while they were logged. If every
 +next word. From release 1.2 a written value below 16 is stored as 16, one
 +more than the longest gap of a working link, so no working link leaves the
-+mark. Release 1.1 stores such a value as written. Windows whose seeds fall within the timeout can miss hits of the
- other links, because the mark stood still while they were logged. If every
++mark. Release 1.1 stores such a value as written. Windows whose seeds fall
++within the timeout can miss hits of the other links, because the mark stood
++still while they were logged. If every
  link is silent, the mark holds, and held results wait until a link is live
  again.
+ 

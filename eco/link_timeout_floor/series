@@ -1,0 +1,5 @@
+rtl.patch
+model.patch
+bench.patch
+case.patch
+docs.patch
