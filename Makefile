@@ -11,6 +11,7 @@ SIGNOFF_CORES ?= 4
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/eco.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 PART_FILES := $(call design_files,ete_part)

@@ -1,6 +1,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -95,8 +96,10 @@ def check_signed(report, files):
     inputs = json.loads(Path(report).read_text()).get("inputs")
     if not isinstance(inputs, dict):
         raise Unread(f"{report} lists no inputs")
+    # a folder of links (the checks of an ECO's layout) names the same files by other paths
     for name in files:
-        listed = [value for key, value in inputs.items() if key == name or key.endswith("/" + name)]
+        listed = [value for key, value in inputs.items() if key == name or key.endswith("/" + name)
+                  or os.path.realpath(key) == os.path.realpath(name)]
         if not listed:
             raise Unread(f"{report} lists no input {name}")
         if hashlib.sha256(Path(name).read_bytes()).hexdigest() != listed[0]:

@@ -1,0 +1,148 @@
+# release 1.2: a functional change of the routed release 1.1 top, made in the metal layers with
+# its spare cells. The patches in eco/link_timeout_floor apply to a copy of the sources under
+# build/, so the release 1.1 RTL, scripts and databases stay as they were
+
+ECO_NAME := ete_top_eco1
+ECO_PATCHES := eco/link_timeout_floor
+ECO := $(BUILD)/$(ECO_NAME)
+ECO_SOURCES := $(shell find rtl model tb tests designs doc -type f -not -path '*/__pycache__/*' | sort) \
+  $(wildcard $(ECO_PATCHES)/*)
+# the layers of release 1.1 that the change must leave as they are
+ECO_HELD_LAYERS := Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+ECO_ROUTE_LAYERS := Metal2-Metal3
+ECO_CLOCKS := core_clk up_clk
+ECO_SLOW_LIBS := $(BUILD)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(TOP_SRAMS)) \
+  $(PART)/ete_part_slow_1p08V_125C.lib
+ECO_COMPARE = $(call compare_netlists,ete_top,$(ECO_SLOW_LIBS),$(ECO_CLOCKS),--hold scan_en=0 --drop-output scan_out)
+eco_env = env $(call flow_env,ete_top) ECO_DIR=$(ECO)
+
+.PHONY: eco eco-source eco-synth eco-plan eco-connect eco-route eco-final eco-verify eco-timing eco-layers \
+        eco-release-case signoff-eco
+
+eco: eco-final eco-verify eco-layers eco-timing
+
+# the patched copy and its design description
+eco-source:
+	@$(STAGE) --level $(ECO_NAME) --stage source --inputs $(ECO_SOURCES) --script scripts/eco_source.py \
+	  --outputs $(ECO)/ete_top.json \
+	  -- $(PYTHON) scripts/eco_source.py --eco $(ECO_PATCHES) --out $(ECO)/src --design designs/ete_top.json \
+	  --design-out $(ECO)/ete_top.json
+
+# the patched RTL, synthesized as the release was
+eco-synth: eco-source lib
+	@$(STAGE) --level $(ECO_NAME) --stage synth --inputs $(ECO_SOURCES) $(LIBS) constraints/ete_top_func.sdc \
+	  --script $(SYNTH_SCRIPT) --setting "$(SYNTH_VERSION)" --outputs $(ECO)/synth.v \
+	  -- $(call synthesize_into,ete_top,sdc=constraints/ete_top_func.sdc reset=core_rst_n reset=up_rst_n blackbox=ete_part,\
+	  $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/ete_top.json),$(ECO))
+
+# the logic that changed, against the routed netlist of release 1.1, and how spares build it
+eco-plan: eco-synth final-top
+	@$(STAGE) --level $(ECO_NAME) --stage plan --inputs $(TOP)/final.v $(ECO)/synth.v $(LIBS) $(ECO_SLOW_LIBS) \
+	  --script flow/eco_plan.py tools/compare_netlists.py --outputs $(ECO)/plan.tcl $(ECO)/plan.rpt \
+	  -- $(PYTHON) flow/eco_plan.py --routed $(TOP)/final.v --new $(ECO)/synth.v --top ete_top \
+	  --liberty $(BUILD)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --liberty $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(addprefix --macro-liberty ,$(filter-out $(BUILD)/lib/%,$(ECO_SLOW_LIBS))) \
+	  --compare '$(ECO_COMPARE)' --work $(ECO)/compare --prefix eco1 --plan $(ECO)/plan.tcl --report $(ECO)/plan.rpt
+
+# the spares take the plan's gates on the routed database, and the pins move
+eco-connect: eco-plan
+	@$(STAGE) --level $(ECO_NAME) --stage connect --inputs $(TOP)/final.odb $(ECO)/plan.tcl $(FLOW_LIBS) $(TOP_SRAMS) \
+	  $(PART_ABSTRACT) --script flow/eco_connect.tcl $(FLOW_COMMON) flow/ete_top.tcl --setting "$(PNR_VERSION)" \
+	  --outputs $(ECO)/connected.def $(ECO)/connected.odb $(ECO)/route_nets.txt $(ECO)/spares.txt \
+	  -- $(eco_env) ECO_START=$(TOP)/final.odb ECO_PLAN=$(ECO)/plan.tcl ECO_NETS=$(ECO)/route_nets.txt \
+	  ECO_SPARES=$(ECO)/spares.txt ECO_DEF=$(ECO)/connected.def ECO_DB=$(ECO)/connected.odb \
+	  $(PNR) -exit flow/eco_connect.tcl
+
+# the nets whose pins changed, routed in a session that holds every other wire, and spliced
+# into the connected layout
+eco-route: eco-connect
+	@$(STAGE) --level $(ECO_NAME) --stage route --inputs $(ECO)/connected.def $(ECO)/route_nets.txt $(CELL_LEFS) \
+	  $(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef --script flow/eco_route.tcl flow/eco_splice.py flow/ete_top.tcl \
+	  --setting threads=$(PNR_THREADS) --setting "$(PNR_VERSION)" --outputs $(ECO)/routed.def \
+	  -- sh -c '$(eco_env) ECO_DEF_IN=$(ECO)/connected.def ECO_NETS=$(ECO)/route_nets.txt \
+	  ECO_DEF_OUT=$(ECO)/scratch_routed.def ECO_LAYERS=$(ECO_ROUTE_LAYERS) $(PNR) -exit flow/eco_route.tcl && \
+	  $(PYTHON) flow/eco_splice.py --input $(ECO)/connected.def --routed $(ECO)/scratch_routed.def \
+	  --nets $(ECO)/route_nets.txt --out $(ECO)/routed.def'
+
+# the final database, netlist and DEF of the ECO, then the layout merged with the cells
+eco-final: eco-route
+	@$(STAGE) --level $(ECO_NAME) --stage final --inputs $(ECO)/routed.def $(FLOW_LIBS) $(TOP_SRAMS) $(PART_ABSTRACT) \
+	  --script flow/eco_final.tcl $(FLOW_COMMON) flow/ete_top.tcl --setting "$(PNR_VERSION)" \
+	  --outputs $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.rpt \
+	  -- $(eco_env) ECO_DEF=$(ECO)/routed.def $(PNR) -exit flow/eco_final.tcl
+	@$(STAGE) --level $(ECO_NAME) --stage gds --inputs $(ECO)/final.def $(CELL_LEFS) $(filter %.lef,$(TOP_SRAMS)) \
+	  $(PART)/ete_part.lef $(CELL_GDS) $(call sram_gds,$(TOP_SRAM_MASTERS)) $(PART)/ete_part.gds $(GDS_TECH) \
+	  --script flow/merge_gds.py --outputs $(ECO)/final.gds \
+	  -- $(LAYOUT_PYTHON) flow/merge_gds.py --tech $(GDS_TECH) --def $(ECO)/final.def --top ete_top \
+	  $(addprefix --lef ,$(CELL_LEFS) $(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(call sram_gds,$(TOP_SRAM_MASTERS))) --block $(PART)/ete_part.gds \
+	  --allow-empty '$(SRAM_EMPTY_CELLS)' --out $(ECO)/final.gds
+
+# the ECO's netlist against the patched RTL's, register by register; only an equal verdict passes
+eco-verify: eco-final
+	@$(subst {out},$(ECO)/equivalence,$(subst {candidate},$(ECO)/final.v,$(subst {golden},$(ECO)/synth.v,$(ECO_COMPARE)))) \
+	  > $(ECO)/equivalence.log 2>&1; status=$$?; tail -n 1 $(ECO)/equivalence.log; \
+	  test $$status -eq 0 && echo "eco_verify: PASS, the ECO netlist equals the patched RTL's netlist" \
+	  || { echo "eco_verify: FAIL, the comparison ended with exit $$status"; exit 1; }
+
+# shapes added and removed on each layer against release 1.1, held layers named
+eco-layers: eco-final
+	@$(PYTHON) flow/eco_layers.py $(TOP)/final.def $(ECO)/final.def --held $(ECO_HELD_LAYERS) > $(ECO)/layers.rpt; \
+	  status=$$?; cat $(ECO)/layers.rpt; exit $$status
+
+# setup and hold of the changed paths, before and after, at slow and fast
+eco-timing: eco-final
+	@$(STAGE) --level $(ECO_NAME) --stage timing --inputs $(TOP)/final.def $(ECO)/final.def $(ECO)/plan.tcl \
+	  $(ECO)/route_nets.txt $(FLOW_LIBS) $(TOP_SRAMS) $(PART_ABSTRACT) $(CELL_LEFS) $(FLOW_PLATFORM)/rcx_patterns.rules \
+	  --script flow/eco_timing.tcl $(FLOW_COMMON) flow/ete_top.tcl --outputs $(ECO)/timing.rpt \
+	  -- sh -c 'rm -f $(ECO)/timing.rpt && \
+	  $(eco_env) ECO_LAYOUT=$(TOP)/final.def ECO_LABEL=release ECO_NETS=$(ECO)/route_nets.txt \
+	    ECO_REPORT=$(ECO)/timing.rpt $(EXTRACTOR) flow/eco_timing.tcl > $(ECO)/timing_release.log 2>&1 && \
+	  $(eco_env) ECO_LAYOUT=$(ECO)/final.def ECO_LABEL=eco ECO_NETS=$(ECO)/route_nets.txt \
+	    ECO_REPORT=$(ECO)/timing.rpt $(EXTRACTOR) flow/eco_timing.tcl > $(ECO)/timing_eco.log 2>&1'
+	@cat $(ECO)/timing.rpt
+
+# the new case against release 1.1's RTL, which must fail there
+eco-release-case: lib
+	@mkdir -p $(ECO)/release_case
+	$(PYTHON) scripts/eco_source.py --eco $(ECO_PATCHES) --out $(ECO)/release_case/src --design designs/ete_top.json \
+	  --design-out $(ECO)/release_case/ete_top.json --only model.patch bench.patch case.patch
+
+signoff-eco: eco
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# a folder of links in which the ECO's layout stands as the top, for the views and the
+# project's own checks, whose make rules name the top's files under $(BUILD)
+ECO_TREE := $(BUILD)/ete_top_eco1_tree
+
+eco-tree:
+	@mkdir -p $(ECO_TREE)/signoff
+	@ln -sfn $(abspath $(BUILD))/lib $(ECO_TREE)/lib
+	@ln -sfn $(abspath $(PART)) $(ECO_TREE)/ete_part
+	@ln -sfn $(abspath $(ECO)) $(ECO_TREE)/ete_top
+	@ln -sfn $(abspath $(BUILD))/signoff/ete_part $(ECO_TREE)/signoff/ete_part
+	@ln -sfn $(abspath $(BUILD))/signoff/$(ECO_NAME) $(ECO_TREE)/signoff/ete_top
+	@ln -sfn $(abspath $(TOP))/outline.tcl $(ECO)/outline.tcl
+
+# release 1.2's top views, from the ECO's layout, as views-top makes release 1.1's
+.PHONY: eco-tree views-eco eco-views-recipe checks-eco
+
+views: views-eco
+
+views-eco: eco eco-tree views-part
+	@$(MAKE) --no-print-directory BUILD=$(ECO_TREE) eco-views-recipe
+
+eco-views-recipe:
+	@$(call spef_views,ete_top,$(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef)
+	@$(call view_session,ete_top,abstract,$(TOP)/final.odb,abstract.tcl,$(TOP)/ete_top.lef $(TOP)/abstract.sdc,\
+	  VIEW_STAGE=final,$(PNR) -exit)
+	@$(foreach corner,$(FLOW_CORNERS),$(call view_session,ete_top,view_$(firstword $(subst _, ,$(corner))),$(TOP)/final.odb \
+	  $(TOP)/views/ete_top_$(corner).spef $(TOP)/abstract.sdc $(TOP_SRAMS) $(PART_ABSTRACT),abstract_view.tcl,\
+	  $(TOP)/ete_top_$(corner).lib,VIEW_CORNER=$(firstword $(subst _, ,$(corner))) VIEW_STAGE=final \
+	  VIEW_SPEF=$(TOP)/views/ete_top_$(corner).spef,$(PNR) -exit) &&) true
+	@$(call level_views,ete_top,$(TOP_SRAMS) $(PART_ABSTRACT),$(TOP)/final.gds,$(TOP_ABSTRACT))
+
+# the project's own checks on the ECO's layout with the release's partitions, after its sign-off
+checks-eco: eco-tree
+	@$(MAKE) --no-print-directory BUILD=$(ECO_TREE) CHECK_LEVELS=ete_top checks port-budgets
