@@ -79,11 +79,21 @@ proc net_point {net} {
   return [inst_center [$iterm getInst]]
 }
 
-# spare candidates by cell type
+# spare candidates by cell type, less those whose pins the router found shut in by other wires
+set excluded {}
+if {[info exists ::env(ECO_EXCLUDE)] && [file exists $::env(ECO_EXCLUDE)]} {
+  set file [open $::env(ECO_EXCLUDE)]
+  set excluded [lsearch -all -inline -not -exact [split [read $file] \n] ""]
+  close $file
+}
 set free {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name] || ![regexp {^sg13g2_(\w+?)_\d+$} [[$inst getMaster] getName] -> kind]} {
+    continue
+  }
+  if {$name in $excluded} {
+    puts "eco: $name is left out, since the router found no access to one of its pins"
     continue
   }
   if {[spare_free $inst]} {
@@ -199,6 +209,8 @@ while {[llength $remaining]} {
 # connections; every net that gains or loses a pin is routed again
 set touched {}
 set held_nets {}
+set gained {}
+set lost {}
 proc touch {net} {
   global touched held_nets
   if {[$net isDoNotTouch]} {
@@ -244,6 +256,7 @@ foreach item $chosen {
       $iterm disconnect
       touch $target
       $iterm connect $target
+      dict set gained [$target getName] 1
     }
   }
   $inst setDoNotTouch 1
@@ -266,6 +279,8 @@ foreach move $moves {
   $iterm disconnect
   touch $net
   $iterm connect $net
+  dict lappend lost [$old getName] $inst_name/$pin
+  dict set gained $net_name 1
   puts "eco: $inst_name/$pin moves from [$old getName] to $net_name"
 }
 
@@ -273,13 +288,30 @@ dict for {name net} $held_nets {
   $net setDoNotTouch 1
 }
 
-# the nets to route, without their old wires
+# the nets to route, each with what happened to it. A new net and a spare group's tie net are
+# routed whole. A net of the release that gains a pin keeps its wire and gets a branch, and one
+# that loses a pin keeps its wire but for the cut at that pin
 set file [open $::env(ECO_NETS) w]
 dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+  set tie 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match spare_*_tie* [[$iterm getInst] getName]]} {
+      set tie 1
+    }
+  }
+  if {$tie && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $file $name
+  set pins {}
+  if {[$net getWire] eq "NULL"} {
+    set kind [expr {$tie ? "tie" : "new"}]
+  } else {
+    set kind [expr {[dict exists $gained $name] ? ([dict exists $lost $name] ? "both" : "gain") : "lose"}]
+    if {[dict exists $lost $name]} {
+      set pins [dict get $lost $name]
+    }
+  }
+  puts $file [list $name $kind {*}$pins]
 }
 close $file
 

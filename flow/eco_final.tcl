@@ -5,6 +5,43 @@ set eco $::env(ECO_DIR)
 read_libraries
 read_physical
 read_def $::env(ECO_DEF)
+# the spliced layout checked by the router: faults on a net of the ECO, and its antennas. The
+# check also lists faults of the release among other nets, which sign-off's rule deck judges
+set names {}
+set file [open $::env(ECO_NETS)]
+foreach line [split [read $file] \n] {
+  if {[llength $line]} {
+    dict set names [lindex $line 0] 1
+  }
+}
+close $file
+file delete $eco/final_drc.rpt
+drt::check_drc -output_file $eco/final_drc.rpt
+if {![file exists $eco/final_drc.rpt]} {
+  error "eco: the router's check wrote no report"
+}
+set violations 0
+set file [open $eco/final_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[dict exists $names $name]} {
+        incr violations
+        break
+      }
+    }
+  }
+}
+close $file
+set antennas 0
+dict for {name value} $names {
+  incr antennas [check_antennas -net $name]
+}
+puts "eco: the spliced layout has $violations router check faults and $antennas antenna faults on the ECO's [dict size $names] nets"
+if {$violations || $antennas} {
+  error "eco: the spliced layout fails the router's check, see $eco/final_drc.rpt"
+}
+
 write_db $eco/final.odb
 write_verilog $eco/final.v
 file copy -force $::env(ECO_DEF) $eco/final.def
@@ -34,5 +71,8 @@ puts $file "stage eco_final"
 puts $file "cells $cells"
 puts $file "spare_cells $spares"
 puts $file "spare_cells_used $used"
+puts $file "eco_nets [dict size $names]"
+puts $file "router_check_faults $violations"
+puts $file "antenna_faults $antennas"
 puts $file "runtime_s [format %.1f [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]"
 close $file

@@ -4,7 +4,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from eco_splice import DefError, read_def, read_names
+from eco_splice import DefError, read_def, read_nets
 
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
@@ -265,7 +265,7 @@ def main():
                     if any(kinds.get(layer) == "CUT" for layer in layers)}
         before, before_vias = design_shapes(args.before, lef_vias, kinds)
         after, after_vias = design_shapes(args.after, lef_vias, kinds)
-        allowed_nets = set(read_names(args.nets)) if args.nets else None
+        allowed_nets = set(list(read_nets(args.nets))) if args.nets else None
         totals = {"before": Counter(), "after": Counter(), "added": Counter(), "removed": Counter()}
         changed = []
         for key in sorted(set(before) | set(after)):

@@ -401,13 +401,16 @@ class Planner:
         self.rewires = []
         self.net_count = 0
 
+    upper = set()
+
     def existing(self, value):
-        """A routed net with these values, a driven one that no spare drives first."""
+        """A routed net with these values: one that no spare drives, then one without wires on the
+        held layers, whose pins can change in the lower layers alone."""
         candidates = [net for net in self.by_value.get(value, [])
                       if not self.routed.driver.get(net, ("", ""))[0].startswith("spare_")]
         if not candidates:
             return None
-        return sorted(candidates, key=lambda net: (net in ("const0", "const1"), len(net), net))[0]
+        return sorted(candidates, key=lambda net: (net in ("const0", "const1"), net in self.upper, len(net), net))[0]
 
     def new_net(self):
         self.net_count += 1
@@ -551,8 +554,9 @@ class Planner:
             if net in blocked or net in ("const0", "const1") or self.routed.driver.get(net, ("", ""))[0].startswith("spare_"):
                 continue
             if value & care == required:
-                if best is None or len(net) < len(best[1]):
-                    best = (0, net)
+                key = (net in self.upper, len(net), net)
+                if best is None or key < best[0]:
+                    best = (key, net)
         if best is not None:
             net = best[1]
             return (0, 0, instance, pin, lambda: net)
@@ -699,9 +703,17 @@ class Planner:
         return net, chain, buffers
 
     def build(self, new_net):
-        """A routed net with the new net's function, made of spare types where none exists."""
+        """A routed net with the new net's function, made of spare types where none exists. A net
+        with wires on the held layers is taken only where no net of the complement lacks them."""
         value = self.new_values[new_net]
         existing = self.existing(value)
+        if existing is not None and existing in self.upper:
+            complement = self.existing(value ^ self.mask)
+            if complement is not None and complement not in self.upper:
+                if value not in self.built:
+                    self.built[value] = self.spare_gate("inv", [complement])
+                    self.by_value[value].append(self.built[value])
+                return self.built[value]
         if existing is not None:
             return existing
         if value in self.built:
@@ -820,6 +832,21 @@ def shannon_network(table, size, bases, mask):
         outputs.append(size + len(network) - 1)
     network.append(("mux2", (outputs[0], outputs[1], select)))
     return network
+
+
+def upper_nets(path, layers):
+    """Nets whose wiring in the DEF has a wire or via on one of the layers."""
+    text = open(path).read()
+    start = text.index("\nNETS ")
+    nets = text[start:text.index("\nEND NETS", start)]
+    found = set()
+    for match in re.finditer(r"\n\s*- (\S+)(.*?);", nets, re.S):
+        words = set(re.findall(r"(?:ROUTED|NEW) (\w+)", match.group(2)))
+        vias = set(re.findall(r"\) (\w+)\s*$", match.group(2), re.M))
+        names = words | {via.split("_")[0] for via in vias}
+        if names & layers:
+            found.add(match.group(1).replace("\\", ""))
+    return found
 
 
 def witness_patterns(reports, width):
@@ -944,6 +971,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--max-gates", type=int, default=40)
+    parser.add_argument("--routed-def", help="the routed DEF, for the nets with wires on held layers")
+    parser.add_argument("--upper-layer", action="append", default=[],
+                        help="a layer above the ECO's own, whose nets are taken only where no other will do")
     parser.add_argument("--plan", required=True, help="the plan, as Tcl lists")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -951,6 +981,8 @@ def main():
     cells = liberty_cells(args.liberty)
     macros = liberty_cells(args.macro_liberty)
     Design.macro_outputs = {name: set(cell["outputs"]) for name, cell in macros.items()}
+    if args.routed_def:
+        Planner.upper = upper_nets(args.routed_def, set(args.upper_layer))
     routed = Design(read_netlist(args.routed, args.top), cells, "routed")
     new = Design(read_netlist(args.new, args.top), cells, "new")
     os.makedirs(args.work, exist_ok=True)

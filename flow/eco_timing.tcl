@@ -16,33 +16,39 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 set nets {}
 set file [open $::env(ECO_NETS)]
-foreach name [split [read $file] \n] {
+foreach line [split [read $file] \n] {
+  set name [lindex $line 0]
   if {$name ne "" && [$block findNet $name] ne "NULL" && ![string match spare_* $name]} {
     lappend nets $name
   }
 }
 close $file
-set registers {}
+set moved {}
 set file [open $eco/plan.tcl]
 foreach line [split [read $file] \n] {
   if {[lindex $line 0] eq "move"} {
-    lappend registers [lindex $line 1]
+    lappend moved [lindex $line 1]/[lindex $line 2]
   }
 }
 close $file
 
-proc worst {scene side args} {
-  set paths [find_timing_paths -path_delay $side -scene $scene -group_path_count 1 {*}$args]
+proc worst {scene side objects} {
+  if {![llength $objects]} {
+    return "none"
+  }
+  set paths [find_timing_paths -path_delay $side -scene $scene -group_path_count 1 -through $objects]
   if {![llength $paths]} {
     return "none"
   }
   format %.3f [expr {1e9 * [[lindex $paths 0] slack]}]
 }
 
+set net_objects [get_nets -quiet $nets]
+set pin_objects [get_pins -quiet $moved]
+puts "eco_timing: [llength $net_objects] of [llength $nets] nets and [llength $pin_objects] of [llength $moved] moved pins found"
 set report [open $::env(ECO_REPORT) a]
-foreach {label options} [list "through the routed nets" [list -through [get_nets $nets]] \
-                              "into the changed logic" [list -through [get_pins [lmap name $registers {string cat $name /*}]]]] {
+foreach {label objects} [list "through the routed nets" $net_objects "through the moved pins" $pin_objects] {
   puts $report [format "%-8s %-24s setup slow %8s  hold slow %8s  hold fast %8s" $::env(ECO_LABEL) $label \
-    [worst slow max {*}$options] [worst slow min {*}$options] [worst fast min {*}$options]]
+    [worst slow max $objects] [worst slow min $objects] [worst fast min $objects]]
 }
 close $report
