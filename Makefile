@@ -154,11 +154,15 @@ ci-layout:
 	$(MAKE) check-plan
 
 # sign-off of every level, the partition first, since the top takes its views, and the
-# hand-off views of both levels
+# hand-off views of both levels; then release 1.2's ECO of the top, its sign-off and the
+# project's own checks on its layout
 signoff: views signoff-part signoff-top checks port-budgets
 	$(MAKE) handoff-timing
 	$(MAKE) fifo-model FIFO_SEARCH_BITS=3
 	$(MAKE) bank-model
+	$(MAKE) eco-release-case
+	$(MAKE) signoff-eco
+	$(MAKE) checks-eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -173,3 +177,4 @@ signoff-top: signoff-part final-top
 release:
 	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_part.release
 	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_top.release
+	$(SIGNOFF) run signoff/ete_top_eco1.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_top_eco1.release

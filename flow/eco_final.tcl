@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match spare_* [$inst getName]]} {
     incr spares
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} {

@@ -50,7 +50,9 @@ How it is made
 --------------
 
 ``make eco`` runs these steps from the routed top of release 1.1 that
-``make`` rebuilds (``build/ete_top/final.odb`` and ``final.v``):
+``make`` rebuilds (``build/ete_top/final.odb``, ``final.def`` and
+``final.v``). Every step finds what it needs by query and names no
+instance of the release.
 
 1. The patched RTL is synthesized with the release's script
    (``build/ete_top_eco1/synth.v``).
@@ -59,25 +61,45 @@ How it is made
    next state differs. For each it finds, by simulation over the registers,
    ports and macro pins that both netlists name, the input pin in the routed
    logic ahead of the register where a new net gives the new function, and
-   builds that net from the types that the spare groups hold. The
-   counterexamples of each comparison are added to the patterns, and the
-   routed netlist with the plan applied is compared again until it is equal to
-   the patched RTL's netlist.
+   builds that net from the types that the spare groups hold, from nets of the
+   routed netlist of the same function. A net with wires above Metal3 is taken
+   only where no net of the same or the opposite function lacks them, with an
+   inverter for the latter. The counterexamples of each comparison are added
+   to the patterns, and the routed netlist with the plan applied is compared
+   again until it is equal to the patched RTL's netlist.
 3. ``flow/eco_connect.tcl`` gives each planned gate to the free spare cell of
    its type (or one that can stand in for it, such as an AOI21 with both AND
    inputs on one net for a NOR2) nearest to the pins it joins, takes the
    spare's inputs off its tie nets, moves the planned pins, and lists every
-   net whose pins changed.
-4. ``flow/eco_route.tcl`` routes the listed nets on Metal2 and Metal3 in a
-   session of its own in which every other net is held as it is, and
-   ``flow/eco_splice.py`` puts their wiring into the layout.
-5. ``flow/eco_final.tcl`` writes the database and netlist from the routed DEF,
-   and the GDS is merged as in the release.
+   net whose pins changed with what happened to it.
+4. ``flow/eco_route.tcl`` routes in a session of its own in which every other
+   net is held as a special net with its shapes, so the router cannot move
+   it. New nets, the spares' tie nets and the nets that gained a spare input
+   are routed whole on Metal2 and Metal3. A net that lost a pin keeps its
+   wire, less the branch that leads only to that pin, cut below Via3, and a
+   patch where the cut leaves metal under its minimum area. A spare whose pin
+   the held wires shut in is left out, and the next nearest is taken
+   (``flow/eco_connect_route.sh``). ``flow/eco_splice.py`` then writes these
+   nets into the layout and fails if anything else differs.
+5. ``flow/eco_final.tcl`` checks the spliced layout with the router's rule
+   check and the antenna check on the ECO's nets, and writes the database and
+   netlist from it. The GDS is merged as in the release.
+
+The router routes the whole of a net again once it has a wire above the top
+layer that it is given, and, given the upper layers, it adds wires there. A
+net that gains a spare input and already has wires above Metal3 therefore
+loses them: the layers from Via3 to Metal5 can lose shapes but gain none, and
+TopVia1 and the layers above it stay as they are. Keeping those wires with a
+branch to the new pin was tried (a branch net to the nearest pin of the net,
+and the net's lower wires alone given to the router) and left router faults
+or pins without access.
 
 No cell is added, removed, moved or resized, and the scan chains and the clock
 tree are those of release 1.1. The ECO's netlist is compared with the patched
-RTL's netlist once more (``make eco-verify``), and ``signoff/ete_top_eco1.toml``
-signs it off against the same limits as the top.
+RTL's netlist once more (``make eco-verify``), ``make eco-layers`` counts the
+shapes changed on each layer, ``make eco-timing`` times the changed paths on
+both layouts, and ``signoff/ete_top_eco1.toml`` signs the ECO off against the
+same limits as the top, with release 1.1's layout as its ``[frozen]`` start.
 
-The plan that these steps found for release 1.2 is in the run record
-"Release 1.2 ECO".
+The plan that these steps found for release 1.2, the spares that it took and
+the layers that it changed are in the run record "Release 1.2".
