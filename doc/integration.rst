@@ -53,6 +53,11 @@ that describes each file and gives its sha256. The top's set:
    * - partition
      - the same set for ``ete_part`` in ``build/ete_part/views/``
 
+Release 1.2's top is release 1.1's routed top with a change made in the
+metal layers (Release 1.2 ECO, below). ``make views`` gathers its views the
+same way in ``build/ete_top_eco1/views/``, from the ECO's layout, and those
+are the top views of release 1.2. The partition's views are release 1.1's.
+
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 ``make handoff-timing`` times the views alone and sets every endpoint against
 the sign-off run of the same layout (``runs/handoff_timing.rst``). In the
@@ -638,6 +643,137 @@ finds the group nearest a point. To use a spare, the script clears its
 from the tie net (``[$iterm disconnect]``), connects them and the output to
 the fix's nets and routes those nets again. The tie cells of the group stay
 in place and can give the fix a constant.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes one function of the top after release 1.1 was routed: a
+``LINK_TIMEOUT`` below 16 is stored as 16 (interface manual of release 1.2,
+"Top registers"). It is made as a change in the metal layers of release 1.1's
+routed top, with its spare cells, as it would be after tape-out. The RTL,
+model, bench, case and documents of the change are patches in
+``eco/link_timeout_floor/``, which ``make`` applies to a copy in
+``build/ete_top_eco1/src/``, so ``make`` still rebuilds release 1.1 exactly.
+``eco/link_timeout_floor/plan.rst`` gives the change, where it is made and the
+steps of ``make eco``. The ECO's layout is ``build/ete_top_eco1/final.def``,
+``final.gds`` and ``final.odb``, its netlist ``final.v``, and
+``signoff/ete_top_eco1.toml`` signs it off against the top's limits with
+release 1.1's routed DEF as its ``[frozen]`` start.
+
+A metal-only change here is made in four steps. The patched RTL is
+synthesized, the netlist is compared register by register with the routed
+one, the plan builds the new logic of each changed register from spare cell
+types and moves the pins that must take it, and the spares nearest to the
+pins they join take the plan's gates. The nets whose pins changed are then
+routed on Metal2 and Metal3 with every other wire held, and the ECO's netlist
+is compared with the patched RTL's again. No cell is added, moved or resized.
+
+The floor changes bits 0 to 4 of the register ``u_cfg_decode.link_timeout``.
+The plan takes 11 spare cells in five groups and moves one input pin ahead of
+each of the five register bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - at (um)
+     - farthest pin it joins (um)
+   * - ``spare_027_nand2_1``
+     - NAND2 as an inverter
+     - 1372.80, 164.43
+     - 61.6
+   * - ``spare_027_inv_1``
+     - inverter
+     - 1379.76, 168.21
+     - 79.7
+   * - ``spare_009_nand2_1``
+     - NAND2
+     - 1373.28, 62.37
+     - 112.3
+   * - ``spare_027_nor2_1``
+     - NOR2 as an inverter
+     - 1377.12, 164.43
+     - 77.5
+   * - ``spare_009_a21oi_1``
+     - AOI21 as a NOR2
+     - 1387.44, 66.15
+     - 156.1
+   * - ``spare_009_mux2_1``
+     - mux
+     - 1383.84, 66.15
+     - 182.5
+   * - ``spare_007_a21oi_1``
+     - AOI21 as a NOR2
+     - 1061.52, 62.37
+     - 143.5
+   * - ``spare_007_nor2_1``
+     - NOR2
+     - 1048.80, 62.37
+     - 122.2
+   * - ``spare_025_nor2_1``
+     - NOR2
+     - 1047.36, 168.21
+     - 223.7
+   * - ``spare_025_a21oi_1``
+     - AOI21 as a NOR2
+     - 1061.04, 164.43
+     - 242.2
+   * - ``spare_026_nor2_1``
+     - NOR2
+     - 1212.96, 164.43
+     - 347.3
+
+The distances are along the wires from the spare to the farthest driver or
+load of the nets it joins. They exceed the 133 um that the spare grid was
+sized for, because the written value comes from link 0's FIFO near x =
+1,300 um while the register stands near x = 940 um, and each gate joins
+both. ``spare_027_mux2_1`` was passed over because the release's wires
+shut in its output pin. ``build/ete_top_eco1/plan.rpt`` gives the plan and
+``spares.txt`` the spares. 54 of the top's 59 groups are untouched, and 401
+spare cells are free.
+
+The ECO routed 38 nets again: 11 new nets, 14 tie nets of the five groups,
+8 nets that gained a spare input and 5 that lost a pin, which keep their
+wires less the cut branch to that pin. Three of the nets that gained an
+input had wires on Metal4 and Metal5, which the router could not keep
+(eco/link_timeout_floor/plan.rst), so Via3 to Metal5 lost shapes; no layer
+above Metal3 gained any, and TopVia1 and above are unchanged.
+
+The changed paths, extracted as sign-off extracts them (``make eco-timing``,
+``build/ete_top_eco1/timing.rpt``), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - layout
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - through the nets routed again
+     - release 1.1
+     - 5.759
+     - 0.592
+     - 0.214
+   * - through the nets routed again
+     - release 1.2
+     - 4.998
+     - 0.621
+     - 0.225
+   * - through the moved pins
+     - release 1.1
+     - 5.954
+     - 0.606
+     - 0.221
+   * - through the moved pins
+     - release 1.2
+     - 4.998
+     - 0.715
+     - 0.263
+
+Both stay above the specification's routed ECO margins (0.110 ns of setup
+and 0.035 ns of hold at the top).
 
 Restricted cells
 ----------------
