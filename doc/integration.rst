@@ -14,7 +14,9 @@ commit e714d9b built both levels, passed the sign-off command at both in
 every mode and passed every one of the project's own checks. Figures that
 the text marks as run 3 come from release 1.0's run of
 ``runs/signoff_clean.rst`` (commit 3d3a21b) and were not measured again. "Slow" is the slow_1p08V_125C
-corner, "fast" the fast_1p32V_m40C corner and "typical" typ_1p20V_25C.
+corner, "fast" the fast_1p32V_m40C corner and "typical" typ_1p20V_25C. The figures
+of "Release 1.2 ECO" come from the release 1.2 run (``runs/release_1.2.rst``),
+which rebuilt release 1.1 and built the ECO on it.
 
 Views
 -----

@@ -279,3 +279,15 @@ the SRAMs.
      - 0
      - 838,741 / 396,778
      - ``release_1.1.rst``
+   * - release 1.2, the ``LINK_TIMEOUT`` floor as a metal-only ECO of the
+       top, ``make signoff`` and ``make release`` on a clean clone of 81e701a
+     - top (ECO)
+     - GDS, SIGNOFF PASS for ``ete_part``, ``ete_top`` and ``ete_top_eco1``
+       in three modes, own checks PASS on both tops
+     - +0.736
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 396,778
+     - ``release_1.2.rst``

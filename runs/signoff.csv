@@ -26,3 +26,18 @@ ete_top,setup_slack_ns,0.73705
 ete_top,synth_cells,12399
 ete_top,timed_endpoints,26037
 ete_top,wire_length_um,1.73411e+06
+ete_top_eco1,bench_cycles,19831
+ete_top_eco1,bench_windows_per_ms,1467
+ete_top_eco1,cell_area_um2,396778
+ete_top_eco1,core_area_um2,9.79796e+06
+ete_top_eco1,die_area_um2,9.85138e+06
+ete_top_eco1,excepted_endpoints,172
+ete_top_eco1,exceptions,24
+ete_top_eco1,hold_slack_ns,0.037274
+ete_top_eco1,max_delays_ns,8
+ete_top_eco1,period_ns,8.695
+ete_top_eco1,power_mw,108.785
+ete_top_eco1,setup_slack_ns,0.736271
+ete_top_eco1,synth_cells,12434
+ete_top_eco1,timed_endpoints,26037
+ete_top_eco1,wire_length_um,1.73703e+06

@@ -24,6 +24,9 @@ one `make signoff` on a clean clone of commit e714d9b, with version 1.6d of
 the sign-off command, which gave SIGNOFF PASS at both levels in the
 functional, shift and capture modes, passed the project's own checks on the
 same layouts and renewed `runs/signoff.csv`, followed by `make release`.
+The release 1.2 run (`runs/release_1.2.rst`) rebuilt both levels from commit
+81e701a and gave the same figures for the partition and for release 1.1's top.
+Release 1.2's top differs only as its section below gives.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -60,6 +63,44 @@ sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
 buffers, the seed queue and the reads from them, so the block is about 1.6
 times the plan's size. Both levels pass the size check.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 81e701a. Its top is release 1.1's routed top with one
+change made in the metal layers with its spare cells: a `LINK_TIMEOUT` below
+16 is stored as 16, so a live link no longer leaves the arrival mark in an
+ordinary gap between its words. The partitions are release 1.1's. The RTL,
+model, bench, case and documents of the change are patches in
+`eco/link_timeout_floor/`, which `make` applies to a copy under `build/`, so
+release 1.1 still builds exactly from this commit. `make eco` builds the ECO
+from the rebuilt release 1.1 top, `signoff/ete_top_eco1.toml` signs it off,
+and `make views` gives release 1.2's top views in `build/ete_top_eco1/views/`.
+Its figures come from the release run on a clean clone of the commit
+(`runs/release_1.2.rst`); the interface manual and specification of release
+1.2 are the patched copies in `build/ete_top_eco1/src/doc/`.
+
+| figure | release 1.1 top | release 1.2 top |
+|---|---|---|
+| sign-off | SIGNOFF PASS, three modes | SIGNOFF PASS, three modes, with `[frozen]` start release 1.1 |
+| setup / hold slack (ns) | +0.737 / +0.037 | +0.736 / +0.037 |
+| changed paths, setup slow / hold fast (ns) | +5.759 / +0.214 | +4.998 / +0.225 |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| spare cells used | | 11 in 5 groups; 54 groups untouched |
+| nets routed again | | 38 (goal at most 38) |
+| layers changed | | Via1 to Metal3 added and removed; Via3 to Metal5 lost shapes of 3 nets; TopVia1 and above unchanged |
+| power, workload, typical (mW) | 108.78 | 108.78 |
+| static IR drop, worst rail | 0.2059% | 0.2061% |
+
+The new bench case fails on release 1.1's RTL and routed netlist and passes
+on release 1.2's (`make eco-release-case`). A fresh review of the ECO plan
+and the manual's new text found six faults, all in the manual, and writing
+the case found a seventh; they are rows 32 to 38 of the design review.
+
+Closed in this release: the `LINK_TIMEOUT` floor, as a metal-only ECO with
+its own sign-off, views and checks. Open: the three nets whose wires on Via3
+to Metal5 the router could not keep, the spares' distance from the logic,
+and the ECO's views, which were not timed against sign-off (below).
 
 Release 1.1
 -----------
@@ -141,6 +182,17 @@ stays buildable from its commit.
 Open
 ----
 
+- Release 1.2's ECO changed Via3 to Metal5 by taking off the wires of three
+  nets that gained a spare input, since the router routes such a net whole
+  and could not keep them (`runs/release_1.2.rst`). Only TopVia1 and the
+  layers above it are held by its `[frozen]` table.
+- Its spares sit up to 347 um from the farthest pin they join, over the
+  133 um that the spare grid was sized for, because the written value comes
+  from link 0's FIFO far from the register. The changed paths keep over
+  4.9 ns of setup slack.
+- `make handoff-timing` times release 1.1's views; release 1.2's top views
+  are built but not timed against their sign-off run.
+
 - The block has about 187,000 placed cells against the plan's 83,000 (table
   above).
 - `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
@@ -206,7 +258,8 @@ proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
 check. The benches, the models and the layout part run side by side. On a
 clean clone with an empty HOME it passed in 589 s on commit c49cd63, with a
-sign-off run going on beside it, and in 539 s on commit de591ab.
+sign-off run going on beside it, in 539 s on commit de591ab, and in 673 s on
+commit 81e701a, with the bench of release 1.2 and a sign-off run beside it.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
@@ -221,6 +274,13 @@ bank-model`. `make
 checks-selftest` shows each check failing on a bad input.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make release` runs
 the release bars of both levels on the build that `make signoff` left.
+`make signoff` also builds release 1.2's ECO (`make eco`: the patched
+copy, its synthesis, the plan, the spares, the routing with every other wire
+held and the comparison of its netlist with the patched one), runs release
+1.2's bench on release 1.1 (`make eco-release-case`), signs off
+`ete_top_eco1` and runs the project's own checks on its layout (`make
+checks-eco`). `make ci` also runs the lock, design and bench checks of
+`ete_top_eco1` on the patched copy (`make bench-eco`).
 `make cases` regenerates the test cases in `tests/cases/` from the reference
 model, and `make unit-cells` counts each synthesized netlist's cells by
 block. `doc/integration.rst` is the reference for chip integration.
