@@ -2,14 +2,15 @@
 """Plans a metal-only functional ECO: the logic of a new netlist that the routed netlist lacks,
 built from the routed netlist's spare cells.
 
-Both netlists are read flat. Nets are matched by structure from the names that both keep:
-registers, ports and macro pins. Buffers, hold delay cells and inverter pairs are looked
-through, and cells of one function match whatever their size or pin order. A register, port
-or macro input whose function no longer matches is an endpoint that changed. Its new logic is
-traced back until it meets nets that the routed netlist already has. Where the routed netlist
-has a cell of the same function in the same place, only its differing inputs are moved;
-the rest is mapped onto the spare cells' types. The plan names nets and pins of the routed
-netlist, and abstract gates that the layout step gives to spare instances by query.
+The equivalence checker compares the two netlists register by register and gives the registers
+whose next state changed, each with a counterexample. Both netlists are then simulated over
+random patterns and those counterexamples, with registers, ports and macro pins shared by name.
+For each changed register the plan looks for the input pin in the routed logic ahead of it at
+which one new net gives the new function, builds that net from nets of the routed netlist and
+the types that the spare groups hold, and moves the pin. The routed netlist with the plan
+applied is compared again, and its counterexamples join the patterns until the two are equal.
+The plan names nets and pins of the routed netlist, and abstract gates that the layout step
+gives to spare instances by query.
 """
 
 import argparse
@@ -370,18 +371,6 @@ class Simulator:
             stack.pop()
 
 
-def permute_table(table, order, size):
-    result = 0
-    for row in range(1 << size):
-        source = 0
-        for position in range(size):
-            if row >> position & 1:
-                source |= 1 << order[position]
-        if table >> source & 1:
-            result |= 1 << row
-    return result
-
-
 # the patch
 
 class Planner:
@@ -641,50 +630,6 @@ class Planner:
                         reached.add(item)
                         frontier.append(item)
         return reached
-
-    def reusable(self, new_net, routed_net, loads):
-        """The routed cell behind the loads, if it has the new driver's function and no other load."""
-        if new_net not in self.new.driver:
-            return None
-        source, chain, buffers = self.through_buffers(routed_net)
-        if source not in self.routed.driver:
-            return None
-        loads_behind = set()
-        for net in chain:
-            for instance, pin in self.routed.loads.get(net, []):
-                if instance not in buffers:
-                    loads_behind.add((instance, pin))
-        if not loads_behind <= set(loads):
-            return None
-        new_instance, new_pin = self.new.driver[new_net]
-        routed_instance, routed_pin = self.routed.driver[source]
-        new_cell = self.new.cell_of(new_instance)
-        routed_cell = self.routed.cell_of(routed_instance)
-        if new_cell not in self.simulator.cells or routed_cell not in self.simulator.cells:
-            return None
-        new_kind = self.simulator.kind(new_cell, new_pin)
-        routed_kind = self.simulator.kind(routed_cell, routed_pin)
-        if new_kind[0] != "logic" or routed_kind[0] != "logic":
-            return None
-        if new_kind[3] != routed_kind[3] or len(new_kind[1]) != len(routed_kind[1]):
-            return None
-        size = len(new_kind[1])
-        new_pins = self.new.pins_of(new_instance)
-        routed_pins = self.routed.pins_of(routed_instance)
-        new_nets = [self.new.resolve(new_pins[pin]) for pin in new_kind[1]]
-        routed_nets = [self.routed.resolve(routed_pins[pin]) for pin in routed_kind[1]]
-        # the pin order that moves the fewest inputs
-        best = None
-        for order in itertools.permutations(range(size)):
-            if permute_table(new_kind[3], order, size) != new_kind[3]:
-                continue
-            moved = sum(self.new_values[new_nets[order[position]]] != self.routed_values[routed_nets[position]]
-                        for position in range(size))
-            if best is None or moved < best[0]:
-                best = (moved, order)
-        order = best[1]
-        pairs = [(routed_kind[1][position], new_nets[order[position]], routed_nets[position]) for position in range(size)]
-        return routed_instance, pairs
 
     def through_buffers(self, net):
         chain = [net]

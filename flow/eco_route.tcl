@@ -74,10 +74,9 @@ proc shape_layers {shape} {
   return [list [lindex $shape 1]]
 }
 
-# the nets of the ECO and what happened to each: new nets and the spares' tie nets are routed
-# whole on Metal2 and Metal3 (new, tie). A net of the release that gained a pin keeps its wire
-# and gets a branch (gain, both). One that lost a pin keeps its wire but for the cut at that pin
-# (lose), so the layers from Metal4 up stay as they were
+# the nets of the ECO and what happened to each: new nets, the spares' tie nets and nets of the
+# release that gained a pin (new, tie, gain, both) are routed whole on Metal2 and Metal3. One
+# that lost a pin alone (lose) keeps its wire but for the cut at that pin
 set whole {}
 set upper_nets {}
 set cut_pins {}

@@ -121,7 +121,7 @@ def read_lists(path):
     return [words for words in (line.split() for line in Path(path).read_text().splitlines()) if words]
 
 
-# the wiring of a net as (line index, element words); laypnr writes one element a line
+# the wiring of a net as (line index, element words); the router writes one element a line
 def elements(lines, statement):
     found = []
     for index in range(statement.first, statement.last + 1):

@@ -77,7 +77,9 @@ release 1.1 still builds exactly from this commit. `make eco` builds the ECO
 from the rebuilt release 1.1 top, `signoff/ete_top_eco1.toml` signs it off,
 and `make views` gives release 1.2's top views in `build/ete_top_eco1/views/`.
 Its figures come from the release run on a clean clone of the commit
-(`runs/release_1.2.rst`); the interface manual and specification of release
+(`runs/release_1.2.rst`). Later commits change documents and comments and take
+unused code out of the plan script; rebuilt with them, the plan and the ECO's
+DEF came out the same, byte for byte. The interface manual and specification of release
 1.2 are the patched copies in `build/ete_top_eco1/src/doc/`.
 
 | figure | release 1.1 top | release 1.2 top |
