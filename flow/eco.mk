@@ -56,7 +56,7 @@ eco-plan: eco-synth final-top
 # pins changed are routed in a session that holds every other wire, and spliced into the layout
 eco-connect: eco-plan
 	@$(STAGE) --level $(ECO_NAME) --stage layout --inputs $(TOP)/final.odb $(ECO)/plan.tcl $(FLOW_LIBS) $(TOP_SRAMS) \
-	  $(PART_ABSTRACT) --script flow/eco_connect_route.sh flow/eco_connect.tcl flow/eco_route.tcl $(FLOW_COMMON) \
+	  $(PART_ABSTRACT) --script flow/eco_connect_route.sh flow/eco_connect.tcl flow/eco_route.tcl flow/eco_common.tcl $(FLOW_COMMON) \
 	  flow/ete_top.tcl --setting threads=$(PNR_THREADS) --setting "$(PNR_VERSION)" \
 	  --outputs $(ECO)/connected.def $(ECO)/route_nets.txt $(ECO)/spares.txt $(ECO)/scratch_routed.def $(ECO)/cuts.txt \
 	  -- $(eco_env) ECO_START=$(TOP)/final.odb ECO_PLAN=$(ECO)/plan.tcl ECO_NETS=$(ECO)/route_nets.txt \
@@ -73,7 +73,7 @@ eco-route: eco-connect
 # the final database, netlist and DEF of the ECO, then the layout merged with the cells
 eco-final: eco-route
 	@$(STAGE) --level $(ECO_NAME) --stage final --inputs $(ECO)/routed.def $(ECO)/route_nets.txt $(FLOW_LIBS) $(TOP_SRAMS) $(PART_ABSTRACT) \
-	  --script flow/eco_final.tcl $(FLOW_COMMON) flow/ete_top.tcl --setting "$(PNR_VERSION)" \
+	  --script flow/eco_final.tcl flow/eco_common.tcl $(FLOW_COMMON) flow/ete_top.tcl --setting "$(PNR_VERSION)" \
 	  --outputs $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.rpt \
 	  -- $(eco_env) ECO_DEF=$(ECO)/routed.def ECO_NETS=$(ECO)/route_nets.txt $(PNR) -exit flow/eco_final.tcl
 	@$(STAGE) --level $(ECO_NAME) --stage gds --inputs $(ECO)/final.def $(CELL_LEFS) $(filter %.lef,$(TOP_SRAMS)) \

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # the routed DEF of the ECO is the layout itself; the database and the netlist are read from it
 set eco $::env(ECO_DIR)
@@ -20,19 +21,7 @@ drt::check_drc -output_file $eco/final_drc.rpt
 if {![file exists $eco/final_drc.rpt]} {
   error "eco: the router's check wrote no report"
 }
-set violations 0
-set file [open $eco/final_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*srcs:} $line]} {
-    foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[dict exists $names $name]} {
-        incr violations
-        break
-      }
-    }
-  }
-}
-close $file
+set violations [router_faults_on $eco/final_drc.rpt $names]
 set antennas 0
 dict for {name value} $names {
   incr antennas [check_antennas -net $name]

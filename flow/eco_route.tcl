@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 set eco_max_layer Metal3
 set def_out $::env(ECO_DEF_OUT)
@@ -452,18 +453,7 @@ proc route_pass {label routing layers report} {
   if {![file exists $report]} {
     lappend faults "$label: the router wrote no report"
   } else {
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-      if {[regexp {^\s*srcs:} $line]} {
-        foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
-          if {[dict exists $routing $name]} {
-            incr violations
-            break
-          }
-        }
-      }
-    }
-    close $file
+    incr violations [router_faults_on $report $routing]
   }
   if {[llength [$block getInsts]] != $cells} {
     lappend faults "$label: the router added [expr {[llength [$block getInsts]] - $cells}] cells"
