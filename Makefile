@@ -22,7 +22,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top bench-eco early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells power-breakdown fifo-model bank-model
 
 all: synth
 
@@ -63,6 +63,17 @@ equiv-part: synth-part
 unit-cells: synth
 	$(PYTHON) scripts/unit_cells.py --level ete_part $(BUILD)/ete_part/synth.v
 	$(PYTHON) scripts/unit_cells.py --level ete_top $(BUILD)/ete_top/synth.v
+
+# power by group and unit, and cells by class and unit, of each signed-off layout
+power-breakdown:
+	@mkdir -p $(BUILD)/power_breakdown
+	@for level in ete_part ete_top; do \
+	  $(PYTHON) scripts/power_breakdown.py --signoff $(BUILD)/signoff/$$level --netlist $(BUILD)/$$level/final.v \
+	    --synth $(BUILD)/$$level/synth.v --lef $(CELL_LEFS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef \
+	    $(BUILD)/ete_part/ete_part.lef --json $(BUILD)/power_breakdown/$$level.json \
+	    > $(BUILD)/power_breakdown/$$level.rst || exit 1; \
+	  tail -n 3 $(BUILD)/power_breakdown/$$level.rst; \
+	done
 
 # the uplink FIFO's clear handshake: random timing and an exhaustive search, each first seen to
 # fail on the handshake that it replaced; FIFO_SEARCH_BITS=3 is the full search of make signoff
