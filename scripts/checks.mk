@@ -19,7 +19,7 @@ CHECK_LEF_WORDS = $(addprefix --lef ,$(CHECK_LEFS))
 
 OWN_CHECKS = scan-shift four-state flat-timing edge-timing clock-tree channels hold-buffers utilization grid-em final-withdrawn
 
-.PHONY: checks checks-selftest $(addprefix check-,$(OWN_CHECKS))
+.PHONY: checks checks-selftest antenna-strict $(addprefix check-,$(OWN_CHECKS))
 
 # every check in turn, each to its own report, and their result lines in the summary
 checks:
@@ -206,6 +206,9 @@ checks-selftest:
 	@$(MAKE) --no-print-directory port-budgets-selftest
 	@$(MAKE) --no-print-directory edge-timing-selftest
 	@$(MAKE) --no-print-directory views-selftest
+# a marker database with one antenna marker
+	@$(call expect_failure,1,FAIL. 1 markers,$(SELFTEST)/antenna_strict.txt,\
+	  $(PYTHON) scripts/antenna_markers.py --level ete_top tests/cases/antenna_strict_bad.lyrdb)
 	@echo "checks-selftest: every check failed on its bad input, as it must"
 
 # both views of the functional mode at the slow corner without the early cell derate, which the
@@ -294,3 +297,24 @@ port-budgets-selftest:
 	    || { echo "selftest: $$group did not fail its cut bound"; exit 1; }; \
 	done
 	@echo "port-budgets-selftest: the cut budgets and the cut wires failed, as they must"
+
+# the kit's antenna deck made strict: a diode counts only where it protects the gate's own net,
+# not where only a higher metal joins it, so that the antenna cells beside the partitions' pins
+# are judged. The deck writes no ratio, so every marker fails
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_LEVELS ?= ete_top ete_part
+
+antenna-strict:
+	@mkdir -p $(CHECKS)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS)/antenna_strict.drc
+	@grep -q '"d" => diode, var =>' $(CHECKS)/antenna_strict.drc && grep -q "put('has_diode', 0)" $(CHECKS)/antenna_strict.drc \
+	  && grep -q 'area(d) > 0.16 ? 0 : area' $(CHECKS)/antenna_strict.drc \
+	  || { echo "antenna_strict: ERROR, the deck was not rewritten as expected"; exit 1; }
+	@for level in $(ANTENNA_LEVELS); do \
+	  klayout -b -r $(CHECKS)/antenna_strict.drc -rd input=$(abspath $(BUILD))/$$level/final.gds -rd topcell=$$level \
+	    -rd threads=$(CHECK_THREADS) -rd report=$(abspath $(CHECKS))/antenna_strict_$$level.lyrdb \
+	    > $(CHECKS)/antenna_strict_$$level.log 2>&1 \
+	    || { echo "antenna_strict $$level: ERROR, see $(CHECKS)/antenna_strict_$$level.log"; exit 1; }; \
+	  $(PYTHON) scripts/antenna_markers.py --level $$level $(CHECKS)/antenna_strict_$$level.lyrdb || exit 1; \
+	done
