@@ -70,7 +70,7 @@
       "+test=wrap",
       "+test=nominal",
       "+test=workload",
-      "+test=silent_link",
+      "+test=silent_link,link_timeout",
       "+test=cluster",
       "+test=old_result",
       "+test=config,pacing,status_pair"

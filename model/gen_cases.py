@@ -2390,6 +2390,287 @@ def top_packet_reset(out):
                                                     ['%#x' % value for value in loaded]))
 
 
+# LINK_TIMEOUT values written in turn, each followed by gaps of the held link just under and just at the
+# value that the top stores. Only bits 7:0 of a data word count, so 0x0105 and 0x0100 store 16.
+TIMEOUT_VALUES = (0, 1, 8, 15, 16, 17, 255, 0x0105, 0x0100)
+HELD_LINK = 3
+HELD_CYCLES = 140
+HELD_SKEW = 200
+SKEW_RAISE = 40
+LATE_MARGIN = 400
+
+# Old and new value, the cycle of a gap of 16 in which the data word reaches link 0, and the timeouts that
+# the gap gives. The new value is compared from the cycle in which the data word leaves the FIFO, two
+# cycles after it arrives, so it meets the gap's 16th cycle when the word comes in the 14th, and the old
+# value does when it comes in the 15th.
+EDGE_WRITES = ((32, 16, 13, 1), (32, 16, 14, 1), (32, 16, 15, 0), (16, 32, 13, 0), (16, 32, 14, 0), (16, 32, 15, 1))
+
+# Steps of the held link while it is off the mark, each longer than OFF_TIMEOUT, and the cycle of each
+# step in which a track's window should close. A link taken back onto the mark by a step would hold the
+# mark for OFF_TIMEOUT cycles, and the track's seed would reach AGE_LIMIT before it is loaded.
+OFF_TIMEOUT = 160
+OFF_STEP = OFF_TIMEOUT + 30
+OFF_CLOSE = 60
+OFF_AGE_LIMIT = 1200
+HELD_HEAD = (1 << 18) | (1 << 16) | (20 << 10) | (40 << 2)
+
+# cycles of the held link's silence before and after the core reset
+RESET_LEAD = 40
+RESET_QUIET = 60
+
+
+def stored_timeout(value):
+    return max(model.TIMEOUT_FLOOR, value & 0xFF)
+
+
+def write_timeout(plan, value):
+    plan.write(0x1001, [value])
+    plan.drain()
+    plan.run(8)
+    plan.timeout = stored_timeout(value)
+
+
+# The link repeats its first time after each gap of valid low, so that the other links run ahead of it
+# while it holds the mark. Once they have passed it, SKEW is raised. The mark stays where the link holds
+# it, so a link that left would come back from the mark plus the new SKEW, which is past its own time.
+def hold_link(plan, link, gaps, skew):
+    plan.finish_tails()
+    plan.silent.add(link)
+    start = plan.cycle
+    plan.send_time(link)
+    value = plan.last_value[link]
+    plan.step()
+    for gap in gaps:
+        for _ in range(gap):
+            if plan.skew_allowance != skew and plan.cycle >= start + SKEW_RAISE:
+                plan.write(0x1000, [skew])
+                plan.skew_allowance = skew
+            plan.step()
+        plan.emit(link, value & 0xFFFF)
+        plan.advanced(link, value)
+        plan.step()
+    if plan.skew_allowance != skew:
+        raise model.CaseError('link %d is held for only %d cycles' % (link, plan.cycle - start))
+    plan.exempt.append((start, plan.cycle, 'silent', (link,)))
+    plan.silent.discard(link)
+
+
+# a time word, then exactly the gap of valid low, then a join from the mark
+def leave_link(plan, link, gap):
+    plan.finish_tails()
+    plan.silence([link])
+    plan.send_time(link)
+    plan.step()
+    plan.run(gap)
+    plan.speak([link])
+    plan.step()
+
+
+# LINK_TIMEOUT written while the link is silent, with the data word in the given cycle of the gap. Link 0
+# sends its own time every eight cycles around the packet.
+def write_in_gap(plan, link, gap, offset, value, rejoin):
+    plan.drain()
+    plan.finish_tails()
+    plan.silence([link])
+    plan.silent.add(0)
+    words = {offset - 2: config_word(0x1001, False), offset: config_word(value, True)}
+    plan.send_time(0)
+    plan.send_time(link)
+    plan.step()
+    last = 0
+    for cycle in range(1, gap + 1):
+        if cycle in words:
+            plan.emit(0, words[cycle])
+        elif cycle - last >= 8:
+            plan.send_time(0)
+            last = cycle
+        plan.step()
+    plan.config_address = 0x1002
+    plan.timeout = stored_timeout(value)
+    plan.silent.discard(0)
+    if rejoin:
+        plan.speak([link])
+        plan.step()
+    else:
+        plan.send_time(link)
+        plan.step()
+        plan.exempt.append((plan.silence_start[link], plan.cycle, 'silent', (link,)))
+        plan.silent.discard(link)
+
+
+# A clean track whose hits on the held link go out only after the other links have passed its window
+# end by SKEW and more, so its record holds them only while the held link stays on the mark.
+def held_track(plan, table, rng, name, partition):
+    limit = plan.timeout
+    track = partition_track(rng, name, int(plan.now) + 50, partition, margin=1, clean=True)
+    while any(table.masked(sector_straw(hit.layer, hit.tube)) for hit in track.hits):
+        track = partition_track(rng, name, int(plan.now) + 50, partition, margin=1, clean=True)
+    plan.add_hits(track.hits, table)
+    hold_link(plan, HELD_LINK, [limit - 1] * -(-HELD_CYCLES // limit), HELD_SKEW)
+    others = min(plan.last_value[k] for k in range(4) if k != HELD_LINK)
+    lead = others - HELD_SKEW - (track.hits[0].time + model.HALF_WINDOW)
+    if lead < LATE_MARGIN:
+        raise model.CaseError('track %s: the other links are only %d ticks past its window end' % (name, lead))
+    plan.drain()
+    plan.write(0x1000, [model.DEFAULT_SKEW])
+    plan.drain()
+    plan.run(40)
+    plan.skew_allowance = model.DEFAULT_SKEW
+    leave_link(plan, HELD_LINK, limit)
+    settle(plan, 600, 60)
+    return track, lead
+
+
+def request_status(plan):
+    plan.status_request()
+    plan.drain()
+    plan.run(100)
+
+
+# A clean track without hits on the held link, moved so that its window end is due near the given cycle.
+# The mark trails the other links' time by SKEW and about half their longest time gap.
+def quiet_track(plan, table, rng, name, partition, cycle):
+    while True:
+        track = partition_track(rng, name, 0, partition, margin=1, clean=True)
+        track.hits = [hit for hit in track.hits if hit.layer // 4 != HELD_LINK]
+        if not any(table.masked(sector_straw(hit.layer, hit.tube)) for hit in track.hits):
+            break
+    end = plan.now + (cycle - plan.cycle - MAX_GAP // 2) * plan.rate - model.DEFAULT_SKEW
+    shift = int(end) - model.HALF_WINDOW - track.hits[0].time
+    for hit in track.hits:
+        hit.time += shift
+    track.event += shift
+    plan.add_hits(track.hits, table)
+    return track
+
+
+# The held link times out at 16 and stays silent while a larger value is written, then sends a
+# configuration word and later a hit head. None of these takes it back onto the mark, so the other links
+# carry the mark throughout and the tracks' seeds are loaded young. Its time word at the end does.
+def off_mark(plan, table, rng):
+    write_timeout(plan, model.TIMEOUT_FLOOR)
+    plan.write(0x2F24, [OFF_AGE_LIMIT])
+    plan.drain()
+    plan.run(20)
+    silence = plan.cycle + 100
+    closes = [silence + model.TIMEOUT_FLOOR + 20 + OFF_CLOSE]
+    closes += [silence + step * OFF_STEP + OFF_CLOSE for step in (1, 2)]
+    tracks = [quiet_track(plan, table, rng, 'off%d' % number, number, close) for number, close in enumerate(closes)]
+    while plan.cycle < silence:
+        plan.step()
+
+    plan.silence([HELD_LINK])
+    start = plan.cycle
+    plan.send_time(HELD_LINK)
+    plan.step()
+    while plan.live[HELD_LINK]:
+        plan.step()
+    plan.write(0x1001, [OFF_TIMEOUT])
+    plan.timeout = OFF_TIMEOUT
+    for step, word in ((1, config_word(0x1002, False)), (2, HELD_HEAD)):
+        while plan.cycle < start + step * OFF_STEP:
+            plan.step()
+        plan.emit(HELD_LINK, word)
+        plan.step()
+    while plan.cycle < start + 3 * OFF_STEP:
+        plan.step()
+    plan.speak([HELD_LINK])
+    plan.step()
+    settle(plan, 600, 60)
+    return tracks
+
+
+def top_link_timeout(out):
+    name = 'link_timeout'
+    rng, table, plan = new_top_case(0x5EED0013)
+    tracks = []
+    leads = []
+    expected = []
+
+    # each value, with held gaps one under the stored value and one gap at it
+    for index, value in enumerate(TIMEOUT_VALUES):
+        write_timeout(plan, value)
+        track, lead = held_track(plan, table, rng, 'v%#x' % value, index % 4)
+        tracks.append(track)
+        leads.append(lead)
+        request_status(plan)
+        expected.append((index + 1, 0))
+
+    # Writes while the held link is silent. A value below 16 keeps a link with a gap of 15 on the mark.
+    # A write does not restart the count, so a link already silent for 16 cycles leaves as it takes effect.
+    write_in_gap(plan, HELD_LINK, model.TIMEOUT_FLOOR - 1, 5, 8, rejoin=False)
+    settle(plan, 500, 50)
+    request_status(plan)
+    expected.append(expected[-1])
+    write_timeout(plan, 255)
+    write_in_gap(plan, HELD_LINK, 34, 20, 1, rejoin=True)
+    settle(plan, 500, 50)
+    request_status(plan)
+    expected.append((expected[-1][0] + 1, 0))
+
+    # a gap of 16 on either side of the cycle from which a new value is compared
+    bridges = [bridge(plan, table, rng, 'bridge', 1)]
+    for old, new, offset, timeouts in EDGE_WRITES:
+        write_timeout(plan, old)
+        write_in_gap(plan, HELD_LINK, model.TIMEOUT_FLOOR, offset, new, rejoin=True)
+        settle(plan, 500, 50)
+        request_status(plan)
+        expected.append((expected[-1][0] + timeouts, 0))
+
+    # one timeout, and framing errors for the configuration word and for the head that a time word follows
+    quiet_tracks = off_mark(plan, table, rng)
+    request_status(plan)
+    expected.append((expected[-1][0] + 1, 2))
+    plan.write(0x2F24, [30000])
+    plan.drain()
+    plan.run(20)
+
+    # A core reset after a value below 16 brings back 32. The held link falls silent before the reset and
+    # is off the mark after it until its first time word, so it does not time out then.
+    write_timeout(plan, 8)
+    plan.silence([HELD_LINK])
+    plan.send_time(HELD_LINK)
+    plan.step()
+    plan.run(RESET_LEAD)
+    plan.marker(1)
+    plan.core_reset(30)
+    plan.join([0, 1, 2])
+    plan.run(JOIN_FENCE + 4 + RESET_QUIET)
+    request_status(plan)
+    expected.append((0, 0))
+    plan.speak([HELD_LINK])
+    plan.run(JOIN_FENCE + 4)
+    track, lead = held_track(plan, table, rng, 'reset', 0)
+    tracks.append(track)
+    leads.append(lead)
+    finish_case(plan)
+    expected.append((1, 0))
+
+    tops, seeds = build_top(out, name, plan, tracks + bridges + quiet_tracks)
+    quiet = [track.name for track in quiet_tracks]
+    ages = []
+    for top in tops:
+        counts = [(request['top'][3], request['top'][1]) for request in top.status_requests]
+        if counts != expected:
+            raise model.CaseError('%s: link timeouts and framing errors %s at the status requests under %s timing, '
+                                  'the case needs %s' % (name, counts, top.timing.name, expected))
+        loaded = [seed for part in top.generations[0]['parts'] for seed in part.seeds if seed.tag in quiet]
+        if len(loaded) != len(quiet) or any(seed.fate is not None for seed in loaded):
+            raise model.CaseError('%s: the seeds of tracks %s are not all loaded under %s timing'
+                                  % (name, quiet, top.timing.name))
+        ages += [seed.load_age for seed in loaded]
+    for track in tracks:
+        found = [seed for seed in seeds if seed.tag == track.name]
+        held = [hit for seed in found for hit in seed.result.window if hit.row.link == HELD_LINK]
+        if len(found) != 1 or found[0].result.hits != len(track.hits) or len(held) != 4:
+            raise model.CaseError('%s: the record of track %s does not hold its hits of link %d'
+                                  % (name, track.name, HELD_LINK))
+    print('%-14s      link timeouts and framing errors at the status requests %s; held link hits sent %d to %d '
+          'ticks after the others passed the window end and SKEW' % (name, expected, min(leads), max(leads)))
+    print('%-14s      seeds while the held link is off the mark loaded at ages %d to %d, AGE_LIMIT %d'
+          % (name, min(ages), max(ages), OFF_AGE_LIMIT))
+
+
 # partition level
 
 class BusPlan:
@@ -3178,6 +3459,7 @@ CASES = [
     ('bank_turns', top_bank_turns),
     ('status_pair', top_status_pair),
     ('packet_reset', top_packet_reset),
+    ('link_timeout', top_link_timeout),
     ('p_caps', part_caps),
     ('p_drops', part_drops),
     ('p_cluster', part_cluster),
