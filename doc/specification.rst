@@ -66,8 +66,11 @@ at most ``2 x SKEW + 560`` ticks ahead of the mark that a partition holds.
 
 A silent link leaves the mark after ``LINK_TIMEOUT`` cycles (32 by default,
 556 ticks), so the other three keep the mark moving, and it rejoins on its
-next word. Windows whose seeds fall within the timeout can miss hits of the
-other links, because the mark stood still while they were logged. If every
+next word. From release 1.2 a written value below 16 is stored as 16, one
+more than the longest gap of a working link, so no working link leaves the
+mark. Release 1.1 stores such a value as written. Windows whose seeds fall
+within the timeout can miss hits of the other links, because the mark stood
+still while they were logged. If every
 link is silent, the mark holds, and held results wait until a link is live
 again.
 
