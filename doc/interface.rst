@@ -260,12 +260,14 @@ dropped because of them.
 A link is on the arrival mark from its first time word or hit tail after a
 core reset or after a timeout. It leaves the mark, and top counter 3 counts a
 timeout, in the cycle after the one in which its count of cycles in a row with
-``valid`` low reaches ``LINK_TIMEOUT``. Any valid word, a hit head or a
-configuration word too, sets the count back to 0, but only a time word or a
-hit tail brings the link back onto the mark. The count stops at 255, and a
-link that is off the mark counts no further timeout, whatever value is
-written later. A core reset takes every link off the mark and sets every
-count to 0.
+``valid`` low reaches ``LINK_TIMEOUT``. A word that arrives in that cycle does
+not keep the link on the mark. The timeout is counted, and a time word or hit
+tail in that cycle is extended from the arrival mark plus ``SKEW``. Any valid
+word, a hit head or a configuration word too, sets the count back to 0, but
+only a time word or a hit tail brings the link back onto the mark. The count
+stops at 255, and a link that is off the mark counts no further timeout,
+whatever value is written later. A core reset takes every link off the mark
+and sets every count to 0.
 
 Only bits 7:0 of a ``LINK_TIMEOUT`` data word are used. From release 1.2 a
 value below 16 in those bits is stored as 16, since a working link's

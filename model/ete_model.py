@@ -743,7 +743,9 @@ class Top:
                 return due
         return math.inf
 
-    # a link leaves once valid has been low for LINK_TIMEOUT cycles in a row
+    # A link leaves in the cycle after the one in which valid has been low for LINK_TIMEOUT cycles in a
+    # row, because the receiver registers its compare of the count. A word that arrives in that cycle
+    # follows the timeout.
     def process_timeouts(self, cycle):
         while True:
             due = []
@@ -760,7 +762,8 @@ class Top:
                 due.append((early, k))
             if not due:
                 return
-            when, k = min(due)
+            reached, k = min(due)
+            when = reached + 1
             self.links[k].live = False
             self.count(3, when)
             self.update_mark(when)
