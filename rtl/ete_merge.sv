@@ -219,18 +219,22 @@ module ete_merge (
   end
 
   // output sequence
-  logic       second_pending;
-  logic       second_drop;
-  logic [1:0] second_source;
-  logic       top_active;
-  logic       top_queued;
-  logic [2:0] top_index;
-  logic       top_send;
-  logic       go;
-  logic [3:0] record_pop;
+  logic        second_pending;
+  logic        second_drop;
+  logic [1:0]  second_source;
+  logic        top_active;
+  logic        top_queued;
+  logic [2:0]  top_index;
+  logic [15:0] top_count;
+  logic        top_send;
+  logic        go;
+  logic [3:0]  record_pop;
 
   assign go = fifo_space || fifo_stopped;
   assign top_send = top_active && go && !second_pending && !chosen_valid && !status_valid;
+
+  // top_index only counts 0 to 4, so bit 2 alone selects counter 4
+  assign top_count = top_index[2] ? counter[4] : counter[top_index[1:0]];
 
   // one head is read for the record word of this cycle
   logic [1:0]  source;
@@ -284,7 +288,7 @@ module ete_merge (
         write_data <= {2'b10, 1'b0, status_source, head_index, 8'd0, head_low[15:0]};
       end else if (top_send) begin
         write_valid <= !fifo_stopped;
-        write_data <= {2'b10, 3'd4, top_index, 8'd0, counter[top_index]};
+        write_data <= {2'b10, 3'd4, top_index, 8'd0, top_count};
       end
     end
   end
