@@ -21,7 +21,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
-.PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top bench-eco early early-part early-top \
+.PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
         equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
 
 all: synth
@@ -98,10 +98,6 @@ bench-part: lib
 bench-top: lib
 	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_top.bench
 
-# release 1.2's top: the patched copy's RTL and bench
-bench-eco: lib eco-source
-	$(SIGNOFF) run signoff/ete_top_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ete_top_eco1.bench
-
 # constraints before routing; the partition on its placed DEF, the top on its netlist
 CI_STAGE ?= 5_dpl
 EARLY_PART ?= $(BUILD)/ete_part/$(CI_STAGE).def
@@ -143,7 +139,7 @@ check-withdrawn:
 ci:
 	$(MAKE) check-withdrawn-selftest
 	$(MAKE) lib
-	$(MAKE) -j 4 --output-sync=target bench-part bench-top bench-eco ci-layout fifo-model bank-model
+	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout fifo-model bank-model
 
 ci-layout:
 	$(MAKE) dpl-part
@@ -154,15 +150,11 @@ ci-layout:
 	$(MAKE) check-plan
 
 # sign-off of every level, the partition first, since the top takes its views, and the
-# hand-off views of both levels; then release 1.2's ECO of the top, its sign-off and the
-# project's own checks on its layout
+# hand-off views of both levels
 signoff: views signoff-part signoff-top checks port-budgets
 	$(MAKE) handoff-timing
 	$(MAKE) fifo-model FIFO_SEARCH_BITS=3
 	$(MAKE) bank-model
-	$(MAKE) eco-release-case
-	$(MAKE) signoff-eco
-	$(MAKE) checks-eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -177,4 +169,3 @@ signoff-top: signoff-part final-top
 release:
 	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_part.release
 	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_top.release
-	$(SIGNOFF) run signoff/ete_top_eco1.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_top_eco1.release

@@ -1,6 +1,7 @@
-# release 1.2: a functional change of the routed release 1.1 top, made in the metal layers with
-# its spare cells. The patches in eco/link_timeout_floor apply to a copy of the sources under
-# build/, so the release 1.1 RTL, scripts and databases stay as they were
+# the metal-only ECO stage, which made release 1.2 (commit 81e701a) from release 1.1's routed top
+# with its spare cells. The patches in eco/link_timeout_floor apply to release 1.1's sources and
+# no longer to these, which hold the change, so make signoff, release, views and ci leave the
+# stage out and its targets run only when named
 
 ECO_NAME := ete_top_eco1
 ECO_PATCHES := eco/link_timeout_floor
@@ -146,10 +147,8 @@ eco-tree:
 	@ln -sfn $(abspath $(BUILD))/signoff/$(ECO_NAME) $(ECO_TREE)/signoff/ete_top
 	@ln -sfn $(abspath $(TOP))/outline.tcl $(ECO)/outline.tcl
 
-# release 1.2's top views, from the ECO's layout, as views-top makes release 1.1's
+# the ECO's top views, from its layout, as views-top makes the top's
 .PHONY: eco-tree views-eco eco-views-recipe checks-eco
-
-views: views-eco
 
 views-eco: eco eco-tree views-part
 	@$(MAKE) --no-print-directory BUILD=$(ECO_TREE) eco-views-recipe
