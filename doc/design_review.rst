@@ -14,10 +14,9 @@ while the straw table bank budget was checked, and row 31 when the top was
 rebuilt with the partition models from the hand-off parasitics. Rows 32 to 37
 come from a review of release 1.2's ECO plan and its new interface text, and
 row 38 was found while the bench case for it was written. Their tests are in
-release 1.2's bench, which the patches of ``eco/link_timeout_floor`` make
-(``silent_link,link_timeout`` is the run that holds the case). Bench runs are
-named by their plusargs, ``ete_top_tb`` for the top and ``ete_part_tb`` for
-the partition.
+case ``link_timeout`` of the top bench, which the run
+``silent_link,link_timeout`` holds. Bench runs are named by their plusargs,
+``ete_top_tb`` for the top and ``ete_part_tb`` for the partition.
 
 .. list-table::
    :header-rows: 1
@@ -301,13 +300,13 @@ the partition.
        (``final_channels.rpt``, ``make check-channels``) of every run
    * - 32
      - ``LINK_TIMEOUT`` is 16 and link 1 is silent from cycle 100, so it
-       leaves the mark in cycle 115. A write of 200 reaches link 0 in cycle
+       leaves the mark in cycle 116. A write of 200 reaches link 0 in cycle
        147. The manual did not say whether the link, whose count is now below
        200, comes back onto the mark with a stale time.
      - medium
      - The manual states that a link off the mark stays off until its next
        time word or hit tail, whatever value is written later.
-     - release 1.2 ``ete_top_tb`` ``silent_link,link_timeout``: a timeout at
+     - ``ete_top_tb`` ``silent_link,link_timeout``: a timeout at
        16, then 160 written while the link stays silent; counter 3 rises by
        one and a window's record shows that the mark kept moving
    * - 33
@@ -318,8 +317,8 @@ the partition.
      - The manual gives the on and off states for every value: any valid
        word sets the count to 0, only a time word or a hit tail brings the
        link back, and a link off the mark counts no further timeout.
-     - release 1.2 ``silent_link,link_timeout``: a configuration word and a
-       lone head on the silent link, then a time word; counter 3 unchanged,
+     - ``ete_top_tb`` ``silent_link,link_timeout``: a configuration word and
+       a lone head on the silent link, then a time word; counter 3 unchanged,
        counter 1 counts the two framing errors
    * - 34
      - A data word of 0x0105 or 0x0100: the manual's rule (below 16, 16 to
@@ -327,16 +326,17 @@ the partition.
      - low
      - The manual states that only bits 7:0 are used and the floor applies
        to them.
-     - release 1.2 ``silent_link,link_timeout``: writes of 0x0105 and 0x0100,
-       then gaps of 15 and 16 cycles
+     - ``ete_top_tb`` ``silent_link,link_timeout``: writes of 0x0105 and
+       0x0100, then gaps of 15 and 16 cycles
    * - 35
      - In release 1.1 a value of 0 was described as a timeout "in such a
        gap", but the manual did not say that the count needs one cycle with
        ``valid`` low.
      - low
      - The manual states that a value of 0 acts as 1 in release 1.1.
-     - none that checks release 1.1's count exactly; ``make
-       eco-release-case`` shows the case failing on release 1.1
+     - none that checks release 1.1's count exactly; the release 1.2 run
+       showed the case failing on release 1.1's RTL and netlists (run record
+       "Release 1.2")
    * - 36
      - A host that wrote 8 to release 1.1 to catch a dead link sooner cannot
        tell from the ports which release it runs on, since the register is
@@ -345,7 +345,8 @@ the partition.
      - The manual states that 16 to 255 behave the same in both releases,
        that 16 is the shortest timeout, and that a host for both writes 16 or
        more.
-     - release 1.2 ``silent_link,link_timeout``: writes of 16, 17 and 255
+     - ``ete_top_tb`` ``silent_link,link_timeout``: writes of 16, 17 and
+       255
    * - 37
      - A value below 16 is written and the core is reset while link 3 is
        silent. The manual gave neither the links' counts nor their place on
@@ -353,8 +354,8 @@ the partition.
      - medium
      - The manual states that a core reset takes every link off the mark and
        sets every count to 0.
-     - release 1.2 ``silent_link,link_timeout``: link 3 silent from 40 cycles
-       before a core reset to 75 after it; counter 3 reads 0
+     - ``ete_top_tb`` ``silent_link,link_timeout``: link 3 silent from 40
+       cycles before a core reset to 75 after it; counter 3 reads 0
    * - 38
      - The new text said that a new value applies from the cycle after the
        data word leaves link 0's FIFO. With a gap of 16 whose 16th cycle
@@ -364,8 +365,8 @@ the partition.
      - The manual states that the new value applies from the cycle in which
        the word leaves the FIFO, two cycles after it arrives, and the model
        follows it.
-     - release 1.2 ``silent_link,link_timeout``: the data word in the 13th,
-       14th and 15th cycle of a gap of 16, from 32 to 16 and from 16 to 32
+     - ``ete_top_tb`` ``silent_link,link_timeout``: the data word in the
+       13th, 14th and 15th cycle of a gap of 16, from 32 to 16 and from 16 to 32
 
 A claim that link input hold needs about ten delay cells a bit was checked
 and not taken, because port delays count from the mean clock arrival at the
