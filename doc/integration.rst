@@ -56,9 +56,11 @@ that describes each file and gives its sha256. The top's set:
      - the same set for ``ete_part`` in ``build/ete_part/views/``
 
 Release 1.2's top is release 1.1's routed top with a change made in the
-metal layers (Release 1.2 ECO, below). ``make views`` gathers its views the
-same way in ``build/ete_top_eco1/views/``, from the ECO's layout, and those
-are the top views of release 1.2. The partition's views are release 1.1's.
+metal layers (Release 1.2 ECO, below). Its views are built from commit
+81e701a, whose ``make views`` gathers them the same way in
+``build/ete_top_eco1/views/`` from the ECO's layout. Its partition views are
+release 1.1's. Later commits hold the change in the RTL, and ``make views``
+gathers only the views of the two levels that they build.
 
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 ``make handoff-timing`` times the views alone and sets every endpoint against
@@ -650,17 +652,24 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 changes one function of the top after release 1.1 was routed: a
-``LINK_TIMEOUT`` below 16 is stored as 16 (interface manual of release 1.2,
-"Top registers"). It is made as a change in the metal layers of release 1.1's
-routed top, with its spare cells, as it would be after tape-out. The RTL,
-model, bench, case and documents of the change are patches in
-``eco/link_timeout_floor/``, which ``make`` applies to a copy in
-``build/ete_top_eco1/src/``, so ``make`` still rebuilds release 1.1 exactly.
-``eco/link_timeout_floor/plan.rst`` gives the change, where it is made and the
-steps of ``make eco``. The ECO's layout is ``build/ete_top_eco1/final.def``,
-``final.gds`` and ``final.odb``, its netlist ``final.v``, and
-``signoff/ete_top_eco1.toml`` signs it off against the top's limits with
-release 1.1's routed DEF as its ``[frozen]`` start.
+``LINK_TIMEOUT`` below 16 is stored as 16 (interface manual, "Top
+registers"). It is made as a change in the metal layers of release 1.1's
+routed top, with its spare cells, as it would be after tape-out. In commit
+81e701a the RTL, model, bench, case and documents of the change are patches
+in ``eco/link_timeout_floor/``, which ``make`` applies to a copy in
+``build/ete_top_eco1/src/``, so that ``make`` still rebuilds release 1.1
+exactly. ``eco/link_timeout_floor/plan.rst`` gives the change, where it is
+made and the steps of ``make eco``. The ECO's layout is
+``build/ete_top_eco1/final.def``, ``final.gds`` and ``final.odb``, its
+netlist ``final.v``, and ``signoff/ete_top_eco1.toml`` signs it off against
+the top's limits with release 1.1's routed DEF as its ``[frozen]`` start.
+
+The metal-only ECO stage last ran on release 1.2 (commit 81e701a, from
+release 1.1's top). Later commits hold the change in the RTL, model, case and
+documents, and the bench reads the case from ``tests/cases/`` as it reads
+every other. The patches no longer apply to these sources, so ``make
+signoff``, ``make release``, ``make views`` and ``make ci`` leave the stage
+out. Its scripts and make targets stay for a later ECO.
 
 A metal-only change here is made in four steps. The patched RTL is
 synthesized, the netlist is compared register by register with the routed
