@@ -70,17 +70,19 @@ Release 1.2
 Release 1.2 is commit 81e701a. Its top is release 1.1's routed top with one
 change made in the metal layers with its spare cells: a `LINK_TIMEOUT` below
 16 is stored as 16, so a live link no longer leaves the arrival mark in an
-ordinary gap between its words. The partitions are release 1.1's. The RTL,
-model, bench, case and documents of the change are patches in
+ordinary gap between its words. The partitions are release 1.1's. In commit
+81e701a the RTL, model, bench, case and documents of the change are patches in
 `eco/link_timeout_floor/`, which `make` applies to a copy under `build/`, so
-release 1.1 still builds exactly from this commit. `make eco` builds the ECO
-from the rebuilt release 1.1 top, `signoff/ete_top_eco1.toml` signs it off,
-and `make views` gives release 1.2's top views in `build/ete_top_eco1/views/`.
-Its figures come from the release run on a clean clone of the commit
-(`runs/release_1.2.rst`). Later commits change documents and comments and take
-unused code out of the plan script; rebuilt with them, the plan and the ECO's
-DEF came out the same, byte for byte. The interface manual and specification of release
-1.2 are the patched copies in `build/ete_top_eco1/src/doc/`.
+that release 1.1 builds exactly from that commit. There `make eco` builds the
+ECO from the rebuilt release 1.1 top, `signoff/ete_top_eco1.toml` signs it
+off, and `make views` gives release 1.2's top views in
+`build/ete_top_eco1/views/`. Its figures come from the release run on a clean
+clone of the commit (`runs/release_1.2.rst`). Commits ebb1882 and 4640993
+change documents and comments and take unused code out of the plan script;
+rebuilt with them, the plan and the ECO's DEF came out the same, byte for
+byte. Commit bfd104e shares the count of the router's faults between the ECO's
+routing and its final check. The interface manual and specification of release
+1.2 are the patched copies in `build/ete_top_eco1/src/doc/` of that build.
 
 | figure | release 1.1 top | release 1.2 top |
 |---|---|---|
@@ -94,15 +96,31 @@ DEF came out the same, byte for byte. The interface manual and specification of 
 | power, workload, typical (mW) | 108.78 | 108.78 |
 | static IR drop, worst rail | 0.2059% | 0.2061% |
 
-The new bench case fails on release 1.1's RTL and routed netlist and passes
-on release 1.2's (`make eco-release-case`). A fresh review of the ECO plan
-and the manual's new text found six faults, all in the manual, and writing
-the case found a seventh; they are rows 32 to 38 of the design review.
+The new bench case fails on release 1.1's RTL and routed netlist and passes on
+release 1.2's (`make eco-release-case` in commit 81e701a). A fresh review of
+the ECO plan and the manual's new text found six faults, all in the manual,
+and writing the case found a seventh; they are rows 32 to 38 of the design
+review.
 
 Closed in this release: the `LINK_TIMEOUT` floor, as a metal-only ECO with
 its own sign-off, views and checks. Open: the three nets whose wires on Via3
 to Metal5 the router could not keep, the spares' distance from the logic,
 and the ECO's views, which were not timed against sign-off (below).
+
+Next release
+------------
+
+The next release, 1.3, is rebuilt in full from the sources, in which a
+`LINK_TIMEOUT` below 16 is stored as 16 by the RTL itself. The top bench runs
+the case `link_timeout` from `tests/cases/` beside `silent_link`, in the run
+`silent_link,link_timeout`, as release 1.2's bench did. `make signoff`,
+`make release`, `make views` and `make ci` no longer build, sign off or test
+release 1.2's ECO, whose patches no longer apply. The metal-only ECO stage
+(`flow/eco.mk`, `flow/eco_*`, `scripts/eco_source.py`) stays for a later
+change. The reference model now takes a link off the mark one cycle after its
+count reaches `LINK_TIMEOUT`, as the RTL does, and the merge no longer reads
+past its five top counters. No layout or sign-off of this release has been
+run yet, so the figures above are those of releases 1.1 and 1.2.
 
 Release 1.1
 -----------
@@ -276,19 +294,27 @@ bank-model`. `make
 checks-selftest` shows each check failing on a bad input.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make release` runs
 the release bars of both levels on the build that `make signoff` left.
-`make signoff` also builds release 1.2's ECO (`make eco`: the patched
-copy, its synthesis, the plan, the spares, the routing with every other wire
-held and the comparison of its netlist with the patched one), runs release
-1.2's bench on release 1.1 (`make eco-release-case`), signs off
-`ete_top_eco1` and runs the project's own checks on its layout (`make
-checks-eco`). `make ci` also runs the lock, design and bench checks of
-`ete_top_eco1` on the patched copy (`make bench-eco`).
 `make cases` regenerates the test cases in `tests/cases/` from the reference
 model, and `make unit-cells` counts each synthesized netlist's cells by
 block. `doc/integration.rst` is the reference for chip integration.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. It is never committed.
+
+An earlier release is built from its own commit, in a clean checkout, with
+that commit's `make signoff` and then `make release`. Commit e714d9b builds
+release 1.1. Commit 81e701a builds release 1.2: its `make signoff` rebuilds
+release 1.1 and then makes, signs off and checks the ECO on release 1.1's
+routed top.
+
+```
+git clone <repository> ete-1.2
+cd ete-1.2
+git checkout 81e701a
+ln -s /var/cache/ete-1.2-build build
+make signoff
+make release
+```
 
 Tools
 -----
