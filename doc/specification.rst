@@ -343,8 +343,13 @@ Sizes and budgets
 
 The figures below are derived from the first synthesis at ``LANES`` = 7
 (``runs/first_synthesis.rst``) and the floorplan that the flow draws from
-it. The outline solver in ``flow/outline.py`` computes both levels together,
-because the die ratio ties the partitions' shape to the band's height.
+it. The solver that drew the outline sized both levels together, because the
+die ratio ties the partitions' shape to the band's height. The outline was
+frozen at RTL freeze, so the partition core and the band's core height now
+stand in the flow settings (``core_size``, ``band_core_height``), and
+``flow/outline.py`` builds both levels from them. It stops when a netlist no
+longer fits its core at the starting utilization of 52%, when the SRAMs no
+longer fit side by side, or when the die leaves the 1.2:1 ratio.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,6 @@
-# floorplan
+# floorplan, with the core frozen at RTL freeze
 set utilization 0.52
+set core_size {1649.76 1224.72}
 set core_margin {4.80 3.78}
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_halo {10.08 11.34}

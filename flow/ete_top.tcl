@@ -1,5 +1,6 @@
-# floorplan
+# floorplan, with the band's core frozen at RTL freeze
 set utilization 0.52
+set band_core_height 321.3
 set core_margin {4.80 3.78}
 set channel {39.84 37.8}
 set die_margin {39.84 37.8}

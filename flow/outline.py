@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import math
 import re
 import sys
 from pathlib import Path
@@ -108,12 +107,15 @@ def tally(counts, sizes, blocks):
     }
 
 
-def snap_up(value, step):
-    return math.ceil(value / step - 1e-9) * step
+# the outline was frozen at RTL freeze, so the partition core and the band come from the
+# settings and the netlists must still fit them at the starting utilization
+def on_grid(value, step, name):
+    steps = round(value / step)
+    if abs(steps * step - value) > 1e-6:
+        sys.exit(f"outline: {name} of {value} um is off the {step} um grid")
+    return steps * step
 
 
-# the partition's aspect is the free figure. It sets the die width, the top's area
-# then sets the band height, and the die must come out at the ratio
 def solve(part, top, part_settings, top_settings):
     part_need = (part["standard_area"] + part["scan_delta"] + part["macro_area"]) / part_settings["utilization"]
     band_need = (top["standard_area"] + top["scan_delta"] + top["macro_area"]) / top_settings["utilization"]
@@ -121,47 +123,34 @@ def solve(part, top, part_settings, top_settings):
     channel_x, channel_y = top_settings["channel"]
     edge_x, edge_y = top_settings["die_margin"]
     top_margin_x, top_margin_y = top_settings["core_margin"]
-    ratio = top_settings["die_ratio"]
 
-    def die_size(core_width):
-        die_width = 2 * (core_width + 2 * margin_x) + channel_x + 2 * edge_x
-        band = band_need / (die_width - 2 * top_margin_x)
-        die_height = top_margin_y + band + 2 * (part_need / core_width + 2 * margin_y) + channel_y + edge_y
-        return die_width, die_height
-
-    low, high = 100.0, 10000.0
-    for _ in range(200):
-        middle = (low + high) / 2
-        die_width, die_height = die_size(middle)
-        if die_width - ratio * die_height > 0:
-            high = middle
-        else:
-            low = middle
+    core_width = on_grid(part_settings["core_size"][0], SITE_WIDTH, "partition core width")
+    core_height = on_grid(part_settings["core_size"][1], ROW_HEIGHT, "partition core height")
+    band_core = on_grid(top_settings["band_core_height"], ROW_HEIGHT, "band core height")
+    part_width = core_width + 2 * margin_x
+    part_height = core_height + 2 * margin_y
+    die_width = 2 * part_width + channel_x + 2 * edge_x
+    band = top_margin_y + band_core
+    die_height = band + 2 * part_height + channel_y + edge_y
+    band_area = (die_width - 2 * top_margin_x) * band_core
+    part_core_area = core_width * core_height
 
     # the SRAMs stand side by side on the north edge, with a halo each between them
     least_width = sum(width * count for _, count, width, _ in part["macros"]) + 2 * part_settings["macro_halo"][0]
+    faults = []
+    if core_width < least_width:
+        faults.append(f"the partition's SRAMs need a core {least_width:.2f} um wide, and it is {core_width:.2f} um")
+    if part_need > part_core_area:
+        faults.append(f"the partition needs {part_need:.0f} um2 at {part_settings['utilization']:.0%}, "
+                      f"and its core holds {part_core_area:.0f} um2")
+    if abs(die_width / die_height - top_settings["die_ratio"]) > 0.0005:
+        faults.append(f"the die is {die_width / die_height:.4f}:1, not {top_settings['die_ratio']}:1")
+    if band_need > band_area:
+        faults.append(f"the top needs {band_need:.0f} um2 at {top_settings['utilization']:.0%}, "
+                      f"and its band holds {band_area:.0f} um2")
+    if faults:
+        sys.exit("outline: the netlists no longer fit the frozen outline: " + "; ".join(faults))
 
-    def snapped(core_width):
-        core_height = snap_up(part_need / core_width, ROW_HEIGHT)
-        part_width = core_width + 2 * margin_x
-        die_width = 2 * part_width + channel_x + 2 * edge_x
-        band_core = snap_up(band_need / (die_width - 2 * top_margin_x), ROW_HEIGHT)
-        band = top_margin_y + band_core
-        # where the SRAMs force a wider partition, it grows taller too, to keep the ratio
-        spare = die_width / ratio - (band + 2 * (core_height + 2 * margin_y) + channel_y + edge_y)
-        if core_width > low and spare > 0:
-            core_height = snap_up(core_height + spare / 2, ROW_HEIGHT)
-        part_height = core_height + 2 * margin_y
-        die_height = band + 2 * part_height + channel_y + edge_y
-        return core_height, part_width, part_height, die_width, die_height, band, band_core
-
-    # the snap to sites and rows moves the ratio, so the nearest width on the grid wins
-    first = snap_up(max(low, least_width), SITE_WIDTH)
-    candidates = [first + k * SITE_WIDTH for k in range(-20, 21) if first + k * SITE_WIDTH >= least_width]
-    core_width = min(candidates, key=lambda width: abs(snapped(width)[3] / snapped(width)[4] - ratio))
-    core_height, part_width, part_height, die_width, die_height, band, band_core = snapped(core_width)
-    band_area = (die_width - 2 * top_margin_x) * band_core
-    part_core_area = core_width * core_height
     return {
         "part": {
             "die": [0.0, 0.0, round(part_width, 3), round(part_height, 3)],
