@@ -22,7 +22,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top bench-eco early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells cell-classes fifo-model bank-model
 
 all: synth
 
@@ -63,6 +63,13 @@ equiv-part: synth-part
 unit-cells: synth
 	$(PYTHON) scripts/unit_cells.py --level ete_part $(BUILD)/ete_part/synth.v
 	$(PYTHON) scripts/unit_cells.py --level ete_top $(BUILD)/ete_top/synth.v
+
+# placed cells of each level's layout stages by the step that made them
+CLASS_STAGES := 2_floorplan 4_gpl 5_dpl 6_cts 7_grt final
+
+cell-classes:
+	$(PYTHON) scripts/cell_classes.py $(CLASS_STAGES:%=$(BUILD)/ete_part/%.def)
+	$(PYTHON) scripts/cell_classes.py $(CLASS_STAGES:%=$(BUILD)/ete_top/%.def)
 
 # the uplink FIFO's clear handshake: random timing and an exhaustive search, each first seen to
 # fail on the handshake that it replaced; FIFO_SEARCH_BITS=3 is the full search of make signoff

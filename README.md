@@ -284,8 +284,9 @@ held and the comparison of its netlist with the patched one), runs release
 checks-eco`). `make ci` also runs the lock, design and bench checks of
 `ete_top_eco1` on the patched copy (`make bench-eco`).
 `make cases` regenerates the test cases in `tests/cases/` from the reference
-model, and `make unit-cells` counts each synthesized netlist's cells by
-block. `doc/integration.rst` is the reference for chip integration.
+model, `make unit-cells` counts each synthesized netlist's cells by
+block, and `make cell-classes` counts the placed cells of each layout stage by
+the step that made them. `doc/integration.rst` is the reference for chip integration.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. It is never committed.
