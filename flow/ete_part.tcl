@@ -35,7 +35,7 @@ set spare_high {sg13g2_nand2_1 sg13g2_a21oi_1}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 250
 set clock_trunk_layers Metal4-Metal5
 set hold_margin 0.1
 
