@@ -110,14 +110,37 @@ proc read_constraints_after_tree {} {
 }
 
 proc repair_after_tree {} {
-  global hold_margin
   estimate_parasitics -placement
   set cases [lift_case_analysis]
   repair_design
-  repair_timing -setup -hold -hold_margin $hold_margin
+  repair_setup_hold
   restore_case_analysis $cases
   detailed_placement
   check_placement -verbose
+}
+
+# the SRAM inputs get a hold margin of their own, as a larger hold uncertainty at the SRAMs'
+# clock pins while the repair runs, so that the registers are not padded to it
+proc repair_setup_hold {} {
+  global hold_margin sram_hold_margin
+  set pins {}
+  foreach sram [sram_instances] {
+    lappend pins {*}[get_pins -of_objects [get_cells [$sram getName]] -filter "is_clock"]
+  }
+  set file [open $::env(SDC_FILE)]
+  set uncertainties [lsort -unique [regexp -all -inline -- {-hold\s+[0-9.]+} [read $file]]]
+  close $file
+  if {[llength $uncertainties] != 1} {
+    error "repair: expected one hold uncertainty in $::env(SDC_FILE), found '$uncertainties'"
+  }
+  set_clock_uncertainty -hold [expr {[lindex $uncertainties 0 1] + $sram_hold_margin - $hold_margin}] $pins
+  repair_timing -setup -hold -hold_margin $hold_margin
+  unset_clock_uncertainty -hold $pins
+}
+
+proc sram_instances {} {
+  global sram_masters
+  concat {*}[lmap master $sram_masters {instances_of $master}]
 }
 
 # clock nets that reach no register or macro, from the root to the last buffers before the leaves

@@ -37,7 +37,8 @@ set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set clock_cluster_diameter 250
 set clock_trunk_layers Metal4-Metal5
-set hold_margin 0.1
+set hold_margin 0.075
+set sram_hold_margin 0.1
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

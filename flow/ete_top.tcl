@@ -58,7 +58,8 @@ set trunk_spacing 600.0
 set trunk_run_depth 20.0
 set branch_run_depth 8.0
 set tap_delay_buffer sg13g2_buf_2
-set hold_margin 0.1
+set hold_margin 0.06
+set sram_hold_margin 0.1
 
 # routing
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -17,7 +17,7 @@ global_route -congestion_report_file $results/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 set cases [lift_case_analysis]
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup_hold
 restore_case_analysis $cases
 
 global_route -start_incremental
