@@ -112,11 +112,21 @@ proc read_constraints_after_tree {} {
 proc repair_after_tree {} {
   estimate_parasitics -placement
   set cases [lift_case_analysis]
-  repair_design
   repair_setup_hold
+  repair_limit_misses
   restore_case_analysis $cases
   detailed_placement
   check_placement -verbose
+}
+
+# the router's repair_design also buffers nets that break no slew, capacitance or fanout
+# limit, so it runs only where a limit is broken
+proc repair_limit_misses {} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts "repair: $misses slew, capacitance and fanout misses"
+  if {$misses > 0} {
+    repair_design
+  }
 }
 
 # the SRAM inputs get a hold margin of their own, as a larger hold uncertainty at the SRAMs'

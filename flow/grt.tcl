@@ -16,7 +16,7 @@ if {[llength [instances_of ete_part]]} {
 global_route -congestion_report_file $results/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 set cases [lift_case_analysis]
-repair_design
+repair_limit_misses
 repair_setup_hold
 restore_case_analysis $cases
 
