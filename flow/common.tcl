@@ -153,6 +153,71 @@ proc sram_instances {} {
   concat {*}[lmap master $sram_masters {instances_of $master}]
 }
 
+# the repairs give every tied SRAM pin a tie cell of its own, so the pins of one SRAM share
+# them instead, within the library's fanout limit and in the order of the pins. The ties are
+# then held, so that later repairs leave them shared
+proc share_sram_ties {} {
+  set tie_fanout 8
+  set merged 0
+  foreach sram [sram_instances] {
+    set groups {}
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set tie [$driver getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]] && ![string match spare_* [$tie getName]]} {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend groups [[$tie getMaster] getName] [list $x $y $iterm $tie]
+        }
+      }
+    }
+    dict for {master pins} $groups {
+      set count 0
+      foreach pin [lsort -real -index 0 [lsort -real -index 1 $pins]] {
+        lassign $pin x y iterm tie
+        if {$count % $tie_fanout == 0} {
+          set shared [$iterm getNet]
+        } else {
+          set net [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $shared
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          incr merged
+        }
+        incr count
+      }
+    }
+  }
+  set ties [sram_tie_cells]
+  if {[llength $ties]} {
+    set_dont_touch [get_cells $ties]
+  }
+  puts "ties: $merged tie cells of SRAM pins merged, [llength $ties] held"
+}
+
+# names of the tie cells that drive SRAM pins
+proc sram_tie_cells {} {
+  set ties {}
+  foreach sram [sram_instances] {
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          dict set ties [[$driver getInst] getName] 1
+        }
+      }
+    }
+  }
+  dict keys $ties
+}
+
 # clock nets that reach no register or macro, from the root to the last buffers before the leaves
 proc clock_trunk_nets {} {
   set trunk {}

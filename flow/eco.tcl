@@ -81,6 +81,13 @@ if {[llength $spares]} {
 }
 puts "eco: [llength $spares] spare cells held"
 
+# the tie cells of the SRAM pins are held too, since the repair would give each pin its own
+set ties [sram_tie_cells]
+if {[llength $ties]} {
+  set_dont_touch [get_cells $ties]
+}
+puts "eco: [llength $ties] tie cells of SRAM pins held"
+
 # the test controls are free while the misses are judged and repaired, as in the flow's
 # own repairs, so that the shift paths are seen too
 set cases [lift_case_analysis]

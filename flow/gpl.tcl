@@ -18,6 +18,7 @@ set cases [lift_case_analysis]
 buffer_ports -inputs -outputs
 repair_design
 restore_case_analysis $cases
+share_sram_ties
 
 global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
 
