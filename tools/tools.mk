@@ -24,6 +24,10 @@ SIM_NETLIST = $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) 
 # the router's tree builder spends skew on timing unless a limit bounds it
 PNR_CTS_OPTIONS := -max_skew 0.3
 
+# the router's hold repair also pads ends that already meet the hold margin, unless it is
+# told to keep nothing in hand there
+PNR_HOLD_OPTIONS := -hold_missed_only
+
 # synthesis of a level into a folder of its own, as a functional ECO's new netlist
 # $(call synthesize_into,LEVEL,WORDS,FILES,FOLDER)
 synthesize_into = $(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) top=$(1) out=$(4) restricted=$(BUILD)/lib $(2) -- $(3)
