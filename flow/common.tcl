@@ -144,7 +144,7 @@ proc repair_setup_hold {} {
     error "repair: expected one hold uncertainty in $::env(SDC_FILE), found '$uncertainties'"
   }
   set_clock_uncertainty -hold [expr {[lindex $uncertainties 0 1] + $sram_hold_margin - $hold_margin}] $pins
-  repair_timing -setup -hold -hold_margin $hold_margin
+  repair_timing -setup -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
   unset_clock_uncertainty -hold $pins
 }
 

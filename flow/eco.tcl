@@ -120,7 +120,7 @@ if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_miss} {
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
 }
 set after [eco_timing]
 restore_case_analysis $cases

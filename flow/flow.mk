@@ -30,7 +30,7 @@ PART_VIEW_STAGE ?= final
 
 flow_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(FLOW_PLATFORM) LIB_DIR=$(BUILD)/lib \
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc PART_DIR=$(PART) \
-  CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
+  CTS_OPTIONS="$(PNR_CTS_OPTIONS)" HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)"
 
 # $(call layout_stage,LEVEL,STAGE,INPUTS,TCL,OUTPUTS[,ENVIRONMENT])
 layout_stage = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)_func.sdc $(FLOW_LIBS) \
