@@ -23,7 +23,7 @@ set macro_strap_width 1.8
 set macro_strap_pitch 15.0
 
 # placement
-set place_density 0.62
+set place_density 0.70
 
 # spare cells, every input tied low but those of the spare_high cells, so that the flop
 # stays in reset with its clock low
