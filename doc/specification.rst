@@ -720,8 +720,9 @@ paths are covered too.
 
 The stage repairs only the kinds of miss that it finds: setup at the slow
 corner under the setup margin, hold at either corner under the hold margin,
-and any slew, capacitance or fanout limit. It then legalizes the new and
-resized cells alone, takes the wires off every net whose pins changed or
+and any slew, capacitance or fanout limit. Hold buffers go only on the paths
+of endpoints under the hold margin, and the tie cells of the SRAM pins are
+held with the spares. It then legalizes the new and resized cells alone, takes the wires off every net whose pins changed or
 whose cells moved, and routes those nets again in an incremental global
 route and a detailed route. Cells whose names start with ``spare_`` are kept
 as they are, and the stage stops if one of them changes. When nothing needs
@@ -784,6 +785,30 @@ the output ports up to 256 ps below sign-off for setup, because the router's
 timer counts an output budget from the early arrival at its reference
 register (run record "Hand-off views and their timing"). That only makes a
 setup repair start early.
+
+Hold margins
+~~~~~~~~~~~~
+
+The repairs after the clock tree and at global route pad hold to a margin
+above the locked uncertainty, because the estimated wires read hold higher
+than sign-off's extraction of the routed layout. The margin is the largest
+such difference at an endpoint within 0.15 ns of the margin, taken between the
+global route of release 1.1 and its sign-off, at the fast corner and over the
+three modes. The SRAM inputs keep the margin of 0.1 ns that they needed from
+the start, as a larger hold uncertainty at the SRAMs' clock pins while the
+repair runs, and only the registers and ports take the lower figure.
+
+==========  ===================  ================  ======
+level       endpoints            largest excess    margin
+==========  ===================  ================  ======
+partition   registers and ports  70.2 ps           0.075 ns
+partition   SRAM inputs          73.1 ps           0.1 ns
+top         registers and ports  50.6 ps           0.06 ns
+top         SRAM inputs          94.5 ps           0.1 ns
+==========  ===================  ================  ======
+
+A few endpoints can still end under the routed ECO's margin, which then pads
+them with sign-off's extraction.
 
 Spare cells
 ~~~~~~~~~~~

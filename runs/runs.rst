@@ -291,3 +291,29 @@ the SRAMs.
      - 0
      - 396,778
      - ``release_1.2.rst``
+   * - cell recovery: placement without its own repair, clock leaves over
+       250 um, hold margins by endpoint, repairs only where needed, shared
+       SRAM ties, partition density 0.70; 38,587 and 16,624 placed cells
+     - both
+     - GDS; sign-off slack and electrical PASS in three modes, ECO nothing
+       to repair
+     - +0.291 / +1.065
+     - 0
+     - +0.034 / +0.047
+     - 4 / 1,320 gcell edges over the adjusted capacity at global route, all
+       with free tracks
+     - 0
+     - 813,308 / 372,705
+     - ``cell_recovery.rst``
+   * - routed ECO, hold margin raised to 0.08 ns (test), release 1.1's
+       partition, with the stage padding only the endpoints that miss: 321
+       buffers for 406 endpoints, where it added 1,316
+     - partition
+     - ECO, routed; not signed off
+     - +0.064
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 841,074
+     - ``cell_recovery.rst``

@@ -207,7 +207,14 @@ Open
   corner. The routed ECO stage repairs hold only under its margins of
   0.020 ns in the partition and 0.035 ns at the top (specification, "Routed
   ECO"). Where it did repair, with the margin raised for the test, it added
-  about 11 buffers an endpoint (`runs/eco_stage.rst`).
+  about 11 buffers an endpoint (`runs/eco_stage.rst`). It now pads only the
+  endpoints under its margin, 321 buffers for 406 endpoints on release 1.1's
+  partition at 0.08 ns (`runs/cell_recovery.rst`).
+- The flow after release 1.2 places 38,587 cells in the partition and 16,624
+  at the top, 8.5% and 10.6% fewer than release 1.1, with sign-off's slack
+  and electrical groups passing at both levels (`runs/cell_recovery.rst`).
+  The partition misses its aim of 10% fewer by 617 cells, and these layouts
+  have not been through a whole sign-off.
 - The 60 ps of the edge comparison rests partly on an allowance of 2% for
   the stage across the edge, not on a bound (specification, "Edge timing").
   The check adds about 21 minutes to `make checks`.
