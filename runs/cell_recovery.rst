@@ -183,11 +183,15 @@ hold fast after (ns)              +0.0966         +0.0804
 hold slow after (ns)              +0.2587         +0.2399
 setup slow after (ns)             +0.0636         +0.0636
 router and antenna violations     0               0
+sign-off setup, slow (ns)         +0.056          +0.061
+sign-off hold, slow (ns)          +0.258          +0.240
+sign-off hold, fast (ns)          +0.096          +0.080
 ================================  ==============  ==============
 
-In both, the hold repair spent setup slack down to the setup margin of
-0.055 ns. The ECO's after figures time the changed nets from their global
-routes, and this layout was not signed off.
+Both repaired layouts were filled and finished with their own scripts and
+passed sign-off's slack group in the three modes (``--only slack``). In both,
+the hold repair spent setup slack down to the setup margin of 0.055 ns, where
+release 1.1 had +0.191 ns.
 
 Not met and not run
 -------------------
