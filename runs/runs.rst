@@ -309,8 +309,8 @@ the SRAMs.
        partition, with the stage padding only the endpoints that miss: 321
        buffers for 406 endpoints, where it added 1,316
      - partition
-     - ECO, routed; not signed off
-     - +0.064
+     - ECO, routed, GDS; sign-off slack PASS in three modes
+     - +0.061
      - 0
      - +0.080
      - 
