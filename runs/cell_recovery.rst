@@ -81,7 +81,7 @@ the margin. It is now told to keep nothing in hand there (``tools/tools.mk``,
 Density. At a placement density of 0.62 the partition's logic spread into
 104 of the 108 spare squares, each of which then got a group, and the global
 route had free tracks on every edge over capacity. At 0.70 the spares fell to
-87 groups and the wire at placement from 1.82 to 1.53 mm, with 4 gcell edges
+87 groups and the estimated wire at placement from 1.83 to 1.52 m, with 4 gcell edges
 over capacity at global route where there were 15.
 
 Steps at the partition's global route
