@@ -22,7 +22,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells power-breakdown fifo-model bank-model
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells power-breakdown cell-classes fifo-model bank-model
 
 all: synth
 
@@ -74,6 +74,13 @@ power-breakdown:
 	    > $(BUILD)/power_breakdown/$$level.rst || exit 1; \
 	  tail -n 3 $(BUILD)/power_breakdown/$$level.rst; \
 	done
+
+# placed cells of each level's layout stages by the step that made them
+CLASS_STAGES := 2_floorplan 4_gpl 5_dpl 6_cts 7_grt final
+
+cell-classes:
+	$(PYTHON) scripts/cell_classes.py $(CLASS_STAGES:%=$(BUILD)/ete_part/%.def)
+	$(PYTHON) scripts/cell_classes.py $(CLASS_STAGES:%=$(BUILD)/ete_top/%.def)
 
 # the uplink FIFO's clear handshake: random timing and an exhaustive search, each first seen to
 # fail on the handshake that it replaced; FIFO_SEARCH_BITS=3 is the full search of make signoff

@@ -110,14 +110,112 @@ proc read_constraints_after_tree {} {
 }
 
 proc repair_after_tree {} {
-  global hold_margin
   estimate_parasitics -placement
   set cases [lift_case_analysis]
-  repair_design
-  repair_timing -setup -hold -hold_margin $hold_margin
+  repair_setup_hold
+  repair_limit_misses
   restore_case_analysis $cases
   detailed_placement
   check_placement -verbose
+}
+
+# the router's repair_design also buffers nets that break no slew, capacitance or fanout
+# limit, so it runs only where a limit is broken
+proc repair_limit_misses {} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts "repair: $misses slew, capacitance and fanout misses"
+  if {$misses > 0} {
+    repair_design
+  }
+}
+
+# the SRAM inputs get a hold margin of their own, as a larger hold uncertainty at the SRAMs'
+# clock pins while the repair runs, so that the registers are not padded to it
+proc repair_setup_hold {} {
+  global hold_margin sram_hold_margin
+  set pins {}
+  foreach sram [sram_instances] {
+    lappend pins {*}[get_pins -of_objects [get_cells [$sram getName]] -filter "is_clock"]
+  }
+  set file [open $::env(SDC_FILE)]
+  set uncertainties [lsort -unique [regexp -all -inline -- {-hold\s+[0-9.]+} [read $file]]]
+  close $file
+  if {[llength $uncertainties] != 1} {
+    error "repair: expected one hold uncertainty in $::env(SDC_FILE), found '$uncertainties'"
+  }
+  set_clock_uncertainty -hold [expr {[lindex $uncertainties 0 1] + $sram_hold_margin - $hold_margin}] $pins
+  repair_timing -setup -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
+  unset_clock_uncertainty -hold $pins
+}
+
+proc sram_instances {} {
+  global sram_masters
+  concat {*}[lmap master $sram_masters {instances_of $master}]
+}
+
+# the repairs give every tied SRAM pin a tie cell of its own, so the pins of one SRAM share
+# them instead, within the library's fanout limit and in the order of the pins. The ties are
+# then held, so that later repairs leave them shared
+proc share_sram_ties {} {
+  set tie_fanout 8
+  set merged 0
+  foreach sram [sram_instances] {
+    set groups {}
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set tie [$driver getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]] && ![string match spare_* [$tie getName]]} {
+          lassign [$iterm getAvgXY] found x y
+          dict lappend groups [[$tie getMaster] getName] [list $x $y $iterm $tie]
+        }
+      }
+    }
+    dict for {master pins} $groups {
+      set count 0
+      foreach pin [lsort -real -index 0 [lsort -real -index 1 $pins]] {
+        lassign $pin x y iterm tie
+        if {$count % $tie_fanout == 0} {
+          set shared [$iterm getNet]
+        } else {
+          set net [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $shared
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          incr merged
+        }
+        incr count
+      }
+    }
+  }
+  set ties [sram_tie_cells]
+  if {[llength $ties]} {
+    set_dont_touch [get_cells $ties]
+  }
+  puts "ties: $merged tie cells of SRAM pins merged, [llength $ties] held"
+}
+
+# names of the tie cells that drive SRAM pins
+proc sram_tie_cells {} {
+  set ties {}
+  foreach sram [sram_instances] {
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          dict set ties [[$driver getInst] getName] 1
+        }
+      }
+    }
+  }
+  dict keys $ties
 }
 
 # clock nets that reach no register or macro, from the root to the last buffers before the leaves

@@ -1,5 +1,6 @@
-# floorplan
+# floorplan, with the core frozen at RTL freeze
 set utilization 0.52
+set core_size {1649.76 1224.72}
 set core_margin {4.80 3.78}
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_halo {10.08 11.34}
@@ -22,7 +23,7 @@ set macro_strap_width 1.8
 set macro_strap_pitch 15.0
 
 # placement
-set place_density 0.62
+set place_density 0.70
 
 # spare cells, every input tied low but those of the spare_high cells, so that the flop
 # stays in reset with its clock low
@@ -34,9 +35,10 @@ set spare_high {sg13g2_nand2_1 sg13g2_a21oi_1}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 250
 set clock_trunk_layers Metal4-Metal5
-set hold_margin 0.1
+set hold_margin 0.075
+set sram_hold_margin 0.1
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

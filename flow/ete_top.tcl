@@ -1,5 +1,6 @@
-# floorplan
+# floorplan, with the band's core frozen at RTL freeze
 set utilization 0.52
+set band_core_height 321.3
 set core_margin {4.80 3.78}
 set channel {39.84 37.8}
 set die_margin {39.84 37.8}
@@ -50,14 +51,15 @@ set spare_high {sg13g2_nand2_1 sg13g2_a21oi_1}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 250
 set clock_trunk_layers Metal5-TopMetal1
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 600.0
 set trunk_run_depth 20.0
 set branch_run_depth 8.0
 set tap_delay_buffer sg13g2_buf_2
-set hold_margin 0.1
+set hold_margin 0.06
+set sram_hold_margin 0.1
 
 # routing
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -225,7 +225,14 @@ Open
   corner. The routed ECO stage repairs hold only under its margins of
   0.020 ns in the partition and 0.035 ns at the top (specification, "Routed
   ECO"). Where it did repair, with the margin raised for the test, it added
-  about 11 buffers an endpoint (`runs/eco_stage.rst`).
+  about 11 buffers an endpoint (`runs/eco_stage.rst`). It now pads only the
+  endpoints under its margin, 321 buffers for 406 endpoints on release 1.1's
+  partition at 0.08 ns (`runs/cell_recovery.rst`).
+- The flow after release 1.2 places 38,587 cells in the partition and 16,624
+  at the top, 8.5% and 10.6% fewer than release 1.1, with sign-off's slack
+  and electrical groups passing at both levels (`runs/cell_recovery.rst`).
+  The partition misses its aim of 10% fewer by 617 cells, and these layouts
+  have not been through a whole sign-off.
 - The 60 ps of the edge comparison rests partly on an allowance of 2% for
   the stage across the edge, not on a bound (specification, "Edge timing").
   The check adds about 21 minutes to `make checks`.
@@ -295,8 +302,9 @@ checks-selftest` shows each check failing on a bad input.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make release` runs
 the release bars of both levels on the build that `make signoff` left.
 `make cases` regenerates the test cases in `tests/cases/` from the reference
-model, and `make unit-cells` counts each synthesized netlist's cells by
-block. `doc/integration.rst` is the reference for chip integration.
+model, `make unit-cells` counts each synthesized netlist's cells by
+block, and `make cell-classes` counts the placed cells of each layout stage by
+the step that made them. `doc/integration.rst` is the reference for chip integration.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. It is never committed.
