@@ -176,16 +176,24 @@ module ete_hit_sorter (
 
   for (genvar entry = 0; entry < 8; entry++) begin : g_table
     logic [2:0] distance;
+    logic       table_clk;
 
     assign distance = 3'(entry) - mark_bucket[2:0] - 3'd1;
     assign table_write[entry] = c_mark && (mark_seen ? (bucket_jump[9:3] != 7'd0 || distance < bucket_jump[2:0])
                                                      : new_bucket[2:0] == 3'(entry));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ete_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (table_write[entry] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk)
+    );
+
+    always_ff @(posedge table_clk or negedge rst_n) begin
       if (!rst_n) begin
         table0[entry] <= 10'd0;
         table1[entry] <= 10'd0;
-      end else if (table_write[entry]) begin
+      end else begin
         table0[entry] <= count0;
         table1[entry] <= count1;
       end

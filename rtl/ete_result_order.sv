@@ -346,11 +346,20 @@ module ete_result_order (
 
   for (genvar index = 0; index < 7; index++) begin : g_counter
     logic [15:0] value;
+    logic        count_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ete_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_event[index] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    // the gate opens on every event, so the counter holds at 16'hFFFF by its own enable
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= 16'd0;
-      end else if (counter_event[index] && value != 16'hFFFF) begin
+      end else if (value != 16'hFFFF) begin
         value <= value + 16'd1;
       end
     end

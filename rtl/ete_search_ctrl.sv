@@ -257,10 +257,20 @@ module ete_search_ctrl #(
   logic [COUNT_BITS-1:0] written [2];
   logic [1:0] complete;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      for (int h = 0; h < 32; h++) begin
-        if (radius_write && product_cand[0] == b[0] && 32'(product_batch) == h / UNITS) begin
+  // one gate per buffer and batch, the last batch short where UNITS does not divide 32
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar n = 0; n < BATCHES; n++) begin : g_batch
+      logic row_clk;
+
+      ete_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (radius_write && product_cand[0] == 1'(b) && 32'(product_batch) == n),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      for (genvar h = n * UNITS; h < (n + 1) * UNITS && h < 32; h++) begin : g_entry
+        always_ff @(posedge row_clk) begin
           radius_file[b][h] <= {unit_valid[h%UNITS], unit_radius[h%UNITS]};
         end
       end

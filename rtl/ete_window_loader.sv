@@ -243,10 +243,19 @@ module ete_window_loader (
     end
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_fifo
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic entry_clk;
+
+      ete_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((fifo_push && fifo_write == POINTER'(slot)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
           fifo_entry[slot] <= 20'd0;
-        end else if (fifo_push && fifo_write == POINTER'(slot)) begin
+        end else begin
           fifo_entry[slot] <= kept[bank];
         end
       end
