@@ -1,6 +1,7 @@
 module ete_arrival_mark (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  time_valid,
   input  logic [71:0] time_value,
   input  logic [3:0]  live,
@@ -24,18 +25,33 @@ module ete_arrival_mark (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        latest[k] <= 18'd0;
-      end
       seen <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (!live[k]) begin
           seen[k] <= 1'b0;
         end else if (time_valid[k]) begin
-          latest[k] <= time_value[18*k +: 18];
           seen[k] <= 1'b1;
         end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_latest
+    logic latest_clk;
+
+    ete_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((live[k] && time_valid[k]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (latest_clk)
+    );
+
+    always_ff @(posedge latest_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        latest[k] <= 18'd0;
+      end else begin
+        latest[k] <= time_value[18*k +: 18];
       end
     end
   end

@@ -1,6 +1,7 @@
 module ete_cfg_decode (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        config_data,
   input  logic [15:0] config_value,
   input  logic        config_pop,
@@ -71,10 +72,6 @@ module ete_cfg_decode (
     if (!rst_n) begin
       skew <= 9'd128;
       link_timeout <= 8'd32;
-      for (int p = 0; p < 4; p++) begin
-        deal_low[6*p +: 6] <= (p == 0) ? 6'd0 : 6'(16 * p - 1);
-        deal_high[6*p +: 6] <= (p == 3) ? 6'd63 : 6'(16 * p + 16);
-      end
     end else if (top_write) begin
       if (address == 16'h1000) begin
         skew <= config_value[8:0];
@@ -82,11 +79,34 @@ module ete_cfg_decode (
       if (address == 16'h1001) begin
         link_timeout <= config_value[7:0];
       end
-      for (int p = 0; p < 4; p++) begin
-        if (address == 16'h1010 + 16'(2 * p)) begin
+    end
+  end
+
+  // deal ranges, one gate for both registers of a partition
+  for (genvar p = 0; p < 4; p++) begin : g_deal
+    logic low_write;
+    logic high_write;
+    logic deal_clk;
+
+    assign low_write = top_write && address == 16'h1010 + 16'(2 * p);
+    assign high_write = top_write && address == 16'h1011 + 16'(2 * p);
+
+    ete_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (low_write || high_write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (deal_clk)
+    );
+
+    always_ff @(posedge deal_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        deal_low[6*p +: 6] <= (p == 0) ? 6'd0 : 6'(16 * p - 1);
+        deal_high[6*p +: 6] <= (p == 3) ? 6'd63 : 6'(16 * p + 16);
+      end else begin
+        if (low_write) begin
           deal_low[6*p +: 6] <= config_value[5:0];
         end
-        if (address == 16'h1011 + 16'(2 * p)) begin
+        if (high_write) begin
           deal_high[6*p +: 6] <= config_value[5:0];
         end
       end

@@ -54,20 +54,32 @@ module ete_link_rx #(
   logic [1:0] head_layer;
   logic [5:0] head_tube;
   logic [7:0] head_tot;
+  logic       head_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_pending <= 1'b0;
+    end else if (word_valid) begin
+      head_pending <= is_head;
+    end
+  end
+
+  ete_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (is_head || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
       head_layer <= 2'd0;
       head_tube <= 6'd0;
       head_tot <= 8'd0;
-    end else if (word_valid) begin
-      head_pending <= is_head;
-      if (is_head) begin
-        head_layer <= word[17:16];
-        head_tube <= word[15:10];
-        head_tot <= word[9:2];
-      end
+    end else begin
+      head_layer <= word[17:16];
+      head_tube <= word[15:10];
+      head_tot <= word[9:2];
     end
   end
 
@@ -78,6 +90,7 @@ module ete_link_rx #(
   logic        has_time;
   logic [17:0] latest;
   logic        advance;
+  logic        latest_clk;
 
   assign idle_next = word_valid ? 8'd0 : (idle_count == 8'hFF ? idle_count : idle_count + 8'd1);
   assign timeout = live && expired;
@@ -104,14 +117,27 @@ module ete_link_rx #(
     if (!rst_n) begin
       live <= 1'b0;
       has_time <= 1'b0;
-      latest <= 18'd0;
     end else if (advance) begin
       live <= 1'b1;
       has_time <= 1'b1;
-      latest <= extended;
     end else if (timeout) begin
       live <= 1'b0;
       has_time <= 1'b0;
+    end
+  end
+
+  ete_clock_gate u_latest_gate (
+    .clk         (clk),
+    .enable      (advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latest_clk)
+  );
+
+  always_ff @(posedge latest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest <= 18'd0;
+    end else begin
+      latest <= extended;
     end
   end
 
@@ -217,6 +243,10 @@ module ete_link_rx #(
   logic [INDEX:0] second_position;
   logic           first_left;
   logic           first_out;
+  logic           first_take;
+  logic           second_take;
+  logic           first_clk;
+  logic           second_clk;
   logic           hit_out;
 
   assign first_out = first_valid && read_pointer == first_position;
@@ -227,32 +257,57 @@ module ete_link_rx #(
   assign time_valid = first_out || hit_out;
   assign time_value = hit_out ? head_item[17:0] : first_time;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a new time word goes to the first slot when that is empty or empties now without a second
+  assign first_take = is_time && !first_left && !(first_out && second_valid);
+  assign second_take = is_time && !first_take;
+
+  ete_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_out || first_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       first_time <= 18'd0;
       first_position <= '0;
+    end else if (first_take) begin
+      first_valid <= 1'b1;
+      first_time <= extended;
+      first_position <= write_pointer;
+    end else begin
+      first_valid <= second_valid;
+      first_time <= second_time;
+      first_position <= second_position;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       second_valid <= 1'b0;
+    end else if (second_take) begin
+      second_valid <= 1'b1;
+    end else if (first_out) begin
+      second_valid <= 1'b0;
+    end
+  end
+
+  ete_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
       second_time <= 18'd0;
       second_position <= '0;
     end else begin
-      if (first_out) begin
-        first_valid <= second_valid;
-        first_time <= second_time;
-        first_position <= second_position;
-        second_valid <= 1'b0;
-      end
-      if (is_time) begin
-        if (!first_left && !(first_out && second_valid)) begin
-          first_valid <= 1'b1;
-          first_time <= extended;
-          first_position <= write_pointer;
-        end else begin
-          second_valid <= 1'b1;
-          second_time <= extended;
-          second_position <= write_pointer;
-        end
-      end
+      second_time <= extended;
+      second_position <= write_pointer;
     end
   end
 

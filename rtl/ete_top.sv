@@ -121,6 +121,7 @@ module ete_top (
   ete_cfg_decode u_cfg_decode (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .config_data    (config_data),
     .config_value   (config_value),
     .config_pop     (config_pop),
@@ -194,6 +195,7 @@ module ete_top (
   ete_arrival_mark u_arrival_mark (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .time_valid (time_valid),
     .time_value (time_value),
     .live       (live),
