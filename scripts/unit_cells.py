@@ -16,7 +16,7 @@ BLOCKS = {
         ("seed queue", r"u_sorter\.(g_queue|queue_|head\[|tail\[|fill\[|scan_)"),
         ("hit sorter", r"(u_sorter\.|u_log\d\.u_macro/A)"),
         ("radius units", r"u_search\.g_unit\[\d+\]\.u_radius\."),
-        ("radius file", r"u_search\.(radius_file|written|complete|ready_count|ready_complete|view_buffer)"),
+        ("radius file", r"u_search\.(radius_file|g_buffer|written|complete|ready_count|ready_complete|view_buffer)"),
         ("radius reads", r"u_search\.g_lane\[\d+\]\.u_lane\.(read_i|read_j|read_saturate)"),
         ("residual lanes", r"u_search\.g_lane\[\d+\]\.u_lane\."),
         ("pair fetch", r"u_search\.(fetch_|u_fetch_gate)"),
@@ -168,8 +168,13 @@ def main():
     for index in outputs:
         visit(index)
 
+    # registers clocked straight from a clock gate's output
+    gated_clocks = {canon(n) for master, name, connections in cells if "slgcp" in master
+                    for n in connections.get("GCLK", [])}
+
     counts = collections.Counter()
     registers = collections.Counter()
+    gated = collections.Counter()
     gates = collections.Counter()
     buffers = collections.Counter()
     shared = 0.0
@@ -177,6 +182,8 @@ def main():
     for index, (master, name, connections) in enumerate(cells):
         if kind[index] == "register":
             registers[unit[index]] += 1
+            if any(canon(n) in gated_clocks for n in connections.get("CLK", [])):
+                gated[unit[index]] += 1
         elif kind[index] == "gate":
             gates[unit[index]] += 1
         elif kind[index] == "logic":
@@ -193,19 +200,20 @@ def main():
             if len(blocks) > 1:
                 shared += 1
     order = [block for block, pattern in BLOCKS[args.level]] + ["ports", "macro inputs"]
-    print(f"{'block':24s} {'flops':>6s} {'gates':>6s} {'logic':>8s} {'buffers':>8s} {'total':>8s} {'no buf':>8s}")
+    print(f"{'block':24s} {'flops':>6s} {'gated':>6s} {'gates':>6s} {'logic':>8s} {'buffers':>8s} {'total':>8s} {'no buf':>8s}")
     total = collections.Counter()
     for block in order:
         if not (registers[block] or counts[block] or gates[block]):
             continue
         whole = registers[block] + gates[block] + counts[block]
-        print(f"{block:24s} {registers[block]:6d} {gates[block]:6d} {counts[block]:8.0f} {buffers[block]:8.0f} {whole:8.0f} {whole - buffers[block]:8.0f}")
+        print(f"{block:24s} {registers[block]:6d} {gated[block]:6d} {gates[block]:6d} {counts[block]:8.0f} {buffers[block]:8.0f} {whole:8.0f} {whole - buffers[block]:8.0f}")
         total["flops"] += registers[block]
+        total["gated"] += gated[block]
         total["gates"] += gates[block]
         total["logic"] += counts[block]
         total["buffers"] += buffers[block]
     whole = total["flops"] + total["gates"] + total["logic"]
-    print(f"{'total':24s} {total['flops']:6d} {total['gates']:6d} {total['logic']:8.0f} {total['buffers']:8.0f} {whole:8.0f} {whole - total['buffers']:8.0f}")
+    print(f"{'total':24s} {total['flops']:6d} {total['gated']:6d} {total['gates']:6d} {total['logic']:8.0f} {total['buffers']:8.0f} {whole:8.0f} {whole - total['buffers']:8.0f}")
     print(f"cells read {sum(1 for k in kind if k != 'macro')}, logic feeding several blocks {shared:.0f}, logic feeding nothing {unused}")
 
 
