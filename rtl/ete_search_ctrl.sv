@@ -417,9 +417,15 @@ module ete_search_ctrl #(
     end
   end
 
+  // the file is read as a whole, so that it is not taken for a memory, whose rows would each have
+  // a write clock of their own
+  logic [8:0] file_read [2][32];
+
+  assign file_read = radius_file;
+
   always_comb begin
     for (int h = 0; h < 32; h++) begin
-      current[h] = view_buffer[h/8] ? radius_file[1][h] : radius_file[0][h];
+      current[h] = view_buffer[h/8] ? file_read[1][h] : file_read[0][h];
     end
   end
 
