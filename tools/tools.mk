@@ -16,6 +16,10 @@ synthesize = $(SYNTH) --run-record $(BUILD)/$(1)/synth.run.json $(SYNTH_SCRIPT) 
 # $(call prove,LEVEL,NETLIST,WORDS)
 prove = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(BUILD)/$(1)/synth_stages --out $(BUILD)/$(1)/eqcheck --restricted $(BUILD)/lib $(3)
 
+# the same against a netlist of another synthesis run, with its stages, into a folder of its own
+# $(call prove_into,LEVEL,NETLIST,STAGES,FOLDER,WORDS)
+prove_into = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(3) --out $(4) --restricted $(BUILD)/lib $(5)
+
 # netlist simulation in four states from X, with the kit's cell models and no timing; the
 # project's own checks fill in {files} and {top}
 SIM_THREADS ?= 4
