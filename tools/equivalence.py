@@ -29,9 +29,10 @@ def main():
     parser.add_argument("--drop-output", action="append", default=[], help="an output that the scan chains rewire")
     parser.add_argument("--hold", action="append", default=[], help="INPUT=0|1, held for the whole proof")
     parser.add_argument("--blackbox", action="append", default=[], help="a module that the netlist keeps as a box")
-    parser.add_argument("--paired", action="store_true", help="pair every register with its namesake, one to one")
     parser.add_argument("--gates-as-enables", action="store_true",
                         help="a clock gate may stand for a register's own load enable")
+    parser.add_argument("--edge-after-clear", action="store_true",
+                        help="a clock edge at which a clear ends leaves the register cleared")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -97,10 +98,10 @@ def main():
     ]
     if constants:
         job.append("constants: {%s}" % constants)
-    if args.paired:
-        job.append("registers: paired")
     if args.gates_as_enables:
         job.append("clock_gates: as_enables")
+    if args.edge_after_clear:
+        job.append("race: hold")
 
     # the pulse guard wants a partner of its own for every register with a clear, but a register
     # that resets to 1 is a flop with a clear that stores the complement, because the kit bars its
