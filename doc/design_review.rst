@@ -367,6 +367,74 @@ the partition.
      - release 1.2 ``silent_link,link_timeout``: the data word in the 13th,
        14th and 15th cycle of a gap of 16, from 32 to 16 and from 16 to 32
 
+   * - 39
+     - The plan kept each register's own enable behind a gate with the same
+       enable. Such a register sees an edge with its enable low only in reset
+       or in ``shift``, so the hold leg of its multiplexer can never be seen.
+       A mutant that sets the radius file's row write to 1 cannot be caught,
+       the false branch of the enable cannot be covered, and the multiplexers
+       take about 1,950 cells a partition and 950 at the top.
+     - medium
+     - A register whose load condition is its gate's enable has no enable of
+       its own, so its hold multiplexer goes. Only the status counters
+       (saturation) and the deal ranges (row 42) keep one inside the gate.
+     - ``make gating-proof`` (the RTL against release 1.1's netlist, cycle
+       by cycle); sign-off coverage and mutants of both benches (partition 29
+       of 30 and 18 of 20, top 26 of 30 and 17 of 20, ``runs/clock_gates.rst``);
+       ``make equiv-part``; ``make unit-cells``
+   * - 40
+     - The dealer's bus registers load in the cycle in which their word moves,
+       so their enable contains the partition's ``hit_ready``. Behind a gate
+       that path would end at the gate's enable pin, clocked 0.45 to 0.73 ns
+       ahead of the registers, and the top's ``hit_ready`` figure of 5.796 ns
+       would grow by up to 0.5 ns against its budget of 6.6 ns.
+     - medium
+     - ``bus_data`` and ``bus_kind`` stay on the core clock. They load in at
+       least 43% of the cycles of a busy sector, so a gate would save little.
+     - ``make port-budgets`` and the flat setup of every ``hit_ready`` path
+       in the release run
+   * - 41
+     - The top's saving was given as about 2 mW, but ``head_tot``,
+       ``head_tube`` and ``latest`` still load on at least 27% of the cycles
+       of a sector at 125 M hits/s, which bounds the saving of the four top
+       groups to about 1.8 mW before the cost of the gates. The plan also
+       counted 128 bus flops where it gated 136, and about 25 top gates
+       where its list gave 29 to 32.
+     - low
+     - The top's saving is stated from the workload's load rates, at most
+       about 1.5 mW without the dealer's bus. The top has 24 new gates over
+       428 registers (specification, "Clock gates").
+     - the sign-off power figure of the workload at typical at both levels
+       in the release run, against release 1.1's 22.99 and 108.78 mW
+   * - 42
+     - ``DEAL_LOW[p]`` and ``DEAL_HIGH[p]`` are written by different data
+       words, so they share no load enable. A gate on one strobe alone loses
+       the other register's write: after header 0x1011 and data 20, a hit on
+       tube 18 of link 0 is not dealt to partition 0.
+     - low
+     - One gate a partition, whose enable is either strobe or the core reset.
+       Each register keeps its own enable inside the gate.
+     - ``make gating-proof``; ``ete_top_tb`` ``table_load`` (new ranges of
+       partitions 1 and 2)
+   * - 43
+     - The radius file's 16 gates fit only ``UNITS`` = 4. At ``LANES`` = 6,
+       9 or 10, ``UNITS`` is 3 or 5, which does not divide 32, so gates made
+       as ``32 / UNITS`` a buffer leave entries 30 and 31 without a clock,
+       and the lanes score stale radii for a window of 31 or 32 hits.
+     - low
+     - ``2 x ceil(32 / UNITS)`` gates, the last batch short.
+     - synthesis of the partition at ``LANES`` = 6, 7 and 10, with every
+       radius file entry behind exactly one gate (``runs/clock_gates.rst``)
+
+Rows 39 to 43 come from a review of the plan that puts the enable-loaded
+registers with the most power behind clock gates, which release 1.1's power
+breakdown by unit motivated. The review also asked for the timing of every new
+gate enable against its gate's earlier clock, at the slow corner, and for hold
+in ``shift`` at the fast corner to be signed off again, since the gates change
+the tree under the chains. Both are figures of the release run's sign-off
+(setup in every mode, hold in ``shift``). No enable of a gate on the one-cycle
+add and compare was added.
+
 A claim that link input hold needs about ten delay cells a bit was checked
 and not taken, because port delays count from the mean clock arrival at the
 port registers, so the clock insertion adds no hold requirement there.

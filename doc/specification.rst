@@ -338,6 +338,166 @@ and ``scan_en`` at 1. Scan uses muxed-D flops (``sg13g2_sdfrbp``). A
 partition has four chains. The top has its own core chain and uplink chain,
 and no chain mixes the two clocks.
 
+Clock gates
+-----------
+
+A register that holds its value in most cycles and loads under an enable
+takes its clock from a clock gate (``ete_clock_gate``, the kit's
+``sg13g2_slgcp_1``), one gate for each set of bits that load together. The
+gate's enable is the set's load condition, ORed with the inverted reset where
+the registers have an asynchronous reset, so that they see clock edges while
+the reset is asserted. A register whose load condition is its gate's enable
+has no enable of its own and so no hold multiplexer. Only the status counters,
+which hold at 16'hFFFF, and the deal ranges, whose two registers of a
+partition share one gate, keep an enable of their own inside the gate. The
+test enable of every gate is ``scan_en``, so every gate is open in ``shift``
+and the chains shift through the gated registers. In ``capture`` a gate opens
+on its functional enable, and a register behind a closed gate keeps its
+shifted value, as a hold multiplexer would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 8 7 31
+
+   * - unit
+     - registers
+     - bits
+     - gates
+     - enable
+   * - partition configuration
+     - partition registers (``u_cfg``)
+     - 430
+     - 36
+     - a write to the register
+   * - window loader
+     - hits of the window being loaded (``g_hit``)
+     - 640
+     - 32
+     - a hit stored in the slot
+   * - window loader
+     - pairs of the window being loaded (``g_pair``)
+     - 1,152
+     - 64
+     - a pair stored in the slot
+   * - window loader
+     - searched window (``win_*``, ``front_time``)
+     - 1,505
+     - 1
+     - the loaded window copied
+   * - window loader
+     - hit FIFO entries (``fifo_entry``), 4 in bank 0 and 8 in bank 1
+     - 240
+     - 12
+     - a push into the slot (``fifo_push``, ``fifo_write``)
+   * - hit sorter
+     - seed queue times and start rows
+     - 608
+     - 16
+     - a seed pushed into the entry
+   * - hit sorter
+     - seed queue end rows
+     - 320
+     - 16
+     - end rows recorded for the entry
+   * - hit sorter
+     - bucket tables (``table0`` and ``table1`` together)
+     - 160
+     - 8
+     - the entry's bucket written (``table_write``)
+   * - search control
+     - radius pipeline and radius units
+     - 228
+     - 1
+     - ``radius_enable``
+   * - search control
+     - radius file (``radius_file``), ``UNITS`` entries a gate
+     - 576
+     - 16
+     - a radius batch written to the buffer and batch (``radius_write``,
+       ``product_cand[0]``, ``product_batch``)
+   * - search control
+     - pair fetch
+     - 142
+     - 1
+     - ``fetch_enable``
+   * - result order
+     - held results (``g_slot``)
+     - 376
+     - 8
+     - a result inserted in the slot
+   * - result order
+     - status counters 0 to 6 (``value``)
+     - 112
+     - 7
+     - the counter's event (``counter_event``)
+   * - link receivers
+     - FIFO entries (``stored``)
+     - 640
+     - 16
+     - a push into the entry
+   * - link receivers
+     - pending head (``head_layer``, ``head_tube``, ``head_tot``)
+     - 64
+     - 4
+     - a hit head
+   * - link receivers
+     - link time (``latest``)
+     - 72
+     - 4
+     - a time word, or a tail after its head (``advance``)
+   * - link receivers
+     - first waiting time word (``first_valid``, ``first_time``,
+       ``first_position``)
+     - 88
+     - 4
+     - the word leaves, or a time word takes the slot
+   * - link receivers
+     - second waiting time word (``second_time``, ``second_position``)
+     - 84
+     - 4
+     - a time word takes the slot
+   * - configuration decode
+     - deal ranges (``deal_low``, ``deal_high``), one gate a partition
+     - 48
+     - 4
+     - a write to either register of the partition
+   * - arrival mark
+     - each link's time (``latest``)
+     - 72
+     - 4
+     - a time of the live link
+   * - dealer
+     - queue entries (``stored``)
+     - 1,088
+     - 32
+     - a word written into the entry
+   * - merge
+     - input slots (``stored``) and bounds (``bound_time``)
+     - 320
+     - 12
+     - a record into the slot, a bound at the head of the input
+
+A partition holds 6,489 of its 8,270 registers behind 218 gates, and the top
+2,476 of its 3,928 behind 84 gates. The radius file has two
+gates for each batch of ``UNITS`` entries, ``2 x ceil(32 / UNITS)`` in all, and
+the last batch is short where ``UNITS`` does not divide 32. ``make
+unit-cells`` counts the registers on a gated clock by block.
+
+The dealer's bus registers (``bus_data``, ``bus_kind``) stay on the core
+clock. Their load enable contains the partition's ``hit_ready``, whose port
+budget a gate's earlier clock would shorten, and they load in at least 43% of
+the cycles of a busy sector. The running best of the score sum stays on the
+core clock too, since its enable is the outcome of the one-cycle add and
+compare. The plain registers loaded every cycle (mostly the residual lanes'
+pipeline) would need a valid bit a stage to be gated.
+
+The gates change no output in any cycle. ``make gating-proof`` proves the
+RTL of each level equal, cycle by cycle, to the synthesized netlist of
+release 1.1, with ``scan_en`` at 0 and each clock gate taken as its
+registers' load enable. It takes a clock edge at which a reset ends as
+leaving the registers cleared, because the reset term of a gate gives its
+registers that edge, and the released reset is timed to end after it.
+
 Sizes and budgets
 -----------------
 
@@ -604,8 +764,8 @@ Cell count
 
 The plan estimated 18,000 cells a partition and 11,000 at the top at
 ``LANES`` = 8, 83,000 in all. The count is derived here again from the RTL at
-``LANES`` = 7, block by block, and compared with the synthesis of the frozen
-RTL in the signed-off build (commit 324f4d4, ``runs/signoff_first.rst``).
+``LANES`` = 7, block by block, and compared with the synthesis of the RTL
+with the clock gates of "Clock gates" (``make unit-cells``).
 Cells are counted as the sign-off size check counts them, without buffers and
 ties. The derivation uses these rules:
 
@@ -634,38 +794,38 @@ evenly where it loads several blocks. Block figures are rounded to tens.
 ======================  =====  =======  ===========
 partition block         flops  derived  synthesized
 ======================  =====  =======  ===========
-window buffers          3,298    3,590        3,760
-loader                    530    4,960        4,560
-seed queue              1,036    2,080        2,280
-hit sorter                355    1,620        1,130
-radius units              204    2,460        2,300
-radius file               595    2,060        2,080
-radius reads              119    4,620        4,930
+window buffers          3,298    3,590        3,750
+loader                    530    4,490        3,990
+seed queue              1,036    2,080        2,240
+hit sorter                355    1,310          820
+radius units              204    2,460        2,290
+radius file               595      920          880
+radius reads              119    4,620        4,960
 residual lanes            441    2,760        2,060
-pair fetch                159    1,570        1,380
+pair fetch                159    1,570        1,370
 score sum                 140      610          630
 search control            145      850          750
-result order              779    3,440        3,200
+result order              779    3,450        3,230
 configuration             431      540          550
 hit input register         38       40           40
-total                   8,270   31,180       29,652
+total                   8,270   29,270       27,549
 ======================  =====  =======  ===========
 
 ======================  =====  =======  ===========
 top block               flops  derived  synthesized
 ======================  =====  =======  ===========
-link FIFOs                640    1,700        1,190
-link receivers            485    1,410        1,720
-configuration decode       81      350          400
-straw table               390    1,170          920
-arrival mark              190    1,180        1,170
-dealer queues           1,160    2,600        2,140
-dealer                    207    1,500        1,390
-merge                     553    2,280        2,060
-uplink FIFO               153      380          460
-record output stage        69      270          260
-resets                      8       10           20
-total                   3,936   12,850       11,734
+link FIFOs                640    1,700        1,200
+link receivers            485      810        1,220
+configuration decode       81      260          410
+straw table               390    1,170          980
+arrival mark              190    1,040        1,150
+dealer queues           1,160    2,600        2,170
+dealer                    207    1,500        1,350
+merge                     553    2,280        2,140
+uplink FIFO               153      380          510
+record output stage        69      270          270
+resets                      8       10           10
+total                   3,936   12,020       11,398
 ======================  =====  =======  ===========
 
 The level totals give the derived count rounded to hundreds.
@@ -673,9 +833,9 @@ The level totals give the derived count rounded to hundreds.
 =========  ========  =========  ===========
 level      estimate  corrected  synthesized
 =========  ========  =========  ===========
-partition    18,000     31,200       29,652
-top          11,000     12,800       11,734
-all          83,000    137,600      130,342
+partition    18,000     29,300       27,549
+top          11,000     12,000       11,398
+all          83,000    129,200      121,594
 =========  ========  =========  ===========
 
 The storage held in flops and the reads from it set the partition's size. The
@@ -685,20 +845,22 @@ order 779, the radius file 595 and the configuration 431. The reads from
 register storage come to about 9,500 cells, of which the lanes' radius reads
 (two 32-entry reads of 9 bits for each of the seven lanes, behind the select
 of the radius file's buffer) take 4,500. With the hold logic of the flops
-loaded under an enable (about 2,700 cells), storage and its reads come to
-about 20,400 cells, more than the 18,000 planned for the whole partition.
+that load under an enable on the core clock (about 750 cells), storage and its
+reads come to about 18,500 cells, more than the 18,000 planned for the whole
+partition.
 ``LANES`` is not the cause, because the first synthesis found only about
 1,000 cells more a partition at ``LANES`` = 8 than at 7, buffers and ties
-aside (``runs/first_synthesis.rst``). The top comes within 7% of its estimate.
+aside (``runs/first_synthesis.rst``). The top comes within 4% of its estimate.
 
-The derived count lies 5% above the synthesized one at the partition and 9% at
-the top. The rules overestimate the hit sorter (by 43%), whose arithmetic
+The derived count lies 6% above the synthesized one at each level. The rules
+overestimate the hit sorter (by 60%), whose arithmetic
 mostly takes constants, the residual lanes (34%), where synthesis shares the
 subtractions of each absolute difference, and the link FIFOs (42%), whose
 entry logic is shared with the link's own registers. They underestimate the
-link receivers and the uplink FIFO by about 18%. The layout adds the clock
-tree and the repair and port buffers, so the signed-off layouts hold 41,260
-placed cells a partition and 18,494 at the top, 183,534 in all.
+link receivers by a third and the uplink FIFO by a quarter. The layout adds
+the clock tree and the repair and port buffers, so the first signed-off
+layouts, without clock gates on these registers, held 41,260 placed cells a
+partition and 18,494 at the top, 183,534 in all.
 
 Routed ECO
 ~~~~~~~~~~
