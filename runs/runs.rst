@@ -291,3 +291,14 @@ the SRAMs.
      - 0
      - 396,778
      - ``release_1.2.rst``
+   * - clock gates on enable-loaded registers, RTL, benches and
+       ``make gating-proof``
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 604,406 / 265,801
+     - ``clock_gates.rst``
