@@ -28,13 +28,13 @@ def main():
     parser.add_argument("--restricted", default="build/lib")
     parser.add_argument("--drop-output", action="append", default=[], help="an output that the scan chains rewire")
     parser.add_argument("--hold", action="append", default=[], help="INPUT=0|1, held for the whole proof")
+    parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--blackbox", action="append", default=[], help="a module that the netlist keeps as a box")
     parser.add_argument("--gates-as-enables", action="store_true",
                         help="a clock gate may stand for a register's own load enable")
     parser.add_argument("--edge-after-clear", action="store_true",
                         help="a clock edge at which a clear ends leaves the register cleared")
-    parser.add_argument("--wall", type=int, default=1800)
-    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     with open(args.design) as handle:

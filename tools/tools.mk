@@ -16,10 +16,6 @@ synthesize = $(SYNTH) --run-record $(BUILD)/$(1)/synth.run.json $(SYNTH_SCRIPT) 
 # $(call prove,LEVEL,NETLIST,WORDS)
 prove = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(BUILD)/$(1)/synth_stages --out $(BUILD)/$(1)/eqcheck --restricted $(BUILD)/lib $(3)
 
-# the same against a netlist of another synthesis run, with its stages, into a folder of its own
-# $(call prove_into,LEVEL,NETLIST,STAGES,FOLDER,WORDS)
-prove_into = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(3) --out $(4) --restricted $(BUILD)/lib $(5)
-
 # netlist simulation in four states from X, with the kit's cell models and no timing; the
 # project's own checks fill in {files} and {top}
 SIM_THREADS ?= 4
@@ -37,3 +33,8 @@ synthesize_into = $(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) top=
 # $(call compare_netlists,TOP,LIBERTY,CLOCKS,WORDS)
 compare_netlists = $(PYTHON) tools/compare_netlists.py --golden {golden} --candidate {candidate} --out {out} \
   --top $(1) $(addprefix --lib ,$(2)) $(addprefix --clock ,$(3)) $(4)
+
+# equivalence of the RTL with a netlist of another synthesis run, with its stages, into a folder
+# of its own
+# $(call prove_into,LEVEL,NETLIST,STAGES,FOLDER,WORDS)
+prove_into = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(3) --out $(4) --restricted $(BUILD)/lib $(5)
