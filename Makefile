@@ -22,7 +22,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top bench-eco early early-part early-top \
-        equiv-part release-synth gating-proof check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
+        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
 
 all: synth
 
@@ -59,25 +59,6 @@ EQ_NETLIST ?= $(BUILD)/ete_part/synth.v
 equiv-part: synth-part
 	$(call prove,ete_part,$(EQ_NETLIST),--drop-output scan_out --hold scan_en=0)
 
-# the RTL against release 1.1's netlist at both levels, cycle by cycle, with each clock gate taken
-# as its registers' load enable; release 1.1's RTL is synthesized from its commit. A reset is
-# released by a register after a clock edge, so an edge at which a clear ends leaves its register
-# cleared, where the gates' reset term would otherwise load it.
-RELEASE_COMMIT := e714d9b
-RELEASE_BUILD := $(BUILD)/release_1.1
-GATING_WORDS := --gates-as-enables --edge-after-clear --drop-output scan_out --hold scan_en=0
-
-release-synth: lib
-	rm -rf $(RELEASE_BUILD)
-	mkdir -p $(RELEASE_BUILD)/src $(RELEASE_BUILD)/ete_part $(RELEASE_BUILD)/ete_top
-	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_BUILD)/src
-	$(call synthesize_into,ete_part,sdc=constraints/ete_part_func.sdc reset=rst_n,$(addprefix $(RELEASE_BUILD)/src/,$(PART_FILES)),$(RELEASE_BUILD)/ete_part)
-	$(call synthesize_into,ete_top,sdc=constraints/ete_top_func.sdc reset=core_rst_n reset=up_rst_n blackbox=ete_part,$(addprefix $(RELEASE_BUILD)/src/,$(TOP_FILES)),$(RELEASE_BUILD)/ete_top)
-
-gating-proof: release-synth
-	$(call prove_into,ete_part,$(RELEASE_BUILD)/ete_part/synth.v,$(RELEASE_BUILD)/ete_part/synth_stages,$(BUILD)/gating_proof/ete_part,$(GATING_WORDS))
-	$(call prove_into,ete_top,$(RELEASE_BUILD)/ete_top/synth.v,$(RELEASE_BUILD)/ete_top/synth_stages,$(BUILD)/gating_proof/ete_top,$(GATING_WORDS) --blackbox ete_part)
-
 # cells of each synthesized netlist by block, as the specification's cell count gives them
 unit-cells: synth
 	$(PYTHON) scripts/unit_cells.py --level ete_part $(BUILD)/ete_part/synth.v
@@ -107,6 +88,27 @@ bank-model:
 	  test $$? -eq 1 || { cat $(BUILD)/bank_cases_bad.txt; echo "the case check passed a stream over the budget"; exit 1; }
 	$(PYTHON) model/bank_budget_search.py
 	$(PYTHON) model/bank_budget_cases.py
+
+# the RTL against release 1.1's netlist at both levels, cycle by cycle, with each clock gate taken
+# as its registers' load enable; release 1.1's RTL is synthesized from its commit. A reset is
+# released by a register after a clock edge, so an edge at which a clear ends leaves its register
+# cleared, where the gates' reset term would otherwise load it.
+RELEASE_COMMIT := e714d9b
+RELEASE_BUILD := $(BUILD)/release_1.1
+GATING_WORDS := --gates-as-enables --edge-after-clear --drop-output scan_out --hold scan_en=0
+
+.PHONY: release-synth gating-proof
+
+release-synth: lib
+	rm -rf $(RELEASE_BUILD)
+	mkdir -p $(RELEASE_BUILD)/src $(RELEASE_BUILD)/ete_part $(RELEASE_BUILD)/ete_top
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_BUILD)/src
+	$(call synthesize_into,ete_part,sdc=constraints/ete_part_func.sdc reset=rst_n,$(addprefix $(RELEASE_BUILD)/src/,$(PART_FILES)),$(RELEASE_BUILD)/ete_part)
+	$(call synthesize_into,ete_top,sdc=constraints/ete_top_func.sdc reset=core_rst_n reset=up_rst_n blackbox=ete_part,$(addprefix $(RELEASE_BUILD)/src/,$(TOP_FILES)),$(RELEASE_BUILD)/ete_top)
+
+gating-proof: release-synth
+	$(call prove_into,ete_part,$(RELEASE_BUILD)/ete_part/synth.v,$(RELEASE_BUILD)/ete_part/synth_stages,$(BUILD)/gating_proof/ete_part,$(GATING_WORDS))
+	$(call prove_into,ete_top,$(RELEASE_BUILD)/ete_top/synth.v,$(RELEASE_BUILD)/ete_top/synth_stages,$(BUILD)/gating_proof/ete_top,$(GATING_WORDS) --blackbox ete_part)
 
 # testbench runs at both levels
 bench: bench-part bench-top
