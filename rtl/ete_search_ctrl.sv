@@ -257,10 +257,20 @@ module ete_search_ctrl #(
   logic [COUNT_BITS-1:0] written [2];
   logic [1:0] complete;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      for (int h = 0; h < 32; h++) begin
-        if (radius_write && product_cand[0] == b[0] && 32'(product_batch) == h / UNITS) begin
+  // one gate per buffer and batch, the last batch short where UNITS does not divide 32
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar n = 0; n < BATCHES; n++) begin : g_batch
+      logic row_clk;
+
+      ete_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (radius_write && product_cand[0] == 1'(b) && 32'(product_batch) == n),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      for (genvar h = n * UNITS; h < (n + 1) * UNITS && h < 32; h++) begin : g_entry
+        always_ff @(posedge row_clk) begin
           radius_file[b][h] <= {unit_valid[h%UNITS], unit_radius[h%UNITS]};
         end
       end
@@ -407,9 +417,15 @@ module ete_search_ctrl #(
     end
   end
 
+  // the file is read as a whole, so that it is not taken for a memory, whose rows would each have
+  // a write clock of their own
+  logic [8:0] file_read [2][32];
+
+  assign file_read = radius_file;
+
   always_comb begin
     for (int h = 0; h < 32; h++) begin
-      current[h] = view_buffer[h/8] ? radius_file[1][h] : radius_file[0][h];
+      current[h] = view_buffer[h/8] ? file_read[1][h] : file_read[0][h];
     end
   end
 

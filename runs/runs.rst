@@ -317,3 +317,14 @@ the SRAMs.
      - 0
      - 841,074
      - ``cell_recovery.rst``
+   * - clock gates on enable-loaded registers, RTL, benches and
+       ``make gating-proof``
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 604,406 / 265,801
+     - ``clock_gates.rst``

@@ -30,6 +30,11 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="INPUT=0|1, held for the whole proof")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--blackbox", action="append", default=[], help="a module that the netlist keeps as a box")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="a clock gate may stand for a register's own load enable")
+    parser.add_argument("--edge-after-clear", action="store_true",
+                        help="a clock edge at which a clear ends leaves the register cleared")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -51,6 +56,8 @@ def main():
         command += ["--lib", library]
     for port in args.drop_output:
         command += ["--remove-port", port]
+    for box in args.blackbox:
+        command += ["--blackbox", box]
     command += design["files"]
     if subprocess.call(command) != 0:
         print("equivalence: the reference could not be written", file=sys.stderr)
@@ -91,6 +98,10 @@ def main():
     ]
     if constants:
         job.append("constants: {%s}" % constants)
+    if args.gates_as_enables:
+        job.append("clock_gates: as_enables")
+    if args.edge_after_clear:
+        job.append("race: hold")
 
     # the pulse guard wants a partner of its own for every register with a clear, but a register
     # that resets to 1 is a flop with a clear that stores the complement, because the kit bars its
