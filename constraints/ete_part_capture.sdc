@@ -45,5 +45,8 @@ set_output_delay {*}$outside -min -0.25 $result_side
 # scan chains, which hold their last bit through the capture cycle
 set_input_delay {*}$outside -max 6.5 [get_ports scan_in*]
 set_input_delay {*}$outside -min -0.25 [get_ports scan_in*]
+# scan_en is held low for the capture cycle, so no register samples scan_in (make
+# scan-in-proof); the hold check stays, as a clocked port keeps it
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$outside -max 6.3 [get_ports scan_out*]
 set_output_delay {*}$outside -min -0.25 [get_ports scan_out*]

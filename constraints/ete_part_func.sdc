@@ -44,5 +44,9 @@ set_output_delay {*}$outside -min -0.25 $result_side
 # scan chains
 set_input_delay {*}$outside -max 6.5 [get_ports scan_in*]
 set_input_delay {*}$outside -min -0.25 [get_ports scan_in*]
+# scan_en is held low, so every chain head takes its functional input and no register samples
+# scan_in (make scan-in-proof). The hold check stays, as a clocked port keeps it, and it is the
+# check from which the flow's hold repair pads the chain heads for shift
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$outside -max 6.3 [get_ports scan_out*]
 set_output_delay {*}$outside -min -0.25 [get_ports scan_out*]
