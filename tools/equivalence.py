@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -19,6 +20,25 @@ def quoted(items):
     return "[" + ", ".join("'%s'" % item for item in items) + "]"
 
 
+def unread_faults(text, top, ports):
+    """Lines of the reference's top module that use one of the ports other than to declare it."""
+    match = re.search(r"^\s*module\s+\\?%s\b(.*?)^\s*endmodule" % re.escape(top), text, re.M | re.S)
+    if not match:
+        return ["nothing: the reference has no module %s" % top]
+    body = match.group(1)
+    header, _, body = body.partition(";")
+    faults = []
+    for port in ports:
+        word = re.compile(r"(?<![\w$\\])%s(?![\w$])" % re.escape(port))
+        if not word.search(header):
+            faults.append("nothing: %s is no port of %s" % (port, top))
+            continue
+        for statement in body.split(";"):
+            if word.search(statement) and not re.match(r"\s*(input|wire)\b", statement):
+                faults.append("%s in '%s'" % (port, " ".join(statement.split())[:160]))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="designs/LEVEL.json")
@@ -28,6 +48,8 @@ def main():
     parser.add_argument("--restricted", default="build/lib")
     parser.add_argument("--drop-output", action="append", default=[], help="an output that the scan chains rewire")
     parser.add_argument("--hold", action="append", default=[], help="INPUT=0|1, held for the whole proof")
+    parser.add_argument("--unread", action="append", default=[],
+                        help="an input that the reference must not read, checked before the proof")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -55,6 +77,15 @@ def main():
     if subprocess.call(command) != 0:
         print("equivalence: the reference could not be written", file=sys.stderr)
         return 5
+
+    if args.unread:
+        with open(os.path.join(inputs, "ref.v")) as handle:
+            readers = unread_faults(handle.read(), top, args.unread)
+        for line in readers:
+            print("equivalence: the RTL reads %s" % line, file=sys.stderr)
+        if readers:
+            return 1
+        print("equivalence: the RTL reads none of %s" % ", ".join(args.unread))
 
     with open(args.netlist) as handle:
         text = handle.read()

@@ -13,8 +13,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 synthesize = $(SYNTH) --run-record $(BUILD)/$(1)/synth.run.json $(SYNTH_SCRIPT) top=$(1) out=$(BUILD)/$(1) restricted=$(BUILD)/lib $(2) -- $(3)
 
 # equivalence of a netlist with the RTL, through the reference writer of synthesis and eqcheck
-# $(call prove,LEVEL,NETLIST,WORDS)
-prove = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(BUILD)/$(1)/synth_stages --out $(BUILD)/$(1)/eqcheck --restricted $(BUILD)/lib $(3)
+# $(call prove,LEVEL,NETLIST,WORDS[,FOLDER])
+prove = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2) --stages $(BUILD)/$(1)/synth_stages \
+  --out $(or $(4),$(BUILD)/$(1)/eqcheck) --restricted $(BUILD)/lib $(3)
 
 # netlist simulation in four states from X, with the kit's cell models and no timing; the
 # project's own checks fill in {files} and {top}
