@@ -22,7 +22,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top bench-eco early early-part early-top \
-        equiv-part check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
+        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells fifo-model bank-model
 
 all: synth
 
@@ -58,6 +58,24 @@ EQ_NETLIST ?= $(BUILD)/ete_part/synth.v
 
 equiv-part: synth-part
 	$(call prove,ete_part,$(EQ_NETLIST),--drop-output scan_out --hold scan_en=0)
+
+# no register reads scan_in while scan_en is low: the RTL reads none of it, and the routed netlist
+# with scan_en held low is equal to the RTL. The same proof must fail on a copy of that netlist in
+# which scan_in[0] drives a register's functional input
+SCAN_PROOF_NETLIST ?= $(BUILD)/ete_part/final.v
+SCAN_PROOF := $(BUILD)/ete_part/scan_in_proof
+SCAN_PROOF_WORDS := --drop-output scan_out --hold scan_en=0 --unread scan_in
+
+scan-in-proof: synth-part
+	$(call prove,ete_part,$(SCAN_PROOF_NETLIST),$(SCAN_PROOF_WORDS),$(SCAN_PROOF)/routed)
+
+scan-in-proof-selftest: synth-part
+	mkdir -p $(SCAN_PROOF)
+	$(PYTHON) tests/cases/scan_in_functional.py $(SCAN_PROOF_NETLIST) $(SCAN_PROOF)/scan_in_functional.v
+	$(call prove,ete_part,$(SCAN_PROOF)/scan_in_functional.v,$(SCAN_PROOF_WORDS),$(SCAN_PROOF)/bad) \
+	  > $(SCAN_PROOF)/bad.txt 2>&1; status=$$?; tail -n 5 $(SCAN_PROOF)/bad.txt; \
+	  test $$status -ne 0 || { echo "scan-in-proof-selftest: a netlist with scan_in in a register passed"; exit 1; }
+	@echo "scan-in-proof-selftest: the netlist with scan_in[0] in a register failed, as it must"
 
 # cells of each synthesized netlist by block, as the specification's cell count gives them
 unit-cells: synth
