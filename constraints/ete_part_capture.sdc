@@ -20,11 +20,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets against the mean clock arrival at the port registers
-# the functional figures, since the top's delays do not scale with the period
-# each is the outside delay that the routed top takes at the group, worst of the four partitions,
-# plus the specification's margin (Sizes and budgets). The top registers the hit bus, the reset and
-# the result words at its end, but hit_ready, res_valid and res_ready pass through its gates, and
-# the scan ports run to its own pins
+# the specification's fixed budgets by group (Port budgets), the same as in the functional mode,
+# since the top's delays do not scale with the period. The top registers the hit bus, the reset and
+# the result words at its end, but hit_ready, res_valid and res_ready pass through its gates, and the
+# scan ports run to its own pins
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

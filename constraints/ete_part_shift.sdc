@@ -20,7 +20,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets against the mean clock arrival at the port registers
-# the functional figures (Sizes and budgets), since the top's delays do not scale with the period
+# the specification's fixed budgets by group (Port budgets), the same as in the functional mode,
+# since the top's delays do not scale with the period
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

@@ -429,42 +429,10 @@ The budgets are the same in every mode, only the periods change.
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Each partition is closed against the outside delay that the routed top takes
-at each group of its ports, counted from the mean clock arrival at the
-partition's own registers, with the margins that the specification derives
-(Sizes and budgets, Port budgets). The budgets are the same in every mode.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - ports
-     - direction
-     - outside delay, max / min (ns)
-   * - hit bus and reset
-     - ``rst_n``, ``hit_data``, ``hit_kind``, ``hit_valid``
-     - input
-     - 4.9 / -0.30
-   * - ``hit_ready``
-     - ``hit_ready``
-     - output
-     - 6.6 / -0.05
-   * - results
-     - ``res_data``, ``res_kind``, ``res_valid``
-     - output
-     - 4.4 / -0.25
-   * - ``res_ready``
-     - ``res_ready``
-     - input
-     - 3.9 / -0.15
-   * - scan inputs
-     - ``scan_in``
-     - input
-     - 6.5 / -0.25
-   * - scan outputs
-     - ``scan_out``
-     - output
-     - 6.3 / -0.25
+Each partition is closed against a fixed outside delay at each group of its
+ports, counted from the mean clock arrival at the partition's own registers.
+The budgets are the specification's (Port budgets), 3.9 to 6.6 ns for -max by
+group, and the same in every mode. Every build of the top must keep within them.
 
 The top registers the hit bus and the reset before they leave it and the
 result words where they arrive. The scan ports run straight to the top's own
@@ -489,18 +457,23 @@ Bits 26, 27 and 31 of ``res_data`` have no load in the top. ``rst_n`` is held
 by case analysis in shift and capture, and ``scan_en`` and ``scan_mode`` in
 every mode.
 
-``make port-budgets`` times both levels flat with both netlists and the
-sign-off extraction, in every mode at the slow and fast corners. For each
-group it takes the worst figure of the four partitions, counted as the budgets
-are, and sets it against the budget of that mode's partition constraints. It
-fails when a setup figure at the slow corner plus 0.05 ns, or a hold figure at
-either corner less 0.05 ns, no longer fits the budget, and on any negative
+``make port-budgets`` first reads the budget table of the specification and
+fails when the partition's constraints of any mode or its sign-off
+configuration give another figure. It then times both levels flat with both
+netlists and the sign-off extraction, in every mode at the slow and fast
+corners. For each group it takes the worst figure of the four partitions,
+counted as the budgets are, and sets it against the specification's budget.
+It fails when a setup figure at the slow corner plus 0.05 ns, or a hold figure
+at either corner less 0.05 ns, no longer fits the budget, and on any negative
 slack through a group's pins. It writes the worst paths of each group to
 ``build/checks/port_budgets/<mode>.<corner>.rpt``, and to
 ``build/checks/port_budgets/table.rst`` the table below and one of each
 group's worst figures, budgets and what is left of them.
-``make port-budgets-selftest`` shows it failing on partition constraints with
-``hit_ready`` cut to 1.0 ns and the hit bus's -min raised to 0.5 ns
+``make port-budgets-selftest`` shows it failing on a partition constraint
+file with ``hit_ready`` at 6.7 ns (``tests/cases/owncheck_port_budget_moved.sdc``),
+on a budget table with ``hit_ready`` cut to 1.0 ns and the hit bus's -min
+raised to 0.5 ns (``tests/cases/owncheck_port_budget_spec.rst``), on partition
+constraints that give those two figures against the specification's table
 (``tests/cases/owncheck_port_budget_cut.sdc``), and on the top's constraints
 with ``hit_ready``, ``res_valid`` and ``res_ready`` held to 2.0 ns
 (``tests/cases/owncheck_port_wire_cut.sdc``).
@@ -823,9 +796,8 @@ Known limits and open items
   specification ("Cell count") derives 137,600 cells from the RTL, before
   the layout adds the clock tree and the repair and port buffers.
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
-  every top port toward a partition is registered in the top. The partition
-  budgets come from one routed top, so ``make port-budgets`` must be run on
-  every new layout of either level, and the budgets taken again when it
-  fails.
+  every top port toward a partition is registered in the top. Their budgets
+  are fixed, so ``make port-budgets`` must pass on every new layout of either
+  level, and a top that fails it is mended in the top.
 - Three status requests within a few cycles are not tested, and no tested
   pair of close requests has an event record near it.

@@ -404,76 +404,80 @@ because the die ratio ties the partitions' shape to the band's height.
      - against the 6.0 ns cap from the pad
    * - partition port budgets
      - 3.9 to 6.6 ns outside a port, by group
-     - the outside delay that the routed top takes, plus margins (Port
-       budgets, below)
+     - fixed, from the outside delay that a routed top took, plus margins
+       (Port budgets, below)
 
 Port budgets
 ~~~~~~~~~~~~
 
-The partition is closed against an outside delay at each group of its ports,
-counted from the mean clock arrival at its own registers, as the sign-off
-procedures count it (``at_mean_arrival``). The starting budgets of 60% of the
-period outside an input and 50% outside an output assumed a register at both
-ends of every wire. ``hit_ready``, ``res_valid`` and ``res_ready`` pass through
-gates on the way (integration notes, Partition ports), and the scan ports run
-to the top's own pins, so the budgets are taken from the routed top instead.
+The partition is closed against a fixed outside delay at each group of its
+ports, counted from the mean clock arrival at its own registers, as the
+sign-off procedures count it (``at_mean_arrival``). The budgets are the
+design's own figures and do not follow a rebuild of either level. The
+partition's constraints of every mode and its sign-off configuration take
+them from this table, and ``make port-budgets`` fails when one of them
+differs.
 
-``make port-budgets`` times both levels flat, with both netlists and the
-sign-off extraction, and takes for every pin of the four partitions the delay
-that the top spends outside it. At an input this is the latest arrival at the
-pin less the partition's mean clock arrival. At an output it is the next clock
-edge, less the setup uncertainty, plus that mean, less the latest time at which
-the top still accepts the data at the pin. The hold figures are counted in the
-same way from the earliest arrival at an input and from the hold requirement
-that the top sets at an output, so a -min budget must not exceed them.
+=========  ===========================  ======  =====  ======
+group      ports                        dir     -max   -min
+=========  ===========================  ======  =====  ======
+hit        ``rst_n``, ``hit_data``,     in      4.9    -0.30
+           ``hit_kind``, ``hit_valid``
+hit_ready  ``hit_ready``                out     6.6    -0.05
+result     ``res_data``, ``res_kind``,  out     4.4    -0.25
+           ``res_valid``
+res_ready  ``res_ready``                in      3.9    -0.15
+scan_in    ``scan_in``                  in      6.5    -0.25
+scan_out   ``scan_out``                 out     6.3    -0.25
+=========  ===========================  ======  =====  ======
 
-A figure moves whenever either level is rebuilt, because the top's repair
-spends whatever slack a budget leaves at a partition pin, and because the
-register at the far end of a wire can land anywhere within the core clock's
-skew of the partition's mean (0.394 ns at the slow corner and 0.179 ns at
-the fast corner in release 1.0, 0.305 and 0.155 ns in release 1.1,
-integration notes, Clocks). Over the five routed tops on which
-the budgets were taken or checked (``runs/port_budgets.rst``), a group's
-worst setup figure moved by up to 0.55 ns (the results, when the partition
-was rebuilt on wider output budgets) and its worst hold figure by up to
-0.08 ns. A -max budget is therefore the worst setup figure at the slow corner
-plus 0.8 ns, rounded up to 0.1 ns, and a -min budget the worst hold figure at
-either corner less 0.3 ns, rounded down to 0.05 ns. The 0.8 ns is twice the
-slow skew and covers the largest move seen with 0.25 ns to spare. The 0.3 ns
-is the fast skew and the largest hold move, rounded up.
+Budgets are in ns. ``scan_en`` and ``scan_mode`` are held by case analysis
+in every mode and take no budget. The same budgets hold in shift and capture.
+They are delays of the top, which do not scale with the period, and the 40 ns
+period gives the rest to the partition's own paths.
 
-``make port-budgets`` then holds every layout 0.05 ns inside its setup and
-hold budgets. That margin covers what the flat session with the sign-off
-extraction does not share with sign-off itself, up to 6 ps in the hand-off
-and flat comparisons, rounded up.
+The starting budgets of 60% of the period outside an input and 50% outside an
+output assumed a register at both ends of every wire. ``hit_ready``,
+``res_valid`` and ``res_ready`` pass through gates in the top (integration
+notes, Partition ports), and the scan ports run to the top's own pins, whose
+budgets are 3.5 ns in and 4.5 ns out, so the budgets were set from routed tops
+instead. Each -max budget is the worst setup figure of the top routed with the
+channel relief of Wires to the north partitions (``runs/port_budgets.rst``,
+fourth figures) plus 0.8 ns, rounded up to 0.1 ns, and each -min budget the
+worst hold figure less 0.3 ns, rounded down to 0.05 ns. The 0.8 ns is twice
+the core clock's skew at the slow corner (0.394 ns in release 1.0), and the
+0.3 ns is the fast skew and the largest hold move seen, rounded up. Release
+1.1's top meets every budget with the check's margin (table below), although
+its hit bus figure lies 0.70 ns above the fourth figure.
 
-The figures below come from the top routed with the channel relief of
-Wires to the north partitions, around a partition closed on the budgets
-before these (``runs/port_budgets.rst``, fourth budgets). Setup is at the
-slow corner and hold at the fast corner, where every group's hold figure is
-smallest, both the worst of the four partitions.
+The top is held to the budgets. ``make port-budgets`` times both levels flat,
+with both netlists and the sign-off extraction, and takes for every pin of the
+four partitions the delay that the top spends outside it. At an input this is
+the latest arrival at the pin less the partition's mean clock arrival. At an
+output it is the next clock edge, less the setup uncertainty, plus that mean,
+less the latest time at which the top still accepts the data at the pin. The
+hold figures are counted in the same way from the earliest arrival at an input
+and from the hold requirement that the top sets at an output. The check fails
+when a group's setup figure at the slow corner plus 0.05 ns exceeds its -max
+budget, or its hold figure at either corner less 0.05 ns falls below its -min
+budget. The 0.05 ns covers what the flat session with the sign-off extraction
+does not share with sign-off itself, up to 6 ps in the hand-off and flat
+comparisons, rounded up. A top that fails is mended in the top, and the
+budgets stay as they are.
 
-==================  ===========================  ======  =====  =====  =====  ======
-group               ports                        dir     setup  -max   hold   -min
-==================  ===========================  ======  =====  =====  =====  ======
-hit bus and reset   ``rst_n``, ``hit_data``,     in      4.038  4.9    0.015  -0.30
-                    ``hit_kind``, ``hit_valid``
-``hit_ready``       ``hit_ready``                out     5.796  6.6    0.295  -0.05
-results             ``res_data``, ``res_kind``,  out     3.535  4.4    0.090  -0.25
-                    ``res_valid``
-``res_ready``       ``res_ready``                in      3.034  3.9    0.160  -0.15
-scan inputs         ``scan_in``                  in      5.644  6.5    0.057  -0.25
-scan outputs        ``scan_out``                 out     5.478  6.3    0.088  -0.25
-==================  ===========================  ======  =====  =====  =====  ======
+The figures of release 1.1 (``runs/release_1.1.rst``), worst of the four
+partitions, setup at the slow corner and hold at the fast corner:
 
-Figures and budgets are in ns. ``scan_en`` and ``scan_mode`` are held by case
-analysis in every mode and take no budget. The scan figures are large because
-the top's own scan pins have budgets of 3.5 ns in and 4.5 ns out.
-
-The same budgets hold in shift and capture. They are delays of the top, which
-do not scale with the period, and every figure came out the same in all three
-modes. The 40 ns period then gives the room to the partition's own paths, where
-a share of it would set outside delays that the top never takes.
+=========  ======  =====  =====  =====  ======  =====
+group      setup   -max   left   hold   -min    left
+=========  ======  =====  =====  =====  ======  =====
+hit        4.741   4.9    0.159  0.033  -0.30   0.333
+hit_ready  5.765   6.6    0.835  0.232  -0.05   0.282
+result     3.486   4.4    0.914  0.103  -0.25   0.353
+res_ready  2.718   3.9    1.182  0.208  -0.15   0.358
+scan_in    5.500   6.5    1.000  0.043  -0.25   0.293
+scan_out   5.535   6.3    0.765  0.089  -0.25   0.339
+=========  ======  =====  =====  =====  ======  =====
 
 Edge timing
 ~~~~~~~~~~~

@@ -198,11 +198,11 @@ Open
 - The block has about 187,000 placed cells against the plan's 83,000 (table
   above).
 - `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
-  rather than starting and ending at registers. Their budgets and the flat
-  slack that covers them are in `doc/integration.rst`. The budgets come from
-  routed tops, on which a group's figure moved by up to 0.55 ns between
-  rebuilds, so `make port-budgets` must pass on every new layout and the
-  budgets must be taken again when it fails.
+  rather than starting and ending at registers. Their budgets are fixed in
+  the specification ("Port budgets"), and the flat slack that covers them is
+  in `doc/integration.rst`. A group's figure moved by up to 0.70 ns between
+  routed tops, so `make port-budgets` must pass on every new layout, and a
+  top that fails it is mended in the top.
 - Hold slack after routing is small, +0.033 ns at the partition's fast
   corner. The routed ECO stage repairs hold only under its margins of
   0.020 ns in the partition and 0.035 ns at the top (specification, "Routed
@@ -268,8 +268,9 @@ hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
 command at each level and the project's own checks: `make checks` (scan
 shift, four-state simulation, flat timing, the paths across the partition
 edges against the partition models, clock insertion and skew, channels, hold
-buffers, utilization, grid electromigration and withdrawn cells), `make port-budgets` (the partition port budgets against the routed
-top, with the flat slack through every partition port), `make
+buffers, utilization, grid electromigration and withdrawn cells), `make port-budgets` (the specification's partition port budgets in the
+constraints and against the routed top, with the flat slack through every
+partition port), `make
 handoff-timing` (timing from the views alone against sign-off), `make
 fifo-model` (the FIFO handshake models) and `make
 bank-model`. `make
