@@ -6,16 +6,29 @@ set setup_margin $::env(CHECK_SETUP_MARGIN)
 set hold_margin $::env(CHECK_HOLD_MARGIN)
 set label "port_budgets $mode $corner"
 
-# partition port groups, each with one budget in the partition's constraints
-set groups {
-  hit       input  {rst_n hit_data* hit_kind* hit_valid}
-  hit_ready output {hit_ready}
-  result    output {res_data* res_kind* res_valid}
-  res_ready input  {res_ready}
-  scan_in   input  {scan_in*}
-  scan_out  output {scan_out*}
-}
 set unbudgeted {clk scan_en scan_mode}
+
+# the specification's port groups and their budgets, as port_budget_table.py reads them
+proc specified_budgets {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set groups {}
+  set limits [dict create]
+  foreach line [split [string trim $text] \n] {
+    lassign [split $line \t] group direction maximum minimum ports
+    if {$direction ni {input output} || ![string is double -strict $maximum] || ![string is double -strict $minimum]
+        || $ports eq ""} {
+      error "$file: unread line '$line'"
+    }
+    lappend groups $group $direction [lmap port $ports {string cat $port *}]
+    dict set limits $group [list $maximum $minimum]
+  }
+  if {![llength $groups]} {
+    error "$file holds no port group"
+  }
+  return [list $groups $limits]
+}
 
 # period, uncertainties and the outside delay of every port, from the written constraints
 proc written_budgets {file} {
@@ -130,6 +143,7 @@ proc constant_value {pin} {
 
 if {[catch {
   set budgets [written_budgets $::env(CHECK_WRITTEN)]
+  lassign [specified_budgets $::env(CHECK_BUDGETS)] groups limits
   set partitions [load_flat_design]
   read_mode_constraints $::env(CHECK_SDC)
   set unannotated [unannotated_drivers]
@@ -162,6 +176,7 @@ if {[catch {
   close [open $report w]
   set rows {}
   set faults {}
+  set mismatched [dict create]
   set constant {}
   set unloaded {}
   foreach {group direction patterns} $groups {
@@ -208,8 +223,14 @@ if {[catch {
           set outside_max [expr {$period - [dict get $budgets uncertainty_setup] + $mean - $late}]
           set outside_min [expr {$mean + [dict get $budgets uncertainty_hold] - $early}]
         }
-        set budget_max [dict get $budgets [list $direction max $port]]
-        set budget_min [dict get $budgets [list $direction min $port]]
+        # the budget is the specification's, and the partition's constraints must give the same
+        lassign [dict get $limits $group] budget_max budget_min
+        foreach side {max min} budget [list $budget_max $budget_min] {
+          set given [dict get $budgets [list $direction $side $port]]
+          if {abs($given - $budget) > 1e-4} {
+            dict set mismatched "$group -$side" "the constraints give $port -$side $given ns, the specification $budget ns"
+          }
+        }
         set figures [dict create \
           setup [list $outside_max $budget_max [expr {$budget_max - $outside_max}] $name] \
           hold [list $outside_min $budget_min [expr {$outside_min - $budget_min}] $name] \
@@ -251,6 +272,7 @@ if {[catch {
       tee -quiet -file $report -append "report_checks -through $pin -path_delay $delay -format full_clock_expanded -digits 3"
     }
   }
+  set faults [concat [dict values $mismatched] $faults]
 } message]} {
   puts "$label: ERROR, $message"
   exit 2

@@ -243,9 +243,14 @@ port_budget_sdc = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=
   CHECK_PART_SDC=$(3) CHECK_WRITTEN=$(1) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/port_budget_sdc.tcl > $(1).log 2>&1 \
   || { cat $(1).log; echo "port_budgets $(2): ERROR, $(3) was not written back"; false; }
 
-# $(call port_budget_session,STEM,MODE,CORNER,TOP SDC,WRITTEN)
+# the specification's budgets by group, with the partition's constraints and sign-off configuration
+# held to them
+# $(call port_budget_spec,SPECIFICATION,BUDGETS,SDCS,CONFIGURATIONS)
+port_budget_spec = $(PYTHON) scripts/port_budget_table.py budgets --spec $(1) --out $(2) --sdc $(3) --toml $(4)
+
+# $(call port_budget_session,STEM,MODE,CORNER,TOP SDC,WRITTEN[,BUDGETS])
 port_budget_session = $(call timing_session,port_budgets,$(1).log,CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) \
-  CHECK_WRITTEN=$(5) CHECK_REPORT=$(1).rpt CHECK_TABLE=$(1).tsv \
+  CHECK_WRITTEN=$(5) CHECK_BUDGETS=$(or $(6),$(PORT_BUDGETS)/budgets.tsv) CHECK_REPORT=$(1).rpt CHECK_TABLE=$(1).tsv \
   CHECK_SETUP_MARGIN=$(PORT_SETUP_MARGIN) CHECK_HOLD_MARGIN=$(PORT_HOLD_MARGIN))
 
 .PHONY: port-budgets port-budgets-selftest
@@ -253,7 +258,12 @@ port_budget_session = $(call timing_session,port_budgets,$(1).log,CHECK_MODE=$(2
 port-budgets:
 	@rm -rf $(PORT_BUDGETS)
 	@mkdir -p $(PORT_BUDGETS)
-	@worst=0; for mode in $(CHECK_MODES); do \
+	@worst=0; \
+	$(call port_budget_spec,doc/specification.rst,$(PORT_BUDGETS)/budgets.tsv,\
+	  $(foreach mode,$(CHECK_MODES),constraints/ete_part_$(mode).sdc),signoff/ete_part.toml) \
+	  > $(PORT_BUDGETS)/budgets.log; worst=$$?; \
+	test -s $(PORT_BUDGETS)/budgets.tsv || { cat $(PORT_BUDGETS)/budgets.log; exit 2; }; \
+	for mode in $(CHECK_MODES); do \
 	  $(call port_budget_sdc,$(PORT_BUDGETS)/$$mode.part.sdc,$$mode,constraints/ete_part_$$mode.sdc) || { worst=2; continue; }; \
 	  for corner in $(CHECK_CORNERS); do \
 	    { $(call port_budget_session,$(PORT_BUDGETS)/$$mode.$$corner,$$mode,$$corner,constraints/ete_top_$$mode.sdc,$(PORT_BUDGETS)/$$mode.part.sdc); } > /dev/null; \
@@ -261,9 +271,11 @@ port-budgets:
 	  done; \
 	done; \
 	{ \
+	  cat $(PORT_BUDGETS)/budgets.log; \
+	  echo; \
 	  grep -h '^port_budget ' $(PORT_BUDGETS)/*.log; \
 	  echo; \
-	  $(PYTHON) scripts/port_budget_table.py --folder $(PORT_BUDGETS) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
+	  $(PYTHON) scripts/port_budget_table.py table --folder $(PORT_BUDGETS) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
 	    --setup-corner $(firstword $(CHECK_CORNERS)) --rst $(PORT_BUDGETS)/table.rst \
 	    --source "$(realpath $(BUILD)) at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- constraints scripts 2>/dev/null || echo ' with changes')" \
 	    || echo "port_budget_table: ERROR, no table of the port groups"; \
@@ -277,20 +289,32 @@ port-budgets:
 	grep -q '^port_budget_table: ERROR' $(PORT_BUDGETS)/summary.txt && worst=2; \
 	exit $$worst
 
-# hit_ready's budget cut below its routed departure and the hit bus's -min raised above the
-# earliest arrival, then the wires through the top's gates held to a bound that each exceeds
+# a partition constraint file and the sign-off configuration that drift from the specification's
+# budgets; a budget table with hit_ready's -max cut below its routed departure and the hit bus's
+# -min raised above the earliest arrival; constraints that differ from the specification; then the
+# wires through the top's gates held to a bound that each exceeds
 port-budgets-selftest:
 	@mkdir -p $(SELFTEST)
-	@$(call port_budget_sdc,$(SELFTEST)/port_budgets_cut.part.sdc,func,tests/cases/owncheck_port_budget_cut.sdc)
-	@$(call expect_failure,1,port_budgets func fast_1p32V_m40C: FAIL. hit hold budget 0.5000 ns leaves -,$(SELFTEST)/port_budgets_cut_fast.txt,\
-	  $(call port_budget_session,$(SELFTEST)/port_budgets_cut_fast,func,fast_1p32V_m40C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_cut.part.sdc); exit $$status)
-	@$(call expect_failure,1,port_budgets func slow_1p08V_125C: FAIL. .*hit_ready setup budget 1.0000 ns leaves -,$(SELFTEST)/port_budgets_cut.txt,\
-	  $(call port_budget_session,$(SELFTEST)/port_budgets_cut,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_cut.part.sdc); exit $$status)
+	@$(call expect_failure,1,port_budget_spec: FAIL. .*owncheck_port_budget_moved.sdc gives hit_ready -max 6.7. the specification 6.6,\
+	  $(SELFTEST)/port_budgets_moved.txt,$(call port_budget_spec,doc/specification.rst,$(SELFTEST)/port_budgets_moved.tsv,\
+	  tests/cases/owncheck_port_budget_moved.sdc,signoff/ete_part.toml))
+	@$(call port_budget_spec,doc/specification.rst,$(SELFTEST)/port_budgets.tsv,constraints/ete_part_func.sdc,signoff/ete_part.toml) \
+	  > $(SELFTEST)/port_budgets_spec.txt || { cat $(SELFTEST)/port_budgets_spec.txt; exit 1; }
+	@$(call port_budget_spec,tests/cases/owncheck_port_budget_spec.rst,$(SELFTEST)/port_budgets_cut.tsv,,) \
+	  > $(SELFTEST)/port_budgets_cut_spec.txt || { cat $(SELFTEST)/port_budgets_cut_spec.txt; exit 1; }
 	@$(call port_budget_sdc,$(SELFTEST)/port_budgets_func.part.sdc,func,constraints/ete_part_func.sdc)
+	@$(call expect_failure,1,port_budgets func fast_1p32V_m40C: FAIL. .*hit hold budget 0.500 ns leaves -,$(SELFTEST)/port_budgets_cut_fast.txt,\
+	  $(call port_budget_session,$(SELFTEST)/port_budgets_cut_fast,func,fast_1p32V_m40C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_func.part.sdc,$(SELFTEST)/port_budgets_cut.tsv); exit $$status)
+	@$(call expect_failure,1,port_budgets func slow_1p08V_125C: FAIL. .*hit_ready setup budget 1.000 ns leaves -,$(SELFTEST)/port_budgets_cut.txt,\
+	  $(call port_budget_session,$(SELFTEST)/port_budgets_cut,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_func.part.sdc,$(SELFTEST)/port_budgets_cut.tsv); exit $$status)
+	@$(call port_budget_sdc,$(SELFTEST)/port_budgets_drift.part.sdc,func,tests/cases/owncheck_port_budget_cut.sdc)
+	@$(call expect_failure,1,port_budgets func slow_1p08V_125C: FAIL. .*the constraints give hit_ready -max 1.0000 ns. the specification 6.600 ns,\
+	  $(SELFTEST)/port_budgets_drift.txt,\
+	  $(call port_budget_session,$(SELFTEST)/port_budgets_drift,func,slow_1p08V_125C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_drift.part.sdc,$(SELFTEST)/port_budgets.tsv); exit $$status)
 	@$(call expect_failure,1,port_budgets func slow_1p08V_125C: FAIL. .*flat slack setup -,$(SELFTEST)/port_budgets_wires.txt,\
-	  $(call port_budget_session,$(SELFTEST)/port_budgets_wires,func,slow_1p08V_125C,tests/cases/owncheck_port_wire_cut.sdc,$(SELFTEST)/port_budgets_func.part.sdc); exit $$status)
+	  $(call port_budget_session,$(SELFTEST)/port_budgets_wires,func,slow_1p08V_125C,tests/cases/owncheck_port_wire_cut.sdc,$(SELFTEST)/port_budgets_func.part.sdc,$(SELFTEST)/port_budgets.tsv); exit $$status)
 	@for group in hit_ready result res_ready; do \
 	  grep -E '^port_budgets func slow_1p08V_125C: FAIL' $(SELFTEST)/port_budgets_wires.log | grep -q "$$group flat slack setup -" \
 	    || { echo "selftest: $$group did not fail its cut bound"; exit 1; }; \
 	done
-	@echo "port-budgets-selftest: the cut budgets and the cut wires failed, as they must"
+	@echo "port-budgets-selftest: the drifted files, the cut budgets and the cut wires failed, as they must"

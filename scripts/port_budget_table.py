@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 
 import argparse
+import re
 import sys
+import tomllib
 from pathlib import Path
 
 COLUMNS = ("mode corner group direction setup setup_budget setup_left setup_pin hold hold_budget hold_left hold_pin "
@@ -41,6 +43,125 @@ def read_rows(folder, modes, corners):
     return rows
 
 
+def spec_budgets(path):
+    """Budgets by group from the table of the specification's section Port budgets."""
+    lines = Path(path).read_text().splitlines()
+    try:
+        start = next(index for index, line in enumerate(lines)
+                     if line.strip() == "Port budgets" and set(lines[index + 1].strip()) == {"~"})
+    except StopIteration:
+        raise Unreadable(f"{path} has no section Port budgets")
+    rules = [index for index in range(start, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[index].strip())]
+    if len(rules) < 3:
+        raise Unreadable(f"{path}: no table under Port budgets")
+    header = lines[rules[0] + 1].split()
+    if header != ["group", "ports", "dir", "-max", "-min"]:
+        raise Unreadable(f"{path}: the budget table's columns are {header}")
+    budgets = {}
+    group = None
+    for line in lines[rules[1] + 1:rules[2]]:
+        if not line.strip():
+            continue
+        fields = line.split()
+        ports = re.findall(r"``(\w+)``", line)
+        if line[0] == " ":
+            if group is None or not ports:
+                raise Unreadable(f"{path}: unread line '{line}'")
+            budgets[group]["ports"] += ports
+            continue
+        if len(fields) < 5 or not ports:
+            raise Unreadable(f"{path}: unread line '{line}'")
+        group = fields[0]
+        direction = {"in": "input", "out": "output"}.get(fields[-3])
+        try:
+            maximum, minimum = float(fields[-2]), float(fields[-1])
+        except ValueError:
+            raise Unreadable(f"{path}: unread line '{line}'")
+        if direction is None or group in budgets:
+            raise Unreadable(f"{path}: unread line '{line}'")
+        budgets[group] = {"direction": direction, "max": maximum, "min": minimum, "ports": ports}
+    if not budgets:
+        raise Unreadable(f"{path}: the budget table is empty")
+    return budgets
+
+
+def sdc_faults(path, budgets):
+    """Budgets of the partition's constraints that differ from the specification's or are missing."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\S+)\s+(.*)$", line)
+        if not match:
+            continue
+        direction, side, value, target = match.groups()
+        ports = re.findall(r"\w+", target.replace("get_ports", "")) if "get_ports" in target else None
+        if ports is None:
+            variable = target.strip().lstrip("$")
+            definition = re.search(r"set\s+%s\s+\[get_ports\s+\{?([^}\]]*)\}?\]" % re.escape(variable),
+                                   Path(path).read_text())
+            if not definition:
+                raise Unreadable(f"{path}: unread line '{line.strip()}'")
+            ports = re.findall(r"\w+", definition.group(1))
+        for port in ports:
+            found[(port, side)] = (direction, float(value))
+    faults = []
+    for group, budget in budgets.items():
+        for port in budget["ports"]:
+            for side in ("max", "min"):
+                if (port, side) not in found:
+                    faults.append(f"{path} gives {port} no -{side} delay")
+                elif found[(port, side)] != (budget["direction"], budget[side]):
+                    faults.append(f"{path} gives {port} -{side} {found[(port, side)][1]}, "
+                                  f"the specification {budget[side]} ({group})")
+    return faults
+
+
+def toml_faults(path, budgets):
+    """Port limits of the sign-off configuration that differ from the specification's budgets."""
+    entries = {entry["name"]: entry for entry in tomllib.loads(Path(path).read_text()).get("timing", {}).get("port", [])}
+    faults = []
+    for direction in ("input", "output"):
+        mine = [budget for budget in budgets.values() if budget["direction"] == direction]
+        loosest = [max(budget["min"] for budget in mine), min(budget["max"] for budget in mine)]
+        given = entries.get("*", {}).get(f"{direction}_ns")
+        if given != loosest:
+            faults.append(f"{path}: entry '*' gives {direction}_ns {given}, the specification's loosest {loosest}")
+    for group, budget in budgets.items():
+        for port in budget["ports"]:
+            names = [name for name in (port, port + "*") if name in entries]
+            key = f"{budget['direction']}_ns"
+            expected = [budget["min"], budget["max"]]
+            if len(names) != 1 or entries[names[0]].get(key) != expected:
+                given = entries[names[0]].get(key) if len(names) == 1 else None
+                faults.append(f"{path}: {port} has {key} {given}, the specification {expected} ({group})")
+    return faults
+
+
+def budget_step(args):
+    try:
+        budgets = spec_budgets(args.spec)
+        faults = []
+        for path in args.sdc:
+            faults += sdc_faults(path, budgets)
+        for path in args.toml:
+            faults += toml_faults(path, budgets)
+    except (Unreadable, OSError, tomllib.TOMLDecodeError) as error:
+        print(f"port_budget_spec: ERROR, {error}")
+        return 2
+    with open(args.out, "w") as handle:
+        for group, budget in budgets.items():
+            handle.write("\t".join([group, budget["direction"], f"{budget['max']:.3f}", f"{budget['min']:.3f}",
+                                     " ".join(budget["ports"])]) + "\n")
+    for group, budget in budgets.items():
+        print(f"port_budget_spec: {group} {budget['direction']} -max {budget['max']:.2f} -min {budget['min']:.2f} "
+              f"({', '.join(budget['ports'])})")
+    checked = ", ".join(args.sdc + args.toml)
+    if faults:
+        print(f"port_budget_spec: FAIL, {'; '.join(faults)}")
+        return 1
+    print(f"port_budget_spec: PASS, {len(budgets)} groups of {args.spec} in {checked}")
+    return 0
+
+
 def simple_table(header, lines):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
     rule = "  ".join("=" * width for width in widths)
@@ -53,13 +174,22 @@ def simple_table(header, lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--folder", required=True)
-    parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--setup-corner", required=True)
-    parser.add_argument("--source", required=True, help="the build and commit that the figures come from")
-    parser.add_argument("--rst", required=True)
+    steps = parser.add_subparsers(dest="step", required=True)
+    budget = steps.add_parser("budgets", help="the specification's budgets, and the files that must agree with them")
+    budget.add_argument("--spec", required=True)
+    budget.add_argument("--sdc", nargs="*", default=[])
+    budget.add_argument("--toml", nargs="*", default=[])
+    budget.add_argument("--out", required=True, help="the budgets by group, for the timing sessions")
+    table = steps.add_parser("table", help="the figures of the timing sessions against the budgets")
+    table.add_argument("--folder", required=True)
+    table.add_argument("--modes", nargs="+", required=True)
+    table.add_argument("--corners", nargs="+", required=True)
+    table.add_argument("--setup-corner", required=True)
+    table.add_argument("--source", required=True, help="the build and commit that the figures come from")
+    table.add_argument("--rst", required=True)
     args = parser.parse_args()
+    if args.step == "budgets":
+        return budget_step(args)
 
     try:
         rows = read_rows(args.folder, args.modes, args.corners)
