@@ -175,6 +175,7 @@ ci-layout:
 # hand-off views of both levels; then release 1.2's ECO of the top, its sign-off and the
 # project's own checks on its layout
 signoff: views signoff-part signoff-top checks port-budgets
+	$(MAKE) scan-in-proof
 	$(MAKE) handoff-timing
 	$(MAKE) fifo-model FIFO_SEARCH_BITS=3
 	$(MAKE) bank-model

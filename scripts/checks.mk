@@ -206,6 +206,7 @@ checks-selftest:
 	@$(MAKE) --no-print-directory port-budgets-selftest
 	@$(MAKE) --no-print-directory edge-timing-selftest
 	@$(MAKE) --no-print-directory views-selftest
+	@$(MAKE) --no-print-directory scan-in-proof-selftest
 	@echo "checks-selftest: every check failed on its bad input, as it must"
 
 # both views of the functional mode at the slow corner without the early cell derate, which the

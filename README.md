@@ -270,7 +270,10 @@ shift, four-state simulation, flat timing, the paths across the partition
 edges against the partition models, clock insertion and skew, channels, hold
 buffers, utilization, grid electromigration and withdrawn cells), `make port-budgets` (the specification's partition port budgets in the
 constraints and against the routed top, with the flat slack through every
-partition port), `make
+partition port), `make scan-in-proof` (the equivalence proof that no
+register reads `scan_in` while `scan_en` is low, the reason for the
+partition's setup exception on `scan_in` in the functional and capture
+modes), `make
 handoff-timing` (timing from the views alone against sign-off), `make
 fifo-model` (the FIFO handshake models) and `make
 bank-model`. `make
