@@ -291,3 +291,35 @@ the SRAMs.
      - 0
      - 396,778
      - ``release_1.2.rst``
+   * - partition setup check off ``scan_in`` in the functional and capture
+       modes, on release 1.1's layouts
+     - partition
+     - sign-off timing, PASS
+     - +0.488
+     - 0
+     - +0.033
+     - 
+     - 
+     - 838,741
+     - ``timing_quality.rst``
+   * - every repair of the top held to a 1.0 ns edge, both levels rebuilt at
+       46f0750
+     - both
+     - GDS, sign-off timing PASS at both levels, port budget check PASS
+     - +0.489 / +1.019
+     - 0
+     - +0.037 / +0.039
+     - first global route 12 / 819 gcell edges over capacity, routed clean
+     - 0
+     - 839,272 / 410,896
+     - ``timing_quality.rst``
+   * - top at 6f9cfb1, without the limit, around the rebuilt partition
+     - top
+     - global route; detailed routing refused it
+     - -3.132
+     - -8.043
+     - +0.100
+     - 
+     - 
+     - 412,355
+     - ``timing_quality.rst``
