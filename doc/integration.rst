@@ -376,9 +376,12 @@ inactive. ``scan_en`` selects every flop's scan input and opens every clock
 gate. Capture is constrained at each level by ``constraints/<level>_capture.sdc``,
 signed off as a third mode at both levels, given its own hand-off SDC, and
 also timed flat across the partitions at the slow and fast corners by
-``make checks``. Its slack equals that of scan shift, because the cells'
-Liberty checks both the functional and the scan input of a scan flop
-whatever ``scan_en`` holds.
+``make checks``. The cells' Liberty checks both the functional and the scan
+input of a scan flop whatever ``scan_en`` holds. The partition's functional
+and capture constraints therefore take the setup check off the paths from
+``scan_in``, which reach only scan inputs while ``scan_en`` is low, and keep
+their hold check. ``make scan-in-proof`` proves with the equivalence checker
+that no register reads ``scan_in`` in those modes.
 
 Port budgets
 ------------
