@@ -266,17 +266,38 @@ Figures
      - 
      - 58.7% (check PASS)
 
+Own checks
+----------
+
+On the rebuilt layouts the early sign-off of the partition's placement
+(``make early-part``), flat timing, the clock tree, scan shift, the
+four-state simulation, utilization (58.7% of the band at the top), hold
+buffers (1.49% of the top's cell area) and channels passed. Flat timing gave
++0.585 ns setup and +0.037 ns hold, where release 1.1 gave +0.737 and
++0.033 ns. Its worst functional path is the top's ``scan_in[12]`` to a chain
+head of ``u_part3``, which the top's constraints still time:
+
+.. code-block:: text
+
+   Startpoint: scan_in[12] (input port clocked by core_clk)
+   Endpoint: u_part3/u_cfg.g_pwl[0].segment[14]$_DFF_PP0_
+               0.585   slack (MET)
+
+The clock tree check gave a core insertion of 3.569 ns and a skew of
+0.275 ns at the slow corner.
+
 Not run
 -------
 
-Only the timing group of sign-off ran at each level. The whole sign-off,
-``make checks`` (flat timing, edge timing, scan shift and the rest) and the
-hand-off views were not run on the rebuilt layouts. The utilization,
-hold-buffer and channel checks were, and passed. The top's limit adds
+Only the timing group of sign-off ran at each level. The whole sign-off, the
+edge timing check and the hand-off views with their timing were not run on
+the rebuilt layouts. The top's limit adds
 1,139 cells and 3.6% of cell area, whose power was not measured. The new
 worst functional path of the partition, a chain's tail to ``scan_out``, has
 the same cause as the one removed, since no register of the chip reads a
-partition's ``scan_out`` outside shift; it is left timed. The flow's
+partition's ``scan_out`` outside shift; it is left timed. So is the top's
+own path from ``scan_in`` to a chain head, the worst of flat timing, since
+the top has no equivalence proof yet. The flow's
 incremental global route can still leave a net over Liberty's limits after
 its repair, as the top without the limit showed; the routing gate stops such
 a layout, but the stage does not mend it.
