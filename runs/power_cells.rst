@@ -70,8 +70,8 @@ In the top the largest are the dealer's bus registers (``u_dealer.bus_data``,
 mark's ``latest`` (72 flops, 0.30 mW) and the configuration's ``deal_low``
 and ``deal_high`` (48 flops, 0.24 mW).
 
-The clock network's 7.00 mW in the partition is almost all buffers: 2,475
-leaf buffers take 4.41 mW and the 613 buffers above them 2.28 mW. The leaves
+The clock network's 7.00 mW in the partition is almost all buffers: 2,471
+leaf buffers take 4.41 mW and the 617 buffers above them 2.28 mW. The leaves
 drive 3.4 sinks each on average, against the eight that the library's fanout
 limit allows.
 
@@ -95,23 +95,30 @@ SRAMs (0.70 mW) rest on the same kind of model and activity.
 Cells by class
 --------------
 
-==================  ===============  ============  ===============  ============
-class               partition cells  area, um2     top cells        area, um2
-==================  ===============  ============  ===============  ============
-synthesized logic   20,127 (47.7%)   189,235       7,517 (40.4%)    68,579
-registers           8,270 (19.6%)    525,218       3,928 (21.1%)    249,538
-repair buffers      7,255 (17.2%)    49,936        3,080 (16.6%)    22,243
-clock tree          3,088 (7.3%)     35,600        1,537 (8.3%)     30,398
-hold buffers        1,310 (3.1%)     10,912        764 (4.1%)       7,339
-spares              950 (2.3%)       13,445        590 (3.2%)       8,350
-ties                516 (1.2%)       3,745         384 (2.1%)       2,787
-antenna cells       1                5             374 (2.0%)       2,036
-resized cells       184              2,045         169              2,003
-rebuilt logic       230              2,290         42               392
-clock gates         175              5,398         60               1,851
-port buffers        83               913           152              1,263
-total               42,189           838,741       18,597           396,778
-==================  ===============  ============  ===============  ============
+====================  ===============  =========  =============  =========
+class                 partition cells  area, um2  top cells      area, um2
+====================  ===============  =========  =============  =========
+synthesized logic     20,127 (47.7%)   189,235    7,517 (40.4%)  68,579
+registers             8,270 (19.6%)    525,218    3,928 (21.1%)  249,538
+rebuffer and split    6,100 (14.5%)    41,229     2,718 (14.6%)  18,941
+fanout, slew and cap  1,151 (2.7%)     8,649      360 (1.9%)     3,273
+clock leaf buffers    2,471 (5.9%)     23,671     1,113 (6.0%)   21,355
+clock tree, other     617 (1.5%)       11,930     424 (2.3%)     9,043
+hold buffers          1,310 (3.1%)     10,912     764 (4.1%)     7,339
+spares                950 (2.3%)       13,445     590 (3.2%)     8,350
+ties                  516 (1.2%)       3,745      384 (2.1%)     2,787
+diodes                1                5          374 (2.0%)     2,036
+resized               184              2,045      169            2,003
+remapped gates        230              2,290      42             392
+clock gates           175              5,398      60             1,851
+port buffers          83               913        152            1,263
+scan buffers          4                58         2              29
+total                 42,189           838,741    18,597         396,778
+====================  ===============  =========  =============  =========
+
+Cells are classed as ``make cell-classes`` classes them, by the name that the
+flow gives an inserted cell, and the synthesized cells are split into
+registers, clock gates, cells whose type a repair changed and the rest.
 
 The repair buffers are the largest class that no path asks for. In the
 partition 6,314 of them (``rebuffer*``) already stand after global placement,

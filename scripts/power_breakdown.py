@@ -7,31 +7,24 @@ import re
 import sys
 from pathlib import Path
 
-# cell classes by the name that the flow gives an inserted cell, or by the cell itself
-CLASSES = [
-    ("filler", lambda name, cell: cell.startswith("sg13g2_fill") or cell.startswith("sg13g2_decap")),
-    ("macro", lambda name, cell: cell.startswith("RM_IHPSG13")),
-    ("partition", lambda name, cell: cell == "ete_part"),
-    ("spare", lambda name, cell: name.startswith("spare_")),
-    ("register", lambda name, cell: re.match(r"sg13g2_s?dfr", cell) is not None),
-    ("clock gate", lambda name, cell: cell in ("sg13g2_slgcp_1", "sg13g2_lgcp_1")),
-    ("clock tree", lambda name, cell: re.match(r"(clkbuf_|clkload|clock_)", name) is not None),
-    ("hold buffer", lambda name, cell: name.startswith("hold")),
-    ("port buffer", lambda name, cell: re.match(r"(input|output)\d+$", name) is not None),
-    ("tie", lambda name, cell: cell in ("sg13g2_tielo", "sg13g2_tiehi")),
-    ("antenna", lambda name, cell: cell.startswith("sg13g2_antenna")),
-    ("repair buffer", lambda name, cell: re.match(r"(rebuffer|fanout|load_slew|max_cap|split|wire|place|scan_out_buffer)\d*", name) is not None),
-    ("repair logic", lambda name, cell: name.startswith("remap")),
-]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cell_classes  # noqa: E402
 
 
+# the flow's classes of inserted cells, with the synthesized cells split into registers, clock
+# gates, cells that a repair resized and the rest
 def classify(name, cell, synthesized):
-    leaf = name.split(".")[-1] if cell.startswith("sg13g2_") and name.startswith("u_") and "$" not in name else name
-    for label, test in CLASSES:
-        if test(leaf, cell) or test(name, cell):
-            return label
+    if cell_classes.FILLER.match(cell):
+        return "filler"
+    label = cell_classes.classify(name, cell)
+    if label != "synthesized":
+        return label
+    if re.match(r"sg13g2_s?dfr", cell):
+        return "registers"
+    if cell in ("sg13g2_slgcp_1", "sg13g2_lgcp_1"):
+        return "clock gates"
     if name in synthesized and synthesized[name] != cell:
-        return "resized logic"
+        return "resized"
     return "synthesized logic"
 
 
@@ -166,11 +159,11 @@ def main():
         power = float(row["total_w"]) * 1e3
         for key, store in ((label, by_class), (unit[name], by_unit)):
             store[key][0] += 1
-            store[key][1] += sizes[cell] if label not in ("macro", "partition") else 0.0
+            store[key][1] += sizes[cell] if label != "macros and partitions" else 0.0
             store[key][2] += power
 
     # sign-off counts standard cells only
-    placed = sum(entry[0] for name, entry in by_class.items() if name not in ("macro", "partition"))
+    placed = sum(entry[0] for name, entry in by_class.items() if name != "macros and partitions")
     if placed != figures["placed_cells"]:
         sys.exit(f"power_breakdown: {placed} cells counted, sign-off placed {figures['placed_cells']}")
     gated, registers = gated_registers(cells, pins)
