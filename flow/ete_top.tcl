@@ -40,10 +40,6 @@ set die_strap_pitch 100.8
 
 # placement
 set place_density 0.60
-# every repair of the top holds nets to a 1.0 ns edge, where Liberty allows 2.5 ns. Without it the
-# repairs size by slack alone, and a path with slack at the placement kept a drive-1 buffer on a
-# wire across the band that sign-off's extraction left far slower (runs/timing_quality.rst)
-set repair_slew 1.0
 
 # spare cells, every input tied low but those of the spare_high cells, so that the flop
 # stays in reset with its clock low
