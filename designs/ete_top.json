@@ -71,6 +71,7 @@
       "+test=nominal",
       "+test=workload",
       "+test=silent_link,link_timeout",
+      "+test=time_slots",
       "+test=cluster",
       "+test=old_result",
       "+test=config,pacing,status_pair"

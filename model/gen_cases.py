@@ -3440,6 +3440,187 @@ def part_bound(out):
     print('%-14s      bound 0 sent after the reset, held for %d cycles' % (name, 150))
 
 
+# Link 0 alone on the mark sends a bank 0 table write and a time word right behind it, while link 1
+# comes back with a hit that the bank serves first, so the time word waits beside the FIFO for a cycle.
+# Both links then fall silent and the mark holds at that time word less SKEW. A seed whose window
+# closes only at that mark is loaded young under a short AGE_LIMIT, and would be dropped if the mark
+# stood at the link's earlier time until the links come back.
+SLOT_AGE_LIMIT = 1500
+SLOT_QUIET = 300
+SLOT_MARGIN = 40
+
+
+def merge_silence(plan, links, earlier):
+    plan.silence(links)
+    plan.silence_start.update(earlier)
+
+
+def clean_tube(table, layers, tubes):
+    for tube in tubes:
+        for layer in layers:
+            if not table.masked(sector_straw(layer, tube)):
+                return layer, tube
+    raise model.CaseError('no unmasked straw on layers %s' % list(layers))
+
+
+def head_word(layer, tube, tot=40):
+    return (1 << 18) | ((layer & 3) << 16) | (tube << 10) | (tot << 2)
+
+
+def time_after_write(plan, table):
+    settle(plan, 2500, 600)
+    plan.write(0x2F24, [SLOT_AGE_LIMIT])
+    plan.drain()
+    plan.run(20)
+    plan.silence([1, 2, 3])
+    plan.run(plan.timeout + 2 * TIMEOUT_MARGIN)
+    earlier = dict(plan.silence_start)
+
+    # the seed, then link 0's last time word of the stretch
+    seed = lone_hit(0, 16 + 7, int(plan.now) + 60, 'slot0')
+    if table.masked(sector_straw(0, seed.tube)):
+        raise model.CaseError('the seed straw of the first slot case is masked')
+    plan.add_hits([seed], table)
+    plan.drain()
+    plan.finish_tails()
+    while plan.link_time(0) < seed.time + 400:
+        plan.step()
+    merge_silence(plan, [0], earlier)
+    start = plan.cycle
+    before = max(plan.link_time(0), plan.last_value[0])
+    plan.emit(0, before & 0xFFFF)
+    plan.advanced(0, before)
+    plan.step()
+    plan.run(12)
+
+    # header, link 1's head, then its tail with the data word, then the time word
+    straw = sector_straw(7, 60)
+    plan.emit(0, config_word(straw, False))
+    plan.step()
+    layer, tube = clean_tube(table, (4, 5, 6, 7), (40, 41, 42, 43))
+    plan.emit(1, head_word(layer, tube))
+    plan.step()
+    value = max(before, plan.link_time(0) + int(plan.rate))
+    plan.emit(1, (2 << 18) | (value & 0xFFFF))
+    plan.advanced(1, value)
+    plan.emit(0, config_word(table.values[straw], True))
+    plan.step()
+    plan.emit(0, value & 0xFFFF)
+    plan.advanced(0, value)
+    plan.step()
+    if plan.cycle - start != 17:
+        raise model.CaseError('the time word of the first slot case comes %d cycles after the last one'
+                              % (plan.cycle - start - 1))
+
+    # the window closes at the new mark and stays open at the earlier one
+    close = seed.time + model.HALF_WINDOW
+    if not before - model.DEFAULT_SKEW + SLOT_MARGIN <= close <= value - model.DEFAULT_SKEW - SLOT_MARGIN:
+        raise model.CaseError('the seed window of the first slot case ends at %d, outside %d to %d'
+                              % (close, before - model.DEFAULT_SKEW, value - model.DEFAULT_SKEW))
+    age = value - model.DEFAULT_SKEW - seed.time
+    late = value + SLOT_QUIET * plan.rate - model.DEFAULT_SKEW - seed.time
+    if not age + SLOT_MARGIN <= SLOT_AGE_LIMIT <= late - SLOT_MARGIN:
+        raise model.CaseError('seed age %d or %d does not straddle AGE_LIMIT' % (age, late))
+    plan.run(SLOT_QUIET)
+    plan.speak([0, 1, 2, 3])
+    plan.step()
+    settle(plan, 2500, 600)
+    plan.write(0x2F24, [30000])
+    plan.drain()
+    plan.run(20)
+    return seed, before, value
+
+
+# Link 3 alone on the mark, with a shortest LINK_TIMEOUT. Link 2 comes back with a hit beside one of
+# link 3, and a partition word of link 0 holds both for a cycle, after which the bank serves link 2
+# first. Link 3's hit then waits two cycles, behind two time words and a hit head whose tail comes 16
+# cycles later. Link 2 leaves the mark before that tail, so the mark rests on link 3's second time word.
+# A head whose bits were taken for a time would move the mark ahead by SLOT_JUMP ticks, which is not a
+# multiple of 2**14, so every later hit would restore to another time.
+SLOT_JUMP = 24576 + 1000
+
+
+def second_slot(plan, table, rng):
+    write_timeout(plan, model.TIMEOUT_FLOOR)
+    plan.silence([0, 1, 2])
+    plan.run(plan.timeout + 2 * TIMEOUT_MARGIN)
+    earlier = dict(plan.silence_start)
+
+    # a hit of link 3 alone, so that bank 1 last served link 3
+    layer, tube = clean_tube(table, (12, 13, 14, 15), (50, 51, 52, 53))
+    plan.add_hits([lone_hit(layer, tube, int(plan.now) + 40, 'slot1')], table)
+    plan.drain()
+    plan.finish_tails()
+    plan.run(4)
+    while plan.cycle - plan.last_advance[3] != 1:
+        plan.step()
+    merge_silence(plan, [3], earlier)
+    start = plan.cycle
+
+    plan.emit(0, config_word(0x2F22, False))
+    plan.step()
+    link2 = clean_tube(table, (8, 9, 10, 11), (56, 57, 58))
+    link3 = clean_tube(table, (12, 13, 14, 15), (58, 59, 60))
+    plan.emit(2, head_word(*link2))
+    plan.emit(3, head_word(*link3))
+    plan.step()
+    now = max(plan.last_value[3], plan.link_time(3))
+    plan.emit(2, (2 << 18) | (now & 0xFFFF))
+    plan.advanced(2, now)
+    plan.emit(3, (2 << 18) | (now & 0xFFFF))
+    plan.advanced(3, now)
+    plan.emit(0, config_word(0x0001, True))
+    plan.step()
+    times = []
+    for _ in range(2):
+        now = max(now, plan.link_time(3))
+        times.append(now)
+        plan.emit(3, now & 0xFFFF)
+        plan.advanced(3, now)
+        plan.step()
+
+    bits = (times[-1] + SLOT_JUMP) & 0xFFFC
+    head = (1 << 18) | (2 << 16) | bits
+    plan.emit(3, head)
+    plan.step()
+    plan.run(MAX_GAP - 2)
+    plan.emit(3, (2 << 18) | (times[-1] & 0xFFFF))
+    plan.advanced(3, times[-1])
+    plan.step()
+    if plan.cycle - start != 21:
+        raise model.CaseError('the second slot case took %d cycles' % (plan.cycle - start))
+    plan.silent.discard(3)
+    plan.run(40)
+    plan.speak([0, 1, 2])
+    plan.step()
+    settle(plan, 600, 100)
+    return sector_straw(14, bits >> 10), bits
+
+
+def top_time_slots(out):
+    name = 'time_slots'
+    rng, table, plan = new_top_case(0x5EED0016)
+    before, start = isolated_tracks(rng, plan.now + 400, 4, 'c', gap=1200)
+    plan.add_hits(tracks_to_hits(before), table)
+    settle(plan, 1500, 100)
+
+    seed, old, new = time_after_write(plan, table)
+    middle, start = isolated_tracks(rng, plan.now + 400, 4, 'm', gap=1200)
+    plan.add_hits(tracks_to_hits(middle), table)
+    settle(plan, 1500, 100)
+
+    straw, bits = second_slot(plan, table, rng)
+    after, start = isolated_tracks(rng, plan.now + 400, 4, 'd', gap=1200)
+    plan.add_hits(tracks_to_hits(after), table)
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan, before + middle + after)
+    kept = [found for found in seeds if found.tag == 'slot0']
+    if len(kept) != 1:
+        raise model.CaseError('%s: the first slot seed gives %d records' % (name, len(kept)))
+    print('%-14s      first slot: time %d behind %d, seed at %d loaded at age %d; second slot: head bits %#06x'
+          % (name, new, old, seed.time, kept[0].load_age, bits))
+
+
 CASES = [
     ('normal', top_normal),
     ('p_normal', part_normal),
@@ -3460,6 +3641,7 @@ CASES = [
     ('status_pair', top_status_pair),
     ('packet_reset', top_packet_reset),
     ('link_timeout', top_link_timeout),
+    ('time_slots', top_time_slots),
     ('p_caps', part_caps),
     ('p_drops', part_drops),
     ('p_cluster', part_cluster),
