@@ -70,8 +70,7 @@
       "+test=wrap",
       "+test=nominal",
       "+test=workload",
-      "+test=silent_link,link_timeout",
-      "+test=time_slots",
+      "+test=silent_link,link_timeout,time_slots",
       "+test=cluster",
       "+test=old_result",
       "+test=config,pacing,status_pair"

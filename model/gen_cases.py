@@ -3540,7 +3540,7 @@ def time_after_write(plan, table):
 SLOT_JUMP = 24576 + 1000
 
 
-def second_slot(plan, table, rng):
+def second_slot(plan, table):
     write_timeout(plan, model.TIMEOUT_FLOOR)
     plan.silence([0, 1, 2])
     plan.run(plan.timeout + 2 * TIMEOUT_MARGIN)
@@ -3594,7 +3594,7 @@ def second_slot(plan, table, rng):
     plan.speak([0, 1, 2])
     plan.step()
     settle(plan, 600, 100)
-    return sector_straw(14, bits >> 10), bits
+    return bits
 
 
 def top_time_slots(out):
@@ -3609,7 +3609,7 @@ def top_time_slots(out):
     plan.add_hits(tracks_to_hits(middle), table)
     settle(plan, 1500, 100)
 
-    straw, bits = second_slot(plan, table, rng)
+    bits = second_slot(plan, table)
     after, start = isolated_tracks(rng, plan.now + 400, 4, 'd', gap=1200)
     plan.add_hits(tracks_to_hits(after), table)
     finish_case(plan)
