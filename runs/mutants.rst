@@ -102,6 +102,72 @@ one a cycle while link 1 sent a hit every second cycle. The revised budget
 passes the exhaustive search, and every case's link streams are checked
 against it (``runs/bank_budget.rst``).
 
+Waiting time word case
+----------------------
+
+A time word waits beside its link FIFO until every item ahead of it has left,
+in a first slot, and a newer one waits in a second slot. Top mutant 100 opens
+the first slot's clock gate of link 0 in every cycle, so a waiting word with
+nothing in the second slot is lost. Top mutant 15 opens the second slot's
+clock gate of link 3 in every cycle, so the slot takes the time of whatever
+word is in the receiver's input register, and the first slot later releases
+that value in place of the second time word. The existing cases never held an
+item long enough for a word to wait, so both survived.
+
+``time_slots`` (run ``silent_link,link_timeout,time_slots``) keeps one link
+alone on the arrival mark for each part:
+
+- Link 0 alone, ``AGE_LIMIT`` at 1500. It sends a seed, a time word, and 16
+  cycles later a table write of bank 0 that writes back the loaded value,
+  then a time word. Link 1 comes back with a hit in the cycle of the write,
+  and the bank serves it first, so the time word waits a cycle. Both links
+  then fall silent, and the mark holds at that time word less ``SKEW``. The
+  seed's window closes at that mark and the seed is loaded at age 681. With
+  the word lost, the mark holds 278 ticks lower, the window stays open until
+  the links come back 300 cycles later, and the seed is dropped at the age
+  limit.
+- Link 3 alone, ``LINK_TIMEOUT`` at 16. Link 2 comes back with a hit beside a
+  hit of link 3, and a ``SEED_LAYERS`` write of link 0 that changes nothing
+  holds both for a cycle. The bank then serves link 2, so link 3's hit waits
+  two cycles behind two time words and a hit head. The tail of that head
+  comes 16 cycles later, and link 2 leaves the mark before it. The head's
+  bits stand 25,576 ticks ahead of the second time word, so the mutant moves
+  the mark that far, and every later hit restores to another time.
+
+The bank turns and the hold by a partition word are those of the interface
+manual (Where requests meet, and Configuration packets). The case passes on
+the RTL, and the sign-off check catches both mutants with it. That run had
+``time_slots`` as a thirteenth run of its own, which the design check refuses
+(at most 12), and the case was then moved into the existing run. The bench
+passes in that run, but the mutant check was not repeated on it.
+
+.. code-block:: text
+
+   15,all,caught,test=time_slots,rtl/ete_link_rx.sv:299: g_link[3].u_link_rx.u_second_gate.enable stuck at 1
+   100,control,caught,test=time_slots,rtl/ete_link_rx.sv:266: g_link[0].u_link_rx.u_first_gate.enable stuck at 1
+   107,control,equivalent,,...'new_bucket[2:0] == 3'(entry)' stuck at 0, in the logic of u_part0.u_sorter.table_write
+   ete_top  PASS  mutants  2 of 2 items passed, 708 s
+     90 % (at least 85), 27 of 30 caught
+     95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - clock gates, before ``time_slots``
+     - with ``time_slots``
+   * - all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - control logic
+     - 17 of 20 (85%)
+     - 19 of 20 (95%)
+
+Mutant 107 stops the bucket table write of the first mark after a reset. The
+partition discards every hit until its first mark word, so both write counts
+are still 0 when that mark writes its entry, and the entry already holds 0
+from the reset. The check proved it equivalent in this run.
+
 Survivors
 ---------
 
