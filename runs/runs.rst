@@ -305,7 +305,8 @@ the SRAMs.
    * - every repair of the top held to a 1.0 ns edge, both levels rebuilt at
        46f0750
      - both
-     - GDS, sign-off timing PASS at both levels, port budget check PASS
+     - GDS, sign-off timing PASS at both levels, port budget check PASS, edge
+       timing FAIL (partition views without the scan inputs' setup)
      - +0.489 / +1.019
      - 0
      - +0.037 / +0.039
@@ -322,4 +323,17 @@ the SRAMs.
      - 
      - 
      - 412,355
+     - ``timing_quality.rst``
+   * - partition views written without the false paths, top rebuilt at
+       d5a2b22
+     - both
+     - GDS, sign-off timing PASS at both levels, port budget and flat timing
+       PASS, edge timing FAIL (32 rows of sign-off's table reproduced 6.8 ps
+       off)
+     - +0.489 / +1.153
+     - 0
+     - +0.037 / +0.056
+     - first global route 12 / 794 gcell edges over capacity, routed clean
+     - 0
+     - 839,272 / 402,766
      - ``timing_quality.rst``

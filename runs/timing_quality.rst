@@ -6,9 +6,10 @@ they timed. At the partition it was a scan input in the functional mode, and
 at the top a drive-1 buffer on a wire across the band. This record gives both
 causes and fixes, and the port budgets that no longer follow the top. The
 layouts of release 1.1 (``runs/release_1.1.rst``) were timed with the new
-constraints, and both levels were then rebuilt at commit 46f0750 with
-``make final-top PNR_THREADS=4`` and timed by sign-off with ``signoff run
-signoff/LEVEL.toml -j 4 --only timing``. The variants of the top's flow in
+constraints, and both levels were then rebuilt with ``make final-top
+PNR_THREADS=4``, first at commit 46f0750 and, after the fault in the
+partition's views below, at d5a2b22, and timed by sign-off with ``signoff
+run signoff/LEVEL.toml -j 4 --only timing``. The variants of the top's flow in
 the table below were built around release 1.1's partition and timed with
 ``--only slack``.
 
@@ -143,33 +144,58 @@ constraint, so the committed SDC and sign-off are unchanged. At 1.25 ns the
 merge's buffer stayed at drive 2 and a path of the dealer set the same
 worst slack as release 1.1.
 
-On the rebuilt layouts the same stage has a drive-2 buffer on a shorter
-wire:
+On the layouts rebuilt at d5a2b22 the same wire has a pair of drive-2
+inverters:
 
 .. code-block:: text
 
-     1    0.026    0.375    0.416    8.330 ^ _10193_/Y (sg13g2_a22oi_1)
-     1    0.119    0.384    0.503    8.833 ^ rebuffer3520/X (sg13g2_buf_2)
-     1    0.004    0.107    0.222    9.055 v _10194_/Y (sg13g2_nand2_1)
-                                     1.444   slack (MET)
+     1    0.009    0.142    0.204    8.296 v _10192_/Y (sg13g2_a22oi_1)
+     1    0.065    0.217    0.242    8.538 ^ rebuffer4765/Y (sg13g2_inv_2)
+     1    0.079    0.232    0.309    8.848 v rebuffer4764/Y (sg13g2_inv_2)
+     1    0.005    0.086    0.141    8.989 ^ _10194_/Y (sg13g2_nand2_1)
+                                     1.900   slack (MET)
 
-The worst merge path is now +1.391 ns (``u_merge.write_data[26]``), and the
-top's worst path a read of the straw table, +1.019 ns:
+The worst merge path is now +1.790 ns (``u_merge.write_data[26]``), and the
+top's worst path a read of the straw table, +1.153 ns:
 
 .. code-block:: text
 
    Startpoint: u_straw_table.g_bank[0].u_sram.u_macro
-     1    8.1395    0.0722    6.6071    9.7568 ^ u_straw_table.g_bank[0].u_sram.u_macro/A_DOUT[2] (RM_IHPSG13_1P_512x16_c2_bm_bist)
-                                        1.0192   slack (MET)
+   Endpoint: u_straw_table.entry[0][1]$_DFF_P_
+                                        1.1533   slack (MET)
 
-The top without the limit (commit 6f9cfb1), built around the same rebuilt
-partition, stopped at detailed routing. Its incremental global route after
+The first rebuild, at 46f0750, gave +1.019 ns at the top and +1.444 ns on
+the same merge path, with a drive-2 buffer on the wire.
+
+The top without the limit (commit 6f9cfb1), built around the partition of
+the first rebuild, stopped at detailed routing. Its incremental global route after
 the repair had left an ``sg13g2_inv_1`` on ``u_part3/hit_data[27]`` driving
 964 fF with a 5.29 ns edge, over both Liberty limits:
 
 .. code-block:: text
 
    Error: drt.tcl, 9 setup slack at global route is -3.132 ns, under -0.1 ns: repair before routing
+
+The partition's timing views
+----------------------------
+
+The first rebuild wrote the partition's timing views from constraints that
+held the new exception. The views are written without the case analysis, so
+that the scan paths keep their checks for the top's shift mode, but the
+exception rests on that case analysis, and the views lost the setup check at
+every ``scan_in`` pin in every mode of the top. ``make check-edge-timing``
+found it:
+
+.. code-block:: text
+
+   max u_part0/scan_in[0] timed flat only (2.2108 ns)
+   edge_timing func slow_1p08V_125C: FAIL, 48 faults, 1272 pairs (312 in, 960 out, 0 through), ...
+
+The views are now written without the false paths of the constraints as
+well (``flow/abstract.tcl``), and the top was built again around them. The
+top's flow then saw the scan inputs' setup again, and the flat worst path
+moved from the top's ``scan_in[12]`` into a chain head of ``u_part3``
+(+0.585 ns) to the straw table's read (+1.151 ns).
 
 Port budgets
 ------------
@@ -202,34 +228,35 @@ both in ns:
    * - group
      - -max / -min
      - release 1.1, setup / hold
-     - rebuilt, setup / hold
+     - rebuilt at d5a2b22, setup / hold
    * - hit
      - 4.9 / -0.30
      - 4.741 / 0.033
-     - 3.325 / 0.035
+     - 2.962 / 0.056
    * - ``hit_ready``
      - 6.6 / -0.05
      - 5.765 / 0.232
-     - 5.761 / 0.226
+     - 5.815 / 0.232
    * - result
      - 4.4 / -0.25
      - 3.486 / 0.103
-     - 3.957 / 0.098
+     - 3.383 / 0.111
    * - ``res_ready``
      - 3.9 / -0.15
      - 2.718 / 0.208
-     - 2.149 / 0.121
+     - 1.696 / 0.163
    * - ``scan_in``
      - 6.5 / -0.25
      - 5.500 / 0.043
-     - 5.630 / -0.004
+     - 5.167 / 0.004
    * - ``scan_out``
      - 6.3 / -0.25
      - 5.535 / 0.089
-     - 5.585 / 0.139
+     - 5.491 / 0.129
 
-The hit bus moved by 1.42 ns between the two tops and the results by
-0.47 ns, with every group inside its budget.
+The hit bus moved by 1.78 ns between the two tops and ``res_ready`` by
+1.02 ns, with every group inside its budget. The check passed on the first
+rebuild too.
 
 Figures
 -------
@@ -240,7 +267,7 @@ Figures
    * - figure
      - release 1.1
      - release 1.1 layouts, new constraints
-     - rebuilt at 46f0750
+     - rebuilt at d5a2b22
    * - partition setup / hold, sign-off timing (ns)
      - +0.191 / +0.033
      - +0.488 / +0.033
@@ -248,56 +275,67 @@ Figures
    * - top setup / hold, sign-off timing (ns)
      - +0.737 / +0.037
      - 
-     - +1.019 / +0.039
+     - +1.153 / +0.056
    * - merge path to ``u_merge.write_data[25]`` (ns)
      - +0.737
      - 
-     - +1.444
+     - +1.900
+   * - flat setup / hold (ns)
+     - +0.737 / +0.033
+     - 
+     - +1.151 / +0.037
    * - top cells / cell area (um2)
      - 18,597 / 396,778
      - 
-     - 19,736 / 410,896
+     - 19,337 / 402,766
    * - top hold buffers, share of cell area
      - 1.89%
      - 
-     - 1.49%
+     - 1.78%
    * - top utilization of the band
      - 
      - 
-     - 58.7% (check PASS)
+     - 58.0% (check PASS)
 
 Own checks
 ----------
 
-On the rebuilt layouts the early sign-off of the partition's placement
-(``make early-part``), flat timing, the clock tree, scan shift, the
-four-state simulation, utilization (58.7% of the band at the top), hold
-buffers (1.49% of the top's cell area) and channels passed. Flat timing gave
-+0.585 ns setup and +0.037 ns hold, where release 1.1 gave +0.737 and
-+0.033 ns. Its worst functional path is the top's ``scan_in[12]`` to a chain
-head of ``u_part3``, which the top's constraints still time:
+On the layouts rebuilt at d5a2b22 flat timing, the port budgets, the clock
+tree (core insertion 3.561 ns, skew 0.277 ns at the slow corner),
+utilization (58.0% of the band at the top), hold buffers (1.78% of the top's
+cell area) and channels passed, and so did the early sign-off of the
+partition's placement (``make early-part``), scan shift (18 chains at
+25 MHz) and the four-state simulation. Flat timing gave +1.151 ns setup and
++0.037 ns hold, where release 1.1 gave +0.737 and +0.033 ns.
+
+``make check-edge-timing`` passed at the fast corner and failed at the slow
+corner in every mode with 32 faults, none of them a pair across an edge: every pair agrees within 22.5 ps
+against 60 ps. The faults are rows of sign-off's own table at the scan ports
+of the top that the check's timing of the models' side reproduces 6.8 ps
+off, against 5 ps:
 
 .. code-block:: text
 
-   Startpoint: scan_in[12] (input port clocked by core_clk)
-   Endpoint: u_part3/u_cfg.g_pwl[0].segment[14]$_DFF_PP0_
-               0.585   slack (MET)
+   model timing: max u_part2/scan_in[0] 1.3359 ns against sign-off's 1.3292 (+6.8 ps)
+   model timing: max u_part2/scan_out[1] -> scan_out[9] 1.3376 ns against sign-off's 1.3443 (-6.8 ps)
+   edge_timing func slow_1p08V_125C: FAIL, 32 faults, 1288 pairs (328 in, 960 out, 0 through), furthest +22.5 ps ...
 
-The clock tree check gave a core insertion of 3.569 ns and a skew of
-0.275 ns at the slow corner.
+Every such row starts or ends at a top port, whose budget counts from the
+register nearest the mean clock arrival. Sign-off's constraints took
+``u_dealer.g_queue[3].g_entry[3].stored[23]$_DFF_P_`` for it, and the
+check's session ``u_merge.g_input[0].read_slot$_DFFE_PP0P_``, so the two
+count from arrivals 6.8 ps apart. Release 1.1's top passed the check, and the
+cause of the different pick was not found.
 
 Not run
 -------
 
-Only the timing group of sign-off ran at each level. The whole sign-off, the
-edge timing check and the hand-off views with their timing were not run on
-the rebuilt layouts. The top's limit adds
-1,139 cells and 3.6% of cell area, whose power was not measured. The new
-worst functional path of the partition, a chain's tail to ``scan_out``, has
-the same cause as the one removed, since no register of the chip reads a
-partition's ``scan_out`` outside shift; it is left timed. So is the top's
-own path from ``scan_in`` to a chain head, the worst of flat timing, since
-the top has no equivalence proof yet. The flow's
-incremental global route can still leave a net over Liberty's limits after
-its repair, as the top without the limit showed; the routing gate stops such
-a layout, but the stage does not mend it.
+Only the timing group of sign-off ran at each level. The whole sign-off and
+the hand-off views with their timing were not run. The top's limit adds 740
+cells and 1.5% of cell area against release 1.1, whose power was not
+measured. The new worst functional path of the partition, a chain's tail to
+``scan_out``, has the same cause as the one removed, since no register of the
+chip reads a partition's ``scan_out`` outside shift; it is left timed. The
+flow's incremental global route can still leave a net over Liberty's limits
+after its repair, as the top without the limit showed; the routing gate
+stops such a layout, but the stage does not mend it.
