@@ -46,7 +46,6 @@ scan-in-proof-selftest`` wires ``scan_in[0]`` to the functional input of
 
 .. code-block:: text
 
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
    equivalence: build/ete_part/scan_in_proof/scan_in_functional.v against ete_part: exit 1 (not proved)
    scan-in-proof-selftest: the netlist with scan_in[0] in a register failed, as it must
 
@@ -87,8 +86,8 @@ buffer:
 
 The buffer comes from global placement. ``rebuffer3093`` is marked ``SOURCE
 TIMING`` in ``4_gpl.def`` and appears first in that stage's netlist. The
-timing-driven placer keeps its repair pass at an overflow of 0.18
-(``Timing-driven iteration at 191, virtual: false``), where the two gates
+timing-driven placer keeps the repair pass that it makes at an overflow of
+0.18 (its log marks that pass as not virtual), where the two gates
 stood 609 um apart (a placement stopped at that point), and it spread them to
 870 um afterwards. Under ideal clocks the path had 1.340 ns of slack at the
 end of placement, and a repair prices area above delay far from the target,
@@ -168,13 +167,11 @@ The first rebuild, at 46f0750, gave +1.019 ns at the top and +1.444 ns on
 the same merge path, with a drive-2 buffer on the wire.
 
 The top without the limit (commit 6f9cfb1), built around the partition of
-the first rebuild, stopped at detailed routing. Its incremental global route after
-the repair had left an ``sg13g2_inv_1`` on ``u_part3/hit_data[27]`` driving
-964 fF with a 5.29 ns edge, over both Liberty limits:
-
-.. code-block:: text
-
-   Error: drt.tcl, 9 setup slack at global route is -3.132 ns, under -0.1 ns: repair before routing
+the first rebuild, stopped at detailed routing, whose script refuses a
+global route with setup slack under -0.1 ns. Its incremental global route
+after the repair had left an ``sg13g2_inv_1`` on ``u_part3/hit_data[27]``
+driving 964 fF with a 5.29 ns edge, over both Liberty limits, and the stage
+reported -3.132 ns.
 
 The partition's timing views
 ----------------------------
