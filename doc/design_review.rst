@@ -15,7 +15,9 @@ rebuilt with the partition models from the hand-off parasitics. Rows 32 to 37
 come from a review of release 1.2's ECO plan and its new interface text, and
 row 38 was found while the bench case for it was written. Their tests are in
 case ``link_timeout`` of the top bench, which the run
-``silent_link,link_timeout`` holds. Bench runs are named by their plusargs,
+``silent_link,link_timeout,time_slots`` holds. Rows 39 to 43 come from a
+review of release 1.3's plan of clock gates on the enable-loaded registers,
+given only the specification and the plan. Bench runs are named by their plusargs,
 ``ete_top_tb`` for the top and ``ete_part_tb`` for the partition.
 
 .. list-table::
@@ -306,7 +308,7 @@ case ``link_timeout`` of the top bench, which the run
      - medium
      - The manual states that a link off the mark stays off until its next
        time word or hit tail, whatever value is written later.
-     - ``ete_top_tb`` ``silent_link,link_timeout``: a timeout at
+     - ``ete_top_tb`` ``silent_link,link_timeout,time_slots``: a timeout at
        16, then 160 written while the link stays silent; counter 3 rises by
        one and a window's record shows that the mark kept moving
    * - 33
@@ -317,7 +319,7 @@ case ``link_timeout`` of the top bench, which the run
      - The manual gives the on and off states for every value: any valid
        word sets the count to 0, only a time word or a hit tail brings the
        link back, and a link off the mark counts no further timeout.
-     - ``ete_top_tb`` ``silent_link,link_timeout``: a configuration word and
+     - ``ete_top_tb`` ``silent_link,link_timeout,time_slots``: a configuration word and
        a lone head on the silent link, then a time word; counter 3 unchanged,
        counter 1 counts the two framing errors
    * - 34
@@ -326,7 +328,7 @@ case ``link_timeout`` of the top bench, which the run
      - low
      - The manual states that only bits 7:0 are used and the floor applies
        to them.
-     - ``ete_top_tb`` ``silent_link,link_timeout``: writes of 0x0105 and
+     - ``ete_top_tb`` ``silent_link,link_timeout,time_slots``: writes of 0x0105 and
        0x0100, then gaps of 15 and 16 cycles
    * - 35
      - In release 1.1 a value of 0 was described as a timeout "in such a
@@ -345,7 +347,7 @@ case ``link_timeout`` of the top bench, which the run
      - The manual states that 16 to 255 behave the same in both releases,
        that 16 is the shortest timeout, and that a host for both writes 16 or
        more.
-     - ``ete_top_tb`` ``silent_link,link_timeout``: writes of 16, 17 and
+     - ``ete_top_tb`` ``silent_link,link_timeout,time_slots``: writes of 16, 17 and
        255
    * - 37
      - A value below 16 is written and the core is reset while link 3 is
@@ -354,7 +356,7 @@ case ``link_timeout`` of the top bench, which the run
      - medium
      - The manual states that a core reset takes every link off the mark and
        sets every count to 0.
-     - ``ete_top_tb`` ``silent_link,link_timeout``: link 3 silent from 40
+     - ``ete_top_tb`` ``silent_link,link_timeout,time_slots``: link 3 silent from 40
        cycles before a core reset to 75 after it; counter 3 reads 0
    * - 38
      - The new text said that a new value applies from the cycle after the
@@ -365,7 +367,7 @@ case ``link_timeout`` of the top bench, which the run
      - The manual states that the new value applies from the cycle in which
        the word leaves the FIFO, two cycles after it arrives, and the model
        follows it.
-     - ``ete_top_tb`` ``silent_link,link_timeout``: the data word in the
+     - ``ete_top_tb`` ``silent_link,link_timeout,time_slots``: the data word in the
        13th, 14th and 15th cycle of a gap of 16, from 32 to 16 and from 16 to 32
 
    * - 39
@@ -381,7 +383,8 @@ case ``link_timeout`` of the top bench, which the run
        (saturation) and the deal ranges (row 42) keep one inside the gate.
      - ``make gating-proof`` (the RTL against release 1.1's netlist, cycle
        by cycle); sign-off coverage and mutants of both benches (partition 29
-       of 30 and 18 of 20, top 26 of 30 and 17 of 20, ``runs/clock_gates.rst``);
+       of 30 and 18 of 20, top 27 of 30 and 19 of 20 with case ``time_slots``,
+       ``runs/clock_gates.rst``, ``runs/mutants.rst``);
        ``make equiv-part``; ``make unit-cells``
    * - 40
      - The dealer's bus registers load in the cycle in which their word moves,

@@ -77,6 +77,10 @@ check-flat-timing:
 # at its reference register
 EDGE_TIMING = $(CHECKS)/edge_timing
 EDGE_TIMER ?= sta -no_splash -exit
+# the models are timed in OpenROAD, as sign-off times the top, because the port budgets' reference
+# register is chosen among the clock sinks, which leave out the blocks of the database there and
+# count the partition models' clock pins in the plain timer
+EDGE_MODEL_TIMER ?= openroad -no_splash -exit
 # the specification's figure (Sizes and budgets, Edge timing)
 EDGE_TOLERANCE_PS := 60
 EDGE_REPRODUCTION_PS := 5
@@ -84,7 +88,8 @@ EDGE_REPRODUCTION_PS := 5
 # $(call edge_session,STEM,MODE,CORNER,SDC,VIEW)
 edge_session = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$(BUILD)/lib CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_VIEW=$(5) CHECK_TABLE=$(1).$(5).tsv \
-  timeout $(CHECK_TIMEOUT) $(EDGE_TIMER) scripts/edge_paths.tcl > $(1).$(5).log 2>&1 \
+  CHECK_LEFS="$(CHECK_LEFS) $(CHECK_PART_LEF)" \
+  timeout $(CHECK_TIMEOUT) $$(test $(5) = models && echo "$(EDGE_MODEL_TIMER)" || echo "$(EDGE_TIMER)") scripts/edge_paths.tcl > $(1).$(5).log 2>&1 \
   || { grep -h '^edge_paths [^:]*: ERROR' $(1).$(5).log || echo "edge_paths $(2) $(3) $(5): ERROR, no result in $(1).$(5).log"; }
 
 # $(call edge_compare,STEM,MODE,CORNER,SDC,TOLERANCE)

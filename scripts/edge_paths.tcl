@@ -24,6 +24,11 @@ proc load_model_design {} {
       error "no file $file"
     }
   }
+  if {[info commands ::ord::get_db] ne ""} {
+    foreach lef $::env(CHECK_LEFS) {
+      read_lef $lef
+    }
+  }
   foreach library $libraries {
     read_liberty $library
   }
