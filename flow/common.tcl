@@ -76,6 +76,9 @@ proc load_stage {stage {scenes {slow fast}}} {
   read_libraries $scenes
   read_db $results/$stage.odb
   tee -variable ::sdc_log "read_sdc $::env(SDC_FILE)"
+  if {[info exists ::repair_slew]} {
+    set_max_transition $::repair_slew [current_design]
+  }
   source $platform/setRC.tcl
   restrict_cells
 }

@@ -40,6 +40,10 @@ set die_strap_pitch 100.8
 
 # placement
 set place_density 0.60
+# every repair of the top holds nets to a 1.5 ns edge, where Liberty allows 2.5 ns. Repairs size
+# by slack alone, and a wire across the band with slack at the top kept drive-1 and drive-2 cells
+# that took the results' share of a partition's port budget (runs/release_1.3.rst)
+set repair_slew 1.5
 
 # spare cells, every input tied low but those of the spare_high cells, so that the flop
 # stays in reset with its clock low
