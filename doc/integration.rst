@@ -8,7 +8,9 @@ records on a 32-bit valid/ready bus on its east edge. Its ports, words and
 registers are given in the interface manual, its function in the
 specification.
 
-Unless a figure names another source, it comes from the release 1.1 run
+Figures that name the release 1.3 run come from ``runs/release_1.3.rst``
+(``make signoff`` on a clean clone of commit de6c1cd). Unless a figure names
+another source, it comes from the release 1.1 run
 (``runs/release_1.1.rst``), in which ``make signoff`` on a clean clone of
 commit e714d9b built both levels, passed the sign-off command at both in
 every mode and passed every one of the project's own checks. Figures that
@@ -65,7 +67,7 @@ gathers only the views of the two levels that they build.
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 ``make handoff-timing`` times the views alone and sets every endpoint against
 the sign-off run of the same layout (``runs/handoff_timing.rst``). In the
-release 1.1 run every level, mode and corner agreed with sign-off within 4.1 ps.
+release 1.3 run every level, mode and corner agreed with sign-off within 5.4 ps.
 
 Cell library
 ~~~~~~~~~~~~
@@ -185,13 +187,13 @@ down to Metal1 rails.
      - current per rail at 1.20 V
      - source
    * - whole block
-     - 108.78 mW
-     - 90.6 mA
-     - sign-off run of ``ete_top``, typical corner
+     - 82.31 mW
+     - 68.6 mA
+     - sign-off run of ``ete_top`` in the release 1.3 run, typical corner
    * - one partition
-     - 22.99 mW
-     - 19.2 mA
-     - sign-off run of ``ete_part``, typical corner
+     - 16.92 mW
+     - 14.1 mA
+     - sign-off run of ``ete_part`` in the release 1.3 run, typical corner
 
 The figures are averages, not peaks. The top's is taken over the bench's
 sustained workload, with each partition counted at the figure of its own
@@ -484,30 +486,30 @@ with ``hit_ready``, ``res_valid`` and ``res_ready`` held to 2.0 ns
 (``tests/cases/owncheck_port_wire_cut.sdc``).
 
 The table gives the worst flat slack through each group's pins over the four
-partitions. It comes from ``make port-budgets`` in the release 1.1 run
-(``runs/release_1.1.rst``).
+partitions. It comes from ``make port-budgets`` in the release 1.3 run
+(``runs/release_1.3.rst``).
 
 =========  =======  =======================  ==========  ==========  =========  =========
 group      mode     budget -max / -min (ns)  setup slow  setup fast  hold slow  hold fast
 =========  =======  =======================  ==========  ==========  =========  =========
-hit        func     4.90 / -0.30             +1.638      +6.061      +1.375     +0.552
-hit        shift    4.90 / -0.30             +32.903     +37.326     +1.375     +0.552
-hit        capture  4.90 / -0.30             +32.903     +37.326     +1.375     +0.552
-hit_ready  func     6.60 / -0.05             +1.301      +5.800      +1.094     +0.373
-hit_ready  shift    6.60 / -0.05             +32.566     +37.065     +1.094     +0.373
-hit_ready  capture  6.60 / -0.05             +32.566     +37.065     +1.094     +0.373
-result     func     4.40 / -0.25             +2.724      +6.318      +1.585     +0.531
-result     shift    4.40 / -0.25             +33.989     +37.583     +1.585     +0.531
-result     capture  4.40 / -0.25             +33.989     +37.583     +1.585     +0.531
-res_ready  func     3.90 / -0.15             +3.194      +6.464      +1.651     +0.557
-res_ready  shift    3.90 / -0.15             +34.459     +37.729     +1.651     +0.557
-res_ready  capture  3.90 / -0.15             +34.459     +37.729     +1.651     +0.557
-scan_in    func     6.50 / -0.25             +1.286      +3.517      +1.181     +0.435
-scan_in    shift    6.50 / -0.25             +32.551     +34.782     +1.181     +0.435
-scan_in    capture  6.50 / -0.25             +32.551     +34.782     +1.181     +0.435
-scan_out   func     6.30 / -0.25             +1.049      +2.787      +1.637     +0.552
-scan_out   shift    6.30 / -0.25             +32.314     +34.052     +1.637     +0.552
-scan_out   capture  6.30 / -0.25             +32.314     +34.052     +1.637     +0.552
+hit        func     4.90 / -0.30             +3.336      +6.608      +1.308     +0.448
+hit        shift    4.90 / -0.30             +34.601     +37.873     +1.308     +0.448
+hit        capture  4.90 / -0.30             +34.601     +37.873     +1.308     +0.448
+hit_ready  func     6.60 / -0.05             +1.403      +5.827      +1.735     +0.575
+hit_ready  shift    6.60 / -0.05             +32.667     +37.092     +1.735     +0.575
+hit_ready  capture  6.60 / -0.05             +32.668     +37.092     +1.735     +0.575
+result     func     4.40 / -0.25             +2.762      +6.357      +1.431     +0.498
+result     shift    4.40 / -0.25             +34.027     +37.622     +1.431     +0.498
+result     capture  4.40 / -0.25             +34.027     +37.622     +1.431     +0.498
+res_ready  func     3.90 / -0.15             +3.120      +6.471      +1.338     +0.456
+res_ready  shift    3.90 / -0.15             +34.385     +37.736     +1.338     +0.456
+res_ready  capture  3.90 / -0.15             +34.385     +37.736     +1.338     +0.456
+scan_in    func     6.50 / -0.25             +1.432      +3.631      +1.100     +0.337
+scan_in    shift    6.50 / -0.25             +32.697     +34.896     +1.100     +0.337
+scan_in    capture  6.50 / -0.25             +32.697     +34.896     +1.100     +0.337
+scan_out   func     6.30 / -0.25             +1.495      +2.917      +1.418     +0.475
+scan_out   shift    6.30 / -0.25             +32.760     +34.182     +1.418     +0.475
+scan_out   capture  6.30 / -0.25             +32.760     +34.182     +1.418     +0.475
 =========  =======  =======================  ==========  ==========  =========  =========
 
 Routing layers
@@ -803,10 +805,11 @@ Known limits and open items
   must cover the outline on every layer from Metal1 to TopMetal2, and Activ
   in the channels, before the chip's density check. Every other rule of the
   main and extra decks passes at both levels.
-- The block has 187,353 placed cells in all levels (4 x 42,189 in the
-  partitions and 18,597 at the top, spare cells included) against the planned 83,000. The
-  specification ("Cell count") derives 137,600 cells from the RTL, before
-  the layout adds the clock tree and the repair and port buffers.
+- The block has 162,468 placed cells in all levels in the release 1.3 run
+  (4 x 36,537 in the partitions and 16,320 at the top, spare cells included)
+  against the planned 83,000. The specification ("Cell count") derives the
+  cells from the RTL, before the layout adds the clock tree and the repair
+  and port buffers.
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
   every top port toward a partition is registered in the top. Their budgets
   are fixed, so ``make port-budgets`` must pass on every new layout of either

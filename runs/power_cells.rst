@@ -132,17 +132,41 @@ pin of the SRAMs (BIST and unused pins).
 Power and cells by unit
 -----------------------
 
-================  ======  ============  =====  ================  ======  ============  =====
-partition unit    cells   area, um2     mW     top unit          cells   area, um2     mW
-================  ======  ============  =====  ================  ======  ============  =====
-``u_search``      17,015  250,518       11.79  ``u_dealer``      5,375   129,955       3.95
-``u_loader``      13,075  331,627       4.59   ``u_straw_table`` 1,669   35,862        3.20
-``u_sorter``      5,054   122,291       3.50   ``u_merge``       2,830   58,400        2.19
-``u_order``       3,983   76,798        2.40   ``u_arrival_mark``1,176   20,922        1.29
-``u_cfg``         1,161   36,027        0.56   link receivers    4,399   104,259       4.00
-SRAMs, ties       530     3,888         0.12   ``u_uplink_fifo`` 902     16,527        0.97
-ports, spares     1,373   17,592        0.03   other             2,253   30,853        1.22
-================  ======  ============  =====  ================  ======  ============  =====
+Release 1.1's figures beside release 1.3's (below). The top's link receivers
+are ``g_link[*]``, and cells that the flow inserted count to the unit of most
+of their loads.
+
+================  =========  =========  ======  ======
+partition unit    cells 1.1  cells 1.3  mW 1.1  mW 1.3
+================  =========  =========  ======  ======
+``u_search``      17,015     15,128     11.79   8.76
+``u_loader``      13,075     10,634     4.59    2.99
+``u_sorter``      5,054      4,392      3.50    2.66
+``u_order``       3,983      4,058      2.40    1.98
+``u_cfg``         1,161      1,023      0.56    0.43
+``u_log1``        267        41         0.09    0.04
+``u_log0``        263        50         0.02    0.03
+(ports and ties)  1,373      1,213      0.03    0.02
+================  =========  =========  ======  ======
+
+==================  =========  =========  ======  ======
+top unit            cells 1.1  cells 1.3  mW 1.1  mW 1.3
+==================  =========  =========  ======  ======
+``u_dealer``        5,375      4,681      3.95    3.79
+``u_straw_table``   1,669      1,473      3.20    3.30
+``u_merge``         2,830      2,836      2.19    2.02
+``u_arrival_mark``  1,176      1,103      1.29    1.01
+``u_uplink_fifo``   902        655        0.97    0.97
+``g_link[0]``       1,149      862        1.05    0.71
+``g_link[3]``       1,115      855        1.05    0.69
+``g_link[1]``       1,088      811        0.93    0.58
+``g_link[2]``       1,047      846        0.98    0.56
+``u_record_tx``     327        328        0.41    0.39
+(ports and ties)    1,480      1,435      0.28    0.31
+``u_cfg_decode``    421        425        0.51    0.25
+``u_core_reset``    10         9          0.02    0.02
+``u_up_reset``      15         8          0.01    0.01
+==================  =========  =========  ======  ======
 
 Changes chosen
 --------------
@@ -158,3 +182,57 @@ From these tables, in order of their weight:
 The plain registers loaded every cycle (1,402 in the partition, mostly the
 residual lanes' pipeline) would need a valid bit per stage to be gated, which
 changes what each stage holds while idle, so they are left as they are.
+
+Release 1.3
+-----------
+
+The same breakdown of the release 1.3 run (``runs/release_1.3.rst``, a clean
+clone of commit de6c1cd), made with ``make power-breakdown`` on its build,
+against release 1.1:
+
+=================================  =============  ==============  =======  ==============
+group (mW)                         partition 1.1  partition 1.3   top 1.1  top 1.3
+=================================  =============  ==============  =======  ==============
+clock network                      7.00           5.27            5.23     4.53
+registers                          14.43          10.19           9.72     8.30
+combinational logic                1.53           1.43            1.18     1.08
+SRAMs and partitions               0.03           0.03            92.65    68.39
+leakage (inside the groups above)  0.01           0.01            0.01     0.01
+total                              22.99          16.92 (-26.4%)  108.78   82.31 (-24.3%)
+=================================  =============  ==============  =======  ==============
+
+The partitions' share of the top is the four partitions' own figures and the
+top's three SRAMs. Registers behind a clock gate rose from 5,401 to 6,489 of
+8,270 in the partition (78.5%) and from 2,048 to 2,476 of 3,928 in the top
+(63.0%). The clock network is 31.2% of the partition's power and 32.6% of the
+top's 13.92 mW outside its SRAMs and partitions.
+
+====================  =============  ===============  =======  ===============
+class                 partition 1.1  partition 1.3    top 1.1  top 1.3
+====================  =============  ===============  =======  ===============
+synthesized logic     20,127         18,561           7,517    7,060
+registers             8,270          8,270            3,928    3,928
+rebuffer and split    6,100          1,940            2,718    894
+fanout, slew and cap  1,151          3,880            360      1,558
+clock leaf buffers    2,471          1,344            1,113    630
+clock tree, other     617            335              424      212
+hold buffers          1,310          274              764      313
+spares                950            900              590      530
+ties                  516            272              384      373
+diodes                1              0                374      379
+resized               184            228              169      185
+remapped gates        230            228              42       17
+clock gates           175            218              60       84
+port buffers          83             83               152      155
+scan buffers          4              4                2        2
+placed cells          42,189         36,537 (-13.4%)  18,597   16,320 (-12.2%)
+cell area (um2)       838,741        800,089          396,778  371,859
+====================  =============  ===============  =======  ===============
+
+The partition's registers fell from 14.43 to 10.19 mW, the radius file alone
+from 2.53 mW, and its clock leaf buffers from 2,471 to 1,344. The repair
+buffers fell from 7,251 to 5,820 in the partition; of those, the fanout,
+slew and capacitance buffers rose from 1,151 to 3,880, because the fanout
+limit of 8 now gets its buffers from the repair that enforces it rather than
+from placement's own repair. The hold buffers fell from 1,310 to 274 and from
+764 to 313. The SRAMs' figure stays an estimate of 0.03 mW (above).

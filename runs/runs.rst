@@ -374,3 +374,37 @@ the SRAMs.
      - 0
      - 839,272 / 402,766
      - ``timing_quality.rst``
+   * - release 1.3 candidate, clean clone of 01a7a55, ``make signoff``
+     - both
+     - GDS; SIGNOFF PASS at both levels, own checks PASS, port budgets FAIL
+       (results 5.110 ns at ``u_part2/res_valid`` against 4.40)
+     - +0.664 / +0.935
+     - 0
+     - +0.022 / +0.039
+     - 
+     - 0
+     - 800,089 / 369,963
+     - ``release_1.3.rst``
+   * - top rebuilt with the top's repairs bounded at a 1.25 and a 1.5 ns edge
+     - top
+     - GDS; sign-off slack and electrical PASS, port budgets PASS (results
+       4.067 and 4.082 ns)
+     - +1.297 (1.5 ns)
+     - 0
+     - +0.055 (1.5 ns)
+     - 
+     - 0
+     - 16,637 and 16,320 placed cells
+     - ``release_1.3.rst``
+   * - release 1.3, clean clone of de6c1cd, ``make signoff`` and ``make
+       release``
+     - both
+     - GDS; SIGNOFF PASS at both levels and in the release runs, own checks,
+       port budgets and hand-off timing PASS
+     - +0.664 / +1.297
+     - 0
+     - +0.022 / +0.055
+     - 
+     - 0
+     - 800,089 / 371,859
+     - ``release_1.3.rst``

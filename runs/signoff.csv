@@ -1,31 +1,31 @@
 name,figure,value
-ete_part,cell_area_um2,838741
+ete_part,cell_area_um2,800089
 ete_part,core_area_um2,2.02049e+06
 ete_part,die_area_um2,2.0448e+06
-ete_part,excepted_endpoints,0
-ete_part,exceptions,6
-ete_part,hold_slack_ns,0.033036
+ete_part,excepted_endpoints,8
+ete_part,exceptions,8
+ete_part,hold_slack_ns,0.021972
 ete_part,period_ns,8.695
-ete_part,power_mw,22.9879
-ete_part,setup_slack_ns,0.191029
-ete_part,synth_cells,31344
-ete_part,timed_endpoints,57238
-ete_part,wire_length_um,2.12705e+06
+ete_part,power_mw,16.9217
+ete_part,setup_slack_ns,0.664289
+ete_part,synth_cells,29027
+ete_part,timed_endpoints,57323
+ete_part,wire_length_um,1.91631e+06
 ete_top,bench_cycles,19831
 ete_top,bench_windows_per_ms,1467
-ete_top,cell_area_um2,396778
+ete_top,cell_area_um2,371859
 ete_top,core_area_um2,9.79796e+06
 ete_top,die_area_um2,9.85138e+06
-ete_top,excepted_endpoints,172
+ete_top,excepted_endpoints,178
 ete_top,exceptions,24
-ete_top,hold_slack_ns,0.037274
+ete_top,hold_slack_ns,0.055157
 ete_top,max_delays_ns,8
 ete_top,period_ns,8.695
-ete_top,power_mw,108.778
-ete_top,setup_slack_ns,0.73705
-ete_top,synth_cells,12399
-ete_top,timed_endpoints,26037
-ete_top,wire_length_um,1.73411e+06
+ete_top,power_mw,82.305
+ete_top,setup_slack_ns,1.29746
+ete_top,synth_cells,11804
+ete_top,timed_endpoints,26112
+ete_top,wire_length_um,1.68621e+06
 ete_top_eco1,bench_cycles,19831
 ete_top_eco1,bench_windows_per_ms,1467
 ete_top_eco1,cell_area_um2,396778

@@ -336,3 +336,17 @@ chip reads a partition's ``scan_out`` outside shift; it is left timed. The
 flow's incremental global route can still leave a net over Liberty's limits
 after its repair, as the top without the limit showed; the routing gate
 stops such a layout, but the stage does not mend it.
+
+Release 1.3
+-----------
+
+The 1.0 ns bound on the top's repairs was taken out again once placement no
+longer kept its own repair, the step that had put in the drive-1 buffer: with
+the cell recovery it added about 900 cells to the top (16,955 placed against
+16,051), over the release's cell goal. The rebuilt top then missed the fixed
+port budget of the results by 0.710 ns (``runs/release_1.3.rst``), on a wire
+across the band that kept drive-1 and drive-2 cells, so the bound came back
+at 1.5 ns. In the release 1.3 run the merge's path from
+``u_merge.g_input[2].read_slot`` to ``u_merge.write_data[0]`` keeps +1.310 ns,
+crossing the band in drive-2 and drive-4 inverters, and the top's worst path
+is a read of the straw table (+1.297 ns).

@@ -19,26 +19,25 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-Every figure below comes from the release 1.1 run (`runs/release_1.1.rst`):
-one `make signoff` on a clean clone of commit e714d9b, with version 1.6d of
+Every figure below comes from the release 1.3 run (`runs/release_1.3.rst`):
+one `make signoff` on a clean clone of commit de6c1cd, with version 1.6d of
 the sign-off command, which gave SIGNOFF PASS at both levels in the
 functional, shift and capture modes, passed the project's own checks on the
 same layouts and renewed `runs/signoff.csv`, followed by `make release`.
-The release 1.2 run (`runs/release_1.2.rst`) rebuilt both levels from commit
-81e701a and gave the same figures for the partition and for release 1.1's top.
-Release 1.2's top differs only as its section below gives.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.191 ns, top +0.737 ns; flat +0.737 ns | sign-off; flat timing |
-| hold at slow and fast | no negative slack | partition +0.033 ns, top +0.037 ns; flat +0.033 ns | sign-off; flat timing |
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.664 ns, top +1.297 ns; flat +1.162 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.022 ns, top +0.055 ns; flat +0.040 ns | sign-off; flat timing |
+| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.92 mW (goal 19.54), top 82.31 mW (goal 92.46) | sign-off power and goals |
+| placed cells | release goal: 10% below release 1.1 | partition 36,537 (goal 37,970), top 16,320 (goal 16,737) | sign-off goals |
 | throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | sign-off bench, workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.559 ns (slow), flat | clock tree check |
-| skew | within 0.7 ns per domain | core 0.305 ns, uplink 0.017 ns (slow), flat | clock tree check |
+| core insertion delay | at most 6.0 ns from the pad | 3.369 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.402 ns, uplink 0.042 ns (slow), flat | clock tree check |
 | plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | channels check |
-| channel tracks | at most half, per direction | 0.48 (west margin, Metal4) | routed channel report |
-| hold buffers | under 8% of cell area | 1.32% partition, 1.89% top | hold buffer check |
-| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.018%, top 0.206%, sum 0.224% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
+| channel tracks | at most half, per direction | 0.47 (west margin, Metal4) | routed channel report |
+| hold buffers | under 8% of cell area | 0.41% partition, 0.96% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.180%, sum 0.202% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
 | DC electromigration | within the kit's limits | every segment and via within its limit | grid EM check |
 | withdrawn cells | none in any final netlist or GDS | none in either level | withdrawn-cell check |
 | scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | scan shift check |
@@ -46,23 +45,93 @@ Release 1.2's top differs only as its section below gives.
 | die outline | 3,438.24 x 2,865.24 um, fixed at RTL freeze | 9,851,383 um2; partition 2,044,796 um2 | sign-off goals |
 | mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | sign-off mutants (`runs/mutants.rst`) |
 | DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | sign-off drc and lvs |
-| hand-off timing | within 10 ps of sign-off | within 4.1 ps at both levels, modes and corners | `make handoff-timing` |
-| partition edge | sign-off within 60 ps of flat timing | within 11.8 ps in every mode at slow and fast | `make check-edge-timing` |
+| port budgets | the specification's fixed table | every group within its budget; results 0.32 ns inside | `make port-budgets` |
+| hand-off timing | within 10 ps of sign-off | within 5.4 ps at both levels, modes and corners | `make handoff-timing` |
+| partition edge | sign-off within 60 ps of flat timing | within 15.2 ps in every mode at slow and fast | `make check-edge-timing` |
 
 Cells, against the plan's estimate and the count derived from the RTL
 (specification, "Cell count"):
 
-| level | estimate | derived at LANES = 7 | synthesized (placed) |
-|---|---|---|---|
-| partition | 18,000 | 31,200 | 29,519 (42,189) |
-| top | 11,000 | 12,800 | 11,851 (18,597) |
-| all levels | 83,000 | 137,600 | 129,927 (187,353) |
+| level | estimate | synthesized (placed) |
+|---|---|---|
+| partition | 18,000 | 27,549 (36,537) |
+| top | 11,000 | 11,321 (16,320) |
+| all levels | 83,000 | 121,517 (162,468) |
 
 The synthesized figures count cells without buffers and ties, as the
 sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
-buffers, the seed queue and the reads from them, so the block is about 1.6
+buffers, the seed queue and the reads from them, so the block is about 1.5
 times the plan's size. Both levels pass the size check.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit de6c1cd, a full rebuild of both levels that recovers
+power and cells and holds release 1.2's `LINK_TIMEOUT` floor in its own
+sources. Its figures come from the release run on a clean clone of that
+commit (`runs/release_1.3.rst`); later commits change documents only. The
+outline, the clocks, the modes and every locked limit are release 1.1's, and
+the power and cell goals stand in both sign-off configurations.
+
+Changed since release 1.1:
+
+- Registers that load under an enable in few cycles take their clock from a
+  clock gate, one for each set of bits that load together, and lose their
+  hold multiplexers: the radius file, the hit FIFO entries, the bucket tables
+  and the status counters of each partition, and the link receivers' time
+  and head registers, the arrival mark's link times and the deal ranges of
+  the top (specification, "Clock gates"). A fresh review of the plan found
+  five faults before the RTL changed (design review, rows 39 to 43), and
+  `make gating-proof` proves the new RTL equal at every output to release
+  1.1's synthesized netlist. Case `time_slots` catches the two mutants of the
+  new time-slot gates.
+- The flow keeps no buffers of the placer's own repair, repairs slew,
+  capacitance and fanout only where a limit is broken, builds clock leaves
+  over up to 250 um, shares the SRAMs' tie cells, pads hold only at the
+  endpoints that miss their margin (0.1 ns at SRAM inputs, 0.075 ns in the
+  partition and 0.06 ns in the top elsewhere; specification, "Hold margins"),
+  and places the partition at a density of 0.70 (`runs/cell_recovery.rst`).
+  The routed ECO stage pads only the endpoints that miss its margin.
+- The outline is held at its RTL freeze figures by the flow's settings rather
+  than derived from the synthesized area (`flow/outline.py`).
+- The partition port budgets are fixed in the specification's table ("Port
+  budgets"), and `make port-budgets` holds every rebuild of the top to them.
+  The top's repairs keep every edge within 1.5 ns, so that a wire across the
+  band keeps no drive-1 cell that takes a partition's budget.
+- The scan inputs of the partition have no setup check in the functional
+  and capture modes, where `scan_en` is low; `make scan-in-proof` proves that
+  no register then reads them.
+- `LINK_TIMEOUT` below 16 is stored as 16 by the RTL, the model counts a
+  link timeout in the cycle the interface manual gives, and the merge no
+  longer reads past its five top counters.
+- The partition's timing views are written without the constraints' false
+  paths, and the edge check times the models in OpenROAD, as sign-off does.
+- `make power-breakdown` gives each signed-off layout's power by group and
+  unit and its cells by class and unit (`runs/power_cells.rst`), and `make
+  antenna-strict` runs the kit's antenna deck in its strict form.
+
+Figures before and after. Before is release 1.1 (the release 1.2 run of
+commit 81e701a, whose partition and release 1.1 top equal release 1.1's),
+after is the release 1.3 run. Setup is at the slow corner and hold the worst
+of the slow and fast corners, in every mode.
+
+| figure | release 1.1, partition / top | release 1.3, partition / top | goal |
+|---|---|---|---|
+| power, workload, typical (mW) | 22.99 / 108.78 | 16.92 / 82.31 | at most 19.54 / 92.46 |
+| placed cells | 42,189 / 18,597 (187,353 in all) | 36,537 / 16,320 (162,468 in all) | at most 37,970 / 16,737 |
+| cell area (um2) | 838,741 / 396,778 | 800,089 / 371,859 | |
+| registers behind a clock gate | 65.3% / 52.1% | 78.5% / 63.0% | |
+| clock network power (mW) | 7.00 / 5.23 | 5.27 / 4.53 | |
+| setup slack, sign-off (ns) | +0.191 / +0.737 | +0.664 / +1.297 | |
+| hold slack, sign-off (ns) | +0.033 / +0.037 | +0.022 / +0.055 | |
+| static IR drop, worst rail | 0.0183% / 0.2059% | 0.0219% / 0.1798% | |
+| hold buffers, share of cell area | 1.32% / 1.89% | 0.41% / 0.96% | |
+
+Closed in this release: the power and cell recovery, the `LINK_TIMEOUT`
+floor in the sources, the scan inputs' functional setup figure, the merge's
+wire across the band, the merge's counter read, the routed ECO stage's hold
+padding and the fixed port budgets.
 
 Release 1.2
 -----------
@@ -106,21 +175,6 @@ Closed in this release: the `LINK_TIMEOUT` floor, as a metal-only ECO with
 its own sign-off, views and checks. Open: the three nets whose wires on Via3
 to Metal5 the router could not keep, the spares' distance from the logic,
 and the ECO's views, which were not timed against sign-off (below).
-
-Next release
-------------
-
-The next release, 1.3, is rebuilt in full from the sources, in which a
-`LINK_TIMEOUT` below 16 is stored as 16 by the RTL itself. The top bench runs
-the case `link_timeout` from `tests/cases/` beside `silent_link`, in the run
-`silent_link,link_timeout`, as release 1.2's bench did. `make signoff`,
-`make release`, `make views` and `make ci` no longer build, sign off or test
-release 1.2's ECO, whose patches no longer apply. The metal-only ECO stage
-(`flow/eco.mk`, `flow/eco_*`, `scripts/eco_source.py`) stays for a later
-change. The reference model now takes a link off the mark one cycle after its
-count reaches `LINK_TIMEOUT`, as the RTL does, and the merge no longer reads
-past its five top counters. No layout or sign-off of this release has been
-run yet, so the figures above are those of releases 1.1 and 1.2.
 
 Release 1.1
 -----------
@@ -202,47 +256,46 @@ stays buildable from its commit.
 Open
 ----
 
-- Release 1.2's ECO changed Via3 to Metal5 by taking off the wires of three
-  nets that gained a spare input, since the router routes such a net whole
-  and could not keep them (`runs/release_1.2.rst`). Only TopVia1 and the
-  layers above it are held by its `[frozen]` table.
-- Its spares sit up to 347 um from the farthest pin they join, over the
-  133 um that the spare grid was sized for, because the written value comes
-  from link 0's FIFO far from the register. The changed paths keep over
-  4.9 ns of setup slack.
-- `make handoff-timing` times release 1.1's views; release 1.2's top views
-  are built but not timed against their sign-off run.
-
-- The block has about 187,000 placed cells against the plan's 83,000 (table
-  above).
+- The partition's worst setup path in the functional mode is a scan chain's
+  last flop to its `scan_out` port (+0.664 ns), followed by the other chains'
+  tails (up to +0.778 ns) and `hit_ready` (+1.130 ns). The top reads `scan_out` only in `shift`, but no
+  exception and proof cover that port, so it stays timed in every mode, as
+  do the top's own scan ports.
+- The top's west margin is routed at 0.47 of its Metal4 tracks and the
+  vertical channel at 0.40, against the limit of half.
+- The top's repairs bound every edge at 1.5 ns, and drive-1 cells still stand
+  on long wires that keep ample slack, such as the merge's write data to the
+  uplink FIFO's SRAM (`sg13g2_buf_1` driving 180 fF, +6.9 ns).
+- `make gating-proof` proves the gated RTL equal to release 1.1's netlist at
+  every output, not register by register, because a status counter's data
+  pin shows its value plus one while the reset holds it (`runs/clock_gates.rst`).
+  The counters' saturation branch is not covered by any bench case.
+- The SRAMs' power (0.03 mW in a partition) is an estimate that takes their
+  enables as independent. With the enables taken as equal, the same tables
+  give about 0.4 mW a partition (`runs/power_cells.rst`).
+- Mutants 9, 92 and 98 of the partition and 3, 28, 29 and 95 of the top
+  survive, each for the reason `runs/mutants.rst` gives; top mutant 107 is
+  proved equivalent.
+- The hold slack at the partition's fast corner is +0.022 ns. The routed ECO
+  stage repairs hold only under its margins of 0.020 ns in the partition and
+  0.035 ns at the top, and pads only the endpoints under them.
+- The block has 162,468 placed cells in all levels against the plan's 83,000
+  (table above).
 - `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
   rather than starting and ending at registers. Their budgets are fixed in
-  the specification ("Port budgets"), and the flat slack that covers them is
-  in `doc/integration.rst`. A group's figure moved by up to 0.70 ns between
-  routed tops, so `make port-budgets` must pass on every new layout, and a
-  top that fails it is mended in the top.
-- Hold slack after routing is small, +0.033 ns at the partition's fast
-  corner. The routed ECO stage repairs hold only under its margins of
-  0.020 ns in the partition and 0.035 ns at the top (specification, "Routed
-  ECO"). Where it did repair, with the margin raised for the test, it added
-  about 11 buffers an endpoint (`runs/eco_stage.rst`). It now pads only the
-  endpoints under its margin, 321 buffers for 406 endpoints on release 1.1's
-  partition at 0.08 ns (`runs/cell_recovery.rst`).
-- The flow after release 1.2 places 38,587 cells in the partition and 16,624
-  at the top, 8.5% and 10.6% fewer than release 1.1, with sign-off's slack
-  and electrical groups passing at both levels (`runs/cell_recovery.rst`).
-  The partition misses its aim of 10% fewer by 617 cells, and these layouts
-  have not been through a whole sign-off.
+  the specification ("Port budgets"), and `make port-budgets` holds every
+  routed top to them. Without a bound on the top's repair edges, the result
+  group's top side took 5.11 ns against its budget of 4.40 ns.
+- Release 1.2's ECO changed Via3 to Metal5 by taking off the wires of three
+  nets that gained a spare input (`runs/release_1.2.rst`), its spares sit up
+  to 347 um from the farthest pin they join, and its top views were not timed
+  against its sign-off run. The metal-only ECO stage last ran on release 1.2.
 - The 60 ps of the edge comparison rests partly on an allowance of 2% for
   the stage across the edge, not on a bound (specification, "Edge timing").
   The check adds about 21 minutes to `make checks`.
-- The top carries 59 spare groups where its share asks for 46, since its
-  squares tile the whole band and squares beside the SRAMs hold a few cells.
 - Neither level has metal fill, so both break the kit's density rules, which
   sign-off leaves out; the chip fills the outline (`runs/signoff_clean.rst`,
   `doc/integration.rst`).
-- The top's west margin is routed at 0.48 of its Metal4 tracks and the
-  vertical channel at 0.45, close to the limit of half.
 - The FIFO's two-sample filters and its recovery branches cannot be reached
   in a zero-delay simulation. Only the models in `model/` cover them.
 - Case `status_pair` sends status requests in pairs, 2 to 8 cycles apart.
@@ -257,7 +310,7 @@ Open
   type at once, but the search takes the partitions' queues to have room, so
   partition words that wait are outside it (`runs/bank_budget.rst`). Case
   `bank_turns` breaks the budget by one word a burst on purpose, since only
-  such a burst kills top mutant 1.
+  such a burst kills a top mutant.
 - A partition takes below seven hits in eight cycles (interface manual, Link
   words; design review, row 30). The bench keeps each partition to 12 hits
   in 16 cycles and has no case beyond that rate.
