@@ -396,7 +396,8 @@ given only the specification and the plan. Bench runs are named by their plusarg
      - ``bus_data`` and ``bus_kind`` stay on the core clock. They load in at
        least 43% of the cycles of a busy sector, so a gate would save little.
      - ``make port-budgets`` and the flat setup of every ``hit_ready`` path
-       in the release run
+       in the release run: PASS, +1.403 ns at the slow corner in the release
+       1.3 run
    * - 41
      - The top's saving was given as about 2 mW, but ``head_tot``,
        ``head_tube`` and ``latest`` still load on at least 27% of the cycles
@@ -409,7 +410,8 @@ given only the specification and the plan. Bench runs are named by their plusarg
        about 1.5 mW without the dealer's bus. The top has 24 new gates over
        428 registers (specification, "Clock gates").
      - the sign-off power figure of the workload at typical at both levels
-       in the release run, against release 1.1's 22.99 and 108.78 mW
+       in the release run, against release 1.1's 22.99 and 108.78 mW:
+       16.92 and 82.31 mW in the release 1.3 run
    * - 42
      - ``DEAL_LOW[p]`` and ``DEAL_HIGH[p]`` are written by different data
        words, so they share no load enable. A gate on one strobe alone loses
@@ -436,7 +438,9 @@ breakdown by unit motivated. The review also asked for the timing of every new
 gate enable against its gate's earlier clock, at the slow corner, and for hold
 in ``shift`` at the fast corner to be signed off again, since the gates change
 the tree under the chains. Both are figures of the release run's sign-off
-(setup in every mode, hold in ``shift``). No enable of a gate on the one-cycle
+(setup in every mode, hold in ``shift``); in the release 1.3 run setup held
+at +0.664 ns in the partition and +1.297 ns in the top, and hold in ``shift``
+at +0.022 ns and +0.055 ns at the fast corner. No enable of a gate on the one-cycle
 add and compare was added.
 
 A claim that link input hold needs about ten delay cells a bit was checked
