@@ -338,8 +338,8 @@ proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
 check. The benches, the models and the layout part run side by side. On a
 clean clone with an empty HOME it passed in 589 s on commit c49cd63, with a
-sign-off run going on beside it, in 539 s on commit de591ab, and in 673 s on
-commit 81e701a, with the bench of release 1.2 and a sign-off run beside it.
+sign-off run going on beside it, in 673 s on commit 81e701a, and in 590 s on
+commit de6c1cd, release 1.3, with a sign-off run beside it.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
@@ -361,7 +361,11 @@ the release bars of both levels on the build that `make signoff` left.
 `make cases` regenerates the test cases in `tests/cases/` from the reference
 model, `make unit-cells` counts each synthesized netlist's cells by
 block, and `make cell-classes` counts the placed cells of each layout stage by
-the step that made them. `doc/integration.rst` is the reference for chip integration.
+the step that made them. `make power-breakdown` gives each signed-off
+layout's power by group and unit and its cells by class and unit, `make
+gating-proof` proves the RTL's clock gates equal at every output to release
+1.1's synthesized netlist, and `make antenna-strict` runs the kit's antenna
+deck in its strict form on both GDS files (about 23 minutes). `doc/integration.rst` is the reference for chip integration.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. It is never committed.
