@@ -323,7 +323,10 @@ The RTL was frozen at commit `6568fee` with the outline of 3,438.24 x
 review and for the review of those changes (commits ca0d22f, f5b376b and
 e719b0a). Each change was rebuilt from synthesis, with equivalence, crossings
 and the layout run again, and the outline that the flow derives came out
-unchanged.
+unchanged. Release 1.3 changed the RTL again (clock gates, the
+`LINK_TIMEOUT` floor and the merge's counter read, design review rows 32 to
+43) and was rebuilt from synthesis, with the outline held at its freeze
+figures by the flow's settings (`flow/ete_part.tcl`, `flow/ete_top.tcl`).
 
 Building and testing
 --------------------
