@@ -15,14 +15,14 @@ def main():
         root = ElementTree.parse(args.report).getroot()
     except (OSError, ElementTree.ParseError) as error:
         print(f"antenna_strict {args.level}: ERROR, {error}")
-        return 1
+        return 2
     if root.tag != "report-database" or root.find("categories") is None:
         print(f"antenna_strict {args.level}: ERROR, {args.report} is not a marker database")
-        return 1
+        return 2
     rules = [category.findtext("name") for category in root.iter("category")]
     if not any(rule.startswith("Ant.") for rule in rules):
         print(f"antenna_strict {args.level}: ERROR, no antenna rule ran")
-        return 1
+        return 2
 
     markers = collections.Counter(item.findtext("category").strip("'") for item in root.iter("item"))
     if markers:
