@@ -17,7 +17,10 @@ row 38 was found while the bench case for it was written. Their tests are in
 case ``link_timeout`` of the top bench, which the run
 ``silent_link,link_timeout,time_slots`` holds. Rows 39 to 43 come from a
 review of release 1.3's plan of clock gates on the enable-loaded registers,
-given only the specification and the plan. Bench runs are named by their plusargs,
+given only the specification and the plan. Row 44 was found at the first global route of
+the compact outline's top, and rows 45 to 50 come from a review of the compact
+outline's floorplan plan (specification, "Compact outline"), given only the
+requirements and the specification. Bench runs are named by their plusargs,
 ``ete_top_tb`` for the top and ``ete_part_tb`` for the partition.
 
 .. list-table::
@@ -431,6 +434,86 @@ given only the specification and the plan. Bench runs are named by their plusarg
      - ``2 x ceil(32 / UNITS)`` gates, the last batch short.
      - synthesis of the partition at ``LANES`` = 6, 7 and 10, with every
        radius file entry behind exactly one gate (``runs/clock_gates.rst``)
+   * - 44
+     - The compact top's first global route overflowed along the whole
+       vertical channel (3,119 gcell edges short, up to 252% near
+       1,540.8, 835.2 um). A regular TopMetal1 strap of the core grid stands
+       at 1,529.4 um in the channel's open part (1,522.2 to 1,539.7 um), and
+       its vias down to each row's rails close Metal2 to Metal5 under its
+       4 um.
+     - high
+     - The compact grid keeps its TopMetal1 straps out of the open parts of
+       the vertical ways (``strap_free_openings``), and the grid's channel
+       repair puts one strap of each net into each way's closed parts.
+     - global route of the compact top without overflow and the routed
+       channel check (``runs/compact_outline.rst``); sign-off's grid and
+       drop analysis of the compact top
+   * - 45
+     - The plan said that the half-track rule holds by construction. The
+       wires that the product sends through each way (55, 61 and 44) fill
+       76%, 85% and 61% of the 36 open tracks a layer at the 0.48 um pitch,
+       so the open part might not carry them at the higher density.
+     - medium
+     - The rule counts all 83 tracks of a way in its own direction, and the
+       closed 56% keeps the router within half of them. The router packs
+       wires at 0.42 um, so the open part holds about 41 a layer. The
+       specification now gives the measured use instead of the claim.
+     - routed channel check of the compact top (``make check-channels``),
+       seen to fail on a moved channel (``make checks-selftest``)
+   * - 46
+     - A strap of one net falls at the same place in each way, since the
+       ways stand 29.98 pitches apart. Straps at 17.4 and 3,041.4 um would
+       lie in the side margins' open parts, and the other net could have no
+       strap in any way, leaving the rows of the trunk repeaters unfed.
+     - medium
+     - The side margins' closed parts lie at the die edge, so 17.4 um
+       (west) and 3,041.4 um (east) are closed. With the straps kept out of
+       the open parts, the channel repair adds one strap of each net in
+       every way (specification, "Grid and feed points"). The text on the
+       product was corrected: its channel repair strap at 3,407.78 um
+       stands in the east margin's open part, and the product keeps it.
+     - the compact top's grid stage (every supply pin connected) and
+       sign-off's grid check of the compact top
+   * - 47
+     - Static drop and electromigration were not derived again. The same
+       current flows in 78.2% of the partition core and 81.7% of the band,
+       with the product's strap pitches and 22% fewer feed points a
+       partition.
+     - medium
+     - The feed points of both compact levels are written from the compact
+       top (``make feed-points OUTLINE=compact``). The drop is judged by
+       sign-off against each level's share and the grid's currents by the
+       project's current check.
+     - sign-off's drop analysis of both compact levels and
+       ``make check-grid-em OUTLINE=compact`` in the release run
+   * - 48
+     - The requirements give a starting utilization of 52%, which the plan
+       changes. At 52% a partition needs 1,973,000 um2 of core, more than
+       the whole 1,635,836 um2 outline.
+     - low
+     - The compact outline exists to fit a die 20% smaller, which 52% cannot
+       give. The specification states 65% as the compact outline's own
+       starting figure, and the product keeps 52%.
+     - the floorplan check in CI, which holds each outline to its own figure
+       (``make check-plan-part OUTLINE=compact``)
+   * - 49
+     - The partition's density was argued from the fill before repair. After
+       repair, release 1.3's cells fill 64% of the compact rows under a
+       placement density of 0.70, 6 points of room where the product had 23.
+     - low
+     - The specification gives the fill after repair and the trial run's
+       global and detailed route of the partition.
+     - the compact partition's global route (no overflow) and detailed route
+       (no violation) in the trial and release runs
+   * - 50
+     - The hold margins were measured on the product. The top's SRAM inputs
+       kept 5.5 ps beyond the 0.1 ns margin there, and a denser layout can
+       change the difference between global route and sign-off.
+     - low
+     - The margins are kept, and the compact levels' hold at the fast corner
+       is judged by sign-off.
+     - sign-off's hold at the fast corner of both compact levels in every
+       mode
 
 Rows 39 to 43 come from a review of the plan that puts the enable-loaded
 registers with the most power behind clock gates, which release 1.1's power
@@ -450,3 +533,11 @@ port registers, so the clock insertion adds no hold requirement there.
 The changes for rows 11 to 16 also changed the plan's word formats (two-word
 event records, a two-bit ``res_kind``, 18-bit times on the partition bus
 words) and added the link timeout and the FIFO handshake.
+
+The review of the compact outline also corrected figures of the plan: the
+wires are about 11% shorter, not 12%, the compact rows are filled to 58% and
+64%, not 57% and 63%, and the west edge's 85 pins at the side pin pitch were
+added to the band's figures. It recomputed the outline table, the SRAMs
+against the partition width, the pin groups against the partition's
+quarters, the spare cell pitch (114.5 um in the partition, 115.7 um at the
+top) and the clock trunk's lengths, and found them to hold.

@@ -1066,3 +1066,172 @@ final netlist with the synthesized one register by register, and the check
 against the RTL does the same with the RTL. Both prove the final netlists
 equal with the 95 spare flops of the partition and the 59 of the top in them,
 so the groups keep their flop. No sign-off setting is needed for the spares.
+
+Compact outline
+---------------
+
+The compact outline is a derivative of the product for a chip with less
+room. It keeps the RTL, the clocks, the modes, the edges and every limit, and
+places both levels in a die of at most 80% of release 1.3's area: the top at
+most 7,881,106 um2 (release 1.3: 9,851,383) and the partition at most
+1,635,836 um2 (2,044,796). Both outlines build from one tree. ``make``
+builds the product unless ``OUTLINE=compact`` is given, and the compact
+outline builds in ``build/compact`` and is signed off by
+``signoff/ete_part_compact.toml`` and ``signoff/ete_top_compact.toml``. The
+settings that differ stand in ``flow/compact/``, which the flow reads after
+the product's settings of the same level.
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlists as the product's was.
+The product's starting utilization of 52% cannot be kept in this die, because
+a partition's cells and SRAMs at 52% need 1,973,000 um2 of core, more than
+the whole partition outline allowed (1,635,836 um2). The compact outline
+therefore starts at 65%, and the floorplan check holds each outline to its
+own figure.
+``flow/outline.py`` searches the rows of the partition core and of the band,
+takes for each the core width that gives the 1.2:1 die, and keeps the
+smallest die in which both levels stay at or under the starting utilization
+and the two SRAMs fit side by side. At 65% it gives the figures below, from
+the netlists of release 1.3, which the settings freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact
+     - product
+   * - partition core
+     - 1,461.60 x 1,081.08 um, 64.9%
+     - 1,649.76 x 1,224.72 um, 50.8%
+   * - partition outline
+     - 1,471.20 x 1,088.64 um, 1,601,607 um2 (78.3%)
+     - 1,659.36 x 1,232.28 um, 2,044,796 um2
+   * - band
+     - 3,052.32 x 294.84 um of core, 62.7%
+     - 3,428.64 x 321.30 um, 51.2%
+   * - die
+     - 3,061.92 x 2,551.50 um, 7,812,489 um2 (79.3%), 1.2000:1
+     - 3,438.24 x 2,865.24 um, 9,851,383 um2, 1.2000:1
+   * - channels and margins
+     - 39.84 um vertical, 37.80 um horizontal
+     - the same
+
+The utilization counts the cells with every flop as a scan flop and the
+SRAMs over the partition core or the band, as for the product (1,025,960 um2
+in a partition, 564,167 um2 in the top). The band is the only part of the top
+whose height the search is free to choose, so the top lands at 62.7%, under
+the partition's 64.9%.
+
+Partition
+~~~~~~~~~
+
+The two log banks stand side by side on the north edge of the core, R0, with
+their pins facing south, as in the product. The core is 1,461.60 um wide and
+the banks take 1,370.98 um, so 90.62 um lie between them, against the 20.16 um
+of their two halos. Below them 850.0 um of rows remain for the logic (the
+core height less the bank and its 11.34 um halo). The cells of the
+synthesized netlist, with scan flops, fill 58% of those rows, and the final
+cells of the trial run (796,939 um2, after repair, the tree and the spares)
+64%, against 47% of the product's free rows. In the trial run the partition
+placed at a density of 0.70 routed globally without overflow and in detail
+without a violation (``runs/compact_outline.rst``). The pins stay on the
+south edge: hits centred on the west quarter, the clock in the middle,
+results centred on the east quarter, then reset and scan. At the 3.84 um
+pitch the 36 hit pins take 134 um and the 35 result pins 131 um, so both
+groups stay within their quarters of the 1,471.20 um edge. The grid is the
+product's: Metal1 rails, TopMetal1 straps 4 um wide at a 50.4 um pitch, and
+Metal5 straps across each bank's supply pins.
+
+Band
+~~~~
+
+The band keeps the product's order from west to east: link pins and the straw
+table SRAMs (236.80 x 191.34 um each, MX, pins north) at the west end, the
+dealer west of the centre, the merge east of it, and the FIFO SRAM (685.49 x
+219.77 um, MX) with the record bus at the east end. The band's core is
+294.84 um tall. The clock trunk runs 20 um below its top, and the registers
+of the north partitions' buses stand below the trunk on every other row from
+26 um down. Over the FIFO SRAM only 63.73 um lie above the SRAM's halo, and
+six rows of registers would reach 67.58 um down, so they take five rows there
+(``bus_rows``), and their columns stay above the halo. The 85 west pins (the
+four links and ``core_rst_n``) take 282.24 um at the 3.36 um pitch of the side
+pins, centred on the band's 294.84 um, and the 36 east pins 117.60 um.
+
+The link buses enter at the west edge, centred on the band, in link order.
+The north-west partition's hits climb the west margin, which is 1,088.64 um
+long in each row of partitions instead of 1,232.28 um. The way that each bus
+takes is set, as in the product, by where its registers in the band stand
+("Wires to the north partitions"), so the number of wires in each channel and
+margin is the product's. Their widths are the product's too, so their open
+tracks are the same. The die is 10.9% smaller in each direction, and the
+partition 11.3% narrower and 11.7% lower, so the wires across the band and
+up the ways are about 11% shorter.
+
+Clock trunk
+~~~~~~~~~~~
+
+The core clock enters at the south-west corner and runs east along the band
+to the foot of the vertical channel, now at 1,530.96 um instead of
+1,719.12 um, then up to a node halfway up the south row of partitions and by
+matched branches to the four clock pins. The trunk is 10.9% shorter along the
+band and 10.4% shorter up to the node, so the product's insertion (3.369 ns at the slow corner) and the
+taps' balance are expected to hold with fewer repeaters.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the product's grid: Metal1 rails, TopMetal1 straps 4 um wide at
+a 50.4 um pitch in the band and the channels, and TopMetal2 straps 10 um wide
+at a 100.8 um pitch across the die, fed at their ends on the west and east
+edges. The partitions' TopMetal1 supply pins are joined where the TopMetal2
+straps cross them. The crossings depend on where the partitions stand, so
+both levels' feed points are written again from the compact top
+(``make feed-points OUTLINE=compact``) into the compact configurations.
+
+A TopMetal1 strap in the open part of a vertical channel or margin closes the
+tracks of every layer under it, because its vias reach down to the rails of
+each row that it crosses. The side margins' closed parts lie at the die edge
+and the vertical channel's at both partition edges. In the product the
+regular straps of the ways fall into their closed parts (17.4, 1,705.8,
+1,731.0 and 3,419.4 um), and only the strap that the grid's channel repair
+adds to the east margin (3,407.78 um) stands in an open part. In the compact
+outline a regular strap at 1,529.4 um falls into the open part of the vertical
+channel (1,522.2 to 1,539.7 um), and the first global route of the top
+overflowed there. The compact grid is therefore kept out of the open parts of
+the vertical ways (``strap_free_openings``, ``channel_openings``), and the
+channel repair then puts one strap of each net into the closed parts of each
+way: 8.3 and 17.4 um in the west margin, 1,515.38 and 1,545.02 um in the
+channel, 3,052.10 and 3,056.66 um in the east margin. The product's grid
+stays as signed off.
+
+The partition's cells sit in 78.2% of the product's core area and the band's
+in 81.7% of its band, with the product's strap pitches, so the static drop
+inside each level rises by about the inverse of those shares. Release 1.3
+dropped 0.022% in the partition and 0.180% at the top, against shares of
+1.0% and 2.0%, and the compact levels are judged by sign-off's drop analysis
+and the grid's current check on their own feed points.
+
+Channels and margins
+~~~~~~~~~~~~~~~~~~~~
+
+The rule counts every track of a way in its own direction, 83 on each of
+Metal2 and Metal4 across 39.84 um. Each way keeps 56% of its width closed to
+its own layers, as in the product, so that the router can never use more
+than half of them. The router packs wires at the layers' 0.42 um minimum
+pitch, so the open 17.53 um holds about 41 wires a layer. The routed channel
+check counts the wires in the final layout over all of a way's tracks. In the
+trial run it found at most 45% (west margin, Metal4) and 42% in the vertical
+channel.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The partition keeps its placement density of 0.70, above the 58% that its
+cells fill of the free rows, with 6 points left after repair where the
+product had 23. The band's cells fill 51% of its free rows before repair and
+about 60% after, so the band's placement density rises from 0.60 to 0.70.
+
+The hold margins of "Hold margins" were measured on the product. The compact
+levels take them unchanged, and their fast-corner hold is judged by sign-off.
