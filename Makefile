@@ -1,4 +1,12 @@
-BUILD := build
+# the outline: release 1.3's (product), or the derivative's in a die 20% smaller (compact), which
+# builds in a folder of its own and is signed off by configurations of its own
+OUTLINE ?= product
+ifeq ($(filter product compact,$(OUTLINE)),)
+$(error OUTLINE is product or compact, not '$(OUTLINE)')
+endif
+BUILD := $(if $(filter product,$(OUTLINE)),build,build/$(OUTLINE))
+START_UTILIZATION := $(if $(filter product,$(OUTLINE)),0.52,0.65)
+signoff_config = signoff/$(1)$(if $(filter-out product,$(OUTLINE)),_$(OUTLINE)).toml
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export PDK_ROOT ?= /opt/pdk
@@ -150,10 +158,10 @@ gating-proof: release-synth
 bench: bench-part bench-top
 
 bench-part: lib
-	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_part.bench
+	$(SIGNOFF) run $(call signoff_config,ete_part) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_part.bench
 
 bench-top: lib
-	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_top.bench
+	$(SIGNOFF) run $(call signoff_config,ete_top) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_top.bench
 
 # constraints before routing; the partition on its placed DEF, the top on its netlist
 CI_STAGE ?= 5_dpl
@@ -163,10 +171,10 @@ EARLY_TOP ?= $(BUILD)/ete_top/synth.v
 early: early-part early-top
 
 early-part:
-	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --early $(EARLY_PART)
+	$(SIGNOFF) run $(call signoff_config,ete_part) -j $(SIGNOFF_CORES) --early $(EARLY_PART)
 
 early-top: synth-top
-	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP)
+	$(SIGNOFF) run $(call signoff_config,ete_top) -j $(SIGNOFF_CORES) --early $(EARLY_TOP)
 
 # withdrawn cells
 WITHDRAWN_GDS := $(BUILD)/tests/withdrawn
@@ -218,12 +226,12 @@ signoff: views signoff-part signoff-top checks port-budgets
 SIGNOFF_FLAGS ?=
 
 signoff-part: final-part
-	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(call signoff_config,ete_part) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ete_part $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-part final-top
-	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(call signoff_config,ete_top) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ete_top $(SIGNOFF_FLAGS)
 
 # the release bars at both levels, on the build that make signoff left
 release:
-	$(SIGNOFF) run signoff/ete_part.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_part.release
-	$(SIGNOFF) run signoff/ete_top.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_top.release
+	$(SIGNOFF) run $(call signoff_config,ete_part) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_part.release
+	$(SIGNOFF) run $(call signoff_config,ete_top) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/ete_top.release

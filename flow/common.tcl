@@ -4,6 +4,9 @@ set platform $::env(PLATFORM_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_dir [file dirname [info script]]
 source $flow_dir/$design.tcl
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne "product"} {
+  source $flow_dir/$::env(FLOW_OUTLINE)/$design.tcl
+}
 source $flow_dir/scan.tcl
 
 set_thread_count $::env(NUM_CORES)

@@ -28,13 +28,16 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 # pass of the top, from its clock tree stage
 PART_VIEW_STAGE ?= final
 
-flow_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(FLOW_PLATFORM) LIB_DIR=$(BUILD)/lib \
+# the settings of a level, the product's and then those of another outline over them
+settings_files = flow/$(1).tcl $(if $(filter-out product,$(OUTLINE)),flow/$(OUTLINE)/$(1).tcl)
+
+flow_env = FLOW_OUTLINE=$(OUTLINE) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(FLOW_PLATFORM) LIB_DIR=$(BUILD)/lib \
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc PART_DIR=$(PART) \
   CTS_OPTIONS="$(PNR_CTS_OPTIONS)" HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)"
 
 # $(call layout_stage,LEVEL,STAGE,INPUTS,TCL,OUTPUTS[,ENVIRONMENT])
 layout_stage = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)_func.sdc $(FLOW_LIBS) \
-  --script flow/$(4) $(FLOW_COMMON) flow/$(1).tcl --setting threads=$(PNR_THREADS) --setting "$(PNR_VERSION)" \
+  --script flow/$(4) $(FLOW_COMMON) $(call settings_files,$(1)) --setting threads=$(PNR_THREADS) --setting "$(PNR_VERSION)" \
   --outputs $(5) -- env $(call flow_env,$(1)) $(6) $(PNR) -exit flow/$(4)
 
 stage_files = $(foreach suffix,$(2),$(BUILD)/$(1)/$(suffix))
@@ -48,11 +51,11 @@ stage_files = $(foreach suffix,$(2),$(BUILD)/$(1)/$(suffix))
 outline: synth-part synth-top
 	@$(STAGE) --level ete_part --stage outline \
 	  --inputs $(PART)/synth.v $(TOP)/synth.v $(CELL_LEFS) $(TOP_SRAMS) \
-	  --script flow/outline.py flow/settings.py flow/ete_part.tcl flow/ete_top.tcl \
+	  --script flow/outline.py flow/settings.py $(call settings_files,ete_part) $(call settings_files,ete_top) \
 	  --outputs $(PART)/outline.tcl $(PART)/outline.json $(TOP)/outline.tcl $(TOP)/outline.json \
 	  -- $(PYTHON) flow/outline.py --part-netlist $(PART)/synth.v --top-netlist $(TOP)/synth.v \
 	  $(addprefix --lef ,$(CELL_LEFS) $(filter %.lef,$(TOP_SRAMS))) \
-	  --part-settings flow/ete_part.tcl --top-settings flow/ete_top.tcl --part-out $(PART) --top-out $(TOP)
+	  --part-settings $(call settings_files,ete_part) --top-settings $(call settings_files,ete_top) --part-out $(PART) --top-out $(TOP)
 
 # partition
 floorplan-part: outline
@@ -106,7 +109,7 @@ eco_spef_files = $(foreach corner,$(FLOW_CORNERS),$(BUILD)/$(1)/eco/$(1)_$(corne
 
 # $(call eco_spef,LEVEL,MACRO LEFS)
 eco_spef = $(STAGE) --level $(1) --stage eco_spef --inputs $(BUILD)/$(1)/8_drt.def $(CELL_LEFS) $(2) \
-  $(FLOW_PLATFORM)/rcx_patterns.rules --script flow/views_spef.tcl $(FLOW_COMMON) flow/$(1).tcl \
+  $(FLOW_PLATFORM)/rcx_patterns.rules --script flow/views_spef.tcl $(FLOW_COMMON) $(call settings_files,$(1)) \
   --outputs $(call eco_spef_files,$(1)) \
   -- env $(call flow_env,$(1)) VIEWS_DIR=$(BUILD)/$(1)/eco SPEF_STAGE=8_drt $(EXTRACTOR) flow/views_spef.tcl
 
@@ -209,14 +212,15 @@ picture-top: final-top
 layout-top: final-top picture-top
 
 # feed points of both levels' drop analysis, from the final top, for the [power] sections of
-# signoff/ete_top.toml and signoff/ete_part.toml. The two rows of partitions see different
-# crossings, and FEED_COPY names the copy whose crossings the partition takes
+# the outline's sign-off configurations of the top and the partition. The two rows of
+# partitions see different crossings, and FEED_COPY names the copy whose crossings the
+# partition takes
 FEED_COPY ?= u_part0
 
 feed-points:
-	@echo "# signoff/ete_top.toml"
+	@echo "# $(call signoff_config,ete_top)"
 	@$(PYTHON) flow/feed_points.py --level top --def $(TOP)/final.def
-	@echo "# signoff/ete_part.toml"
+	@echo "# $(call signoff_config,ete_part)"
 	@$(PYTHON) flow/feed_points.py --level block --def $(TOP)/final.def --lef $(PART)/ete_part.lef --copy $(FEED_COPY)
 
 # floorplan and scan targets, on the legalized placement because global placement still
@@ -224,7 +228,7 @@ feed-points:
 PLAN_STAGE ?= 5_dpl
 PLAN_LEFS = $(addprefix --lef ,$(CELL_LEFS) $(filter %.lef,$(TOP_SRAMS)))
 plan_check = $(PYTHON) scripts/check_floorplan.py --level $(1) --floorplan $(2) --placed $(3) \
-  --settings flow/$(1).tcl --limits signoff/$(1).limits.toml $(PLAN_LEFS) $(4)
+  --settings $(call settings_files,$(1)) --utilization $(START_UTILIZATION) --limits signoff/$(1).limits.toml $(PLAN_LEFS) $(4)
 
 check-plan: check-plan-bad check-plan-part
 
@@ -253,18 +257,21 @@ check-plan-bad:
 	done
 	@echo "check-plan-bad: the floorplan check failed on every bad case, as it must"
 
-# the committed pictures in doc/ are copies of the levels' pictures, placed and final
+# the committed pictures in doc/ are copies of the levels' pictures, placed and final, with the
+# outline's name after the level's for another outline than the product's
+DOC_SUFFIX := $(if $(filter-out product,$(OUTLINE)),_$(OUTLINE))
+
 doc-pictures: picture-part picture-top
 	@$(call picture_stage,ete_part,5_dpl,)
 	@$(call picture_stage,ete_top,5_dpl,$(PART)/ete_part.lef)
-	$(PYTHON) flow/png_note.py $(PART)/5_dpl.png doc/floorplan_ete_part.png \
-	  "generated by flow/picture.tcl from the placed partition (make doc-pictures)"
-	$(PYTHON) flow/png_note.py $(TOP)/5_dpl.png doc/floorplan_ete_top.png \
-	  "generated by flow/picture.tcl from the placed top (make doc-pictures)"
-	$(PYTHON) flow/png_note.py $(PART)/final_units.png doc/layout_ete_part.png \
-	  "generated by flow/picture_units.py from the final partition (make doc-pictures)" $(PART)/final.rpt
-	$(PYTHON) flow/png_note.py $(TOP)/final_units.png doc/layout_ete_top.png \
-	  "generated by flow/picture_units.py from the final top (make doc-pictures)" $(TOP)/final.rpt
+	$(PYTHON) flow/png_note.py $(PART)/5_dpl.png doc/floorplan_ete_part$(DOC_SUFFIX).png \
+	  "generated by flow/picture.tcl from the placed partition (make doc-pictures$(if $(DOC_SUFFIX), OUTLINE=$(OUTLINE)))"
+	$(PYTHON) flow/png_note.py $(TOP)/5_dpl.png doc/floorplan_ete_top$(DOC_SUFFIX).png \
+	  "generated by flow/picture.tcl from the placed top (make doc-pictures$(if $(DOC_SUFFIX), OUTLINE=$(OUTLINE)))"
+	$(PYTHON) flow/png_note.py $(PART)/final_units.png doc/layout_ete_part$(DOC_SUFFIX).png \
+	  "generated by flow/picture_units.py from the final partition (make doc-pictures$(if $(DOC_SUFFIX), OUTLINE=$(OUTLINE)))" $(PART)/final.rpt
+	$(PYTHON) flow/png_note.py $(TOP)/final_units.png doc/layout_ete_top$(DOC_SUFFIX).png \
+	  "generated by flow/picture_units.py from the final top (make doc-pictures$(if $(DOC_SUFFIX), OUTLINE=$(OUTLINE)))" $(TOP)/final.rpt
 
 # hand-off views of each level in build/LEVEL/views/, with a manifest. The parasitics come
 # from OpenROAD's own extraction of the final DEF, as sign-off's do, because the router's
@@ -280,7 +287,7 @@ VIEW_NOTE := Synthesis, layout, repair, these views and sign-off all read the re
 
 # $(call view_session,LEVEL,STAGE,INPUTS,TCL,OUTPUTS,ENVIRONMENT,COMMAND)
 view_session = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)_func.sdc $(FLOW_LIBS) \
-  --script flow/$(strip $(4)) $(FLOW_COMMON) flow/$(1).tcl --setting threads=$(VIEW_THREADS) --setting "$(PNR_VERSION)" \
+  --script flow/$(strip $(4)) $(FLOW_COMMON) $(call settings_files,$(1)) --setting threads=$(VIEW_THREADS) --setting "$(PNR_VERSION)" \
   --outputs $(5) -- env $(call flow_env,$(1)) NUM_CORES=$(VIEW_THREADS) VIEWS_DIR=$(BUILD)/$(1)/views $(6) $(7) flow/$(strip $(4))
 
 view_files = $(foreach suffix,$(2),$(BUILD)/$(1)/views/$(1)$(suffix))

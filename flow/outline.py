@@ -173,6 +173,43 @@ def solve(part, top, part_settings, top_settings):
     }
 
 
+# the smallest die at the starting utilization of both levels and the die ratio, on the row and
+# site grids, with the SRAMs side by side; the settings freeze its figures, and this prints them
+def derive(part, top, part_settings, top_settings):
+    margin_x, margin_y = part_settings["core_margin"]
+    channel_x, channel_y = top_settings["channel"]
+    edge_x, edge_y = top_settings["die_margin"]
+    top_margin_x, top_margin_y = top_settings["core_margin"]
+    part_area = part["standard_area"] + part["scan_delta"] + part["macro_area"]
+    top_area = top["standard_area"] + top["scan_delta"] + top["macro_area"]
+    least_width = sum(width * count for _, count, width, _ in part["macros"]) + 2 * part_settings["macro_halo"][0]
+    ratio = top_settings["die_ratio"]
+    best = None
+    for height_rows in range(1, 2000):
+        core_height = height_rows * ROW_HEIGHT
+        for band_rows in range(1, 400):
+            band_core = band_rows * ROW_HEIGHT
+            die_height = top_margin_y + band_core + 2 * (core_height + 2 * margin_y) + channel_y + edge_y
+            target = (ratio * die_height - 2 * edge_x - channel_x) / 2 - 2 * margin_x
+            core_width = round(target / SITE_WIDTH) * SITE_WIDTH
+            die_width = 2 * (core_width + 2 * margin_x) + channel_x + 2 * edge_x
+            if abs(die_width / die_height - ratio) > 0.0005 or core_width < least_width:
+                continue
+            if part_area / (core_width * core_height) > part_settings["utilization"]:
+                continue
+            if top_area / ((die_width - 2 * top_margin_x) * band_core) > top_settings["utilization"]:
+                continue
+            if best is None or die_width * die_height < best[0]:
+                best = (die_width * die_height, core_width, core_height, band_core)
+            break
+        if best and core_height > 2 * best[2]:
+            break
+    if best is None:
+        sys.exit("outline: no outline meets the starting utilization and the die ratio")
+    return {"die_area": round(best[0]), "core_size": [round(best[1], 2), round(best[2], 2)],
+            "band_core_height": round(best[3], 2)}
+
+
 def number(value):
     return f"{value:.4f}".rstrip("0").rstrip(".")
 
@@ -195,8 +232,8 @@ def main():
     parser.add_argument("--part-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--part-settings", required=True)
-    parser.add_argument("--top-settings", required=True)
+    parser.add_argument("--part-settings", nargs="+", required=True, help="the product's settings, then another outline's")
+    parser.add_argument("--top-settings", nargs="+", required=True)
     parser.add_argument("--part-out", required=True, help="folder of the partition's outline files")
     parser.add_argument("--top-out", required=True, help="folder of the top's outline files")
     args = parser.parse_args()
@@ -210,6 +247,10 @@ def main():
     top = tally(top_counts, sizes, blocks={"ete_part"})
     if top["blocks"] != 4:
         sys.exit(f"outline: the top holds {top['blocks']} partitions, not 4")
+    derived = derive(part, top, part_settings, top_settings)
+    print(f"derived at {100 * part_settings['utilization']:.0f}% and {100 * top_settings['utilization']:.0f}%: "
+          f"core_size {{{derived['core_size'][0]:.2f} {derived['core_size'][1]:.2f}}}, "
+          f"band_core_height {derived['band_core_height']:.2f}, die {derived['die_area']} um2")
     figures = solve(part, top, part_settings, top_settings)
 
     for level, summary, out in (("part", part, args.part_out), ("top", top, args.top_out)):

@@ -10,7 +10,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from settings import read_settings  # noqa: E402
 
-UTILIZATION_TARGET = 0.52
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL_LIMIT = 40.0
 DIE_RATIO = 1.2
@@ -298,7 +297,8 @@ def main():
     parser.add_argument("--level", required=True, choices=["ete_part", "ete_top"])
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of a placed stage")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="the product's settings, then those of another outline")
+    parser.add_argument("--utilization", type=float, required=True, help="the outline's starting utilization")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
@@ -319,7 +319,7 @@ def main():
         for name, component in floorplan["components"].items():
             if macros[component["master"]]["class"] == "BLOCK" and component["origin"] is None:
                 raise Unreadable(f"the macro {name} is not placed in the floorplan")
-        report = run_checks(args.level, settings, limits, macros, floorplan, placed)
+        report = run_checks(args.level, settings, limits, macros, floorplan, placed, args.utilization)
     except (Unreadable, KeyError, ValueError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL unreadable: {error}")
         print("check_floorplan: FAIL, the input could not be read")
@@ -338,7 +338,7 @@ def core_of(design, settings):
     return (left + margin_x, bottom + margin_y, right - margin_x, top - margin_y)
 
 
-def run_checks(level, settings, limits, macros, floorplan, placed):
+def run_checks(level, settings, limits, macros, floorplan, placed, start):
     report = Report()
     die = placed["die"]
     die_width = die[2] - die[0]
@@ -351,8 +351,8 @@ def run_checks(level, settings, limits, macros, floorplan, placed):
 
     # settings against the targets
     faults = []
-    if abs(settings["utilization"] - UTILIZATION_TARGET) > 1e-9:
-        faults.append(f"utilization setting {settings['utilization']} is not {UTILIZATION_TARGET}")
+    if abs(settings["utilization"] - start) > 1e-9:
+        faults.append(f"utilization setting {settings['utilization']} is not {start}")
     if settings["max_layer"] != limits["routing"]["top_layer"]:
         faults.append(f"max_layer {settings['max_layer']} against the limit {limits['routing']['top_layer']}")
     report.check("settings", faults, f"utilization {settings['utilization']}, layers {settings['min_layer']}-{settings['max_layer']}")
@@ -377,8 +377,8 @@ def run_checks(level, settings, limits, macros, floorplan, placed):
     utilization = area / placement_area
     plain = [n for n, c in floorplan["components"].items() if PLAIN_FLOP.match(c["master"])]
     faults = []
-    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        faults.append(f"{100 * utilization:.1f}% against {100 * UTILIZATION_TARGET:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
+    if abs(utilization - start) > UTILIZATION_TOLERANCE:
+        faults.append(f"{100 * utilization:.1f}% against {100 * start:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
     if plain:
         faults.append(f"{len(plain)} flops or latches without scan, such as {plain[0]}")
     report.check("utilization", faults, f"{100 * utilization:.1f}% over {placement_area:.0f} um2")

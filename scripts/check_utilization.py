@@ -7,10 +7,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_views import Unreadable, component_box, is_block, is_filler, read_def, read_lefs, rows_box  # noqa: E402
 
-# the floorplan's starting utilization, with which the final figure is compared
-START = 0.52
-
-
 def inside(box, region, margin=0.001):
     return (box[0] >= region[0] - margin and box[1] >= region[1] - margin
             and box[2] <= region[2] + margin and box[3] <= region[3] + margin)
@@ -21,6 +17,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["ete_part", "ete_top"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--start", type=float, required=True, help="the floorplan's starting utilization")
     args = parser.parse_args()
 
     try:
@@ -74,7 +71,7 @@ def main():
     if outside:
         print(f"outside the {where}: {outside:.0f} cells of {outside_area:.0f} um2, left out")
     print(f"utilization {args.level}: PASS, {100 * utilization:.1f}% of the {where}, "
-          f"{100 * (utilization - START):+.1f} points from the floorplan's {100 * START:.0f}%")
+          f"{100 * (utilization - args.start):+.1f} points from the floorplan's {100 * args.start:.0f}%")
     return 0
 
 

@@ -134,7 +134,7 @@ check-hold-buffers:
 
 check-utilization:
 	@worst=0; for level in $(CHECK_LEVELS); do \
-	  $(PYTHON) scripts/check_utilization.py --level $$level --def $(BUILD)/$$level/final.def $(CHECK_LEF_WORDS) \
+	  $(PYTHON) scripts/check_utilization.py --level $$level --def $(BUILD)/$$level/final.def --start $(START_UTILIZATION) $(CHECK_LEF_WORDS) \
 	    $$(test $$level = ete_top && echo --lef $(CHECK_PART_LEF)); \
 	  status=$$?; test $$status -le $$worst || worst=$$status; \
 	done; exit $$worst
@@ -195,9 +195,9 @@ checks-selftest:
 	  $(PYTHON) scripts/check_hold_buffers.py --level ete_part --def tests/cases/owncheck_hold_buffers.def $(CHECK_LEF_WORDS))
 # the hold buffer case has no rows, so utilization has no placement area
 	@$(call expect_failure,2,has no rows,$(SELFTEST)/utilization.txt,\
-	  $(PYTHON) scripts/check_utilization.py --level ete_part --def tests/cases/owncheck_hold_buffers.def $(CHECK_LEF_WORDS))
+	  $(PYTHON) scripts/check_utilization.py --level ete_part --def tests/cases/owncheck_hold_buffers.def --start $(START_UTILIZATION) $(CHECK_LEF_WORDS))
 	@$(call expect_failure,2,ERROR,$(SELFTEST)/utilization_missing.txt,\
-	  $(PYTHON) scripts/check_utilization.py --level ete_part --def $(SELFTEST)/missing.def $(CHECK_LEF_WORDS))
+	  $(PYTHON) scripts/check_utilization.py --level ete_part --def $(SELFTEST)/missing.def --start $(START_UTILIZATION) $(CHECK_LEF_WORDS))
 	@$(call expect_failure,1,2 segments or vias over their limit,$(SELFTEST)/grid_em.txt,\
 	  $(PYTHON) scripts/check_grid_em.py --level ete_part --def tests/cases/owncheck_grid_em.def $(CHECK_LEF_WORDS) \
 	    --current VDD=tests/cases/owncheck_grid_em.current.csv)
@@ -269,7 +269,7 @@ port-budgets:
 	@mkdir -p $(PORT_BUDGETS)
 	@worst=0; \
 	$(call port_budget_spec,doc/specification.rst,$(PORT_BUDGETS)/budgets.tsv,\
-	  $(foreach mode,$(CHECK_MODES),constraints/ete_part_$(mode).sdc),signoff/ete_part.toml) \
+	  $(foreach mode,$(CHECK_MODES),constraints/ete_part_$(mode).sdc),$(call signoff_config,ete_part)) \
 	  > $(PORT_BUDGETS)/budgets.log; worst=$$?; \
 	test -s $(PORT_BUDGETS)/budgets.tsv || { cat $(PORT_BUDGETS)/budgets.log; exit 2; }; \
 	for mode in $(CHECK_MODES); do \
