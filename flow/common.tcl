@@ -585,6 +585,32 @@ proc channel_strips {} {
     [list horizontal 0 [expr {$die_height - $channel_strip * ($die_height - $top)}] $die_width $die_height]
 }
 
+# the open parts of the vertical ways, beside the strips of channel_strips
+proc channel_openings {} {
+  set openings {}
+  set strips [lrange [channel_strips] 0 5]
+  foreach {west east} [lrange $strips 0 3] {
+    lassign $west - - bottom left top
+    lassign $east - right
+    lappend openings [list $left $bottom $right $top]
+  }
+  lassign [lindex $strips 4] - - bottom left top
+  lappend openings [list $left $bottom [partition_edge west] $top]
+  lassign [lindex $strips 5] - right bottom - top
+  lappend openings [list [partition_edge east] $bottom $right $top]
+  return $openings
+}
+
+proc partition_edge {side} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set edges {}
+  foreach partition [instances_of ete_part] {
+    set box [$partition getBBox]
+    lappend edges [expr {($side eq "west" ? [$box xMin] : [$box xMax]) / double($unit)}]
+  }
+  expr {$side eq "west" ? [tcl::mathfunc::min {*}$edges] : [tcl::mathfunc::max {*}$edges]}
+}
+
 proc close_channel_strips {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

@@ -37,6 +37,9 @@ set macro_strap_width 1.8
 set macro_strap_pitch 15.0
 set die_strap_width 10.0
 set die_strap_pitch 100.8
+# release 1.3's grid stays as signed off. Its straps in the ways fall into their closed parts,
+# but for the channel repair's strap in the east margin's open part
+set strap_free_openings 0
 
 # placement
 set place_density 0.60

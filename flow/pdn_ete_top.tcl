@@ -31,7 +31,23 @@ add_pdn_stripe -grid srams -layer Metal5 -width $macro_strap_width -pitch $macro
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
+# no TopMetal1 strap of the core grid in the open parts of the vertical ways, because
+# its vias down to the rails would close every layer under it there
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set keep_out {}
+if {$strap_free_openings} {
+  foreach opening [channel_openings] {
+    lassign $opening left bottom right top
+    lappend keep_out [odb::dbObstruction_create $block $layer [expr {round($left * $unit)}] [expr {round($bottom * $unit)}] \
+      [expr {round($right * $unit)}] [expr {round($top * $unit)}]]
+  }
+}
 pdngen
+foreach obstruction $keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # the closed halves of the channels and margins, once the grid's vias stand in them
 close_channel_strips
