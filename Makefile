@@ -30,7 +30,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout signoff signoff-part signoff-top release unit-cells power-breakdown cell-classes fifo-model bank-model
+        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact signoff signoff-part signoff-top release unit-cells power-breakdown cell-classes fifo-model bank-model
 
 all: synth
 
@@ -200,11 +200,17 @@ check-withdrawn:
 
 # continuous integration: the benches of both levels run beside the layout part, in which the
 # partition is placed through legalization, which the floorplan check reads, and its last
-# netlist is proved against the RTL
+# netlist is proved against the RTL. The compact outline's partition is placed beside the
+# product's, and held to its own settings
 ci:
 	$(MAKE) check-withdrawn-selftest
 	$(MAKE) lib
-	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout fifo-model bank-model
+	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout ci-layout-compact fifo-model bank-model
+
+ci-layout-compact:
+	$(MAKE) OUTLINE=compact dpl-part
+	$(MAKE) OUTLINE=compact early-part
+	$(MAKE) OUTLINE=compact check-plan-part
 
 ci-layout:
 	$(MAKE) dpl-part

@@ -138,7 +138,10 @@ abstract-part: $(if $(filter final,$(PART_VIEW_STAGE)),final-part,cts-part)
 	  --inputs $(PART)/final.gds $(PART)/final.v --outputs $(PART)/ete_part.gds $(PART)/ete_part.v \
 	  -- sh -c 'cp $(PART)/final.gds $(PART)/ete_part.gds && cp $(PART)/final.v $(PART)/ete_part.v',true)
 
-picture-part: final-part
+# pictures read a finished build and never rebuild one of its stages, whose hashes hold the
+# thread count of the run that made them
+picture-part:
+	@test -s $(PART)/final.def || { echo "picture-part: $(PART)/final.def is missing"; exit 2; }
 	@$(call unit_picture,ete_part,,)
 
 # $(call picture_stage,LEVEL,STAGE,LEFS)
@@ -153,7 +156,8 @@ unit_picture = $(STAGE) --level $(1) --stage picture_units --inputs $(BUILD)/$(1
   -- $(LAYOUT_PYTHON) flow/picture_units.py --level $(1) --def $(BUILD)/$(1)/final.def \
   $(addprefix --lef ,$(PICTURE_LEFS)) --title "$(1), routed (final.def)" --out $(BUILD)/$(1)/final_units.png $(3)
 
-layout-part: final-part abstract-part picture-part
+layout-part: final-part abstract-part
+	@$(MAKE) --no-print-directory picture-part
 
 # top, with the placed partition as a hard macro
 floorplan-top: outline abstract-part
@@ -205,11 +209,13 @@ channel_stage = $(STAGE) --level ete_top --stage channels_$(1) --inputs $(TOP)/2
   -- $(PYTHON) flow/channel_usage.py --floorplan $(TOP)/2_floorplan.def --lef $(PART)/ete_part.lef --$(2) $(3) \
   --out $(TOP)/$(1)_channels.rpt
 
-picture-top: final-top
+picture-top:
+	@test -s $(TOP)/final.def || { echo "picture-top: $(TOP)/final.def is missing"; exit 2; }
 	@$(call unit_picture,ete_top,$(PART)/ete_part.lef $(PART)/final.def,\
 	  --lef $(PART)/ete_part.lef --part-def $(PART)/final.def --wires)
 
-layout-top: final-top picture-top
+layout-top: final-top
+	@$(MAKE) --no-print-directory picture-top
 
 # feed points of both levels' drop analysis, from the final top, for the [power] sections of
 # the outline's sign-off configurations of the top and the partition. The two rows of
@@ -369,7 +375,7 @@ handoff-timing: views
 # names the library and lost its loads and derates. The comparison must fail on constraints that
 # lost the reset's input budget, which leaves the partition's reset register untimed, and on a
 # missing file
-views-selftest: views-part
+views-selftest:
 	@mkdir -p $(HANDOFF)/selftest
 	@tclsh scripts/check_standalone_sdc.tcl tests/cases/standalone_bad.sdc constraints/ete_part_func.sdc \
 	  > $(HANDOFF)/selftest/standalone_bad.txt; status=$$?; cat $(HANDOFF)/selftest/standalone_bad.txt; \
