@@ -21,6 +21,7 @@ set strap_width 4.0
 set strap_pitch 50.4
 set macro_strap_width 1.8
 set macro_strap_pitch 15.0
+set macro_strap_offset 2.0
 
 # placement
 set place_density 0.70

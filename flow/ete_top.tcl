@@ -21,6 +21,7 @@ set side_pin_layer Metal5
 set side_pin_pitch 3.36
 set south_pin_layer Metal4
 set south_pin_pitch 3.84
+set clock_pin_offset 10.0
 
 # scan
 set clock_ports {core_clk core_clk up_clk up_clk}
@@ -35,6 +36,7 @@ set strap_width 4.0
 set strap_pitch 50.4
 set macro_strap_width 1.8
 set macro_strap_pitch 15.0
+set macro_strap_offset 2.0
 set die_strap_width 10.0
 set die_strap_pitch 100.8
 # release 1.3's grid stays as signed off. Its straps in the ways fall into their closed parts,

@@ -85,7 +85,7 @@ set span [expr {$side_pin_pitch * ([llength $east_pins] - 1)}]
 place_pin_row $east_pins $side_pin_layer east [expr {($core_bottom + $band_top - $span) / 2}] $side_pin_pitch
 
 # core clock at the south-west corner
-place_pin_row core_clk $south_pin_layer south [expr {$core_left + 10}] $south_pin_pitch
+place_pin_row core_clk $south_pin_layer south [expr {$core_left + $clock_pin_offset}] $south_pin_pitch
 
 # scan ports along the south edge, each chain below the column of its partition. The
 # east column's chains and the uplink chain end just west of the FIFO SRAM
@@ -161,16 +161,17 @@ foreach partition $partitions {
 }
 set channel_x [expr {($west_right + $east_left) / 2}]
 set bus_top [expr {$band_top - $bus_depth}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($unit)}]
 
 # registers in columns of bus_rows from x, eastward (step 1) or ending at x (step -1)
 proc place_bus_feet {registers start step} {
-  global bus_rows bus_pitch bus_top
+  global bus_rows bus_pitch bus_top row_height
   set columns [expr {int(ceil([llength $registers] / double($bus_rows)))}]
   set k 0
   foreach register $registers {
     set column [expr {$k / $bus_rows}]
     set x [expr {$step > 0 ? $start + $column * $bus_pitch : $start - ($columns - 1 - $column) * $bus_pitch}]
-    place_at_site $register $x [expr {$bus_top - 2 * 3.78 * ($k % $bus_rows)}]
+    place_at_site $register $x [expr {$bus_top - 2 * $row_height * ($k % $bus_rows)}]
     incr k
   }
   return [expr {$columns * $bus_pitch}]

@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Metal5 straps across each SRAM's Metal4 supply pins
 define_pdn_grid -name banks -macro -cells $sram_masters -grid_over_boundary
 add_pdn_stripe -grid banks -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
-  -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset 2.0
+  -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset $macro_strap_offset
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 

@@ -27,7 +27,7 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name srams -macro -cells $sram_masters -grid_over_boundary
 add_pdn_stripe -grid srams -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
-  -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset 2.0
+  -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset $macro_strap_offset
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
