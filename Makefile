@@ -30,7 +30,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact signoff signoff-part signoff-top release unit-cells power-breakdown cell-classes fifo-model bank-model
+        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact signoff signoff-part signoff-top release unit-cells power-breakdown compare-outlines cell-classes fifo-model bank-model
 
 all: synth
 
@@ -100,6 +100,11 @@ power-breakdown:
 	    > $(BUILD)/power_breakdown/$$level.rst || exit 1; \
 	  tail -n 3 $(BUILD)/power_breakdown/$$level.rst; \
 	done
+
+# the compact outline's figures beside the product's, each from a finished build with its sign-off,
+# checks and power breakdown
+compare-outlines:
+	@$(PYTHON) scripts/compare_outlines.py --build "product=build" --build "compact=build/compact"
 
 # placed cells of each level's layout stages by the step that made them
 CLASS_STAGES := 2_floorplan 4_gpl 5_dpl 6_cts 7_grt final
