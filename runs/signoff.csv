@@ -11,6 +11,18 @@ ete_part,setup_slack_ns,0.664289
 ete_part,synth_cells,29027
 ete_part,timed_endpoints,57323
 ete_part,wire_length_um,1.91631e+06
+ete_part_compact,cell_area_um2,796939
+ete_part_compact,core_area_um2,1.58011e+06
+ete_part_compact,die_area_um2,1.60161e+06
+ete_part_compact,excepted_endpoints,8
+ete_part_compact,exceptions,8
+ete_part_compact,hold_slack_ns,0.036342
+ete_part_compact,period_ns,8.695
+ete_part_compact,power_mw,16.864
+ete_part_compact,setup_slack_ns,0.747861
+ete_part_compact,synth_cells,29027
+ete_part_compact,timed_endpoints,57323
+ete_part_compact,wire_length_um,1.9588e+06
 ete_top,bench_cycles,19831
 ete_top,bench_windows_per_ms,1467
 ete_top,cell_area_um2,371859
@@ -26,6 +38,21 @@ ete_top,setup_slack_ns,1.29746
 ete_top,synth_cells,11804
 ete_top,timed_endpoints,26112
 ete_top,wire_length_um,1.68621e+06
+ete_top_compact,bench_cycles,19831
+ete_top_compact,bench_windows_per_ms,1467
+ete_top_compact,cell_area_um2,371870
+ete_top_compact,core_area_um2,7.76492e+06
+ete_top_compact,die_area_um2,7.81249e+06
+ete_top_compact,excepted_endpoints,172
+ete_top_compact,exceptions,24
+ete_top_compact,hold_slack_ns,0.035771
+ete_top_compact,max_delays_ns,8
+ete_top_compact,period_ns,8.695
+ete_top_compact,power_mw,82.1651
+ete_top_compact,setup_slack_ns,1.26166
+ete_top_compact,synth_cells,11804
+ete_top_compact,timed_endpoints,26109
+ete_top_compact,wire_length_um,1.55162e+06
 ete_top_eco1,bench_cycles,19831
 ete_top_eco1,bench_windows_per_ms,1467
 ete_top_eco1,cell_area_um2,396778
