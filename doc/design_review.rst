@@ -445,9 +445,12 @@ requirements and the specification. Bench runs are named by their plusargs,
      - The compact grid keeps its TopMetal1 straps out of the open parts of
        the vertical ways (``strap_free_openings``), and the grid's channel
        repair puts one strap of each net into each way's closed parts.
-     - global route of the compact top without overflow and the routed
-       channel check (``runs/compact_outline.rst``); sign-off's grid and
-       drop analysis of the compact top
+     - global route of the compact top, from 3,119 gcell edges short of
+       free tracks to 3 (4 after the incremental route, beside a cluster of
+       repeaters in the channel, still open), detailed route with no
+       violation and the routed channel check (``runs/compact_outline.rst``,
+       ``runs/release_1.4.rst``); sign-off's grid and drop analysis of the
+       compact top
    * - 45
      - The plan said that the half-track rule holds by construction. The
        wires that the product sends through each way (55, 61 and 44) fill

@@ -795,6 +795,90 @@ latter (in ``make checks``) found no withdrawn cell in any of them.
 GDS that hold ``sg13g2_nand4_1``. The chip can run the same script on its
 merged GDS.
 
+Compact outline
+---------------
+
+The compact outline is a derivative of release 1.3 for a chip with less
+room (specification, "Compact outline"). Its logic, ports, clocks, modes,
+constraints and port budgets are the product's, and everything above holds
+for it except the figures of this section. It is built with ``make signoff
+OUTLINE=compact`` into ``build/compact/`` and hands over the same set of
+views under ``build/compact/<level>/views/``. The figures below come from the
+release 1.4 run (``runs/release_1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (um)
+   * - die
+     - 3,061.92 x 2,551.50 (1.2:1), 7,812,489 um2, 79.3% of the product's
+   * - band (top logic, straw table SRAMs at its west end, FIFO SRAM at its
+       east end)
+     - full width, 0 to 298.62 up
+   * - ``u_part0`` (south-west), ``u_part1`` (south-east)
+     - 1,471.20 x 1,088.64 each, at (39.84, 298.62) and (1,550.88, 298.62)
+   * - ``u_part2`` (north-west), ``u_part3`` (north-east)
+     - at (39.84, 1,425.06) and (1,550.88, 1,425.06)
+   * - channels and margins
+     - 39.84 wide between the columns and at the west and east edges, 37.80
+       between the rows and at the north edge
+
+The SRAMs stand where the product's do relative to the outline: the straw
+table SRAMs at (4.80, 3.78) and (261.76, 3.78) and the FIFO SRAM at
+(2,371.63, 3.78), all MX with their pins facing north, and in each partition
+the two log banks at (4.80, 865.09) and (780.91, 865.09), R0. The partition
+pins keep their order and pitch on the south edge: hits from 300.48 to
+434.88 um, ``clk`` at 735.84 um, results from 1,036.32 to 1,170.72 um, then
+``rst_n`` and the scan pins to 1,236.00 um.
+
+The top's pins keep their edges, order, layers and pitches. The link pins
+span 10.08 to 292.32 um up the west edge and the record bus 92.40 to
+210.00 um up the east edge, ``core_clk`` stands at 14.88 um on the south
+edge, and the scan pins run from 1,494.72 to 2,341.44 um along it. The
+TopMetal2 supply straps keep their width and pitch, so the die has 25
+``VDD`` and 25 ``VSS`` straps, each with a pin at both ends on the west and
+east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact
+     - product (release 1.3)
+   * - power, workload run, typical: top / partition
+     - 82.17 / 16.86 mW
+     - 82.31 / 16.92 mW
+   * - static drop: top / partition, worst rail
+     - 0.439% / 0.018%
+     - 0.180% / 0.022%
+   * - partition feed points, south row, ``VDD`` / ``VSS``
+     - 290 / 319
+     - 384 / 429
+   * - core clock insertion and skew, slow
+     - 3.366 ns, 0.344 ns
+     - 3.369 ns, 0.402 ns
+   * - setup / hold slack, top
+     - +1.262 / +0.036 ns
+     - +1.297 / +0.055 ns
+   * - setup / hold slack, partition
+     - +0.748 / +0.036 ns
+     - +0.664 / +0.022 ns
+
+The top's worst static drop lies in the vertical channel, whose rows take
+their supply from the straps that the grid's channel repair placed in the
+channel's closed parts (a 1.64 um and a 4.0 um strap) rather than from the
+band's regular straps. It stays within the top's share of 2.0%, and the sum
+with the partition's drop is under 0.5% against 3%.
+
+What differs from the product: the outline and every position above, the
+partition's and the top's feed points, the grid's TopMetal1 straps in the
+vertical channel and the side margins (kept out of the ways' open parts), the
+top's placement density (0.70), and five rows instead of six for the bus
+registers over the FIFO SRAM. The views' timing is the compact layout's own,
+so a chip that takes the compact outline must use its Liberty views and
+parasitics, not the product's.
+
 Known limits and open items
 ---------------------------
 

@@ -1139,8 +1139,9 @@ placed at a density of 0.70 routed globally without overflow and in detail
 without a violation (``runs/compact_outline.rst``). The pins stay on the
 south edge: hits centred on the west quarter, the clock in the middle,
 results centred on the east quarter, then reset and scan. At the 3.84 um
-pitch the 36 hit pins take 134 um and the 35 result pins 131 um, so both
-groups stay within their quarters of the 1,471.20 um edge. The grid is the
+pitch the 36 hit pins and the 36 result pins (with the two bits of
+``res_kind``) take 134.4 um each, so both groups stay within their quarters
+of the 1,471.20 um edge. The grid is the
 product's: Metal1 rails, TopMetal1 straps 4 um wide at a 50.4 um pitch, and
 Metal5 straps across each bank's supply pins.
 

@@ -408,3 +408,37 @@ the SRAMs.
      - 0
      - 800,089 / 371,859
      - ``release_1.3.rst``
+   * - compact outline trial, first global route of the top
+     - top
+     - global route, stopped (GRT-0116)
+     - 
+     - 
+     - 
+     - 3,119 gcell edges short of free tracks, vertical channel
+     - 
+     - 
+     - ``compact_outline.rst``
+   * - compact outline trial, straps kept out of the ways' open parts,
+       ``make signoff OUTLINE=compact``
+     - both
+     - GDS; SIGNOFF PASS at both levels, own checks, port budgets and
+       hand-off timing PASS
+     - +0.748 / +1.262
+     - 0
+     - +0.036 / +0.036
+     - none short of free tracks in the partition; 3 edges in the top
+     - 0
+     - 796,939 / 371,870
+     - ``compact_outline.rst``
+   * - release 1.4, clean clone of a4a0424, ``make signoff OUTLINE=compact``
+       and ``make signoff`` beside it, then ``make release OUTLINE=compact``
+     - both, both outlines
+     - GDS; SIGNOFF PASS at both levels of both outlines, own checks, port
+       budgets and hand-off timing PASS; product DEFs equal to release 1.3's
+     - +0.748 / +1.262
+     - 0
+     - +0.036 / +0.036
+     - none short of free tracks in the partition; 4 edges in the top
+     - 0
+     - 796,939 / 371,870
+     - ``release_1.4.rst``

@@ -8,7 +8,9 @@ to four copies of one partition (`ete_part`), scores 32 event-time candidates
 against the drift window of every seed hit, and sends the results in
 event-time order as records on a 32-bit valid/ready bus in the uplink clock
 domain. It is built on IHP SG13G2 with the product's restricted cell list at
-115 MHz, with 11 SRAMs, under a shared top (`ete_top`).
+115 MHz, with 11 SRAMs, under a shared top (`ete_top`). The same tree builds
+the product's outline of release 1.3 and, with `OUTLINE=compact`, the
+compact outline of release 1.4, a derivative in a die 20% smaller.
 
 ![Top-level layout, routed](doc/layout_ete_top.png)
 
@@ -19,35 +21,41 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-Every figure below comes from the release 1.3 run (`runs/release_1.3.rst`):
+The product's figures come from the release 1.3 run (`runs/release_1.3.rst`):
 one `make signoff` on a clean clone of commit de6c1cd, with version 1.6d of
 the sign-off command, which gave SIGNOFF PASS at both levels in the
 functional, shift and capture modes, passed the project's own checks on the
-same layouts and renewed `runs/signoff.csv`, followed by `make release`.
+same layouts and renewed `runs/signoff.csv`, followed by `make release`. The
+compact outline's figures come from the release 1.4 run
+(`runs/release_1.4.rst`): `make signoff OUTLINE=compact` on a clean clone of
+commit a4a0424, with the same version, which gave SIGNOFF PASS at both levels
+in every mode and passed every own check, followed by `make release
+OUTLINE=compact`.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.664 ns, top +1.297 ns; flat +1.162 ns | sign-off; flat timing |
-| hold at slow and fast | no negative slack | partition +0.022 ns, top +0.055 ns; flat +0.040 ns | sign-off; flat timing |
-| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.92 mW (goal 19.54), top 82.31 mW (goal 92.46) | sign-off power and goals |
-| placed cells | release goal: 10% below release 1.1 | partition 36,537 (goal 37,970), top 16,320 (goal 16,737) | sign-off goals |
-| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | sign-off bench, workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.369 ns (slow), flat | clock tree check |
-| skew | within 0.7 ns per domain | core 0.402 ns, uplink 0.042 ns (slow), flat | clock tree check |
-| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | channels check |
-| channel tracks | at most half, per direction | 0.47 (west margin, Metal4) | routed channel report |
-| hold buffers | under 8% of cell area | 0.41% partition, 0.96% top | hold buffer check |
-| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.180%, sum 0.202% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
-| DC electromigration | within the kit's limits | every segment and via within its limit | grid EM check |
-| withdrawn cells | none in any final netlist or GDS | none in either level | withdrawn-cell check |
-| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | scan shift check |
-| SRAMs | 11 | 11 (2 in each partition, 3 in the top) | sign-off macros check |
-| die outline | 3,438.24 x 2,865.24 um, fixed at RTL freeze | 9,851,383 um2; partition 2,044,796 um2 | sign-off goals |
-| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | sign-off mutants (`runs/mutants.rst`) |
-| DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | sign-off drc and lvs |
-| port budgets | the specification's fixed table | every group within its budget; results 0.32 ns inside | `make port-budgets` |
-| hand-off timing | within 10 ps of sign-off | within 5.4 ps at both levels, modes and corners | `make handoff-timing` |
-| partition edge | sign-off within 60 ps of flat timing | within 15.2 ps in every mode at slow and fast | `make check-edge-timing` |
+| target | limit | product, release 1.3 (de6c1cd) | compact, release 1.4 (a4a0424) | source |
+|---|---|---|---|---|
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.664 ns, top +1.297 ns; flat +1.162 ns | partition +0.748 ns, top +1.262 ns; flat +1.206 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.022 ns, top +0.055 ns; flat +0.040 ns | partition +0.036 ns, top +0.036 ns; flat +0.021 ns | sign-off; flat timing |
+| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.92 mW (goal 19.54), top 82.31 mW (goal 92.46) | partition 16.86 mW, top 82.17 mW (same goals) | sign-off power and goals |
+| placed cells | release goal: 10% below release 1.1 | partition 36,537 (goal 37,970), top 16,320 (goal 16,737) | partition 36,447, top 16,358 (same goals) | sign-off goals |
+| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | 1,467 windows per ms (the same RTL) | sign-off bench, workload run |
+| core insertion delay | at most 6.0 ns from the pad | 3.369 ns (slow), flat | 3.366 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.402 ns, uplink 0.042 ns (slow), flat | core 0.344 ns, uplink 0.024 ns (slow), flat | clock tree check |
+| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | the same | channels check |
+| channel tracks | at most half, per direction | 0.47 (west margin, Metal4) | 0.45 (west margin, Metal4) | routed channel report |
+| hold buffers | under 8% of cell area | 0.41% partition, 0.96% top | 0.57% partition, 0.74% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.180%, sum 0.202% | partition 0.018%, top 0.439%, sum 0.457% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
+| DC electromigration | within the kit's limits | every segment and via within its limit | the same | grid EM check |
+| withdrawn cells | none in any final netlist or GDS | none in either level | none in either level | withdrawn-cell check |
+| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | the same chains | scan shift check |
+| SRAMs | 11 | 11 (2 in each partition, 3 in the top) | 11 | sign-off macros check |
+| die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it at each level | 9,851,383 um2; partition 2,044,796 um2 | 3,061.92 x 2,551.50 um, 7,812,489 um2 (goal 7,881,106); partition 1,601,607 um2 (goal 1,635,836) | sign-off goals |
+| starting utilization | product 52%, compact about 65% | 50.8% partition, 51.2% top; 54.5% and 55.3% placed | 64.9% partition, 62.7% top; 69.5% and 67.7% placed | floorplan and utilization checks |
+| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | the same RTL and bench, the same survivors | sign-off mutants (`runs/mutants.rst`) |
+| DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | the same | sign-off drc and lvs |
+| port budgets | the specification's fixed table | every group within its budget; results 0.32 ns inside | every group within its budget; results 0.42 ns inside | `make port-budgets` |
+| hand-off timing | within 10 ps of sign-off | within 5.4 ps at both levels, modes and corners | within 3.3 ps | `make handoff-timing` |
+| partition edge | sign-off within 60 ps of flat timing | within 15.2 ps in every mode at slow and fast | within 8.2 ps | `make check-edge-timing` |
 
 Cells, against the plan's estimate and the count derived from the RTL
 (specification, "Cell count"):
@@ -63,6 +71,62 @@ sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
 buffers, the seed queue and the reads from them, so the block is about 1.5
 times the plan's size. Both levels pass the size check.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit a4a0424, whose flow is that of commit 928a222 with
+the outline comparison added. It adds the compact outline, a derivative
+for a chip with less room: the same RTL, clocks, modes, edges, constraints,
+port budgets and limits, in a die of 79.3% of release 1.3's (7,812,489 um2)
+with partitions of 78.3% (1,601,607 um2), derived at a starting utilization
+of 65% (specification, "Compact outline"). Release 1.3 stays the product and
+builds from the same head by default. Both came from one clean checkout in
+the release run (`runs/release_1.4.rst`): the compact outline with `make
+signoff OUTLINE=compact SIGNOFF_FLAGS=--record`, and the product beside it,
+whose sign-off passed the record check against release 1.3's figures. The
+product's final DEFs and netlists came out byte for byte equal, and its GDS
+files equal in content, to those of commit de6c1cd (release 1.3) built at
+the same thread count in another clean clone on the same machine.
+
+![Compact top-level layout, routed](doc/layout_ete_top_compact.png)
+
+The compact layouts are drawn in `doc/layout_ete_top_compact.png`,
+`doc/layout_ete_part_compact.png` and the two placed pictures
+`doc/floorplan_ete_*_compact.png`, from the release run's build.
+
+Changed since release 1.3:
+
+- `OUTLINE=compact` builds in `build/compact/` with the settings of
+  `flow/compact/` over the product's, and signs off with
+  `signoff/ete_part_compact.toml` and `signoff/ete_top_compact.toml`, which
+  add die area goals at 80% of release 1.3's and the compact top's feed points.
+- `flow/outline.py` prints the outline that it derives at the settings'
+  utilization. The floorplan and utilization checks hold each outline to its
+  own starting figure, and CI places the compact partition beside the
+  product's and holds it to the compact settings.
+- The compact top keeps its grid's TopMetal1 straps out of the open parts of
+  the vertical channel and the side margins, because a strap there closed
+  every layer under it and the first global route overflowed
+  (`runs/compact_outline.rst`, design review row 44). The product's grid is
+  unchanged.
+- The floorplan and grid scripts take every size from the settings or the
+  database, and pictures and the views' self-test read a finished build
+  without rebuilding a stage.
+
+Closed in this release: the compact outline, signed off at both levels in
+every mode with every own check, the release bars, the strict antenna deck
+and the self-tests, and its views handed off (integration notes, "Compact
+outline"). Open: the items under "Open" stand for both outlines, and three
+belong to the compact outline alone. Its top's global route ended with 4
+gcell edges short of free tracks in the vertical channel, beside a cluster
+of repeaters that the repairs put there; detailed routing left no violation
+and the channel at 0.42 of its tracks, but the floorplan did not reach the
+bar of no overflow at global route (`runs/release_1.4.rst`). Its top's static drop
+(0.439%) is 2.4 times the product's, because the rows of the vertical channel
+are fed by the channel repair's straps; it is within the top's share of
+2.0%. Its starting utilization of 65% departs from the 52% of the product on
+purpose, since 52% cannot fit the smaller die (design review, row 48).
 
 Release 1.3
 -----------
@@ -262,7 +326,16 @@ Open
   exception and proof cover that port, so it stays timed in every mode, as
   do the top's own scan ports.
 - The top's west margin is routed at 0.47 of its Metal4 tracks and the
-  vertical channel at 0.40, against the limit of half.
+  vertical channel at 0.40, against the limit of half (compact outline: 0.45
+  and 0.42).
+- The compact top's global route leaves 4 gcell edges short of free tracks
+  near (1,526.4, 1,252.8) um, beside 20 repeater inverters and three antenna
+  cells that the repairs put into the vertical channel's rows; detailed
+  routing cleared them (`runs/release_1.4.rst`). Spreading those repeaters
+  was not tried.
+- The product's grid keeps the channel repair's strap at 3,407.78 um in the
+  east margin's open part (design review, row 46); the compact grid keeps its
+  straps out of every open part. The product was left as signed off.
 - The top's repairs bound every edge at 1.5 ns, and drive-1 cells still stand
   on long wires that keep ample slack, such as the merge's write data to the
   uplink FIFO's SRAM (`sg13g2_buf_1` driving 180 fF, +6.9 ns).
@@ -339,10 +412,14 @@ check of every case against it (`make bank-model`), the partition flow
 through detailed placement, the equivalence
 proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
-check. The benches, the models and the layout part run side by side. On a
+check. Beside them it places the compact outline's partition through
+detailed placement and runs its early sign-off and its floorplan and scan
+check against the compact settings. The benches, the models and the layout
+parts run side by side. On a
 clean clone with an empty HOME it passed in 589 s on commit c49cd63, with a
-sign-off run going on beside it, in 673 s on commit 81e701a, and in 590 s on
-commit de6c1cd, release 1.3, with a sign-off run beside it.
+sign-off run going on beside it, in 673 s on commit 81e701a, in 590 s on
+commit de6c1cd, release 1.3, with a sign-off run beside it, and in 550 s on
+commit a4a0424, release 1.4, with its release runs beside it.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
@@ -372,6 +449,17 @@ deck in its strict form on both GDS files (about 23 minutes). `doc/integration.r
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. It is never committed.
+
+The make variable `OUTLINE` chooses the outline. Its default, `product`,
+builds release 1.3's outline in `build/`, and `OUTLINE=compact` builds the
+compact outline of release 1.4 in `build/compact/`, with the settings of
+`flow/compact/` read after the product's and the sign-off configurations
+`signoff/ete_part_compact.toml` and `signoff/ete_top_compact.toml`. Every
+target above takes it, for example `make signoff OUTLINE=compact`, and the
+two outlines can be built side by side from one checkout. `make
+compare-outlines` prints the figures of both finished builds side by side.
+Pictures (`make doc-pictures`) and the analyses read a finished build and
+rebuild none of its stages, whose hashes hold the layout's thread count.
 
 An earlier release is built from its own commit, in a clean checkout, with
 that commit's `make signoff` and then `make release`. Commit e714d9b builds
