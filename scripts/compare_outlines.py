@@ -74,6 +74,19 @@ def top_figures(build):
     return row
 
 
+def print_table(title, names, keys, rows):
+    print(f"{title}\n")
+    print(".. list-table::\n   :header-rows: 1\n")
+    print("   * - figure")
+    for name in names:
+        print(f"     - {name}")
+    for key in keys:
+        print(f"   * - {key}")
+        for row in rows:
+            print(f"     - {row.get(key, 'none')}")
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", action="append", required=True, help="NAME=FOLDER of a finished build")
@@ -89,27 +102,11 @@ def main():
         print(f"compare_outlines: ERROR, {error}")
         return 2
 
+    names = [name for name, _, _ in columns]
     for level in LEVELS:
         keys = list(dict.fromkeys(key for _, levels, _ in columns for key in levels[level]))
-        print(f"{level}\n")
-        print(".. list-table::\n   :header-rows: 1\n")
-        print("   * - figure")
-        for name, _, _ in columns:
-            print(f"     - {name}")
-        for key in keys:
-            print(f"   * - {key}")
-            for _, levels, _ in columns:
-                print(f"     - {levels[level].get(key, 'none')}")
-        print()
-    print("whole block\n")
-    print(".. list-table::\n   :header-rows: 1\n")
-    print("   * - figure")
-    for name, _, _ in columns:
-        print(f"     - {name}")
-    for key in columns[0][2]:
-        print(f"   * - {key}")
-        for _, _, top in columns:
-            print(f"     - {top[key]}")
+        print_table(level, names, keys, [levels[level] for _, levels, _ in columns])
+    print_table("whole block", names, list(columns[0][2]), [top for _, _, top in columns])
     return 0
 
 
