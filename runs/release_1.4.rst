@@ -77,9 +77,11 @@ Written by ``make compare-outlines`` from the two finished builds of this
 run (``build/`` for the product, ``build/compact/`` for the compact outline),
 each figure read from its sign-off report, the project's checks or the
 flow's stage reports. Utilization is the project's own script's (``make
-check-utilization``). The global route row counts the gcell edges that the
-router's congestion report holds over the adjusted capacity at the end of
-the global route stage, after its incremental route.
+check-utilization``). The global route row counts the entries of the
+router's congestion report at the end of the global route stage, after its
+incremental route, and sums the tracks by which they exceed the adjusted
+capacity. An entry can stand for more than one gcell edge: the router's log
+counted 1,580 edges by the same 2,174 tracks in the product's top.
 
 Partition (``ete_part``):
 
@@ -99,8 +101,8 @@ Partition (``ete_part``):
      - 54.5% of the core
      - 69.5% of the core
    * - global route
-     - 2 gcell edges over the adjusted capacity by 2 tracks
-     - 159 gcell edges over the adjusted capacity by 205 tracks
+     - 2 entries of the congestion report, 2 tracks over the adjusted capacity in all
+     - 159 entries of the congestion report, 205 tracks over the adjusted capacity in all
    * - wire length
      - 1,916.3 mm
      - 1,958.8 mm
@@ -201,8 +203,8 @@ Top (``ete_top``):
      - 55.3% of the band
      - 67.7% of the band
    * - global route
-     - 930 gcell edges over the adjusted capacity by 2174 tracks
-     - 521 gcell edges over the adjusted capacity by 889 tracks
+     - 930 entries of the congestion report, 2174 tracks over the adjusted capacity in all
+     - 521 entries of the congestion report, 889 tracks over the adjusted capacity in all
    * - wire length
      - 1,686.2 mm
      - 1,551.6 mm

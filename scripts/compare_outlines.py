@@ -44,7 +44,7 @@ def level_figures(build, level):
         "die": f"{figures['die_width_um']:,.2f} x {figures['die_height_um']:,.2f} um, {figures['die_area_um2']:,.0f} um2",
         "core": f"{figures['core_width_um']:,.2f} x {figures['core_height_um']:,.2f} um",
         "utilization": f"{util.group(1)}% of the {util.group(2)}",
-        "global route": f"{len(edges)} gcell edges over the adjusted capacity by {sum(map(int, edges))} tracks",
+        "global route": f"{len(edges)} entries of the congestion report, {sum(map(int, edges))} tracks over the adjusted capacity in all",
         "wire length": f"{figures['wire_length_um'] / 1000:,.1f} mm",
         "setup": f"{figures['setup_slack_ns']:+.3f} ns",
         "hold": f"{figures['hold_slack_ns']:+.3f} ns",
