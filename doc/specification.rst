@@ -1236,3 +1236,178 @@ about 60% after, so the band's placement density rises from 0.60 to 0.70.
 
 The hold margins of "Hold margins" were measured on the product. The compact
 levels take them unchanged, and their fast-corner hold is judged by sign-off.
+
+Speed grade of 125 MHz
+----------------------
+
+The 125 MHz grade serves sectors whose front-end links run at 2.5 Gb/s. Their
+20-bit word rate, and so the core clock, is 125 MHz (8.000 ns). The grade
+keeps the RTL, the product's outline (die 3,438.24 x 2,865.24 um, partitions
+1,659.36 x 1,232.28 um), the uplink clock at 100 MHz, scan shift and capture
+at 40 ns, the modes, the edges and every limit. The limits give the core
+clock's longest period (8.695 ns), so the grade's period stands as a goal of
+its own sign-off configurations (``period_ns`` at most 8.0 in
+``signoff/ete_part_125.toml`` and ``signoff/ete_top_125.toml``), beside the
+goals of release 1.3: the die areas, the cell counts (37,970 and 16,737) and
+release 1.3's power goals scaled by the clock (21.24 mW in a partition and
+100.50 mW at the top).
+
+``make GRADE=125`` builds the grade on the product's outline in
+``build/grade125``. The default grade is 115, and ``GRADE=125`` with
+``OUTLINE=compact`` stops with an error. ``constraints/grade.tcl`` holds the
+core clock's period and the partition's port budgets of each grade. Every
+constraints file reads it, with the grade that the environment's ``GRADE``
+names, and synthesis, the flow, the project's checks and sign-off all read the
+constraints files, so that no file exists twice.
+
+Timing at 8.000 ns
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layouts (rebuilt from commit a4a0424 in the release 1.4
+run) were timed by sign-off's slack and clock checks with the core clock at
+8.000 ns and every other constraint unchanged. The table gives the worst
+setup slack of each class of path at the slow corner, with 5% OCV and
+0.26 ns of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - level
+     - worst path at 8.000 ns
+     - slack, ns
+   * - scan chain tail
+     - partition
+     - ``u_order.held_rank[2][2]`` to ``scan_out[0]`` (6.3 ns outside)
+     - -0.031
+   * - port register to output
+     - partition
+     - ``hit_ready`` register to ``hit_ready`` (6.6 ns outside)
+     - +0.435
+   * - internal
+     - partition
+     - ``u_order.snap_mark[7]`` to ``u_order.floor_bound[17]``
+     - +0.468
+   * - SRAM read
+     - partition
+     - ``u_log0`` ``B_DOUT[30]`` to ``u_loader.row[0][30]``
+     - +0.535
+   * - input to port register
+     - partition
+     - ``hit_data[0]`` (1.099), ``res_ready`` (1.258), results out (1.876)
+     - +1.099
+   * - SRAM read
+     - top
+     - ``u_straw_table`` bank 0 ``A_DOUT[0]`` to ``entry[0][0]``
+     - +0.602
+   * - internal
+     - top
+     - ``u_merge`` read slot of input 2 to ``write_data[0]``
+     - +0.615
+   * - band crossing
+     - top
+     - ``u_part2/hit_ready`` to ``u_dealer.bus_data[94]``
+     - +0.694
+   * - scan input to partition
+     - top
+     - ``scan_in[8]`` to ``u_part2/scan_in[0]``
+     - +0.757
+   * - link inputs
+     - top
+     - ``link0_data[12]`` to the link's word register (3.5 ns outside)
+     - +2.406
+
+One endpoint of the partition misses, by 31 ps. The top meets 8.000 ns with
+0.602 ns to spare. Hold does not depend on the period and stays at release
+1.3's figures, +0.022 ns in the partition and +0.055 ns at the top at the
+fast corner. The clock tree met the clock checks at 8.000 ns: insertion
+3.047 ns at the slow corner against the cap of 6.0 ns, skew 0.379 ns against
+0.7 ns, and the port registers within 0.146 ns of their mean arrival.
+
+Port budgets at 125 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are delays of the top, which do not shrink with the period, so at
+8.000 ns the partition's own paths lose all 0.695 ns. The budgets are split
+again by the product's rule on release 1.3's routed top: each -max budget is
+the top's worst setup figure (``make port-budgets`` of the release 1.4 run)
+plus 0.8 ns, rounded up to 0.1 ns. The -min budgets stay, because hold does
+not depend on the period. The partition's constraints of every mode take
+these budgets when ``GRADE`` is 125, its grade configuration holds them as
+port limits, and ``make port-budgets GRADE=125`` holds both files and the
+grade's top to this table.
+
+=========  ===========================  ======  =====  ======
+group      ports                        dir     -max   -min
+=========  ===========================  ======  =====  ======
+hit        ``rst_n``, ``hit_data``,     in      4.3    -0.30
+           ``hit_kind``, ``hit_valid``
+hit_ready  ``hit_ready``                out     6.3    -0.05
+result     ``res_data``, ``res_kind``,  out     5.0    -0.25
+           ``res_valid``
+res_ready  ``res_ready``                in      3.5    -0.15
+scan_in    ``scan_in``                  in      6.1    -0.25
+scan_out   ``scan_out``                 out     6.2    -0.25
+=========  ===========================  ======  =====  ======
+
+Each side then has the room below at 8.000 ns, from release 1.3's layouts:
+the partition's slack at its ports with the new budgets, and the room left to
+the top (the budget less the top's figure).
+
+=========  =================  ============  ============
+group      top's figure (ns)  top's room    partition
+=========  =================  ============  ============
+hit        3.435              0.865         +1.699
+hit_ready  5.427              0.873         +0.735
+result     4.131              0.869         +1.276
+res_ready  2.677              0.823         +1.658
+scan_in    5.214              0.886         false path in ``func``
+scan_out   5.336              0.864         +0.069
+=========  =================  ============  ============
+
+The scan chain tail keeps the least room, 69 ps on release 1.3's layout,
+which the flow's repair at 8.000 ns widens, since the path is one register,
+its wire to the south edge and the output buffer. Every -max budget of the
+grade lies at or under 6.3 ns, so a partition path from a register to an
+output keeps at least 1.44 ns inside the partition.
+
+Closure plan
+~~~~~~~~~~~~
+
+No path needs the RTL: the tightest internal path keeps +0.468 ns on a layout
+that was repaired against 8.695 ns, and the SRAM reads +0.535 ns. The grade
+therefore keeps the product's floorplan, pins, register columns in the band,
+clock structure and repair settings, and only the period and the budgets
+change.
+
+- Synthesis maps both levels against 8.000 ns. The outline stays the
+  product's frozen core, and ``flow/outline.py`` stops if the grade's
+  netlists no longer fit it at 52%.
+- Every repair of the flow reads the grade's constraints, so placement,
+  the tree, global route and the routed ECO all repair against 8.000 ns.
+  The hold margins (0.075 ns, 0.1 ns at SRAM inputs) and the ECO's margins
+  stay as measured on the product, since hold does not depend on the period.
+- The tree builder keeps its skew bound of 0.3 ns. At 8.000 ns the tree's
+  figures of release 1.3 leave 2.95 ns of insertion and 0.32 ns of skew.
+- The band keeps its register columns and the channel relief. Every band
+  crossing keeps at least +0.69 ns at 8.000 ns, so no pin or register moves.
+- Ideas are judged at placement and global route of the grade: no gcell edge
+  short of tracks, and setup within 0.1 ns of 8.000 ns at the slow corner
+  with OCV. A miss is mended at its cause (placement, sizing, the repair
+  bounds, the tree or the budget split) before detailed routing.
+
+Power and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+Switching power grows with the clock, so the grade's power goals are release
+1.3's scaled by 8.695 / 8.000: 21.24 mW in a partition and 100.50 mW at the
+top. Release 1.3's sign-off figures (16.92 mW and 82.31 mW at 115 MHz) scale
+to at most 18.39 mW and 89.46 mW, and leakage does not scale. The energy per
+window is the power of the four partitions and the top over the sector's
+windows per second.
+
+The workload bench counts core cycles between its steady-state records and
+prints the throughput at 115 MHz. ``scripts/grade_throughput.py`` takes the
+same run's record and cycle counts and gives the throughput at 125 MHz, which
+must be at least 1,200 windows per ms. Release 1.3's run gives 253 records
+over 19,831 cycles, 1,467 windows per ms at 115 MHz and 1,594 at 125 MHz.
