@@ -20,7 +20,9 @@ review of release 1.3's plan of clock gates on the enable-loaded registers,
 given only the specification and the plan. Row 44 was found at the first global route of
 the compact outline's top, and rows 45 to 50 come from a review of the compact
 outline's floorplan plan (specification, "Compact outline"), given only the
-requirements and the specification. Bench runs are named by their plusargs,
+requirements and the specification. Rows 51 to 57 come from a review of the
+125 MHz grade's timing plan (specification, "Speed grade of 125 MHz"), given
+only the requirements and the specification. Bench runs are named by their plusargs,
 ``ete_top_tb`` for the top and ``ete_part_tb`` for the partition.
 
 .. list-table::
@@ -517,6 +519,70 @@ requirements and the specification. Bench runs are named by their plusargs,
        is judged by sign-off.
      - sign-off's hold at the fast corner of both compact levels in every
        mode
+   * - 51
+     - The plan's sides of the ``hit_ready`` budget do not add up to its
+       path. The partition keeps +0.435 ns and the top 1.173 ns of room,
+       so the path through the port should keep about +1.61 ns at
+       8.000 ns, but the band crossing from ``u_part2/hit_ready`` keeps
+       +0.694 ns.
+     - high
+     - The partition is timed with 10 fF at its outputs, and the last stage
+       of ``hit_ready`` is a drive-1 hold buffer that takes 0.900 ns into
+       the band's wire. The plan states the flat slack of every group
+       beside the two sides (+0.708 ns for ``hit_ready`` at 8.000 ns) and
+       leaves the buffer to the repair at 8.000 ns.
+     - the flat slack of every group in ``make port-budgets GRADE=125``,
+       which fails on a negative one, and sign-off's edge paths of the
+       grade's top
+   * - 52
+     - Splitting every budget again by the product's rule took 0.4 to
+       0.6 ns of room from the top's hit, ``res_ready`` and ``scan_in``
+       groups that the partition did not need. A top with release 1.1's
+       hit figure (4.741 ns) would fail a 4.3 ns budget by 0.491 ns.
+     - medium
+     - Only ``scan_out``, whose partition side misses at 8.000 ns, is split
+       again (6.2 ns). The other budgets are the product's.
+     - ``make port-budgets GRADE=125`` on the grade's routed top
+   * - 53
+     - The plan's slacks at 8.000 ns imply +0.664 ns and +1.297 ns at
+       8.695 ns, while "Spare cells" gives +0.191 ns and +0.737 ns. With
+       those, the partition would miss by 0.504 ns at 8.000 ns.
+     - medium
+     - The plan gives release 1.3's sign-off slacks at 8.695 ns
+       (``runs/signoff.csv``) and says that the figures of "Spare cells"
+       belong to the run that added the spares.
+     - the grade's sign-off setup slack in ``func`` at both levels
+   * - 54
+     - The scan ports are timed differently on the two sides of the edge
+       in ``func``: the partition takes ``scan_in`` as a false path for
+       setup, while the top times the chain heads at 8.000 ns.
+     - low
+     - No change. The partition's model keeps the setup check at
+       ``scan_in`` for the top's shift mode, as in the product, so the
+       top's ``func`` timing is the stricter side (+0.757 ns at 8.000 ns).
+       The plan says so.
+     - sign-off of the grade's top in ``func`` and ``shift``
+   * - 55
+     - The plan gave the tree's insertion as 3.047 ns, where the compact
+       outline's section gives the product's as 3.369 ns.
+     - low
+     - The plan names both figures: sign-off's clock latency of the top
+       (mean arrival at its registers, 3.047 ns) and the flat insertion to
+       the latest register (3.369 ns).
+     - ``make check-clock-tree GRADE=125`` and sign-off's clock checks
+   * - 56
+     - The closure plan named the hold margins as 0.075 ns and 0.1 ns and
+       left out the top's 0.06 ns at its registers and ports.
+     - low
+     - The plan lists the margins of both levels.
+     - sign-off's hold at the fast corner of the grade's levels
+   * - 57
+     - Figures were rounded down: 253 records over 19,831 cycles give
+       1,594.7 windows per ms at 125 MHz, and the top's 82.305 mW scales
+       to 89.45 mW.
+     - low
+     - The plan gives 1,595 windows per ms and 89.45 mW.
+     - ``make throughput GRADE=125``
 
 Rows 39 to 43 come from a review of the plan that puts the enable-loaded
 registers with the most power behind clock gates, which release 1.1's power
@@ -544,3 +610,12 @@ added to the band's figures. It recomputed the outline table, the SRAMs
 against the partition width, the pin groups against the partition's
 quarters, the spare cell pitch (114.5 um in the partition, 115.7 um at the
 top) and the clock trunk's lengths, and found them to hold.
+
+The review of the 125 MHz grade recomputed the time that each path class
+takes of the 7.740 ns left after the uncertainty, the six budgets by the
+product's rule, each budget's two sides against the period, the hold margins,
+the clock tree against the 6.0 ns cap and the 0.7 ns skew limit, the power
+scaling and the throughput, and found them to hold but for rows 51 to 57. It
+also asked whether the link input delay of 3.5 ns and the sector's
+1.2 M windows/s still apply at 2.5 Gb/s. The grade keeps every limit, so
+both stand as they are.

@@ -1255,10 +1255,12 @@ release 1.3's power goals scaled by the clock (21.24 mW in a partition and
 ``make GRADE=125`` builds the grade on the product's outline in
 ``build/grade125``. The default grade is 115, and ``GRADE=125`` with
 ``OUTLINE=compact`` stops with an error. ``constraints/grade.tcl`` holds the
-core clock's period and the partition's port budgets of each grade. Every
-constraints file reads it, with the grade that the environment's ``GRADE``
-names, and synthesis, the flow, the project's checks and sign-off all read the
-constraints files, so that no file exists twice.
+core clock's period and the partition's port budgets of each grade. The
+partition's constraints of every mode and the top's functional constraints
+read it, with the grade that ``GRADE`` names (115 unless it is set), and
+synthesis, the flow, the project's checks and sign-off all read those
+constraints, so that no file exists twice. The grade's sign-off
+configurations set ``GRADE`` in each mode.
 
 Timing at 8.000 ns
 ~~~~~~~~~~~~~~~~~~
@@ -1320,62 +1322,83 @@ setup slack of each class of path at the slow corner, with 5% OCV and
 One endpoint of the partition misses, by 31 ps. The top meets 8.000 ns with
 0.602 ns to spare. Hold does not depend on the period and stays at release
 1.3's figures, +0.022 ns in the partition and +0.055 ns at the top at the
-fast corner. The clock tree met the clock checks at 8.000 ns: insertion
-3.047 ns at the slow corner against the cap of 6.0 ns, skew 0.379 ns against
-0.7 ns, and the port registers within 0.146 ns of their mean arrival.
+fast corner. The clock tree met the clock checks at 8.000 ns: sign-off's
+clock latency of the top (the mean arrival at its registers, with the
+partitions as models) 3.047 ns at the slow corner, where the flat insertion
+to the latest register is 3.369 ns, against the cap of 6.0 ns, skew
+0.379 ns against 0.7 ns, and the port registers within 0.146 ns of their
+mean arrival.
 
 Port budgets at 125 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets are delays of the top, which do not shrink with the period, so at
-8.000 ns the partition's own paths lose all 0.695 ns. The budgets are split
-again by the product's rule on release 1.3's routed top: each -max budget is
-the top's worst setup figure (``make port-budgets`` of the release 1.4 run)
-plus 0.8 ns, rounded up to 0.1 ns. The -min budgets stay, because hold does
-not depend on the period. The partition's constraints of every mode take
-these budgets when ``GRADE`` is 125, its grade configuration holds them as
-port limits, and ``make port-budgets GRADE=125`` holds both files and the
-grade's top to this table.
+8.000 ns the partition's own paths lose all 0.695 ns. Only the group whose
+partition side misses at 8.000 ns is split again, because the grade's top is
+rebuilt and its figures move between builds (the hit figure was 4.741 ns in
+release 1.1 and 3.435 ns in release 1.3). ``scan_out`` gives 0.1 ns of its
+budget to the partition, which leaves the top's figure of release 1.3
+(5.336 ns) 0.864 ns of room. The -min budgets stay, because hold does not
+depend on the period. The partition's constraints of every mode take these
+budgets when ``GRADE`` is 125, its grade configuration holds them as port
+limits, and ``make port-budgets GRADE=125`` holds both files and the grade's
+top to this table.
 
 =========  ===========================  ======  =====  ======
 group      ports                        dir     -max   -min
 =========  ===========================  ======  =====  ======
-hit        ``rst_n``, ``hit_data``,     in      4.3    -0.30
+hit        ``rst_n``, ``hit_data``,     in      4.9    -0.30
            ``hit_kind``, ``hit_valid``
-hit_ready  ``hit_ready``                out     6.3    -0.05
-result     ``res_data``, ``res_kind``,  out     5.0    -0.25
+hit_ready  ``hit_ready``                out     6.6    -0.05
+result     ``res_data``, ``res_kind``,  out     4.4    -0.25
            ``res_valid``
-res_ready  ``res_ready``                in      3.5    -0.15
-scan_in    ``scan_in``                  in      6.1    -0.25
+res_ready  ``res_ready``                in      3.9    -0.15
+scan_in    ``scan_in``                  in      6.5    -0.25
 scan_out   ``scan_out``                 out     6.2    -0.25
 =========  ===========================  ======  =====  ======
 
 Each side then has the room below at 8.000 ns, from release 1.3's layouts:
-the partition's slack at its ports with the new budgets, and the room left to
-the top (the budget less the top's figure).
+the partition's slack at its ports with these budgets, the room left to the
+top (the budget less the top's figure), and the flat slack of the worst path
+through the group, which ``make port-budgets`` times with both netlists.
 
-=========  =================  ============  ============
-group      top's figure (ns)  top's room    partition
-=========  =================  ============  ============
-hit        3.435              0.865         +1.699
-hit_ready  5.427              0.873         +0.735
-result     4.131              0.869         +1.276
-res_ready  2.677              0.823         +1.658
-scan_in    5.214              0.886         false path in ``func``
-scan_out   5.336              0.864         +0.069
-=========  =================  ============  ============
+=========  =================  ==========  =========  ==========
+group      top's figure (ns)  top's room  partition  flat slack
+=========  =================  ==========  =========  ==========
+hit        3.435              1.465       +1.099     +2.641
+hit_ready  5.427              1.173       +0.435     +0.708
+result     4.131              0.269       +1.876     +2.067
+res_ready  2.677              1.223       +1.258     +2.425
+scan_in    5.214              1.286       (note)     +0.737
+scan_out   5.336              0.864       +0.069     +0.800
+=========  =================  ==========  =========  ==========
 
-The scan chain tail keeps the least room, 69 ps on release 1.3's layout,
-which the flow's repair at 8.000 ns widens, since the path is one register,
-its wire to the south edge and the output buffer. Every -max budget of the
-grade lies at or under 6.3 ns, so a partition path from a register to an
-output keeps at least 1.44 ns inside the partition.
+The partition takes ``scan_in`` as a false path for setup in ``func``, since
+no register samples it there, while its model keeps the setup check at the
+pin for the top's shift mode, so the top times the chain heads in ``func``
+too (+0.757 ns at 8.000 ns). That is the product's treatment, and the grade
+keeps it.
+
+The flat slack of ``hit_ready`` is 0.9 ns less than the sum of the two sides.
+The partition is timed with 10 fF at each output, and the last stage of
+``hit_ready`` in release 1.3 is a drive-1 buffer that the hold repair put at
+the port (``hold50541`` in ``u_part2``). In the top it drives the wire into
+the band's dealer and takes 0.900 ns, where the partition's own timing
+counts it at its 10 fF. Neither budget sees that difference, so the flat
+slack through every group is part of ``make port-budgets``, which fails on a
+negative one, and sign-off's edge paths time the same wire with the
+partition's model. At 8.000 ns the path keeps +0.708 ns flat.
 
 Closure plan
 ~~~~~~~~~~~~
 
 No path needs the RTL: the tightest internal path keeps +0.468 ns on a layout
-that was repaired against 8.695 ns, and the SRAM reads +0.535 ns. The grade
+that was repaired against 8.695 ns, and the SRAM reads +0.535 ns. Release
+1.3's sign-off setup slacks at 8.695 ns were +0.664 ns in the partition and
++1.297 ns at the top (``runs/signoff.csv``), each 0.695 ns above its figure at
+8.000 ns, as a path between registers must be. The lower slacks of "Spare
+cells" belong to the run that added the spares, before release 1.3's
+repairs. The grade
 therefore keeps the product's floorplan, pins, register columns in the band,
 clock structure and repair settings, and only the period and the budgets
 change.
@@ -1385,12 +1408,17 @@ change.
   netlists no longer fit it at 52%.
 - Every repair of the flow reads the grade's constraints, so placement,
   the tree, global route and the routed ECO all repair against 8.000 ns.
-  The hold margins (0.075 ns, 0.1 ns at SRAM inputs) and the ECO's margins
-  stay as measured on the product, since hold does not depend on the period.
-- The tree builder keeps its skew bound of 0.3 ns. At 8.000 ns the tree's
-  figures of release 1.3 leave 2.95 ns of insertion and 0.32 ns of skew.
+  The hold margins of "Hold margins" (0.075 ns at the partition's registers
+  and ports, 0.06 ns at the top's, 0.1 ns at the SRAM inputs of both levels)
+  and the ECO's margins stay as measured on the product, since hold does
+  not depend on the period.
+- The tree builder keeps its skew bound of 0.3 ns. The tree does not depend
+  on the period, and release 1.3's figures leave 2.63 ns of insertion (the
+  flat insertion to the latest register, 3.369 ns) and 0.32 ns of skew.
 - The band keeps its register columns and the channel relief. Every band
   crossing keeps at least +0.69 ns at 8.000 ns, so no pin or register moves.
+  Drive-1 cells on the long wires (the ``hit_ready`` buffer above) are left
+  to the repair at 8.000 ns, which sizes what misses.
 - Ideas are judged at placement and global route of the grade: no gcell edge
   short of tracks, and setup within 0.1 ns of 8.000 ns at the slow corner
   with OCV. A miss is mended at its cause (placement, sizing, the repair
@@ -1402,7 +1430,7 @@ Power and throughput
 Switching power grows with the clock, so the grade's power goals are release
 1.3's scaled by 8.695 / 8.000: 21.24 mW in a partition and 100.50 mW at the
 top. Release 1.3's sign-off figures (16.92 mW and 82.31 mW at 115 MHz) scale
-to at most 18.39 mW and 89.46 mW, and leakage does not scale. The energy per
+to at most 18.39 mW and 89.45 mW, and leakage does not scale. The energy per
 window is the power of the four partitions and the top over the sector's
 windows per second.
 
@@ -1410,4 +1438,4 @@ The workload bench counts core cycles between its steady-state records and
 prints the throughput at 115 MHz. ``scripts/grade_throughput.py`` takes the
 same run's record and cycle counts and gives the throughput at 125 MHz, which
 must be at least 1,200 windows per ms. Release 1.3's run gives 253 records
-over 19,831 cycles, 1,467 windows per ms at 115 MHz and 1,594 at 125 MHz.
+over 19,831 cycles, 1,467 windows per ms at 115 MHz and 1,595 at 125 MHz.
