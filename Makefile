@@ -4,15 +4,28 @@ OUTLINE ?= product
 ifeq ($(filter product compact,$(OUTLINE)),)
 $(error OUTLINE is product or compact, not '$(OUTLINE)')
 endif
-BUILD := $(if $(filter product,$(OUTLINE)),build,build/$(OUTLINE))
+
+# the speed grade: release 1.3's 115 MHz, or 125 MHz on the product's outline, which builds in a
+# folder of its own and is signed off by configurations of its own. constraints/grade.tcl reads it
+GRADE ?= 115
+ifeq ($(filter 115 125,$(GRADE)),)
+$(error GRADE is 115 or 125, not '$(GRADE)')
+endif
+ifeq ($(GRADE)-$(OUTLINE),125-compact)
+$(error GRADE=125 builds on the product's outline only, not with OUTLINE=compact)
+endif
+export GRADE
+
+VARIANT := $(if $(filter compact,$(OUTLINE)),compact,$(if $(filter 125,$(GRADE)),grade125))
+BUILD := $(if $(VARIANT),build/$(VARIANT),build)
 START_UTILIZATION := $(if $(filter product,$(OUTLINE)),0.52,0.65)
-signoff_config = signoff/$(1)$(if $(filter-out product,$(OUTLINE)),_$(OUTLINE)).toml
+signoff_config = signoff/$(1)$(if $(filter compact,$(OUTLINE)),_compact)$(if $(filter 125,$(GRADE)),_125).toml
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-STAGE := $(PYTHON) scripts/stage.py --build $(BUILD)
+STAGE := $(PYTHON) scripts/stage.py --build $(BUILD) --setting grade=$(GRADE)
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 4
 
@@ -30,7 +43,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact signoff signoff-part signoff-top release unit-cells power-breakdown compare-outlines cell-classes fifo-model bank-model
+        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact ci-layout-grade signoff signoff-part signoff-top release unit-cells power-breakdown compare-outlines cell-classes fifo-model bank-model
 
 all: synth
 
@@ -47,7 +60,7 @@ synth: synth-part synth-top
 
 synth-part: lib
 	$(STAGE) --level ete_part --stage synth \
-	  --inputs $(PART_FILES) $(LIBS) constraints/ete_part_func.sdc \
+	  --inputs $(PART_FILES) $(LIBS) constraints/ete_part_func.sdc constraints/grade.tcl \
 	  --script $(SYNTH_SCRIPT) --setting "$(SYNTH_VERSION)" \
 	  --outputs $(BUILD)/ete_part/synth.v \
 	  -- $(call synthesize,ete_part,sdc=constraints/ete_part_func.sdc reset=rst_n,$(PART_FILES))
@@ -56,7 +69,7 @@ synth-part: lib
 # partition is placed
 synth-top: lib
 	$(STAGE) --level ete_top --stage synth \
-	  --inputs $(TOP_FILES) $(LIBS) constraints/ete_top_func.sdc \
+	  --inputs $(TOP_FILES) $(LIBS) constraints/ete_top_func.sdc constraints/grade.tcl \
 	  --script $(SYNTH_SCRIPT) --setting "$(SYNTH_VERSION)" \
 	  --outputs $(BUILD)/ete_top/synth.v \
 	  -- $(call synthesize,ete_top,sdc=constraints/ete_top_func.sdc reset=core_rst_n reset=up_rst_n blackbox=ete_part,$(TOP_FILES))
@@ -205,17 +218,22 @@ check-withdrawn:
 
 # continuous integration: the benches of both levels run beside the layout part, in which the
 # partition is placed through legalization, which the floorplan check reads, and its last
-# netlist is proved against the RTL. The compact outline's partition is placed beside the
-# product's, and held to its own settings
+# netlist is proved against the RTL. The compact outline's partition and the 125 MHz grade's
+# are placed beside the product's, each held to its own settings and constraints
 ci:
 	$(MAKE) check-withdrawn-selftest
 	$(MAKE) lib
-	$(MAKE) -j 4 --output-sync=target bench-part bench-top ci-layout ci-layout-compact fifo-model bank-model
+	$(MAKE) -j 5 --output-sync=target bench-part bench-top ci-layout ci-layout-compact ci-layout-grade fifo-model bank-model
 
 ci-layout-compact:
 	$(MAKE) OUTLINE=compact dpl-part
 	$(MAKE) OUTLINE=compact early-part
 	$(MAKE) OUTLINE=compact check-plan-part
+
+ci-layout-grade:
+	$(MAKE) GRADE=125 dpl-part
+	$(MAKE) GRADE=125 early-part
+	$(MAKE) GRADE=125 check-plan-part
 
 ci-layout:
 	$(MAKE) dpl-part
@@ -228,6 +246,7 @@ ci-layout:
 # sign-off of every level, the partition first, since the top takes its views, and the
 # hand-off views of both levels
 signoff: views signoff-part signoff-top checks port-budgets
+	$(MAKE) throughput
 	$(MAKE) scan-in-proof
 	$(MAKE) handoff-timing
 	$(MAKE) fifo-model FIFO_SEARCH_BITS=3

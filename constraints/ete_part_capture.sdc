@@ -20,32 +20,33 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets against the mean clock arrival at the port registers
-# the specification's fixed budgets by group (Port budgets), the same as in the functional mode,
+# the specification's fixed budgets of the speed grade by group (Port budgets), the same as in the functional mode,
 # since the top's delays do not scale with the period. The top registers the hit bus, the reset and
 # the result words at its end, but hit_ready, res_valid and res_ready pass through its gates, and the
 # scan ports run to its own pins
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 set outside [at_mean_arrival core_clk]
 
 # hit bus and reset from the top
 set hit_side [get_ports {rst_n hit_data* hit_kind* hit_valid}]
-set_input_delay {*}$outside -max 4.9 $hit_side
-set_input_delay {*}$outside -min -0.3 $hit_side
-set_output_delay {*}$outside -max 6.6 [get_ports hit_ready]
-set_output_delay {*}$outside -min -0.05 [get_ports hit_ready]
+set_input_delay {*}$outside -max [budget hit max] $hit_side
+set_input_delay {*}$outside -min [budget hit min] $hit_side
+set_output_delay {*}$outside -max [budget hit_ready max] [get_ports hit_ready]
+set_output_delay {*}$outside -min [budget hit_ready min] [get_ports hit_ready]
 
 # result stream to the top
-set_input_delay {*}$outside -max 3.9 [get_ports res_ready]
-set_input_delay {*}$outside -min -0.15 [get_ports res_ready]
+set_input_delay {*}$outside -max [budget res_ready max] [get_ports res_ready]
+set_input_delay {*}$outside -min [budget res_ready min] [get_ports res_ready]
 set result_side [get_ports {res_data* res_kind* res_valid}]
-set_output_delay {*}$outside -max 4.4 $result_side
-set_output_delay {*}$outside -min -0.25 $result_side
+set_output_delay {*}$outside -max [budget result max] $result_side
+set_output_delay {*}$outside -min [budget result min] $result_side
 
 # scan chains, which hold their last bit through the capture cycle
-set_input_delay {*}$outside -max 6.5 [get_ports scan_in*]
-set_input_delay {*}$outside -min -0.25 [get_ports scan_in*]
+set_input_delay {*}$outside -max [budget scan_in max] [get_ports scan_in*]
+set_input_delay {*}$outside -min [budget scan_in min] [get_ports scan_in*]
 # scan_en is held low for the capture cycle, so no register samples scan_in (make
 # scan-in-proof); the hold check stays, as a clocked port keeps it
 set_false_path -setup -from [get_ports scan_in*]
-set_output_delay {*}$outside -max 6.3 [get_ports scan_out*]
-set_output_delay {*}$outside -min -0.25 [get_ports scan_out*]
+set_output_delay {*}$outside -max [budget scan_out max] [get_ports scan_out*]
+set_output_delay {*}$outside -min [budget scan_out min] [get_ports scan_out*]

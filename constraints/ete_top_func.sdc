@@ -1,5 +1,8 @@
+# speed grade: the core clock's period
+source constraints/grade.tcl
+
 # core clock from the die's clock pad
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
