@@ -215,6 +215,11 @@ checks-selftest:
 	@$(call expect_failure,1,FAIL. 1 markers,$(SELFTEST)/antenna_strict.txt,\
 	  $(PYTHON) scripts/antenna_markers.py --level ete_top tests/cases/antenna_strict_bad.lyrdb)
 	@$(MAKE) --no-print-directory scan-in-proof-selftest
+# a workload run too slow for the bar, and one whose cycle count is missing
+	@$(call expect_failure,1,throughput: FAIL,$(SELFTEST)/throughput_slow.txt,\
+	  $(call throughput_check,tests/cases/throughput_slow.log))
+	@$(call expect_failure,2,throughput: ERROR,$(SELFTEST)/throughput_cut.txt,\
+	  $(call throughput_check,tests/cases/throughput_cut.log))
 	@echo "checks-selftest: every check failed on its bad input, as it must"
 
 # both views of the functional mode at the slow corner without the early cell derate, which the
@@ -252,10 +257,12 @@ port_budget_sdc = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=
   CHECK_PART_SDC=$(3) CHECK_WRITTEN=$(1) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/port_budget_sdc.tcl > $(1).log 2>&1 \
   || { cat $(1).log; echo "port_budgets $(2): ERROR, $(3) was not written back"; false; }
 
-# the specification's budgets by group, with the partition's constraints and sign-off configuration
-# held to them
-# $(call port_budget_spec,SPECIFICATION,BUDGETS,SDCS,CONFIGURATIONS)
-port_budget_spec = $(PYTHON) scripts/port_budget_table.py budgets --spec $(1) --out $(2) --sdc $(3) --toml $(4)
+# the specification's budgets by group, of the speed grade's table, with the partition's constraints
+# as written back and its sign-off configuration held to them
+PORT_BUDGET_SECTION := $(if $(filter 125,$(GRADE)),Port budgets at 125 MHz,Port budgets)
+# $(call port_budget_spec,SPECIFICATION,BUDGETS,SDCS,CONFIGURATIONS[,SECTION])
+port_budget_spec = $(PYTHON) scripts/port_budget_table.py budgets --spec $(1) --section "$(or $(5),Port budgets)" --out $(2) \
+  --sdc $(3) --toml $(4)
 
 # $(call port_budget_session,STEM,MODE,CORNER,TOP SDC,WRITTEN[,BUDGETS])
 port_budget_session = $(call timing_session,port_budgets,$(1).log,CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) \
@@ -268,12 +275,14 @@ port-budgets:
 	@rm -rf $(PORT_BUDGETS)
 	@mkdir -p $(PORT_BUDGETS)
 	@worst=0; \
+	for mode in $(CHECK_MODES); do \
+	  $(call port_budget_sdc,$(PORT_BUDGETS)/$$mode.part.sdc,$$mode,constraints/ete_part_$$mode.sdc) || exit 2; \
+	done; \
 	$(call port_budget_spec,doc/specification.rst,$(PORT_BUDGETS)/budgets.tsv,\
-	  $(foreach mode,$(CHECK_MODES),constraints/ete_part_$(mode).sdc),$(call signoff_config,ete_part)) \
+	  $(foreach mode,$(CHECK_MODES),$(PORT_BUDGETS)/$(mode).part.sdc),$(call signoff_config,ete_part),$(PORT_BUDGET_SECTION)) \
 	  > $(PORT_BUDGETS)/budgets.log; worst=$$?; \
 	test -s $(PORT_BUDGETS)/budgets.tsv || { cat $(PORT_BUDGETS)/budgets.log; exit 2; }; \
 	for mode in $(CHECK_MODES); do \
-	  $(call port_budget_sdc,$(PORT_BUDGETS)/$$mode.part.sdc,$$mode,constraints/ete_part_$$mode.sdc) || { worst=2; continue; }; \
 	  for corner in $(CHECK_CORNERS); do \
 	    { $(call port_budget_session,$(PORT_BUDGETS)/$$mode.$$corner,$$mode,$$corner,constraints/ete_top_$$mode.sdc,$(PORT_BUDGETS)/$$mode.part.sdc); } > /dev/null; \
 	    test $$status -le $$worst || worst=$$status; \
@@ -307,11 +316,12 @@ port-budgets-selftest:
 	@$(call expect_failure,1,port_budget_spec: FAIL. .*owncheck_port_budget_moved.sdc gives hit_ready -max 6.7. the specification 6.6,\
 	  $(SELFTEST)/port_budgets_moved.txt,$(call port_budget_spec,doc/specification.rst,$(SELFTEST)/port_budgets_moved.tsv,\
 	  tests/cases/owncheck_port_budget_moved.sdc,signoff/ete_part.toml))
-	@$(call port_budget_spec,doc/specification.rst,$(SELFTEST)/port_budgets.tsv,constraints/ete_part_func.sdc,signoff/ete_part.toml) \
+	@$(call port_budget_sdc,$(SELFTEST)/port_budgets_func.part.sdc,func,constraints/ete_part_func.sdc)
+	@$(call port_budget_spec,doc/specification.rst,$(SELFTEST)/port_budgets.tsv,$(SELFTEST)/port_budgets_func.part.sdc,\
+	  $(call signoff_config,ete_part),$(PORT_BUDGET_SECTION)) \
 	  > $(SELFTEST)/port_budgets_spec.txt || { cat $(SELFTEST)/port_budgets_spec.txt; exit 1; }
 	@$(call port_budget_spec,tests/cases/owncheck_port_budget_spec.rst,$(SELFTEST)/port_budgets_cut.tsv,,) \
 	  > $(SELFTEST)/port_budgets_cut_spec.txt || { cat $(SELFTEST)/port_budgets_cut_spec.txt; exit 1; }
-	@$(call port_budget_sdc,$(SELFTEST)/port_budgets_func.part.sdc,func,constraints/ete_part_func.sdc)
 	@$(call expect_failure,1,port_budgets func fast_1p32V_m40C: FAIL. .*hit hold budget 0.500 ns leaves -,$(SELFTEST)/port_budgets_cut_fast.txt,\
 	  $(call port_budget_session,$(SELFTEST)/port_budgets_cut_fast,func,fast_1p32V_m40C,constraints/ete_top_func.sdc,$(SELFTEST)/port_budgets_func.part.sdc,$(SELFTEST)/port_budgets_cut.tsv); exit $$status)
 	@$(call expect_failure,1,port_budgets func slow_1p08V_125C: FAIL. .*hit_ready setup budget 1.000 ns leaves -,$(SELFTEST)/port_budgets_cut.txt,\
@@ -348,3 +358,13 @@ antenna-strict:
 	    || { echo "antenna_strict $$level: ERROR, see $(CHECKS)/antenna_strict_$$level.log"; exit 1; }; \
 	  $(PYTHON) scripts/antenna_markers.py --level $$level $(CHECKS)/antenna_strict_$$level.lyrdb || exit 1; \
 	done
+
+# the sector's throughput at the grade's core clock, from the cycle count of the top bench's
+# workload run in the level's sign-off, against the 1.2 M windows per second that the sector needs
+THROUGHPUT_LOG = $(BUILD)/signoff/ete_top/bench/run.test=workload.log
+throughput_check = $(PYTHON) scripts/grade_throughput.py --log '$(1)' --clock-mhz $(GRADE) --at-least 1200
+
+.PHONY: throughput
+
+throughput:
+	@$(call throughput_check,$(THROUGHPUT_LOG))

@@ -43,17 +43,17 @@ def read_rows(folder, modes, corners):
     return rows
 
 
-def spec_budgets(path):
-    """Budgets by group from the table of the specification's section Port budgets."""
+def spec_budgets(path, section="Port budgets"):
+    """Budgets by group from the table of the specification's section, Port budgets or a grade's."""
     lines = Path(path).read_text().splitlines()
     try:
         start = next(index for index, line in enumerate(lines)
-                     if line.strip() == "Port budgets" and set(lines[index + 1].strip()) == {"~"})
+                     if line.strip() == section and set(lines[index + 1].strip()) == {"~"})
     except StopIteration:
-        raise Unreadable(f"{path} has no section Port budgets")
+        raise Unreadable(f"{path} has no section {section}")
     rules = [index for index in range(start, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[index].strip())]
     if len(rules) < 3:
-        raise Unreadable(f"{path}: no table under Port budgets")
+        raise Unreadable(f"{path}: no table under {section}")
     header = lines[rules[0] + 1].split()
     if header != ["group", "ports", "dir", "-max", "-min"]:
         raise Unreadable(f"{path}: the budget table's columns are {header}")
@@ -86,9 +86,28 @@ def spec_budgets(path):
 
 
 def sdc_faults(path, budgets):
-    """Budgets of the partition's constraints that differ from the specification's or are missing."""
+    """Budgets of the partition's constraints that differ from the specification's or are missing. The
+    constraints are read as written back by the timer, one port bit a line with every budget a number,
+    or as hand-written lines with the budget a number."""
     found = {}
-    for line in Path(path).read_text().splitlines():
+    text = Path(path).read_text()
+    for line in text.splitlines():
+        written = re.match(r"\s*set_(input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks \{?\w+\}?\]\s+(?:-clock_fall\s+)?"
+                           r"-(max|min)\s+-add_delay\s+\[get_ports (?:\{([^}]*)\}|(\w+))\]\s*$", line)
+        if written:
+            direction, value, side, braced, plain = written.groups()
+            port = braced or plain
+            base = re.sub(r"\[\d+\]$", "", port.strip())
+            try:
+                number = float(value)
+            except ValueError:
+                raise Unreadable(f"{path}: unread line '{line.strip()}'")
+            if (base, side) in found and found[(base, side)] != (direction, number):
+                raise Unreadable(f"{path}: the bits of {base} take different -{side} delays")
+            found[(base, side)] = (direction, number)
+            continue
+        if re.match(r"\s*set_(input|output)_delay\s+\S+\s+-clock", line):
+            raise Unreadable(f"{path}: unread line '{line.strip()}'")
         match = re.match(r"\s*set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\S+)\s+(.*)$", line)
         if not match:
             continue
@@ -96,13 +115,16 @@ def sdc_faults(path, budgets):
         ports = re.findall(r"\w+", target.replace("get_ports", "")) if "get_ports" in target else None
         if ports is None:
             variable = target.strip().lstrip("$")
-            definition = re.search(r"set\s+%s\s+\[get_ports\s+\{?([^}\]]*)\}?\]" % re.escape(variable),
-                                   Path(path).read_text())
+            definition = re.search(r"set\s+%s\s+\[get_ports\s+\{?([^}\]]*)\}?\]" % re.escape(variable), text)
             if not definition:
                 raise Unreadable(f"{path}: unread line '{line.strip()}'")
             ports = re.findall(r"\w+", definition.group(1))
+        try:
+            number = float(value)
+        except ValueError:
+            raise Unreadable(f"{path}: unread line '{line.strip()}'")
         for port in ports:
-            found[(port, side)] = (direction, float(value))
+            found[(port, side)] = (direction, number)
     faults = []
     for group, budget in budgets.items():
         for port in budget["ports"]:
@@ -138,7 +160,7 @@ def toml_faults(path, budgets):
 
 def budget_step(args):
     try:
-        budgets = spec_budgets(args.spec)
+        budgets = spec_budgets(args.spec, args.section)
         faults = []
         for path in args.sdc:
             faults += sdc_faults(path, budgets)
@@ -158,7 +180,7 @@ def budget_step(args):
     if faults:
         print(f"port_budget_spec: FAIL, {'; '.join(faults)}")
         return 1
-    print(f"port_budget_spec: PASS, {len(budgets)} groups of {args.spec} in {checked}")
+    print(f"port_budget_spec: PASS, {len(budgets)} groups of {args.spec} ({args.section}) in {checked}")
     return 0
 
 
@@ -177,6 +199,7 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
     budget = steps.add_parser("budgets", help="the specification's budgets, and the files that must agree with them")
     budget.add_argument("--spec", required=True)
+    budget.add_argument("--section", default="Port budgets", help="the section whose table gives the budgets")
     budget.add_argument("--sdc", nargs="*", default=[])
     budget.add_argument("--toml", nargs="*", default=[])
     budget.add_argument("--out", required=True, help="the budgets by group, for the timing sessions")
