@@ -43,7 +43,7 @@ KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_s
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
 .PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
-        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact ci-layout-grade signoff signoff-part signoff-top release unit-cells power-breakdown compare-outlines cell-classes fifo-model bank-model
+        equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact ci-layout-grade signoff signoff-part signoff-top release unit-cells power-breakdown compare-outlines compare-grades cell-classes fifo-model bank-model
 
 all: synth
 
@@ -114,10 +114,13 @@ power-breakdown:
 	  tail -n 3 $(BUILD)/power_breakdown/$$level.rst; \
 	done
 
-# the compact outline's figures beside the product's, each from a finished build with its sign-off,
-# checks and power breakdown
+# the compact outline's figures beside the product's, and the 125 MHz grade's beside the product's,
+# each from a finished build with its sign-off, checks and power breakdown
 compare-outlines:
-	@$(PYTHON) scripts/compare_outlines.py --build "product=build" --build "compact=build/compact"
+	@$(PYTHON) scripts/compare_builds.py --build "product=build" --build "compact=build/compact"
+
+compare-grades:
+	@$(PYTHON) scripts/compare_builds.py --build "115 MHz=build=115" --build "125 MHz=build/grade125=125"
 
 # placed cells of each level's layout stages by the step that made them
 CLASS_STAGES := 2_floorplan 4_gpl 5_dpl 6_cts 7_grt final

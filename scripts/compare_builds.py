@@ -52,6 +52,11 @@ def level_figures(build, level):
         "IR drop": f"{figures['ir_drop_pct']:.4f}%",
         "placed cells": f"{figures['placed_cells']:,}",
     }
+    for mode in ("func", "shift", "capture"):
+        row[f"setup, {mode}, slow"] = f"{figures[f'setup_slack_{mode}_slow_1p08V_125C_ns']:+.3f} ns"
+        row[f"hold, {mode}, fast"] = f"{figures[f'hold_slack_{mode}_fast_1p32V_m40C_ns']:+.3f} ns"
+    row["worst setup path, func, slow"] = worst_path(build / "signoff" / level / "timing/func/slow_1p08V_125C/sta.tsv", "max")
+    row["worst hold path, func, fast"] = worst_path(build / "signoff" / level / "timing/func/fast_1p32V_m40C/sta.tsv", "min")
     for name, value in breakdown["groups"].items():
         row[f"power: {name}"] = f"{value:.3f} mW"
     for name, (count, area, _) in sorted(breakdown["classes"].items(), key=lambda item: -item[1][0]):
@@ -59,8 +64,59 @@ def level_figures(build, level):
     return row
 
 
-def top_figures(build):
+# the worst path of a timing table of sign-off, setup or hold, by its ends
+def worst_path(path, side):
+    worst = None
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != side or fields[2] not in ("setup", "hold", "output setup", "output hold"):
+            continue
+        if len(fields) < 7:
+            raise Missing(f"{path}: unread line '{line[:80]}'")
+        slack = float(fields[4])
+        if worst is None or slack < worst[0]:
+            worst = (slack, fields[6], fields[5])
+    if worst is None:
+        raise Missing(f"{path}: no {side} slack")
+    return f"{worst[0]:+.3f} ns, ``{worst[1]}`` to ``{worst[2]}``"
+
+
+# the top's figure, budget and flat slack of each partition port group at the slow corner
+PORT_COLUMNS = 16
+
+
+def port_groups(build):
     row = {}
+    path = build / "checks" / "port_budgets" / "func.slow_1p08V_125C.tsv"
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if len(fields) == 5 and fields[4] == "constant":
+            continue
+        if len(fields) != PORT_COLUMNS:
+            raise Missing(f"{path}: unread line '{line[:80]}'")
+        row[f"port group {fields[2]}"] = (f"top {fields[4]} of {fields[5]} ns, flat slack "
+                                          f"{float(fields[12]):+.3f} ns")
+    if not row:
+        raise Missing(f"{path}: no port group")
+    return row
+
+
+# the sector's windows per ms at the build's clock from its workload run, and the whole block's
+# energy per window at the top's power
+def throughput(build, clock_mhz, power_mw):
+    log = read(build / "signoff" / "ete_top" / "bench" / "run.test=workload.log")
+    found = match(r"^steady state: records (\d+) to (\d+) over core cycles (\d+) to (\d+)\s*$", log, "workload log")
+    first, last, start, end = (int(value) for value in found.groups())
+    rate = (last - first) * clock_mhz * 1000 / (end - start)
+    return {
+        "core clock": f"{clock_mhz:g} MHz",
+        "windows per ms": f"{rate:,.0f}",
+        "energy per window": f"{power_mw / (rate * 1000) * 1e6:.1f} nJ at {power_mw:.2f} mW",
+    }
+
+
+def top_figures(build):
+    row = port_groups(build)
     clock = read(build / "checks" / "clock-tree.txt")
     for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"):
         found = match(rf"^clock_tree {corner}: PASS, core_clk insertion ([\d.]+) ns, skew ([\d.]+) ns", clock, "clock-tree.txt")
@@ -89,24 +145,31 @@ def print_table(title, names, keys, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", action="append", required=True, help="NAME=FOLDER of a finished build")
+    parser.add_argument("--build", action="append", required=True,
+                        help="NAME=FOLDER of a finished build, or NAME=FOLDER=MHZ with its core clock")
     args = parser.parse_args()
 
     columns = []
     try:
         for item in args.build:
-            name, _, folder = item.partition("=")
+            name, folder, *clock = item.split("=")
             build = Path(folder)
-            columns.append((name, {level: level_figures(build, level) for level in LEVELS}, top_figures(build)))
+            levels = {level: level_figures(build, level) for level in LEVELS}
+            top = top_figures(build)
+            if clock:
+                power = json.loads(read(build / "signoff" / "ete_top" / "report.json"))["figures"]["power_mw"]
+                top.update(throughput(build, float(clock[0]), power))
+            columns.append((name, levels, top))
     except (Missing, KeyError, ValueError) as error:
-        print(f"compare_outlines: ERROR, {error}")
+        print(f"compare_builds: ERROR, {error}")
         return 2
 
     names = [name for name, _, _ in columns]
     for level in LEVELS:
         keys = list(dict.fromkeys(key for _, levels, _ in columns for key in levels[level]))
         print_table(level, names, keys, [levels[level] for _, levels, _ in columns])
-    print_table("whole block", names, list(columns[0][2]), [top for _, _, top in columns])
+    keys = list(dict.fromkeys(key for _, _, top in columns for key in top))
+    print_table("whole block", names, keys, [top for _, _, top in columns])
     return 0
 
 
