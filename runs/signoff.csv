@@ -11,6 +11,18 @@ ete_part,setup_slack_ns,0.664289
 ete_part,synth_cells,29027
 ete_part,timed_endpoints,57323
 ete_part,wire_length_um,1.91631e+06
+ete_part_125,cell_area_um2,797848
+ete_part_125,core_area_um2,2.02049e+06
+ete_part_125,die_area_um2,2.0448e+06
+ete_part_125,excepted_endpoints,8
+ete_part_125,exceptions,8
+ete_part_125,hold_slack_ns,0.038918
+ete_part_125,period_ns,8
+ete_part_125,power_mw,18.5355
+ete_part_125,setup_slack_ns,0.262753
+ete_part_125,synth_cells,29094
+ete_part_125,timed_endpoints,57323
+ete_part_125,wire_length_um,1.98717e+06
 ete_part_compact,cell_area_um2,796939
 ete_part_compact,core_area_um2,1.58011e+06
 ete_part_compact,die_area_um2,1.60161e+06
@@ -38,6 +50,21 @@ ete_top,setup_slack_ns,1.29746
 ete_top,synth_cells,11804
 ete_top,timed_endpoints,26112
 ete_top,wire_length_um,1.68621e+06
+ete_top_125,bench_cycles,19831
+ete_top_125,bench_windows_per_ms,1467
+ete_top_125,cell_area_um2,374592
+ete_top_125,core_area_um2,9.79796e+06
+ete_top_125,die_area_um2,9.85138e+06
+ete_top_125,excepted_endpoints,172
+ete_top_125,exceptions,24
+ete_top_125,hold_slack_ns,0.042575
+ete_top_125,max_delays_ns,8
+ete_top_125,period_ns,8
+ete_top_125,power_mw,90.0047
+ete_top_125,setup_slack_ns,0.623333
+ete_top_125,synth_cells,12031
+ete_top_125,timed_endpoints,26109
+ete_top_125,wire_length_um,1.66518e+06
 ete_top_compact,bench_cycles,19831
 ete_top_compact,bench_windows_per_ms,1467
 ete_top_compact,cell_area_um2,371870
