@@ -879,6 +879,84 @@ registers over the FIFO SRAM. The views' timing is the compact layout's own,
 so a chip that takes the compact outline must use its Liberty views and
 parasitics, not the product's.
 
+125 MHz grade
+-------------
+
+The 125 MHz grade serves sectors whose front-end links run at 2.5 Gb/s, with
+a 20-bit word rate of 125 MHz (specification, "Speed grade of 125 MHz"). It
+keeps the product's RTL, outline, pins, supply, modes and port budgets at the
+block's edge, and everything above holds for it except the figures of this
+section. It is built with ``make signoff GRADE=125`` into
+``build/grade125/`` and hands over the same set of views under
+``build/grade125/<level>/views/``. Both levels were synthesized and laid out
+against 8.000 ns, so its netlists, layouts and timing views are its own and
+must not be mixed with the product's. The figures below come from the
+release 1.5 run (``runs/release_1.5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional / shift
+     - insertion to the last flop, slow / fast
+     - skew, slow / fast
+     - mean arrival at the registers, slow / typical / fast
+   * - ``core_clk``
+     - 8.000 ns / 40 ns
+     - 3.357 / 1.397 ns
+     - 0.294 / 0.139 ns
+     - 3.014 / 1.879 / 1.237 ns
+   * - ``up_clk``
+     - 10.0 ns / 40 ns
+     - 0.720 / 0.290 ns
+     - 0.058 / 0.023 ns
+     - 0.667 / 0.412 / 0.266 ns
+
+The chip must drive ``core_clk`` at 125 MHz in the functional mode and still
+at 25 MHz for scan shift and capture. ``up_clk`` stays at 100 MHz and
+asynchronous. The port budgets at the block's edge are the product's (Port
+budgets): the links may arrive up to 3.5 ns after the clock reaches the
+block's registers, which at the slow corner is 3.014 ns after the edge at the
+``core_clk`` pin, and the record bus leaves 4.5 ns for the chip's side on
+``up_clk``. At 8.000 ns a link input thus keeps 4.24 ns inside the block,
+against 4.94 ns in the product, and the block's own link paths kept
++2.3 ns or more in the release run. The chip's link deserializers must
+therefore give the same output delay at 125 MHz as the product asks at
+115 MHz.
+
+Inside the block only the partition's ``scan_out`` budget differs: 6.2 ns
+against the product's 6.3 ns, which gives the scan chains' last flops 0.1 ns
+more inside the partition. ``make port-budgets GRADE=125`` holds the grade's
+top to the grade's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 125 MHz grade
+     - product (release 1.3)
+   * - setup / hold slack, top
+     - +0.623 / +0.043 ns at 8.000 ns
+     - +1.297 / +0.055 ns at 8.695 ns
+   * - setup / hold slack, partition
+     - +0.263 / +0.039 ns at 8.000 ns
+     - +0.664 / +0.022 ns at 8.695 ns
+   * - power, workload run, typical: top / partition
+     - 90.00 / 18.54 mW at 125 MHz
+     - 82.31 / 16.92 mW at 115 MHz
+   * - static drop: top / partition, worst rail
+     - 0.194% / 0.024%
+     - 0.180% / 0.022%
+   * - placed cells: top / partition
+     - 16,669 / 36,276
+     - 16,320 / 36,537
+
+What differs from the product: the core clock's period, the ``scan_out``
+budget inside the block, the synthesized and routed netlists of both levels,
+their layouts (the same floorplan, grid and pins), and the timing views and
+power. The partition's feed points and the top's are the product's, because
+the outline and the grid are the same.
+
 Known limits and open items
 ---------------------------
 

@@ -1429,7 +1429,10 @@ Power and throughput
 
 Switching power grows with the clock, so the grade's power goals are release
 1.3's scaled by 8.695 / 8.000: 21.24 mW in a partition and 100.50 mW at the
-top. Release 1.3's sign-off figures (16.92 mW and 82.31 mW at 115 MHz) scale
+top. Sign-off times the power workload at the signed-off period, so the
+grade's configurations run the benches' workload with their clock at
+8.000 ns (``+period_ns=8.000``). Release 1.3's sign-off figures (16.92 mW and
+82.31 mW at 115 MHz) scale
 to at most 18.39 mW and 89.45 mW, and leakage does not scale. The energy per
 window is the power of the four partitions and the top over the sector's
 windows per second.

@@ -442,3 +442,42 @@ the SRAMs.
      - 0
      - 796,939 / 371,870
      - ``release_1.4.rst``
+   * - release 1.3's routed layouts timed at 8.000 ns, sign-off's slack and
+       clock checks only
+     - both
+     - timing of release 1.4's product build; the partition misses one
+       endpoint (``scan_out[0]``)
+     - -0.031 / +0.602
+     - -0.031 / 0
+     - +0.022 / +0.055
+     - 
+     - 
+     - 800,089 / 371,859
+     - ``grade_timing.rst``
+   * - 125 MHz grade, first sign-off, clean clone of c17cb73, ``make signoff
+       GRADE=125`` beside ``make signoff`` and ``make final-top
+       OUTLINE=compact``
+     - both
+     - GDS; partition SIGNOFF FAIL (power: workload at 8.696 ns; area goal
+       0.14 um2 short; IR not run)
+     - +0.263 / not run
+     - 0
+     - +0.039 / not run
+     - none short of free tracks at either level
+     - 0
+     - 797,848 / 374,592
+     - ``release_1.5.rst``
+   * - release 1.5, clean clone of 7e4b40e, ``make signoff GRADE=125`` and
+       ``make signoff`` beside it, then ``make release GRADE=125``
+     - both, grade and product
+     - GDS; SIGNOFF PASS at both levels of both at 8.000 and 8.695 ns, own
+       checks, port budgets, hand-off timing and throughput PASS; product
+       and compact DEFs equal to release 1.4's
+     - +0.263 / +0.623
+     - 0
+     - +0.039 / +0.043
+     - none short of free tracks (partition 72 edges, top 1,561 over the
+       adjusted capacity)
+     - 0
+     - 797,848 / 374,592
+     - ``release_1.5.rst``

@@ -9,8 +9,9 @@ against the drift window of every seed hit, and sends the results in
 event-time order as records on a 32-bit valid/ready bus in the uplink clock
 domain. It is built on IHP SG13G2 with the product's restricted cell list at
 115 MHz, with 11 SRAMs, under a shared top (`ete_top`). The same tree builds
-the product's outline of release 1.3 and, with `OUTLINE=compact`, the
-compact outline of release 1.4, a derivative in a die 20% smaller.
+the product's outline of release 1.3, with `OUTLINE=compact` the compact
+outline of release 1.4, a derivative in a die 20% smaller, and with
+`GRADE=125` the 125 MHz speed grade of release 1.5 on the product's outline.
 
 ![Top-level layout, routed](doc/layout_ete_top.png)
 
@@ -30,32 +31,36 @@ compact outline's figures come from the release 1.4 run
 (`runs/release_1.4.rst`): `make signoff OUTLINE=compact` on a clean clone of
 commit a4a0424, with the same version, which gave SIGNOFF PASS at both levels
 in every mode and passed every own check, followed by `make release
-OUTLINE=compact`.
+OUTLINE=compact`. The 125 MHz grade's figures come from the release 1.5 run
+(`runs/release_1.5.rst`): `make signoff GRADE=125` on a clean clone of
+commit 7e4b40e, whose flow release 1.5 (0af4753) keeps, with the same
+version, which gave SIGNOFF PASS at both levels in every mode at 8.000 ns
+and passed every own check, followed by `make release GRADE=125`.
 
-| target | limit | product, release 1.3 (de6c1cd) | compact, release 1.4 (a4a0424) | source |
-|---|---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.664 ns, top +1.297 ns; flat +1.162 ns | partition +0.748 ns, top +1.262 ns; flat +1.206 ns | sign-off; flat timing |
-| hold at slow and fast | no negative slack | partition +0.022 ns, top +0.055 ns; flat +0.040 ns | partition +0.036 ns, top +0.036 ns; flat +0.021 ns | sign-off; flat timing |
-| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.92 mW (goal 19.54), top 82.31 mW (goal 92.46) | partition 16.86 mW, top 82.17 mW (same goals) | sign-off power and goals |
-| placed cells | release goal: 10% below release 1.1 | partition 36,537 (goal 37,970), top 16,320 (goal 16,737) | partition 36,447, top 16,358 (same goals) | sign-off goals |
-| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | 1,467 windows per ms (the same RTL) | sign-off bench, workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.369 ns (slow), flat | 3.366 ns (slow), flat | clock tree check |
-| skew | within 0.7 ns per domain | core 0.402 ns, uplink 0.042 ns (slow), flat | core 0.344 ns, uplink 0.024 ns (slow), flat | clock tree check |
-| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | the same | channels check |
-| channel tracks | at most half, per direction | 0.47 (west margin, Metal4) | 0.45 (west margin, Metal4) | routed channel report |
-| hold buffers | under 8% of cell area | 0.41% partition, 0.96% top | 0.57% partition, 0.74% top | hold buffer check |
-| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.180%, sum 0.202% | partition 0.018%, top 0.439%, sum 0.457% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
-| DC electromigration | within the kit's limits | every segment and via within its limit | the same | grid EM check |
-| withdrawn cells | none in any final netlist or GDS | none in either level | none in either level | withdrawn-cell check |
-| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | the same chains | scan shift check |
-| SRAMs | 11 | 11 (2 in each partition, 3 in the top) | 11 | sign-off macros check |
-| die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it at each level | 9,851,383 um2; partition 2,044,796 um2 | 3,061.92 x 2,551.50 um, 7,812,489 um2 (goal 7,881,106); partition 1,601,607 um2 (goal 1,635,836) | sign-off goals |
-| starting utilization | product 52%, compact about 65% | 50.8% partition, 51.2% top; 54.5% and 55.3% placed | 64.9% partition, 62.7% top; 69.5% and 67.7% placed | floorplan and utilization checks |
-| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | the same RTL and bench, the same survivors | sign-off mutants (`runs/mutants.rst`) |
-| DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | the same | sign-off drc and lvs |
-| port budgets | the specification's fixed table | every group within its budget; results 0.32 ns inside | every group within its budget; results 0.42 ns inside | `make port-budgets` |
-| hand-off timing | within 10 ps of sign-off | within 5.4 ps at both levels, modes and corners | within 3.3 ps | `make handoff-timing` |
-| partition edge | sign-off within 60 ps of flat timing | within 15.2 ps in every mode at slow and fast | within 8.2 ps | `make check-edge-timing` |
+| target | limit | product, release 1.3 (de6c1cd) | compact, release 1.4 (a4a0424) | 125 MHz grade, release 1.5 (0af4753) | source |
+|---|---|---|---|---|---|
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.664 ns, top +1.297 ns; flat +1.162 ns | partition +0.748 ns, top +1.262 ns; flat +1.206 ns | partition +0.263 ns, top +0.623 ns at 8.000 ns (goal 125 MHz); flat +0.572 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.022 ns, top +0.055 ns; flat +0.040 ns | partition +0.036 ns, top +0.036 ns; flat +0.021 ns | partition +0.039 ns, top +0.043 ns; flat +0.043 ns | sign-off; flat timing |
+| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.92 mW (goal 19.54), top 82.31 mW (goal 92.46) | partition 16.86 mW, top 82.17 mW (same goals) | partition 18.54 mW (goal 21.24), top 90.00 mW (goal 100.50) at 125 MHz; 56.4 nJ a window against 56.1 | sign-off power and goals |
+| placed cells | release goal: 10% below release 1.1 | partition 36,537 (goal 37,970), top 16,320 (goal 16,737) | partition 36,447, top 16,358 (same goals) | partition 36,276, top 16,669 (same goals) | sign-off goals |
+| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | 1,467 windows per ms (the same RTL) | 1,595 windows per ms at 125 MHz (same run's cycles, `make throughput`) | sign-off bench, workload run |
+| core insertion delay | at most 6.0 ns from the pad | 3.369 ns (slow), flat | 3.366 ns (slow), flat | 3.357 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.402 ns, uplink 0.042 ns (slow), flat | core 0.344 ns, uplink 0.024 ns (slow), flat | core 0.294 ns, uplink 0.058 ns (slow), flat | clock tree check |
+| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | the same | the same as the product | channels check |
+| channel tracks | at most half, per direction | 0.47 (west margin, Metal4) | 0.45 (west margin, Metal4) | 0.47 (west margin, Metal4) | routed channel report |
+| hold buffers | under 8% of cell area | 0.41% partition, 0.96% top | 0.57% partition, 0.74% top | 0.49% partition, 0.87% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.180%, sum 0.202% | partition 0.018%, top 0.439%, sum 0.457% | partition 0.024%, top 0.194%, sum 0.218% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
+| DC electromigration | within the kit's limits | every segment and via within its limit | the same | every segment and via within its limit | grid EM check |
+| withdrawn cells | none in any final netlist or GDS | none in either level | none in either level | none in either level | withdrawn-cell check |
+| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | the same chains | the same chains | scan shift check |
+| SRAMs | 11 | 11 (2 in each partition, 3 in the top) | 11 | 11 | sign-off macros check |
+| die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it at each level | 9,851,383 um2; partition 2,044,796 um2 | 3,061.92 x 2,551.50 um, 7,812,489 um2 (goal 7,881,106); partition 1,601,607 um2 (goal 1,635,836) | the product's (goals 9,851,383 and 2,044,797 um2) | sign-off goals |
+| starting utilization | product 52%, compact about 65% | 50.8% partition, 51.2% top; 54.5% and 55.3% placed | 64.9% partition, 62.7% top; 69.5% and 67.7% placed | the product's outline; 54.4% and 55.6% placed | floorplan and utilization checks |
+| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | the same RTL and bench, the same survivors | the same RTL and bench; partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | sign-off mutants (`runs/mutants.rst`) |
+| DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | the same | none at either level; LVS clean | sign-off drc and lvs |
+| port budgets | the specification's fixed table | every group within its budget; results 0.32 ns inside | every group within its budget; results 0.42 ns inside | the grade's table (`scan_out` 6.2 ns); `hit_ready` 0.42 ns inside, flat +0.665 ns | `make port-budgets` |
+| hand-off timing | within 10 ps of sign-off | within 5.4 ps at both levels, modes and corners | within 3.3 ps | within 4.6 ps | `make handoff-timing` |
+| partition edge | sign-off within 60 ps of flat timing | within 15.2 ps in every mode at slow and fast | within 8.2 ps | within 18.7 ps | `make check-edge-timing` |
 
 Cells, against the plan's estimate and the count derived from the RTL
 (specification, "Cell count"):
@@ -71,6 +76,53 @@ sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
 buffers, the seed queue and the reads from them, so the block is about 1.5
 times the plan's size. Both levels pass the size check.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 0af4753, whose flow is that of commit 7e4b40e with the
+build comparison (`make compare-grades`) added. It adds the 125 MHz speed
+grade for sectors whose front-end links run at 2.5 Gb/s: the same RTL,
+outline, uplink clock, scan clocks, modes, edges and limits as release 1.3,
+with the core clock at 8.000 ns as a goal of the grade's own sign-off
+configurations (specification, "Speed grade of 125 MHz"). Release 1.3 stays
+the product and release 1.4's compact outline stays buildable, both from the
+same head. In the release run (`runs/release_1.5.rst`) the grade and the
+product came from one clean checkout; the product passed the record check
+against release 1.3's figures, and its final DEFs and netlists, and those of
+the compact outline built from the same head, are byte for byte those of
+release 1.4's run.
+
+![125 MHz top-level layout, routed](doc/layout_ete_top_grade125.png)
+
+Changed since release 1.4:
+
+- `GRADE=125` builds in `build/grade125/` and signs off with
+  `signoff/ete_part_125.toml` and `signoff/ete_top_125.toml`, which add the
+  period goal of 8.0 ns, release 1.3's area and cell goals, release 1.3's
+  power goals scaled by the clock and the workload run at 8.000 ns.
+  `GRADE=125` with `OUTLINE=compact` stops with an error.
+- `constraints/grade.tcl` holds each grade's core period and partition port
+  budgets. The partition's constraints of every mode and the top's
+  functional constraints read it, so no constraints file exists twice, and
+  the product's synthesized netlist did not change.
+- The grade splits only the partition's `scan_out` budget again (6.2 ns for
+  6.3 ns), because release 1.3's partition missed there by 31 ps at
+  8.000 ns and every other class of path kept room (`runs/grade_timing.rst`,
+  design review rows 51 to 57).
+- `make port-budgets` holds the partition's constraints, as the timer writes
+  them back, to the grade's table; `make throughput` gives the sector's
+  windows per ms at the grade's clock; CI places the grade's partition beside
+  the other two.
+
+Closed in this release: the grade, signed off at both levels in every mode at
+8.000 ns with every own check, the release bars, the strict antenna deck and
+the self-tests, and its views handed off (integration notes, "125 MHz
+grade"). No RTL change was needed. Open: the items under "Open" stand for the
+grade too, where they concern the product's RTL and flow. The grade's least
+room is the partition's scan chain tail (+0.263 ns) and the top side of the
+`hit_ready` budget (0.42 ns), whose drive-1 hold buffer at the partition's
+port drives the band's wire; it was left to the repair.
 
 Release 1.4
 -----------
@@ -321,7 +373,8 @@ Open
 ----
 
 - The partition's worst setup path in the functional mode is a scan chain's
-  last flop to its `scan_out` port (+0.664 ns), followed by the other chains'
+  last flop to its `scan_out` port (+0.664 ns; +0.263 ns in the 125 MHz
+  grade at 8.000 ns), followed by the other chains'
   tails (up to +0.778 ns) and `hit_ready` (+1.130 ns). The top reads `scan_out` only in `shift`, but no
   exception and proof cover that port, so it stays timed in every mode, as
   do the top's own scan ports.
@@ -339,6 +392,12 @@ Open
 - The top's repairs bound every edge at 1.5 ns, and drive-1 cells still stand
   on long wires that keep ample slack, such as the merge's write data to the
   uplink FIFO's SRAM (`sg13g2_buf_1` driving 180 fF, +6.9 ns).
+- The partition is timed with 10 fF at its outputs, and `hit_ready`'s last
+  stage is a drive-1 hold buffer that drives the band's wire (0.900 ns in
+  release 1.3's top). Neither port budget sees that delay; the flat slack
+  through the group does (+0.665 ns in the 125 MHz grade), and `make
+  port-budgets` fails on a negative one. The grade's top figure for
+  `hit_ready` rose to 6.180 ns against its 6.6 ns budget.
 - `make gating-proof` proves the gated RTL equal to release 1.1's netlist at
   every output, not register by register, because a status counter's data
   pin shows its value plus one while the reset holds it (`runs/clock_gates.rst`).
@@ -412,14 +471,15 @@ check of every case against it (`make bank-model`), the partition flow
 through detailed placement, the equivalence
 proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
-check. Beside them it places the compact outline's partition through
-detailed placement and runs its early sign-off and its floorplan and scan
-check against the compact settings. The benches, the models and the layout
+check. Beside them it places the compact outline's partition and the
+125 MHz grade's through detailed placement and runs their early sign-off and
+their floorplan and scan checks against their own settings and constraints. The benches, the models and the layout
 parts run side by side. On a
 clean clone with an empty HOME it passed in 589 s on commit c49cd63, with a
 sign-off run going on beside it, in 673 s on commit 81e701a, in 590 s on
 commit de6c1cd, release 1.3, with a sign-off run beside it, and in 550 s on
-commit a4a0424, release 1.4, with its release runs beside it.
+commit a4a0424, release 1.4, with its release runs beside it, and in 777 s on
+commit 0af4753, release 1.5, with its release runs beside it.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
@@ -433,8 +493,9 @@ register reads `scan_in` while `scan_en` is low, the reason for the
 partition's setup exception on `scan_in` in the functional and capture
 modes), `make
 handoff-timing` (timing from the views alone against sign-off), `make
-fifo-model` (the FIFO handshake models) and `make
-bank-model`. `make
+fifo-model` (the FIFO handshake models), `make
+bank-model` and `make throughput` (the sector's windows per ms at the
+grade's clock, from the workload run's cycle count). `make
 checks-selftest` shows each check failing on a bad input.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make release` runs
 the release bars of both levels on the build that `make signoff` left.
@@ -458,6 +519,13 @@ compact outline of release 1.4 in `build/compact/`, with the settings of
 target above takes it, for example `make signoff OUTLINE=compact`, and the
 two outlines can be built side by side from one checkout. `make
 compare-outlines` prints the figures of both finished builds side by side.
+The make variable `GRADE` chooses the speed grade: 115 (the default) or 125,
+which builds the 125 MHz grade on the product's outline in `build/grade125/`
+and signs it off with `signoff/ete_part_125.toml` and
+`signoff/ete_top_125.toml`; `constraints/grade.tcl` gives each grade's period
+and partition port budgets. `GRADE=125` takes every target above but
+`OUTLINE=compact`, and `make compare-grades` prints the grade beside the
+product.
 Pictures (`make doc-pictures`) and the analyses read a finished build and
 rebuild none of its stages, whose hashes hold the layout's thread count.
 
