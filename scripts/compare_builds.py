@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from grade_throughput import Unreadable, steady_state
+
 LEVELS = ("ete_part", "ete_top")
 
 
@@ -101,13 +103,14 @@ def port_groups(build):
     return row
 
 
-# the sector's windows per ms at the build's clock from its workload run, and the whole block's
-# energy per window at the top's power
+# the sector's windows per ms at the build's clock from its workload run, read as the throughput
+# check reads it, and the whole block's energy per window at the top's power
 def throughput(build, clock_mhz, power_mw):
-    log = read(build / "signoff" / "ete_top" / "bench" / "run.test=workload.log")
-    found = match(r"^steady state: records (\d+) to (\d+) over core cycles (\d+) to (\d+)\s*$", log, "workload log")
-    first, last, start, end = (int(value) for value in found.groups())
-    rate = (last - first) * clock_mhz * 1000 / (end - start)
+    try:
+        windows, cycles = steady_state(build / "signoff" / "ete_top" / "bench" / "run.test=workload.log")
+    except (Unreadable, OSError) as error:
+        raise Missing(str(error))
+    rate = windows * clock_mhz * 1000 / cycles
     return {
         "core clock": f"{clock_mhz:g} MHz",
         "windows per ms": f"{rate:,.0f}",
