@@ -100,7 +100,6 @@ module ete_arrival_mark (
     if (!rst_n) begin
       mark <= 18'd0;
       mark_valid <= 1'b0;
-      reference_time <= 18'd0;
       mark_moved <= 1'b0;
     end else begin
       mark_moved <= 1'b0;
@@ -109,8 +108,11 @@ module ete_arrival_mark (
         mark_valid <= 1'b1;
         mark_moved <= 1'b1;
       end
-      reference_time <= mark_valid ? mark + {9'd0, skew} : 18'd0;
     end
   end
+
+  // A rejoining link extends its first time from the mark itself, which lies behind every link
+  // time. The mark holds zero until it is valid.
+  assign reference_time = mark;
 
 endmodule

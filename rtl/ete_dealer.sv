@@ -14,8 +14,10 @@ module ete_dealer (
   input  logic [17:0]  mark,
   input  logic         mark_valid,
   input  logic         mark_moved,
+  input  logic         hit_gated,
   output logic [7:0]   credit,
-  output logic [3:0]   block,
+  output logic         all_marked,
+  output logic [5:0]   dealt_block,
   output logic         ready,
   output logic         status_done,
   output logic [127:0] bus_data,
@@ -88,44 +90,43 @@ module ete_dealer (
     end
   end
 
-  // mark tokens every eight cycles while the mark moves, and a mark that has waited three cycles
-  // holds back new hits for its partition until it finds a free queue cycle
+  // Mark tokens go out every eight cycles while the mark moves, and at once when a hit waits on
+  // the mark. A slot opens only when the last one is written to all four partitions, because
+  // dealt_block must stay at or behind the mark that every partition holds.
   logic [2:0] mark_timer;
-  logic       mark_tick;
-  logic [3:0] mark_changed;
+  logic       mark_changed;
+  logic       mark_slot;
+  logic [5:0] slot_block;
   logic [3:0] mark_pending;
-  logic [1:0] mark_wait [4];
   logic [3:0] mark_write;
+  logic       mark_done;
 
-  assign mark_tick = mark_timer == 3'd7;
+  assign all_marked = marked == 4'b1111;
+  assign mark_slot = mark_valid && mark_changed && mark_pending == 4'd0 &&
+                     (mark_timer == 3'd7 || hit_gated || !all_marked);
+  assign mark_done = mark_pending != 4'd0 && (mark_pending & ~mark_write) == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_timer <= 3'd0;
-      mark_changed <= 4'd0;
+      mark_changed <= 1'b0;
       mark_pending <= 4'd0;
       marked <= 4'd0;
-      for (int p = 0; p < 4; p++) begin
-        mark_wait[p] <= 2'd0;
-      end
+      slot_block <= 6'd0;
+      dealt_block <= 6'd0;
     end else begin
       mark_timer <= mark_timer + 3'd1;
-      for (int p = 0; p < 4; p++) begin
-        mark_wait[p] <= (mark_pending[p] && mark_wait[p] != 2'd3) ? mark_wait[p] + 2'd1 :
-                        (mark_pending[p] ? mark_wait[p] : 2'd0);
+      mark_changed <= mark_slot ? mark_moved : mark_changed || mark_moved;
+      if (mark_slot) begin
+        mark_pending <= 4'b1111;
+        slot_block <= mark[17:12];
+      end else begin
+        mark_pending <= mark_pending & ~mark_write;
       end
-      for (int p = 0; p < 4; p++) begin
-        if (mark_tick) begin
-          mark_changed[p] <= mark_moved;
-          mark_pending[p] <= (mark_pending[p] && !mark_write[p]) || (mark_changed[p] && mark_valid);
-        end else begin
-          mark_changed[p] <= mark_changed[p] || mark_moved;
-          mark_pending[p] <= (mark_pending[p] && !mark_write[p]) || (mark_valid && !marked[p] && !mark_write[p]);
-        end
-        if (mark_write[p]) begin
-          marked[p] <= 1'b1;
-        end
+      if (mark_done) begin
+        dealt_block <= slot_block;
       end
+      marked <= marked | mark_write;
     end
   end
 
@@ -151,7 +152,6 @@ module ete_dealer (
       end else begin
         token_entry[p] = {2'b10, 8'h21, 8'h00, 10'd0, 2'(p), 4'hF};
       end
-      block[p] = mark_pending[p] && mark_wait[p] == 2'd3;
     end
   end
 
@@ -172,8 +172,9 @@ module ete_dealer (
     assign queue_valid[q] = write_pointer[q] != read_pointer[q];
     assign queue_head[q] = entry[read_pointer[q][INDEX-1:0]];
 
-    // a token written in this cycle takes the slot that a new hit would need
-    assign credit[q] = reserved[q] + COUNT'(free_token[q/2]) < COUNT'(DEPTH);
+    // a token written in this cycle takes the slot that a new hit would need, and a slot popped in
+    // this cycle can be granted again at once, since its hit reaches the queue three cycles later
+    assign credit[q] = reserved[q] + COUNT'(free_token[q/2]) < COUNT'(DEPTH) + COUNT'(queue_pop[q]);
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic        entry_clk;

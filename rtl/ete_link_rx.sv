@@ -16,6 +16,7 @@ module ete_link_rx #(
   output logic        time_valid,
   output logic [17:0] time_value,
   output logic        live,
+  output logic [5:0]  newest_block,
   output logic [1:0]  framing_errors,
   output logic [1:0]  lost_words,
   output logic        timeout
@@ -110,6 +111,7 @@ module ete_link_rx #(
   logic [17:0] extended;
 
   assign base = (has_time && !timeout) ? latest : reference_time;
+  assign newest_block = latest[17:12];
   assign extended = {base[17:16] + 2'(word[15:0] < base[15:0]), word[15:0]};
   assign advance = is_time || (is_tail && head_pending);
 
@@ -231,10 +233,10 @@ module ete_link_rx #(
   end
 
   // A time word waits beside the fifo until every item that came before it has been popped, and
-  // a hit gives its time as it is popped. A mark built on either reaches the partition queues at
-  // least two cycles after the hits ahead of it. The first slot holds the oldest waiting time
-  // word, and a newer one replaces the second slot, because only the latest time behind a run of
-  // hits matters to the mark.
+  // a hit gives its time while it waits at the head. Every item ahead of that hit has been popped
+  // by then, so a mark built on either reaches the partition queues at least two cycles after the
+  // hits ahead of it. The first slot holds the oldest waiting time word, and a newer one replaces
+  // the second slot, because only the latest time behind a run of hits matters to the mark.
   logic           first_valid;
   logic [17:0]    first_time;
   logic [INDEX:0] first_position;
@@ -247,15 +249,15 @@ module ete_link_rx #(
   logic           second_take;
   logic           first_clk;
   logic           second_clk;
-  logic           hit_out;
+  logic           head_hit;
 
   assign first_out = first_valid && read_pointer == first_position;
-  assign hit_out = pop && head_item[39:38] == 2'b01;
+  assign head_hit = head_valid && head_item[39:38] == 2'b01;
   assign first_left = first_valid && !first_out;
 
-  // a hit popped with the waiting time word is later in the link's order, so its time wins
-  assign time_valid = first_out || hit_out;
-  assign time_value = hit_out ? head_item[17:0] : first_time;
+  // a hit at the head is later in the link's order than a time word leaving now, so its time wins
+  assign time_valid = first_out || head_hit;
+  assign time_value = head_hit ? head_item[17:0] : first_time;
 
   // a new time word goes to the first slot when that is empty or empties now without a second
   assign first_take = is_time && !first_left && !(first_out && second_valid);

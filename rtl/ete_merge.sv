@@ -10,6 +10,7 @@ module ete_merge (
   input  logic         fifo_stopped,
   output logic         write_valid,
   output logic [31:0]  write_data,
+  input  logic [5:0]   mark_block,
   input  logic         status_request,
   input  logic [7:0]   framing_errors,
   input  logic [7:0]   lost_words,
@@ -28,6 +29,9 @@ module ete_merge (
   logic [3:0]  head_orphan;
   logic [17:0] bound [4];
   logic [3:0]  bound_valid;
+  logic [3:0]  stale;
+  logic [3:0]  stale_now;
+  logic [3:0]  bound_stale;
 
   for (genvar p = 0; p < 4; p++) begin : g_input
     logic        arrived;
@@ -87,6 +91,22 @@ module ete_merge (
     assign head_orphan[p] = (count[p] != 2'd0 && first[p][33:32] == 2'b01) ||
                             (count[p] == 2'd2 && first[p][33:32] == 2'b00 && second[p][33:32] != 2'b01);
 
+    // A result that waits at its head while the mark moves on is dropped once it is 28 to 43
+    // blocks of 4,096 ticks behind the mark, so that no order compare spans 2**17 ticks. The range
+    // is as wide as the largest step of the mark, which cannot pass over it.
+    logic [5:0] age;
+
+    assign age = mark_block - first[p][17:12];
+    assign stale_now[p] = stale[p] || (head_result[p] && age >= 6'd28 && age < 6'd44);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stale[p] <= 1'b0;
+      end else begin
+        stale[p] <= stale_now[p] && !pop[p];
+      end
+    end
+
     // the bound is read only once its flag is set, and only the flag needs the reset
     logic        bound_clk;
     logic [17:0] bound_time;
@@ -111,6 +131,21 @@ module ete_merge (
     end
 
     assign bound[p] = bound_time;
+
+    // A partition that has not yet taken a jump of the mark can hold a bound this far behind, and
+    // its bound then holds back every other head until a newer bound arrives.
+    logic [5:0] bound_age;
+
+    assign bound_age = mark_block - bound_time[17:12];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bound_stale[p] <= 1'b0;
+      end else begin
+        bound_stale[p] <= !head_bound[p] && (bound_stale[p] || (bound_valid[p] && bound_age >= 6'd28 &&
+                                                                bound_age < 6'd44));
+      end
+    end
   end
 
   // sort keys and pairwise order, two cycles behind the buffers
@@ -118,6 +153,8 @@ module ete_merge (
   logic [3:0]  key_result;
   logic [3:0]  precedes [4];
   logic [3:0]  fresh_result;
+  logic [3:0]  key_stale;
+  logic [3:0]  blocking;
   logic [1:0]  recent [4];
   logic        bounds_known;
 
@@ -129,15 +166,19 @@ module ete_merge (
         recent[p] <= 2'd0;
       end
       key_result <= 4'd0;
+      key_stale <= 4'd0;
       fresh_result <= 4'd0;
+      blocking <= 4'd0;
       bounds_known <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        key[p] <= head_result[p] ? first[p][17:0] : bound[p];
+        key[p] <= (head_result[p] && !stale_now[p]) ? first[p][17:0] : bound[p];
         recent[p] <= {recent[p][0], pop[p]};
       end
-      key_result <= head_result;
+      key_result <= head_result & ~stale_now;
+      key_stale <= ~(head_result & ~stale_now) & bound_stale;
       fresh_result <= key_result;
+      blocking <= key_stale;
       bounds_known <= &bound_valid;
       for (int p = 0; p < 4; p++) begin
         for (int q = p + 1; q < 4; q++) begin
@@ -161,7 +202,8 @@ module ete_merge (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      candidate[p] = fresh_result[p] && bounds_known && recent[p] == 2'd0 && &precedes[p];
+      candidate[p] = fresh_result[p] && !stale[p] && bounds_known && recent[p] == 2'd0 && &precedes[p] &&
+                     (blocking & ~(4'b0001 << p)) == 4'd0;
     end
     chosen_valid = candidate != 4'd0;
     chosen = 2'd0;
@@ -197,8 +239,20 @@ module ete_merge (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // drops are counted a cycle late, to keep the record choice off the counter's adder
+  logic [4:0] drop_events;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_events <= 5'd0;
+    end else begin
+      drop_events <= {stale, dropped};
+    end
+  end
+
   always_comb begin
-    increment[0] = {3'd0, dropped};
+    increment[0] = 4'(drop_events[0]) + 4'(drop_events[1]) + 4'(drop_events[2]) + 4'(drop_events[3]) +
+                   4'(drop_events[4]);
     increment[1] = 4'(framing_errors[1:0]) + 4'(framing_errors[3:2]) + 4'(framing_errors[5:4]) +
                    4'(framing_errors[7:6]);
     increment[2] = 4'(lost_words[1:0]) + 4'(lost_words[3:2]) + 4'(lost_words[5:4]) + 4'(lost_words[7:6]);
@@ -255,8 +309,9 @@ module ete_merge (
     end else if (status_valid && go) begin
       record_pop[status_source] = 1'b1;
     end
+    // a stale result leaves word by word, its second word as an orphan
     for (int p = 0; p < 4; p++) begin
-      pop[p] = record_pop[p] || head_bound[p] ||
+      pop[p] = record_pop[p] || head_bound[p] || stale[p] ||
                (head_orphan[p] && !(second_pending && second_source == 2'(p)));
     end
   end

@@ -6,7 +6,10 @@ module ete_straw_table (
   input  logic [159:0] head_item,
   output logic [3:0]   pop,
   input  logic [7:0]   credit,
-  input  logic [3:0]   block,
+  input  logic         all_marked,
+  input  logic [5:0]   dealt_block,
+  input  logic [23:0]  newest_block,
+  output logic         hit_gated,
   output logic         config_data,
   output logic [15:0]  config_value,
   output logic         config_pop,
@@ -55,10 +58,27 @@ module ete_straw_table (
   assign config_mask = status_request ? 4'b1111 : part_targets;
   assign config_hold = (is_data && part_write) ? config_mask : 4'b0000;
 
+  // A hit waits while its link's newest time is two or more 4,096-tick blocks ahead of the mark
+  // that every partition holds, or the partition would restore its time from the wrong epoch.
+  // The link's newest time bounds the hit's own from above and comes from a register, which keeps
+  // the test off the grant path. Until every partition has its first mark, hits of unmarked
+  // partitions are discarded and none wait.
+  logic [3:0] ahead;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic [5:0] distance;
+      distance = newest_block[6*l +: 6] - dealt_block;
+      ahead[l] = is_hit[l] && all_marked && distance >= 6'd2 && distance < 6'd32;
+    end
+  end
+
+  assign hit_gated = ahead != 4'd0;
+
   // a hit goes ahead only with room in every queue it reaches
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      hit_ok[l] = is_hit[l] && ((block | config_hold) & item[l][37:34]) == 4'b0000;
+      hit_ok[l] = is_hit[l] && !ahead[l] && (config_hold & item[l][37:34]) == 4'b0000;
       for (int p = 0; p < 4; p++) begin
         if (item[l][34 + p] && !credit[2*p + l/2]) begin
           hit_ok[l] = 1'b0;

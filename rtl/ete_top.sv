@@ -65,6 +65,7 @@ module ete_top (
   logic [159:0] head_item;
   logic [3:0]   pop;
   logic [3:0]   live;
+  logic [23:0]  newest_block;
   logic [7:0]   framing_errors;
   logic [7:0]   lost_words;
   logic [3:0]   timeouts;
@@ -88,7 +89,7 @@ module ete_top (
       .link_data      (link_data[k]),
       .link_valid     (link_valid[k]),
       .link_timeout   (link_timeout),
-      .reference_time      (reference_time),
+      .reference_time (reference_time),
       .deal_low       (deal_low),
       .deal_high      (deal_high),
       .pop            (pop[k]),
@@ -97,6 +98,7 @@ module ete_top (
       .time_valid     (time_valid[k]),
       .time_value     (time_value[18*k +: 18]),
       .live           (live[k]),
+      .newest_block   (newest_block[6*k +: 6]),
       .framing_errors (framing_errors[2*k +: 2]),
       .lost_words     (lost_words[2*k +: 2]),
       .timeout        (timeouts[k])
@@ -144,7 +146,9 @@ module ete_top (
   // straw table lookup and correction
   logic        deal_ready;
   logic [7:0]  credit;
-  logic [3:0]  block;
+  logic        all_marked;
+  logic [5:0]  dealt_block;
+  logic        hit_gated;
   logic [7:0]  reserve;
   logic [1:0]  hit_valid;
   logic [1:0]  hit_masked;
@@ -163,7 +167,10 @@ module ete_top (
     .head_item      (head_item),
     .pop            (pop),
     .credit         (credit),
-    .block          (block),
+    .all_marked     (all_marked),
+    .dealt_block    (dealt_block),
+    .newest_block   (newest_block),
+    .hit_gated      (hit_gated),
     .config_data    (config_data),
     .config_value   (config_value),
     .config_pop     (config_pop),
@@ -202,7 +209,7 @@ module ete_top (
     .skew       (skew),
     .mark       (mark),
     .mark_valid (mark_valid),
-    .reference_time  (reference_time),
+    .reference_time (reference_time),
     .mark_moved (mark_moved)
   );
 
@@ -229,8 +236,10 @@ module ete_top (
     .mark         (mark),
     .mark_valid   (mark_valid),
     .mark_moved   (mark_moved),
+    .hit_gated    (hit_gated),
     .credit       (credit),
-    .block        (block),
+    .all_marked   (all_marked),
+    .dealt_block  (dealt_block),
     .ready        (deal_ready),
     .status_done  (status_done),
     .bus_data     (bus_data),
@@ -341,6 +350,7 @@ module ete_top (
     .fifo_stopped   (fifo_stopped),
     .write_valid    (write_valid),
     .write_data     (write_data),
+    .mark_block     (mark[17:12]),
     .status_request (status_done),
     .framing_errors (framing_errors),
     .lost_words     (lost_words),
