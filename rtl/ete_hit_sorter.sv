@@ -34,6 +34,7 @@ module ete_hit_sorter (
   output logic [9:0]  head_end1,
   output logic        head_end_valid,
   output logic        head_overrun,
+  output logic        head_stale,
   input  logic        head_pop,
   // counter events
   output logic        seed_accepted,
@@ -44,7 +45,6 @@ module ete_hit_sorter (
 
   // decode, time restore and seed test
   logic [17:0] mark_early;
-  logic [17:0] mark_early_late;
   logic        mark_early_seen;
   logic        word_hit;
   logic        word_mark;
@@ -72,11 +72,9 @@ module ete_hit_sorter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_early <= 18'd0;
-      mark_early_late <= 18'd0;
       mark_early_seen <= 1'b0;
     end else if (word_mark) begin
       mark_early <= word_data[17:0];
-      mark_early_late <= word_data[17:0] - 18'd500;
       mark_early_seen <= 1'b1;
     end
   end
@@ -234,6 +232,7 @@ module ete_hit_sorter (
   logic [DEPTH-1:0] queue_valid;
   logic [DEPTH-1:0] queue_end_valid;
   logic [DEPTH-1:0] queue_overrun;
+  logic [DEPTH-1:0] queue_stale;
   logic [3:0]       head;
   logic [3:0]       tail;
   logic [4:0]       fill;
@@ -263,15 +262,12 @@ module ete_hit_sorter (
     end
   end
 
-  // end rows and overrun, one queue entry a cycle
+  // overrun, one queue entry a cycle
   logic [3:0]  scan_entry;
   logic [3:0]  scan_entry_q;
-  logic [17:0] scan_time_q;
   logic [9:0]  scan_start0_q;
   logic [9:0]  scan_start1_q;
   logic        scan_live_q;
-  logic [17:0] scan_distance;
-  logic        capture;
   logic [9:0]  scan_written0;
   logic [9:0]  scan_written1;
   logic        overrun;
@@ -280,32 +276,30 @@ module ete_hit_sorter (
     if (!rst_n) begin
       scan_entry <= 4'd0;
       scan_entry_q <= 4'd0;
-      scan_time_q <= 18'd0;
       scan_start0_q <= 10'd0;
       scan_start1_q <= 10'd0;
       scan_live_q <= 1'b0;
     end else begin
       scan_entry <= scan_entry + 4'd1;
       scan_entry_q <= scan_entry;
-      scan_time_q <= queue_time[scan_entry];
       scan_start0_q <= queue_start0[scan_entry];
       scan_start1_q <= queue_start1[scan_entry];
-      // an entry pushed in its scan cycle is skipped, because its old time was read
+      // an entry pushed in its scan cycle is skipped, because its old start rows were read
       scan_live_q <= !(push && tail == scan_entry);
     end
   end
-
-  assign scan_distance = mark_early_late - scan_time_q;
-  assign capture = scan_live_q && mark_early_seen && queue_valid[scan_entry_q] && !queue_end_valid[scan_entry_q]
-                   && scan_distance != 18'd0 && !scan_distance[17];
 
   // the write counts wrap after 1024 rows, so an overrun seen once is kept for the load check
   assign scan_written0 = count0 - scan_start0_q;
   assign scan_written1 = count1 - scan_start1_q;
   assign overrun = scan_live_q && queue_valid[scan_entry_q] && (scan_written0 >= 10'd496 || scan_written1 >= 10'd496);
 
+  // end rows and age, every entry in every cycle
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
     logic        entry_push;
+    logic [9:0]  entry_distance;
+    logic        entry_closed;
+    logic        entry_old;
     logic        entry_capture;
     logic        push_clk;
     logic        capture_clk;
@@ -316,7 +310,12 @@ module ete_hit_sorter (
     logic [9:0]  entry_end1;
 
     assign entry_push = push && tail == 4'(entry);
-    assign entry_capture = capture && scan_entry_q == 4'(entry);
+
+    // end rows at three buckets past the seed's own, where the mark is more than 500 ticks past the seed
+    assign entry_distance = mark_early[17:8] - entry_time[17:8];
+    assign entry_closed = !entry_distance[9] && (entry_distance[8:2] != 7'd0 || entry_distance[1:0] == 2'd3);
+    assign entry_capture = queue_valid[entry] && !queue_end_valid[entry] && entry_closed;
+    assign entry_old = entry_distance[9:7] == 3'b011 || entry_distance[9:7] == 3'b100;
 
     ete_clock_gate u_push_gate (
       .clk         (clk),
@@ -365,6 +364,7 @@ module ete_hit_sorter (
         queue_valid[entry] <= 1'b0;
         queue_end_valid[entry] <= 1'b0;
         queue_overrun[entry] <= 1'b0;
+        queue_stale[entry] <= 1'b0;
       end else begin
         if (entry_push) begin
           queue_valid[entry] <= 1'b1;
@@ -381,7 +381,31 @@ module ete_hit_sorter (
         end else if (overrun && scan_entry_q == 4'(entry)) begin
           queue_overrun[entry] <= 1'b1;
         end
+        if (entry_push) begin
+          queue_stale[entry] <= 1'b0;
+        end else if (entry_old) begin
+          queue_stale[entry] <= 1'b1;
+        end
       end
+    end
+  end
+
+  // exact end test of the head, so that its load starts at the first mark past t + 500 as the age check expects
+  // until the bucket test records its end rows, the head takes the live counts, which can only add rows of
+  // hits less than 8,960 ticks past the seed, and those never restore into its window
+  logic [17:0] head_distance;
+  logic        head_closed;
+  logic        head_popped;
+
+  assign head_distance = mark_early - queue_time[head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_closed <= 1'b0;
+      head_popped <= 1'b0;
+    end else begin
+      head_closed <= fill != 5'd0 && !head_distance[17] && head_distance > 18'd500;
+      head_popped <= head_pop;
     end
   end
 
@@ -389,9 +413,10 @@ module ete_hit_sorter (
   assign head_time = queue_time[head];
   assign head_start0 = queue_start0[head];
   assign head_start1 = queue_start1[head];
-  assign head_end0 = queue_end0[head];
-  assign head_end1 = queue_end1[head];
-  assign head_end_valid = queue_end_valid[head];
+  assign head_end0 = queue_end_valid[head] ? queue_end0[head] : count0;
+  assign head_end1 = queue_end_valid[head] ? queue_end1[head] : count1;
+  assign head_end_valid = queue_end_valid[head] || (head_closed && !head_popped);
   assign head_overrun = queue_overrun[head];
+  assign head_stale = queue_stale[head];
 
 endmodule

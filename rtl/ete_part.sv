@@ -117,6 +117,7 @@ module ete_part #(
   logic [9:0]  head_end1;
   logic        head_end_valid;
   logic        head_overrun;
+  logic        head_stale;
   logic        head_pop;
   logic        seed_accepted;
   logic        seed_queue_full;
@@ -152,6 +153,7 @@ module ete_part #(
     .head_end1       (head_end1),
     .head_end_valid  (head_end_valid),
     .head_overrun    (head_overrun),
+    .head_stale      (head_stale),
     .head_pop        (head_pop),
     .seed_accepted   (seed_accepted),
     .seed_queue_full (seed_queue_full)
@@ -200,7 +202,9 @@ module ete_part #(
   logic          win_release;
   logic          oldest_valid;
   logic [17:0]   oldest_time;
+  logic          oldest_stale;
   logic [17:0]   released_time;
+  logic          released_stale;
   logic          age_drop;
   logic          overwrite_drop;
   logic          hit_cap_window;
@@ -224,6 +228,7 @@ module ete_part #(
     .head_end1       (head_end1),
     .head_end_valid  (head_end_valid),
     .head_overrun    (head_overrun),
+    .head_stale      (head_stale),
     .head_pop        (head_pop),
     .log_read0       (log_read0),
     .log_read1       (log_read1),
@@ -242,7 +247,9 @@ module ete_part #(
     .win_release     (win_release),
     .oldest_valid    (oldest_valid),
     .oldest_time     (oldest_time),
+    .oldest_stale    (oldest_stale),
     .released_time   (released_time),
+    .released_stale  (released_stale),
     .age_drop        (age_drop),
     .overwrite_drop  (overwrite_drop),
     .hit_cap_window  (hit_cap_window),
@@ -301,7 +308,9 @@ module ete_part #(
     .widen           (widen),
     .oldest_valid    (oldest_valid),
     .oldest_time     (oldest_time),
+    .oldest_stale    (oldest_stale),
     .released_time   (released_time),
+    .released_stale  (released_stale),
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result_time     (result_time),

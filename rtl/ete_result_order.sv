@@ -8,7 +8,9 @@ module ete_result_order (
   // oldest unfinished seed, and the seed of the waiting result
   input  logic        oldest_valid,
   input  logic [17:0] oldest_time,
+  input  logic        oldest_stale,
   input  logic [17:0] released_time,
+  input  logic        released_stale,
   // finished result from the search
   input  logic        result_valid,
   output logic        result_ready,
@@ -41,12 +43,20 @@ module ete_result_order (
     return difference != 18'd0 && !difference[17];
   endfunction
 
+  function automatic logic aged(input logic [9:0] mark_bucket, input logic [9:0] event_bucket);
+    logic [9:0] distance;
+    distance = mark_bucket - event_bucket;
+    return distance >= 10'd384 && distance < 10'd640;
+  endfunction
+
   // lower bound from a snapshot of the mark and the oldest unfinished seed
   // a result waiting for room is unfinished, and its seed is the oldest
   logic        snap_seen;
   logic [17:0] snap_mark;
   logic        snap_oldest_valid;
   logic [17:0] snap_oldest_time;
+  logic        snap_oldest_stale;
+  logic        floor_oldest;
   logic        floor_valid;
   logic [17:0] floor_bound;
   logic [17:0] floor_time;
@@ -61,16 +71,22 @@ module ete_result_order (
       snap_mark <= 18'd0;
       snap_oldest_valid <= 1'b0;
       snap_oldest_time <= 18'd0;
+      snap_oldest_stale <= 1'b0;
     end else begin
       snap_seen <= mark_seen;
       margin <= 11'd500 + {1'b0, widen};
       snap_mark <= mark;
       snap_oldest_valid <= result_valid || oldest_valid;
       snap_oldest_time <= result_valid ? released_time : oldest_time;
+      snap_oldest_stale <= result_valid ? released_stale : oldest_stale;
     end
   end
 
-  assign floor_time = snap_oldest_valid && later(snap_mark, snap_oldest_time) ? snap_oldest_time : snap_mark;
+  // a stale oldest seed is replaced by the mark less 98,304, which is below every fresh seed
+  assign floor_oldest = snap_oldest_valid && !snap_oldest_stale && later(snap_mark, snap_oldest_time);
+  assign floor_time = floor_oldest                          ? snap_oldest_time
+                    : snap_oldest_valid && snap_oldest_stale ? {snap_mark[17:15] - 3'd3, snap_mark[14:0]}
+                    :                                          snap_mark;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,13 +99,23 @@ module ete_result_order (
   end
 
   // the bound never moves back, every snapshot bound stays valid once taken
+  // after a mark step the bound can lie 2**17 or more below the new floor, so the two are compared by their
+  // distances below the mark, which stay under 2**18 because neither is ever later than the mark
+  logic bound_wrapped;
+  logic floor_wrapped;
+  logic floor_ahead;
+
+  assign bound_wrapped = bound > snap_mark;
+  assign floor_wrapped = floor_bound > snap_mark;
+  assign floor_ahead = bound_wrapped == floor_wrapped ? floor_bound > bound : bound_wrapped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_valid <= 1'b0;
       bound <= 18'd0;
     end else if (floor_valid) begin
       bound_valid <= 1'b1;
-      if (!bound_valid || later(floor_bound, bound)) begin
+      if (!bound_valid || floor_ahead) begin
         bound <= floor_bound;
       end
     end
@@ -100,6 +126,8 @@ module ete_result_order (
   logic [17:0]      held_time [DEPTH];
   logic [28:0]      held_rest [DEPTH];
   logic [2:0]       held_rank [DEPTH];
+  logic [DEPTH-1:0] held_stale;
+  logic [DEPTH-1:0] stale;
   logic [3:0]       fill;
   logic             full;
   logic [2:0]       free;
@@ -127,8 +155,27 @@ module ete_result_order (
     end
   end
 
+  // stale results leave the buffer one a cycle, ahead of every other change of the slots
+  logic       purge;
+  logic [2:0] purge_slot;
+  logic       first_stale;
+
+  assign stale = held & held_stale;
+  assign purge = stale != '0 && !searching;
+  assign first_stale = held_stale[first];
+
+  always_comb begin
+    purge_slot = 3'd0;
+    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
+      if (stale[slot]) begin
+        purge_slot = 3'(slot);
+      end
+    end
+  end
+
   // release and stream arbitration
   logic        waiting_earlier;
+  logic        head_ready;
   logic        head_due;
   logic        bound_due;
   logic        second_pending;
@@ -142,18 +189,26 @@ module ete_result_order (
   logic [17:0] bound_last;
   logic        insert;
   logic        discard;
+  logic        remove;
+  logic [2:0]  remove_slot;
+  logic [2:0]  remove_rank;
   logic [15:0] counter [8];
 
   assign waiting_earlier = later(first_time, result_time);
-  assign head_due = bound_valid && first_valid && !later(first_time, bound);
-  assign bound_due = bound_valid && !searching && (!bound_sent || bound_last != bound) && !head_due;
+  assign head_ready = bound_valid && first_valid && !first_stale && !later(first_time, bound);
+  assign head_due = head_ready && !purge;
+  assign bound_due = bound_valid && !searching && !purge && (!bound_sent || bound_last != bound) && !head_ready;
 
   assign status_turn = word_ready && !second_pending && (status_queued || status_index != 3'd0);
   assign release_head = word_ready && !second_pending && !status_turn && head_due;
   assign send_bound = word_ready && !second_pending && !status_turn && !head_due && bound_due;
 
-  assign insert = result_valid && !full && !searching && !release_head;
+  assign insert = result_valid && !released_stale && !full && !searching && !purge && !release_head;
   assign result_ready = insert || discard;
+
+  assign remove = release_head || purge;
+  assign remove_slot = purge ? purge_slot : first;
+  assign remove_rank = held_rank[remove_slot];
 
   always_comb begin
     word_valid = 1'b0;
@@ -250,12 +305,22 @@ module ete_result_order (
       end else if (insert && free == 3'(slot)) begin
         held[slot] <= 1'b1;
         held_rank[slot] <= fill[2:0];
-      end else if (release_head) begin
-        if (first == 3'(slot)) begin
+      end else if (remove) begin
+        if (remove_slot == 3'(slot)) begin
           held[slot] <= 1'b0;
-        end else if (held_rank[slot] > held_rank[first]) begin
+        end else if (held_rank[slot] > remove_rank) begin
           held_rank[slot] <= held_rank[slot] - 3'd1;
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_stale[slot] <= 1'b0;
+      end else if (insert && free == 3'(slot)) begin
+        held_stale[slot] <= 1'b0;
+      end else if (aged(mark[17:8], slot_time[17:8])) begin
+        held_stale[slot] <= 1'b1;
       end
     end
   end
@@ -265,20 +330,21 @@ module ete_result_order (
       fill <= 4'd0;
     end else if (insert) begin
       fill <= fill + 4'd1;
-    end else if (release_head) begin
+    end else if (remove) begin
       fill <= fill - 4'd1;
     end
   end
 
-  // after a release the earliest slot is searched for, one slot per cycle
+  // after a release or a purge the earliest fresh slot is searched for, one slot per cycle
   logic [17:0] search_time;
   logic [2:0]  search_rank;
   logic        search_better;
 
   assign search_time = held_time[search_index];
   assign search_rank = held_rank[search_index];
-  assign search_better = held[search_index] && (!best_valid || later(best_time, search_time)
-                                                 || (best_time == search_time && search_rank < best_rank));
+  assign search_better = held[search_index] && !held_stale[search_index]
+                         && (!best_valid || later(best_time, search_time)
+                             || (best_time == search_time && search_rank < best_rank));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,7 +356,7 @@ module ete_result_order (
       best <= 3'd0;
       best_time <= 18'd0;
       best_rank <= 3'd0;
-    end else if (release_head) begin
+    end else if (remove) begin
       first_valid <= 1'b0;
       searching <= 1'b1;
       search_index <= 3'd0;
@@ -318,8 +384,9 @@ module ete_result_order (
   // bound, and the next discard waits until the bound has seen it
   logic [1:0] discard_holdoff;
 
-  assign discard = full && result_valid && first_valid && !searching && bound_valid && !head_due
-                   && discard_holdoff == 2'd0;
+  // a result whose seed is stale is discarded at once, because the bound no longer waits for it
+  assign discard = result_valid && !purge && (released_stale || (full && first_valid && !searching && bound_valid
+                                                                 && !head_due && discard_holdoff == 2'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,7 +405,7 @@ module ete_result_order (
     if (!rst_n) begin
       counter_event <= 7'd0;
     end else begin
-      counter_event <= {pair_cap_window, hit_cap_window, discard, seed_queue_full, overwrite_drop, age_drop,
+      counter_event <= {pair_cap_window, hit_cap_window, discard || purge, seed_queue_full, overwrite_drop, age_drop,
                         seed_accepted};
     end
   end

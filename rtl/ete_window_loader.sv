@@ -17,6 +17,7 @@ module ete_window_loader (
   input  logic [9:0]    head_end1,
   input  logic          head_end_valid,
   input  logic          head_overrun,
+  input  logic          head_stale,
   output logic          head_pop,
   // log reads, port B of both banks
   output logic          log_read0,
@@ -38,13 +39,22 @@ module ete_window_loader (
   // oldest unfinished seed, and the seed of the result being held
   output logic          oldest_valid,
   output logic [17:0]   oldest_time,
+  output logic          oldest_stale,
   output logic [17:0]   released_time,
+  output logic          released_stale,
   // counter events
   output logic          age_drop,
   output logic          overwrite_drop,
   output logic          hit_cap_window,
   output logic          pair_cap_window
 );
+
+  // a seed is stale once the mark is 384 buckets past its own, and stays so when the distance wraps
+  function automatic logic aged(input logic [9:0] mark_bucket, input logic [9:0] seed_bucket);
+    logic [9:0] distance;
+    distance = mark_bucket - seed_bucket;
+    return distance >= 10'd384 && distance < 10'd640;
+  endfunction
 
   typedef enum logic [1:0] {
     IDLE,
@@ -84,6 +94,23 @@ module ete_window_loader (
     end
   end
 
+  // seed age flags, given with the current mark so that the bound snapshot sees both together
+  logic back_stale;
+  logic front_stale;
+  logic released_aged;
+  logic back_stale_now;
+  logic front_stale_now;
+  logic released_aged_now;
+
+  assign back_stale_now = back_stale || aged(mark[17:8], back_time[17:8]);
+  assign front_stale_now = front_stale || aged(mark[17:8], front_time[17:8]);
+  assign released_aged_now = released_aged || aged(mark[17:8], released[17:8]);
+
+  assign oldest_stale = front_live      ? front_stale_now
+                      : state != IDLE   ? back_stale_now
+                      :                   head_stale;
+  assign released_stale = win_release ? front_stale_now : released_aged_now;
+
   // seed checks
   logic        start;
   logic [17:0] age;
@@ -99,7 +126,7 @@ module ete_window_loader (
   assign head_pop = start;
 
   assign age = mark - back_time;
-  assign too_old = age >= {2'b00, age_limit};
+  assign too_old = back_stale || age >= {2'b00, age_limit};
   assign written0 = write_count0 - read_next[0];
   assign written1 = write_count1 - read_next[1];
   assign overwritten = back_overrun || written0 >= 10'd496 || written1 >= 10'd496;
@@ -146,6 +173,18 @@ module ete_window_loader (
       back_time <= head_time;
       back_overrun <= head_overrun;
       window_base <= 14'(head_time - 18'd500);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_stale <= 1'b0;
+      front_stale <= 1'b0;
+      released_aged <= 1'b0;
+    end else begin
+      back_stale <= start ? head_stale : back_stale_now;
+      front_stale <= copy ? back_stale_now : front_stale_now;
+      released_aged <= win_release ? front_stale_now : released_aged_now;
     end
   end
 
