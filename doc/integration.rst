@@ -240,7 +240,10 @@ the band to the foot of the vertical channel and up to a node, from which
 four matched branches of ``sg13g2_buf_8`` on Metal5 and TopMetal1 reach the
 partitions' clock pins. The band's registers hang off taps balanced to the
 partitions' insertion. ``up_clk`` enters on the east edge and clocks only the
-FIFO's read side and the record bus. The two clocks are asynchronous.
+FIFO's read side and the record bus. The two clocks are asynchronous and may
+have any ratio. Link words offered while ``core_clk`` is stopped are lost, so
+windows that reach into the stop can miss hits, as windows within a link
+timeout can.
 
 .. list-table::
    :header-rows: 1

@@ -131,9 +131,10 @@ bits 19:18.
 
 A hit is a head followed by its tail as the next valid word of the same link.
 A head followed by anything but a tail, and a tail with no head before it, are
-discarded and counted as framing errors (top counter 1). Configuration words
-are accepted on link 0 only; on links 1 to 3 they are discarded and counted as
-framing errors.
+discarded and counted as framing errors (top counter 1). A tail discarded as a
+framing error takes no part in the link's time and does not bring the link
+onto the arrival mark. Configuration words are accepted on link 0 only; on
+links 1 to 3 they are discarded and counted as framing errors.
 
 On each link the times of time words and hit tails never decrease. The
 front end sends a time word or a hit tail at least every 16 cycles, also
@@ -146,35 +147,34 @@ The straw of a hit is ``{layer[3:0], tube[5:0]}`` (0 to 1023).
 Each partition's bus carries one word a cycle: the partition's hits of both
 banks, its configuration words and its arrival marks, which the dealer sends
 every eight cycles while the mark moves. Hits dealt to one partition, where a
-hit on a tube that two partitions share counts in both, must therefore stay
-below seven in eight cycles on average, whatever the links' own rates. The
-block is verified with at most 12 such hits in any 16 cycles. When a
-partition gets more, its queues fill, hits for it wait at the heads of their
-link FIFOs, and those FIFOs overflow (top counter 2).
+hit on a tube that two partitions share counts in both, must therefore be at
+most 13 in any 16 cycles, whatever the links' own rates. When a partition gets
+more, its queues fill, hits for it wait at the heads of their link FIFOs, and
+those FIFOs overflow (top counter 2).
 
 Configuration packets
 ---------------------
 
 A packet on link 0 is a header word that sets the address, followed by any
 number of data words. Each data word writes its value to the current address
-and then increments the address. Time words and hits may be interleaved with
-the words of a packet. A write to an unmapped address is ignored. A core
-reset ends any packet, and data words after it are ignored until the next
-header.
+and then increments the address. The address wraps from ``0xFFFF`` to
+``0x0000``. Time words and hits may be interleaved with the words of a packet.
+A write to an unmapped address is ignored. A core reset ends any packet, and
+data words after it are ignored until the next header.
 
-A straw table bank serves the lookups of two links and the writes to its
-half of the table in turn, one a cycle. Each link FIFO holds four items, a hit
-or a configuration word each. Over any n consecutive cycles, the hit tails of
-the bank's two links and the words that count against the bank must be at
-most n + 2. Every configuration word of link 0 counts against bank 0, and a
-data word written to bank 1 counts there three times, because link 0's FIFO
-waits while bank 1 serves links 2 and 3. Data words written to bank 1, to
-partition registers or to ``0x1002`` count against bank 1. During a full
-table load, link 0 can send a data word every second cycle to bank 0, which
-leaves link 1 at most 0.5 hits a cycle, and every third cycle to bank 1,
-which leaves link 1 silent and links 2 and 3 at most two hits in three
-cycles together. If link 0's FIFO overflows, data words are ignored until
-the next header, so a lost word can never shift the rest of a packet.
+A straw table bank serves the lookups of two links and the writes to its half
+of the table in turn, one a cycle. Each link FIFO holds four items, a hit or a
+configuration word each. Over any n consecutive cycles, the hit tails of the
+bank's two links and the words that count against the bank must be at most
+n + 2. Every configuration word of link 0 counts against bank 0, and a data
+word written to bank 1 counts three times against bank 0, because link 0's
+FIFO waits while bank 1 serves links 2 and 3. Data words written to bank 1, to
+partition registers or to ``0x1002`` count against bank 1. During a full table
+load, link 0 can send a data word every second cycle to bank 0, which leaves
+link 1 at most 0.5 hits a cycle, and every third cycle to bank 1, which leaves
+link 1 silent and links 2 and 3 at most two hits in three cycles together. If
+link 0's FIFO overflows, data words are ignored until the next header, so a
+lost word can never shift the rest of a packet.
 
 The budget does not apply to the table load after power-up. Words that link 0
 sends before the tail of the first hit after power-up do not count, and the
@@ -182,14 +182,14 @@ budget applies to every window that starts at or after that tail. No gap is
 needed between the last word of the load and the first hit, because link 0's
 FIFO holds at most one word at the end of a load without hits.
 
-Data words to partition registers (``0x2000`` and above) and status requests
-(``0x1002``) are carried into the bus streams of the partitions that they
-address, all four for a status request. Such a word leaves link 0's FIFO when
-it is at the head and both bus queues of each of these partitions have room,
-as a hit does. In that cycle no hit for these partitions leaves any link FIFO,
-and three cycles later the word enters their queues. It therefore follows
-every hit of link 0 that came before it and precedes every later one. Its
-place among the hits of links 1 to 3 is free.
+Data words to partition registers (``0x2000`` to ``0x23FF`` and ``0x2F00`` to
+``0x2FFF``) and status requests (``0x1002``) are carried into the bus streams
+of the partitions that they address, all four for a status request. Such a
+word leaves link 0's FIFO when it is at the head and both bus queues of each
+of these partitions have room, as a hit does. In that cycle no hit for these
+partitions leaves any link FIFO, and three cycles later the word enters their
+queues. It therefore follows every hit of link 0 that came before it and
+precedes every later one. Its place among the hits of links 1 to 3 is free.
 
 A word that leaves the FIFO within three cycles after the last word that was
 taken is dropped whole, without waiting for room. No partition sees any part
@@ -388,9 +388,11 @@ the partition. ``LANES`` (L) is the partition's only parameter.
      - the partition's chains
 
 ``hit_ready`` and ``res_valid`` are 0 while the partition is in reset.
-Outside reset ``hit_ready`` never depends on the result stream, so back
-pressure on the results never stops the hit bus. Hit words received before
-the first arrival mark after a reset are discarded.
+``hit_ready`` rises at the second rising edge of ``clk`` after ``rst_n`` rises
+and is then 1 in every cycle until the next reset, so back pressure on the
+results never stops the hit bus. Once ``res_valid`` is 1, it, ``res_kind`` and
+``res_data`` hold until the word moves or the partition is reset. Hit words
+received before the first arrival mark after a reset are discarded.
 
 Hit bus words
 ~~~~~~~~~~~~~
@@ -478,14 +480,17 @@ words, a status record one.
 Event records leave in event-time order. Records with equal event times leave
 in partition order, and those of one partition in seed order. Status records
 are not ordered against event records. The first word of an event record is
-offered only when its second word is ready behind it, so a reset of the core
-domain alone never cuts a record.
+offered only when its second word is ready behind it, and the second word is
+offered in the cycle after the first is taken, so a reset of the core domain
+alone never cuts a record.
 
 Counters
 --------
 
 Every counter is 16 bits wide, saturates at ``0xFFFF``, clears on a reset of
-its domain and is not cleared by a status request.
+its domain and is not cleared by a status request. A status word carries the
+counter's value in the cycle in which the partition, or for a top counter the
+merge, sends the word.
 
 .. list-table::
    :header-rows: 1
@@ -510,10 +515,10 @@ its domain and is not cleared by a status request.
      - seeds dropped to free a full result buffer
    * - partition
      - 5
-     - windows that reached the 32-hit cap
+     - windows that dropped hits at the 32-hit cap
    * - partition
      - 6
-     - windows that reached the 64-pair cap
+     - windows that dropped pairs at the 64-pair cap
    * - top
      - 0
      - event records dropped while the FIFO's write side is stopped by a

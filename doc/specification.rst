@@ -99,10 +99,10 @@ first mark after a reset are discarded, because their times cannot be
 restored. Each bank is a two-port 512x32 SRAM used as a circular log in
 arrival order. A row holds ``layer[3:1]``, ``tube``, ``time[13:0]`` and time
 over threshold (31 bits, bit 31 zero). Each bank has a write count, whose
-low 9 bits are the row address. Every queued seed is checked against the
-write counts at least every 16 cycles and keeps a flag once 496 or more rows
-have been written in either bank since its first row, so a count that wraps
-cannot hide an overwritten seed.
+low 9 bits are the row address. The counts are 10 bits wide and wrap, so
+every queued seed is checked against them at least every 16 cycles and keeps
+a flag once 496 or more rows have been written in either bank since its first
+row.
 
 The sorter keeps a table of the write counts at the last eight 256-tick
 buckets of the arrival mark. When a mark enters a new bucket, the current
@@ -120,8 +120,10 @@ the first rule, every hit of the window is then logged. The seed queue holds
 
 The loader starts on the oldest seed once its end rows are recorded and the
 other window buffer is free. At that moment the seed is dropped if its age
-(mark less ``t``) is ``AGE_LIMIT`` or more (counter 1), or else if its
-overwrite flag is set (counter 2).
+(mark less ``t``) is ``AGE_LIMIT`` or more (counter 1), or else if 496 or
+more rows have been written in either bank since its first row (counter 2),
+by the write counts at that moment or by its flag, which covers the counts
+that wrap.
 
 Window
 ------
@@ -174,14 +176,31 @@ is the first fine candidate with the smallest score, and the result carries
 that score, the window's hit count and pair count, and the two cap flags. A
 window with no pair scores 0 everywhere and gives ``t - 500``.
 
-The partition has L residual lanes and R = (L + 1) / 2 radius units. A
-candidate with H window hits and P pairs takes ``C = max(ceil(P / L),
-ceil(H / R))`` issue cycles. The radius units compute the radii of the next
-candidate while the lanes use the current one, and a lane waits on the
-ready flag of each radius that it reads. A score is complete at most 11 cycles
-after its candidate's last pair group issues. The final add of the candidate
-sum, the compare with the running best and the update of the best are done in
-one cycle. The fine phase starts when the coarse best is known.
+The partition has L residual lanes and R = (L + 1) / 2 radius units. For a
+window of H hits the radius units issue ``B = max(ceil(H / R), 1)`` batches
+for each candidate, one a cycle, where batch b holds the radii of hits ``bR``
+to ``bR + R - 1``. The lanes can read a batch four cycles after it issues. For
+P pairs the lanes issue ``C = max(ceil(P / L), B)`` pair groups for each
+candidate, one a cycle, and a group waits until every radius that it reads is
+written. The radius units run up to one candidate ahead of the lanes, so only
+the first candidate of each phase waits. Its wait ``W`` is the largest ``b -
+k`` over its groups k (or 0), where b is the last batch that group k reads,
+and the last group reads all batches. Every pair joins a bank 0 hit with a
+later bank 1 hit, so ``W`` is about the number of bank 0 hits over R, and at
+most ``B - 1``.
+
+A score is complete ``4 + D`` cycles after its candidate's last group issues,
+where ``D = ceil(log2 L)`` is the depth of the adder tree. The final add of
+the candidate sum, the compare with the running best and the update of the
+best are done in that last cycle. The fine phase issues its first batch in the
+next cycle, when the coarse best is known. A phase therefore takes ``4 + W +
+16C + 4 + D = 16C + W + D + 8`` cycles from its first batch to its final add.
+With windows queued back to back, a window takes ``2 x (16C + W + D + 8) + 4``
+cycles from one take to the next, the four being the take, the done flag, the
+window release and a cycle in which the loader still shows the released
+window. The most that a window takes is therefore ``2 x (16C + B + D + 7) +
+4`` cycles. At 8 lanes a window of up to 32 hits and 64 pairs takes at most
+``2 x (16 x 8 + 8 + 3 + 7) + 4 = 296`` cycles.
 
 Result order and lower bound
 ----------------------------
@@ -296,14 +315,15 @@ Pointers have no reset and change only on their own clock, and the clear in
 a round also gives them a known value after power-up. While a side's clock is
 stopped its state and pointer hold, and the other side waits for it.
 
-The uplink side offers the first word of an event record only when the
-second word is already behind it in its output stage, so a reset of either
-domain alone never cuts an event record, and the words that it holds are
-completed before it stops. While the write side is in halt, stop or clear,
+The uplink side offers the first word of an event record only when the second
+word is already behind it in its output stage, so a reset of the core domain
+alone never cuts an event record, and the words that it holds are completed
+before it stops. An uplink reset clears ``rec_valid`` at once, so it can cut a
+record between its two words. While the write side is in halt, stop or clear,
 the merge drops and counts event records and drops status records. The merge
-reads the write side's state one cycle before its word reaches the FIFO, so
-a record chosen in the cycle in which the write side halts is lost without
-being counted.
+reads the write side's state one cycle before its word reaches the FIFO, so a
+record chosen in the cycle in which the write side halts is lost without being
+counted.
 
 Two checks in ``model/`` cover the handshake. ``fifo_clear_search.py``
 searches every reachable state of both sides with 3-bit pointers over a
@@ -549,12 +569,13 @@ longer fit side by side, or when the die leaves the 1.2:1 ratio.
      - 3 x 39.84 + 2 x 1,659.36 wide; band, two partitions, channel and
        north margin tall
    * - full window
-     - 312 cycles at 32 hits and 60 pairs
-     - ``2 x (4 + 16 x 9 + 7) + 2``, with ``C = max(ceil(60 / 7),
-       ceil(32 / 4)) = 9``
+     - at most 328 cycles at 32 hits and 60 pairs
+     - ``2 x (16 x 9 + 8 + 3 + 7) + 4`` (Search), with ``B = ceil(32 / 4)
+       = 8``, ``C = max(ceil(60 / 7), 8) = 9`` and ``D = 3``
    * - throughput
-     - 1.47 M windows/s for the sector
-     - ``4 x 115 MHz / 312``, against the 1.2 M required
+     - at least 1.40 M windows/s for the sector
+     - ``4 x 115 MHz / 328``, against the 1.2 M required (1.28 M at 64
+       pairs, where a window takes at most 360 cycles)
    * - log span
      - 29 us nominal, 16 us at full windows
      - 512 rows a bank; a partition takes 18 of 64 tubes (35 M hits/s at
