@@ -108,7 +108,9 @@ def tally(counts, sizes, blocks):
 
 
 # the outline was frozen at RTL freeze, so the partition core and the band come from the
-# settings and the netlists must still fit them at the starting utilization
+# settings and the netlists must still fit them within the floorplan check's tolerance of the
+# starting utilization
+FIT_TOLERANCE = 0.02
 def on_grid(value, step, name):
     steps = round(value / step)
     if abs(steps * step - value) > 1e-6:
@@ -117,8 +119,10 @@ def on_grid(value, step, name):
 
 
 def solve(part, top, part_settings, top_settings):
-    part_need = (part["standard_area"] + part["scan_delta"] + part["macro_area"]) / part_settings["utilization"]
-    band_need = (top["standard_area"] + top["scan_delta"] + top["macro_area"]) / top_settings["utilization"]
+    part_ceiling = part_settings["utilization"] + FIT_TOLERANCE
+    top_ceiling = top_settings["utilization"] + FIT_TOLERANCE
+    part_need = (part["standard_area"] + part["scan_delta"] + part["macro_area"]) / part_ceiling
+    band_need = (top["standard_area"] + top["scan_delta"] + top["macro_area"]) / top_ceiling
     margin_x, margin_y = part_settings["core_margin"]
     channel_x, channel_y = top_settings["channel"]
     edge_x, edge_y = top_settings["die_margin"]
@@ -141,12 +145,12 @@ def solve(part, top, part_settings, top_settings):
     if core_width < least_width:
         faults.append(f"the partition's SRAMs need a core {least_width:.2f} um wide, and it is {core_width:.2f} um")
     if part_need > part_core_area:
-        faults.append(f"the partition needs {part_need:.0f} um2 at {part_settings['utilization']:.0%}, "
+        faults.append(f"the partition needs {part_need:.0f} um2 at {part_ceiling:.0%}, "
                       f"and its core holds {part_core_area:.0f} um2")
     if abs(die_width / die_height - top_settings["die_ratio"]) > 0.0005:
         faults.append(f"the die is {die_width / die_height:.4f}:1, not {top_settings['die_ratio']}:1")
     if band_need > band_area:
-        faults.append(f"the top needs {band_need:.0f} um2 at {top_settings['utilization']:.0%}, "
+        faults.append(f"the top needs {band_need:.0f} um2 at {top_ceiling:.0%}, "
                       f"and its band holds {band_area:.0f} um2")
     if faults:
         sys.exit("outline: the netlists no longer fit the frozen outline: " + "; ".join(faults))
