@@ -66,6 +66,22 @@ module ete_arrival_mark (
   logic        candidate_valid;
   logic [17:0] candidate;
 
+  // After every link was silent, the first link back is the only usable one, and its time goes
+  // straight to the candidate, two cycles ahead of the pairs, so that its hits wait on the new mark
+  // for as short a time as possible. No hit of another link is then on its way to the queues.
+  logic        returned;
+  logic [17:0] returned_time;
+
+  assign returned = mark_valid && pair_valid == 2'b00 && (usable == 4'b0001 || usable == 4'b0010 ||
+                                                          usable == 4'b0100 || usable == 4'b1000);
+
+  always_comb begin
+    returned_time = 18'd0;
+    for (int k = 0; k < 4; k++) begin
+      returned_time = returned_time | (latest[k] & {18{usable[k]}});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_time[0] <= 18'd0;
@@ -90,8 +106,8 @@ module ete_arrival_mark (
       end else begin
         oldest_time <= pair_time[1];
       end
-      candidate_valid <= oldest_valid;
-      candidate <= oldest_time - {9'd0, skew};
+      candidate_valid <= oldest_valid || returned;
+      candidate <= returned ? returned_time - {9'd0, skew} : oldest_time - {9'd0, skew};
     end
   end
 

@@ -17,7 +17,7 @@ module ete_dealer (
   input  logic         hit_gated,
   output logic [7:0]   credit,
   output logic         all_marked,
-  output logic [5:0]   dealt_block,
+  output logic [6:0]   dealt_block,
   output logic         ready,
   output logic         status_done,
   output logic [127:0] bus_data,
@@ -91,42 +91,57 @@ module ete_dealer (
   end
 
   // Mark tokens go out every eight cycles while the mark moves, and at once when a hit waits on
-  // the mark. A slot opens only when the last one is written to all four partitions, because
-  // dealt_block must stay at or behind the mark that every partition holds.
+  // the mark. A token carries the mark of the cycle in which it is written, and each partition
+  // writes its own as soon as both its queues are free, so a busy partition falls behind the mark
+  // by at most one token interval and its wait. dealt_block is a mark block that all four hold: a
+  // slot's block is tracked until every partition has written a token since, and then taken.
   logic [2:0] mark_timer;
   logic       mark_changed;
   logic       mark_slot;
-  logic [5:0] slot_block;
   logic [3:0] mark_pending;
   logic [3:0] mark_write;
-  logic       mark_done;
+  logic       track_valid;
+  logic       track_start;
+  logic       track_done;
+  logic [6:0] track_block;
+  logic [3:0] track_written;
+  logic [3:0] track_all;
+  logic       gated;
 
+  // a slot's tokens can go into free queues in the cycle in which it opens
   assign all_marked = marked == 4'b1111;
-  assign mark_slot = mark_valid && mark_changed && mark_pending == 4'd0 &&
-                     (mark_timer == 3'd7 || hit_gated || !all_marked);
-  assign mark_done = mark_pending != 4'd0 && (mark_pending & ~mark_write) == 4'd0;
+  assign mark_slot = mark_valid && (mark_changed || mark_moved) && (mark_timer == 3'd7 || gated || !all_marked);
+  assign track_start = mark_slot && !track_valid;
+  assign track_all = (track_start ? 4'b0000 : track_written) | mark_write;
+  assign track_done = (track_valid || track_start) && track_all == 4'b1111;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_timer <= 3'd0;
+      gated <= 1'b0;
       mark_changed <= 1'b0;
       mark_pending <= 4'd0;
       marked <= 4'd0;
-      slot_block <= 6'd0;
-      dealt_block <= 6'd0;
+      track_valid <= 1'b0;
+      track_block <= 7'd0;
+      track_written <= 4'd0;
+      dealt_block <= 7'd0;
     end else begin
       mark_timer <= mark_timer + 3'd1;
-      mark_changed <= mark_slot ? mark_moved : mark_changed || mark_moved;
-      if (mark_slot) begin
-        mark_pending <= 4'b1111;
-        slot_block <= mark[17:12];
-      end else begin
-        mark_pending <= mark_pending & ~mark_write;
-      end
-      if (mark_done) begin
-        dealt_block <= slot_block;
-      end
+      gated <= hit_gated;
+      mark_changed <= !mark_slot && (mark_changed || mark_moved);
+      mark_pending <= (mark_pending | (mark_slot ? 4'b1111 : 4'b0000)) & ~mark_write;
       marked <= marked | mark_write;
+      if (track_done) begin
+        track_valid <= 1'b0;
+        dealt_block <= track_start ? mark[17:11] : track_block;
+      end else if (track_start) begin
+        track_valid <= 1'b1;
+        track_block <= mark[17:11];
+        track_written <= mark_write;
+      end else begin
+        track_written <= track_all;
+      end
     end
   end
 
@@ -140,7 +155,7 @@ module ete_dealer (
     for (int p = 0; p < 4; p++) begin
       token_ok[p] = reserved[2*p] < COUNT'(DEPTH) && reserved[2*p + 1] < COUNT'(DEPTH) &&
                     !hit_write[2*p] && !hit_write[2*p + 1];
-      free_token[p] = token_ok[p] && !part_token[p] && (config_pending[p] || mark_pending[p]);
+      free_token[p] = token_ok[p] && !part_token[p] && (config_pending[p] || mark_pending[p] || mark_slot);
       mark_write[p] = free_token[p] && !config_pending[p];
       token_write[p] = part_token[p] || free_token[p];
       if (part_token[p]) begin

@@ -315,7 +315,7 @@ module ete_hit_sorter (
     assign entry_distance = mark_early[17:8] - entry_time[17:8];
     assign entry_closed = !entry_distance[9] && (entry_distance[8:2] != 7'd0 || entry_distance[1:0] == 2'd3);
     assign entry_capture = queue_valid[entry] && !queue_end_valid[entry] && entry_closed;
-    assign entry_old = entry_distance[9:7] == 3'b011 || entry_distance[9:7] == 3'b100;
+    assign entry_old = entry_distance >= 10'd384 && entry_distance < 10'd976;
 
     ete_clock_gate u_push_gate (
       .clk         (clk),

@@ -8,6 +8,7 @@ module ete_link_rx #(
   input  logic        link_valid,
   input  logic [7:0]  link_timeout,
   input  logic [17:0] reference_time,
+  input  logic        reference_valid,
   input  logic [23:0] deal_low,
   input  logic [23:0] deal_high,
   input  logic        pop,
@@ -16,7 +17,7 @@ module ete_link_rx #(
   output logic        time_valid,
   output logic [17:0] time_value,
   output logic        live,
-  output logic [5:0]  newest_block,
+  output logic [6:0]  newest_block,
   output logic [1:0]  framing_errors,
   output logic [1:0]  lost_words,
   output logic        timeout
@@ -106,12 +107,14 @@ module ete_link_rx #(
     end
   end
 
-  // times only move forward, from the latest time word or hit tail, or from the mark reference
+  // Every time word and hit tail moves forward from the arrival mark, which lies behind every link's
+  // time, so all links share one epoch also after a silence or a clock stop. Before the first mark
+  // a link moves forward from its own latest time.
   logic [17:0] base;
   logic [17:0] extended;
 
-  assign base = (has_time && !timeout) ? latest : reference_time;
-  assign newest_block = latest[17:12];
+  assign base = reference_valid ? reference_time : (has_time ? latest : 18'd0);
+  assign newest_block = latest[17:11];
   assign extended = {base[17:16] + 2'(word[15:0] < base[15:0]), word[15:0]};
   assign advance = is_time || (is_tail && head_pending);
 

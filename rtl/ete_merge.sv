@@ -31,7 +31,7 @@ module ete_merge (
   logic [3:0]  bound_valid;
   logic [3:0]  stale;
   logic [3:0]  stale_now;
-  logic [3:0]  bound_stale;
+  logic [3:0]  status_old;
 
   for (genvar p = 0; p < 4; p++) begin : g_input
     logic        arrived;
@@ -91,13 +91,13 @@ module ete_merge (
     assign head_orphan[p] = (count[p] != 2'd0 && first[p][33:32] == 2'b01) ||
                             (count[p] == 2'd2 && first[p][33:32] == 2'b00 && second[p][33:32] != 2'b01);
 
-    // A result that waits at its head while the mark moves on is dropped once it is 28 to 43
+    // A result that waits at its head while the mark moves on is dropped once it is 28 to 61
     // blocks of 4,096 ticks behind the mark, so that no order compare spans 2**17 ticks. The range
-    // is as wide as the largest step of the mark, which cannot pass over it.
+    // is wider than any step of the mark and ends where a time can lie ahead of the mark.
     logic [5:0] age;
 
     assign age = mark_block - first[p][17:12];
-    assign stale_now[p] = stale[p] || (head_result[p] && age >= 6'd28 && age < 6'd44);
+    assign stale_now[p] = stale[p] || (head_result[p] && age >= 6'd28 && age < 6'd62);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -107,13 +107,15 @@ module ete_merge (
       end
     end
 
-    // the bound is read only once its flag is set, and only the flag needs the reset
+    // The bound also takes the time of every result that leaves the head, since no later word of
+    // the stream is earlier. It is read only once its flag is set, and only the flag needs the
+    // reset.
     logic        bound_clk;
     logic [17:0] bound_time;
 
     ete_clock_gate u_bound_gate (
       .clk         (clk),
-      .enable      (head_bound[p]),
+      .enable      (head_bound[p] || (head_result[p] && pop[p])),
       .test_enable (scan_en),
       .gated_clk   (bound_clk)
     );
@@ -132,20 +134,15 @@ module ete_merge (
 
     assign bound[p] = bound_time;
 
-    // A partition that has not yet taken a jump of the mark can hold a bound this far behind, and
-    // its bound then holds back every other head until a newer bound arrives.
+    // A status word that waits at the head while the mark moves on is dropped once the bound is
+    // stale, because the words behind it, which are no earlier than the bound, are not aged while
+    // it waits. A partition's bound lies less than 100,900 ticks behind its mark, and no hit
+    // reaches a partition before all four hold a mark less than 8,192 ticks behind it, so a bound
+    // in use is never 2**17 ticks from a head and needs no test of its own.
     logic [5:0] bound_age;
 
     assign bound_age = mark_block - bound_time[17:12];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bound_stale[p] <= 1'b0;
-      end else begin
-        bound_stale[p] <= !head_bound[p] && (bound_stale[p] || (bound_valid[p] && bound_age >= 6'd28 &&
-                                                                bound_age < 6'd44));
-      end
-    end
+    assign status_old[p] = head_status[p] && bound_valid[p] && bound_age >= 6'd28 && bound_age < 6'd62;
   end
 
   // sort keys and pairwise order, two cycles behind the buffers
@@ -153,8 +150,6 @@ module ete_merge (
   logic [3:0]  key_result;
   logic [3:0]  precedes [4];
   logic [3:0]  fresh_result;
-  logic [3:0]  key_stale;
-  logic [3:0]  blocking;
   logic [1:0]  recent [4];
   logic        bounds_known;
 
@@ -166,9 +161,7 @@ module ete_merge (
         recent[p] <= 2'd0;
       end
       key_result <= 4'd0;
-      key_stale <= 4'd0;
       fresh_result <= 4'd0;
-      blocking <= 4'd0;
       bounds_known <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -176,9 +169,7 @@ module ete_merge (
         recent[p] <= {recent[p][0], pop[p]};
       end
       key_result <= head_result & ~stale_now;
-      key_stale <= ~(head_result & ~stale_now) & bound_stale;
       fresh_result <= key_result;
-      blocking <= key_stale;
       bounds_known <= &bound_valid;
       for (int p = 0; p < 4; p++) begin
         for (int q = p + 1; q < 4; q++) begin
@@ -202,8 +193,7 @@ module ete_merge (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      candidate[p] = fresh_result[p] && !stale[p] && bounds_known && recent[p] == 2'd0 && &precedes[p] &&
-                     (blocking & ~(4'b0001 << p)) == 4'd0;
+      candidate[p] = fresh_result[p] && !stale[p] && bounds_known && recent[p] == 2'd0 && &precedes[p];
     end
     chosen_valid = candidate != 4'd0;
     chosen = 2'd0;
@@ -219,10 +209,10 @@ module ete_merge (
   logic       status_valid;
 
   always_comb begin
-    status_valid = head_status != 4'd0;
+    status_valid = (head_status & ~status_old) != 4'd0;
     status_source = 2'd0;
     for (int p = 3; p >= 0; p--) begin
-      if (head_status[p]) begin
+      if (head_status[p] && !status_old[p]) begin
         status_source = 2'(p);
       end
     end
@@ -311,7 +301,7 @@ module ete_merge (
     end
     // a stale result leaves word by word, its second word as an orphan
     for (int p = 0; p < 4; p++) begin
-      pop[p] = record_pop[p] || head_bound[p] || stale[p] ||
+      pop[p] = record_pop[p] || head_bound[p] || stale[p] || status_old[p] ||
                (head_orphan[p] && !(second_pending && second_source == 2'(p)));
     end
   end

@@ -46,7 +46,7 @@ module ete_result_order (
   function automatic logic aged(input logic [9:0] mark_bucket, input logic [9:0] event_bucket);
     logic [9:0] distance;
     distance = mark_bucket - event_bucket;
-    return distance >= 10'd384 && distance < 10'd640;
+    return distance >= 10'd384 && distance < 10'd976;
   endfunction
 
   // lower bound from a snapshot of the mark and the oldest unfinished seed

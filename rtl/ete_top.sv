@@ -65,13 +65,14 @@ module ete_top (
   logic [159:0] head_item;
   logic [3:0]   pop;
   logic [3:0]   live;
-  logic [23:0]  newest_block;
+  logic [27:0]  newest_block;
   logic [7:0]   framing_errors;
   logic [7:0]   lost_words;
   logic [3:0]   timeouts;
   logic [3:0]   time_valid;
   logic [71:0]  time_value;
   logic [17:0]  reference_time;
+  logic         mark_valid;
 
   assign link_data[0] = link0_data;
   assign link_data[1] = link1_data;
@@ -90,6 +91,7 @@ module ete_top (
       .link_valid     (link_valid[k]),
       .link_timeout   (link_timeout),
       .reference_time (reference_time),
+      .reference_valid (mark_valid),
       .deal_low       (deal_low),
       .deal_high      (deal_high),
       .pop            (pop[k]),
@@ -98,7 +100,7 @@ module ete_top (
       .time_valid     (time_valid[k]),
       .time_value     (time_value[18*k +: 18]),
       .live           (live[k]),
-      .newest_block   (newest_block[6*k +: 6]),
+      .newest_block   (newest_block[7*k +: 7]),
       .framing_errors (framing_errors[2*k +: 2]),
       .lost_words     (lost_words[2*k +: 2]),
       .timeout        (timeouts[k])
@@ -147,7 +149,7 @@ module ete_top (
   logic        deal_ready;
   logic [7:0]  credit;
   logic        all_marked;
-  logic [5:0]  dealt_block;
+  logic [6:0]  dealt_block;
   logic        hit_gated;
   logic [7:0]  reserve;
   logic [1:0]  hit_valid;
@@ -196,7 +198,6 @@ module ete_top (
 
   // arrival mark
   logic [17:0] mark;
-  logic        mark_valid;
   logic        mark_moved;
 
   ete_arrival_mark u_arrival_mark (

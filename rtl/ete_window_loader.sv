@@ -49,11 +49,13 @@ module ete_window_loader (
   output logic          pair_cap_window
 );
 
-  // a seed is stale once the mark is 384 buckets past its own, and stays so when the distance wraps
+  // A seed is stale once the mark is 384 buckets past its own, and stays so when the distance
+  // wraps. The test runs up to 48 buckets short of a full turn, as far as a time can lie ahead of
+  // the mark, so no step of the mark can pass over it.
   function automatic logic aged(input logic [9:0] mark_bucket, input logic [9:0] seed_bucket);
     logic [9:0] distance;
     distance = mark_bucket - seed_bucket;
-    return distance >= 10'd384 && distance < 10'd640;
+    return distance >= 10'd384 && distance < 10'd976;
   endfunction
 
   typedef enum logic [1:0] {
