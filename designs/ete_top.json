@@ -66,13 +66,13 @@
       "+test=core_reset,clock_stop,packet_reset",
       "+test=up_reset",
       "+test=table_load,bank_turns",
-      "+test=overflow",
+      "+test=overflow,link_rate",
       "+test=wrap",
       "+test=nominal",
       "+test=workload",
-      "+test=silent_link,link_timeout,time_slots",
-      "+test=cluster",
-      "+test=old_result",
+      "+test=silent_link,link_timeout,time_slots,silent_return,return_burst",
+      "+test=cluster,rejoin_lag",
+      "+test=old_result,long_stall",
       "+test=config,pacing,status_pair"
     ]
   },

@@ -23,11 +23,30 @@ FIFO_WAIT = 4
 WAIT_LOOKBACK = 8
 TAKEN_GAP = 4
 STATUS_MARGIN = 32
+BUCKET_SHIFT = 8
+STALE_BUCKETS = 384
+STALE_BASE = 98304
+MERGE_STALE_BLOCKS = 28
+BLOCK_SHIFT = 12
+HOLD_SHIFT = 11
+HOLD_BLOCKS = 4
 RESET_EDGES = 2
 DEFAULT_WIDEN = 1000
 DEFAULT_TIMEOUT = 32
 TIMEOUT_FLOOR = 16
 DEFAULT_SKEW = 128
+
+# uplink side: the FIFO and the record stage hold 512 words, and the bench's rec_ready patterns take
+# these shares of the uplink cycles
+UP_WORDS = 512
+CORE_NS = 8.695
+UP_NS = 10.0
+BENCH_UP_STOP = 1
+BENCH_UP_START = 2
+BENCH_CORE_PAUSE = 3
+BENCH_READY = 4
+READY_SHARES = (0.8, 0.0, 0.5, 1.0)
+UP_CLEAR = 40
 
 KIND_HIT = 0
 KIND_MARK = 1
@@ -60,6 +79,16 @@ def forward(reference, low_bits):
 def restore_from_mark(mark, low_bits):
     lowest = mark - RESTORE_BELOW
     return lowest + ((low_bits - lowest) & MASK14)
+
+
+# a seed or result whose bucket lies this far behind the mark can no longer be kept in order
+def stale(mark, time, buckets=STALE_BUCKETS, shift=BUCKET_SHIFT):
+    return (mark >> shift) - (time >> shift) >= buckets
+
+
+# the merge measures in 4,096-tick blocks
+def merge_stale(mark, time, margin=0):
+    return stale(mark, time, MERGE_STALE_BLOCKS + margin, BLOCK_SHIFT)
 
 
 def saturate(value):
@@ -203,7 +232,8 @@ def evaluate(seed_time, candidates, pwl, geom):
 
 
 class Timing:
-    def __init__(self, name, lanes, lead, latency, emit, load_extra, word_latency, queue_counts_buffers):
+    def __init__(self, name, lanes, lead, latency, emit, load_extra, word_latency, queue_counts_buffers,
+                 up_words=UP_WORDS, drain=1.0, up_latency=6):
         self.name = name
         self.lanes = lanes
         self.lead = lead
@@ -212,6 +242,9 @@ class Timing:
         self.load_extra = load_extra
         self.word_latency = word_latency
         self.queue_counts_buffers = queue_counts_buffers
+        self.up_words = up_words
+        self.drain = drain
+        self.up_latency = up_latency
 
     def search_cycles(self, hits, pairs):
         return window_cycles(hits, pairs, self.lanes, self.lead, self.latency, self.emit)
@@ -219,7 +252,8 @@ class Timing:
 
 # the two settings bracket a reasonable implementation, and an outcome that differs between them is timing dependent
 FAST = Timing('fast', lanes=10, lead=2, latency=4, emit=2, load_extra=2, word_latency=2, queue_counts_buffers=False)
-SLOW = Timing('slow', lanes=7, lead=14, latency=11, emit=12, load_extra=12, word_latency=16, queue_counts_buffers=True)
+SLOW = Timing('slow', lanes=7, lead=14, latency=11, emit=12, load_extra=12, word_latency=16, queue_counts_buffers=True,
+              up_words=508, drain=0.75, up_latency=16)
 TIMINGS = (FAST, SLOW)
 
 
@@ -310,7 +344,12 @@ class Partition:
         if self.mark is None:
             return None
         oldest = self.oldest_unfinished()
-        base = self.mark if oldest is None else min(self.mark, oldest.time)
+        if oldest is None:
+            base = self.mark
+        elif stale(self.mark, oldest.time):
+            base = self.mark - STALE_BASE
+        else:
+            base = min(self.mark, oldest.time)
         return base - HALF_WINDOW - self.widen
 
     def can_release(self, cycle):
@@ -330,6 +369,7 @@ class Partition:
 
     # the waiting result counts as unfinished, so it is the oldest unfinished seed and the one dropped
     def settle(self, cycle):
+        self.drop_stale()
         while True:
             bound = self.bound()
             if self.held and bound is not None and self.held[0].result.event <= bound and self.can_release(cycle):
@@ -346,6 +386,18 @@ class Partition:
                 self.waiting = None
                 continue
             break
+
+    def drop_stale(self):
+        if self.mark is None:
+            return
+        for seed in [seed for seed in self.held if stale(self.mark, seed.result.event)]:
+            self.held.remove(seed)
+            seed.fate = 'stale'
+            self.count(4)
+        if self.waiting is not None and stale(self.mark, self.waiting.result.event):
+            self.waiting.fate = 'stale'
+            self.count(4)
+            self.waiting = None
 
     def insert_held(self, seed):
         position = len(self.held)
@@ -392,7 +444,7 @@ class Partition:
             if seed.load_rows >= COUNT_SPAN:
                 raise CaseError('partition %d: %d rows written since the first row of seed %d, beyond the write count'
                                 % (self.index, seed.load_rows, seed.seq))
-            if seed.load_age >= self.age_limit:
+            if seed.load_age >= self.age_limit or stale(self.mark, seed.time):
                 seed.fate = 'age'
                 self.count(1)
                 continue
@@ -481,7 +533,9 @@ class Partition:
             raise CaseError('partition %d: hit time %d restores as %d' % (self.index, true_time, time))
         if time < self.mark:
             raise CaseError('partition %d: hit at %d before the mark %d' % (self.index, time, self.mark))
-        ahead = time - self.lagged_mark()
+        # a hit that the top held for a mark is dealt behind that mark
+        held = info is not None and info.get('held')
+        ahead = time - (self.mark if held else self.lagged_mark())
         # A hit marked far breaks the second rule on purpose, to reach the top of the restore range. Its
         # seed's start bucket is then held to the newest one, and window_result still proves the window whole.
         far = info is not None and info.get('far')
@@ -591,6 +645,63 @@ class Partition:
         return sorted(chosen, key=lambda seed: (seed.result.event, seed.seq))
 
 
+# Words that wait in the uplink FIFO and the record stage. The bench's entries are known ahead, because
+# the merge can run ahead of the stimulus by the word latency. A reset of either domain empties the FIFO,
+# and records merged while it is cleared take no room.
+class Uplink:
+    def __init__(self, timing):
+        self.timing = timing
+        self.events = deque()
+        self.words = deque()
+        self.cycle = 0
+        self.credit = 0.0
+        self.share = READY_SHARES[0]
+        self.running = True
+        self.closed_until = -1
+
+    def plan(self, entries):
+        for cycle, link, op, word in entries:
+            if op in (1, 2):
+                self.events.append((cycle, 0, word))
+            elif op == 3 and word >> 16:
+                self.events.append((cycle, word >> 16, word & MASK16))
+
+    def advance(self, cycle):
+        while self.cycle <= cycle:
+            paused = 0.0
+            while self.events and self.events[0][0] <= self.cycle:
+                when, kind, value = self.events.popleft()
+                if kind == 0:
+                    self.words.clear()
+                    self.closed_until = when + value + UP_CLEAR
+                elif kind == BENCH_READY:
+                    self.share = READY_SHARES[value & 3]
+                elif kind == BENCH_UP_STOP:
+                    self.running = False
+                elif kind == BENCH_UP_START:
+                    self.running = True
+                elif kind == BENCH_CORE_PAUSE:
+                    paused += value / UP_NS
+            if self.running:
+                self.credit += self.share * self.timing.drain * (CORE_NS / UP_NS + paused)
+            due = self.cycle - self.timing.up_latency
+            while self.credit >= 1.0 and self.words and self.words[0] <= due:
+                self.words.popleft()
+                self.credit -= 1.0
+            if not self.words or self.words[0] > due:
+                self.credit = min(self.credit, 1.0)
+            self.cycle += 1
+
+    def room(self, cycle, words=2):
+        self.advance(cycle)
+        return len(self.words) + words <= self.timing.up_words
+
+    def write(self, cycle, words=2):
+        if cycle < self.closed_until:
+            return
+        self.words.extend([cycle] * words)
+
+
 class Merge:
     def __init__(self, parts):
         self.parts = parts
@@ -598,6 +709,10 @@ class Merge:
         self.sent = []
         self.largest_gap = {}
         self.wrap_hazards = []
+        self.top = None
+        self.uplink = None
+        self.dropped = []
+        self.full = 0
 
     def can_accept(self, index):
         return self.heads[index] is None
@@ -605,7 +720,23 @@ class Merge:
     def accept(self, index, seed):
         self.heads[index] = seed
 
+    # a head far behind the top's mark can no longer be merged in order, so it is dropped
+    def drop_stale(self, cycle):
+        mark = None if self.top is None else self.top.mark
+        if mark is None:
+            return
+        for p, seed in enumerate(self.heads):
+            if seed is not None and merge_stale(mark, seed.result.event):
+                seed.fate = 'merge'
+                self.heads[p] = None
+                self.dropped.append((cycle, seed))
+                self.top.count(0, cycle)
+
     def step(self, cycle):
+        self.drop_stale(cycle)
+        if self.uplink is not None and not self.uplink.room(cycle):
+            self.full += 1
+            return
         for p, seed in enumerate(self.heads):
             if seed is None:
                 continue
@@ -633,6 +764,8 @@ class Merge:
                         self.largest_gap[(p, q)] = gap
             if go:
                 self.sent.append((cycle, seed))
+                if self.uplink is not None:
+                    self.uplink.write(cycle)
                 self.heads[p] = None
                 return
             # a merge that compared only the low 16 bits would send this head now
@@ -667,6 +800,7 @@ class Top:
         self.ignored_words = 0
         self.sequences = None
         self.sequence_held = {}
+        self.uplink = Uplink(timing)
         self.reset_core(0, 0)
         # the bench starts a case once the core domain has left the power-up reset
         self.awake = 0
@@ -693,6 +827,9 @@ class Top:
         for part in self.parts:
             part.phase = self.phase
         self.merge = Merge(self.parts)
+        self.merge.top = self
+        self.merge.uplink = self.uplink
+        self.mark_history = deque()
         for part in self.parts:
             part.sink = self.merge
         self.sim_cycle = release
@@ -727,7 +864,21 @@ class Top:
         value = min(live) - self.skew
         if self.mark is None or value > self.mark:
             self.mark = value
+            self.mark_history.append((cycle, value))
             self.deal(cycle, KIND_MARK, value & MASK18, {'abs': value})
+
+    # the oldest mark that a partition may still hold, since mark words trail the mark
+    def sent_mark(self, cycle):
+        history = self.mark_history
+        while len(history) > 1 and history[1][0] <= cycle - MARK_WORD_LAG:
+            history.popleft()
+        return history[0][1] if history else None
+
+    # a hit four or more 2,048-tick blocks ahead of the mark waits at its FIFO head, where its time
+    # moves the mark
+    def held(self, cycle, raw):
+        mark = self.sent_mark(cycle)
+        return mark is not None and (raw >> HOLD_SHIFT) - (mark >> HOLD_SHIFT) >= HOLD_BLOCKS
 
     # The cycle in which the count of a link that is silent after last_valid reaches the LINK_TIMEOUT in
     # force. Each value is compared from the cycle in which its data word leaves link 0's FIFO, taken at
@@ -787,18 +938,19 @@ class Top:
             self.clock_entries.append((cycle, word))
 
     # forward extension of a time word or hit tail, from the link's own time or, for its first word, from the mark
+    # every link moves forward from the mark once there is one, before it from its own latest time
     def extended(self, index, low_bits):
         link = self.links[index]
         if link.live:
             reference = link.latest
         elif self.mark is not None:
-            reference = self.mark + self.skew
+            reference = self.mark
         else:
             return low_bits
-        value = forward(reference, low_bits)
+        value = forward(self.mark if self.mark is not None else reference, low_bits)
         if value - reference > self.max_step:
             raise CaseError('link %d time %d steps %d ticks past %s %d' % (
-                index, low_bits, value - reference, 'its time' if link.live else 'mark + SKEW', reference))
+                index, low_bits, value - reference, 'its time' if link.live else 'the mark', reference))
         return value
 
     def advance_link(self, cycle, index, value):
@@ -827,15 +979,24 @@ class Top:
             if index == 0:
                 self.link0_item = cycle
             value = self.extended(index, word & MASK16)
-            self.hit(cycle, index, head, value)
-            self.advance_link(cycle, index, value)
+            if self.held(cycle, value):
+                if link.live and value < link.latest:
+                    raise CaseError('link %d hit time %d before its latest time %d' % (index, value, link.latest))
+                self.advance_link(cycle, index, value)
+                if (value >> HOLD_SHIFT) - (self.mark >> HOLD_SHIFT) >= HOLD_BLOCKS:
+                    raise CaseError('link %d hit at %d waits at its FIFO head behind the mark %d'
+                                    % (index, value, self.mark))
+                self.hit(cycle, index, head, value, held=True)
+            else:
+                self.hit(cycle, index, head, value)
+                self.advance_link(cycle, index, value)
         else:
             if index != 0:
                 self.count(1, cycle)
                 return
             self.config_word(cycle, word)
 
-    def hit(self, cycle, index, head, raw):
+    def hit(self, cycle, index, head, raw, held=False):
         link = self.links[index]
         layer = 4 * index + ((head >> 16) & 3)
         tube = (head >> 10) & 63
@@ -845,7 +1006,7 @@ class Top:
         self.table_reads.append((cycle, straw))
         if entry is None:
             raise CaseError('hit on straw %d before its table entry was loaded' % straw)
-        if link.live and raw < link.latest:
+        if link.live and raw < link.latest and not held:
             raise CaseError('link %d hit time %d before its latest time %d' % (index, raw, link.latest))
         only = [p for p in range(4) if self.deal_low[p] <= tube <= self.deal_high[p]]
         for p in only:
@@ -856,7 +1017,7 @@ class Top:
         if self.mark is not None and corrected < self.mark:
             raise CaseError('hit at %d before the mark %d' % (corrected, self.mark))
         data = (layer << 28) | (tube << 22) | (tot << 14) | (corrected & MASK14)
-        info = {'time': corrected, 'link': index, 'tag': self.tags.get((cycle, index))}
+        info = {'time': corrected, 'link': index, 'tag': self.tags.get((cycle, index)), 'held': held}
         self.deal(cycle, KIND_HIT, data, info, only)
 
     # data words that a link FIFO overflow may have lost must leave the table as it is
@@ -1118,6 +1279,7 @@ def run_top(entries, timing, tags=None, notes=None, drain=20000, max_step=16384)
     top = Top(timing, notes, max_step)
     if tags is not None:
         top.tags = tags
+    top.uplink.plan(entries)
     for cycle, link, op, word in entries:
         top.entry(cycle, link, op, word)
     top.finish(drain)

@@ -247,6 +247,7 @@ class LinkPlan:
         self.silence_start = {}
         self.bank_limit = True
         self.budget = None
+        self.fixed_gap = {}
 
     # time base
 
@@ -401,7 +402,10 @@ class LinkPlan:
         self.last_advance[link] = self.cycle
         self.last_value[link] = value
         self.advances.append((self.cycle, link, value))
-        self.next_gap[link] = self.rng.choice(GAP_CHOICES)
+        if link in self.fixed_gap:
+            self.next_gap[link] = self.fixed_gap[link]
+        else:
+            self.next_gap[link] = self.rng.choice(GAP_CHOICES)
         self.live[link] = True
 
     def send_time(self, link):
@@ -893,13 +897,32 @@ def check_record_steps(name, top, seeds, may_skip=()):
                                          second.result.event - first.result.event))
 
 
+# Records far apart can follow each other when the bench sees their step in the lower half of the 16-bit
+# range, whichever of the droppable records between them arrive.
+def check_wrapped_steps(name, top, seeds, may_skip=()):
+    for generation in top.generations:
+        chosen = [seed for seed in seeds if any(seed in part.seeds for part in generation['parts'])]
+        for index, first in enumerate(chosen):
+            for second in chosen[index + 1:]:
+                step = (second.result.event - first.result.event) & model.MASK16
+                if step > RECORD_STEP:
+                    raise model.CaseError('%s: record at %d follows one at %d, a 16-bit step of %d ticks'
+                                          % (name, second.result.event, first.result.event, step))
+                if second not in may_skip:
+                    break
+
+
 SUMMARY = []
 
 
-def write_top_case(out, name, plan, top, flags, ideal=False, status_minimum=None, may_skip=()):
-    seeds = model.top_records(top, ideal)
+def write_top_case(out, name, plan, top, flags, ideal=False, status_minimum=None, may_skip=(), leave_out=(),
+                   wrap_steps=False):
+    seeds = [seed for seed in model.top_records(top, ideal) if seed not in leave_out]
     check_phases(name, top, seeds)
-    check_record_steps(name, top, seeds, may_skip)
+    if wrap_steps:
+        check_wrapped_steps(name, top, seeds, may_skip)
+    else:
+        check_record_steps(name, top, seeds, may_skip)
     words = []
     phase = 0
     for seed in seeds:
@@ -2778,12 +2801,12 @@ def compare_partition_timings(name, runs, allow_drops=False):
             raise model.CaseError('%s: status differs between timings' % name)
 
 
-def write_partition_case(out, name, plan, generations, flags, ideal=False, status_minimum=None):
+def write_partition_case(out, name, plan, generations, flags, ideal=False, status_minimum=None, leave_out=()):
     words = []
     phase = 0
     seeds = []
     for part in generations:
-        seeds.extend(part.outcomes(ideal))
+        seeds.extend(seed for seed in part.outcomes(ideal) if seed not in leave_out)
     seeds.sort(key=lambda seed: (seed.phase, seed.result.event, seed.seq))
     for seed in seeds:
         while seed.phase > phase:
@@ -3440,6 +3463,109 @@ def part_bound(out):
     print('%-14s      bound 0 sent after the reset, held for %d cycles' % (name, 150))
 
 
+# A seed's end rows are the write counts at the first mark past t + 500. The mark then jumps by almost
+# 2**14 ticks within a few cycles, and a layer 1 hit beside the seed follows at t + 16,484, whose 14 bits
+# restore into the seed's window. End rows taken at any later mark would bring that row into the window.
+JUMP_ALIAS = 16384 + 100
+
+
+def part_end_row_jump(out):
+    name = 'p_end_row_jump'
+    rng = random.Random(0x5EED100D)
+    plan = BusPlan(rng, 230000)
+    before, start = isolated_tracks(rng, 230400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(before))
+    drain_bus(plan)
+
+    seeds = []
+    for index, tube in enumerate((12, 30, 47)):
+        mark = plan.mark
+        seed = lone_hit(0, tube, mark + model.HALF_WINDOW, 'j%d' % index)
+        plan.hit(seed, keep_mark=True)
+        plan.set_mark(seed.time + model.HALF_WINDOW + 1, wait=2)
+        plan.set_mark(seed.time + JUMP_ALIAS - 600, wait=2 + 2 * index)
+        plan.hit(lone_hit(1, tube, seed.time + JUMP_ALIAS, 'j%dx' % index), keep_mark=True)
+        plan.idle(20)
+        drain_bus(plan)
+        seeds.append(seed)
+    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(after))
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    runs, found = build_partition(out, name, plan, before + after)
+    for seed in seeds:
+        result = [entry.result for entry in found if entry.tag == seed.tag]
+        if len(result) != 1 or result[0].hits != 1 or result[0].pairs != 0:
+            raise model.CaseError('%s: seed %s does not give a lone result' % (name, seed.tag))
+    print('%-14s      three seeds whose end rows close one to five cycles before a mark jump of %d ticks'
+          % (name, JUMP_ALIAS - 600 - model.HALF_WINDOW - 1))
+
+
+# res_ready stays low while the mark moves on by more than the stale distance, so every result held or
+# queued early in the stall goes stale and is dropped. Results that were stale well before the stall
+# ended are left out of the expected list, and any other may be dropped as counted.
+LONG_STALL = 20000
+STALL_SETTLE = 200
+
+
+def part_long_stall(out):
+    name = 'p_long_stall'
+    rng = random.Random(0x5EED100E)
+    start = 30000
+    plan = BusPlan(rng, start)
+    span = (3000 + LONG_STALL + 5000) * TICKS_PER_CYCLE
+    tracks, noise = physics_traffic(rng, start + 400, start + span, 900, 1.0 / 300, 'l', double_fraction=0.1)
+    tracks, noise = prune_windows(tracks, noise, [(0, 63)], [(0, 63)])
+    hits = sorted(tracks_to_hits(tracks) + noise, key=lambda hit: hit.time)
+    stall = [None, None]
+    next_hold = [0]
+
+    def maybe_hold():
+        if stall[0] is None and plan.cycle >= 3000:
+            stall[0] = plan.cycle
+            stall[1] = plan.cycle + LONG_STALL
+        if stall[0] is not None and plan.cycle < stall[1] and plan.cycle >= next_hold[0]:
+            plan.hold_ready(min(255, stall[1] - plan.cycle))
+            next_hold[0] = plan.cycle + 200
+
+    # the marks follow the bus cycles at the link word rate
+    clock = plan.mark + 128
+    marks = []
+    for hit in hits:
+        while clock + 150 < hit.time:
+            clock += 150
+            due = int((clock - start - 128) / TICKS_PER_CYCLE)
+            plan.set_mark(clock - 128, wait=min(255, max(0, due - plan.cycle - 1)))
+            marks.append((plan.cycle, plan.mark))
+            maybe_hold()
+        plan.hit(hit)
+        maybe_hold()
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    runs = run_partition_models(plan, 0)
+
+    # a result above the mark at the stall's start cannot have left before it, since the bound lies lower
+    first = max(mark for cycle, mark in marks if cycle <= stall[0])
+    settled = max(mark for cycle, mark in marks if cycle <= stall[1] - STALL_SETTLE)
+    part = runs[0][0]
+    part.finish_pending(ideal=True)
+    stale = {seed for seed in part.seeds if seed.result.event >= first and model.stale(settled, seed.result.event)}
+
+    def minimum(words):
+        return [word & ~0xFFFF for word in words]
+
+    seeds = write_partition_case(out, name, plan, runs[0], 1 | 4, ideal=True, status_minimum=minimum,
+                                 leave_out=stale)
+    counters = part.counters
+    moved = settled - first
+    print('%-14s      res_ready low for %d cycles while the mark moves %d ticks; %d results left out as stale, '
+          '%d expected; counters %s' % (name, LONG_STALL, moved, len(stale), len(seeds), counters))
+    if not 1 << 18 < moved < 3 << 17:
+        raise model.CaseError('%s: the mark moves only %d ticks in the stall' % (name, moved))
+
+
 # Link 0 alone on the mark sends a bank 0 table write and a time word right behind it, while link 1
 # comes back with a hit that the bank serves first, so the time word waits beside the FIFO for a cycle.
 # Both links then fall silent and the mark holds at that time word less SKEW. A seed whose window
@@ -3621,6 +3747,599 @@ def top_time_slots(out):
           % (name, new, old, seed.time, kept[0].load_age, bits))
 
 
+# Every link falls silent for about 2**14 ticks. On their return the mark that the partitions hold is
+# that far behind, so a hit dealt ahead of the next mark word would restore 2**14 ticks early.
+RETURN_SILENCE = (830, 990)
+RETURN_ALIAS = 16384 + 120
+
+
+def clean_straws(table, straws):
+    return not any(table.masked(sector_straw(layer, tube)) for layer, tube in straws)
+
+
+def silent_stretch(plan):
+    settle(plan, 1500, 200)
+    plan.silence([0, 1, 2, 3])
+    return plan.cycle
+
+
+# a seed whose window is still open when the links fall silent, and six layer 1 hits on its tube at the
+# return, which alias into its window by the low 14 bits
+def return_with_hits(plan, table, tube):
+    settle(plan, 1500, 200)
+    seed = lone_hit(0, tube, int(plan.now) + 40, 'sa')
+    plan.add_hits([seed], table)
+    plan.drain()
+    plan.finish_tails()
+    plan.run(16)
+    plan.silence([0, 1, 2, 3])
+    start = plan.cycle
+    while plan.link_time(0) < seed.time + table.offset(sector_straw(1, tube)) + RETURN_ALIAS:
+        plan.step()
+    if not 917 <= plan.cycle - start <= 967:
+        raise model.CaseError('links silent for %d cycles' % (plan.cycle - start))
+    plan.speak([0, 1, 2, 3])
+    plan.step()
+    value = plan.last_value[0]
+    plan.silent.add(0)
+    for index in range(6):
+        plan.emit(0, head_word(1, tube))
+        plan.step()
+        plan.emit(0, (2 << 18) | ((value + 2 * index) & 0xFFFF))
+        plan.tags[(plan.cycle, 0)] = 'sa%d' % index
+        plan.advanced(0, value + 2 * index)
+        plan.step()
+    plan.silent.discard(0)
+    return seed, plan.cycle - start
+
+
+# Link 0 comes back with a seed head as its first word, links 1 and 2 with time words and then hits
+# beside the seed.
+def return_with_seed(plan, table, tube, silence):
+    start = silent_stretch(plan)
+    plan.run(silence)
+    plan.exempt.append((plan.silence_start[0], plan.cycle, 'silent', (0,)))
+    plan.silent.discard(0)
+    plan.joined[0] = False
+    plan.live[0] = False
+    raw = plan.first_hit(0, 0, tube)
+    plan.speak([1, 2, 3])
+    plan.step()
+    add_raw_hit(plan, 4, tube, raw + 200, 'sb1')
+    add_raw_hit(plan, 8, tube - 1, raw + 300, 'sb2')
+    return raw - table.offset(sector_straw(0, tube)), plan.cycle - start
+
+
+def top_silent_return(out):
+    name = 'silent_return'
+    rng, table, plan = new_top_case(0x5EED0017)
+    plan.max_step = 24000
+    start = plan.now + 400
+    before, noise = pruned_traffic(rng, start, start + 6000, 'r', double_fraction=0.1)
+    plan.add_hits(tracks_to_hits(before) + noise, table)
+    tubes = [tube for tube in range(17, 63) if clean_straws(table, ((0, tube), (1, tube), (4, tube), (8, tube - 1)))]
+
+    seed, first = return_with_hits(plan, table, tubes[0])
+    middle, stop = isolated_tracks(rng, plan.now + 600, 4, 'm', gap=1200)
+    plan.add_hits(tracks_to_hits(middle), table)
+    seeds = []
+    lengths = [first]
+    for index, silence in enumerate(RETURN_SILENCE):
+        time, length = return_with_seed(plan, table, tubes[10 + 12 * index], silence)
+        seeds.append(time)
+        lengths.append(length)
+        settle(plan, 1500, 200)
+        more, stop = isolated_tracks(rng, plan.now + 600, 4, 'n%d' % index, gap=1200)
+        plan.add_hits(tracks_to_hits(more), table)
+        middle += more
+    after, noise = pruned_traffic(rng, stop, stop + 6000, 's', double_fraction=0.1)
+    plan.add_hits(tracks_to_hits(after) + noise, table)
+    finish_case(plan)
+    tops, found = build_top(out, name, plan, before + middle + after)
+    lone = [entry for entry in found if entry.tag == 'sa']
+    if len(lone) != 1 or lone[0].result.hits != 1:
+        raise model.CaseError('%s: the seed before the first silence is not alone in its window' % name)
+    for time in seeds:
+        match = [entry for entry in found if entry.time == time and entry.result.hits == 3]
+        if len(match) != 1:
+            raise model.CaseError('%s: no record of the seed at %d with its two hits' % (name, time))
+    if sum(top.counters[3] for top in tops[:1]) != 12:
+        raise model.CaseError('%s: %d link timeouts, the case needs 12' % (name, tops[0].counters[3]))
+    print('%-14s      silences of %s cycles; seeds after them at %s' % (name, lengths, seeds))
+
+
+# Links 0, 2 and 3 run LAG ticks ahead of link 1 and send their time every second cycle, so the mark
+# lies within a few ticks below link 1's time. Link 1 times out and rejoins with its own time, which
+# lies below the mark plus SKEW. Later links 0, 2 and 3 time out while link 1 alone carries the mark.
+REJOIN_LAG = 125
+REJOIN_ROUNDS = 4
+REJOIN_QUIET = 40
+REJOIN_RUN = 1500
+REJOIN_ALONE = 300
+REJOIN_AFTER = 300
+
+
+def top_rejoin_lag(out):
+    name = 'rejoin_lag'
+    rng = random.Random(0x5EED0018)
+    table = StrawTable(rng)
+    table.values = [(value & 0x8000) | rng.randint(0, 2) for value in table.values]
+    plan = LinkPlan(rng, 0x1200, skews=(0, REJOIN_LAG, 0, 0))
+    plan.fixed_gap = {0: 2, 1: 2, 2: 2, 3: 2}
+    plan.join()
+    plan.run(JOIN_FENCE + 4)
+    load_table(plan, table)
+    settle(plan, 600, 100)
+
+    # the stretches of silence, in cycles from here
+    period = REJOIN_QUIET + REJOIN_RUN + REJOIN_ALONE + REJOIN_AFTER
+    origin = plan.cycle + 200
+    time_zero = plan.now + 200 * plan.rate
+    quiet = []
+    for number in range(REJOIN_ROUNDS):
+        first = origin + number * period
+        alone = first + REJOIN_QUIET + REJOIN_RUN
+        quiet.append((first, alone))
+
+    def silent_at(hit):
+        link = hit.layer // 4
+        for first, alone in quiet:
+            if -1200 <= hit.time - (time_zero + (first - origin) * plan.rate) <= (REJOIN_QUIET * plan.rate
+                                                                                              + 400):
+                return True
+            if link != 1 and -300 <= hit.time - (time_zero + (alone - origin) * plan.rate) <= (REJOIN_ALONE * plan.rate
+                                                                                              + 1500):
+                return True
+        return False
+
+    stop = time_zero + REJOIN_ROUNDS * period * plan.rate
+    tracks, noise = pruned_traffic(rng, plan.now + 300, stop, 'g', track_gap=1100, double_fraction=0.05)
+    for track in tracks:
+        track.hits = [hit for hit in track.hits if not silent_at(hit)]
+    tracks = [track for track in tracks if track.hits and track.hits[0].layer == 0]
+    noise = [hit for hit in noise if not silent_at(hit)]
+
+    plan.add_hits(tracks_to_hits(tracks) + noise, table)
+
+    waiting = []
+    for number, (first, alone) in enumerate(quiet):
+        while plan.cycle < first:
+            plan.step()
+        plan.finish_tails()
+        plan.silence([1])
+        plan.run(REJOIN_QUIET)
+        plan.send_time(1)
+        others = min(plan.last_value[k] for k in (0, 2, 3))
+        if not others - plan.skew_allowance <= plan.last_value[1] < others:
+            raise model.CaseError('%s: link 1 rejoins at %d, not between the mark and the mark plus SKEW, %d'
+                                  % (name, plan.last_value[1], others))
+        plan.step()
+        plan.exempt.append((plan.silence_start[1], plan.cycle, 'silent', (1,)))
+        plan.silent.discard(1)
+        while plan.cycle < alone:
+            plan.step()
+        plan.finish_tails()
+
+
+        # a seed of link 0 as its last hit, whose window closes after links 0, 2 and 3 time out
+        plan.silent.add(0)
+        tube = 16 * number + 6
+        while table.masked(sector_straw(0, tube)):
+            tube += 1
+        plan.emit(0, head_word(0, tube))
+        plan.step()
+        value = max(plan.link_time(0), plan.last_value[0])
+        plan.emit(0, (2 << 18) | (value & 0xFFFF))
+        waiting.append('late%d' % number)
+        plan.tags[(plan.cycle, 0)] = waiting[-1]
+        plan.advanced(0, value)
+        plan.step()
+        plan.silence([0, 2, 3])
+        plan.run(REJOIN_ALONE)
+        plan.speak([0, 2, 3])
+        plan.step()
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan, tracks)
+    offered = sum(len(part.seeds) for part in tops[0].parts)
+    if len(seeds) != offered:
+        raise model.CaseError('%s: %d of %d seeds give records' % (name, len(seeds), offered))
+    if tops[0].counters[3] != 4 * REJOIN_ROUNDS:
+        raise model.CaseError('%s: %d link timeouts, the case needs %d' % (name, tops[0].counters[3],
+                                                                          4 * REJOIN_ROUNDS))
+    closes = []
+    for number, (first, alone) in enumerate(quiet):
+        seed = [seed for part in tops[0].parts for seed in part.seeds if seed.tag == waiting[number]][0]
+        timeouts = [cycle for cycle in tops[0].count_log if alone <= cycle < alone + REJOIN_ALONE]
+        if len(timeouts) != 3 or seed.load_cycle - tops[0].timing.word_latency <= max(timeouts):
+            raise model.CaseError('%s: seed %s is loaded before links 0, 2 and 3 time out' % (name, waiting[number]))
+        closes.append(seed.end_cycle - tops[0].timing.word_latency - max(timeouts))
+    print('%-14s      %d rounds; the late seeds close %s cycles after the last timeout' % (name, REJOIN_ROUNDS, closes))
+
+
+# Links 2 and 3 take turns with a hit a cycle on bank 1 for twelve cycles of every sixteen, all dealt to
+# partition 1, while links 0 and 1 send only time words. An idle cycle after every 63 periods moves the
+# pattern against the dealer's eight-cycle mark slot. Lone seeds of the other partitions on link 0 keep
+# the records within half the 16-bit range.
+RATE_PERIOD = 16
+RATE_SEED_PERIODS = 40
+RATE_SEED_TUBES = (5, 40, 56)
+RATE_BLOCK = 63
+RATE_BLOCKS = 8
+RATE_HEADS = {2: (0, 2, 4, 6, 8, 10), 3: (1, 3, 5, 7, 9, 11)}
+RATE_TIMES = {0: (0, 8), 1: (0, 8), 2: (13,), 3: (14,)}
+
+
+def rate_pattern(plan, rng):
+    plan.finish_tails()
+    plan.silence([0, 1, 2, 3])
+    tails = {}
+    for block in range(RATE_BLOCKS):
+        for period in range(RATE_BLOCK):
+            for phase in range(RATE_PERIOD):
+                for link in range(4):
+                    value = max(plan.link_time(link), plan.last_value[link])
+                    if link in tails:
+                        plan.emit(link, (2 << 18) | (value & 0xFFFF))
+                        plan.advanced(link, value)
+                        del tails[link]
+                    elif phase in RATE_HEADS.get(link, ()):
+                        layer = 4 * link + rng.randint(0, 3)
+                        plan.emit(link, head_word(layer, rng.randint(17, 30), rng.randint(5, 60)))
+                        tails[link] = True
+                    elif link == 0 and phase == 4 and period % RATE_SEED_PERIODS == 0:
+                        tube = RATE_SEED_TUBES[(block * RATE_BLOCK + period) // RATE_SEED_PERIODS % 3]
+                        plan.emit(link, head_word(0, tube))
+                        tails[link] = True
+                    elif phase in RATE_TIMES[link]:
+                        plan.emit(link, value & 0xFFFF)
+                        plan.advanced(link, value)
+                plan.step()
+        plan.step()
+    for link in range(4):
+        plan.silent.discard(link)
+
+
+def top_link_rate(out):
+    name = 'link_rate'
+    rng, table, plan = new_top_case(0x5EED0019)
+    before, stop = isolated_tracks(rng, plan.now + 400, 4, 'a', gap=1200)
+    plan.add_hits(tracks_to_hits(before), table)
+    settle(plan, 1500, 200)
+    start = plan.cycle
+    rate_pattern(plan, rng)
+    length = plan.cycle - start
+    after, stop = isolated_tracks(rng, plan.now + 600, 4, 'b', gap=1200)
+    plan.add_hits(tracks_to_hits(after), table)
+    finish_case(plan)
+    tops, seeds = build_top(out, name, plan, before + after)
+    dealt = sum(len(part.rows[0]) + len(part.rows[1]) for part in tops[0].parts)
+    print('%-14s      %d cycles of the pattern, %d rows logged in the partitions' % (name, length, dealt))
+
+
+# rec_ready stays low while short tracks in every partition fill the uplink FIFO and the merge. The
+# links then run on without seeds, and seeds come back shortly before rec_ready rises. The results that
+# waited behind the FIFO then lie far past the stale distance, and 2**17 to 2**18 ticks before those of
+# the return, where a compare over 18 bits takes them as the later ones. They are left out of the
+# expected list, so the bench fails on any of them, and the results of the first few seeds past the
+# FIFO's fill may be dropped as counted. Phase 1 starts before the return.
+STALL_SPACING = 1739
+STALL_FILL = 70
+STALL_LAYERS = 4
+STALL_PAST = 250000
+STALL_RETURN = 8
+RETURN_SPACING = 4000
+RETURN_LEAD = 45000
+FILL_MARGIN = 8
+STALE_MARGIN = 128
+
+
+def top_long_stall(out):
+    name = 'long_stall'
+    rng, table, plan = new_top_case(0x5EED001A)
+    start = plan.now + 400
+    before, noise = pruned_traffic(rng, start, start + 20000, 'a', double_fraction=0.1)
+    fill_start = int(start + 24000)
+    fill = []
+    for index in range(STALL_FILL):
+        for partition in range(4):
+            event = fill_start + index * STALL_SPACING + partition * STALL_SPACING // 4
+            fill.append(partition_track(rng, 'f%d_%d' % (partition, index), event, partition, margin=1, clean=True,
+                                        layers=STALL_LAYERS))
+    last_fill = max(track.event for track in fill)
+    stall_end = last_fill + STALL_PAST
+    resume_start = stall_end - RETURN_LEAD
+    resume = []
+    for index in range(STALL_RETURN):
+        for partition in range(4):
+            event = resume_start + 1500 + index * RETURN_SPACING + partition * RETURN_SPACING // 4
+            resume.append(partition_track(rng, 'r%d_%d' % (partition, index), event, partition, margin=1,
+                                          clean=True))
+    quiet = noise_hits(rng, last_fill + 1000, stall_end + 1000, 1.0 / 1500, 'q', layers=range(1, 16))
+    after, late = pruned_traffic(rng, stall_end + 1500, stall_end + 26500, 'b', double_fraction=0.1)
+    plan.add_hits(tracks_to_hits(before + fill + resume + after) + noise + quiet + late, table)
+
+    plan.run_until_time(fill_start - 600)
+    plan.ready_pattern(READY_LOW)
+    stall_cycle = plan.cycle
+    plan.run_until_time(resume_start)
+    plan.marker(1)
+    plan.run_until_time(stall_end)
+    plan.ready_pattern(READY_HIGH)
+    end_cycle = plan.cycle
+    mark = plan.mark
+    finish_case(plan)
+
+    tops = run_top_models(plan)
+    compare_timings(name, tops, allow_drops=True)
+    for top in tops:
+        check_merge_order(name, top)
+        if not top.generations[0]['merge'].full:
+            raise model.CaseError('%s: the FIFO never fills under %s timing' % (name, top.timing.name))
+    dropped = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate is not None}
+               for top in tops]
+    everywhere = sorted((seed for part in tops[0].parts for seed in part.seeds
+                         if seed.phase == 0 and all(seed_key(seed, tops[0]) in keys for keys in dropped)),
+                        key=lambda seed: seed.time)
+    leave_out = set(everywhere[FILL_MARGIN:])
+    may_skip = dropped_somewhere(tops) - leave_out
+
+    # the left-out results are far past the merge's stale distance when rec_ready rises, every
+    # result of the return far inside the partition's
+    for part in tops[0].parts:
+        part.finish_pending(ideal=True)
+    for seed in leave_out:
+        if not model.merge_stale(mark, seed.result.event, STALE_MARGIN >> 4):
+            raise model.CaseError('%s: left-out result at %d lies within %d blocks of the stale distance'
+                                  % (name, seed.result.event, STALE_MARGIN >> 4))
+    returned = [seed for part in tops[0].parts for seed in part.seeds if seed.phase == 1]
+    for seed in returned:
+        if seed in may_skip:
+            raise model.CaseError('%s: seed at %d after the stall may be dropped' % (name, seed.time))
+        if model.stale(mark, seed.result.event, model.STALE_BUCKETS - STALE_MARGIN):
+            raise model.CaseError('%s: result at %d of the return lies near the stale distance'
+                                  % (name, seed.result.event))
+    tags = {track.name for track in resume}
+    events = [seed.result.event for seed in returned if seed.tag in tags]
+    spans = [event - seed.result.event for seed in leave_out for event in events]
+    if not 1 << 17 < min(spans) <= max(spans) < 1 << 18:
+        raise model.CaseError('%s: the left-out results lie %d to %d ticks before the return'
+                              % (name, min(spans), max(spans)))
+
+    # A partition's output register can hold one more result past its buffer, which the merge then
+    # drops, so each partition's count of stale drops may lie one below both models.
+    words = [model.top_status_words(top) for top in tops]
+
+    def minimum(status):
+        kept = []
+        for word, column in zip(status, zip(*words)):
+            value = min(entry & 0xFFFF for entry in column)
+            if word >> 27 & 7 < 4 and word >> 24 & 7 == 4:
+                value = max(0, value - 1)
+            kept.append(word & ~0xFFFF | value)
+        return kept
+
+    seeds = write_top_case(out, name, plan, tops[0], 1 | 4, ideal=True, status_minimum=minimum,
+                           may_skip=may_skip, leave_out=leave_out, wrap_steps=True)
+    check_clean_tracks(name, seeds, before + fill + resume + after)
+    for top in tops:
+        merge = top.generations[0]['merge']
+        kept = sum(1 for cycle, seed in merge.sent if stall_cycle <= cycle < end_cycle)
+        print('%-14s      %s timing: %d records merged in the stall, merge waits %d cycles, %d heads dropped, '
+              'counters %s' % (name, top.timing.name, kept, merge.full, len(merge.dropped),
+                               [sum(part.counters[index] for part in top.parts) for index in range(5)]))
+    print('%-14s      rec_ready low for %d cycles; %d results left out, %d to %d ticks before the return, '
+          '%d may be dropped' % (name, end_cycle - stall_cycle, len(leave_out), min(spans), max(spans),
+                                 len(may_skip)))
+
+
+# Every link falls silent until the links time out and the mark lies 10,000 to 20,000 ticks behind.
+# One link then comes back at the full rate of a link, a hit every second cycle, and the other three
+# follow a few cycles later, two of them at the same rate. The hits load one partition close to the
+# documented limit and spread the rest over the other three. Layer 0 hits of link 0 in the lightly
+# loaded partitions are seeds, whose windows stay below both caps, so the records do not rest on the
+# order in which the links' hits are logged.
+BURST_ROUNDS = (
+    (740, ((0, 0, 32), (1, 3, 24), (3, 4, 24), (2, 6, 0)), False, 1),
+    (1110, ((3, 0, 32), (0, 2, 24), (2, 5, 24), (1, 4, 0)), False, 2),
+    (640, ((1, 0, 32), (0, 3, 24), (2, 4, 24), (3, 5, 0)), False, 3),
+    (900, ((2, 0, 32), (0, 3, 24), (1, 5, 24), (3, 6, 0)), True, 0),
+)
+BURST_BEHIND = (10000, 20000)
+BURST_SEED_SHARE = 0.5
+DEAL_LIMIT = 13
+
+
+def window_count(cycles, cycle, window=PART_WINDOW):
+    return sum(1 for when in cycles if cycle - window < when <= cycle)
+
+
+def burst_target(rng, loads, cycle, focus, reached):
+    if window_count(loads[focus], cycle) < PART_LIMIT:
+        return focus
+    others = [p for p in range(4) if p != focus]
+    rng.shuffle(others)
+    target = min(others, key=lambda p: (window_count(loads[p], cycle), p in reached))
+    if window_count(loads[target], cycle) >= PART_LIMIT:
+        raise model.CaseError('no partition takes a hit at cycle %d' % cycle)
+    return target
+
+
+def burst_straw(table, rng, layer, partition):
+    for _ in range(100):
+        tube = rng.randint(16 * partition + 1, 16 * partition + 14)
+        if not table.masked(sector_straw(layer, tube)):
+            return tube
+    raise model.CaseError('no unmasked straw on layer %d of partition %d' % (layer, partition))
+
+
+def return_burst(plan, table, rng, number, silence, returns, time_first, focus):
+    settle(plan, 1500, 200)
+    plan.silence([0, 1, 2, 3])
+    plan.run(silence)
+    behind = int(plan.now) - plan.mark
+    if not BURST_BEHIND[0] <= behind <= BURST_BEHIND[1]:
+        raise model.CaseError('the mark lies %d ticks behind at the return' % behind)
+
+    # words of each link by cycle from the return
+    script = {}
+    first = {link: delay for link, delay, hits in returns}
+    last = {}
+    for link, delay, hits in returns:
+        words = ['time'] if time_first or not hits else []
+        words += ['head', 'tail'] * hits
+        for offset, what in enumerate(words):
+            script.setdefault(delay + offset, []).append((link, what))
+        last[link] = delay + len(words) - 1
+
+    start = plan.cycle
+    loads = [[] for _ in range(4)]
+    heads = {}
+    seeds = []
+    partitions = {link: set() for link, delay, hits in returns}
+    for offset in range(max(last.values()) + 1):
+        cycle = plan.cycle
+        for link, what in script.get(offset, ()):
+            if offset == first[link]:
+                plan.exempt.append((plan.silence_start[link], cycle, 'silent', (link,)))
+                plan.joined[link] = True
+            value = max(plan.link_time(link), plan.last_value[link])
+            if what == 'time':
+                plan.emit(link, value & 0xFFFF)
+                plan.advanced(link, value)
+            elif what == 'head':
+                if link == 0 and not partitions[0]:
+                    target = rng.choice([p for p in range(4) if p != focus])
+                else:
+                    target = burst_target(rng, loads, cycle + 1, focus, partitions[link])
+                layer = 4 * link + rng.randint(1 if link == 0 else 0, 3)
+                if link == 0 and target != focus and (not partitions[0] or rng.random() < BURST_SEED_SHARE):
+                    layer = 0
+                tube = burst_straw(table, rng, layer, target)
+                loads[target].append(cycle + 1)
+                partitions[link].add(target)
+                plan.emit(link, head_word(layer, tube, rng.randint(20, 200)))
+                heads[link] = (layer, tube)
+            else:
+                layer, tube = heads.pop(link)
+                tag = 'u%d_%d_%d' % (number, link, offset)
+                if layer == 0:
+                    seeds.append(tag)
+                plan.emit(link, (2 << 18) | (value & 0xFFFF))
+                plan.tags[(cycle, link)] = tag
+                plan.advanced(link, value)
+                plan.bank_load[straw_bank(layer)].append(cycle)
+                for p in plan.partitions_of(tube):
+                    plan.part_load[p].append(cycle)
+        plan.step()
+        for link in last:
+            if last[link] == offset:
+                plan.silent.discard(link)
+    if partitions[0] != {0, 1, 2, 3}:
+        raise model.CaseError('link 0 reaches partitions %s in round %d' % (sorted(partitions[0]), number))
+    sent = {link: hits for link, delay, hits in returns}
+    return behind, plan.cycle - start, sent, seeds
+
+
+# the partition rate of the interface manual, by the cycles of the hit tails
+def check_deal_rate(name, plan):
+    heads = [None] * 4
+    loads = [deque() for _ in range(4)]
+    busiest = 0
+    for cycle, link, op, word in plan.entries:
+        if op != 0:
+            continue
+        kind = (word >> 18) & 3
+        if kind == 2 and heads[link] is not None:
+            tube = (heads[link] >> 10) & 63
+            for p in plan.partitions_of(tube):
+                loads[p].append(cycle)
+                while loads[p][0] <= cycle - PART_WINDOW:
+                    loads[p].popleft()
+                busiest = max(busiest, len(loads[p]))
+                if len(loads[p]) > DEAL_LIMIT:
+                    raise model.CaseError('%s: partition %d gets %d hits in %d cycles up to cycle %d'
+                                          % (name, p, len(loads[p]), PART_WINDOW, cycle))
+        heads[link] = word if kind == 1 else None
+    return busiest
+
+
+# the straw table bank budget from the first hit tail on, over every window of cycles
+def check_bank_budget(name, plan):
+    heads = [None] * 4
+    address = 0
+    costs = {}
+    first = None
+    for cycle, link, op, word in plan.entries:
+        if op != 0:
+            continue
+        kind = (word >> 18) & 3
+        cost = costs.setdefault(cycle, [0, 0])
+        if kind == 2 and heads[link] is not None:
+            if first is None:
+                first = cycle
+            cost[link >> 1] += 1
+        elif kind == 3 and link == 0 and (word >> 16) & 3 in (0, 1):
+            data = (word >> 16) & 3 == 1
+            for bank, weight in enumerate(budget_costs(address, data)):
+                cost[bank] += weight
+            address = ((address + 1) & 0xFFFF) if data else word & 0xFFFF
+        heads[link] = word if kind == 1 else None
+    worst = [-1, -1]
+    excess = [0, 0]
+    for cycle in range(first, plan.cycle):
+        cost = costs.get(cycle, (0, 0))
+        for bank in (0, 1):
+            excess[bank] = max(excess[bank], 0) + cost[bank] - 1
+            worst[bank] = max(worst[bank], excess[bank])
+            if excess[bank] > BUDGET.slack:
+                raise model.CaseError('%s: straw table bank %d takes %d words over n in a window up to cycle %d'
+                                      % (name, bank, excess[bank], cycle))
+    return worst
+
+
+def top_return_burst(out):
+    name = 'return_burst'
+    rng, table, plan = new_top_case(0x5EED001B)
+    plan.max_step = 24000
+    start = plan.now + 400
+    before, noise = pruned_traffic(rng, start, start + 5000, 'r', double_fraction=0.1)
+    plan.add_hits(tracks_to_hits(before) + noise, table)
+    middle = []
+    rounds = []
+    burst_seeds = []
+    for number, (silence, returns, time_first, focus) in enumerate(BURST_ROUNDS):
+        behind, length, sent, seeds = return_burst(plan, table, rng, number, silence, returns, time_first, focus)
+        rounds.append((silence, behind, returns[0][0], sent, length, len(seeds)))
+        burst_seeds += seeds
+        settle(plan, 1500, 200)
+        more, stop = isolated_tracks(rng, plan.now + 600, 4, 'n%d' % number, gap=1200)
+        plan.add_hits(tracks_to_hits(more), table)
+        middle += more
+    after, noise = pruned_traffic(rng, stop, stop + 5000, 's', double_fraction=0.1)
+    plan.add_hits(tracks_to_hits(after) + noise, table)
+    finish_case(plan)
+    tops, found = build_top(out, name, plan, before + middle + after)
+
+    top = tops[0]
+    counters = [sum(part.counters[index] for part in top.parts) for index in range(7)]
+    if sum(counters[1:7]) != 0:
+        raise model.CaseError('%s: partition counters %s, the case needs no drop and no cap' % (name, counters))
+    if top.counters[3] != 4 * len(BURST_ROUNDS):
+        raise model.CaseError('%s: %d link timeouts, the case needs %d' % (name, top.counters[3],
+                                                                          4 * len(BURST_ROUNDS)))
+    tags = [entry.tag for entry in found]
+    missing = [tag for tag in burst_seeds if tags.count(tag) != 1]
+    if missing:
+        raise model.CaseError('%s: the burst seeds %s give no record' % (name, missing))
+    busiest = check_deal_rate(name, plan)
+    worst = check_bank_budget(name, plan)
+    for silence, behind, first, sent, length, seeds in rounds:
+        print('%-14s      silence %4d cycles, mark %5d ticks behind, link %d first; hits back to back by link %s '
+              'over %d cycles, %d seeds' % (name, silence, behind, first, sent, length, seeds))
+    print('%-14s      busiest partition %d hits in %d cycles, bank excess over n %s'
+          % (name, busiest, PART_WINDOW, worst))
+
+
 CASES = [
     ('normal', top_normal),
     ('p_normal', part_normal),
@@ -3642,6 +4361,10 @@ CASES = [
     ('packet_reset', top_packet_reset),
     ('link_timeout', top_link_timeout),
     ('time_slots', top_time_slots),
+    ('silent_return', top_silent_return),
+    ('rejoin_lag', top_rejoin_lag),
+    ('link_rate', top_link_rate),
+    ('long_stall', top_long_stall),
     ('p_caps', part_caps),
     ('p_drops', part_drops),
     ('p_cluster', part_cluster),
@@ -3653,6 +4376,9 @@ CASES = [
     ('p_mark', part_mark),
     ('p_backlog', part_backlog),
     ('p_bound', part_bound),
+    ('p_end_row_jump', part_end_row_jump),
+    ('p_long_stall', part_long_stall),
+    ('return_burst', top_return_burst),
 ]
 
 
