@@ -22,6 +22,9 @@ prove = $(PYTHON) tools/equivalence.py --design designs/$(1).json --netlist $(2)
 SIM_THREADS ?= 4
 SIM_NETLIST = $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) -f {files} --top {top}
 
+# a testbench run on the RTL in four states, with the kit's models of the wrapped cells
+SIM_BENCH = $(SIM) sim --threads $(SIM_THREADS) -f {files} --top {top}
+
 # the router's tree builder spends skew on timing unless a limit bounds it
 PNR_CTS_OPTIONS := -max_skew 0.3
 
