@@ -42,7 +42,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_LIBS := $(foreach corner,$(CORNERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 LIBS := $(foreach corner,$(CORNERS),$(BUILD)/lib/sg13g2_stdcell_$(corner).lib) $(BUILD)/lib/dont_use.txt
 
-.PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top early early-part early-top \
+.PHONY: all cases lib synth-part synth-top synth bench bench-part bench-top bench-extra early early-part early-top \
         equiv-part scan-in-proof scan-in-proof-selftest check-withdrawn check-withdrawn-selftest ci ci-layout ci-layout-compact ci-layout-grade signoff signoff-part signoff-top release unit-cells power-breakdown compare-outlines compare-grades cell-classes fifo-model bank-model
 
 all: synth
@@ -184,6 +184,18 @@ bench-part: lib
 bench-top: lib
 	$(SIGNOFF) run $(call signoff_config,ete_top) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ete_top.bench
 
+# partition cases beyond the twelve runs that sign-off takes, since the partition bench runs one
+# case a run; the runner is first seen to fail on a case that has no files
+BENCH_EXTRA_PART := test=p_end_row_jump test=p_long_stall
+bench_cases = $(PYTHON) scripts/bench_cases.py --design designs/$(1).json $(addprefix --model ,$(CHECK_MODELS)) \
+  --simulator '$(SIM_BENCH)' --work $(BUILD)/bench_cases/$(1) $(2)
+
+bench-extra:
+	@$(call bench_cases,ete_part,test=no_such_case) > $(BUILD)/bench_cases_bad.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/bench_cases_bad.txt; echo "bench-extra: a case without files passed"; exit 1; }
+	@echo "bench-extra: a case without files failed, as it must"
+	@$(call bench_cases,ete_part,$(BENCH_EXTRA_PART))
+
 # constraints before routing; the partition on its placed DEF, the top on its netlist
 CI_STAGE ?= 5_dpl
 EARLY_PART ?= $(BUILD)/ete_part/$(CI_STAGE).def
@@ -226,7 +238,7 @@ check-withdrawn:
 ci:
 	$(MAKE) check-withdrawn-selftest
 	$(MAKE) lib
-	$(MAKE) -j 5 --output-sync=target bench-part bench-top ci-layout ci-layout-compact ci-layout-grade fifo-model bank-model
+	$(MAKE) -j 5 --output-sync=target bench-part bench-top bench-extra ci-layout ci-layout-compact ci-layout-grade fifo-model bank-model
 
 ci-layout-compact:
 	$(MAKE) OUTLINE=compact dpl-part
