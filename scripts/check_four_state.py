@@ -22,6 +22,8 @@ PART_CONTROL = [
     "u_search.u_score.coarse_done", "u_search.u_score.fine_done",
     "u_order.fill", "u_order.first_valid", "u_order.best_valid", "u_order.bound_valid", "u_order.searching",
     "u_order.status_queued", "u_order.second_pending",
+    "u_sorter.queue_stale", "u_sorter.head_closed", "u_loader.back_stale", "u_loader.front_stale",
+    "u_loader.released_aged", "u_order.held_stale",
 ]
 TOP_CONTROL = [
     "u_core_reset.release_n", "u_up_reset.release_n", "part_reset_q",
@@ -33,7 +35,8 @@ TOP_CONTROL = [
     "u_dealer.init_phase", "u_dealer.bus_valid", "u_dealer.write_pointer", "u_dealer.read_pointer",
     "u_dealer.config_pending", "u_dealer.mark_pending",
     "u_merge.bound_valid", "u_merge.g_input.write_slot", "u_merge.g_input.read_slot", "u_merge.write_valid",
-    "u_merge.second_pending",
+    "u_merge.second_pending", "u_merge.stale", "u_merge.bound_stale", "u_merge.blocking",
+    "u_dealer.mark_changed", "u_dealer.dealt_block",
     "u_uplink_fifo.write_state", "u_uplink_fifo.read_state", "u_uplink_fifo.word_loaded",
     "u_record_tx.head_valid", "u_record_tx.second_valid", "u_record_tx.rec_valid",
 ]
