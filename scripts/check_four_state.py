@@ -35,7 +35,7 @@ TOP_CONTROL = [
     "u_dealer.init_phase", "u_dealer.bus_valid", "u_dealer.write_pointer", "u_dealer.read_pointer",
     "u_dealer.config_pending", "u_dealer.mark_pending",
     "u_merge.bound_valid", "u_merge.g_input.write_slot", "u_merge.g_input.read_slot", "u_merge.write_valid",
-    "u_merge.second_pending", "u_merge.stale", "u_merge.bound_stale", "u_merge.blocking",
+    "u_merge.second_pending", "u_merge.stale",
     "u_dealer.mark_changed", "u_dealer.dealt_block",
     "u_uplink_fifo.write_state", "u_uplink_fifo.read_state", "u_uplink_fifo.word_loaded",
     "u_record_tx.head_valid", "u_record_tx.second_valid", "u_record_tx.rec_valid",
