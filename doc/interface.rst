@@ -10,8 +10,11 @@ specification.
 All times are counted in ticks of 0.5 ns. Link times are 16 bits wide. Inside
 the block every time is extended to 18 bits (two epoch bits above the link
 time), and every time comparison is wrap-safe over 18 bits: ``a`` is later than
-``b`` when ``(a - b) mod 2**18`` lies in ``[1, 2**17 - 1]``. Records carry the
-low 16 bits.
+``b`` when ``(a - b) mod 2**18`` lies in ``[1, 2**17 - 1]``. A partition drops
+and counts a seed or result once the arrival mark is 98,049 to 98,304 ticks
+past its time (counters 1 and 4), and the merge a result at a partition's head
+once the mark is 110,593 to 114,688 ticks past it (top counter 0), so no two
+compared times are ever further apart. Records carry the low 16 bits.
 
 Top ports
 ---------
@@ -146,9 +149,11 @@ The straw of a hit is ``{layer[3:0], tube[5:0]}`` (0 to 1023).
 
 Each partition's bus carries one word a cycle: the partition's hits of both
 banks, its configuration words and its arrival marks, which the dealer sends
-every eight cycles while the mark moves. Hits dealt to one partition, where a
-hit on a tube that two partitions share counts in both, must therefore be at
-most 13 in any 16 cycles, whatever the links' own rates. When a partition gets
+every eight cycles while the mark moves, and at once when a hit waits on the
+mark after a jump. Hits and partition register words dealt to one partition,
+where a hit on a tube that two partitions share counts in both and a status
+request counts in all four, must therefore be at most 13 in any 16 cycles,
+whatever the links' own rates. When a partition gets
 more, its queues fill, hits for it wait at the heads of their link FIFOs, and
 those FIFOs overflow (top counter 2).
 
@@ -262,7 +267,7 @@ core reset or after a timeout. It leaves the mark, and top counter 3 counts a
 timeout, in the cycle after the one in which its count of cycles in a row with
 ``valid`` low reaches ``LINK_TIMEOUT``. A word that arrives in that cycle does
 not keep the link on the mark. The timeout is counted, and a time word or hit
-tail in that cycle is extended from the arrival mark plus ``SKEW``. Any valid
+tail in that cycle is extended from the arrival mark. Any valid
 word, a hit head or a configuration word too, sets the count back to 0, but
 only a time word or a hit tail brings the link back onto the mark. The count
 stops at 255, and a link that is off the mark counts no further timeout,
@@ -337,8 +342,9 @@ Partition registers return to their reset values on a reset of the
 partition. After every core reset the top writes ``SEED_LOW = 16p`` and
 ``SEED_HIGH = 16p + 15`` to partition p before it deals any hit, so the block
 works from reset with its straw table loaded. ``WIDEN`` must be at least
-``2 x SKEW`` plus 560 ticks (the movement of the mark over 16 cycles of link
-words and 16 cycles of mark words), which the reset values meet.
+``2 x SKEW`` plus 700 ticks (the movement of the mark over 16 cycles of link
+words and 24 cycles of mark words), which the reset values meet. ``SKEW`` can
+therefore be at most 161.
 
 Partition ports
 ---------------
@@ -503,7 +509,7 @@ merge, sends the word.
      - seeds accepted into the seed queue
    * - partition
      - 1
-     - seeds dropped at the age limit
+     - seeds dropped at the age limit, or as stale at their load start
    * - partition
      - 2
      - seeds dropped because their first log row was overwritten
@@ -512,7 +518,8 @@ merge, sends the word.
      - seeds dropped because the seed queue was full
    * - partition
      - 4
-     - seeds dropped to free a full result buffer
+     - seeds dropped to free a full result buffer, and results dropped as
+       stale
    * - partition
      - 5
      - windows that dropped hits at the 32-hit cap
@@ -523,7 +530,7 @@ merge, sends the word.
      - 0
      - event records dropped while the FIFO's write side is stopped by a
        reset of either domain (halt, stop or clear in the specification's
-       FIFO handshake)
+       FIFO handshake), and head results dropped as stale in the merge
    * - top
      - 1
      - link framing errors
@@ -591,7 +598,14 @@ Where requests meet
    * - uplink FIFO full
      - the merge waits and the partitions' result buffers fill; their
        searches then wait and new seeds are dropped at a full seed queue
-       (counter 3), while hits and marks keep flowing
+       (counter 3), while hits and marks keep flowing. A seed or result that
+       the mark passes by 98,049 to 98,304 ticks in a partition (counters 1
+       and 4, a queued seed at its load start), and a head result that it
+       passes by 110,593 to 114,688 ticks in the merge (top counter 0), is
+       dropped, and a status word waiting at a merge head is dropped once the
+       partition's last bound or result is that far behind, so records stay
+       in event-time order however long ``rec_ready`` or ``res_ready`` stays
+       low
    * - uplink FIFO empty
      - ``rec_valid`` stays 0; a word written on ``core_clk`` is offered at
        the earliest four ``up_clk`` cycles later

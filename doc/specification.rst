@@ -20,19 +20,26 @@ Time base
 ---------
 
 A tick is 0.5 ns. Links carry 16-bit times, which wrap every 32.768 us. The
-top extends every time to 18 bits by two epoch bits, so that results up to
-65 us old still compare correctly in the merge. Every comparison of two times
-inside the block is wrap-safe over 18 bits (the interface manual gives the
-rule). The event time in a record is the low 16 bits.
+top extends every time to 18 bits by two epoch bits. Every comparison of two
+times inside the block is wrap-safe over 18 bits (the interface manual gives
+the rule), which orders two times less than ``2**17`` ticks apart. The
+partitions and the merge drop every seed and result before the mark is that
+far past it (Stale seeds and results), so no comparison sees two times
+further apart, however long a result waits. The event time in a record is the
+low 16 bits.
 
 Each link keeps its latest time ``latest[k]`` (18 bits). Link times never
-decrease, so a time word or hit tail ``T`` is extended forward:
-``latest[k] = latest[k] + ((T - latest[k][15:0]) mod 2**16)``. Both kinds of
-word advance ``latest[k]``. The first word of a link after reset, and the
-first after a link timeout, is extended from the arrival mark plus ``SKEW``
-when a mark exists, and from zero otherwise. A gap of 65,536 ticks or more on
-a link is seen as a shorter one, which changes only the epoch bits and none
-of the record's time bits.
+decrease, so a time word or hit tail ``T`` is extended forward from the
+arrival mark ``M``: ``latest[k] = M + ((T - M[15:0]) mod 2**16)``. Both kinds
+of word advance ``latest[k]``. Before the first mark after a reset a link
+extends forward from its own latest time, and its first word from zero. The
+mark lies behind every link's time (Arrival mark), so all links share one
+epoch, a link that rejoins keeps it, and the mark moves by less than 65,536
+ticks in one step. A time 65,536 ticks or more past the mark, which only a
+silence or a clock stop that long can give, is seen as a nearer one, which
+changes only the epoch bits and none of the record's time bits. Two links
+whose first words after a reset straddle a 65,536-tick wrap can start in
+different epochs, until their next words follow the first mark.
 
 The corrected time of a hit is its extended time less its straw's offset,
 modulo ``2**18``. A masked straw's hits are discarded.
@@ -48,11 +55,35 @@ never moves back: a computed mark that is not later than the current one is
 ignored. Before any link is live there is no mark, and nothing is loaded or
 released.
 
-A link's time is taken into the mark only when its word has passed the
-straw table, so every hit that came before it on that link has already been
-dealt. The dealer then puts the mark into every partition's bus stream behind
-those hits, at least every 16 cycles while the mark moves. Two rules follow,
-and the partition relies on them:
+A time word's time is taken into the mark once every item that came before
+it on that link has left the link FIFO, and a hit's time while the hit waits
+at the FIFO's head, so every hit that came before it on that link has already
+left for the straw table. The mark reaches the partitions' queues at least two
+cycles behind those hits. After every link was silent, the first link back is
+the only live one, and its time goes to the mark two cycles ahead of the usual
+path.
+
+The dealer opens a mark slot every eight cycles while the mark moves. Each
+partition then writes the mark of the cycle into both its queues in the first
+cycle in which neither queue takes a hit, and a partition whose token waits
+writes the newer mark. Within the documented rates a partition's queues have
+such a cycle within 13 cycles, so the mark words follow the mark within 24
+cycles (eight between slots, 13 of wait and three of pipeline). The dealt mark
+``D`` is the block of a slot's mark once all four partitions have written a
+token since that slot, so every partition holds a mark at or after ``D``.
+
+A hit waits at the head of its link FIFO while the newest time of its link
+lies four or more 2,048-tick blocks ahead of ``D``, that is while
+``(newest[17:11] - D[17:11]) mod 128`` lies in ``[4, 63]``, and such a wait
+opens a slot at once, whose tokens go into free queues in that cycle. Every
+hit therefore reaches a partition less than 8,192 ticks past that
+partition's last mark, so its time restores correctly, also after every link
+was silent or ``core_clk`` stopped while the front end ran. A returning
+link's first hit waits four cycles. In normal traffic no hit waits, since a
+link's newest time is at most ``2 x SKEW + 700`` ticks past the mark, and a
+link that leaves the mark only at its timeout (at most 255 cycles, 4,434
+ticks) leaves the others under the 6,145 ticks at which a wait can start. Two
+rules follow, and the partition relies on them:
 
 - every hit dealt after a mark ``M`` has a corrected time of at least ``M``;
 - every hit dealt while the mark is ``M`` has a corrected time of at most
@@ -61,8 +92,10 @@ and the partition relies on them:
 The first holds because each link's times never decrease and an offset is at
 most ``SKEW`` less the link skew. The second holds because the links lie within
 ``SKEW`` of each other, every link brings a time at least every 16 cycles
-(278 ticks) and the mark words follow the mark within 16 cycles, so a hit is
-at most ``2 x SKEW + 560`` ticks ahead of the mark that a partition holds.
+(278 ticks) and the mark words follow the mark within 24 cycles (417 ticks),
+so a hit is at most ``2 x SKEW + 700`` ticks ahead of the mark that a
+partition holds. After a jump of the mark the second rule holds against the
+new mark, which the waiting hits follow.
 
 A silent link leaves the mark after ``LINK_TIMEOUT`` cycles (32 by default,
 556 ticks), so the other three keep the mark moving, and it rejoins on its
@@ -70,9 +103,9 @@ next word. From release 1.2 a written value below 16 is stored as 16, one
 more than the longest gap of a working link, so no working link leaves the
 mark. Release 1.1 stores such a value as written. Windows whose seeds fall
 within the timeout can miss hits of the other links, because the mark stood
-still while they were logged. If every
-link is silent, the mark holds, and held results wait until a link is live
-again.
+still while they were logged. If every link is silent, the mark holds, and
+held results wait until a link is live again. Hits that arrive before the
+first mark after a reset are discarded without a count.
 
 Dealing
 -------
@@ -80,10 +113,12 @@ Dealing
 A corrected hit goes to every partition p with ``DEAL_LOW[p] <= tube <=
 DEAL_HIGH[p]``. The default ranges give each partition its 16 tubes and one
 tube on each side, so that every neighbouring pair of a partition's own seeds
-is seen. Each partition has its own queue. Arrival marks and configuration
-words enter the queues in stream order with the hits. When a queue is full,
-the dealer and the straw table stall and the link FIFOs take up the
-difference.
+is seen. Each partition has a queue of four words for each straw table bank.
+Arrival marks and configuration words enter the queues in stream order with
+the hits. A slot is taken when the straw table grants a hit and freed when the
+word leaves, and a slot freed in a cycle can be granted again in that cycle,
+so a queue passes a word every cycle. When a queue is full, hits for it wait
+at the heads of their link FIFOs, and the FIFOs take up the difference.
 
 The straw table is two single-port 512x16 SRAMs. Bank 0 holds layers 0 to 7
 (links 0 and 1) and bank 1 layers 8 to 15 (links 2 and 3), so each bank looks
@@ -113,17 +148,40 @@ A hit on a layer in ``SEED_LAYERS`` with a tube in ``[SEED_LOW, SEED_HIGH]``
 is a seed. Its seed entry records its time ``t`` and, for each bank, the first
 row ``start = table[b]`` for ``b = (t - 500 - WIDEN) >> 8``, held to the
 eight buckets in the table. By the second rule above, no hit of the window is
-in an earlier row. When the arrival mark first passes ``t + 500`` (is later
-than ``t + 500``), the seed records each bank's write count as its end row. By
-the first rule, every hit of the window is then logged. The seed queue holds
-16 seeds; a seed that finds it full is dropped and counted.
+in an earlier row. The seed's end rows are the write counts at the first mark
+word that is later than ``t + 500``. By the first rule, every hit of the window
+is then logged. The seed at the head of the queue takes that count exactly.
+Every other seed records its end rows in the first cycle in which the mark is
+three 256-tick buckets or more past the bucket of ``t``, and until then takes
+the current counts if it reaches the head, so its range can hold rows logged
+after that mark word. Those rows lie less than 8,960 ticks past ``t`` and never
+restore into the window. A seed that arrives after the mark has passed
+``t + 500`` records its end rows in the cycle after it enters the queue. The
+seed queue holds 16 seeds; a seed that finds it full is dropped and counted.
 
 The loader starts on the oldest seed once its end rows are recorded and the
 other window buffer is free. At that moment the seed is dropped if its age
 (mark less ``t``) is ``AGE_LIMIT`` or more (counter 1), or else if 496 or
 more rows have been written in either bank since its first row (counter 2),
 by the write counts at that moment or by its flag, which covers the counts
-that wrap.
+that wrap. A stale seed (below) is dropped as one of age.
+
+Stale seeds and results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A seed, or a result by its event time, is stale once the mark's 256-tick
+bucket is from 384 to 975 buckets past the bucket of its time, that is from
+98,049 to 98,304 ticks on as the time lies in its bucket. The test reaches up
+to 48 buckets short of a full turn, which is as far as a time can lie ahead of
+the mark, so no step of the mark can pass over it, and the flag is kept, so a
+later wrap of the distance cannot clear it. Every queued
+seed, the seeds of both window buffers, the seed of the result that waits for
+room and the eight held results carry the flag. A stale queued seed is
+dropped at its load start (counter 1). A waiting result whose seed is stale is
+discarded, and a stale held result is removed without being sent, one a
+cycle (counter 4). In normal operation nothing is stale, since ``AGE_LIMIT``
+drops seeds far younger. Only a result stream that is held until a result's
+event time is about 5,650 cycles behind the mark at 115 MHz makes it stale.
 
 Window
 ------
@@ -207,10 +265,15 @@ Result order and lower bound
 
 A partition's lower bound is ``min(M, t0) - 500 - WIDEN``, where ``M`` is its
 arrival mark and ``t0`` the time of its oldest unfinished seed (searched,
-loaded or queued), or ``M - 500 - WIDEN`` when no seed is unfinished. Every
-result still to come is at or after it: a queued seed arrived after the
-oldest one, so its time is at least the mark at that arrival, which is at
-least ``t0 - WIDEN``, and a result lies at most 500 ticks before its seed.
+loaded or queued), or ``M - 500 - WIDEN`` when no seed is unfinished. While the
+oldest unfinished seed is stale, ``M - 98,304`` takes the place of ``t0``,
+because every seed that is not stale is later and every stale one is dropped.
+Every result still to come is at or after the bound: a queued seed arrived
+after the oldest one, so its time is at least the mark at that arrival, which
+is at least ``t0 - WIDEN``, and a result lies at most 500 ticks before its
+seed. The bound lies less than 100,900 ticks behind the mark, and the bound
+register takes a new floor when its distance below the mark is smaller than
+the register's, a compare that holds however far the mark moves in one step.
 
 ``ete_result_order`` holds up to eight finished results sorted by event time
 (equal times in seed order) and releases the earliest while it is at or below
@@ -231,6 +294,21 @@ partition. It sends the head of partition p when, for every other partition
 q, q's head (or, with no head, q's bound) is later than p's head, or equal to
 it with q above p. It then writes the event record's two words to the uplink
 FIFO. Status words are passed on as soon as they reach a partition's head.
+
+A head result that waits while the top's arrival mark moves on is dropped
+without a compare and counted (top counter 0) once the mark's 4,096-tick
+block is 28 to 61 blocks past the block of its event time, that is from
+110,593 to 114,688 ticks on. The stored bound of a partition also takes the
+time of every result that leaves its head, since no later word of the stream
+is earlier. A status word that waits at a head is dropped once that bound is
+28 blocks behind the mark, because the words behind it, which are no earlier
+than the bound, are not aged while it waits. A bound needs no test of its own:
+a partition's bound lies less than 100,900 ticks behind its mark, and no hit
+reaches a partition before all four hold a mark less than 8,192 ticks behind
+its time, so a bound is never ``2**17`` ticks from a head. The merge's keys
+lie less than 118,784 ticks behind the mark. A result that leaves a partition
+is not stale there, so a stall of the record bus drops nothing in the merge
+until a result's event time is about 6,360 cycles behind the mark at 115 MHz.
 
 Clocks, resets and modes
 ------------------------
