@@ -22,7 +22,11 @@ the compact outline's top, and rows 45 to 50 come from a review of the compact
 outline's floorplan plan (specification, "Compact outline"), given only the
 requirements and the specification. Rows 51 to 57 come from a review of the
 125 MHz grade's timing plan (specification, "Speed grade of 125 MHz"), given
-only the requirements and the specification. Bench runs are named by their plusargs,
+only the requirements and the specification. Rows 58 to 61 were shown at the
+ports of release 1.5 with input that the documents allow, rows 62 to 70 come
+from a review of the mended plan (specification, "Time base" to "Merge"),
+given only the requirements and the two documents, and row 71 was found while
+the bench case for row 59 was written. Bench runs are named by their plusargs,
 ``ete_top_tb`` for the top and ``ete_part_tb`` for the partition.
 
 .. list-table::
@@ -583,6 +587,121 @@ only the requirements and the specification. Bench runs are named by their plusa
      - low
      - The plan gives 1,595 windows per ms and 89.45 mW.
      - ``make throughput GRADE=125``
+   * - 58
+     - Links 2 and 3 deal partition 1 twelve hits in 16 cycles on bank 1,
+       within every rate: a queue of four with its slot held from grant to
+       pop passes four words in five cycles, and a mark token that waited
+       three cycles blocked the straw table, so the link FIFOs overflowed
+       (1,744 words over 8,064 cycles).
+     - high
+     - A slot freed in a cycle can be granted again in that cycle, and a
+       mark token waits for a free queue cycle without blocking any hit.
+     - ``ete_top_tb +test=overflow,link_rate``
+   * - 59
+     - After every link was silent for 16,384 ticks, the returning links'
+       hits reached the partitions ahead of the new mark, restored 16,384
+       ticks early and were logged inside waiting seeds' row ranges; the
+       end-row scan took rows logged up to 17 cycles after the mark word.
+     - high
+     - A hit waits while its link is four or more 2,048-tick blocks past
+       the mark that all partitions hold, and every seed takes its end rows
+       at the mark word.
+     - ``ete_top_tb +test=silent_link,link_timeout,time_slots,silent_return,return_burst``,
+       ``make bench-extra`` (``p_end_row_jump``)
+   * - 60
+     - With ``res_ready`` or ``rec_ready`` low for 20,000 cycles the mark
+       passed the oldest seed by more than ``2**17`` ticks, the bound was
+       taken from the mark and held results followed it out of order.
+     - high
+     - Seeds and results are dropped and counted once stale (384 buckets in
+       a partition, 28 blocks in the merge), and the bound floor takes the
+       mark less 98,304 while the oldest seed is stale.
+     - ``ete_top_tb +test=old_result,long_stall``, ``make bench-extra``
+       (``p_long_stall``)
+   * - 61
+     - A link 125 ticks behind the others rejoined after a timeout and was
+       extended from the mark plus ``SKEW``, an epoch ahead; when the others
+       timed out the mark jumped 65,536 ticks and a waiting seed was
+       dropped at the age limit.
+     - high
+     - Link times move forward from the mark.
+     - ``ete_top_tb +test=cluster,rejoin_lag``
+   * - 62
+     - Links extended from their own latest times fall into different
+       epochs when two return together or after a clock stop whose length
+       is near a multiple of 65,536 ticks, and the mark gate then holds the
+       later link's hits for good.
+     - high
+     - Every link time moves forward from the mark. Two links whose first
+       words after a reset straddle a wrap still start apart until their
+       next words; the plan says so.
+     - ``ete_top_tb +test=silent_link,link_timeout,time_slots,silent_return,return_burst``
+   * - 63
+     - A status word at a merge head while the record bus stalls keeps the
+       results behind it from the stale test, and the merge keys on an old
+       bound meanwhile.
+     - medium
+     - The bound takes the time of every result that leaves the head, and
+       a status word is dropped once that bound is stale.
+     - sign-off's bench on the top; no case holds a status request through
+       a stall (listed as open)
+   * - 64
+     - A shared mark slot that reopens only when all four partitions have
+       written lets a busy partition hold an old mark for 29 to 32 cycles,
+       so the WIDEN rule of ``2 x SKEW + 700`` was short.
+     - medium
+     - Each partition writes its own token when its queues are free, and
+       the dealt mark tracks a slot that all four have written, so a
+       partition trails the mark by at most 24 cycles.
+     - ``ete_top_tb +test=overflow,link_rate``
+   * - 65
+     - Partition register words take bus cycles but were outside the 13 in
+       16 hit rate, so a register broadcast with hits at that rate overfills
+       the queues.
+     - medium
+     - The rate counts hits and partition register words.
+     - interface manual, Link words
+   * - 66
+     - With ``LINK_TIMEOUT`` = 255 a failed link holds the mark for 4,434
+       ticks, and a gate of two 4,096-tick blocks could then hold the
+       working links' hits.
+     - medium
+     - The gate counts 2,048-tick blocks and starts at four, above 6,144
+       ticks, which no timeout reaches.
+     - the plan's derivation (Arrival mark)
+   * - 67
+     - No ``WIDEN`` meets the rule for ``SKEW`` above 161.
+     - medium
+     - The interface manual limits ``SKEW`` to 161.
+     - interface manual, Partition registers
+   * - 68
+     - A partition's mark can step by more than 65,536 ticks between two
+       tokens, which could pass a stale window of 256 buckets.
+     - low
+     - The stale tests reach from 384 buckets to 48 short of a full turn,
+       and the merge's from 28 to 61 blocks.
+     - ``make bench-extra`` (``p_long_stall``)
+   * - 69
+     - Hits before the first mark after a reset are discarded, and a seed
+       among them is not counted.
+     - low
+     - No change, because the first mark follows the first link word by a
+       few cycles and the reset cases rely on the discard. The plan says
+       so.
+     - ``ete_top_tb +test=core_reset,clock_stop,packet_reset``
+   * - 70
+     - The interface manual gave the drop thresholds by different edges.
+     - low
+     - Both are given as ranges with the check that applies them.
+     - interface manual, time rule and requests table
+   * - 71
+     - Returning links at the full rate of both links of a bank lost
+       11 hits while the first hit waited eight cycles on the new mark.
+     - high
+     - The first link back goes straight to the candidate and a slot's
+       tokens go into free queues in the cycle in which it opens, so the
+       first hit waits four cycles.
+     - ``ete_top_tb +test=silent_link,link_timeout,time_slots,silent_return,return_burst``
 
 Rows 39 to 43 come from a review of the plan that puts the enable-loaded
 registers with the most power behind clock gates, which release 1.1's power
