@@ -69,16 +69,30 @@ module ete_arrival_mark (
   // After every link was silent, the first link back is the only usable one, and its time goes
   // straight to the candidate, two cycles ahead of the pairs, so that its hits wait on the new mark
   // for as short a time as possible. No hit of another link is then on its way to the queues.
+  logic [3:0]  arriving;
+  logic [3:0]  returned_link;
   logic        returned;
   logic [17:0] returned_time;
 
-  assign returned = mark_valid && pair_valid == 2'b00 && (usable == 4'b0001 || usable == 4'b0010 ||
-                                                          usable == 4'b0100 || usable == 4'b1000);
+  assign arriving = time_valid & live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned_link <= 4'd0;
+    end else if (mark_valid && usable == 4'd0 && (arriving == 4'b0001 || arriving == 4'b0010 ||
+                                                  arriving == 4'b0100 || arriving == 4'b1000)) begin
+      returned_link <= arriving;
+    end else begin
+      returned_link <= 4'd0;
+    end
+  end
+
+  assign returned = returned_link != 4'd0;
 
   always_comb begin
     returned_time = 18'd0;
     for (int k = 0; k < 4; k++) begin
-      returned_time = returned_time | (latest[k] & {18{usable[k]}});
+      returned_time = returned_time | (latest[k] & {18{returned_link[k]}});
     end
   end
 

@@ -17,7 +17,7 @@ module ete_dealer (
   input  logic         hit_gated,
   output logic [7:0]   credit,
   output logic         all_marked,
-  output logic [6:0]   dealt_block,
+  output logic [6:0]   dealt_next,
   output logic         ready,
   output logic         status_done,
   output logic [127:0] bus_data,
@@ -107,6 +107,7 @@ module ete_dealer (
   logic [3:0] track_written;
   logic [3:0] track_all;
   logic       gated;
+  logic [6:0] dealt_block;
 
   // a slot's tokens can go into free queues in the cycle in which it opens
   assign all_marked = marked == 4'b1111;
@@ -114,6 +115,7 @@ module ete_dealer (
   assign track_start = mark_slot && !track_valid;
   assign track_all = (track_start ? 4'b0000 : track_written) | mark_write;
   assign track_done = (track_valid || track_start) && track_all == 4'b1111;
+  assign dealt_next = !track_done ? dealt_block : (track_start ? mark[17:11] : track_block);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,7 +136,7 @@ module ete_dealer (
       marked <= marked | mark_write;
       if (track_done) begin
         track_valid <= 1'b0;
-        dealt_block <= track_start ? mark[17:11] : track_block;
+        dealt_block <= dealt_next;
       end else if (track_start) begin
         track_valid <= 1'b1;
         track_block <= mark[17:11];

@@ -17,7 +17,8 @@ module ete_link_rx #(
   output logic        time_valid,
   output logic [17:0] time_value,
   output logic        live,
-  output logic [6:0]  newest_block,
+  input  logic [6:0]  dealt_next,
+  output logic        far_ahead,
   output logic [1:0]  framing_errors,
   output logic [1:0]  lost_words,
   output logic        timeout
@@ -90,12 +91,13 @@ module ete_link_rx #(
   logic [7:0]  idle_next;
   logic        expired;
   logic        has_time;
+  logic        on_mark;
   logic [17:0] latest;
   logic        advance;
   logic        latest_clk;
 
   assign idle_next = word_valid ? 8'd0 : (idle_count == 8'hFF ? idle_count : idle_count + 8'd1);
-  assign timeout = live && expired;
+  assign timeout = on_mark && expired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,19 +116,21 @@ module ete_link_rx #(
   logic [17:0] extended;
 
   assign base = reference_valid ? reference_time : (has_time ? latest : 18'd0);
-  assign newest_block = latest[17:11];
   assign extended = {base[17:16] + 2'(word[15:0] < base[15:0]), word[15:0]};
   assign advance = is_time || (is_tail && head_pending);
 
+  // a link is on the mark from the cycle in which its first time arrives
+  assign live = on_mark || advance;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      live <= 1'b0;
+      on_mark <= 1'b0;
       has_time <= 1'b0;
     end else if (advance) begin
-      live <= 1'b1;
+      on_mark <= 1'b1;
       has_time <= 1'b1;
     end else if (timeout) begin
-      live <= 1'b0;
+      on_mark <= 1'b0;
       has_time <= 1'b0;
     end
   end
@@ -143,6 +147,21 @@ module ete_link_rx #(
       latest <= 18'd0;
     end else begin
       latest <= extended;
+    end
+  end
+
+  // The newest time four or more 2,048-tick blocks past the mark that every partition holds. It is
+  // taken from the next values of both, so it matches them in every cycle and stays off the grant
+  // path.
+  logic [6:0] newest_distance;
+
+  assign newest_distance = (advance ? extended[17:11] : latest[17:11]) - dealt_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far_ahead <= 1'b0;
+    end else begin
+      far_ahead <= newest_distance >= 7'd4 && newest_distance < 7'd64;
     end
   end
 
@@ -235,11 +254,12 @@ module ete_link_rx #(
     end
   end
 
-  // A time word waits beside the fifo until every item that came before it has been popped, and
-  // a hit gives its time while it waits at the head. Every item ahead of that hit has been popped
-  // by then, so a mark built on either reaches the partition queues at least two cycles after the
-  // hits ahead of it. The first slot holds the oldest waiting time word, and a newer one replaces
-  // the second slot, because only the latest time behind a run of hits matters to the mark.
+  // A time word waits beside the fifo until every item that came before it has been popped, and a
+  // hit gives its time as it enters the empty fifo and while it waits at the head. Every item ahead
+  // of that hit has been popped by then, so a mark built on either reaches the partition queues at
+  // least two cycles after the hits ahead of it. The first slot holds the oldest waiting time word,
+  // and a newer one replaces the second slot, because only the latest time behind a run of hits
+  // matters to the mark.
   logic           first_valid;
   logic [17:0]    first_time;
   logic [INDEX:0] first_position;
@@ -253,14 +273,17 @@ module ete_link_rx #(
   logic           first_clk;
   logic           second_clk;
   logic           head_hit;
+  logic           enter_hit;
 
   assign first_out = first_valid && read_pointer == first_position;
   assign head_hit = head_valid && head_item[39:38] == 2'b01;
+  assign enter_hit = is_tail && head_pending && occupancy == 0;
   assign first_left = first_valid && !first_out;
 
-  // a hit at the head is later in the link's order than a time word leaving now, so its time wins
-  assign time_valid = first_out || head_hit;
-  assign time_value = head_hit ? head_item[17:0] : first_time;
+  // a hit at the head, or entering the empty fifo, is later in the link's order than a time word
+  // leaving now, so its time wins
+  assign time_valid = first_out || head_hit || enter_hit;
+  assign time_value = head_hit ? head_item[17:0] : (enter_hit ? extended : first_time);
 
   // a new time word goes to the first slot when that is empty or empties now without a second
   assign first_take = is_time && !first_left && !(first_out && second_valid);

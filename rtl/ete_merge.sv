@@ -30,7 +30,6 @@ module ete_merge (
   logic [17:0] bound [4];
   logic [3:0]  bound_valid;
   logic [3:0]  stale;
-  logic [3:0]  stale_now;
   logic [3:0]  status_old;
 
   for (genvar p = 0; p < 4; p++) begin : g_input
@@ -91,22 +90,6 @@ module ete_merge (
     assign head_orphan[p] = (count[p] != 2'd0 && first[p][33:32] == 2'b01) ||
                             (count[p] == 2'd2 && first[p][33:32] == 2'b00 && second[p][33:32] != 2'b01);
 
-    // A result that waits at its head while the mark moves on is dropped once it is 28 to 61
-    // blocks of 4,096 ticks behind the mark, so that no order compare spans 2**17 ticks. The range
-    // is wider than any step of the mark and ends where a time can lie ahead of the mark.
-    logic [5:0] age;
-
-    assign age = mark_block - first[p][17:12];
-    assign stale_now[p] = stale[p] || (head_result[p] && age >= 6'd28 && age < 6'd62);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stale[p] <= 1'b0;
-      end else begin
-        stale[p] <= stale_now[p] && !pop[p];
-      end
-    end
-
     // The bound also takes the time of every result that leaves the head, since no later word of
     // the stream is earlier. It is read only once its flag is set, and only the flag needs the
     // reset.
@@ -133,16 +116,6 @@ module ete_merge (
     end
 
     assign bound[p] = bound_time;
-
-    // A status word that waits at the head while the mark moves on is dropped once the bound is
-    // stale, because the words behind it, which are no earlier than the bound, are not aged while
-    // it waits. A partition's bound lies less than 100,900 ticks behind its mark, and no hit
-    // reaches a partition before all four hold a mark less than 8,192 ticks behind it, so a bound
-    // in use is never 2**17 ticks from a head and needs no test of its own.
-    logic [5:0] bound_age;
-
-    assign bound_age = mark_block - bound_time[17:12];
-    assign status_old[p] = head_status[p] && bound_valid[p] && bound_age >= 6'd28 && bound_age < 6'd62;
   end
 
   // sort keys and pairwise order, two cycles behind the buffers
@@ -150,6 +123,8 @@ module ete_merge (
   logic [3:0]  key_result;
   logic [3:0]  precedes [4];
   logic [3:0]  fresh_result;
+  logic [3:0]  key_old;
+  logic [3:0]  old_key;
   logic [1:0]  recent [4];
   logic        bounds_known;
 
@@ -162,14 +137,16 @@ module ete_merge (
       end
       key_result <= 4'd0;
       fresh_result <= 4'd0;
+      old_key <= 4'd0;
       bounds_known <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        key[p] <= (head_result[p] && !stale_now[p]) ? first[p][17:0] : bound[p];
+        key[p] <= head_result[p] ? first[p][17:0] : bound[p];
         recent[p] <= {recent[p][0], pop[p]};
       end
-      key_result <= head_result & ~stale_now;
+      key_result <= head_result;
       fresh_result <= key_result;
+      old_key <= key_old;
       bounds_known <= &bound_valid;
       for (int p = 0; p < 4; p++) begin
         for (int q = p + 1; q < 4; q++) begin
@@ -183,6 +160,29 @@ module ete_merge (
     end
   end
 
+  // A key that the mark has passed by 28 to 61 blocks of 4,096 ticks is old. An old head result is
+  // dropped, an old key holds back every head until it is rebuilt from newer words, and a status
+  // word in front of an old bound is dropped, because the words behind it, which are no earlier
+  // than the bound, are not aged while it waits. The test is wider than any step of the mark and
+  // ends where a time can lie ahead of it, so no compare that decides a record spans 2**17 ticks.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [5:0] age;
+      age = mark_block - key[p][17:12];
+      key_old[p] = age >= 6'd28 && age < 6'd62;
+      status_old[p] = head_status[p] && !key_result[p] && recent[p] == 2'd0 && bound_valid[p] && key_old[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= 4'd0;
+    end else begin
+      stale <= (stale | (key_result & key_old & {recent[3] == 2'd0, recent[2] == 2'd0, recent[1] == 2'd0,
+                                                 recent[0] == 2'd0})) & ~pop;
+    end
+  end
+
   // A record leaves once no other partition can still send an earlier one. A partition whose head
   // has just changed waits two cycles until its key and order bits are rebuilt. The keys of the
   // other partitions only ever lag behind their true values, so they can delay a record but never
@@ -193,7 +193,8 @@ module ete_merge (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      candidate[p] = fresh_result[p] && !stale[p] && bounds_known && recent[p] == 2'd0 && &precedes[p];
+      candidate[p] = fresh_result[p] && !stale[p] && bounds_known && recent[p] == 2'd0 && &precedes[p] &&
+                     old_key == 4'd0;
     end
     chosen_valid = candidate != 4'd0;
     chosen = 2'd0;

@@ -7,8 +7,7 @@ module ete_straw_table (
   output logic [3:0]   pop,
   input  logic [7:0]   credit,
   input  logic         all_marked,
-  input  logic [6:0]   dealt_block,
-  input  logic [27:0]  newest_block,
+  input  logic [3:0]   far_ahead,
   output logic         hit_gated,
   output logic         config_data,
   output logic [15:0]  config_value,
@@ -58,20 +57,13 @@ module ete_straw_table (
   assign config_mask = status_request ? 4'b1111 : part_targets;
   assign config_hold = (is_data && part_write) ? config_mask : 4'b0000;
 
-  // A hit waits while its link's newest time is four or more 2,048-tick blocks ahead of the mark
-  // that every partition holds, or the partition would restore its time from the wrong epoch.
-  // The link's newest time bounds the hit's own from above and comes from a register, which keeps
-  // the test off the grant path. Until every partition has its first mark, hits of unmarked
-  // partitions are discarded and none wait.
+  // A hit waits while its link's newest time, which bounds the hit's own from above, is four or
+  // more 2,048-tick blocks ahead of the mark that every partition holds, or the partition would
+  // restore its time from the wrong epoch. Until every partition has its first mark, hits of
+  // unmarked partitions are discarded and none wait.
   logic [3:0] ahead;
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      logic [6:0] distance;
-      distance = newest_block[7*l +: 7] - dealt_block;
-      ahead[l] = is_hit[l] && all_marked && distance >= 7'd4 && distance < 7'd64;
-    end
-  end
+  assign ahead = is_hit & far_ahead & {4{all_marked}};
 
   assign hit_gated = ahead != 4'd0;
 

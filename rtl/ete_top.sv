@@ -65,7 +65,8 @@ module ete_top (
   logic [159:0] head_item;
   logic [3:0]   pop;
   logic [3:0]   live;
-  logic [27:0]  newest_block;
+  logic [3:0]   far_ahead;
+  logic [6:0]   dealt_next;
   logic [7:0]   framing_errors;
   logic [7:0]   lost_words;
   logic [3:0]   timeouts;
@@ -100,7 +101,8 @@ module ete_top (
       .time_valid     (time_valid[k]),
       .time_value     (time_value[18*k +: 18]),
       .live           (live[k]),
-      .newest_block   (newest_block[7*k +: 7]),
+      .dealt_next     (dealt_next),
+      .far_ahead      (far_ahead[k]),
       .framing_errors (framing_errors[2*k +: 2]),
       .lost_words     (lost_words[2*k +: 2]),
       .timeout        (timeouts[k])
@@ -149,7 +151,6 @@ module ete_top (
   logic        deal_ready;
   logic [7:0]  credit;
   logic        all_marked;
-  logic [6:0]  dealt_block;
   logic        hit_gated;
   logic [7:0]  reserve;
   logic [1:0]  hit_valid;
@@ -170,8 +171,7 @@ module ete_top (
     .pop            (pop),
     .credit         (credit),
     .all_marked     (all_marked),
-    .dealt_block    (dealt_block),
-    .newest_block   (newest_block),
+    .far_ahead      (far_ahead),
     .hit_gated      (hit_gated),
     .config_data    (config_data),
     .config_value   (config_value),
@@ -240,7 +240,7 @@ module ete_top (
     .hit_gated    (hit_gated),
     .credit       (credit),
     .all_marked   (all_marked),
-    .dealt_block  (dealt_block),
+    .dealt_next   (dealt_next),
     .ready        (deal_ready),
     .status_done  (status_done),
     .bus_data     (bus_data),
