@@ -27,6 +27,7 @@ BUCKET_SHIFT = 8
 STALE_BUCKETS = 384
 STALE_BASE = 98304
 MERGE_STALE_BLOCKS = 28
+BOUND_BEHIND = 100900
 BLOCK_SHIFT = 12
 HOLD_SHIFT = 11
 HOLD_BLOCKS = 4
@@ -713,6 +714,7 @@ class Merge:
         self.uplink = None
         self.dropped = []
         self.full = 0
+        self.blocked = []
 
     def can_accept(self, index):
         return self.heads[index] is None
@@ -736,6 +738,10 @@ class Merge:
         self.drop_stale(cycle)
         if self.uplink is not None and not self.uplink.room(cycle):
             self.full += 1
+            if self.blocked and self.blocked[-1][1] == cycle - 1:
+                self.blocked[-1][1] = cycle
+            else:
+                self.blocked.append([cycle, cycle])
             return
         for p, seed in enumerate(self.heads):
             if seed is None:
@@ -800,6 +806,7 @@ class Top:
         self.ignored_words = 0
         self.sequences = None
         self.sequence_held = {}
+        self.sequence_lost = {}
         self.uplink = Uplink(timing)
         self.reset_core(0, 0)
         # the bench starts a case once the core domain has left the power-up reset
@@ -830,11 +837,12 @@ class Top:
         self.merge.top = self
         self.merge.uplink = self.uplink
         self.mark_history = deque()
+        self.mark_log = []
         for part in self.parts:
             part.sink = self.merge
         self.sim_cycle = release
         self.generations.append({'parts': self.parts, 'merge': self.merge, 'start': release,
-                                 'count_log': self.count_log})
+                                 'count_log': self.count_log, 'marks': self.mark_log})
         for p, part in enumerate(self.parts):
             part.push(release, KIND_CONFIG, (0x20 << 24) | (16 * p))
             part.push(release, KIND_CONFIG, (0x21 << 24) | (16 * p + 15))
@@ -865,6 +873,7 @@ class Top:
         if self.mark is None or value > self.mark:
             self.mark = value
             self.mark_history.append((cycle, value))
+            self.mark_log.append((cycle, value))
             self.deal(cycle, KIND_MARK, value & MASK18, {'abs': value})
 
     # the oldest mark that a partition may still hold, since mark words trail the mark
@@ -1084,7 +1093,7 @@ class Top:
     # partition's result stream, and with it a status sequence, stands still.
     @staticmethod
     def merge_waits(generation, index):
-        merged = {id(seed): cycle for cycle, seed in generation['merge'].sent}
+        merged = {id(seed): cycle for cycle, seed in generation['merge'].sent + generation['merge'].dropped}
         return [(seed.released, merged.get(id(seed), math.inf)) for seed in generation['parts'][index].seeds
                 if seed.released is not None]
 
@@ -1151,8 +1160,49 @@ class Top:
                     self.sequence_held[(group, source)] = held[0]
                 else:
                     raise CaseError('%s: the first sequence may or may not have started' % close)
+        self.sequence_lost = {}
+        for (number, source), fresh in new.items():
+            if fresh and source != 4:
+                self.sequence_lost[(number, source)] = self.status_lost(requests[number], source)
         self.sequences = (requests, new)
         return self.sequences
+
+    @staticmethod
+    def mark_at(generation, cycle):
+        return max((mark for when, mark in generation['marks'] if when <= cycle), default=None)
+
+    # A partition's status words that reach the merge's head while the uplink FIFO is full wait there,
+    # and are dropped once the bound stored for the partition is MERGE_STALE_BLOCKS behind the mark. That
+    # bound is no later than the mark when the request reaches the partition, and while the stream moves
+    # less than BOUND_BEHIND below it. A sequence between the two outcomes is refused.
+    def status_lost(self, request, source):
+        generation = self.generations[request['generation']]
+        part = generation['parts'][source]
+        if request['parts'][source] >= len(part.status):
+            return False
+        arrival = part.status[request['parts'][source]][0]
+        latest = self.mark_at(generation, arrival)
+        if latest is None:
+            return False
+        lowest = self.mark_at(generation, arrival - STATUS_MARGIN)
+        if lowest is None:
+            lowest = latest
+        runs = [(start, end) for start, end in generation['merge'].blocked
+                if start <= arrival + STATUS_MARGIN and end >= arrival]
+        leave = max([arrival] + [end for start, end in runs])
+        after = self.mark_at(generation, leave + STATUS_MARGIN)
+        if (after >> BLOCK_SHIFT) - ((lowest - BOUND_BEHIND) >> BLOCK_SHIFT) < MERGE_STALE_BLOCKS:
+            return False
+        due = None
+        for when, mark in generation['marks']:
+            if when >= arrival and (mark >> BLOCK_SHIFT) - (latest >> BLOCK_SHIFT) >= MERGE_STALE_BLOCKS + 1:
+                due = when
+                break
+        if due is not None and any(start <= arrival - STATUS_MARGIN and end >= due + STATUS_MARGIN
+                                   for start, end in runs):
+            return True
+        raise CaseError('partition %d status words of the request at cycle %d may or may not be dropped in the '
+                        'merge' % (source, request['cycle']))
 
     def write(self, cycle, address, value):
         if address <= 0x3FF:
@@ -1226,7 +1276,8 @@ class Top:
             if 4 in request['sources']:
                 logs.append(('top', generation['count_log'], request['cycle'], until))
             for p, part in enumerate(generation['parts']):
-                if p in request['sources'] and request['parts'][p] < len(part.status):
+                if p in request['sources'] and request['parts'][p] < len(part.status) \
+                        and not self.sequence_lost.get((number, p)):
                     limit = until
                     if limit is not None and (number, p) in self.sequence_held:
                         limit = max(limit, self.sequence_held[(number, p)] + STATUS_SETTLE)
@@ -1265,7 +1316,7 @@ def top_status_words(top):
     for number, request in enumerate(requests):
         generation = top.generations[request['generation']]
         for p, part in enumerate(generation['parts']):
-            if p in request['sources'] and new[(number, p)]:
+            if p in request['sources'] and new[(number, p)] and not top.sequence_lost.get((number, p)):
                 cycle, counters = part.status[request['parts'][p]]
                 for index, value in enumerate(counters):
                     words.append(status_record(p, index, value))

@@ -4340,6 +4340,150 @@ def top_return_burst(out):
           % (name, busiest, PART_WINDOW, worst))
 
 
+# rec_ready stays low while short tracks in every partition fill the uplink FIFO, and a status request
+# follows once it is full, so each partition's status words reach the merge's head behind the stopped
+# record bus, with the results of a few more tracks behind them. rec_ready rises only once the mark is
+# 62 blocks of 4,096 ticks past the request, beyond the merge's stale range, where a result that had
+# waited unaged behind those words would pass the head's test. The request's partition words are then
+# dropped in every timing, so the bench fails on any of them, and its top words leave late with
+# counters at least those of the request. As in long_stall, results dropped in both timings are left
+# out and the first few past the FIFO's fill may be dropped as counted. Phase 1 starts as rec_ready
+# rises.
+HELD_SPACING = 1739
+HELD_FILL = 76
+HELD_REQUEST = 70
+HELD_LAYERS = 4
+HELD_PAST = 62
+HELD_RETURN = 4
+HELD_RETURN_SPACING = 2400
+
+
+def top_stall_status(out):
+    name = 'stall_status'
+    rng, table, plan = new_top_case(0x5EED001C)
+    start = plan.now + 400
+    before, noise = pruned_traffic(rng, start, start + 5000, 'a', double_fraction=0.1)
+    fill_start = int(start + 8000)
+    fill = []
+    for index in range(HELD_FILL):
+        for partition in range(4):
+            event = fill_start + index * HELD_SPACING + partition * HELD_SPACING // 4
+            fill.append(partition_track(rng, 'f%d_%d' % (partition, index), event, partition, margin=1, clean=True,
+                                        layers=HELD_LAYERS))
+    request_time = fill_start + HELD_REQUEST * HELD_SPACING
+    last_fill = max(track.event for track in fill)
+    quiet = noise_hits(rng, last_fill + 1000, request_time + (HELD_PAST << model.BLOCK_SHIFT), 1.0 / 1500, 'q',
+                       layers=range(1, 16))
+    plan.add_hits(tracks_to_hits(before + fill) + noise + quiet, table)
+
+    plan.run_until_time(fill_start - 600)
+    plan.ready_pattern(READY_LOW)
+    stall_cycle = plan.cycle
+    plan.run_until_time(request_time)
+    plan.status_request()
+    request_cycle = plan.cycle
+    while plan.config:
+        plan.step()
+    request_mark = plan.mark
+    while (plan.mark >> model.BLOCK_SHIFT) - (request_mark >> model.BLOCK_SHIFT) < HELD_PAST + 1:
+        plan.step()
+    plan.ready_pattern(READY_HIGH)
+    end_cycle = plan.cycle
+    mark = plan.mark
+    plan.marker(1)
+    resume = []
+    for index in range(HELD_RETURN):
+        for partition in range(4):
+            event = int(plan.now) + 1500 + index * HELD_RETURN_SPACING + partition * HELD_RETURN_SPACING // 4
+            resume.append(partition_track(rng, 'r%d_%d' % (partition, index), event, partition, margin=1,
+                                          clean=True))
+    after, late = pruned_traffic(rng, int(plan.now) + 1500 + HELD_RETURN * HELD_RETURN_SPACING,
+                                 int(plan.now) + 12000, 'b', double_fraction=0.1)
+    plan.add_hits(tracks_to_hits(resume + after) + late, table)
+    finish_case(plan)
+
+    tops = run_top_models(plan)
+    compare_timings(name, tops, allow_drops=True)
+    for top in tops:
+        check_merge_order(name, top)
+        merge = top.generations[0]['merge']
+        first = top.status_requests[0]
+        arrival = min(part.status[first['parts'][p]][0] for p, part in enumerate(top.parts))
+        if not any(begin + model.STATUS_MARGIN <= arrival and finish >= end_cycle - model.STATUS_MARGIN
+                   for begin, finish in merge.blocked):
+            raise model.CaseError('%s: the FIFO is not full from before the request to the end of the stall under '
+                                  '%s timing' % (name, top.timing.name))
+        if not all(top.sequence_lost.get((0, p)) for p in range(4)):
+            raise model.CaseError('%s: partition status words of the first request are sent under %s timing'
+                                  % (name, top.timing.name))
+        held = top.mark_at(top.generations[0], arrival)
+        if (top.mark_at(top.generations[0], end_cycle) >> model.BLOCK_SHIFT) - (held >> model.BLOCK_SHIFT) \
+                < HELD_PAST:
+            raise model.CaseError('%s: the mark moves less than %d blocks after the request under %s timing'
+                                  % (name, HELD_PAST, top.timing.name))
+    dropped = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate is not None}
+               for top in tops]
+    everywhere = sorted((seed for part in tops[0].parts for seed in part.seeds
+                         if seed.phase == 0 and all(seed_key(seed, tops[0]) in keys for keys in dropped)),
+                        key=lambda seed: seed.time)
+    leave_out = set(everywhere[FILL_MARGIN:])
+    may_skip = dropped_somewhere(tops) - leave_out
+
+    # the left-out results are far past the merge's stale distance when rec_ready rises, every
+    # result of phase 1 far inside the partition's
+    for part in tops[0].parts:
+        part.finish_pending(ideal=True)
+    for seed in leave_out:
+        if not model.merge_stale(mark, seed.result.event, STALE_MARGIN >> 4):
+            raise model.CaseError('%s: left-out result at %d lies within %d blocks of the stale distance'
+                                  % (name, seed.result.event, STALE_MARGIN >> 4))
+    returned = [seed for part in tops[0].parts for seed in part.seeds if seed.phase == 1]
+    for seed in returned:
+        if seed in may_skip:
+            raise model.CaseError('%s: seed at %d after the stall may be dropped' % (name, seed.time))
+        if model.stale(mark, seed.result.event, model.STALE_BUCKETS - STALE_MARGIN):
+            raise model.CaseError('%s: result at %d of phase 1 lies near the stale distance'
+                                  % (name, seed.result.event))
+    tags = {track.name for track in fill}
+    behind = [seed for seed in leave_out if seed.tag in tags and seed.result.event >= request_time - HELD_SPACING]
+    if not behind:
+        raise model.CaseError('%s: no left-out result lies near the request' % name)
+
+    # Every head that the merge drops can have one more result behind it in the partition's output
+    # register, which the partition then no longer ages. Each such result moves a drop from the
+    # partition's counters to the merge's, one step down the chain, so counters 1 and 4 of a partition
+    # may each lie that many below both models.
+    words = [model.top_status_words(top) for top in tops]
+    heads = [max(1, max(sum(1 for cycle, seed in top.generations[0]['merge'].dropped if seed.partition == p)
+                        for top in tops)) for p in range(4)]
+
+    def minimum(status):
+        kept = []
+        for word, column in zip(status, zip(*words)):
+            value = min(entry & 0xFFFF for entry in column)
+            source = word >> 27 & 7
+            if source < 4 and word >> 24 & 7 in (1, 4):
+                value = max(0, value - heads[source])
+            kept.append(word & ~0xFFFF | value)
+        return kept
+
+    if len({len(entry) for entry in words}) != 1:
+        raise model.CaseError('%s: the status words differ in number between timings' % name)
+    seeds = write_top_case(out, name, plan, tops[0], 1 | 4, ideal=True, status_minimum=minimum,
+                           may_skip=may_skip, leave_out=leave_out, wrap_steps=True)
+    check_clean_tracks(name, seeds, before + fill + resume + after)
+    for top in tops:
+        merge = top.generations[0]['merge']
+        kept = sum(1 for cycle, seed in merge.sent if stall_cycle <= cycle < end_cycle)
+        print('%-14s      %s timing: %d records merged in the stall, merge waits %d cycles, %d heads dropped, '
+              'counters %s' % (name, top.timing.name, kept, merge.full, len(merge.dropped),
+                               [sum(part.counters[index] for part in top.parts) for index in range(5)]))
+    print('%-14s      rec_ready low for %d cycles, request at cycle %d, mark %d blocks on at the rise; %d results '
+          'left out, %d of them near the request, %d may be dropped'
+          % (name, end_cycle - stall_cycle, request_cycle, (mark >> model.BLOCK_SHIFT)
+             - (request_mark >> model.BLOCK_SHIFT), len(leave_out), len(behind), len(may_skip)))
+
+
 CASES = [
     ('normal', top_normal),
     ('p_normal', part_normal),
@@ -4379,6 +4523,7 @@ CASES = [
     ('p_end_row_jump', part_end_row_jump),
     ('p_long_stall', part_long_stall),
     ('return_burst', top_return_burst),
+    ('stall_status', top_stall_status),
 ]
 
 
