@@ -641,10 +641,10 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
        results behind it from the stale test, and the merge keys on an old
        bound meanwhile.
      - medium
-     - The bound takes the time of every result that leaves the head, and
-       a status word is dropped once that bound is stale.
-     - sign-off's bench on the top; no case holds a status request through
-       a stall (listed as open)
+     - The bound takes the time of every result that leaves the head, a
+       status word in front of an old bound is dropped, and an old key holds
+       back every head until it is rebuilt.
+     - ``ete_top_tb +test=old_result,long_stall,stall_status``
    * - 64
      - A shared mark slot that reopens only when all four partitions have
        written lets a busy partition hold an old mark for 29 to 32 cycles,
@@ -698,9 +698,10 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
      - Returning links at the full rate of both links of a bank lost
        11 hits while the first hit waited eight cycles on the new mark.
      - high
-     - The first link back goes straight to the candidate and a slot's
-       tokens go into free queues in the cycle in which it opens, so the
-       first hit waits four cycles.
+     - A hit gives its time as it enters the empty link FIFO, a link is on
+       the mark from its first time, the first link back goes straight to
+       the candidate, and a slot's tokens go into free queues in the cycle
+       in which it opens, so the first hit waits three cycles.
      - ``ete_top_tb +test=silent_link,link_timeout,time_slots,silent_return,return_burst``
 
 Rows 39 to 43 come from a review of the plan that puts the enable-loaded

@@ -56,9 +56,10 @@ ignored. Before any link is live there is no mark, and nothing is loaded or
 released.
 
 A time word's time is taken into the mark once every item that came before
-it on that link has left the link FIFO, and a hit's time while the hit waits
-at the FIFO's head, so every hit that came before it on that link has already
-left for the straw table. The mark reaches the partitions' queues at least two
+it on that link has left the link FIFO, and a hit's time as it enters the
+empty FIFO and while it waits at the FIFO's head, so every hit that came
+before it on that link has already left for the straw table. A link is on the
+mark from the cycle in which its first time arrives. The mark reaches the partitions' queues at least two
 cycles behind those hits. After every link was silent, the first link back is
 the only live one, and its time goes to the mark two cycles ahead of the usual
 path.
@@ -79,7 +80,7 @@ opens a slot at once, whose tokens go into free queues in that cycle. Every
 hit therefore reaches a partition less than 8,192 ticks past that
 partition's last mark, so its time restores correctly, also after every link
 was silent or ``core_clk`` stopped while the front end ran. A returning
-link's first hit waits four cycles. In normal traffic no hit waits, since a
+link's first hit waits three cycles. In normal traffic no hit waits, since a
 link's newest time is at most ``2 x SKEW + 700`` ticks past the mark, and a
 link that leaves the mark only at its timeout (at most 255 cycles, 4,434
 ticks) leaves the others under the 6,145 ticks at which a wait can start. Two
@@ -295,20 +296,20 @@ q, q's head (or, with no head, q's bound) is later than p's head, or equal to
 it with q above p. It then writes the event record's two words to the uplink
 FIFO. Status words are passed on as soon as they reach a partition's head.
 
-A head result that waits while the top's arrival mark moves on is dropped
-without a compare and counted (top counter 0) once the mark's 4,096-tick
-block is 28 to 61 blocks past the block of its event time, that is from
-110,593 to 114,688 ticks on. The stored bound of a partition also takes the
-time of every result that leaves its head, since no later word of the stream
-is earlier. A status word that waits at a head is dropped once that bound is
-28 blocks behind the mark, because the words behind it, which are no earlier
-than the bound, are not aged while it waits. A bound needs no test of its own:
-a partition's bound lies less than 100,900 ticks behind its mark, and no hit
-reaches a partition before all four hold a mark less than 8,192 ticks behind
-its time, so a bound is never ``2**17`` ticks from a head. The merge's keys
-lie less than 118,784 ticks behind the mark. A result that leaves a partition
-is not stale there, so a stall of the record bus drops nothing in the merge
-until a result's event time is about 6,360 cycles behind the mark at 115 MHz.
+A partition's key is its head result's time, or its bound when no result is
+at its head. A key is old once the top's arrival mark's 4,096-tick block is 28
+to 61 blocks past the key's block, that is from 110,593 to 114,688 ticks on.
+An old head result is dropped without being sent and counted (top counter 0),
+an old key holds back every head until it is rebuilt from newer words, and a
+status word that waits in front of an old bound is dropped, because the words
+behind it, which are no earlier than the bound, are not aged while it waits.
+The bound also takes the time of every result that leaves the head, since no
+later word of the stream is earlier, so the key's age never jumps when the
+head leaves. The test reaches from 28 blocks to where a time can lie ahead of
+the mark, wider than any step of the mark, so no compare that decides a record
+sees two times ``2**17`` ticks apart. A result that leaves a partition is not
+stale there, so a stall of the record bus drops nothing in the merge until a
+result's event time is about 6,360 cycles behind the mark at 115 MHz.
 
 Clocks, resets and modes
 ------------------------
