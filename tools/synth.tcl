@@ -1,5 +1,5 @@
-# gatesyn tools/synth.tcl top=T sdc=F out=DIR restricted=DIR [reset=P].. [blackbox=M].. [param=N=V].. -- FILES..
-set options [dict create restricted build/lib reset {} blackbox {} param {}]
+# gatesyn tools/synth.tcl top=T sdc=F out=DIR restricted=DIR [reset=P].. [blackbox=M].. [param=N=V].. [effort=E] [tries=N] -- FILES..
+set options [dict create restricted build/lib reset {} blackbox {} param {} effort medium tries 1]
 set split [lsearch -exact $argv --]
 foreach word [lrange $argv 0 [expr {$split - 1}]] {
     regexp {^([a-z]+)=(.*)$} $word -> key value
@@ -63,7 +63,7 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # build
 file delete -force $out/synth_stages
-synthesize -stages $out/synth_stages
+synthesize -effort [dict get $options effort] -tries [dict get $options tries] -stages $out/synth_stages
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
