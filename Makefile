@@ -72,7 +72,7 @@ synth-top: lib
 	  --inputs $(TOP_FILES) $(LIBS) constraints/ete_top_func.sdc constraints/grade.tcl \
 	  --script $(SYNTH_SCRIPT) --setting "$(SYNTH_VERSION)" \
 	  --outputs $(BUILD)/ete_top/synth.v \
-	  -- $(call synthesize,ete_top,sdc=constraints/ete_top_func.sdc reset=core_rst_n reset=up_rst_n blackbox=ete_part,$(TOP_FILES))
+	  -- $(call synthesize,ete_top,sdc=constraints/ete_top_func.sdc reset=core_rst_n reset=up_rst_n blackbox=ete_part effort=high tries=4,$(TOP_FILES))
 
 # equivalence of the partition netlist with its RTL, in functional mode
 EQ_NETLIST ?= $(BUILD)/ete_part/synth.v
