@@ -121,7 +121,7 @@ module ete_arrival_mark (
         oldest_time <= pair_time[1];
       end
       candidate_valid <= oldest_valid || returned;
-      candidate <= returned ? returned_time - {9'd0, skew} : oldest_time - {9'd0, skew};
+      candidate <= (returned ? returned_time : oldest_time) - {9'd0, skew};
     end
   end
 
