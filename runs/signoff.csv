@@ -1,85 +1,85 @@
 name,figure,value
-ete_part,cell_area_um2,800089
+ete_part,cell_area_um2,806651
 ete_part,core_area_um2,2.02049e+06
 ete_part,die_area_um2,2.0448e+06
 ete_part,excepted_endpoints,8
 ete_part,exceptions,8
-ete_part,hold_slack_ns,0.021972
+ete_part,hold_slack_ns,0.032969
 ete_part,period_ns,8.695
-ete_part,power_mw,16.9217
-ete_part,setup_slack_ns,0.664289
-ete_part,synth_cells,29027
-ete_part,timed_endpoints,57323
-ete_part,wire_length_um,1.91631e+06
-ete_part_125,cell_area_um2,797848
+ete_part,power_mw,16.5283
+ete_part,setup_slack_ns,0.815261
+ete_part,synth_cells,30043
+ete_part,timed_endpoints,57281
+ete_part,wire_length_um,1.99319e+06
+ete_part_125,cell_area_um2,806924
 ete_part_125,core_area_um2,2.02049e+06
 ete_part_125,die_area_um2,2.0448e+06
 ete_part_125,excepted_endpoints,8
 ete_part_125,exceptions,8
-ete_part_125,hold_slack_ns,0.038918
+ete_part_125,hold_slack_ns,0.041383
 ete_part_125,period_ns,8
-ete_part_125,power_mw,18.5355
-ete_part_125,setup_slack_ns,0.262753
-ete_part_125,synth_cells,29094
-ete_part_125,timed_endpoints,57323
-ete_part_125,wire_length_um,1.98717e+06
-ete_part_compact,cell_area_um2,796939
+ete_part_125,power_mw,18.2497
+ete_part_125,setup_slack_ns,0.237167
+ete_part_125,synth_cells,30011
+ete_part_125,timed_endpoints,57281
+ete_part_125,wire_length_um,1.97772e+06
+ete_part_compact,cell_area_um2,809750
 ete_part_compact,core_area_um2,1.58011e+06
 ete_part_compact,die_area_um2,1.60161e+06
 ete_part_compact,excepted_endpoints,8
 ete_part_compact,exceptions,8
-ete_part_compact,hold_slack_ns,0.036342
+ete_part_compact,hold_slack_ns,0.050479
 ete_part_compact,period_ns,8.695
-ete_part_compact,power_mw,16.864
-ete_part_compact,setup_slack_ns,0.747861
-ete_part_compact,synth_cells,29027
-ete_part_compact,timed_endpoints,57323
-ete_part_compact,wire_length_um,1.9588e+06
-ete_top,bench_cycles,19831
-ete_top,bench_windows_per_ms,1467
-ete_top,cell_area_um2,371859
+ete_part_compact,power_mw,16.9612
+ete_part_compact,setup_slack_ns,0.722216
+ete_part_compact,synth_cells,30043
+ete_part_compact,timed_endpoints,57281
+ete_part_compact,wire_length_um,1.98129e+06
+ete_top,bench_cycles,19838
+ete_top,bench_windows_per_ms,1466
+ete_top,cell_area_um2,381118
 ete_top,core_area_um2,9.79796e+06
 ete_top,die_area_um2,9.85138e+06
-ete_top,excepted_endpoints,178
+ete_top,excepted_endpoints,172
 ete_top,exceptions,24
-ete_top,hold_slack_ns,0.055157
+ete_top,hold_slack_ns,0.047954
 ete_top,max_delays_ns,8
 ete_top,period_ns,8.695
-ete_top,power_mw,82.305
-ete_top,setup_slack_ns,1.29746
-ete_top,synth_cells,11804
-ete_top,timed_endpoints,26112
-ete_top,wire_length_um,1.68621e+06
-ete_top_125,bench_cycles,19831
-ete_top_125,bench_windows_per_ms,1467
-ete_top_125,cell_area_um2,374592
+ete_top,power_mw,81.1788
+ete_top,setup_slack_ns,1.11778
+ete_top,synth_cells,12193
+ete_top,timed_endpoints,26193
+ete_top,wire_length_um,1.69527e+06
+ete_top_125,bench_cycles,19838
+ete_top_125,bench_windows_per_ms,1466
+ete_top_125,cell_area_um2,378179
 ete_top_125,core_area_um2,9.79796e+06
 ete_top_125,die_area_um2,9.85138e+06
 ete_top_125,excepted_endpoints,172
 ete_top_125,exceptions,24
-ete_top_125,hold_slack_ns,0.042575
+ete_top_125,hold_slack_ns,0.045144
 ete_top_125,max_delays_ns,8
 ete_top_125,period_ns,8
-ete_top_125,power_mw,90.0047
-ete_top_125,setup_slack_ns,0.623333
-ete_top_125,synth_cells,12031
-ete_top_125,timed_endpoints,26109
-ete_top_125,wire_length_um,1.66518e+06
-ete_top_compact,bench_cycles,19831
-ete_top_compact,bench_windows_per_ms,1467
-ete_top_compact,cell_area_um2,371870
+ete_top_125,power_mw,89.1629
+ete_top_125,setup_slack_ns,0.6489
+ete_top_125,synth_cells,12166
+ete_top_125,timed_endpoints,26193
+ete_top_125,wire_length_um,1.69805e+06
+ete_top_compact,bench_cycles,19838
+ete_top_compact,bench_windows_per_ms,1466
+ete_top_compact,cell_area_um2,378527
 ete_top_compact,core_area_um2,7.76492e+06
 ete_top_compact,die_area_um2,7.81249e+06
 ete_top_compact,excepted_endpoints,172
 ete_top_compact,exceptions,24
-ete_top_compact,hold_slack_ns,0.035771
+ete_top_compact,hold_slack_ns,0.047574
 ete_top_compact,max_delays_ns,8
 ete_top_compact,period_ns,8.695
-ete_top_compact,power_mw,82.1651
-ete_top_compact,setup_slack_ns,1.26166
-ete_top_compact,synth_cells,11804
-ete_top_compact,timed_endpoints,26109
-ete_top_compact,wire_length_um,1.55162e+06
+ete_top_compact,power_mw,83.0043
+ete_top_compact,setup_slack_ns,1.13258
+ete_top_compact,synth_cells,12193
+ete_top_compact,timed_endpoints,26193
+ete_top_compact,wire_length_um,1.59715e+06
 ete_top_eco1,bench_cycles,19831
 ete_top_eco1,bench_windows_per_ms,1467
 ete_top_eco1,cell_area_um2,396778
