@@ -28,7 +28,7 @@ PART_CONTROL = [
 TOP_CONTROL = [
     "u_core_reset.release_n", "u_up_reset.release_n", "part_reset_q",
     "g_link.u_link_rx.write_pointer", "g_link.u_link_rx.read_pointer", "g_link.u_link_rx.word_valid",
-    "g_link.u_link_rx.live", "g_link.u_link_rx.head_pending",
+    "g_link.u_link_rx.on_mark", "g_link.u_link_rx.head_pending",
     "u_arrival_mark.mark_valid",
     "u_straw_table.s1_hit", "u_straw_table.s2_hit", "u_straw_table.s3_hit", "u_straw_table.sram_enable",
     "u_straw_table.sram_write",
