@@ -481,3 +481,26 @@ the SRAMs.
      - 0
      - 797,848 / 374,592
      - ``release_1.5.rst``
+   * - release 1.6 first mends (634139f), three builds
+     - both, three builds
+     - partitions SIGNOFF PASS; tops 16,888 / 16,752 / 16,824 cells
+       against 16,737; stopped at the tops' sign-off
+     - +0.702 (partition)
+     - 0
+     - +0.029 (partition)
+     - 
+     - 0
+     - 808,670 (partition)
+     - ``release_1.6.rst``
+   * - release 1.6 (38c8303), product / compact / 125 MHz
+     - both, three builds
+     - GDS; partitions SIGNOFF PASS; tops fail the placed-cell goal
+       (17,303 / 16,879 / 16,906); product flat hold -0.011 ns; compact
+       flat timing cannot run
+     - +0.815 / +1.118 (product)
+     - 0
+     - +0.033 / +0.048 (product)
+     - 
+     - 0
+     - 806,651 / 381,120 (product)
+     - ``release_1.6.rst``
