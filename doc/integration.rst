@@ -8,6 +8,9 @@ records on a 32-bit valid/ready bus on its east edge. Its ports, words and
 registers are given in the interface manual, its function in the
 specification.
 
+The clock figures and the port budgets' reference below come from the release
+1.6 run (``runs/release_1.6.rst``, ``make signoff`` and the project's checks
+on a clean clone of commit 38c8303), whose layout is the one handed off.
 Figures that name the release 1.3 run come from ``runs/release_1.3.rst``
 (``make signoff`` on a clean clone of commit de6c1cd). Unless a figure names
 another source, it comes from the release 1.1 run
@@ -255,14 +258,14 @@ timeout can.
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.695 ns / 40 ns
-     - 3.559 / 1.502 ns
-     - 0.305 / 0.155 ns
-     - 3.222 / 2.023 / 1.341 ns
+     - 3.541 / 1.475 ns
+     - 0.518 / 0.227 ns
+     - 3.156 / 1.974 / 1.301 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.656 / 0.265 ns
-     - 0.017 / 0.007 ns
-     - 0.609 / 0.377 / 0.245 ns
+     - 0.644 / 0.260 ns
+     - 0.051 / 0.022 ns
+     - 0.581 / 0.358 / 0.232 ns
 
 Insertion and skew are from the pin to every flop of the domain, partitions
 included, as the clock tree check (``make check-clock-tree``) measured them
@@ -397,7 +400,7 @@ Every budget is counted from the mean clock arrival at the port registers of
 its clock (table in Clocks), with an ``sg13g2_buf_4`` driving every input and
 10 fF on every output. An input delay of 3.5 ns thus lets the chip's data
 reach the pin up to 3.5 ns after the clock edge reaches the block's
-registers, which at the slow corner is 3.222 ns after the edge at the
+registers, which at the slow corner is 3.156 ns after the edge at the
 ``core_clk`` pin. The chip's own timing of the links and the record bus must
 allow for these insertion delays. Setup is checked at the slow corner with 5% OCV and
 0.26 ns (``core_clk``) or 0.30 ns (``up_clk``) of uncertainty, 0.30 ns for
@@ -979,5 +982,14 @@ Known limits and open items
   every top port toward a partition is registered in the top. Their budgets
   are fixed, so ``make port-budgets`` must pass on every new layout of either
   level, and a top that fails it is mended in the top.
+- In release 1.6 the flat timing of the product misses hold at the fast
+  corner at ``link0_data[9]``, ``link2_data[17]`` and ``link1_data[3]`` (by
+  11, 4 and 1 ps), against the mean clock arrival of every register of the
+  flat design, 0.25 ns ahead of these link registers; the top's own sign-off,
+  against its port registers' mean arrival (Clocks), passes them. The chip's
+  minimum link delay at the pin should therefore be at least 0.02 ns. The
+  figures of the compact outline and the 125 MHz grade below are those of
+  releases 1.4 and 1.5 and were not measured again on the release 1.6
+  layouts, and neither were the figures that name release 1.1 or 1.3.
 - Three status requests within a few cycles are not tested, and no tested
   pair of close requests has an event record near it.

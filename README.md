@@ -11,7 +11,8 @@ domain. It is built on IHP SG13G2 with the product's restricted cell list at
 115 MHz, with 11 SRAMs, under a shared top (`ete_top`). The same tree builds
 the product's outline of release 1.3, with `OUTLINE=compact` the compact
 outline of release 1.4, a derivative in a die 20% smaller, and with
-`GRADE=125` the 125 MHz speed grade of release 1.5 on the product's outline.
+`GRADE=125` the 125 MHz speed grade of release 1.5 on the product's outline,
+all three with the RTL of release 1.6.
 
 ![Top-level layout, routed](doc/layout_ete_top.png)
 
@@ -22,48 +23,42 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-The product's figures come from the release 1.3 run (`runs/release_1.3.rst`):
-one `make signoff` on a clean clone of commit de6c1cd, with version 1.6d of
-the sign-off command, which gave SIGNOFF PASS at both levels in the
-functional, shift and capture modes, passed the project's own checks on the
-same layouts and renewed `runs/signoff.csv`, followed by `make release`. The
-compact outline's figures come from the release 1.4 run
-(`runs/release_1.4.rst`): `make signoff OUTLINE=compact` on a clean clone of
-commit a4a0424, with the same version, which gave SIGNOFF PASS at both levels
-in every mode and passed every own check, followed by `make release
-OUTLINE=compact`. The 125 MHz grade's figures come from the release 1.5 run
-(`runs/release_1.5.rst`): `make signoff GRADE=125` on a clean clone of
-commit 7e4b40e, whose flow release 1.5 (0af4753) keeps, with the same
-version, which gave SIGNOFF PASS at both levels in every mode at 8.000 ns
-and passed every own check, followed by `make release GRADE=125`.
+Every figure comes from the release 1.6 run (`runs/release_1.6.rst`): on
+three clean clones of commit 38c8303, `make signoff SIGNOFF_FLAGS=--record`
+for the product, with `OUTLINE=compact` for the compact outline and with
+`GRADE=125` for the 125 MHz grade, with version 1.6d of the sign-off command,
+then the project's own checks. The release is **not signed off**: every
+partition gave SIGNOFF PASS, and every top passed every check but its
+placed-cell goal, which `signoff/pending` lists with the product's flat hold
+at three link inputs and the compact outline's flat timing, which cannot run.
 
-| target | limit | product, release 1.3 (de6c1cd) | compact, release 1.4 (a4a0424) | 125 MHz grade, release 1.5 (0af4753) | source |
+| target | limit | product (38c8303) | compact outline (38c8303) | 125 MHz grade (38c8303) | source |
 |---|---|---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.664 ns, top +1.297 ns; flat +1.162 ns | partition +0.748 ns, top +1.262 ns; flat +1.206 ns | partition +0.263 ns, top +0.623 ns at 8.000 ns (goal 125 MHz); flat +0.572 ns | sign-off; flat timing |
-| hold at slow and fast | no negative slack | partition +0.022 ns, top +0.055 ns; flat +0.040 ns | partition +0.036 ns, top +0.036 ns; flat +0.021 ns | partition +0.039 ns, top +0.043 ns; flat +0.043 ns | sign-off; flat timing |
-| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.92 mW (goal 19.54), top 82.31 mW (goal 92.46) | partition 16.86 mW, top 82.17 mW (same goals) | partition 18.54 mW (goal 21.24), top 90.00 mW (goal 100.50) at 125 MHz; 56.4 nJ a window against 56.1 | sign-off power and goals |
-| placed cells | release goal: 10% below release 1.1 | partition 36,537 (goal 37,970), top 16,320 (goal 16,737) | partition 36,447, top 16,358 (same goals) | partition 36,276, top 16,669 (same goals) | sign-off goals |
-| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | 1,467 windows per ms (the same RTL) | 1,595 windows per ms at 125 MHz (same run's cycles, `make throughput`) | sign-off bench, workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.369 ns (slow), flat | 3.366 ns (slow), flat | 3.357 ns (slow), flat | clock tree check |
-| skew | within 0.7 ns per domain | core 0.402 ns, uplink 0.042 ns (slow), flat | core 0.344 ns, uplink 0.024 ns (slow), flat | core 0.294 ns, uplink 0.058 ns (slow), flat | clock tree check |
-| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | the same | the same as the product | channels check |
-| channel tracks | at most half, per direction | 0.47 (west margin, Metal4) | 0.45 (west margin, Metal4) | 0.47 (west margin, Metal4) | routed channel report |
-| hold buffers | under 8% of cell area | 0.41% partition, 0.96% top | 0.57% partition, 0.74% top | 0.49% partition, 0.87% top | hold buffer check |
-| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.180%, sum 0.202% | partition 0.018%, top 0.439%, sum 0.457% | partition 0.024%, top 0.194%, sum 0.218% | sign-off, fed at the strap ends and crossings (`runs/ir_feed_points.rst`) |
-| DC electromigration | within the kit's limits | every segment and via within its limit | the same | every segment and via within its limit | grid EM check |
-| withdrawn cells | none in any final netlist or GDS | none in either level | none in either level | none in either level | withdrawn-cell check |
-| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,761 flops | the same chains | the same chains | scan shift check |
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.815 ns, top +1.118 ns; flat +1.118 ns | partition +0.722 ns, top +1.133 ns; flat not run (open) | partition +0.237 ns, top +0.649 ns at 8.000 ns (goal 125 MHz); flat +0.525 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.033 ns, top +0.048 ns; flat -0.011 ns at three link inputs (open) | partition +0.050 ns, top +0.048 ns; flat not run (open) | partition +0.041 ns, top +0.045 ns; flat +0.045 ns | sign-off; flat timing |
+| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.53 mW (goal 19.54), top 81.18 mW (goal 92.46) | partition 16.96 mW, top 83.00 mW (same goals) | partition 18.25 mW (goal 21.24), top 89.16 mW (goal 100.50) at 125 MHz | sign-off power and goals |
+| placed cells | release goal: 10% below release 1.1 | partition 37,553 (goal 37,970), **top 17,303 (goal 16,737, open)** | partition 37,483, **top 16,879 (open)** | partition 37,224, **top 16,906 (open)** | sign-off goals |
+| throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | 1,467 windows per ms | 1,594 windows per ms at 125 MHz | `make throughput` on the workload run |
+| core insertion delay | at most 6.0 ns from the pad | 3.541 ns (slow), flat | 3.333 ns (slow), flat | 3.406 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.518 ns, uplink 0.051 ns (slow) | core 0.324 ns, uplink 0.022 ns (slow) | core 0.293 ns, uplink 0.021 ns (slow) | clock tree check |
+| plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | the same | the same | channels check |
+| hold buffers | under 8% of cell area | 0.47% partition, 0.94% top | 0.55% partition, 0.94% top | 0.43% partition, 0.82% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.183% | partition 0.024%, top 0.430% | partition 0.024%, top 0.195% | sign-off ir |
+| DC electromigration | within the kit's limits | every segment and via within its limit | the same | the same | grid EM check |
+| withdrawn cells | none in any final netlist or GDS | none in either level | none | none | withdrawn-cell check |
+| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,773 flops | the same | the same | scan shift check |
 | SRAMs | 11 | 11 (2 in each partition, 3 in the top) | 11 | 11 | sign-off macros check |
-| die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it at each level | 9,851,383 um2; partition 2,044,796 um2 | 3,061.92 x 2,551.50 um, 7,812,489 um2 (goal 7,881,106); partition 1,601,607 um2 (goal 1,635,836) | the product's (goals 9,851,383 and 2,044,797 um2) | sign-off goals |
-| starting utilization | product 52%, compact about 65% | 50.8% partition, 51.2% top; 54.5% and 55.3% placed | 64.9% partition, 62.7% top; 69.5% and 67.7% placed | the product's outline; 54.4% and 55.6% placed | floorplan and utilization checks |
-| mutants | 85% of 30, 70% of 20 | partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | the same RTL and bench, the same survivors | the same RTL and bench; partition 29 of 30, 18 of 20; top 27 of 30, 19 of 20 | sign-off mutants (`runs/mutants.rst`) |
-| DRC and LVS | no marker and no waiver | none at either level, main and extra rules; LVS clean | the same | none at either level; LVS clean | sign-off drc and lvs |
-| port budgets | the specification's fixed table | every group within its budget; results 0.32 ns inside | every group within its budget; results 0.42 ns inside | the grade's table (`scan_out` 6.2 ns); `hit_ready` 0.42 ns inside, flat +0.665 ns | `make port-budgets` |
-| hand-off timing | within 10 ps of sign-off | within 5.4 ps at both levels, modes and corners | within 3.3 ps | within 4.6 ps | `make handoff-timing` |
-| partition edge | sign-off within 60 ps of flat timing | within 15.2 ps in every mode at slow and fast | within 8.2 ps | within 18.7 ps | `make check-edge-timing` |
+| die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it | 9,851,383 um2; partition 2,044,796 um2 | 7,812,489 um2; partition 1,601,607 um2 | the product's | sign-off goals |
+| starting utilization | product 52%, compact about 65% | 51.3% partition, 51.5% top; 54.8% and 56.2% placed | 65.5% partition; 70.3% and 68.5% placed | 51.2% partition; 54.8% and 55.9% placed | outline stage and utilization check |
+| mutants | 85% of 30, 70% of 20 | partition 27 of 30, 15 of 20; top 26 of 30, 17 of 20 | the same RTL and bench | the same | sign-off mutants |
+| DRC and LVS | no marker and no waiver | none at either level; LVS clean | the same | the same | sign-off drc and lvs |
+| port budgets | the specification's fixed table | every group within its budget | not run (open) | every group within the grade's table | `make port-budgets` |
+| hand-off timing | within 10 ps of sign-off | not run in release 1.6 | not run | not run | `make handoff-timing` |
+| partition edge | sign-off within 60 ps of flat timing | within 12.2 ps in every mode | within 15.8 ps | within 17.9 ps | `make check-edge-timing` |
 
-Cells, against the plan's estimate and the count derived from the RTL
-(specification, "Cell count"):
+Cells of the release 1.3 run, against the plan's estimate and the count
+derived from the RTL (specification, "Cell count"); release 1.6 adds some 1,000
+synthesized cells to the partition and 300 to the top:
 
 | level | estimate | synthesized (placed) |
 |---|---|---|
@@ -76,6 +71,43 @@ sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
 buffers, the seed queue and the reads from them, so the block is about 1.5
 times the plan's size. Both levels pass the size check.
+
+Release 1.6
+-----------
+
+Release 1.6 mends four data faults at the ports: link words lost inside the
+documented rates, wrong times and windows after every link was silent,
+records out of order after a long stall of the result stream or the record
+bus, and a rejoining link that gained an epoch. The RTL, the reference model
+and the documents changed (specification, "Time base" to "Merge"; design
+review rows 58 to 71), and all three builds were laid out again from
+synthesis in the release run (`runs/release_1.6.rst`).
+
+Changed since release 1.5:
+
+- The dealer reuses a queue slot in the cycle in which it empties and no
+  longer blocks the straw table for a mark; each partition writes its own
+  mark tokens.
+- A hit waits at its link FIFO while its link is four or more 2,048-tick
+  blocks past the mark that all partitions hold; every link time moves
+  forward from the mark, and the first link back after every link was silent
+  moves the mark at once.
+- Every seed takes its end rows at the mark word; seeds and results are
+  dropped and counted once stale, and the merge ages its keys.
+- New cases: `link_rate`, `silent_return`, `return_burst`, `rejoin_lag`,
+  `long_stall` and `stall_status` in the top's runs, and `p_end_row_jump` and
+  `p_long_stall` in `make bench-extra`, since the partition's twelve runs are
+  full. The top is synthesized at high effort with four tries.
+
+Open in this release: the top's placed cells stand above the goal of 16,737
+in all three builds (17,303, 16,879 and 16,906); the product's flat hold
+misses at three link inputs by up to 11 ps at the fast corner, where the top's
+own sign-off passes; the compact outline's flat timing and port budget check
+cannot read four tie nets' parasitics. `make release`, the strict antenna
+deck, the self-tests and the hand-off timing were not run on these layouts.
+The ECO and release scripts of earlier releases stay as they were; the
+functional ECO of release 1.2 runs only on release 1.1's sources (commit
+81e701a), outside the build and CI.
 
 Release 1.5
 -----------
