@@ -4033,6 +4033,34 @@ FILL_MARGIN = 8
 STALE_MARGIN = 128
 
 
+# Results of phase 0 that every timing drops are left out of the expected list, past a margin at
+# the fill, and each must lie far past the merge's stale distance when rec_ready rises; every
+# result of phase 1 must arrive and lie far inside the partition's.
+def stall_outcomes(name, tops, mark, later):
+    dropped = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate is not None}
+               for top in tops]
+    everywhere = sorted((seed for part in tops[0].parts for seed in part.seeds
+                         if seed.phase == 0 and all(seed_key(seed, tops[0]) in keys for keys in dropped)),
+                        key=lambda seed: seed.time)
+    leave_out = set(everywhere[FILL_MARGIN:])
+    may_skip = dropped_somewhere(tops) - leave_out
+
+    for part in tops[0].parts:
+        part.finish_pending(ideal=True)
+    for seed in leave_out:
+        if not model.merge_stale(mark, seed.result.event, STALE_MARGIN >> 4):
+            raise model.CaseError('%s: left-out result at %d lies within %d blocks of the stale distance'
+                                  % (name, seed.result.event, STALE_MARGIN >> 4))
+    returned = [seed for part in tops[0].parts for seed in part.seeds if seed.phase == 1]
+    for seed in returned:
+        if seed in may_skip:
+            raise model.CaseError('%s: seed at %d after the stall may be dropped' % (name, seed.time))
+        if model.stale(mark, seed.result.event, model.STALE_BUCKETS - STALE_MARGIN):
+            raise model.CaseError('%s: result at %d of %s lies near the stale distance'
+                                  % (name, seed.result.event, later))
+    return leave_out, may_skip, returned
+
+
 def top_long_stall(out):
     name = 'long_stall'
     rng, table, plan = new_top_case(0x5EED001A)
@@ -4075,29 +4103,7 @@ def top_long_stall(out):
         check_merge_order(name, top)
         if not top.generations[0]['merge'].full:
             raise model.CaseError('%s: the FIFO never fills under %s timing' % (name, top.timing.name))
-    dropped = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate is not None}
-               for top in tops]
-    everywhere = sorted((seed for part in tops[0].parts for seed in part.seeds
-                         if seed.phase == 0 and all(seed_key(seed, tops[0]) in keys for keys in dropped)),
-                        key=lambda seed: seed.time)
-    leave_out = set(everywhere[FILL_MARGIN:])
-    may_skip = dropped_somewhere(tops) - leave_out
-
-    # the left-out results are far past the merge's stale distance when rec_ready rises, every
-    # result of the return far inside the partition's
-    for part in tops[0].parts:
-        part.finish_pending(ideal=True)
-    for seed in leave_out:
-        if not model.merge_stale(mark, seed.result.event, STALE_MARGIN >> 4):
-            raise model.CaseError('%s: left-out result at %d lies within %d blocks of the stale distance'
-                                  % (name, seed.result.event, STALE_MARGIN >> 4))
-    returned = [seed for part in tops[0].parts for seed in part.seeds if seed.phase == 1]
-    for seed in returned:
-        if seed in may_skip:
-            raise model.CaseError('%s: seed at %d after the stall may be dropped' % (name, seed.time))
-        if model.stale(mark, seed.result.event, model.STALE_BUCKETS - STALE_MARGIN):
-            raise model.CaseError('%s: result at %d of the return lies near the stale distance'
-                                  % (name, seed.result.event))
+    leave_out, may_skip, returned = stall_outcomes(name, tops, mark, 'the return')
     tags = {track.name for track in resume}
     events = [seed.result.event for seed in returned if seed.tag in tags]
     spans = [event - seed.result.event for seed in leave_out for event in events]
@@ -4421,29 +4427,7 @@ def top_stall_status(out):
                 < HELD_PAST:
             raise model.CaseError('%s: the mark moves less than %d blocks after the request under %s timing'
                                   % (name, HELD_PAST, top.timing.name))
-    dropped = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate is not None}
-               for top in tops]
-    everywhere = sorted((seed for part in tops[0].parts for seed in part.seeds
-                         if seed.phase == 0 and all(seed_key(seed, tops[0]) in keys for keys in dropped)),
-                        key=lambda seed: seed.time)
-    leave_out = set(everywhere[FILL_MARGIN:])
-    may_skip = dropped_somewhere(tops) - leave_out
-
-    # the left-out results are far past the merge's stale distance when rec_ready rises, every
-    # result of phase 1 far inside the partition's
-    for part in tops[0].parts:
-        part.finish_pending(ideal=True)
-    for seed in leave_out:
-        if not model.merge_stale(mark, seed.result.event, STALE_MARGIN >> 4):
-            raise model.CaseError('%s: left-out result at %d lies within %d blocks of the stale distance'
-                                  % (name, seed.result.event, STALE_MARGIN >> 4))
-    returned = [seed for part in tops[0].parts for seed in part.seeds if seed.phase == 1]
-    for seed in returned:
-        if seed in may_skip:
-            raise model.CaseError('%s: seed at %d after the stall may be dropped' % (name, seed.time))
-        if model.stale(mark, seed.result.event, model.STALE_BUCKETS - STALE_MARGIN):
-            raise model.CaseError('%s: result at %d of phase 1 lies near the stale distance'
-                                  % (name, seed.result.event))
+    leave_out, may_skip, returned = stall_outcomes(name, tops, mark, 'phase 1')
     tags = {track.name for track in fill}
     behind = [seed for seed in leave_out if seed.tag in tags and seed.result.event >= request_time - HELD_SPACING]
     if not behind:
