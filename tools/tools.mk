@@ -32,6 +32,10 @@ PNR_CTS_OPTIONS := -max_skew 0.3
 # told to keep nothing in hand there
 PNR_HOLD_OPTIONS := -hold_missed_only
 
+# on global routes the router's setup repair resizes and buffers paths that already meet,
+# unless it is cut to the steps that change the cells of failing paths
+PNR_FAILING_ONLY_OPTIONS := -few_cells
+
 # synthesis of a level into a folder of its own, as a functional ECO's new netlist
 # $(call synthesize_into,LEVEL,WORDS,FILES,FOLDER)
 synthesize_into = $(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) top=$(1) out=$(4) restricted=$(BUILD)/lib $(2) -- $(3)
