@@ -137,7 +137,7 @@ proc repair_limit_misses {} {
 
 # the SRAM inputs get a hold margin of their own, as a larger hold uncertainty at the SRAMs'
 # clock pins while the repair runs, so that the registers are not padded to it
-proc repair_setup_hold {} {
+proc repair_setup_hold {args} {
   global hold_margin sram_hold_margin
   set pins {}
   foreach sram [sram_instances] {
@@ -150,7 +150,7 @@ proc repair_setup_hold {} {
     error "repair: expected one hold uncertainty in $::env(SDC_FILE), found '$uncertainties'"
   }
   set_clock_uncertainty -hold [expr {[lindex $uncertainties 0 1] + $sram_hold_margin - $hold_margin}] $pins
-  repair_timing -setup -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
+  repair_timing -setup -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS) {*}$args
   unset_clock_uncertainty -hold $pins
 }
 
@@ -481,42 +481,6 @@ proc report_stage {stage {timing 1} {extra {}}} {
   }
   puts $file "runtime_s [format %.1f [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]"
   close $file
-}
-
-# a diode beside each input pin of the blocks and beside each gate that a block output
-# drives, legalized to the nearest free site
-proc protect_block_pins {blocks} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set count 0
-  foreach inst $blocks {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set places {}
-      if {[$iterm isInputSignal]} {
-        lappend places $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend places $load
-          }
-        }
-      }
-      foreach place $places {
-        lassign [$place getAvgXY] found x y
-        set diode [odb::dbInst_create $block $master antenna_block_[incr count]]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-      }
-    }
-  }
-  puts "antenna: $count diodes at the pins of [llength $blocks] blocks"
-  detailed_placement
-  global_connect
 }
 
 # a cell centred at the legal site nearest to x y, fixed, so that the placement blockages

@@ -44,6 +44,8 @@ set sram_hold_margin 0.1
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 10
+# the partition keeps the full setup repair on global routes of its signed-off layout
+set route_repair_failing_only 0
 set route_slack_limit -0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set min_layer Metal2

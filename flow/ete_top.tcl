@@ -60,7 +60,9 @@ set spare_high {sg13g2_nand2_1 sg13g2_a21oi_1}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
-set clock_cluster_diameter 250
+# at 250 um, 203 of the 716 leaves of release 1.6 drove four sinks or fewer, with every leaf's
+# slew at its registers under 76 ps
+set clock_cluster_diameter 400
 set clock_trunk_layers Metal5-TopMetal1
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 600.0
@@ -73,6 +75,9 @@ set sram_hold_margin 0.1
 # routing
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 10
+# every path meets at global route, where the full setup repair still added some 225 buffers
+# and 300 new sizes (release 1.6), so it changes only the cells of paths that fail
+set route_repair_failing_only 1
 set route_slack_limit -0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set min_layer Metal2

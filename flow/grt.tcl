@@ -7,22 +7,21 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# the abstract of a partition has no antenna figures, so every net across its edge gets a
-# diode at the partition's input pin or at each gate that a partition output drives
-if {[llength [instances_of ete_part]]} {
-  protect_block_pins [instances_of ete_part]
-}
-
 global_route -congestion_report_file $results/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 set cases [lift_case_analysis]
 repair_limit_misses
-repair_setup_hold
+if {$route_repair_failing_only} {
+  repair_setup_hold {*}$::env(FAILING_ONLY_OPTIONS)
+} else {
+  repair_setup_hold
+}
 restore_case_analysis $cases
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+# a net across a partition's edge is judged by the antenna figures of the abstract's pin
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
