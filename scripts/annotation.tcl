@@ -5,6 +5,7 @@ proc unannotated_drivers {} {
     error "report_parasitic_annotation was not read: [string range $text 0 200]"
   }
   set found {}
+  set ::constant_unannotated {}
   set count 0
   foreach line [split $text \n] {
     set name [string trim $line]
@@ -17,13 +18,25 @@ proc unannotated_drivers {} {
       lappend found $name
       continue
     }
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
-    if {[llength $loads]} {
-      lappend found $name
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {![llength $loads]} {
+      continue
     }
+    # a tie cell's net never switches and lies on no timed path, so its parasitics change no
+    # figure; such nets are counted and named in the log instead
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend ::constant_unannotated $name
+      continue
+    }
+    lappend found $name
   }
   if {$count != $listed} {
     error "report_parasitic_annotation counts $listed unannotated drivers and lists $count"
+  }
+  if {[llength $::constant_unannotated]} {
+    puts "parasitics: [llength $::constant_unannotated] tie cell outputs have none, such as [lindex $::constant_unannotated 0]"
   }
   return $found
 }

@@ -63,11 +63,13 @@ timing_session = env CHECK_BUILD=$(BUILD) CHECK_KIT=$(CHECK_KIT) CHECK_LIB_DIR=$
   grep -E '^$(1) [^:]*: (PASS|FAIL|ERROR)' $(2) || { echo "$(1): ERROR, no result in $(2) (exit $$status)"; status=2; }; \
   test $$status -le 1 || status=2
 
+# the hand-off constraints, whose port budgets count from the top's own registers as the chip
+# takes them, where the flat design's mean clock arrival would include the partitions
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@worst=0; for mode in $(FLAT_MODES); do for corner in $(CHECK_CORNERS); do \
 	  $(call timing_session,flat_timing,$(CHECKS)/flat_timing/$$mode.$$corner.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	    CHECK_SDC=constraints/ete_top_$$mode.sdc CHECK_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.rpt); \
+	    CHECK_SDC=$(TOP)/views/ete_top_$$mode.sdc CHECK_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.rpt); \
 	  test $$status -le $$worst || worst=$$status; \
 	done; done; exit $$worst
 
@@ -186,6 +188,17 @@ checks-selftest:
 	@$(call expect_failure,1,flat_timing func slow_1p08V_125C: FAIL. setup -,$(SELFTEST)/flat_timing.txt,\
 	  $(call timing_session,flat_timing,$(SELFTEST)/flat_timing.log,CHECK_MODE=func CHECK_CORNER=slow_1p08V_125C \
 	    CHECK_SDC=tests/cases/owncheck_flat_timing_cut.sdc CHECK_REPORT=$(SELFTEST)/flat_timing.rpt); exit $$status)
+# the same build with one logic net left out of the top's sign-off parasitics
+	@rm -rf $(SELFTEST)/unannotated
+	@mkdir -p $(SELFTEST)/unannotated/ete_part $(SELFTEST)/unannotated/ete_top \
+	  $(SELFTEST)/unannotated/signoff/ete_part/parasitics $(SELFTEST)/unannotated/signoff/ete_top/parasitics
+	@for level in ete_part ete_top; do ln -s $(abspath $(BUILD))/$$level/final.v $(SELFTEST)/unannotated/$$level/final.v; done
+	@ln -s $(abspath $(BUILD))/signoff/ete_part/parasitics/slow_1p08V_125C.spef $(SELFTEST)/unannotated/signoff/ete_part/parasitics/
+	@$(PYTHON) tests/cases/owncheck_spef_drop.py $(BUILD)/signoff/ete_top/parasitics/slow_1p08V_125C.spef \
+	  $(SELFTEST)/unannotated/signoff/ete_top/parasitics/slow_1p08V_125C.spef
+	@$(call expect_failure,2,flat_timing func slow_1p08V_125C: ERROR. 1 loaded drivers have no parasitics,$(SELFTEST)/unannotated.txt,\
+	  $(call timing_session,flat_timing,$(SELFTEST)/unannotated.log,CHECK_BUILD=$(SELFTEST)/unannotated CHECK_MODE=func \
+	    CHECK_CORNER=slow_1p08V_125C CHECK_SDC=$(TOP)/views/ete_top_func.sdc CHECK_REPORT=$(SELFTEST)/unannotated.rpt); exit $$status)
 	@$(call expect_failure,1,insertion [0-9.]+ ns over 1.00,$(SELFTEST)/clock_tree.txt,\
 	  $(call timing_session,clock_tree,$(SELFTEST)/clock_tree.log,CHECK_CORNER=fast_1p32V_m40C \
 	    CHECK_SDC=constraints/ete_top_func.sdc CHECK_LIMITS=tests/cases/owncheck_clock_tree_limits.tcl); exit $$status)
