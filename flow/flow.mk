@@ -185,8 +185,8 @@ grt-top: cts-top
 	@$(call channel_stage,7_grt,guides,$(TOP)/7_grt.guide)
 
 drt-top: grt-top
-	@$(call layout_stage,ete_top,drt,$(TOP)/7_grt.odb $(TOP)/7_grt.guide $(TOP)/7_grt.rpt $(TOP_SRAMS) $(PART_ABSTRACT),drt.tcl,\
-	  $(call stage_files,ete_top,8_drt.odb 8_drt.def 8_drt.v 8_drt.rpt))
+	@$(call layout_stage,ete_top,drt,$(TOP)/7_grt.odb $(TOP)/7_grt.guide $(TOP)/7_grt.rpt $(TOP_SRAMS) $(PART_ABSTRACT) \
+	  flow/antenna_check.tcl,drt.tcl,$(call stage_files,ete_top,8_drt.odb 8_drt.def 8_drt.v 8_drt.rpt),ANTENNA_CHECKER="$(EXTRACTOR)")
 
 eco-top: drt-top
 	@$(call eco_spef,ete_top,$(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef)
