@@ -8,20 +8,32 @@ records on a 32-bit valid/ready bus on its east edge. Its ports, words and
 registers are given in the interface manual, its function in the
 specification.
 
-The clock figures and the port budgets' reference below come from the release
-1.6 run (``runs/release_1.6.rst``, ``make signoff`` and the project's checks
-on a clean clone of commit 38c8303), whose layout is the one handed off.
-Figures that name the release 1.3 run come from ``runs/release_1.3.rst``
-(``make signoff`` on a clean clone of commit de6c1cd). Unless a figure names
-another source, it comes from the release 1.1 run
-(``runs/release_1.1.rst``), in which ``make signoff`` on a clean clone of
-commit e714d9b built both levels, passed the sign-off command at both in
-every mode and passed every one of the project's own checks. Figures that
-the text marks as run 3 come from release 1.0's run of
-``runs/signoff_clean.rst`` (commit 3d3a21b) and were not measured again. "Slow" is the slow_1p08V_125C
-corner, "fast" the fast_1p32V_m40C corner and "typical" typ_1p20V_25C. The figures
-of "Release 1.2 ECO" come from the release 1.2 run (``runs/release_1.2.rst``),
-which rebuilt release 1.1 and built the ECO on it.
+The layout handed off is that of release 1.7, commit 5cfe6fe. It keeps the
+RTL of release 1.6 and the partition's layout of that release byte for byte,
+and lays out the top again. Unless a figure names another source, it comes
+from the release 1.7 run (``runs/release_1.7.rst``): ``make signoff`` on
+three clean clones of commit 5cfe6fe, for the product, with
+``OUTLINE=compact`` and with ``GRADE=125``, then ``make release``, the strict
+antenna deck and the cell classes in each. The figures are read from the
+sign-off reports, the layout stages' reports and logs, the DEFs and the views
+of the build that the section describes. The first pass of that run
+stopped at the top's sign-off verdict, which failed only on a pending row of
+a goal that the top now meets. With the row removed (commit 4cc182a), ``make
+signoff`` ran again in the same clones without redoing a layout stage, and
+every level of every build gave SIGNOFF PASS. Figures of the project's own
+checks that name release 1.7 come from that second pass.
+
+Figures that only those checks or one-off studies give keep the run that
+measured them, named in place, and were not measured again. These runs are
+release 1.6 (``runs/release_1.6.rst``, commit 38c8303), release 1.5
+(``runs/release_1.5.rst``), release 1.4 (``runs/release_1.4.rst``), release
+1.3 (``runs/release_1.3.rst``, commit de6c1cd), release 1.1
+(``runs/release_1.1.rst``, commit e714d9b), run 3, which is release 1.0's
+run of ``runs/signoff_clean.rst`` (commit 3d3a21b), and two runs on layouts
+before release 1.0. "Slow" is the slow_1p08V_125C corner, "fast" the
+fast_1p32V_m40C corner and "typical" typ_1p20V_25C. The figures of "Release
+1.2 ECO" come from the release 1.2 run (``runs/release_1.2.rst``), which
+rebuilt release 1.1 and built the ECO on it.
 
 Views
 -----
@@ -71,6 +83,7 @@ The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 ``make handoff-timing`` times the views alone and sets every endpoint against
 the sign-off run of the same layout (``runs/handoff_timing.rst``). In the
 release 1.3 run every level, mode and corner agreed with sign-off within 5.4 ps.
+It was not run on the release 1.7 views.
 
 Cell library
 ~~~~~~~~~~~~
@@ -84,8 +97,9 @@ timing use it, and both sign-off configurations name it at each corner
 (``[[corner]]`` in ``signoff/ete_part.toml`` and ``signoff/ete_top.toml``).
 Revision 0.1.4 was kept because it is the kit's own and the one that the
 block was built and repaired with. Sign-off's default for this kit is the
-flow platform's copy of revision 0.1.3, which times the same layout up to
-83 ps differently, so a block signed off on it would not be signed off on the
+flow platform's copy of revision 0.1.3, which timed a layout before release
+1.0 up to 83 ps differently (``runs/handoff_timing.rst``, not measured
+again), so a block signed off on it would not be signed off on the
 library that its views carry. The chip must time the views with revision
 0.1.4. The SRAM views are the kit's own at every step.
 
@@ -190,13 +204,13 @@ down to Metal1 rails.
      - current per rail at 1.20 V
      - source
    * - whole block
-     - 82.31 mW
-     - 68.6 mA
-     - sign-off run of ``ete_top`` in the release 1.3 run, typical corner
+     - 80.98 mW
+     - 67.5 mA
+     - sign-off run of ``ete_top``, typical corner
    * - one partition
-     - 16.92 mW
-     - 14.1 mA
-     - sign-off run of ``ete_part`` in the release 1.3 run, typical corner
+     - 16.53 mW
+     - 13.8 mA
+     - sign-off run of ``ete_part``, typical corner
 
 The figures are averages, not peaks. The top's is taken over the bench's
 sustained workload, with each partition counted at the figure of its own
@@ -221,18 +235,21 @@ slightly more than the north row's (``runs/ir_feed_points.rst``).
      - top (share 2.0%)
      - sum (limit 3%)
    * - ``VDD``
-     - 0.0175% (0.21 mV)
-     - 0.2059% (2.47 mV)
-     - 0.223%
+     - 0.0209% (0.251 mV)
+     - 0.1802% (2.16 mV)
+     - 0.201%
    * - ``VSS``
-     - 0.0183% (0.22 mV)
-     - 0.2044% (2.45 mV)
-     - 0.223%
+     - 0.0221% (0.265 mV)
+     - 0.1795% (2.15 mV)
+     - 0.202%
 
-The sums add each level's worst drop, wherever it falls. Every segment and
-via of both grids is within the DC electromigration limits of the technology
-LEF. In run 3 the worst share was 19.5%, in a Metal1 rail at the top, and no
-strap end carried more than 5.7 mA.
+The sums add each level's worst drop, wherever it falls. In the top's static
+analysis no segment of either grid carries more than 4.26 mA, the current
+into a ``VSS`` strap at its west end. The grid check (``make
+check-grid-em``) found every segment and via of both grids within the DC
+electromigration limits of the technology LEF in release 1.6, and in run 3
+its worst share was 19.5%, in a Metal1 rail at the top. It did not run on the
+release 1.7 layout.
 
 Clocks
 ------
@@ -258,25 +275,28 @@ timeout can.
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.695 ns / 40 ns
-     - 3.541 / 1.475 ns
-     - 0.518 / 0.227 ns
-     - 3.156 / 1.974 / 1.301 ns
+     - 3.541 / 1.475 ns (release 1.6)
+     - 0.518 / 0.227 ns (release 1.6)
+     - 3.104 / 1.944 / 1.286 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.644 / 0.260 ns
-     - 0.051 / 0.022 ns
-     - 0.581 / 0.358 / 0.232 ns
+     - 0.644 / 0.260 ns (release 1.6)
+     - 0.051 / 0.022 ns (release 1.6)
+     - 0.569 / 0.351 / 0.230 ns
 
 Insertion and skew are from the pin to every flop of the domain, partitions
 included, as the clock tree check (``make check-clock-tree``) measured them
-with the sign-off extraction. The limits are 6.0 ns of core insertion from the
-pad and 0.7 ns of skew per domain. The mean arrivals are from the sign-off
-run of ``ete_top`` and are the reference of the port budgets.
+with the sign-off extraction in release 1.6. The check did not run in release
+1.7, whose top gathers its clock leaves over up to 400 um where release 1.6
+took 250 um, so these two columns were not measured on the tree handed off.
+The limits are 6.0 ns of core insertion from the pad and 0.7 ns of skew per
+domain. The mean arrivals are from the sign-off run of ``ete_top`` and are
+the reference of the port budgets.
 
 The constraints drive every input, both clock pins included, from an
-``sg13g2_buf_4``, and the trees were built and timed for that edge (run 3): 0.109 ns
-at ``core_clk`` and 0.096 ns at ``up_clk`` at the slow corner, 0.040 and
-0.036 ns at the fast corner (sign-off timing reports of ``ete_top``). The
+``sg13g2_buf_4``, and the trees were built and timed for that edge: 0.111 ns
+at ``core_clk`` and 0.080 ns at ``up_clk`` at the slow corner, 0.041 and
+0.031 ns at the fast corner (sign-off timing reports of ``ete_top``). The
 chip's clock drivers must give an edge at the pin no slower than these, or
 the insertion grows.
 
@@ -328,8 +348,10 @@ Test
 
 The block is full scan with muxed-D flops (``sg13g2_sdfrbp*``) and 18
 chains, each from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
-clocks. The lengths are those of the scan shift check on the final netlists
-(``make check-scan-shift``), which shifted every chain at 25 MHz.
+clocks. The lengths are those that the global placement stage stitched
+(``build/<level>/gpl.log``). The scan shift check (``make check-scan-shift``)
+shifted every chain at 25 MHz on the final netlists of release 1.6, whose
+chains have the same lengths, and did not run on those of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +362,7 @@ clocks. The lengths are those of the scan shift check on the final netlists
      - where
    * - 0 to 3
      - ``core_clk``
-     - 2,067, 2,068, 2,067, 2,068
+     - 2,066 each
      - ``u_part0``
    * - 4 to 7, 8 to 11, 12 to 15
      - ``core_clk``
@@ -348,16 +370,16 @@ clocks. The lengths are those of the scan shift check on the final netlists
      - ``u_part1``, ``u_part2``, ``u_part3``
    * - 16
      - ``core_clk``
-     - 3,761
+     - 3,773
      - top, core side
    * - 17
      - ``up_clk``
      - 167
      - top, uplink side
 
-All 37,008 flops are on a chain. The 439 spare flops (Spare cells) are on
+All 36,996 flops are on a chain. The 442 spare flops (Spare cells) are on
 none, because they are placed after the chains are stitched. At 25 MHz the
-longest chain takes 150.4 us to load.
+longest chain takes 150.9 us to load.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +422,7 @@ Every budget is counted from the mean clock arrival at the port registers of
 its clock (table in Clocks), with an ``sg13g2_buf_4`` driving every input and
 10 fF on every output. An input delay of 3.5 ns thus lets the chip's data
 reach the pin up to 3.5 ns after the clock edge reaches the block's
-registers, which at the slow corner is 3.156 ns after the edge at the
+registers, which at the slow corner is 3.104 ns after the edge at the
 ``core_clk`` pin. The chip's own timing of the links and the record bus must
 allow for these insertion delays. Setup is checked at the slow corner with 5% OCV and
 0.26 ns (``core_clk``) or 0.30 ns (``up_clk``) of uncertainty, 0.30 ns for
@@ -455,16 +477,17 @@ their budget depends on its placement:
 - ``hit_ready`` (partition output) enters the dealer's bus output stage.
   With ``bus_valid`` it decides whether the stage takes a new word, which
   steers the queue pops, the bank turn flag and the load of ``bus_valid``,
-  ``bus_kind`` and ``bus_data``. Its worst path at the slow corner runs
-  through 17 gates and buffers in the top to ``u_dealer.bus_data``.
+  ``bus_kind`` and ``bus_data``. On a layout before release 1.0 its worst
+  path at the slow corner ran through 17 gates and buffers in the top to
+  ``u_dealer.bus_data``. That path was not traced again.
 - ``res_valid`` (partition output) enters the merge's input buffer, where it
   is ANDed with ``res_ready`` into the buffer count, the write slot, the next
   ``res_ready`` and the enables of the slots' clock gates.
 - ``res_ready`` (partition input) leaves the register ``u_merge.res_ready[p]``,
   but the same net feeds the merge's own gate above, and the repair added
-  four buffers on the way to ``u_part2``, its worst case. Inside the
-  partition it steers the result output register and its skid entry through
-  gates.
+  two buffers on the way to ``u_part2`` and two on the way to ``u_part3``.
+  Inside the partition it steers the result output register and its skid
+  entry through gates.
 
 Bits 26, 27 and 31 of ``res_data`` have no load in the top. ``rst_n`` is held
 by case analysis in shift and capture, and ``scan_en`` and ``scan_mode`` in
@@ -493,7 +516,8 @@ with ``hit_ready``, ``res_valid`` and ``res_ready`` held to 2.0 ns
 
 The table gives the worst flat slack through each group's pins over the four
 partitions. It comes from ``make port-budgets`` in the release 1.3 run
-(``runs/release_1.3.rst``).
+(``runs/release_1.3.rst``). The check passed every group on the product in
+release 1.6 and did not run on the release 1.7 layout.
 
 =========  =======  =======================  ==========  ==========  =========  =========
 group      mode     budget -max / -min (ns)  setup slow  setup fast  hold slow  hold fast
@@ -544,30 +568,78 @@ No chip wire may pass over the block on any layer.
 Antennas
 --------
 
-In run 3, before global routing the top flow placed an ``sg13g2_antennanp`` diode
-beside every partition input pin and beside every gate that a partition
-output drives (355 diodes), so that no wire across a partition's edge rests
-on the antenna figures of the partition's abstract. After global routing the router repaired the remaining nets with
-the same diode at a ratio margin of 10% (20 diodes), and detailed routing
-repaired the rest with 84 layer jumpers on 81 nets and 4 more diodes. Of these
-24 diodes, 22 sit on the top's own input pins (``core_clk`` and 21 link
-pins). The routed layout has no antenna violation in the router's check or
-the sign-off check.
+The top's wires across a partition's edge are judged by the antenna figures
+that the partition's LEF abstract gives on each pin. The top is repaired in
+three steps with ``sg13g2_antennanp`` diodes and layer jumpers:
+
+- After global routing the router places diodes on the nets over the limit,
+  with a ratio margin of 10%.
+- Detailed routing repairs the remaining nets with jumpers and diodes.
+- The routed DEF is then checked by OpenROAD's ``check_antennas``, the check
+  that sign-off runs. Each gate pin that it names gets a diode beside it, and
+  its net is routed again, for up to three rounds (``flow/drt.tcl`` and
+  ``flow/antenna_check.tcl``). This step was added because the router's own
+  check had passed a Metal4 wire at ``u_part3/scan_in[1]`` with a ratio of
+  222.92, which sign-off's check failed against its limit of 200.
+
+Up to release 1.6 the top also placed a diode beside every partition input
+pin and every gate that a partition output drives, before global routing
+(349 to 355 diodes in the three builds of release 1.6). Release 1.7 places
+none of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - after global routing
+     - detailed routing
+     - sign-off check after routing
+     - diodes in the layout
+   * - product
+     - 19 diodes
+     - 16 diodes, 209 jumpers
+     - one round, no pin named
+     - 35
+   * - compact outline
+     - 19 diodes
+     - 18 diodes, 148 jumpers
+     - two rounds, one diode at ``u_part0/scan_in[0]`` in the first
+     - 38
+   * - 125 MHz grade
+     - 22 diodes
+     - 23 diodes, 224 jumpers
+     - one round, no pin named
+     - 45
+
+The diodes are counted in the DEFs after global routing and after detailed
+routing (``7_grt.def``, ``8_drt.def``). The jumpers are those that the
+router's log (``drt.log``) reports over its repair passes. Of the product's
+35 diodes, 21 sit on the top's own input pins (``core_clk`` and 20 link pins)
+and 14 on ``res_data`` nets that partition outputs drive. The compact top has
+25 diodes on its input pins (``core_clk``, ``up_clk`` and 23 link pins) and
+the 125 MHz top 22 (``core_clk`` and 21 link pins). The router found no
+antenna violation after detailed routing (``8_drt.rpt``), the sign-off
+antenna check found none at either level of the three builds, and the kit's
+strict antenna deck (``make antenna-strict``) found no marker in the GDS of
+either level of the three builds.
 
 The top's other pins get no diode. Its LEF abstract (``ete_top.lef``) gives
 antenna figures for every signal pin: the partial metal, side and cut areas
 inside the block on Metal4, Metal5 and TopMetal1, and for each of the 109
 inputs its gate area and the largest cumulative ratios on its path inside the
-block. The 51 outputs and the 22 inputs with a repair diode also carry a
-diffusion area. The largest cumulative area ratio is 1,742 on TopMetal1
-(``link0_data[16]``). The chip's router must check its wires to the block's
-pins against these figures, or place a diode at each input pin.
+block. The 51 outputs and the 21 inputs with a repair diode also carry a
+diffusion area. The largest cumulative area ratio is 2,815 on TopMetal1
+(``link0_data[0]``). The compact and 125 MHz abstracts give their own
+figures, with 25 and 22 inputs that carry a diffusion area and largest ratios
+of 1,845 (``link0_data[10]``) and 2,825 (``link0_data[4]``). The chip's
+router must check its wires to the block's pins against these figures, or
+place a diode at each input pin.
 
 Spare cells
 -----------
 
-Each level carries fixed groups of spare cells for metal-only fixes, 95 in
-each partition and 59 in the top's band, 439 groups in all. A group holds
+Each level carries fixed groups of spare cells for metal-only fixes, 97 in
+each partition and 54 in the top's band, 442 groups in all. A group holds
 these cells, named ``spare_<group>_<cell>`` with a three-digit group number:
 
 .. list-table::
@@ -610,14 +682,14 @@ spares are ``u_part0/spare_001_nand2_1`` and so on.
 
 The groups stand on a grid derived in the specification ("Spare cells"), one
 in the middle of the placed logic of each square that holds any, numbered
-row by row from the south-west. The partition's squares are 137.2 x 126.5 um
-in 12 columns and 9 rows, and the top's 163.2 x 107.0 um in 21 columns and
-3 rows over the band. Every logic cell of the partition lies within 131.2 um
-of a group along the wires, and every cell of the band within 134.3 um.
+row by row from the south-west. The partition's squares are 136.1 x 124.8 um
+in 12 columns and 9 rows, and the top's 163.2 x 106.7 um in 21 columns and
+3 rows over the band. Every logic cell of the partition lies within 131.5 um
+of a group along the wires, and every cell of the band within 134.7 um.
 ``build/<level>/5_dpl_spares.rpt``, written by the detailed placement stage,
 gives the middle of every group in micrometres and the distance from each
-unit's farthest cell to a group. The figures here are those of the run record
-"Spare cells".
+unit's farthest cell to a group, and the stage's log (``dpl.log``) gives the
+grid and the distances above.
 
 Every spare is ``FIXED`` in the DEF and ``dont_touch`` in the database, its
 tie nets too, and the routed ECO stage stops if one changes. An ECO script
@@ -795,8 +867,8 @@ naming it. It exits 0 when every file is clean, 1 on a withdrawn cell and 2 on
 a file that cannot be read or holds no cell. ``make check-withdrawn`` runs it
 on the synthesized netlist, the final DEF and the final GDS of both levels,
 and ``make check-final-withdrawn`` also on both final netlists. In the release
-1.1 run the
-latter (in ``make checks``) found no withdrawn cell in any of them.
+1.1 run the latter (in ``make checks``) found no withdrawn cell in any of
+them, and in release 1.6 neither. It did not run on the release 1.7 layouts.
 ``make check-withdrawn-selftest`` shows it failing on a netlist, a DEF and a
 GDS that hold ``sg13g2_nand4_1``. The chip can run the same script on its
 merged GDS.
@@ -809,8 +881,10 @@ room (specification, "Compact outline"). Its logic, ports, clocks, modes,
 constraints and port budgets are the product's, and everything above holds
 for it except the figures of this section. It is built with ``make signoff
 OUTLINE=compact`` into ``build/compact/`` and hands over the same set of
-views under ``build/compact/<level>/views/``. The figures below come from the
-release 1.4 run (``runs/release_1.4.rst``).
+views under ``build/compact/<level>/views/``. The outline and positions below
+were first built in release 1.4 (``runs/release_1.4.rst``) and are those of
+the release 1.7 build. The other figures come from the release 1.7 run's
+compact build unless a row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -851,25 +925,26 @@ east edges.
 
    * - figure
      - compact
-     - product (release 1.3)
+     - product
    * - power, workload run, typical: top / partition
-     - 82.17 / 16.86 mW
-     - 82.31 / 16.92 mW
+     - 82.31 / 16.96 mW
+     - 80.98 / 16.53 mW
    * - static drop: top / partition, worst rail
-     - 0.439% / 0.018%
+     - 0.431% / 0.024%
      - 0.180% / 0.022%
    * - partition feed points, south row, ``VDD`` / ``VSS``
      - 290 / 319
      - 384 / 429
-   * - core clock insertion and skew, slow
-     - 3.366 ns, 0.344 ns
-     - 3.369 ns, 0.402 ns
+   * - core clock insertion and skew, slow (clock tree check, not run in
+       release 1.7)
+     - 3.366 ns, 0.344 ns (release 1.4)
+     - 3.369 ns, 0.402 ns (release 1.3)
    * - setup / hold slack, top
-     - +1.262 / +0.036 ns
-     - +1.297 / +0.055 ns
+     - +0.860 / +0.043 ns
+     - +1.279 / +0.060 ns
    * - setup / hold slack, partition
-     - +0.748 / +0.036 ns
-     - +0.664 / +0.022 ns
+     - +0.722 / +0.050 ns
+     - +0.815 / +0.033 ns
 
 The top's worst static drop lies in the vertical channel, whose rows take
 their supply from the straps that the grid's channel repair placed in the
@@ -881,9 +956,11 @@ What differs from the product: the outline and every position above, the
 partition's and the top's feed points, the grid's TopMetal1 straps in the
 vertical channel and the side margins (kept out of the ways' open parts), the
 top's placement density (0.70), and five rows instead of six for the bus
-registers over the FIFO SRAM. The views' timing is the compact layout's own,
-so a chip that takes the compact outline must use its Liberty views and
-parasitics, not the product's.
+registers over the FIFO SRAM. The spare cell grid follows the placed logic,
+so the compact build has 96 groups in each partition (12 x 8 squares) and 56
+in the top (22 x 3). The views' timing is the compact layout's own, so a chip
+that takes the compact outline must use its Liberty views and parasitics, not
+the product's.
 
 125 MHz grade
 -------------
@@ -897,7 +974,7 @@ section. It is built with ``make signoff GRADE=125`` into
 ``build/grade125/<level>/views/``. Both levels were synthesized and laid out
 against 8.000 ns, so its netlists, layouts and timing views are its own and
 must not be mixed with the product's. The figures below come from the
-release 1.5 run (``runs/release_1.5.rst``).
+release 1.7 run's 125 MHz build unless they name another source.
 
 .. list-table::
    :header-rows: 1
@@ -909,26 +986,31 @@ release 1.5 run (``runs/release_1.5.rst``).
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.000 ns / 40 ns
-     - 3.357 / 1.397 ns
-     - 0.294 / 0.139 ns
-     - 3.014 / 1.879 / 1.237 ns
+     - 3.357 / 1.397 ns (release 1.5)
+     - 0.294 / 0.139 ns (release 1.5)
+     - 3.115 / 1.940 / 1.274 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.720 / 0.290 ns
-     - 0.058 / 0.023 ns
-     - 0.667 / 0.412 / 0.266 ns
+     - 0.720 / 0.290 ns (release 1.5)
+     - 0.058 / 0.023 ns (release 1.5)
+     - 0.573 / 0.353 / 0.229 ns
+
+Insertion and skew are those of the clock tree check in the release 1.5 run
+(``runs/release_1.5.rst``). The check did not run in release 1.7, so they
+were not measured on the grade's tree of that release. The mean arrivals are
+from the grade's sign-off run of ``ete_top``.
 
 The chip must drive ``core_clk`` at 125 MHz in the functional mode and still
 at 25 MHz for scan shift and capture. ``up_clk`` stays at 100 MHz and
 asynchronous. The port budgets at the block's edge are the product's (Port
 budgets): the links may arrive up to 3.5 ns after the clock reaches the
-block's registers, which at the slow corner is 3.014 ns after the edge at the
+block's registers, which at the slow corner is 3.115 ns after the edge at the
 ``core_clk`` pin, and the record bus leaves 4.5 ns for the chip's side on
 ``up_clk``. At 8.000 ns a link input thus keeps 4.24 ns inside the block,
 against 4.94 ns in the product, and the block's own link paths kept
-+2.3 ns or more in the release run. The chip's link deserializers must
-therefore give the same output delay at 125 MHz as the product asks at
-115 MHz.
++2.3 ns or more in the release 1.5 run, which was not measured again. The
+chip's link deserializers must therefore give the same output delay at
+125 MHz as the product asks at 115 MHz.
 
 Inside the block only the partition's ``scan_out`` budget differs: 6.2 ns
 against the product's 6.3 ns, which gives the scan chains' last flops 0.1 ns
@@ -940,28 +1022,29 @@ top to the grade's table.
 
    * - figure
      - 125 MHz grade
-     - product (release 1.3)
+     - product
    * - setup / hold slack, top
-     - +0.623 / +0.043 ns at 8.000 ns
-     - +1.297 / +0.055 ns at 8.695 ns
+     - +0.384 / +0.041 ns at 8.000 ns
+     - +1.279 / +0.060 ns at 8.695 ns
    * - setup / hold slack, partition
-     - +0.263 / +0.039 ns at 8.000 ns
-     - +0.664 / +0.022 ns at 8.695 ns
+     - +0.237 / +0.041 ns at 8.000 ns
+     - +0.815 / +0.033 ns at 8.695 ns
    * - power, workload run, typical: top / partition
-     - 90.00 / 18.54 mW at 125 MHz
-     - 82.31 / 16.92 mW at 115 MHz
+     - 89.29 / 18.25 mW at 125 MHz
+     - 80.98 / 16.53 mW at 115 MHz
    * - static drop: top / partition, worst rail
-     - 0.194% / 0.024%
+     - 0.198% / 0.024%
      - 0.180% / 0.022%
    * - placed cells: top / partition
-     - 16,669 / 36,276
-     - 16,320 / 36,537
+     - 16,617 / 37,224
+     - 16,633 / 37,553
 
 What differs from the product: the core clock's period, the ``scan_out``
 budget inside the block, the synthesized and routed netlists of both levels,
-their layouts (the same floorplan, grid and pins), and the timing views and
-power. The partition's feed points and the top's are the product's, because
-the outline and the grid are the same.
+their layouts (the same floorplan, grid and pins), the spare cell groups (88
+in each partition on 11 x 9 squares and 55 in the top on 21 x 3), and the
+timing views and power. The partition's feed points and the top's are the
+product's, because the outline and the grid are the same.
 
 Known limits and open items
 ---------------------------
@@ -971,25 +1054,27 @@ Known limits and open items
   against 35%, TopMetal1 and TopMetal2 under 25%; ``runs/signoff_clean.rst``).
   The outline keeps out the chip's cells and wires but not its fill, which
   must cover the outline on every layer from Metal1 to TopMetal2, and Activ
-  in the channels, before the chip's density check. Every other rule of the
-  main and extra decks passes at both levels.
-- The block has 162,468 placed cells in all levels in the release 1.3 run
-  (4 x 36,537 in the partitions and 16,320 at the top, spare cells included)
-  against the planned 83,000. The specification ("Cell count") derives the
-  cells from the RTL, before the layout adds the clock tree and the repair
-  and port buffers.
+  in the channels, before the chip's density check. In release 1.7 the
+  sign-off command ran the 862 rules of the main and extra decks at both
+  levels of all three builds with no violation. It does not check density.
+- The block has 166,845 placed cells in all levels (4 x 37,553 in the
+  partitions and 16,633 at the top, spare cells included) against the
+  planned 83,000. The specification ("Cell count") derives the cells from the
+  RTL, before the layout adds the clock tree and the repair and port buffers.
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
   every top port toward a partition is registered in the top. Their budgets
   are fixed, so ``make port-budgets`` must pass on every new layout of either
   level, and a top that fails it is mended in the top.
-- In release 1.6 the flat timing of the product misses hold at the fast
-  corner at ``link0_data[9]``, ``link2_data[17]`` and ``link1_data[3]`` (by
-  11, 4 and 1 ps), against the mean clock arrival of every register of the
-  flat design, 0.25 ns ahead of these link registers; the top's own sign-off,
-  against its port registers' mean arrival (Clocks), passes them. The chip's
-  minimum link delay at the pin should therefore be at least 0.02 ns. The
-  figures of the compact outline and the 125 MHz grade below are those of
-  releases 1.4 and 1.5 and were not measured again on the release 1.6
-  layouts, and neither were the figures that name release 1.1 or 1.3.
+- The flat timing check (``make check-flat-timing``) reads the hand-off
+  constraints (``build/ete_top/views/ete_top_<mode>.sdc``), whose port
+  budgets count from the top's own reference register, as the chip takes
+  them. Up to release 1.6 it read ``constraints/ete_top_<mode>.sdc`` and so
+  counted the budgets from the mean clock arrival of every register of the
+  flat design, partitions included, and the product's flat hold then missed
+  at three link inputs by up to 11 ps. It also passes over constant tie nets
+  without parasitics and names them in its log. In release 1.7 the flat
+  timing passes in every mode and corner of all three builds, with a worst
+  hold of +0.039 ns (product), +0.044 ns (compact) and +0.041 ns (125 MHz)
+  at the fast corner.
 - Three status requests within a few cycles are not tested, and no tested
   pair of close requests has an event record near it.

@@ -504,3 +504,27 @@ the SRAMs.
      - 0
      - 806,651 / 381,120 (product)
      - ``release_1.6.rst``
+   * - top cell count on the release 1.6 databases: failing paths only on
+       global routes, no blanket diodes, leaves over 400 um (one at a time)
+     - top, three builds
+     - GDS; product 17,072, 16,731, 16,633 cells; sign-off antenna check
+       failed on one or two ``scan_in`` nets in each build without the
+       blanket diodes
+     - +1.244 / +1.266 / +0.679 (flow, product / compact / 125 MHz)
+     - 0
+     - +0.063 / +0.069 / +0.051 (flow)
+     -
+     - 0
+     -
+     - ``release_1.7.rst``
+   * - release 1.7 (5cfe6fe), product / compact / 125 MHz
+     - both, three builds
+     - GDS; SIGNOFF PASS at both levels of all three builds (second pass,
+       after the stale pending row was removed); flat timing PASS
+     - +0.815 / +1.279 (product)
+     - 0
+     - +0.033 / +0.060 (product)
+     - compact top 4 gcell edges short of free tracks, as since release 1.4
+     - 0
+     - 806,651 / 377,121 (product)
+     - ``release_1.7.rst``
