@@ -37,49 +37,49 @@ ete_part_compact,timed_endpoints,57281
 ete_part_compact,wire_length_um,1.98129e+06
 ete_top,bench_cycles,19838
 ete_top,bench_windows_per_ms,1466
-ete_top,cell_area_um2,381118
+ete_top,cell_area_um2,377121
 ete_top,core_area_um2,9.79796e+06
 ete_top,die_area_um2,9.85138e+06
 ete_top,excepted_endpoints,172
 ete_top,exceptions,24
-ete_top,hold_slack_ns,0.047954
+ete_top,hold_slack_ns,0.06023
 ete_top,max_delays_ns,8
 ete_top,period_ns,8.695
-ete_top,power_mw,81.1788
-ete_top,setup_slack_ns,1.11778
+ete_top,power_mw,80.9832
+ete_top,setup_slack_ns,1.27917
 ete_top,synth_cells,12193
 ete_top,timed_endpoints,26193
-ete_top,wire_length_um,1.69527e+06
+ete_top,wire_length_um,1.70198e+06
 ete_top_125,bench_cycles,19838
 ete_top_125,bench_windows_per_ms,1466
-ete_top_125,cell_area_um2,378179
+ete_top_125,cell_area_um2,376664
 ete_top_125,core_area_um2,9.79796e+06
 ete_top_125,die_area_um2,9.85138e+06
 ete_top_125,excepted_endpoints,172
 ete_top_125,exceptions,24
-ete_top_125,hold_slack_ns,0.045144
+ete_top_125,hold_slack_ns,0.041458
 ete_top_125,max_delays_ns,8
 ete_top_125,period_ns,8
-ete_top_125,power_mw,89.1629
-ete_top_125,setup_slack_ns,0.6489
+ete_top_125,power_mw,89.2876
+ete_top_125,setup_slack_ns,0.383951
 ete_top_125,synth_cells,12166
 ete_top_125,timed_endpoints,26193
-ete_top_125,wire_length_um,1.69805e+06
+ete_top_125,wire_length_um,1.69928e+06
 ete_top_compact,bench_cycles,19838
 ete_top_compact,bench_windows_per_ms,1466
-ete_top_compact,cell_area_um2,378527
+ete_top_compact,cell_area_um2,374100
 ete_top_compact,core_area_um2,7.76492e+06
 ete_top_compact,die_area_um2,7.81249e+06
 ete_top_compact,excepted_endpoints,172
 ete_top_compact,exceptions,24
-ete_top_compact,hold_slack_ns,0.047574
+ete_top_compact,hold_slack_ns,0.04349
 ete_top_compact,max_delays_ns,8
 ete_top_compact,period_ns,8.695
-ete_top_compact,power_mw,83.0043
-ete_top_compact,setup_slack_ns,1.13258
+ete_top_compact,power_mw,82.3143
+ete_top_compact,setup_slack_ns,0.859808
 ete_top_compact,synth_cells,12193
 ete_top_compact,timed_endpoints,26193
-ete_top_compact,wire_length_um,1.59715e+06
+ete_top_compact,wire_length_um,1.59073e+06
 ete_top_eco1,bench_cycles,19831
 ete_top_eco1,bench_windows_per_ms,1467
 ete_top_eco1,cell_area_um2,396778
