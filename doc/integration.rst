@@ -82,8 +82,7 @@ gathers only the views of the two levels that they build.
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 ``make handoff-timing`` times the views alone and sets every endpoint against
 the sign-off run of the same layout (``runs/handoff_timing.rst``). In the
-release 1.3 run every level, mode and corner agreed with sign-off within 5.4 ps.
-It was not run on the release 1.7 views.
+release 1.7 run every level, mode and corner agreed with sign-off within 1.6 ps.
 
 Cell library
 ~~~~~~~~~~~~
@@ -246,10 +245,9 @@ slightly more than the north row's (``runs/ir_feed_points.rst``).
 The sums add each level's worst drop, wherever it falls. In the top's static
 analysis no segment of either grid carries more than 4.26 mA, the current
 into a ``VSS`` strap at its west end. The grid check (``make
-check-grid-em``) found every segment and via of both grids within the DC
-electromigration limits of the technology LEF in release 1.6, and in run 3
-its worst share was 19.5%, in a Metal1 rail at the top. It did not run on the
-release 1.7 layout.
+check-grid-em``) finds every segment and via of both grids within the DC
+electromigration limits of the technology LEF. In run 3 its worst share was
+19.5%, in a Metal1 rail at the top, and it was not measured again.
 
 Clocks
 ------
@@ -275,20 +273,18 @@ timeout can.
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.695 ns / 40 ns
-     - 3.541 / 1.475 ns (release 1.6)
-     - 0.518 / 0.227 ns (release 1.6)
+     - 3.414 / 1.424 ns
+     - 0.335 / 0.169 ns
      - 3.104 / 1.944 / 1.286 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.644 / 0.260 ns (release 1.6)
-     - 0.051 / 0.022 ns (release 1.6)
+     - 0.613 / 0.251 ns
+     - 0.028 / 0.011 ns
      - 0.569 / 0.351 / 0.230 ns
 
 Insertion and skew are from the pin to every flop of the domain, partitions
 included, as the clock tree check (``make check-clock-tree``) measured them
-with the sign-off extraction in release 1.6. The check did not run in release
-1.7, whose top gathers its clock leaves over up to 400 um where release 1.6
-took 250 um, so these two columns were not measured on the tree handed off.
+with the sign-off extraction.
 The limits are 6.0 ns of core insertion from the pad and 0.7 ns of skew per
 domain. The mean arrivals are from the sign-off run of ``ete_top`` and are
 the reference of the port budgets.
@@ -350,8 +346,8 @@ The block is full scan with muxed-D flops (``sg13g2_sdfrbp*``) and 18
 chains, each from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
 clocks. The lengths are those that the global placement stage stitched
 (``build/<level>/gpl.log``). The scan shift check (``make check-scan-shift``)
-shifted every chain at 25 MHz on the final netlists of release 1.6, whose
-chains have the same lengths, and did not run on those of release 1.7.
+shifts every chain at 25 MHz on the final netlists, and passed on those of
+release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +512,8 @@ with ``hit_ready``, ``res_valid`` and ``res_ready`` held to 2.0 ns
 
 The table gives the worst flat slack through each group's pins over the four
 partitions. It comes from ``make port-budgets`` in the release 1.3 run
-(``runs/release_1.3.rst``). The check passed every group on the product in
-release 1.6 and did not run on the release 1.7 layout.
+(``runs/release_1.3.rst``) and was not measured again. The check passed every
+group in every mode and corner of all three builds of release 1.7.
 
 =========  =======  =======================  ==========  ==========  =========  =========
 group      mode     budget -max / -min (ns)  setup slow  setup fast  hold slow  hold fast
@@ -868,7 +864,7 @@ a file that cannot be read or holds no cell. ``make check-withdrawn`` runs it
 on the synthesized netlist, the final DEF and the final GDS of both levels,
 and ``make check-final-withdrawn`` also on both final netlists. In the release
 1.1 run the latter (in ``make checks``) found no withdrawn cell in any of
-them, and in release 1.6 neither. It did not run on the release 1.7 layouts.
+them, and in release 1.7 neither, in any of the three builds.
 ``make check-withdrawn-selftest`` shows it failing on a netlist, a DEF and a
 GDS that hold ``sg13g2_nand4_1``. The chip can run the same script on its
 merged GDS.
@@ -935,10 +931,9 @@ east edges.
    * - partition feed points, south row, ``VDD`` / ``VSS``
      - 290 / 319
      - 384 / 429
-   * - core clock insertion and skew, slow (clock tree check, not run in
-       release 1.7)
-     - 3.366 ns, 0.344 ns (release 1.4)
-     - 3.369 ns, 0.402 ns (release 1.3)
+   * - core clock insertion and skew, slow (clock tree check)
+     - 3.292 ns, 0.233 ns
+     - 3.414 ns, 0.335 ns
    * - setup / hold slack, top
      - +0.860 / +0.043 ns
      - +1.279 / +0.060 ns
@@ -986,18 +981,17 @@ release 1.7 run's 125 MHz build unless they name another source.
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.000 ns / 40 ns
-     - 3.357 / 1.397 ns (release 1.5)
-     - 0.294 / 0.139 ns (release 1.5)
+     - 3.417 / 1.404 ns
+     - 0.258 / 0.120 ns
      - 3.115 / 1.940 / 1.274 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.720 / 0.290 ns (release 1.5)
-     - 0.058 / 0.023 ns (release 1.5)
+     - 0.630 / 0.254 ns
+     - 0.034 / 0.014 ns
      - 0.573 / 0.353 / 0.229 ns
 
-Insertion and skew are those of the clock tree check in the release 1.5 run
-(``runs/release_1.5.rst``). The check did not run in release 1.7, so they
-were not measured on the grade's tree of that release. The mean arrivals are
+Insertion and skew are those of the clock tree check in the release 1.7 run.
+The mean arrivals are
 from the grade's sign-off run of ``ete_top``.
 
 The chip must drive ``core_clk`` at 125 MHz in the functional mode and still

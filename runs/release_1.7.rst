@@ -171,6 +171,32 @@ No layout stage was redone, since no input of one had changed:
      - +1.160 / +0.039 ns
      - +0.859 / +0.044 ns
      - +0.384 / +0.041 ns
+   * - core insertion / skew, slow
+     - 3.414 / 0.335 ns
+     - 3.292 / 0.233 ns
+     - 3.417 / 0.258 ns
+   * - hold buffers, partition / top
+     - 0.47% / 0.91%
+     - 0.55% / 0.76%
+     - 0.43% / 0.79%
+   * - edge timing, within 60 ps
+     - 12.1 ps
+     - 15.7 ps
+     - 17.8 ps
+   * - hand-off timing, within 10 ps
+     - 1.6 ps
+     - 5.0 ps
+     - 3.2 ps
+   * - throughput, windows per ms
+     - 1,467
+     - 1,467
+     - 1,594 at 125 MHz
+
+Every other step of ``make signoff`` passed in all three builds: the ten own
+checks (scan shift, four-state, flat timing, edge timing, clock tree,
+channels, hold buffers, utilization, grid EM and withdrawn cells), the port
+budgets in every mode and corner, the scan input proof and the FIFO and bank
+models.
 
 Mutants at sign-off are as in release 1.6 (partition 27 of 30 and 15 of 20,
 top 26 of 30 and 17 of 20), since the RTL and benches did not change.
