@@ -129,15 +129,15 @@ Changed since release 1.5:
   `p_long_stall` in `make bench-extra`, since the partition's twelve runs are
   full. The top is synthesized at high effort with four tries.
 
-Open in this release, and closed in release 1.7: the top's placed cells stand above the goal of 16,737
-in all three builds (17,303, 16,879 and 16,906); the product's flat hold
-misses at three link inputs by up to 11 ps at the fast corner, where the top's
-own sign-off passes; the compact outline's flat timing and port budget check
-cannot read four tie nets' parasitics. `make release`, the strict antenna
-deck, the self-tests and the hand-off timing were not run on these layouts.
-The ECO and release scripts of earlier releases stay as they were; the
-functional ECO of release 1.2 runs only on release 1.1's sources (commit
-81e701a), outside the build and CI.
+Open in this release, and closed in release 1.7: the top's placed cells stand
+above the goal of 16,737 in all three builds (17,303, 16,879 and 16,906); the
+product's flat hold misses at three link inputs by up to 11 ps at the fast
+corner, where the top's own sign-off passes; the compact outline's flat timing
+and port budget check cannot read four tie nets' parasitics. `make release`,
+the strict antenna deck, the self-tests and the hand-off timing were not run
+on these layouts. The ECO and release scripts of earlier releases stay as they
+were; the functional ECO of release 1.2 runs only on release 1.1's sources
+(commit 81e701a), outside the build and CI.
 
 Release 1.5
 -----------
@@ -297,7 +297,7 @@ of the slow and fast corners, in every mode.
 | figure | release 1.1, partition / top | release 1.3, partition / top | goal |
 |---|---|---|---|
 | power, workload, typical (mW) | 22.99 / 108.78 | 16.92 / 82.31 | at most 19.54 / 92.46 |
-| placed cells | release goal: 10% below release 1.1 | partition 37,553 (goal 37,970), top 16,633 (goal 16,737) | partition 37,483, top 16,463 | partition 37,224, top 16,617 | sign-off goals |
+| placed cells | 42,189 / 18,597 (187,353 in all) | 36,537 / 16,320 (162,468 in all) | at most 37,970 / 16,737 |
 | cell area (um2) | 838,741 / 396,778 | 800,089 / 371,859 | |
 | registers behind a clock gate | 65.3% / 52.1% | 78.5% / 63.0% | |
 | clock network power (mW) | 7.00 / 5.23 | 5.27 / 4.53 | |
@@ -402,7 +402,7 @@ in every mode that each release signs off.
 | setup slack, sign-off (ns) | +1.237 / +1.148 | +0.191 / +0.737 |
 | hold slack, sign-off (ns) | +0.056 / +0.077 | +0.033 / +0.037 |
 | setup / hold slack, flat (ns) | +0.911 / +0.050 | +0.737 / +0.033 |
-| placed cells | release goal: 10% below release 1.1 | partition 37,553 (goal 37,970), top 16,633 (goal 16,737) | partition 37,483, top 16,463 | partition 37,224, top 16,617 | sign-off goals |
+| placed cells | 41,260 / 19,134 (184,174 in all) | 42,189 / 18,597 (187,353 in all) |
 | cell area (um2) | 825,323 / 402,877 | 838,741 / 396,778 |
 | power, workload, typical (mW) | 22.46 / 106.44 | 22.99 / 108.78 |
 | static IR drop, worst rail | 0.0187% / 0.2036% | 0.0183% / 0.2059% |
