@@ -293,8 +293,7 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
        and hits of both links are lost from cycle 35 on.
      - low
      - The interface manual states the rate that one partition can take
-       (below seven hits in eight cycles; verified at 12 in 16), and what
-       happens beyond it.
+       (Link words), and what happens beyond it.
      - none in the bench: the case generator keeps each partition to 12 hits
        in 16 cycles; ``runs/bank_budget.rst``
    * - 31

@@ -505,9 +505,9 @@ Open
   partition words that wait are outside it (`runs/bank_budget.rst`). Case
   `bank_turns` breaks the budget by one word a burst on purpose, since only
   such a burst kills a top mutant.
-- A partition takes below seven hits in eight cycles (interface manual, Link
-  words; design review, row 30). The bench keeps each partition to 12 hits
-  in 16 cycles and has no case beyond that rate.
+- A partition takes at most 13 hits and partition words in any 16 cycles
+  (interface manual, Link words). No top case deals one partition more than
+  12 such words in any 16 cycles, so no case reaches that rate.
 
 RTL freeze
 ----------
