@@ -18,9 +18,9 @@ module ete_merge (
   input  logic         part_dropped
 );
 
-  // two-word buffers take the result streams straight from the ports
-  logic [33:0] first [4];
-  logic [33:0] second [4];
+  // two-word buffers take the result streams straight from the ports, each word with its old flag
+  logic [34:0] first [4];
+  logic [34:0] second [4];
   logic [1:0]  count [4];
   logic [3:0]  pop;
   logic [3:0]  head_result;
@@ -30,19 +30,35 @@ module ete_merge (
   logic [17:0] bound [4];
   logic [3:0]  bound_valid;
   logic [3:0]  stale;
-  logic [3:0]  status_old;
+  logic [3:0]  offered_old;
+  logic [3:0]  bound_old;
+  logic [3:0]  key_result;
+  logic [3:0]  key_old;
+  logic [1:0]  recent [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_input
     logic        arrived;
     logic [1:0]  kept;
     logic [1:0]  filled;
+    logic        left_status;
     logic        write_slot;
     logic        read_slot;
-    logic [33:0] slot [2];
+    logic [34:0] slot [2];
 
     assign arrived = res_valid[p] && res_ready[p];
     assign kept = count[p] - 2'(pop[p]);
     assign filled = kept + 2'(arrived);
+
+    // no word is taken behind a status word, so words that wait for it wait at the port, where they age
+    always_comb begin
+      if (kept == 2'd0) begin
+        left_status = res_kind[2*p +: 2] == 2'b11;
+      end else if (pop[p]) begin
+        left_status = second[p][33:32] == 2'b11;
+      end else begin
+        left_status = first[p][33:32] == 2'b11;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -51,7 +67,7 @@ module ete_merge (
         write_slot <= 1'b0;
         read_slot <= 1'b0;
       end else begin
-        res_ready[p] <= filled <= 2'd1;
+        res_ready[p] <= filled == 2'd0 || (filled == 2'd1 && !left_status);
         count[p] <= filled;
         if (arrived) begin
           write_slot <= !write_slot;
@@ -62,10 +78,38 @@ module ete_merge (
       end
     end
 
+    // A word offered while res_ready is low is aged on a registered copy of its time, to keep the test
+    // off the port's path. The flag moves into the slot with the word.
+    logic [5:0] offered_block;
+    logic       offered_waiting;
+    logic [5:0] offered_age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offered_block <= 6'd0;
+        offered_waiting <= 1'b0;
+      end else begin
+        offered_block <= res_data[32*p+12 +: 6];
+        offered_waiting <= res_valid[p] && !res_ready[p] && !res_kind[2*p];
+      end
+    end
+
+    assign offered_age = mark_block - offered_block;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offered_old[p] <= 1'b0;
+      end else if (arrived) begin
+        offered_old[p] <= 1'b0;
+      end else if (offered_waiting && offered_age >= 6'd28 && offered_age < 6'd62) begin
+        offered_old[p] <= 1'b1;
+      end
+    end
+
     // slots are read only below the count
     for (genvar i = 0; i < 2; i++) begin : g_slot
       logic        slot_clk;
-      logic [33:0] stored;
+      logic [34:0] stored;
 
       ete_clock_gate u_gate (
         .clk         (clk),
@@ -75,7 +119,7 @@ module ete_merge (
       );
 
       always_ff @(posedge slot_clk) begin
-        stored <= {res_kind[2*p +: 2], res_data[32*p +: 32]};
+        stored <= {offered_old[p], res_kind[2*p +: 2], res_data[32*p +: 32]};
       end
 
       assign slot[i] = stored;
@@ -115,17 +159,29 @@ module ete_merge (
       end
     end
 
+    // the bound stays old once seen old, because the age test repeats every 64 blocks
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bound_old[p] <= 1'b0;
+      end else if (head_bound[p]) begin
+        bound_old[p] <= first[p][34];
+      end else if (head_result[p] && pop[p]) begin
+        bound_old[p] <= stale[p] || first[p][34];
+      end else if (!key_result[p] && recent[p] == 2'd0 && key_old[p]) begin
+        bound_old[p] <= 1'b1;
+      end
+    end
+
     assign bound[p] = bound_time;
   end
 
   // sort keys and pairwise order, two cycles behind the buffers
   logic [17:0] key [4];
-  logic [3:0]  key_result;
   logic [3:0]  precedes [4];
   logic [3:0]  fresh_result;
-  logic [3:0]  key_old;
+  logic [3:0]  key_flagged;
+  logic [3:0]  key_aged;
   logic [3:0]  old_key;
-  logic [1:0]  recent [4];
   logic        bounds_known;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,17 +192,19 @@ module ete_merge (
         recent[p] <= 2'd0;
       end
       key_result <= 4'd0;
+      key_flagged <= 4'd0;
       fresh_result <= 4'd0;
       old_key <= 4'd0;
       bounds_known <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         key[p] <= head_result[p] ? first[p][17:0] : bound[p];
+        key_flagged[p] <= head_result[p] ? first[p][34] : bound_old[p];
         recent[p] <= {recent[p][0], pop[p]};
       end
       key_result <= head_result;
       fresh_result <= key_result;
-      old_key <= key_old;
+      old_key <= key_aged;
       bounds_known <= &bound_valid;
       for (int p = 0; p < 4; p++) begin
         for (int q = p + 1; q < 4; q++) begin
@@ -160,25 +218,25 @@ module ete_merge (
     end
   end
 
-  // A key that the mark has passed by 28 to 61 blocks of 4,096 ticks is old. An old head result is
-  // dropped, an old key holds back every head until it is rebuilt from newer words, and a status
-  // word in front of an old bound is dropped, because the words behind it, which are no earlier
-  // than the bound, are not aged while it waits. The test is wider than any step of the mark and
-  // ends where a time can lie ahead of it, so no compare that decides a record spans 2**17 ticks.
+  // A key that the mark has passed by 28 to 61 blocks of 4,096 ticks is old, and so is one from a word
+  // that aged at the port or a bound that was once old. An old head result is dropped, and an old key
+  // holds back every head until it is rebuilt from newer words. The test is wider than any step of the
+  // mark and ends where a time can lie ahead of it, so no compare that decides a record spans 2**17 ticks.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic [5:0] age;
       age = mark_block - key[p][17:12];
       key_old[p] = age >= 6'd28 && age < 6'd62;
-      status_old[p] = head_status[p] && !key_result[p] && recent[p] == 2'd0 && bound_valid[p] && key_old[p];
     end
   end
+
+  assign key_aged = key_old | key_flagged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stale <= 4'd0;
     end else begin
-      stale <= (stale | (key_result & key_old & {recent[3] == 2'd0, recent[2] == 2'd0, recent[1] == 2'd0,
+      stale <= (stale | (key_result & key_aged & {recent[3] == 2'd0, recent[2] == 2'd0, recent[1] == 2'd0,
                                                  recent[0] == 2'd0})) & ~pop;
     end
   end
@@ -210,10 +268,10 @@ module ete_merge (
   logic       status_valid;
 
   always_comb begin
-    status_valid = (head_status & ~status_old) != 4'd0;
+    status_valid = head_status != 4'd0;
     status_source = 2'd0;
     for (int p = 3; p >= 0; p--) begin
-      if (head_status[p] && !status_old[p]) begin
+      if (head_status[p]) begin
         status_source = 2'(p);
       end
     end
@@ -302,7 +360,7 @@ module ete_merge (
     end
     // a stale result leaves word by word, its second word as an orphan
     for (int p = 0; p < 4; p++) begin
-      pop[p] = record_pop[p] || head_bound[p] || stale[p] || status_old[p] ||
+      pop[p] = record_pop[p] || head_bound[p] || stale[p] ||
                (head_orphan[p] && !(second_pending && second_source == 2'(p)));
     end
   end

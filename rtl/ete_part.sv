@@ -38,6 +38,12 @@ module ete_part #(
   // chains are stitched in the layout
   assign scan_out = 4'd0;
 
+  function automatic logic aged(input logic [9:0] mark_bucket, input logic [9:0] event_bucket);
+    logic [9:0] distance;
+    distance = mark_bucket - event_bucket;
+    return distance >= 10'd384 && distance < 10'd976;
+  endfunction
+
   // hit bus input register, the sorter takes a word in every cycle so hit_ready falls only in reset
   logic [31:0] in_data;
   logic [1:0]  in_kind;
@@ -298,6 +304,7 @@ module ete_part #(
   logic [1:0]  word_out_kind;
   logic [31:0] word_out_data;
   logic        word_out_ready;
+  logic        drop_result;
 
   ete_result_order u_order (
     .clk             (clk),
@@ -326,6 +333,7 @@ module ete_part #(
     .hit_cap_window  (hit_cap_window),
     .pair_cap_window (pair_cap_window),
     .status_request  (status_request),
+    .output_drop     (drop_result),
     .word_valid      (word_out_valid),
     .word_kind       (word_out_kind),
     .word_data       (word_out_data),
@@ -335,6 +343,7 @@ module ete_part #(
   // result stream output register with one skid entry
   // res_ready steers only this register, because a taken word must be replaced in the next cycle
   logic        skid_valid;
+  logic        skid_old;
   logic [1:0]  skid_kind;
   logic [31:0] skid_data;
   logic        out_free;
@@ -342,27 +351,121 @@ module ete_part #(
   assign word_out_ready = !skid_valid;
   assign out_free = !res_valid || res_ready;
 
+  // word to load next, from the skid entry ahead of the order unit
+  logic        next_valid;
+  logic [1:0]  next_kind;
+  logic [31:0] next_data;
+  logic [17:0] next_time;
+  logic        next_timed;
+
+  assign next_valid = skid_valid || word_out_valid;
+  assign next_kind = skid_valid ? skid_kind : word_out_kind;
+  assign next_data = skid_valid ? skid_data : word_out_data;
+  assign next_time = next_data[17:0];
+  assign next_timed = !next_kind[0];
+
+  // The output register can hold a word for any time while res_ready is low, and the words behind it
+  // are fresh, so after a long stall they can read as earlier than it over 18 bits. Such a result is
+  // dropped and counted, and a bound or result earlier than the last bound is preceded by a bound
+  // 2**17 - 1 below it. A word that aged in the skid entry is dropped, since it is not yet offered.
+  // The last result time is kept once it ages while the stream is held, and forgotten once it ages
+  // while the stream flows, because later results then follow a result that was long since taken.
+  logic        last_bound_valid;
+  logic [17:0] last_bound;
+  logic        last_result_valid;
+  logic [17:0] last_result;
+  logic        last_result_held;
+  logic        drop_second;
+  logic [17:0] below_bound;
+  logic [17:0] below_result;
+  logic        discard;
+  logic        bridge;
+
+  assign below_bound = next_time - last_bound;
+  assign below_result = next_time - last_result;
+
+  always_comb begin
+    discard = 1'b0;
+    bridge = 1'b0;
+    if (!next_valid) begin
+      discard = 1'b0;
+    end else if (next_kind == 2'b01) begin
+      discard = drop_second;
+    end else if (next_timed && skid_valid && skid_old) begin
+      discard = 1'b1;
+    end else if (next_kind == 2'b00 && last_result_valid && below_result[17]) begin
+      discard = 1'b1;
+    end else if (next_kind == 2'b10 && last_bound_valid && below_bound == 18'd0) begin
+      discard = 1'b1;
+    end else if (next_timed && last_bound_valid && below_bound[17]) begin
+      bridge = 1'b1;
+    end
+  end
+
+  assign drop_result = out_free && next_valid && discard && next_kind == 2'b00;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
       res_kind <= 2'b00;
       res_data <= 32'd0;
       skid_valid <= 1'b0;
+      skid_old <= 1'b0;
       skid_kind <= 2'b00;
       skid_data <= 32'd0;
-    end else if (out_free && skid_valid) begin
-      res_valid <= 1'b1;
-      res_kind <= skid_kind;
-      res_data <= skid_data;
-      skid_valid <= 1'b0;
     end else if (out_free) begin
-      res_valid <= word_out_valid;
-      res_kind <= word_out_kind;
-      res_data <= word_out_data;
+      res_valid <= next_valid && !discard;
+      res_kind <= bridge ? 2'b10 : next_kind;
+      res_data <= bridge ? {14'd0, next_time - 18'h1FFFF} : next_data;
+      if (skid_valid) begin
+        skid_valid <= bridge;
+      end else if (bridge) begin
+        skid_valid <= 1'b1;
+        skid_old <= 1'b0;
+        skid_kind <= word_out_kind;
+        skid_data <= word_out_data;
+      end
     end else if (word_out_valid && word_out_ready) begin
       skid_valid <= 1'b1;
+      skid_old <= 1'b0;
       skid_kind <= word_out_kind;
       skid_data <= word_out_data;
+    end else if (skid_valid && !skid_kind[0] && aged(mark[17:8], skid_data[17:8])) begin
+      skid_old <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      last_bound_valid <= 1'b0;
+      last_bound <= 18'd0;
+      last_result_valid <= 1'b0;
+      last_result <= 18'd0;
+      last_result_held <= 1'b0;
+      drop_second <= 1'b0;
+    end else begin
+      if (out_free && next_valid && bridge) begin
+        last_bound_valid <= 1'b1;
+        last_bound <= next_time - 18'h1FFFF;
+      end else if (out_free && next_valid && !discard && next_kind == 2'b10) begin
+        last_bound_valid <= 1'b1;
+        last_bound <= next_time;
+      end
+
+      if (out_free && next_valid && !bridge && !discard && next_kind == 2'b00) begin
+        last_result_valid <= 1'b1;
+        last_result <= next_time;
+        last_result_held <= 1'b0;
+      end else if (last_result_valid && !last_result_held && aged(mark[17:8], last_result[17:8])) begin
+        last_result_held <= res_valid && !res_ready;
+        last_result_valid <= res_valid && !res_ready;
+      end
+
+      if (out_free && next_valid && next_kind == 2'b01) begin
+        drop_second <= 1'b0;
+      end else if (drop_result) begin
+        drop_second <= 1'b1;
+      end
     end
   end
 

@@ -28,6 +28,7 @@ module ete_result_order (
   input  logic        hit_cap_window,
   input  logic        pair_cap_window,
   input  logic        status_request,
+  input  logic        output_drop,
   // result stream
   output logic        word_valid,
   output logic [1:0]  word_kind,
@@ -399,14 +400,18 @@ module ete_result_order (
   end
 
   // counters 0 to 6, counted a cycle after the event
+  // counter 4 can take two drops in one cycle, one here and one at the output register
   logic [6:0] counter_event;
+  logic       counter_double;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter_event <= 7'd0;
+      counter_double <= 1'b0;
     end else begin
-      counter_event <= {pair_cap_window, hit_cap_window, discard || purge, seed_queue_full, overwrite_drop, age_drop,
-                        seed_accepted};
+      counter_event <= {pair_cap_window, hit_cap_window, discard || purge || output_drop, seed_queue_full,
+                        overwrite_drop, age_drop, seed_accepted};
+      counter_double <= (discard || purge) && output_drop;
     end
   end
   assign counter[7] = 16'd0;
@@ -423,11 +428,19 @@ module ete_result_order (
     );
 
     // the gate opens on every event, so the counter holds at 16'hFFFF by its own enable
+    logic [16:0] sum;
+
+    if (index == 4) begin : g_double
+      assign sum = {1'b0, value} + (counter_double ? 17'd2 : 17'd1);
+    end else begin : g_single
+      assign sum = {1'b0, value} + 17'd1;
+    end
+
     always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= 16'd0;
-      end else if (value != 16'hFFFF) begin
-        value <= value + 16'd1;
+      end else begin
+        value <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
 
