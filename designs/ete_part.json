@@ -41,7 +41,7 @@
       "+test=p_normal",
       "+test=p_caps",
       "+test=p_drops",
-      "+test=p_cluster",
+      "+test=p_held_bound",
       "+test=p_config",
       "+test=p_backpressure",
       "+test=p_wrap",

@@ -73,7 +73,7 @@
       "+test=silent_link,link_timeout,time_slots,silent_return,return_burst",
       "+test=cluster,rejoin_lag",
       "+test=old_result,long_stall,stall_status",
-      "+test=config,pacing,status_pair"
+      "+test=config,pacing,status_pair,status_backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,12 @@ FIFO_WAIT = 4
 WAIT_LOOKBACK = 8
 TAKEN_GAP = 4
 STATUS_MARGIN = 32
+PATH_WORDS = 3
+SEQUENCE_WORDS = (7, 7, 7, 7, 5)
+STATUS_INTERVAL = 2
+FLOW_MARGIN = 16
+STATUS_LAG = 6
+LATE_WRITE = 64
 BUCKET_SHIFT = 8
 STALE_BUCKETS = 384
 STALE_BASE = 98304
@@ -85,6 +91,11 @@ def restore_from_mark(mark, low_bits):
 # a seed or result whose bucket lies this far behind the mark can no longer be kept in order
 def stale(mark, time, buckets=STALE_BUCKETS, shift=BUCKET_SHIFT):
     return (mark >> shift) - (time >> shift) >= buckets
+
+
+# the interface manual's 18-bit order, as the partition's output register applies it to the words that it loads
+def earlier(time, reference):
+    return ((time - reference) & MASK18) >> 17 == 1
 
 
 # the merge measures in 4,096-tick blocks
@@ -234,7 +245,7 @@ def evaluate(seed_time, candidates, pwl, geom):
 
 class Timing:
     def __init__(self, name, lanes, lead, latency, emit, load_extra, word_latency, queue_counts_buffers,
-                 up_words=UP_WORDS, drain=1.0, up_latency=6):
+                 up_words=UP_WORDS, drain=1.0, up_latency=6, status_interval=STATUS_INTERVAL):
         self.name = name
         self.lanes = lanes
         self.lead = lead
@@ -246,6 +257,7 @@ class Timing:
         self.up_words = up_words
         self.drain = drain
         self.up_latency = up_latency
+        self.status_interval = status_interval
 
     def search_cycles(self, hits, pairs):
         return window_cycles(hits, pairs, self.lanes, self.lead, self.latency, self.emit)
@@ -327,6 +339,10 @@ class Partition:
         self.sent_bound = None
         self.bound_log = []
         self.max_held = [0]
+        self.last_bound_out = None
+        self.last_result_out = None
+        self.last_result_held = False
+        self.order_drops = []
 
     def count(self, index):
         self.counters[index] = saturate(self.counters[index] + 1)
@@ -360,13 +376,31 @@ class Partition:
             return self.sink.can_accept(self.index)
         return True
 
+    # After res_ready has been held low for long, the output register's last words can lie so far behind
+    # that fresh words read as earlier over 18 bits. A result earlier than the last result is dropped,
+    # and one earlier than the last bound follows a bound 2**17 - 1 below it.
     def release(self, cycle):
         seed = self.held.pop(0)
+        event = seed.result.event
+        self.release_free = cycle + 2
+        if self.last_result_out is not None and earlier(event, self.last_result_out):
+            seed.fate = 'order'
+            self.order_drops.append((cycle, seed))
+            self.count(4)
+            return
+        if self.last_bound_out is not None and earlier(event, self.last_bound_out):
+            self.bridge(cycle, event)
+        self.last_result_out = event
+        self.last_result_held = False
         seed.released = cycle
         self.released.append(seed)
-        self.release_free = cycle + 2
         if self.sink is not None:
             self.sink.accept(self.index, seed)
+
+    def bridge(self, cycle, time):
+        value = time - ((1 << 17) - 1)
+        self.bound_log.append((cycle, value))
+        self.last_bound_out = value
 
     # the waiting result counts as unfinished, so it is the oldest unfinished seed and the one dropped
     def settle(self, cycle):
@@ -406,17 +440,33 @@ class Partition:
             position -= 1
         self.held.insert(position, seed)
 
+    # a bound word waits while res_ready is held low, and a later one takes its place
     def advertise(self):
         bound = self.bound()
-        if bound is None:
+        if bound is None or self.cycle < self.hold_until:
             return
         if self.held and self.held[0].result.event <= bound:
             return
         if self.sent_bound is None or bound > self.sent_bound:
+            if self.last_bound_out is not None and earlier(bound, self.last_bound_out):
+                self.bridge(self.cycle, bound)
             self.sent_bound = bound
             self.bound_log.append((self.cycle, bound))
+            self.last_bound_out = bound
+
+    # The last result is kept once it goes stale while the output waits, and forgotten once it goes
+    # stale while the stream flows, since later results then follow one that left long before.
+    def age_last_result(self, cycle):
+        if self.last_result_out is None or self.last_result_held or not stale(self.mark, self.last_result_out):
+            return
+        waiting = cycle < self.hold_until or (self.sink is not None and not self.sink.can_accept(self.index))
+        if waiting:
+            self.last_result_held = True
+        else:
+            self.last_result_out = None
 
     def step(self, cycle):
+        self.age_last_result(cycle)
         if self.searching is not None and cycle >= self.searching.finish:
             seed = self.searching
             self.searching = None
@@ -590,6 +640,8 @@ class Partition:
             self.age_limit = value
         elif address == 0xFF:
             self.status.append((self.cycle, list(self.counters)))
+            if self.sink is not None:
+                self.sink.flow.request(self.index, len(self.status) - 1, self.cycle + STATUS_LAG)
 
     def note_change(self, what):
         busy = [seed for seed in self.seeds if seed.end is not None and seed.fate is None and seed.finish is None]
@@ -703,8 +755,120 @@ class Uplink:
         self.words.extend([cycle] * words)
 
 
+# Status words from the request to the uplink FIFO. A request sets a source's pending flag unless it is
+# set already, in which case the two requests give one sequence, and a sequence starts once the one
+# before has been produced and its partition has room: three words wait between the order unit and the
+# FIFO (the merge slot, which takes no word behind a status word, the output register and the skid).
+# The top's sequence starts once the one before has left whole. A partition's words reach the merge
+# STATUS_LAG cycles after the top's request. The merge writes one word a cycle when the FIFO has room
+# and no record takes the cycle, a partition word at most every STATUS_INTERVAL cycles from one
+# partition, lowest partition first, and the top's words when no partition word is waiting.
+class StatusFlow:
+    def __init__(self, interval=STATUS_INTERVAL):
+        self.interval = interval
+        self.arrivals = []
+        self.pending = [None] * 5
+        self.left = [0] * 5
+        self.running = [None] * 5
+        self.path = [deque() for _ in range(5)]
+        self.last_write = [-math.inf] * 5
+        self.record_busy = -1
+        self.events = [[] for _ in range(5)]
+        self.decisions = {}
+        self.sequences = {}
+        self.full = []
+        self.behind_result = [[] for _ in range(5)]
+        self.previous = [None] * 5
+        self.windows = {}
+
+    def request(self, source, key, cycle):
+        self.arrivals.append((cycle, source, key))
+
+    def arrive(self, cycle, source, key):
+        before = self.previous[source]
+        self.previous[source] = cycle
+        self.windows[(source, key)] = (cycle if before is None else before) - FLOW_MARGIN
+        if self.pending[source] is not None:
+            self.decisions[(source, key)] = (cycle, self.pending[source])
+            return
+        self.pending[source] = key
+        self.decisions[(source, key)] = (cycle, key)
+        self.sequences[(source, key)] = {'start': None, 'writes': []}
+        self.events[source].append(cycle)
+
+    def produce(self, cycle, source):
+        if self.left[source] == 0 and self.pending[source] is not None:
+            self.running[source] = self.pending[source]
+            self.pending[source] = None
+            self.left[source] = SEQUENCE_WORDS[source]
+            self.sequences[(source, self.running[source])]['start'] = cycle
+            self.events[source].append(cycle)
+        if self.left[source]:
+            self.left[source] -= 1
+            self.path[source].append((cycle, self.running[source]))
+
+    def step(self, cycle, merge, recorded, room):
+        self.arrivals.sort()
+        while self.arrivals and self.arrivals[0][0] <= cycle:
+            when, source, key = self.arrivals.pop(0)
+            self.arrive(when, source, key)
+        for source in range(4):
+            if len(self.path[source]) < PATH_WORDS:
+                self.produce(cycle, source)
+        while not self.path[4] and (self.left[4] or self.pending[4] is not None):
+            self.produce(cycle, 4)
+        if recorded:
+            self.record_busy = cycle + 1
+        if not room:
+            if self.full and self.full[-1][1] == cycle - 1:
+                self.full[-1][1] = cycle
+            else:
+                self.full.append([cycle, cycle])
+        if cycle <= self.record_busy or not room:
+            return
+        for source in range(5):
+            if not self.path[source] or cycle - self.last_write[source] < (self.interval if source < 4 else 1):
+                continue
+            made, key = self.path[source][0]
+            if source < 4:
+                head = merge.heads[source]
+                if head is not None and head.released is not None and head.released <= made:
+                    self.behind_result[source].append(cycle)
+                    continue
+            self.path[source].popleft()
+            self.last_write[source] = cycle
+            self.sequences[(source, key)]['writes'].append(cycle)
+            if merge.uplink is not None:
+                merge.uplink.write(cycle, 1)
+            return
+
+    # The outcome of a request is taken as certain when the source's pending flag neither rose nor fell
+    # within FLOW_MARGIN cycles of its arrival, other than by the request itself, and no status word of
+    # the source waited behind a result in the merge since the request before it, since the model does
+    # not follow how long a result waits there.
+    def decision(self, source, key):
+        if (source, key) not in self.decisions:
+            return None
+        cycle, group = self.decisions[(source, key)]
+        for when in self.events[source]:
+            if when != cycle and abs(when - cycle) < FLOW_MARGIN:
+                return None
+        since = self.windows[(source, key)]
+        if any(since <= when <= cycle + FLOW_MARGIN for when in self.behind_result[source]):
+            return None
+        return group
+
+    # a sequence that waited behind a full FIFO is read when its words leave, so its counters are a minimum
+    def late(self, source, key):
+        sequence = self.sequences.get((source, key))
+        if sequence is None:
+            return False
+        words = sequence['writes']
+        return len(words) < SEQUENCE_WORDS[source] or words[-1] - self.decisions[(source, key)][0] > LATE_WRITE
+
+
 class Merge:
-    def __init__(self, parts):
+    def __init__(self, parts, interval=STATUS_INTERVAL):
         self.parts = parts
         self.heads = [None] * len(parts)
         self.sent = []
@@ -715,9 +879,11 @@ class Merge:
         self.dropped = []
         self.full = 0
         self.blocked = []
+        self.flow = StatusFlow(interval)
 
+    # a status word waiting in the partition's path holds back the results behind it
     def can_accept(self, index):
-        return self.heads[index] is None
+        return self.heads[index] is None and not self.flow.path[index]
 
     def accept(self, index, seed):
         self.heads[index] = seed
@@ -736,13 +902,17 @@ class Merge:
 
     def step(self, cycle):
         self.drop_stale(cycle)
+        recorded = self.send(cycle)
+        self.flow.step(cycle, self, recorded, self.uplink is None or self.uplink.room(cycle, 1))
+
+    def send(self, cycle):
         if self.uplink is not None and not self.uplink.room(cycle):
             self.full += 1
             if self.blocked and self.blocked[-1][1] == cycle - 1:
                 self.blocked[-1][1] = cycle
             else:
                 self.blocked.append([cycle, cycle])
-            return
+            return False
         for p, seed in enumerate(self.heads):
             if seed is None:
                 continue
@@ -773,10 +943,11 @@ class Merge:
                 if self.uplink is not None:
                     self.uplink.write(cycle)
                 self.heads[p] = None
-                return
+                return True
             # a merge that compared only the low 16 bits would send this head now
             if blocking and all(gap is not None and (1 << 15) < gap < (1 << 16) for gap in blocking):
                 self.wrap_hazards.append((cycle, p, min(blocking), max(blocking)))
+        return False
 
 
 class Link:
@@ -806,7 +977,7 @@ class Top:
         self.ignored_words = 0
         self.sequences = None
         self.sequence_held = {}
-        self.sequence_lost = {}
+        self.sequence_late = set()
         self.uplink = Uplink(timing)
         self.reset_core(0, 0)
         # the bench starts a case once the core domain has left the power-up reset
@@ -833,7 +1004,7 @@ class Top:
         self.parts = [Partition(p, self.timing, MARK_WORD_LAG, release) for p in range(4)]
         for part in self.parts:
             part.phase = self.phase
-        self.merge = Merge(self.parts)
+        self.merge = Merge(self.parts, self.timing.status_interval)
         self.merge.top = self
         self.merge.uplink = self.uplink
         self.mark_history = deque()
@@ -1086,7 +1257,10 @@ class Top:
     def status_request(self, cycle, sources):
         self.status_requests.append({'cycle': cycle, 'sources': sources, 'top': list(self.counters),
                                      'parts': [len(part.status) for part in self.parts],
-                                     'generation': len(self.generations) - 1, 'taken': self.taken})
+                                     'generation': len(self.generations) - 1, 'taken': self.taken,
+                                     'index': len(self.status_requests)})
+        if 4 in sources:
+            self.merge.flow.request(4, len(self.status_requests) - 1, cycle + self.timing.word_latency)
         self.sequences = None
 
     # Intervals in which a result of the partition has left it and waits in the merge, so that the
@@ -1102,25 +1276,43 @@ class Top:
         return any(first <= cycle <= last for cycle, seed in generation['merge'].sent)
 
     # A request that comes before the source's pending sequence has started joins it, one that comes
-    # later queues one more whole sequence. A sequence starts within a few cycles of its request
-    # while no result waits in the merge (for the top, while no record is merged), and not before
-    # the waiting result leaves. A request whose outcome rests on timing that the model does not
-    # follow is refused.
+    # later queues one more whole sequence. The status flow of the merge decides where its pending flag
+    # stood still around the request. Otherwise a sequence starts within a few cycles of its request
+    # while no result waits in the merge (for the top, while no record is merged), and not before the
+    # waiting result leaves. A request whose outcome rests on timing that the model does not follow is
+    # refused.
     def status_sequences(self):
         if self.sequences is not None:
             return self.sequences
         requests = [request for request in self.status_requests if not self.status_dropped(request['cycle'])]
+        numbers = {request['index']: number for number, request in enumerate(requests)}
         new = {}
         latest = {}
         self.sequence_held = {}
+        self.sequence_late = set()
         for number, request in enumerate(requests):
             generation = self.generations[request['generation']]
             for source in request['sources']:
+                key = request['index'] if source == 4 else request['parts'][source]
+                flow = generation['merge'].flow
+                group = flow.decision(source, key)
+                if flow.late(source, key if group is None else group):
+                    self.sequence_late.add((number, source))
                 previous = latest.get(source)
                 if previous is None or requests[previous[0]]['generation'] != request['generation']:
                     new[(number, source)] = True
                     latest[source] = (number, number, None)
                     continue
+                if group is not None:
+                    first = numbers.get(group) if source == 4 else self.flow_group(requests, number, source, group)
+                    if group == key:
+                        new[(number, source)] = True
+                        latest[source] = (number, number, None)
+                        continue
+                    if first is not None and first == latest[source][1]:
+                        new[(number, source)] = False
+                        latest[source] = (number, first, 'flow')
+                        continue
                 if request['cycle'] - requests[previous[0]]['cycle'] >= STATUS_SETTLE:
                     earlier = requests[previous[1]]['cycle']
                     waits = [] if source == 4 else self.merge_waits(generation, source)
@@ -1160,49 +1352,23 @@ class Top:
                     self.sequence_held[(group, source)] = held[0]
                 else:
                     raise CaseError('%s: the first sequence may or may not have started' % close)
-        self.sequence_lost = {}
-        for (number, source), fresh in new.items():
-            if fresh and source != 4:
-                self.sequence_lost[(number, source)] = self.status_lost(requests[number], source)
         self.sequences = (requests, new)
         return self.sequences
+
+    # the request whose partition status index opened the flow's pending sequence
+    @staticmethod
+    def flow_group(requests, number, source, key):
+        for index in range(number, -1, -1):
+            request = requests[index]
+            if request['generation'] != requests[number]['generation']:
+                return None
+            if source in request['sources'] and request['parts'][source] == key:
+                return index
+        return None
 
     @staticmethod
     def mark_at(generation, cycle):
         return max((mark for when, mark in generation['marks'] if when <= cycle), default=None)
-
-    # A partition's status words that reach the merge's head while the uplink FIFO is full wait there,
-    # and are dropped once the bound stored for the partition is MERGE_STALE_BLOCKS behind the mark. That
-    # bound is no later than the mark when the request reaches the partition, and while the stream moves
-    # less than BOUND_BEHIND below it. A sequence between the two outcomes is refused.
-    def status_lost(self, request, source):
-        generation = self.generations[request['generation']]
-        part = generation['parts'][source]
-        if request['parts'][source] >= len(part.status):
-            return False
-        arrival = part.status[request['parts'][source]][0]
-        latest = self.mark_at(generation, arrival)
-        if latest is None:
-            return False
-        lowest = self.mark_at(generation, arrival - STATUS_MARGIN)
-        if lowest is None:
-            lowest = latest
-        runs = [(start, end) for start, end in generation['merge'].blocked
-                if start <= arrival + STATUS_MARGIN and end >= arrival]
-        leave = max([arrival] + [end for start, end in runs])
-        after = self.mark_at(generation, leave + STATUS_MARGIN)
-        if (after >> BLOCK_SHIFT) - ((lowest - BOUND_BEHIND) >> BLOCK_SHIFT) < MERGE_STALE_BLOCKS:
-            return False
-        due = None
-        for when, mark in generation['marks']:
-            if when >= arrival and (mark >> BLOCK_SHIFT) - (latest >> BLOCK_SHIFT) >= MERGE_STALE_BLOCKS + 1:
-                due = when
-                break
-        if due is not None and any(start <= arrival - STATUS_MARGIN and end >= due + STATUS_MARGIN
-                                   for start, end in runs):
-            return True
-        raise CaseError('partition %d status words of the request at cycle %d may or may not be dropped in the '
-                        'merge' % (source, request['cycle']))
 
     def write(self, cycle, address, value):
         if address <= 0x3FF:
@@ -1273,11 +1439,11 @@ class Top:
             generation = self.generations[request['generation']]
             until = None if final and number == last else request['cycle'] + STATUS_SETTLE
             logs = []
-            if 4 in request['sources']:
+            if 4 in request['sources'] and (number, 4) not in self.sequence_late:
                 logs.append(('top', generation['count_log'], request['cycle'], until))
             for p, part in enumerate(generation['parts']):
                 if p in request['sources'] and request['parts'][p] < len(part.status) \
-                        and not self.sequence_lost.get((number, p)):
+                        and (number, p) not in self.sequence_late:
                     limit = until
                     if limit is not None and (number, p) in self.sequence_held:
                         limit = max(limit, self.sequence_held[(number, p)] + STATUS_SETTLE)
@@ -1316,7 +1482,7 @@ def top_status_words(top):
     for number, request in enumerate(requests):
         generation = top.generations[request['generation']]
         for p, part in enumerate(generation['parts']):
-            if p in request['sources'] and new[(number, p)] and not top.sequence_lost.get((number, p)):
+            if p in request['sources'] and new[(number, p)]:
                 cycle, counters = part.status[request['parts'][p]]
                 for index, value in enumerate(counters):
                     words.append(status_record(p, index, value))
@@ -1326,7 +1492,7 @@ def top_status_words(top):
     return words
 
 
-def run_top(entries, timing, tags=None, notes=None, drain=20000, max_step=16384):
+def run_top(entries, timing, tags=None, notes=None, drain=20000, max_step=16384, exact_status=True):
     top = Top(timing, notes, max_step)
     if tags is not None:
         top.tags = tags
@@ -1335,7 +1501,8 @@ def run_top(entries, timing, tags=None, notes=None, drain=20000, max_step=16384)
         top.entry(cycle, link, op, word)
     top.finish(drain)
     top.check_table_races()
-    top.check_status_settled()
+    if exact_status:
+        top.check_status_settled()
     return top
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import math
 import os
 import random
@@ -810,11 +811,12 @@ TOP_SEED_RANGES = [(16 * p, 16 * p + 15) for p in range(4)]
 TOP_DEAL_RANGES = [(max(0, 16 * p - 1), min(63, 16 * p + 16)) for p in range(4)]
 
 
-def run_top_models(plan, drain=30000):
+def run_top_models(plan, drain=30000, timings=model.TIMINGS, exact_status=True):
     entries = plan.model_entries()
     tops = []
-    for timing in model.TIMINGS:
-        tops.append(model.run_top(entries, timing, dict(plan.tags), dict(plan.notes), drain, plan.max_step))
+    for timing in timings:
+        tops.append(model.run_top(entries, timing, dict(plan.tags), dict(plan.notes), drain, plan.max_step,
+                                  exact_status))
     return tops
 
 
@@ -3566,6 +3568,125 @@ def part_long_stall(out):
         raise model.CaseError('%s: the mark moves only %d ticks in the stall' % (name, moved))
 
 
+# Hits on random layers and tubes at about 0.3 a cycle, a layer 0 seed about every 300 cycles and a mark
+# every eight cycles, 300 ticks behind the bus time. res_ready is held low from a cycle at which the
+# partition sends bounds and no seed is open, so a bound waits in the output register while the mark
+# moves on by about 344,000 ticks. The results held when res_ready rises then lie 2**17 to 2**18 ticks
+# after that bound, so a stream that sent them as they are would put them behind a later bound. As in
+# p_long_stall, results that go stale in the stall are left out and any other may be dropped as counted.
+HELD_BOUND_STALL = 20000
+HELD_BOUND_FROM = 3235
+HELD_BOUND_LAG = 300
+HELD_BOUND_RATE = 0.3
+HELD_BOUND_SEEDS = (250, 350)
+HELD_BOUND_AFTER = 6000
+HELD_BOUND_CLEAR = 40
+HELD_BOUND_MARGIN = 2000
+
+
+def held_bound_plan(hold_start):
+    rng = random.Random(0x5EED100F)
+    start = 60000
+    plan = BusPlan(rng, start)
+    length = HELD_BOUND_FROM + HELD_BOUND_STALL + HELD_BOUND_AFTER
+    stall_end = None
+    next_hold = None
+    next_seed = rng.randint(*HELD_BOUND_SEEDS)
+    last_mark = plan.cycle
+    wait = 0
+    index = 0
+    while plan.cycle + wait < length:
+        cycle = plan.cycle + wait + 1
+        now = int(start + HELD_BOUND_LAG + cycle * TICKS_PER_CYCLE)
+        if hold_start is not None and stall_end is None and cycle >= hold_start:
+            stall_end = cycle + HELD_BOUND_STALL
+            next_hold = cycle
+        if next_hold is not None and cycle >= next_hold and cycle < stall_end:
+            if wait:
+                plan.idle(wait)
+                wait = 0
+            plan.hold_ready(min(255, stall_end - plan.cycle))
+            next_hold = plan.cycle + 200
+        if cycle - last_mark >= 8:
+            plan.set_mark(now - HELD_BOUND_LAG, wait)
+            last_mark = plan.cycle
+        elif cycle >= next_seed:
+            plan.hit(lone_hit(0, rng.randint(0, 63), max(plan.mark, now - rng.randint(0, 200)), 's%d' % index),
+                     wait, keep_mark=True)
+            next_seed = cycle + rng.randint(*HELD_BOUND_SEEDS)
+        elif rng.random() < HELD_BOUND_RATE:
+            plan.hit(Hit(rng.randint(1, 15), rng.randint(0, 63), max(plan.mark, now - rng.randint(0, 250)),
+                         rng.randint(5, 60), 'n%d' % index), wait, keep_mark=True)
+        else:
+            wait += 1
+            continue
+        wait = 0
+        index += 1
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    return plan, stall_end
+
+
+# a cycle from HELD_BOUND_FROM on at which, in every timing, no seed has been open and no result sent
+# for HELD_BOUND_CLEAR cycles, so the partition offers bounds only
+def held_bound_start(runs):
+    cycle = HELD_BOUND_FROM
+    while True:
+        busy = False
+        for generations in runs:
+            part = generations[0]
+            for seed in part.seeds:
+                closed = seed.released if seed.released is not None else seed.arrival
+                if seed.fate is None and seed.arrival <= cycle and closed >= cycle - HELD_BOUND_CLEAR:
+                    busy = True
+        if not busy:
+            return cycle
+        cycle += 1
+        if cycle > HELD_BOUND_FROM + 1000:
+            raise model.CaseError('p_held_bound: no cycle without an open seed near %d' % HELD_BOUND_FROM)
+
+
+def part_held_bound(out):
+    name = 'p_held_bound'
+    plan, stall_end = held_bound_plan(None)
+    hold_start = held_bound_start(run_partition_models(plan, 0))
+    plan, stall_end = held_bound_plan(hold_start)
+    runs = run_partition_models(plan, 0)
+
+    # the bound in the output register, the first result after the stall and the results dropped for order
+    for generations in runs:
+        part = generations[0]
+        held = [bound for cycle, bound in part.bound_log if cycle < hold_start][-1]
+        offered = sorted([(seed.released, seed) for seed in part.released if seed.released >= stall_end]
+                         + [(cycle, seed) for cycle, seed in part.order_drops], key=lambda entry: entry[0])
+        if not offered or not part.order_drops or len(offered) == len(part.order_drops):
+            raise model.CaseError('%s: no result is both dropped for order and sent after the stall under %s timing'
+                                  % (name, part.timing.name))
+        distance = (offered[0][1].result.event - held) & model.MASK18
+        if not (1 << 17) + HELD_BOUND_MARGIN <= distance <= (1 << 18) - HELD_BOUND_MARGIN:
+            raise model.CaseError('%s: the first result after the stall lies %d ticks after the held bound under %s '
+                                  'timing' % (name, distance, part.timing.name))
+        print('%-14s      %s timing: bound %d held from cycle %d, first result %d ticks after it, %d dropped for '
+              'order' % (name, part.timing.name, held, hold_start, distance, len(part.order_drops)))
+
+    marks = [(entry['cycle'], entry['info']['abs']) for entry in plan.model_words
+             if entry['op'] == 'word' and entry['kind'] == model.KIND_MARK]
+    first = max(mark for cycle, mark in marks if cycle <= hold_start)
+    settled = max(mark for cycle, mark in marks if cycle <= stall_end - STALL_SETTLE)
+    part = runs[0][0]
+    part.finish_pending(ideal=True)
+    stale = {seed for seed in part.seeds if seed.result.event >= first and model.stale(settled, seed.result.event)}
+
+    def minimum(words):
+        return [word & ~0xFFFF for word in words]
+
+    seeds = write_partition_case(out, name, plan, runs[0], 1 | 4, ideal=True, status_minimum=minimum,
+                                 leave_out=stale)
+    print('%-14s      res_ready low for %d cycles from cycle %d while the mark moves %d ticks; %d results left out '
+          'as stale, %d expected' % (name, HELD_BOUND_STALL, hold_start, settled - first, len(stale), len(seeds)))
+
+
 # Link 0 alone on the mark sends a bank 0 table write and a time word right behind it, while link 1
 # comes back with a hit that the bank serves first, so the time word waits beside the FIFO for a cycle.
 # Both links then fall silent and the mark holds at that time word less SKEW. A seed whose window
@@ -4034,8 +4155,10 @@ STALE_MARGIN = 128
 
 
 # Results of phase 0 that every timing drops are left out of the expected list, past a margin at
-# the fill, and each must lie far past the merge's stale distance when rec_ready rises; every
-# result of phase 1 must arrive and lie far inside the partition's.
+# the fill, and each must lie far past the merge's stale distance when rec_ready rises. A result of
+# phase 1 must lie far inside the partition's stale distance and arrive, unless the partition's output
+# drops it as earlier than the last result that it sent, which can lie 2**17 ticks or more behind it
+# once that result went stale while the stream was held. Those that every timing drops so are left out.
 def stall_outcomes(name, tops, mark, later):
     dropped = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate is not None}
                for top in tops]
@@ -4052,8 +4175,14 @@ def stall_outcomes(name, tops, mark, later):
             raise model.CaseError('%s: left-out result at %d lies within %d blocks of the stale distance'
                                   % (name, seed.result.event, STALE_MARGIN >> 4))
     returned = [seed for part in tops[0].parts for seed in part.seeds if seed.phase == 1]
+    behind_sent = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate == 'order'}
+                   for top in tops]
+    behind_everywhere = {seed for seed in returned if all(seed_key(seed, tops[0]) in keys for keys in behind_sent)}
+    leave_out |= behind_everywhere
+    may_skip -= behind_everywhere
+    returned = [seed for seed in returned if seed not in behind_everywhere]
     for seed in returned:
-        if seed in may_skip:
+        if seed in may_skip and not any(seed_key(seed, tops[0]) in keys for keys in behind_sent):
             raise model.CaseError('%s: seed at %d after the stall may be dropped' % (name, seed.time))
         if model.stale(mark, seed.result.event, model.STALE_BUCKETS - STALE_MARGIN):
             raise model.CaseError('%s: result at %d of %s lies near the stale distance'
@@ -4105,8 +4234,9 @@ def top_long_stall(out):
             raise model.CaseError('%s: the FIFO never fills under %s timing' % (name, top.timing.name))
     leave_out, may_skip, returned = stall_outcomes(name, tops, mark, 'the return')
     tags = {track.name for track in resume}
-    events = [seed.result.event for seed in returned if seed.tag in tags]
-    spans = [event - seed.result.event for seed in leave_out for event in events]
+    events = [seed.result.event for part in tops[0].parts for seed in part.seeds
+              if seed.tag in tags and seed.result is not None]
+    spans = [event - seed.result.event for seed in leave_out if seed.phase == 0 for event in events]
     if not 1 << 17 < min(spans) <= max(spans) < 1 << 18:
         raise model.CaseError('%s: the left-out results lie %d to %d ticks before the return'
                               % (name, min(spans), max(spans)))
@@ -4350,11 +4480,11 @@ def top_return_burst(out):
 # follows once it is full, so each partition's status words reach the merge's head behind the stopped
 # record bus, with the results of a few more tracks behind them. rec_ready rises only once the mark is
 # 62 blocks of 4,096 ticks past the request, beyond the merge's stale range, where a result that had
-# waited unaged behind those words would pass the head's test. The request's partition words are then
-# dropped in every timing, so the bench fails on any of them, and its top words leave late with
-# counters at least those of the request. As in long_stall, results dropped in both timings are left
-# out and the first few past the FIFO's fill may be dropped as counted. Phase 1 starts as rec_ready
-# rises.
+# waited unaged behind those words would pass the head's test. The merge takes no word behind a status
+# word and ages the word that waits at the partition's port instead, so every word of the request waits
+# and leaves whole once rec_ready rises, with counters at least those of the request. As in long_stall,
+# results dropped in both timings are left out and the first few past the FIFO's fill may be dropped as
+# counted. Phase 1 starts as rec_ready rises.
 HELD_SPACING = 1739
 HELD_FILL = 76
 HELD_REQUEST = 70
@@ -4419,9 +4549,10 @@ def top_stall_status(out):
                    for begin, finish in merge.blocked):
             raise model.CaseError('%s: the FIFO is not full from before the request to the end of the stall under '
                                   '%s timing' % (name, top.timing.name))
-        if not all(top.sequence_lost.get((0, p)) for p in range(4)):
-            raise model.CaseError('%s: partition status words of the first request are sent under %s timing'
-                                  % (name, top.timing.name))
+        requests, new = top.status_sequences()
+        if not all(new[(0, source)] and (0, source) in top.sequence_late for source in range(5)):
+            raise model.CaseError('%s: the status words of the first request do not all wait for rec_ready under %s '
+                                  'timing' % (name, top.timing.name))
         held = top.mark_at(top.generations[0], arrival)
         if (top.mark_at(top.generations[0], end_cycle) >> model.BLOCK_SHIFT) - (held >> model.BLOCK_SHIFT) \
                 < HELD_PAST:
@@ -4434,9 +4565,9 @@ def top_stall_status(out):
         raise model.CaseError('%s: no left-out result lies near the request' % name)
 
     # Every head that the merge drops can have one more result behind it in the partition's output
-    # register, which the partition then no longer ages. Each such result moves a drop from the
-    # partition's counters to the merge's, one step down the chain, so counters 1 and 4 of a partition
-    # may each lie that many below both models.
+    # register, which the merge then ages and drops in place of the partition. Each such result moves a
+    # drop from the partition's counters to the merge's, one step down the chain, so counters 1 and 4 of
+    # a partition may each lie that many below both models.
     words = [model.top_status_words(top) for top in tops]
     heads = [max(1, max(sum(1 for cycle, seed in top.generations[0]['merge'].dropped if seed.partition == p)
                         for top in tops)) for p in range(4)]
@@ -4466,6 +4597,175 @@ def top_stall_status(out):
           'left out, %d of them near the request, %d may be dropped'
           % (name, end_cycle - stall_cycle, request_cycle, (mark >> model.BLOCK_SHIFT)
              - (request_mark >> model.BLOCK_SHIFT), len(leave_out), len(behind), len(may_skip)))
+
+
+
+# Tracks in every partition, a seed every 120 to 320 cycles in each, while rec_ready goes low after about
+# 1,500 cycles and 18 status requests follow 40 cycles apart from BACKLOG_LEAD cycles later, whose 594
+# words overfill the uplink FIFO. Each source's words then wait behind the FIFO and its merge slot, and
+# the results behind them wait in the partitions, for 6,500 cycles more. Every request gives one whole
+# sequence until the FIFO fills, a source whose sequence stands there queues one more and the later
+# requests join it, and the models must agree on the count of every source with the FIFO one word
+# larger or smaller. The records merged before the first request put the fill where they agree. The
+# seeds pause from BACKLOG_PAUSE cycles before the first request until the last one, so that no record
+# and no result waiting in the merge decides where the FIFO fills among the status words, and again
+# shortly before rec_ready falls, so that no record is merged close to the fall, which the bench may or
+# may not take. A short track of partition 0 BACKLOG_BRIDGE ticks before the first request gives a
+# record that keeps those after the stall within half the 16-bit range. Results that go stale in the
+# partitions after the last request are left out, any other may be dropped as counted, and the counters
+# of each sequence are at least the models' less the changes near its request.
+BACKLOG_LOW = 1510
+BACKLOG_LEAD = 530
+BACKLOG_EDGE = 40
+BACKLOG_FALL = (400, 50)
+BACKLOG_REQUESTS = 18
+BACKLOG_SPACING = 40
+BACKLOG_HOLD = 6500
+BACKLOG_GAPS = (120, 320)
+BACKLOG_AFTER = 3000
+BACKLOG_WORDS = 1
+BACKLOG_PAUSE = 500
+BACKLOG_BRIDGE = 1000
+
+
+def backlog_timings():
+    timings = []
+    for timing in model.TIMINGS:
+        for words in (0, -BACKLOG_WORDS, BACKLOG_WORDS):
+            variant = copy.copy(timing)
+            variant.up_words = timing.up_words + words
+            timings.append(variant)
+    return timings
+
+
+def sequence_counts(top, cycles):
+    requests, new = top.status_sequences()
+    chosen = [number for number, request in enumerate(requests) if request['cycle'] in cycles]
+    return [sum(1 for number in chosen if source in requests[number]['sources'] and new[(number, source)])
+            for source in range(5)]
+
+
+# each status word's value less the counter changes of its source within STATUS_SETTLE of its request
+def status_floor(top):
+    words = []
+    requests, new = top.status_sequences()
+    for number, request in enumerate(requests):
+        generation = top.generations[request['generation']]
+        for p, part in enumerate(generation['parts']):
+            if p in request['sources'] and new[(number, p)]:
+                cycle, counters = part.status[request['parts'][p]]
+                near = sum(1 for when in part.count_log if abs(when - cycle) <= model.STATUS_SETTLE)
+                words += [model.status_record(p, index, max(0, value - near)) for index, value in enumerate(counters)]
+        if 4 in request['sources'] and new[(number, 4)]:
+            near = sum(1 for when in generation['count_log'] if abs(when - request['cycle']) <= model.STATUS_SETTLE)
+            words += [model.status_record(4, index, max(0, value - near)) for index, value in enumerate(request['top'])]
+    return words
+
+
+def top_status_backlog(out):
+    name = 'status_backlog'
+    rng, table, plan = new_top_case(0x5EED001D)
+    start = plan.now + 400
+    stop = start + (BACKLOG_LOW + BACKLOG_REQUESTS * BACKLOG_SPACING + BACKLOG_HOLD + BACKLOG_AFTER) * TICKS_PER_CYCLE
+    first_request = start + (BACKLOG_LOW + BACKLOG_LEAD) * TICKS_PER_CYCLE
+    pause = (first_request - BACKLOG_PAUSE * TICKS_PER_CYCLE,
+             first_request + BACKLOG_REQUESTS * BACKLOG_SPACING * TICKS_PER_CYCLE)
+    fall = [start + (BACKLOG_LOW - cycles) * TICKS_PER_CYCLE for cycles in BACKLOG_FALL]
+    tracks = []
+    for partition in range(4):
+        event = start + rng.randint(0, BACKLOG_GAPS[1]) * TICKS_PER_CYCLE
+        index = 0
+        while event < stop:
+            if not pause[0] <= event <= pause[1] and not fall[0] <= event <= fall[1]:
+                tracks.append(partition_track(rng, 't%d_%d' % (partition, index), int(event), partition, margin=1,
+                                              clean=rng.random() < 0.7))
+            event += rng.randint(*BACKLOG_GAPS) * TICKS_PER_CYCLE
+            index += 1
+    tracks.append(partition_track(rng, 'b0', int(first_request - BACKLOG_BRIDGE), 0, margin=1, clean=True,
+                                  layers=HELD_LAYERS))
+    noise = noise_hits(rng, start, stop + 500, 1.0 / 400, 'n', layers=range(1, 16))
+    tracks, noise = prune_windows(tracks, noise, TOP_SEED_RANGES, TOP_DEAL_RANGES)
+    plan.add_hits(tracks_to_hits(tracks) + noise, table)
+
+    plan.run_until_time(start)
+    plan.run(BACKLOG_LOW)
+    plan.ready_pattern(READY_LOW)
+    stall_cycle = plan.cycle
+    plan.run(BACKLOG_LEAD)
+    requests = []
+    for number in range(BACKLOG_REQUESTS):
+        plan.status_request()
+        while plan.config:
+            plan.step()
+        requests.append(plan.cycle - 1)
+        while plan.cycle < requests[0] + (number + 1) * BACKLOG_SPACING:
+            plan.step()
+    last_request = plan.cycle
+    plan.run(BACKLOG_HOLD)
+    plan.ready_pattern(READY_HIGH)
+    end_cycle = plan.cycle
+    finish_case(plan)
+
+    tops = run_top_models(plan, timings=backlog_timings(), exact_status=False)
+    compare_timings(name, tops, allow_drops=True)
+    counts = None
+    for top in tops:
+        check_merge_order(name, top)
+        cycles = [request['cycle'] for request in top.status_requests[:BACKLOG_REQUESTS]]
+        found = sequence_counts(top, cycles)
+        counts = found if counts is None else counts
+        if found != counts:
+            raise model.CaseError('%s: sequences by source %s under one timing, %s under another'
+                                  % (name, counts, found))
+        merge = top.generations[0]['merge']
+        near = [cycle for cycle, seed in merge.sent if abs(cycle - stall_cycle) <= BACKLOG_EDGE]
+        if near:
+            raise model.CaseError('%s: a record is merged at cycle %d, close to the fall of rec_ready at cycle %d'
+                                  % (name, near[0], stall_cycle))
+        flow = merge.flow
+        if not any(first <= last_request and finish >= end_cycle - model.STATUS_MARGIN for first, finish in flow.full):
+            raise model.CaseError('%s: the FIFO is not full from the last request to the end of the stall' % name)
+    if min(counts) >= BACKLOG_REQUESTS or len(set(counts)) == 1:
+        raise model.CaseError('%s: sequences by source %s, the case needs fewer than the requests and a count that '
+                              'differs between sources' % (name, counts))
+
+    # results released after the last request wait behind status words, and those stale before the rise
+    # are dropped in the partitions
+    generation = tops[0].generations[0]
+    first = tops[0].mark_at(generation, last_request + BACKLOG_SPACING)
+    settled = tops[0].mark_at(generation, end_cycle - STALL_SETTLE)
+    for part in tops[0].parts:
+        part.finish_pending(ideal=True)
+    leave_out = {seed for part in tops[0].parts for seed in part.seeds
+                 if seed.result.event >= first and model.stale(settled, seed.result.event)}
+    dropped = dropped_somewhere(tops)
+    for seed in leave_out:
+        key = seed_key(seed, tops[0])
+        if not all(key in {seed_key(other, top) for part in top.parts for other in part.seeds
+                           if other.fate is not None} for top in tops):
+            raise model.CaseError('%s: left-out result at %d is sent in some timing' % (name, seed.result.event))
+    may_skip = dropped - leave_out
+
+    floors = [status_floor(top) for top in tops]
+    if len({len(entry) for entry in floors}) != 1:
+        raise model.CaseError('%s: the status words differ in number between timings' % name)
+
+    def minimum(status):
+        return [word & ~0xFFFF | min(entry & 0xFFFF for entry in column) for word, column in zip(status, zip(*floors))]
+
+    seeds = write_top_case(out, name, plan, tops[0], 1 | 4, ideal=True, status_minimum=minimum, may_skip=may_skip,
+                           leave_out=leave_out, wrap_steps=True)
+    check_clean_tracks(name, seeds, tracks)
+    for top in tops[::3]:
+        merge = top.generations[0]['merge']
+        held = sum(1 for cycle, seed in merge.sent if stall_cycle <= cycle < requests[0])
+        counters = [sum(part.counters[index] for part in top.parts) for index in range(5)]
+        print('%-14s      %s timing: %d records merged before the first request, FIFO full from cycle %d, %d heads '
+              'dropped, counters %s' % (name, top.timing.name, held, merge.flow.full[0][0], len(merge.dropped),
+                                        counters))
+    print('%-14s      rec_ready low for %d cycles, %d requests from cycle %d, sequences by source %s; %d results left '
+          'out, %d may be dropped' % (name, end_cycle - stall_cycle, BACKLOG_REQUESTS, requests[0], counts,
+                                      len(leave_out), len(may_skip)))
 
 
 CASES = [
@@ -4506,8 +4806,10 @@ CASES = [
     ('p_bound', part_bound),
     ('p_end_row_jump', part_end_row_jump),
     ('p_long_stall', part_long_stall),
+    ('p_held_bound', part_held_bound),
     ('return_burst', top_return_burst),
     ('stall_status', top_stall_status),
+    ('status_backlog', top_status_backlog),
 ]
 
 
