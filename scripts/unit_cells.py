@@ -22,7 +22,7 @@ BLOCKS = {
         ("pair fetch", r"u_search\.(fetch_|u_fetch_gate)"),
         ("score sum", r"u_search\.u_score\."),
         ("search control", r"u_search\."),
-        ("result order", r"(u_order\.|res_|skid_|PORT)"),
+        ("result order", r"(u_order\.|res_|skid_|last_bound|last_result|drop_second|PORT)"),
         ("configuration", r"u_cfg\."),
         ("hit input register", r"(in_|hit_ready|reset_q)"),
     ],
