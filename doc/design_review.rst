@@ -129,7 +129,7 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
      - When the buffer is full, a finished result is waiting and the
        earliest held result is later than the bound, the oldest unfinished
        seed is dropped and counted (partition counter 4).
-     - ``ete_top_tb`` ``cluster``; ``ete_part_tb`` ``p_cluster``
+     - ``ete_top_tb`` ``cluster``; ``ete_part_tb`` ``p_cluster`` (``make bench-extra``)
    * - 12
      - With 16-bit times a result about 40,000 ticks old compares as later
        than a 3,000-tick-old result of another partition, so the merge sends
@@ -640,9 +640,10 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
        results behind it from the stale test, and the merge keys on an old
        bound meanwhile.
      - medium
-     - The bound takes the time of every result that leaves the head, a
-       status word in front of an old bound is dropped, and an old key holds
-       back every head until it is rebuilt.
+     - The bound takes the time of every result that leaves the head, and
+       an old key holds back every head until it is rebuilt. Words behind a
+       status word wait at the partition's port, where the merge ages them
+       (row 73).
      - ``ete_top_tb +test=old_result,long_stall,stall_status``
    * - 64
      - A shared mark slot that reopens only when all four partitions have
@@ -702,6 +703,28 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
        the candidate, and a slot's tokens go into free queues in the cycle
        in which it opens, so the first hit waits three cycles.
      - ``ete_top_tb +test=silent_link,link_timeout,time_slots,silent_return,return_burst``
+   * - 72
+     - A partition alone offered a bound, and ``res_ready`` then stayed low
+       for 20,000 cycles while the mark moved about 348,000 ticks. The held
+       bound and the bound in the skid entry left after the stall, followed
+       by a result that the 18-bit rule makes 364 ticks earlier than the
+       second bound.
+     - high
+     - The output stage tests each word against the last bound and result
+       time it sent. A result earlier than the last result is dropped and
+       counted, a bound of ``t - (2**17 - 1)`` goes before any word at ``t``
+       that is earlier than the last bound, and a stale word in the skid
+       entry is dropped.
+     - ``ete_part_tb +test=p_held_bound``
+   * - 73
+     - Eighteen status requests 40 cycles apart while ``rec_ready`` was low
+       for 8,000 cycles: 55 status words were dropped at the merge heads,
+       uncounted, and a status sequence was cut.
+     - high
+     - No status word is dropped. The merge takes no word behind a status
+       word, and it ages the word offered at each partition port, so the
+       words that wait are aged where they wait.
+     - ``ete_top_tb +test=config,pacing,status_pair,status_backlog``
 
 Rows 39 to 43 come from a review of the plan that puts the enable-loaded
 registers with the most power behind clock gates, which release 1.1's power

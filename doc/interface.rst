@@ -454,7 +454,11 @@ The two words of a result are always sent back to back. Results leave in
 event-time order, and a result leaves only once its event time is at or below
 the partition's lower bound. A lower bound word is sent only when no held
 result is at or below it, so no later result is earlier than a bound already
-sent.
+sent. A word that waited in the output register while the mark moved on is
+followed only by words that keep this order by the 18-bit rule: a result
+that reads as earlier than the last result sent is dropped and counted
+(counter 4), and a bound or result that reads as earlier than the last bound
+sent is preceded by a bound ``2**17 - 1`` ticks before its own time.
 
 Record format
 -------------
@@ -518,8 +522,9 @@ merge, sends the word.
      - seeds dropped because the seed queue was full
    * - partition
      - 4
-     - seeds dropped to free a full result buffer, and results dropped as
-       stale
+     - seeds dropped to free a full result buffer, results dropped as stale,
+       and results dropped at the output after a held word (Result stream
+       words)
    * - partition
      - 5
      - windows that dropped hits at the 32-hit cap
@@ -602,10 +607,13 @@ Where requests meet
        the mark passes by 98,049 to 98,304 ticks in a partition (counters 1
        and 4, a queued seed at its load start), and a head result that it
        passes by 110,593 to 114,688 ticks in the merge (top counter 0), is
-       dropped, and a status word waiting at a merge head is dropped once the
-       partition's last bound or result is that far behind, so records stay
-       in event-time order however long ``rec_ready`` or ``res_ready`` stays
-       low
+       dropped. A partition also drops a result that reads as earlier than
+       the last result it sent, which can happen when that result waited
+       through the stall (counter 4, Result stream words). Words that wait
+       at a partition's port are aged there by the merge, and no status word
+       is dropped, so records stay in event-time
+       order and status sequences stay whole however long ``rec_ready`` or
+       ``res_ready`` stays low
    * - uplink FIFO empty
      - ``rec_valid`` stays 0; a word written on ``core_clk`` is offered at
        the earliest four ``up_clk`` cycles later

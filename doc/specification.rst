@@ -287,6 +287,25 @@ seed is the waiting result's own seed, because seeds finish in order, so the
 waiting result is discarded. This frees the bound, so a cluster of
 close seeds can never stall the sector.
 
+The output register holds an offered word for as long as ``res_ready`` stays
+low, so a word offered before a long stall can lie any distance behind the
+words that follow it, and over 18 bits they can read as earlier than it. The
+output stage therefore tests each word as it moves into the output register
+against the last bound (``LB``) and the last result time (``LR``) that it
+moved there since the reset:
+
+* a result earlier than ``LR`` is dropped with its second word (counter 4),
+* a bound equal to ``LB`` is dropped,
+* a bound or result earlier than ``LB`` waits one word, and the bound
+  ``t - (2**17 - 1)`` goes first, where ``t`` is its time. That bound is
+  later than ``LB`` and ``2**17 - 1`` before ``t``, and no word to come is
+  earlier than it.
+
+``LR`` is kept when it becomes stale while the stream is held, and forgotten
+when it becomes stale while the stream flows, because the next result then
+follows one that left long before. In normal operation none of these tests
+applies, since the order unit sends its words in order and none is stale.
+
 Merge
 -----
 
@@ -294,15 +313,21 @@ The merge holds the head result and the latest lower bound of each
 partition. It sends the head of partition p when, for every other partition
 q, q's head (or, with no head, q's bound) is later than p's head, or equal to
 it with q above p. It then writes the event record's two words to the uplink
-FIFO. Status words are passed on as soon as they reach a partition's head.
+FIFO. Status words are passed on as soon as they reach a partition's head and
+the FIFO has room. No word is taken behind a waiting status word, so the
+words behind it wait at the partition's output register.
 
 A partition's key is its head result's time, or its bound when no result is
 at its head. A key is old once the top's arrival mark's 4,096-tick block is 28
 to 61 blocks past the key's block, that is from 110,593 to 114,688 ticks on.
 An old head result is dropped without being sent and counted (top counter 0),
-an old key holds back every head until it is rebuilt from newer words, and a
-status word that waits in front of an old bound is dropped, because the words
-behind it, which are no earlier than the bound, are not aged while it waits.
+and an old key holds back every head until it is rebuilt from newer words. A
+word that waits at a partition's port is aged by the same test on a
+registered copy of its time, and it keeps the flag when it moves. A result
+that arrives flagged is dropped as old, and a bound that arrives flagged, or
+that once tested old while it was the key, stays old until the next bound or
+result leaves the head. The flag is needed because the test repeats every 64
+blocks, so a word that waited longer would read as fresh again.
 The bound also takes the time of every result that leaves the head, since no
 later word of the stream is earlier, so the key's age never jumps when the
 head leaves. The test reaches from 28 blocks to where a time can lie ahead of
