@@ -63,7 +63,7 @@ synth-part: lib
 	  --inputs $(PART_FILES) $(LIBS) constraints/ete_part_func.sdc constraints/grade.tcl \
 	  --script $(SYNTH_SCRIPT) --setting "$(SYNTH_VERSION)" \
 	  --outputs $(BUILD)/ete_part/synth.v \
-	  -- $(call synthesize,ete_part,sdc=constraints/ete_part_func.sdc reset=rst_n,$(PART_FILES))
+	  -- $(call synthesize,ete_part,sdc=constraints/ete_part_func.sdc reset=rst_n effort=high tries=4,$(PART_FILES))
 
 # the partitions stay black boxes, since the outline is drawn from this netlist before any
 # partition is placed
