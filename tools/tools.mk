@@ -36,6 +36,9 @@ PNR_HOLD_OPTIONS := -hold_missed_only
 # unless it is cut to the steps that change the cells of failing paths
 PNR_FAILING_ONLY_OPTIONS := -few_cells
 
+# a setup repair that changes the sizes of cells alone
+PNR_SIZE_ONLY_OPTIONS := -sequence size
+
 # synthesis of a level into a folder of its own, as a functional ECO's new netlist
 # $(call synthesize_into,LEVEL,WORDS,FILES,FOLDER)
 synthesize_into = $(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) top=$(1) out=$(4) restricted=$(BUILD)/lib $(2) -- $(3)
