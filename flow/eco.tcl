@@ -94,11 +94,21 @@ set cases [lift_case_analysis]
 set before [eco_timing]
 puts [eco_timing_line before $before]
 
+# the top's side of each partition output path against its port budget
+set budget_miss 0
+if {[llength [instances_of ete_part]]} {
+  source $flow_dir/eco_budget.tcl
+  set arcs [budget_arcs]
+  set budget_before [worst_budget_slack $arcs]
+  set budget_miss [expr {$budget_before < $setup_margin}]
+  puts [format "eco: budget  worst slack of the partition outputs at their budgets %+.4f ns" $budget_before]
+}
+
 set setup_miss [expr {[dict get $before setup_slow] < $setup_margin}]
 set hold_miss [expr {min([dict get $before hold_slow], [dict get $before hold_fast]) < $hold_margin}]
 set limit_miss [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 
-if {!$setup_miss && !$hold_miss && !$limit_miss} {
+if {!$setup_miss && !$hold_miss && !$limit_miss && !$budget_miss} {
   puts "eco: nothing to repair, 8_eco is a copy of 8_drt"
   foreach suffix {odb def v} {
     file copy -force $results/8_drt.$suffix $results/8_eco.$suffix
@@ -118,6 +128,13 @@ if {$limit_miss} {
 }
 if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin
+}
+# sizes alone, so that no cell is added for a path that meets sign-off
+if {$budget_miss} {
+  set_budget_arcs $arcs 3
+  repair_timing -setup -setup_margin $setup_margin {*}$::env(SIZE_ONLY_OPTIONS)
+  puts [format "eco: budget  worst slack of the partition outputs at their budgets %+.4f ns after sizing" [worst_assigned_slack $arcs]]
+  set_budget_arcs $arcs 2
 }
 if {$hold_miss} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)

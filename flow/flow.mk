@@ -33,7 +33,7 @@ settings_files = flow/$(1).tcl $(if $(filter-out product,$(OUTLINE)),flow/$(OUTL
 
 flow_env = FLOW_OUTLINE=$(OUTLINE) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(FLOW_PLATFORM) LIB_DIR=$(BUILD)/lib \
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc PART_DIR=$(PART) \
-  CTS_OPTIONS="$(PNR_CTS_OPTIONS)" HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" FAILING_ONLY_OPTIONS="$(PNR_FAILING_ONLY_OPTIONS)"
+  CTS_OPTIONS="$(PNR_CTS_OPTIONS)" HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" FAILING_ONLY_OPTIONS="$(PNR_FAILING_ONLY_OPTIONS)" SIZE_ONLY_OPTIONS="$(PNR_SIZE_ONLY_OPTIONS)"
 
 # $(call layout_stage,LEVEL,STAGE,INPUTS,TCL,OUTPUTS[,ENVIRONMENT])
 layout_stage = $(STAGE) --level $(1) --stage $(2) --inputs $(3) constraints/$(1)_func.sdc constraints/grade.tcl $(FLOW_LIBS) \
@@ -190,7 +190,7 @@ drt-top: grt-top
 
 eco-top: drt-top
 	@$(call eco_spef,ete_top,$(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef)
-	@$(call layout_stage,ete_top,eco,$(TOP)/8_drt.odb $(call eco_spef_files,ete_top) $(TOP_SRAMS) $(PART_ABSTRACT),eco.tcl,\
+	@$(call layout_stage,ete_top,eco,$(TOP)/8_drt.odb $(call eco_spef_files,ete_top) $(TOP_SRAMS) $(PART_ABSTRACT) flow/eco_budget.tcl,eco.tcl,\
 	  $(call stage_files,ete_top,8_eco.odb 8_eco.def 8_eco.v 8_eco.rpt),$(ECO_ENV))
 
 fill-top: eco-top
