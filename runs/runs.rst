@@ -528,3 +528,41 @@ the SRAMs.
      - 0
      - 806,651 / 377,121 (product)
      - ``release_1.7.rst``
+   * - release 1.8 first pass (2fa3f3c), three builds, partition
+       synthesized at medium effort
+     - both, three builds
+     - GDS; placed cells 37,753 / 38,240 / 38,229 (partitions) and 16,847 /
+       16,659 / 16,923 (tops) against 37,970 and 16,737; stopped at the
+       compact and 125 MHz partitions' goals
+     - +0.599 (partition, flow)
+     - 0
+     - +0.022 (partition, flow)
+     - 
+     - 0
+     - 
+     - ``release_1.8.rst``
+   * - release 1.8 first release run (366bbac), product / compact / 125 MHz
+     - both, three builds
+     - GDS; the sign-off verdicts of the release; port budget of the result
+       group missed in the product (-0.577 ns) and the compact outline
+       (-0.137 ns)
+     - +0.731 / +1.017 (product)
+     - 0
+     - +0.034 / +0.037 (product)
+     - compact top 7 gcell edges short of free tracks near (1526.4, 820.8) um
+     - 0
+     - 813,125 / 383,713 (product)
+     - ``release_1.8.rst``
+   * - release 1.8 (23acb06), product / compact / 125 MHz
+     - both, three builds
+     - GDS; SIGNOFF PASS at both compact levels and the product's partition;
+       SIGNOFF OPEN at the product's top (17,000 cells), the 125 MHz
+       partition (38,229) and top (16,923); every own check and port budget
+       PASS
+     - +0.731 / +1.017 (product)
+     - 0
+     - +0.034 / +0.034 (product)
+     - compact top 7 gcell edges short of free tracks near (1526.4, 820.8) um
+     - 0
+     - 813,125 / 383,720 (product)
+     - ``release_1.8.rst``
