@@ -1028,6 +1028,20 @@ resized, the nets routed again and the router's and antenna violations left.
 ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` on the make command line raise
 the margins for a test.
 
+At the top the stage also holds the top's side of every partition output path
+to its port budget (Port budgets), because the other repairs size by slack and
+leave drive-1 cells on a path that a partition feeds early. For each output of
+the ``hit_ready``, result and ``scan_out`` groups it takes the latest arrival
+that the budget allows: the partition's mean register clock arrival plus the
+period, less the setup uncertainty of 0.26 ns and the budget. The mean is the
+clock pin's mean of early and late arrival plus the tree inside the partition
+to its last sink by the view, at the mean of the two derates, which lies within
+0.06 ns of the flat figure that ``make port-budgets`` takes and on its safe
+side. Where an output at that arrival keeps less than the setup margin, the
+output arcs are set to those arrivals and the setup repair resizes cells, with
+no cell added, until the margin is kept (``flow/eco_budget.tcl``). The
+``eco: budget`` lines of the log give the worst such slack before and after.
+
 The ECO times the nets that it changes from their global routes, while
 sign-off extracts them after detailed routing, which also moves some wires of
 nets that the ECO left alone. Each margin is therefore the largest amount by
