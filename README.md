@@ -12,7 +12,7 @@ domain. It is built on IHP SG13G2 with the product's restricted cell list at
 the product's outline of release 1.3, with `OUTLINE=compact` the compact
 outline of release 1.4, a derivative in a die 20% smaller, and with
 `GRADE=125` the 125 MHz speed grade of release 1.5 on the product's outline,
-all three with the RTL of release 1.6 and the layout of release 1.7.
+all three with the RTL and layout of release 1.8.
 
 ![Top-level layout, routed](doc/layout_ete_top.png)
 
@@ -23,40 +23,41 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-Every figure comes from the release 1.7 run (`runs/release_1.7.rst`): on
-three clean clones of commit 5cfe6fe, `make signoff SIGNOFF_FLAGS=--record`
+Every figure comes from the release 1.8 run (`runs/release_1.8.rst`): on
+three clean clones of commit 23acb06, `make signoff SIGNOFF_FLAGS=--record`
 for the product, with `OUTLINE=compact` for the compact outline and with
 `GRADE=125` for the 125 MHz grade, with version 1.6d of the sign-off command.
-Its first pass failed each top only on a stale pending row, and after the
-row was removed (commit 4cc182a) `make signoff` ran again in the same clones
-without redoing a layout stage. Every level of every build gave SIGNOFF PASS,
-and `signoff/pending` is empty. The project's own checks, the port budgets,
-the throughput, the scan input proof, the hand-off timing and the FIFO and
-bank models then passed in every build.
+Both levels of the compact outline and the product's partition gave SIGNOFF
+PASS. The product's top, the 125 MHz partition and the 125 MHz top gave
+SIGNOFF OPEN and are not signed off: each fails only the placed-cell goal,
+and the 125 MHz top also the level check of its open partition. These three
+items stand in `signoff/pending`. Every own check, the port budgets, the
+throughput, the scan input proof, the hand-off timing and the FIFO and bank
+models passed in every build.
 
-| target | limit | product (5cfe6fe) | compact outline (5cfe6fe) | 125 MHz grade (5cfe6fe) | source |
+| target | limit | product (23acb06) | compact outline (23acb06) | 125 MHz grade (23acb06) | source |
 |---|---|---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.815 ns, top +1.279 ns; flat +1.160 ns | partition +0.722 ns, top +0.860 ns; flat +0.859 ns | partition +0.237 ns, top +0.384 ns at 8.000 ns (goal 125 MHz); flat +0.384 ns | sign-off; flat timing |
-| hold at slow and fast | no negative slack | partition +0.033 ns, top +0.060 ns; flat +0.039 ns | partition +0.050 ns, top +0.043 ns; flat +0.044 ns | partition +0.041 ns, top +0.041 ns; flat +0.041 ns | sign-off; flat timing |
-| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.53 mW (goal 19.54), top 80.98 mW (goal 92.46) | partition 16.96 mW, top 82.31 mW (same goals) | partition 18.25 mW (goal 21.24), top 89.29 mW (goal 100.50) at 125 MHz | sign-off power and goals |
-| placed cells | release goal: 10% below release 1.1 | partition 37,553 (goal 37,970), top 16,633 (goal 16,737) | partition 37,483, top 16,463 | partition 37,224, top 16,617 | sign-off goals |
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.731 ns, top +1.017 ns; flat +1.017 ns | partition +0.680 ns, top +0.878 ns; flat +0.868 ns | partition +0.217 ns, top +0.601 ns at 8.000 ns (goal 125 MHz); flat +0.583 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.034 ns, top +0.034 ns; flat +0.035 ns | partition +0.033 ns, top +0.062 ns; flat +0.034 ns | partition +0.031 ns, top +0.039 ns; flat +0.031 ns | sign-off; flat timing |
+| power on the workload, typical | release goal: 15% below release 1.1 | partition 17.27 mW (goal 19.54), top 84.24 mW (goal 92.46) | partition 17.01 mW, top 82.97 mW (same goals) | partition 18.77 mW (goal 21.24), top 91.42 mW (goal 100.50) at 125 MHz | sign-off power and goals |
+| placed cells | release goal: 10% below release 1.1 | partition 37,964 (goal 37,970), top 17,000 (goal 16,737): missed | partition 37,831, top 16,726 | partition 38,229: missed, top 16,923: missed | sign-off goals |
 | throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | 1,467 windows per ms | 1,594 windows per ms at 125 MHz | `make throughput` on the workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.414 ns (slow), flat | 3.292 ns (slow), flat | 3.417 ns (slow), flat | clock tree check |
-| skew | within 0.7 ns per domain | core 0.335 ns, uplink 0.028 ns (slow) | core 0.233 ns, uplink 0.019 ns (slow) | core 0.258 ns, uplink 0.034 ns (slow) | clock tree check |
+| core insertion delay | at most 6.0 ns from the pad | 3.491 ns (slow), flat | 3.305 ns (slow), flat | 3.471 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.309 ns, uplink 0.050 ns (slow) | core 0.219 ns, uplink 0.019 ns (slow) | core 0.260 ns, uplink 0.071 ns (slow) | clock tree check |
 | plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | the same | the same | channels check |
-| hold buffers | under 8% of cell area | 0.47% partition, 0.91% top | 0.55% partition, 0.76% top | 0.43% partition, 0.79% top | hold buffer check |
-| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.022%, top 0.180% | partition 0.024%, top 0.431% | partition 0.024%, top 0.198% | sign-off ir |
+| hold buffers | under 8% of cell area | 0.50% partition, 1.18% top | 0.54% partition, 0.86% top | 0.46% partition, 0.84% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.018%, top 0.177% | partition 0.027%, top 0.438% | partition 0.020%, top 0.193% | sign-off ir |
 | DC electromigration | within the kit's limits | every segment and via within its limit | the same | the same | grid EM check |
 | withdrawn cells | none in any final netlist or GDS | none in either level | none | none | withdrawn-cell check |
-| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,773 flops | the same | the same | scan shift check |
+| scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,821 flops | the same | the same | scan shift check |
 | SRAMs | 11 | 11 (2 in each partition, 3 in the top) | 11 | 11 | sign-off macros check |
 | die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it | 9,851,383 um2; partition 2,044,796 um2 | 7,812,489 um2; partition 1,601,607 um2 | the product's | sign-off goals |
-| starting utilization | product 52%, compact about 65% | 51.3% partition, 51.5% top; 54.8% and 55.9% placed | 65.5% partition; 70.3% and 68.1% placed | 51.2% partition; 54.8% and 55.8% placed | outline stage and utilization check |
+| starting utilization | product 52%, compact about 65% | 51.3% partition, 52.0% top; 55.2% and 56.5% placed | 65.6% partition, 63.7% top; 70.5% and 68.8% placed | 51.6% partition, 52.0% top; 55.3% and 56.3% placed | outline stage and utilization check |
 | mutants | 85% of 30, 70% of 20 | partition 27 of 30, 15 of 20; top 26 of 30, 17 of 20 | the same RTL and bench | the same | sign-off mutants |
 | DRC and LVS | no marker and no waiver | none at either level; LVS clean | the same | the same | sign-off drc and lvs |
-| port budgets | the specification's fixed table | every group within its budget | every group within its budget | every group within the grade's table | `make port-budgets` |
-| hand-off timing | within 10 ps of sign-off | within 1.6 ps in 18 rows | within 5.0 ps | within 3.2 ps | `make handoff-timing` |
-| partition edge | sign-off within 60 ps of flat timing | within 12.1 ps in every mode | within 15.7 ps | within 17.8 ps | `make check-edge-timing` |
+| port budgets | the specification's fixed table | every group within its budget; result group 0.209 ns left | every group within its budget; result group 0.176 ns left | every group within the grade's table; result group 0.364 ns left | `make port-budgets` |
+| hand-off timing | within 10 ps of sign-off | within 1.5 ps in 18 rows | within 3.3 ps in 18 rows | within 2.9 ps | `make handoff-timing` |
+| partition edge | sign-off within 60 ps of flat timing | within 15.9 ps in every mode | within 10.1 ps | within 10.9 ps | `make check-edge-timing` |
 
 Cells of the release 1.3 run, against the plan's estimate and the count
 derived from the RTL (specification, "Cell count"); release 1.6 adds some 1,000
@@ -73,6 +74,49 @@ sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
 buffers, the seed queue and the reads from them, so the block is about 1.5
 times the plan's size. Both levels pass the size check.
+
+Release 1.8
+-----------
+
+Release 1.8 mends two faults after a long stall of the result stream or the
+record bus, both with input that the interface manual allows: a bound word
+held at a partition's output through the stall was sent after it, so that a
+later result read as earlier than that bound over 18 bits, and the merge
+dropped status words while `rec_ready` stayed low. Both came from words that
+waited at a partition's result output without being aged. The RTL, the
+reference model and the documents changed (specification, "Stale seeds and
+results", "Result order and lower bound" and "Merge"; interface manual,
+"Result stream words", "Counters" and "Where requests meet"; design review
+rows 72 and 73), and all three builds were laid out again from synthesis in
+the release run (`runs/release_1.8.rst`).
+
+Changed since release 1.7:
+
+- The partition's output stage loads every word against the last bound and
+  result time that it loaded. A result that would leave earlier than the last
+  result is dropped and counted, a word earlier than the last bound is
+  preceded by a bound 2**17 - 1 ticks below it, a repeated bound is dropped,
+  and a word that aged in the skid entry is dropped.
+- The merge drops no status word. It takes no word behind a status word, and
+  it ages the word offered at each partition port while it waits.
+- New cases: `p_held_bound` in the partition's twelve sign-off runs, in place
+  of `p_cluster`, which moves to `make bench-extra`, and `status_backlog` in
+  the top's runs. `stall_status` now expects every status word, and
+  `long_stall` no longer expects the results that follow the stall, which the
+  partitions drop as earlier than their last result.
+- The partition is synthesized at high effort with four tries, as the top is.
+- The top's routed ECO sizes the top's side of every partition output path to
+  its port budget, with no cell added (specification, "Routed ECO"). Without
+  it the result group's top side took 4.977 ns (product) and 4.537 ns
+  (compact outline) against its 4.400 ns.
+
+Open in this release: the placed-cell goal of 37,970 is missed by the 125 MHz
+partition (38,229), and that of 16,737 by the product's top (17,000) and the
+125 MHz top (16,923), so those three levels give SIGNOFF OPEN and are not
+signed off. The rows stand in `signoff/pending` with their causes. In each
+build the strict antenna deck found no marker and every own check failed its
+bad input; `make release` passed both compact levels and was not run on the
+open ones.
 
 Release 1.7
 -----------
@@ -297,7 +341,7 @@ of the slow and fast corners, in every mode.
 | figure | release 1.1, partition / top | release 1.3, partition / top | goal |
 |---|---|---|---|
 | power, workload, typical (mW) | 22.99 / 108.78 | 16.92 / 82.31 | at most 19.54 / 92.46 |
-| placed cells | 42,189 / 18,597 (187,353 in all) | 36,537 / 16,320 (162,468 in all) | at most 37,970 / 16,737 |
+| placed cells | release goal: 10% below release 1.1 | partition 37,964 (goal 37,970), top 17,000 (goal 16,737): missed | partition 37,831, top 16,726 | partition 38,229: missed, top 16,923: missed | sign-off goals |
 | cell area (um2) | 838,741 / 396,778 | 800,089 / 371,859 | |
 | registers behind a clock gate | 65.3% / 52.1% | 78.5% / 63.0% | |
 | clock network power (mW) | 7.00 / 5.23 | 5.27 / 4.53 | |
@@ -402,7 +446,7 @@ in every mode that each release signs off.
 | setup slack, sign-off (ns) | +1.237 / +1.148 | +0.191 / +0.737 |
 | hold slack, sign-off (ns) | +0.056 / +0.077 | +0.033 / +0.037 |
 | setup / hold slack, flat (ns) | +0.911 / +0.050 | +0.737 / +0.033 |
-| placed cells | 41,260 / 19,134 (184,174 in all) | 42,189 / 18,597 (187,353 in all) |
+| placed cells | release goal: 10% below release 1.1 | partition 37,964 (goal 37,970), top 17,000 (goal 16,737): missed | partition 37,831, top 16,726 | partition 38,229: missed, top 16,923: missed | sign-off goals |
 | cell area (um2) | 825,323 / 402,877 | 838,741 / 396,778 |
 | power, workload, typical (mW) | 22.46 / 106.44 | 22.99 / 108.78 |
 | static IR drop, worst rail | 0.0187% / 0.2036% | 0.0183% / 0.2059% |
@@ -443,11 +487,11 @@ Open
 - The top's west margin is routed at 0.47 of its Metal4 tracks and the
   vertical channel at 0.40, against the limit of half (compact outline: 0.45
   and 0.42).
-- The compact top's global route leaves 4 gcell edges short of free tracks
-  near (1,526.4, 1,252.8) um, beside 20 repeater inverters and three antenna
-  cells that the repairs put into the vertical channel's rows; detailed
-  routing cleared them (`runs/release_1.4.rst`). Spreading those repeaters
-  was not tried.
+- The compact top's global route leaves gcell edges short of free tracks in
+  the vertical channel, 7 in release 1.8 near (1,526.4, 820.8) um, beside
+  repeater inverters and antenna cells that the repairs put into the
+  channel's rows; detailed routing clears them (`runs/release_1.4.rst`).
+  Spreading those repeaters was not tried.
 - The product's grid keeps the channel repair's strap at 3,407.78 um in the
   east margin's open part (design review, row 46); the compact grid keeps its
   straps out of every open part. The product was left as signed off.
@@ -473,13 +517,17 @@ Open
 - The hold slack at the partition's fast corner is +0.022 ns. The routed ECO
   stage repairs hold only under its margins of 0.020 ns in the partition and
   0.035 ns at the top, and pads only the endpoints under them.
-- The block has 162,468 placed cells in all levels against the plan's 83,000
-  (table above).
+- The block has 168,856 placed cells in all levels of the product against
+  the plan's 83,000 (four partitions of 37,964 and a top of 17,000 in release
+  1.8).
 - `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
   rather than starting and ending at registers. Their budgets are fixed in
   the specification ("Port budgets"), and `make port-budgets` holds every
   routed top to them. Without a bound on the top's repair edges, the result
-  group's top side took 5.11 ns against its budget of 4.40 ns.
+  group's top side took 5.11 ns against its budget of 4.40 ns. The top's
+  routed ECO now sizes the top's side of every partition output path to its
+  budget, because with the merge's input logic of release 1.8 that side had
+  reached 4.977 ns in the product while its flat slack was over 2 ns.
 - Release 1.2's ECO changed Via3 to Metal5 by taking off the wires of three
   nets that gained a spare input (`runs/release_1.2.rst`), its spares sit up
   to 347 um from the farthest pin they join, and its top views were not timed
@@ -505,6 +553,13 @@ Open
   partition words that wait are outside it (`runs/bank_budget.rst`). Case
   `bank_turns` breaks the budget by one word a burst on purpose, since only
   such a burst kills a top mutant.
+- The reference model's flow of status words to the uplink FIFO, which
+  decides which status requests merge into one sequence, is approximate: it
+  moves one status word every two cycles and keeps a margin of 16 cycles
+  around each request (`StatusFlow` in `model/ete_model.py`). Few cases send
+  status requests while `rec_ready` is low or stall the result stream while
+  a result goes stale (`status_backlog`, `stall_status`, `long_stall` and
+  `p_held_bound`).
 - A partition takes at most 13 hits and partition words in any 16 cycles
   (interface manual, Link words). No top case deals one partition more than
   12 such words in any 16 cycles, so no case reaches that rate.
