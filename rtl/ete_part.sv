@@ -355,50 +355,22 @@ module ete_part #(
   logic        next_valid;
   logic [1:0]  next_kind;
   logic [31:0] next_data;
-  logic [17:0] next_time;
-  logic        next_timed;
 
   assign next_valid = skid_valid || word_out_valid;
   assign next_kind = skid_valid ? skid_kind : word_out_kind;
   assign next_data = skid_valid ? skid_data : word_out_data;
-  assign next_time = next_data[17:0];
-  assign next_timed = !next_kind[0];
 
-  // The output register can hold a word for any time while res_ready is low, and the words behind it
-  // are fresh, so after a long stall they can read as earlier than it over 18 bits. Such a result is
-  // dropped and counted, and a bound or result earlier than the last bound is preceded by a bound
-  // 2**17 - 1 below it. A word that aged in the skid entry is dropped, since it is not yet offered.
-  // The last result time is kept once it ages while the stream is held, and forgotten once it ages
-  // while the stream flows, because later results then follow a result that was long since taken.
-  logic        last_bound_valid;
-  logic [17:0] last_bound;
-  logic        last_result_valid;
-  logic [17:0] last_result;
-  logic        last_result_held;
-  logic        drop_second;
-  logic [17:0] below_bound;
-  logic [17:0] below_result;
-  logic        discard;
-  logic        bridge;
-
-  assign below_bound = next_time - last_bound;
-  assign below_result = next_time - last_result;
+  // A word that ages in the skid entry is dropped, a result counted, because it was never offered and
+  // the mark has passed it by the stale distance. The output register holds its word until it is taken.
+  logic drop_second;
+  logic discard;
 
   always_comb begin
     discard = 1'b0;
-    bridge = 1'b0;
-    if (!next_valid) begin
-      discard = 1'b0;
-    end else if (next_kind == 2'b01) begin
+    if (next_valid && next_kind == 2'b01) begin
       discard = drop_second;
-    end else if (next_timed && skid_valid && skid_old) begin
+    end else if (skid_valid && skid_old) begin
       discard = 1'b1;
-    end else if (next_kind == 2'b00 && last_result_valid && below_result[17]) begin
-      discard = 1'b1;
-    end else if (next_kind == 2'b10 && last_bound_valid && below_bound == 18'd0) begin
-      discard = 1'b1;
-    end else if (next_timed && last_bound_valid && below_bound[17]) begin
-      bridge = 1'b1;
     end
   end
 
@@ -415,16 +387,9 @@ module ete_part #(
       skid_data <= 32'd0;
     end else if (out_free) begin
       res_valid <= next_valid && !discard;
-      res_kind <= bridge ? 2'b10 : next_kind;
-      res_data <= bridge ? {14'd0, next_time - 18'h1FFFF} : next_data;
-      if (skid_valid) begin
-        skid_valid <= bridge;
-      end else if (bridge) begin
-        skid_valid <= 1'b1;
-        skid_old <= 1'b0;
-        skid_kind <= word_out_kind;
-        skid_data <= word_out_data;
-      end
+      res_kind <= next_kind;
+      res_data <= next_data;
+      skid_valid <= 1'b0;
     end else if (word_out_valid && word_out_ready) begin
       skid_valid <= 1'b1;
       skid_old <= 1'b0;
@@ -437,35 +402,11 @@ module ete_part #(
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      last_bound_valid <= 1'b0;
-      last_bound <= 18'd0;
-      last_result_valid <= 1'b0;
-      last_result <= 18'd0;
-      last_result_held <= 1'b0;
       drop_second <= 1'b0;
-    end else begin
-      if (out_free && next_valid && bridge) begin
-        last_bound_valid <= 1'b1;
-        last_bound <= next_time - 18'h1FFFF;
-      end else if (out_free && next_valid && !discard && next_kind == 2'b10) begin
-        last_bound_valid <= 1'b1;
-        last_bound <= next_time;
-      end
-
-      if (out_free && next_valid && !bridge && !discard && next_kind == 2'b00) begin
-        last_result_valid <= 1'b1;
-        last_result <= next_time;
-        last_result_held <= 1'b0;
-      end else if (last_result_valid && !last_result_held && aged(mark[17:8], last_result[17:8])) begin
-        last_result_held <= res_valid && !res_ready;
-        last_result_valid <= res_valid && !res_ready;
-      end
-
-      if (out_free && next_valid && next_kind == 2'b01) begin
-        drop_second <= 1'b0;
-      end else if (drop_result) begin
-        drop_second <= 1'b1;
-      end
+    end else if (out_free && next_valid && next_kind == 2'b01) begin
+      drop_second <= 1'b0;
+    end else if (drop_result) begin
+      drop_second <= 1'b1;
     end
   end
 
