@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=silent_link,link_timeout,time_slots,silent_return,return_burst",
       "+test=cluster,rejoin_lag",
-      "+test=old_result,long_stall,stall_status",
+      "+test=old_result,long_stall,stall_status,quiet_stall",
       "+test=config,pacing,status_pair,status_backlog"
     ]
   },

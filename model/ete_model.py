@@ -93,11 +93,6 @@ def stale(mark, time, buckets=STALE_BUCKETS, shift=BUCKET_SHIFT):
     return (mark >> shift) - (time >> shift) >= buckets
 
 
-# the interface manual's 18-bit order, as the partition's output register applies it to the words that it loads
-def earlier(time, reference):
-    return ((time - reference) & MASK18) >> 17 == 1
-
-
 # the merge measures in 4,096-tick blocks
 def merge_stale(mark, time, margin=0):
     return stale(mark, time, MERGE_STALE_BLOCKS + margin, BLOCK_SHIFT)
@@ -339,10 +334,6 @@ class Partition:
         self.sent_bound = None
         self.bound_log = []
         self.max_held = [0]
-        self.last_bound_out = None
-        self.last_result_out = None
-        self.last_result_held = False
-        self.order_drops = []
 
     def count(self, index):
         self.counters[index] = saturate(self.counters[index] + 1)
@@ -376,31 +367,13 @@ class Partition:
             return self.sink.can_accept(self.index)
         return True
 
-    # After res_ready has been held low for long, the output register's last words can lie so far behind
-    # that fresh words read as earlier over 18 bits. A result earlier than the last result is dropped,
-    # and one earlier than the last bound follows a bound 2**17 - 1 below it.
     def release(self, cycle):
         seed = self.held.pop(0)
-        event = seed.result.event
-        self.release_free = cycle + 2
-        if self.last_result_out is not None and earlier(event, self.last_result_out):
-            seed.fate = 'order'
-            self.order_drops.append((cycle, seed))
-            self.count(4)
-            return
-        if self.last_bound_out is not None and earlier(event, self.last_bound_out):
-            self.bridge(cycle, event)
-        self.last_result_out = event
-        self.last_result_held = False
         seed.released = cycle
+        self.release_free = cycle + 2
         self.released.append(seed)
         if self.sink is not None:
             self.sink.accept(self.index, seed)
-
-    def bridge(self, cycle, time):
-        value = time - ((1 << 17) - 1)
-        self.bound_log.append((cycle, value))
-        self.last_bound_out = value
 
     # the waiting result counts as unfinished, so it is the oldest unfinished seed and the one dropped
     def settle(self, cycle):
@@ -448,25 +421,10 @@ class Partition:
         if self.held and self.held[0].result.event <= bound:
             return
         if self.sent_bound is None or bound > self.sent_bound:
-            if self.last_bound_out is not None and earlier(bound, self.last_bound_out):
-                self.bridge(self.cycle, bound)
             self.sent_bound = bound
             self.bound_log.append((self.cycle, bound))
-            self.last_bound_out = bound
-
-    # The last result is kept once it goes stale while the output waits, and forgotten once it goes
-    # stale while the stream flows, since later results then follow one that left long before.
-    def age_last_result(self, cycle):
-        if self.last_result_out is None or self.last_result_held or not stale(self.mark, self.last_result_out):
-            return
-        waiting = cycle < self.hold_until or (self.sink is not None and not self.sink.can_accept(self.index))
-        if waiting:
-            self.last_result_held = True
-        else:
-            self.last_result_out = None
 
     def step(self, cycle):
-        self.age_last_result(cycle)
         if self.searching is not None and cycle >= self.searching.finish:
             seed = self.searching
             self.searching = None

@@ -3572,7 +3572,7 @@ def part_long_stall(out):
 # every eight cycles, 300 ticks behind the bus time. res_ready is held low from a cycle at which the
 # partition sends bounds and no seed is open, so a bound waits in the output register while the mark
 # moves on by about 344,000 ticks. The results held when res_ready rises then lie 2**17 to 2**18 ticks
-# after that bound, so a stream that sent them as they are would put them behind a later bound. As in
+# after that bound, so over 18 bits they read as earlier than it, and they are sent behind it. As in
 # p_long_stall, results that go stale in the stall are left out and any other may be dropped as counted.
 HELD_BOUND_STALL = 20000
 HELD_BOUND_FROM = 3235
@@ -3584,8 +3584,8 @@ HELD_BOUND_CLEAR = 40
 HELD_BOUND_MARGIN = 2000
 
 
-def held_bound_plan(hold_start):
-    rng = random.Random(0x5EED100F)
+def held_bound_plan(hold_start, seed=0x5EED100F, check=None):
+    rng = random.Random(seed)
     start = 60000
     plan = BusPlan(rng, start)
     length = HELD_BOUND_FROM + HELD_BOUND_STALL + HELD_BOUND_AFTER
@@ -3607,6 +3607,12 @@ def held_bound_plan(hold_start):
                 wait = 0
             plan.hold_ready(min(255, stall_end - plan.cycle))
             next_hold = plan.cycle + 200
+        if check is not None and cycle >= check[0]:
+            if wait:
+                plan.idle(wait)
+                wait = 0
+            plan.expect_bound(check[1])
+            check = None
         if cycle - last_mark >= 8:
             plan.set_mark(now - HELD_BOUND_LAG, wait)
             last_mark = plan.cycle
@@ -3630,7 +3636,7 @@ def held_bound_plan(hold_start):
 
 # a cycle from HELD_BOUND_FROM on at which, in every timing, no seed has been open and no result sent
 # for HELD_BOUND_CLEAR cycles, so the partition offers bounds only
-def held_bound_start(runs):
+def held_bound_start(runs, name='p_held_bound'):
     cycle = HELD_BOUND_FROM
     while True:
         busy = False
@@ -3644,7 +3650,7 @@ def held_bound_start(runs):
             return cycle
         cycle += 1
         if cycle > HELD_BOUND_FROM + 1000:
-            raise model.CaseError('p_held_bound: no cycle without an open seed near %d' % HELD_BOUND_FROM)
+            raise model.CaseError('%s: no cycle without an open seed near %d' % (name, HELD_BOUND_FROM))
 
 
 def part_held_bound(out):
@@ -3654,21 +3660,20 @@ def part_held_bound(out):
     plan, stall_end = held_bound_plan(hold_start)
     runs = run_partition_models(plan, 0)
 
-    # the bound in the output register, the first result after the stall and the results dropped for order
+    # the bound in the output register and the first result after the stall
     for generations in runs:
         part = generations[0]
         held = [bound for cycle, bound in part.bound_log if cycle < hold_start][-1]
-        offered = sorted([(seed.released, seed) for seed in part.released if seed.released >= stall_end]
-                         + [(cycle, seed) for cycle, seed in part.order_drops], key=lambda entry: entry[0])
-        if not offered or not part.order_drops or len(offered) == len(part.order_drops):
-            raise model.CaseError('%s: no result is both dropped for order and sent after the stall under %s timing'
-                                  % (name, part.timing.name))
-        distance = (offered[0][1].result.event - held) & model.MASK18
+        offered = sorted(seed.released for seed in part.released if seed.released >= stall_end)
+        if not offered:
+            raise model.CaseError('%s: no result is sent after the stall under %s timing' % (name, part.timing.name))
+        first_result = next(seed for seed in part.released if seed.released == offered[0])
+        distance = (first_result.result.event - held) & model.MASK18
         if not (1 << 17) + HELD_BOUND_MARGIN <= distance <= (1 << 18) - HELD_BOUND_MARGIN:
             raise model.CaseError('%s: the first result after the stall lies %d ticks after the held bound under %s '
                                   'timing' % (name, distance, part.timing.name))
-        print('%-14s      %s timing: bound %d held from cycle %d, first result %d ticks after it, %d dropped for '
-              'order' % (name, part.timing.name, held, hold_start, distance, len(part.order_drops)))
+        print('%-14s      %s timing: bound %d held from cycle %d, first result %d ticks after it over 18 bits'
+              % (name, part.timing.name, held, hold_start, distance))
 
     marks = [(entry['cycle'], entry['info']['abs']) for entry in plan.model_words
              if entry['op'] == 'word' and entry['kind'] == model.KIND_MARK]
@@ -3685,6 +3690,186 @@ def part_held_bound(out):
                                  leave_out=stale)
     print('%-14s      res_ready low for %d cycles from cycle %d while the mark moves %d ticks; %d results left out '
           'as stale, %d expected' % (name, HELD_BOUND_STALL, hold_start, settled - first, len(stale), len(seeds)))
+
+
+# The input of p_held_bound under another seed, which leaves nine results held when res_ready rises, so
+# no bound can follow the held one for 17 cycles. The bench checks the latest bound 15 cycles after the
+# rise, once the first results have left. Those read as earlier than the held bound over 18 bits, and
+# the latest bound must still be the held one, since no bound word is sent in front of them.
+STALL_BOUND_SEED = 0x5EED1016
+STALL_BOUND_DELAY = 15
+STALL_BOUND_MARGIN = 2
+
+
+def part_stall_bound(out):
+    name = 'p_stall_bound'
+    plan, stall_end = held_bound_plan(None, STALL_BOUND_SEED)
+    runs = run_partition_models(plan, 0)
+    hold_start = held_bound_start(runs, name)
+    held = {[bound for cycle, bound in generations[0].bound_log if cycle < hold_start][-1] for generations in runs}
+    if len(held) != 1:
+        raise model.CaseError('%s: the bound held from cycle %d differs between timings' % (name, hold_start))
+    held = held.pop()
+    check_cycle = hold_start + HELD_BOUND_STALL + STALL_BOUND_DELAY
+    plan, stall_end = held_bound_plan(hold_start, STALL_BOUND_SEED, (check_cycle, held))
+    runs = run_partition_models(plan, 0)
+
+    # the held bound is still the latest at the check, with results sent after the stall before it
+    for generations in runs:
+        part = generations[0]
+        latest = [bound for cycle, bound in part.bound_log if cycle <= check_cycle][-1]
+        following = [cycle for cycle, bound in part.bound_log if cycle > check_cycle]
+        sent = sorted((seed.released, seed.result.event) for seed in part.released if seed.released > stall_end)
+        if latest != held or not following or following[0] < check_cycle + STALL_BOUND_MARGIN:
+            raise model.CaseError('%s: the held bound %d is not the latest bound from cycle %d to %d under %s timing'
+                                  % (name, held, check_cycle - STALL_BOUND_DELAY, check_cycle + STALL_BOUND_MARGIN,
+                                     part.timing.name))
+        early = [event for cycle, event in sent if cycle <= check_cycle - STALL_BOUND_MARGIN]
+        if len(early) < 2:
+            raise model.CaseError('%s: %d results leave before the check under %s timing'
+                                  % (name, len(early), part.timing.name))
+        distance = (sent[0][1] - held) & model.MASK18
+        if not (1 << 17) + HELD_BOUND_MARGIN <= distance <= (1 << 18) - HELD_BOUND_MARGIN:
+            raise model.CaseError('%s: the first result after the stall lies %d ticks after the held bound under %s '
+                                  'timing' % (name, distance, part.timing.name))
+        print('%-14s      %s timing: bound %d held from cycle %d and checked at cycle %d, %d results sent before '
+              'the check, the first %d ticks after the bound over 18 bits, the next bound at cycle %d'
+              % (name, part.timing.name, held, hold_start, check_cycle, len(early), distance, following[0]))
+
+    marks = [(entry['cycle'], entry['info']['abs']) for entry in plan.model_words
+             if entry['op'] == 'word' and entry['kind'] == model.KIND_MARK]
+    first = max(mark for cycle, mark in marks if cycle <= hold_start)
+    settled = max(mark for cycle, mark in marks if cycle <= stall_end - STALL_SETTLE)
+    part = runs[0][0]
+    part.finish_pending(ideal=True)
+    stale = {seed for seed in part.seeds if seed.result.event >= first and model.stale(settled, seed.result.event)}
+
+    def minimum(words):
+        return [word & ~0xFFFF for word in words]
+
+    seeds = write_partition_case(out, name, plan, runs[0], 1 | 4, ideal=True, status_minimum=minimum,
+                                 leave_out=stale)
+    print('%-14s      res_ready low for %d cycles from cycle %d while the mark moves %d ticks; %d results left out '
+          'as stale, %d expected' % (name, HELD_BOUND_STALL, hold_start, settled - first, len(stale), len(seeds)))
+
+
+# Hits on random layers at about 0.3 a cycle, a layer 0 seed about every 300 cycles and a mark every
+# eight cycles, 300 ticks behind the bus time, as in p_held_bound. The seeds stop after QUIET_SEEDING
+# cycles and the last result, at T0, leaves. The hits go on alone while the mark moves to
+# T0 + 2**17 + 3,000, and res_ready is held low only while the mark goes from T0 + 95,000 to
+# T0 + 100,000, so a bound waits in the output register as T0 goes stale. Seeds then come again for
+# QUIET_AFTER cycles, and every one gives a result, although the first of them lie more than 2**17 ticks
+# after T0 and read as earlier than it over 18 bits.
+QUIET_SEEDING = 3000
+QUIET_SETTLE = 1500
+QUIET_HOLD = (95000, 100000)
+QUIET_RESUME = (1 << 17) + 3000
+QUIET_AFTER = 9000
+QUIET_MARGIN = 2000
+QUIET_BUCKETS = 4
+
+
+def quiet_gap_plan(last_event):
+    rng = random.Random(0x5EED1010)
+    start = 80000
+    plan = BusPlan(rng, start)
+    length = QUIET_SEEDING + QUIET_SETTLE if last_event is None else math.inf
+    hold_start = hold_end = next_hold = resume = None
+    seeding = True
+    next_seed = rng.randint(*HELD_BOUND_SEEDS)
+    last_mark = plan.cycle
+    wait = 0
+    index = 0
+    while plan.cycle + wait < length:
+        cycle = plan.cycle + wait + 1
+        now = int(start + HELD_BOUND_LAG + cycle * TICKS_PER_CYCLE)
+        if resume is None and cycle >= QUIET_SEEDING:
+            seeding = False
+        if last_event is not None and hold_start is None and now - HELD_BOUND_LAG >= last_event + QUIET_HOLD[0]:
+            hold_start = next_hold = cycle
+            hold_end = cycle + math.ceil((QUIET_HOLD[1] - QUIET_HOLD[0]) / TICKS_PER_CYCLE) + 8
+        if last_event is not None and resume is None and plan.mark >= last_event + QUIET_RESUME:
+            resume = next_seed = cycle
+            length = cycle + QUIET_AFTER
+            seeding = True
+        if next_hold is not None and next_hold <= cycle < hold_end:
+            if wait:
+                plan.idle(wait)
+                wait = 0
+            plan.hold_ready(min(255, hold_end - plan.cycle))
+            next_hold = plan.cycle + 200
+        if cycle - last_mark >= 8:
+            plan.set_mark(now - HELD_BOUND_LAG, wait)
+            last_mark = plan.cycle
+        elif seeding and cycle >= next_seed:
+            plan.hit(lone_hit(0, rng.randint(0, 63), max(plan.mark, now - rng.randint(0, 200)), 's%d' % index),
+                     wait, keep_mark=True)
+            next_seed = cycle + rng.randint(*HELD_BOUND_SEEDS)
+        elif rng.random() < HELD_BOUND_RATE:
+            plan.hit(Hit(rng.randint(1, 15), rng.randint(0, 63), max(plan.mark, now - rng.randint(0, 250)),
+                         rng.randint(5, 60), 'n%d' % index), wait, keep_mark=True)
+        else:
+            wait += 1
+            continue
+        wait = 0
+        index += 1
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    return plan, (hold_start, hold_end, resume)
+
+
+def part_quiet_gap(out):
+    name = 'p_quiet_gap'
+    plan, _ = quiet_gap_plan(None)
+    runs = run_partition_models(plan, 0)
+    last = {max(seed.result.event for seed in generations[0].released) for generations in runs}
+    if len(last) != 1:
+        raise model.CaseError('%s: the last result before the gap differs between timings' % name)
+    last_event = last.pop()
+    plan, (hold_start, hold_end, resume) = quiet_gap_plan(last_event)
+    runs = run_partition_models(plan, 0)
+    compare_partition_timings(name, runs)
+    marks = [(entry['cycle'], entry['info']['abs']) for entry in plan.model_words
+             if entry['op'] == 'word' and entry['kind'] == model.KIND_MARK]
+
+    def mark_at(cycle):
+        return max(mark for when, mark in marks if when <= cycle)
+
+    # T0 leaves before the hold and goes stale inside it, with a bound waiting
+    if model.stale(mark_at(hold_start), last_event, model.STALE_BUCKETS - QUIET_BUCKETS) \
+            or not model.stale(mark_at(hold_end - 16), last_event, model.STALE_BUCKETS + QUIET_BUCKETS):
+        raise model.CaseError('%s: the result at %d does not go stale while res_ready is held from cycle %d to %d'
+                              % (name, last_event, hold_start, hold_end))
+    for generations in runs:
+        part = generations[0]
+        expect_counters(name, part, {1: 0, 2: 0, 3: 0, 4: 0})
+        before = [seed for seed in part.seeds if seed.arrival < hold_start]
+        after = [seed for seed in part.seeds if seed.arrival >= hold_start]
+        if max(seed.result.event for seed in before) != last_event or max(seed.released for seed in before) \
+                >= hold_start:
+            raise model.CaseError('%s: the result at %d does not leave before the hold under %s timing'
+                                  % (name, last_event, part.timing.name))
+        if min(seed.arrival for seed in after) < resume or mark_at(resume) < last_event + QUIET_RESUME:
+            raise model.CaseError('%s: a seed comes before the mark is %d ticks past %d'
+                                  % (name, QUIET_RESUME, last_event))
+        offered = [cycle for cycle, bound in part.bound_log if hold_start - 16 <= cycle < hold_start]
+        if not offered:
+            raise model.CaseError('%s: no bound is offered in the 16 cycles before the hold under %s timing'
+                                  % (name, part.timing.name))
+
+    # results after the gap that read as earlier than T0 over 18 bits
+    events = sorted(seed.result.event for seed in runs[0][0].seeds if seed.arrival >= resume)
+    distance = events[0] - last_event
+    if not (1 << 17) + QUIET_MARGIN <= distance < 1 << 18:
+        raise model.CaseError('%s: the first result after the gap lies %d ticks after %d'
+                              % (name, distance, last_event))
+    behind = [event for event in events if ((event - last_event) & model.MASK18) >> 17]
+    write_partition_case(out, name, plan, runs[0], 0)
+    print('%-14s      last result %d, res_ready low from cycle %d to %d as the mark moves from %d to %d past it; '
+          'seeds from cycle %d, %d results, the first %d ticks after it, %d of them earlier over 18 bits'
+          % (name, last_event, hold_start, hold_end, mark_at(hold_start) - last_event, mark_at(hold_end) - last_event,
+             resume, len(events), distance, len(behind)))
 
 
 # Link 0 alone on the mark sends a bank 0 table write and a time word right behind it, while link 1
@@ -4155,10 +4340,8 @@ STALE_MARGIN = 128
 
 
 # Results of phase 0 that every timing drops are left out of the expected list, past a margin at
-# the fill, and each must lie far past the merge's stale distance when rec_ready rises. A result of
-# phase 1 must lie far inside the partition's stale distance and arrive, unless the partition's output
-# drops it as earlier than the last result that it sent, which can lie 2**17 ticks or more behind it
-# once that result went stale while the stream was held. Those that every timing drops so are left out.
+# the fill, and each must lie far past the merge's stale distance when rec_ready rises; every
+# result of phase 1 must arrive and lie far inside the partition's.
 def stall_outcomes(name, tops, mark, later):
     dropped = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate is not None}
                for top in tops]
@@ -4175,14 +4358,8 @@ def stall_outcomes(name, tops, mark, later):
             raise model.CaseError('%s: left-out result at %d lies within %d blocks of the stale distance'
                                   % (name, seed.result.event, STALE_MARGIN >> 4))
     returned = [seed for part in tops[0].parts for seed in part.seeds if seed.phase == 1]
-    behind_sent = [{seed_key(seed, top) for part in top.parts for seed in part.seeds if seed.fate == 'order'}
-                   for top in tops]
-    behind_everywhere = {seed for seed in returned if all(seed_key(seed, tops[0]) in keys for keys in behind_sent)}
-    leave_out |= behind_everywhere
-    may_skip -= behind_everywhere
-    returned = [seed for seed in returned if seed not in behind_everywhere]
     for seed in returned:
-        if seed in may_skip and not any(seed_key(seed, tops[0]) in keys for keys in behind_sent):
+        if seed in may_skip:
             raise model.CaseError('%s: seed at %d after the stall may be dropped' % (name, seed.time))
         if model.stale(mark, seed.result.event, model.STALE_BUCKETS - STALE_MARGIN):
             raise model.CaseError('%s: result at %d of %s lies near the stale distance'
@@ -4768,6 +4945,141 @@ def top_status_backlog(out):
                                       len(leave_out), len(may_skip)))
 
 
+# Tracks in every partition, a seed every 300 to 500 cycles in each, until the seeds stop after
+# QUIET_TOP_SEEDING cycles. QUIET_LOW cycles later, with every record out, rec_ready goes low and 18
+# status requests follow 40 cycles apart, whose words fill the uplink FIFO and wait at the merge, so
+# each partition's output waits behind them. rec_ready stays low until the mark is 2**17 + 3,000 ticks
+# past the last seed, so every partition's last result goes stale while its output waits. Seeds come
+# again as rec_ready rises, and the first records after the stall lie 2**17 to 2**18 ticks after the
+# last one before it, which the bench takes as a step forward over 16 bits. Nothing is dropped, so
+# every record is expected, and a status request after the return reads the drop counters at zero.
+# The first request asks the partitions alone, 28 words, which moves the fill of the FIFO to where a
+# FIFO one word larger or smaller gives every source the same count of sequences. With 33 words in
+# every request the models disagree on the sequences of partitions 0 and 1.
+QUIET_GAPS = (300, 500)
+QUIET_TOP_SEEDING = 3000
+QUIET_LOW = 1500
+QUIET_LEAD = 40
+QUIET_OUT = 500
+QUIET_RETURN = 10000
+QUIET_RETURN_LEAD = 600
+QUIET_WAIT = 64
+
+
+def quiet_tracks(rng, start, stop, name):
+    tracks = []
+    for partition in range(4):
+        event = start + rng.randint(0, QUIET_GAPS[1]) * TICKS_PER_CYCLE
+        index = 0
+        while event < stop:
+            tracks.append(partition_track(rng, '%s%d_%d' % (name, partition, index), int(event), partition, margin=1,
+                                          clean=rng.random() < 0.7))
+            event += rng.randint(*QUIET_GAPS) * TICKS_PER_CYCLE
+            index += 1
+    return tracks
+
+
+def top_quiet_stall(out):
+    name = 'quiet_stall'
+    rng, table, plan = new_top_case(0x5EED001E)
+    start = plan.now + 400
+    before = quiet_tracks(rng, start, start + QUIET_TOP_SEEDING * TICKS_PER_CYCLE, 't')
+    last_seed = max(track.hits[0].time for track in before)
+    rise = last_seed + QUIET_RESUME
+    stop = rise + QUIET_RETURN * TICKS_PER_CYCLE
+    after = quiet_tracks(rng, rise + QUIET_RETURN_LEAD, stop, 'r')
+    noise = noise_hits(rng, start, stop + 500, 1.0 / 400, 'n', layers=range(1, 16))
+    tracks, noise = prune_windows(before + after, noise, TOP_SEED_RANGES, TOP_DEAL_RANGES)
+    plan.add_hits(tracks_to_hits(tracks) + noise, table)
+
+    plan.run_until_time(last_seed)
+    plan.run(QUIET_LOW)
+    plan.ready_pattern(READY_LOW)
+    stall_cycle = plan.cycle
+    plan.run(QUIET_LEAD)
+    requests = []
+    for number in range(BACKLOG_REQUESTS):
+        plan.write(0x2FFF if number == 0 else 0x1002, [0])
+        while plan.config:
+            plan.step()
+        requests.append(plan.cycle - 1)
+        while plan.cycle < requests[0] + (number + 1) * BACKLOG_SPACING:
+            plan.step()
+    last_request = plan.cycle
+    while plan.mark < rise:
+        plan.step()
+    plan.ready_pattern(READY_HIGH)
+    end_cycle = plan.cycle
+    finish_case(plan)
+
+    tops = run_top_models(plan, timings=backlog_timings())
+    compare_timings(name, tops)
+    counts = None
+    for top in tops:
+        check_merge_order(name, top)
+        generation = top.generations[0]
+        merge = generation['merge']
+        dealt = [seed for part in top.parts for seed in part.seeds]
+        if any(seed.fate is not None for seed in dealt) or merge.dropped:
+            raise model.CaseError('%s: a seed or record is dropped under %s timing' % (name, top.timing.name))
+
+        # the seeds stop, and every record is out before rec_ready falls
+        mark = top.mark_at(generation, end_cycle)
+        if max(seed.time for seed in dealt if seed.time < mark) != last_seed or mark - last_seed <= 1 << 17:
+            raise model.CaseError('%s: the mark is %d ticks past the last seed when rec_ready rises under %s timing'
+                                  % (name, mark - last_seed, top.timing.name))
+        if any(stall_cycle - QUIET_OUT <= cycle <= end_cycle for cycle, seed in merge.sent):
+            raise model.CaseError('%s: a record is merged less than %d cycles before rec_ready falls or in the stall '
+                                  'under %s timing' % (name, QUIET_OUT, top.timing.name))
+
+        # status words fill the FIFO, and each partition waits behind them as its last result goes stale
+        flow = merge.flow
+        if not any(first <= last_request and finish >= end_cycle - model.STATUS_MARGIN for first, finish in flow.full):
+            raise model.CaseError('%s: the FIFO is not full from the last request to the end of the stall under %s '
+                                  'timing' % (name, top.timing.name))
+        found = sequence_counts(top, [request['cycle'] for request in top.status_requests[:BACKLOG_REQUESTS]])
+        counts = found if counts is None else counts
+        if found != counts:
+            raise model.CaseError('%s: sequences by source %s under one timing, %s under another'
+                                  % (name, counts, found))
+        for part in top.parts:
+            last_event = max(seed.result.event for seed in part.seeds if seed.time <= last_seed)
+            aged = min(cycle for cycle, value in generation['marks'] if model.stale(value, last_event))
+            waits = [(entry['start'], entry['writes'][-1]) for (source, key), entry in flow.sequences.items()
+                     if source == part.index and entry['start'] is not None and entry['writes']]
+            if not stall_cycle < aged < end_cycle or not any(begin <= aged - QUIET_WAIT and finish >= aged + QUIET_WAIT
+                                                             for begin, finish in waits):
+                raise model.CaseError('%s: partition %d result at %d goes stale at cycle %d with no status word '
+                                      'waiting under %s timing' % (name, part.index, last_event, aged,
+                                                                   top.timing.name))
+    if min(counts) >= BACKLOG_REQUESTS:
+        raise model.CaseError('%s: sequences by source %s, the FIFO never stops a sequence' % (name, counts))
+
+    # the first records after the stall lie 2**17 to 2**18 ticks after the last one before it
+    records = model.top_records(tops[0])
+    earlier = max(seed.result.event for seed in records if seed.time <= last_seed)
+    later = [seed.result.event for seed in records if seed.time > last_seed]
+    if not 1 << 17 < min(later) - earlier < 1 << 18:
+        raise model.CaseError('%s: the first record after the stall lies %d ticks after the last one before it'
+                              % (name, min(later) - earlier))
+    behind = 0
+    for part in tops[0].parts:
+        last_event = max(seed.result.event for seed in part.seeds if seed.time <= last_seed)
+        behind += sum(1 for seed in part.seeds if seed.time > last_seed and seed.result.event - last_event < 1 << 18)
+
+    seeds = write_top_case(out, name, plan, tops[0], 0, wrap_steps=True)
+    check_clean_tracks(name, seeds, tracks)
+    for top in tops[::3]:
+        merge = top.generations[0]['merge']
+        print('%-14s      %s timing: FIFO full from cycle %d to %d, mark %d ticks past the last seed at the rise'
+              % (name, top.timing.name, merge.flow.full[0][0], merge.flow.full[0][1],
+                 top.mark_at(top.generations[0], end_cycle) - last_seed))
+    print('%-14s      rec_ready low for %d cycles, %d requests from cycle %d, sequences by source %s; first record '
+          'after the stall %d ticks after the last one before it, %d results within 2**18 ticks of their '
+          'partition\'s last result before it' % (name, end_cycle - stall_cycle, BACKLOG_REQUESTS, requests[0], counts,
+                                        min(later) - earlier, behind))
+
+
 CASES = [
     ('normal', top_normal),
     ('p_normal', part_normal),
@@ -4807,9 +5119,12 @@ CASES = [
     ('p_end_row_jump', part_end_row_jump),
     ('p_long_stall', part_long_stall),
     ('p_held_bound', part_held_bound),
+    ('p_stall_bound', part_stall_bound),
+    ('p_quiet_gap', part_quiet_gap),
     ('return_burst', top_return_burst),
     ('stall_status', top_stall_status),
     ('status_backlog', top_status_backlog),
+    ('quiet_stall', top_quiet_stall),
 ]
 
 
