@@ -26,7 +26,9 @@ only the requirements and the specification. Rows 58 to 61 were shown at the
 ports of release 1.5 with input that the documents allow, rows 62 to 70 come
 from a review of the mended plan (specification, "Time base" to "Merge"),
 given only the requirements and the two documents, and row 71 was found while
-the bench case for row 59 was written. Bench runs are named by their plusargs,
+the bench case for row 59 was written. Rows 72 and 73 were shown at the ports
+of release 1.7, and rows 74 and 75 at those of release 1.8, with input that
+the documents allow. Bench runs are named by their plusargs,
 ``ete_top_tb`` for the top and ``ete_part_tb`` for the partition.
 
 .. list-table::
@@ -710,12 +712,13 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
        by a result that the 18-bit rule makes 364 ticks earlier than the
        second bound.
      - high
-     - The output stage tests each word against the last bound and result
-       time it sent. A result earlier than the last result is dropped and
-       counted, a bound of ``t - (2**17 - 1)`` goes before any word at ``t``
-       that is earlier than the last bound, and a stale word in the skid
-       entry is dropped.
-     - ``ete_part_tb +test=p_held_bound``
+     - A stale word in the skid entry is dropped, since it has not been
+       offered. The word in the output register is read against the mark at
+       which it was first offered, and the words after it are sent as they
+       are (row 75).
+     - ``ete_part_tb +test=p_held_bound``, a listed miss: the testbench
+       orders the results after the stall against the held bound over 18
+       bits
    * - 73
      - Eighteen status requests 40 cycles apart while ``rec_ready`` was low
        for 8,000 cycles: 55 status words were dropped at the merge heads,
@@ -725,6 +728,28 @@ the bench case for row 59 was written. Bench runs are named by their plusargs,
        word, and it ages the word offered at each partition port, so the
        words that wait are aged where they wait.
      - ``ete_top_tb +test=config,pacing,status_pair,status_backlog``
+   * - 74
+     - A partition's last result aged while ``res_ready`` was low for 290
+       cycles during a quiet time of ``2**17 + 3,000`` ticks. The results of
+       the seeds after it read as earlier than it over 18 bits, and 23 of
+       27 were dropped and counted. At the top, after a status backlog held
+       ``rec_ready`` low for 7,600 cycles, 65 of 81 records were lost so.
+     - high
+     - The output stage keeps no time of the words that it has sent, so no
+       result is compared with one ``2**17`` ticks or more away.
+     - ``ete_top_tb +test=old_result,long_stall,stall_status,quiet_stall``;
+       ``ete_part_tb +test=p_quiet_gap``, a listed miss: the testbench
+       orders a result after a ``2**17``-tick gap over 18 bits
+   * - 75
+     - The output stage sent a bound ``t - (2**17 - 1)`` in front of a
+       result at ``t`` that read as earlier than a bound held through a
+       20,000-cycle stall, so that bound lay 218,756 ticks behind the mark.
+     - medium
+     - No bound is made at the output stage. Every bound word comes from
+       the order unit and lies less than 100,900 ticks behind the mark.
+     - ``ete_part_tb +test=p_stall_bound``, a listed miss: on release 1.8
+       it fails at the check of the latest bound, and now at the
+       testbench's 18-bit order check
 
 Rows 39 to 43 come from a review of the plan that puts the enable-loaded
 registers with the most power behind clock gates, which release 1.1's power

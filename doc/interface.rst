@@ -454,11 +454,19 @@ The two words of a result are always sent back to back. Results leave in
 event-time order, and a result leaves only once its event time is at or below
 the partition's lower bound. A lower bound word is sent only when no held
 result is at or below it, so no later result is earlier than a bound already
-sent. A word that waited in the output register while the mark moved on is
-followed only by words that keep this order by the 18-bit rule: a result
-that reads as earlier than the last result sent is dropped and counted
-(counter 4), and a bound or result that reads as earlier than the last bound
-sent is preceded by a bound ``2**17 - 1`` ticks before its own time.
+sent.
+
+A result or bound word lies behind the arrival mark of the cycle in which it
+is first offered, a bound by less than 100,900 ticks and a result by less than
+``2**17`` ticks, and its time is read against that mark. A word can wait
+in the output register for as long as ``res_ready`` stays low, and the words
+that follow it are later than it however far the mark has moved on. Once the
+mark is ``2**17`` ticks or more past a waiting word, the 18-bit rule no longer
+orders it against them, so a receiver ages a word while it waits, as the merge
+does (Where requests meet): a result that the mark passes by the merge's stale
+distance is dropped, and a bound that old orders nothing. A word that the
+stale distance overtakes in the partition's skid entry is dropped there before
+it is offered (counter 4 for a result).
 
 Record format
 -------------
@@ -522,9 +530,8 @@ merge, sends the word.
      - seeds dropped because the seed queue was full
    * - partition
      - 4
-     - seeds dropped to free a full result buffer, results dropped as stale,
-       and results dropped at the output after a held word (Result stream
-       words)
+     - seeds dropped to free a full result buffer, and results dropped as
+       stale in the buffer or in the output's skid entry
    * - partition
      - 5
      - windows that dropped hits at the 32-hit cap
@@ -607,13 +614,11 @@ Where requests meet
        the mark passes by 98,049 to 98,304 ticks in a partition (counters 1
        and 4, a queued seed at its load start), and a head result that it
        passes by 110,593 to 114,688 ticks in the merge (top counter 0), is
-       dropped. A partition also drops a result that reads as earlier than
-       the last result it sent, which can happen when that result waited
-       through the stall (counter 4, Result stream words). Words that wait
-       at a partition's port are aged there by the merge, and no status word
-       is dropped, so records stay in event-time
+       dropped. Words that wait at a partition's port are aged there by the
+       merge, and no status word is dropped, so records stay in event-time
        order and status sequences stay whole however long ``rec_ready`` or
-       ``res_ready`` stays low
+       ``res_ready`` stays low. A result that is not stale is never dropped
+       for the time that a word before it waited
    * - uplink FIFO empty
      - ``rec_valid`` stays 0; a word written on ``core_clk`` is offered at
        the earliest four ``up_clk`` cycles later

@@ -290,21 +290,14 @@ close seeds can never stall the sector.
 The output register holds an offered word for as long as ``res_ready`` stays
 low, so a word offered before a long stall can lie any distance behind the
 words that follow it, and over 18 bits they can read as earlier than it. The
-output stage therefore tests each word as it moves into the output register
-against the last bound (``LB``) and the last result time (``LR``) that it
-moved there since the reset:
-
-* a result earlier than ``LR`` is dropped with its second word (counter 4),
-* a bound equal to ``LB`` is dropped,
-* a bound or result earlier than ``LB`` waits one word, and the bound
-  ``t - (2**17 - 1)`` goes first, where ``t`` is its time. That bound is
-  later than ``LB`` and ``2**17 - 1`` before ``t``, and no word to come is
-  earlier than it.
-
-``LR`` is kept when it becomes stale while the stream is held, and forgotten
-when it becomes stale while the stream flows, because the next result then
-follows one that left long before. In normal operation none of these tests
-applies, since the order unit sends its words in order and none is stale.
+output stage keeps no time of the words that it has sent and compares none of
+them. A word's time is read against the mark of the cycle in which it was
+first offered, which lies less than ``2**17`` ticks ahead of it (100,900 for a
+bound), and the merge
+does so by ageing a word while it waits at its port. The skid entry takes a
+word while the output register waits, and that word is offered only when it
+moves on. A word that becomes stale in the skid entry is therefore dropped
+there, a result with its second word (counter 4).
 
 Merge
 -----
