@@ -108,7 +108,12 @@ set setup_miss [expr {[dict get $before setup_slow] < $setup_margin}]
 set hold_miss [expr {min([dict get $before hold_slow], [dict get $before hold_fast]) < $hold_margin}]
 set limit_miss [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 
-if {!$setup_miss && !$hold_miss && !$limit_miss && !$budget_miss} {
+# markers that detailed routing left are routed again below, so they keep the stage from
+# being a copy
+set drt_markers [router_violations $results/8_drt_drc.rpt]
+puts "eco: $drt_markers markers left by detailed routing"
+
+if {!$setup_miss && !$hold_miss && !$limit_miss && !$budget_miss && !$drt_markers} {
   puts "eco: nothing to repair, 8_eco is a copy of 8_drt"
   foreach suffix {odb def v} {
     file copy -force $results/8_drt.$suffix $results/8_eco.$suffix
@@ -216,8 +221,8 @@ puts [eco_timing_line after $after]
 
 # detailed route of the nets without wires
 detailed_route -output_drc $results/8_eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-set violations [router_violations $results/8_eco_drc.rpt]
-set antennas [check_antennas -report_file $results/8_eco_antenna.rpt]
+source $flow_dir/route_markers.tcl
+lassign [route_last_markers $results/8_eco_drc.rpt $results/8_eco_antenna.rpt 3] violations antennas route_diodes
 if {$violations || $antennas} {
   error "eco: routing left $violations violations and $antennas antenna violations"
 }
@@ -225,4 +230,4 @@ global_connect
 save_stage 8_eco
 report_stage 8_eco 1 [list eco_setup_margin $setup_margin eco_hold_margin $hold_margin \
   cells_added $added cells_removed $removed cells_resized $resized nets_added $new_nets nets_rerouted $rerouted \
-  router_violations $violations antenna_violations $antennas]
+  router_violations $violations antenna_violations $antennas route_diodes $route_diodes]

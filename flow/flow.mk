@@ -87,7 +87,7 @@ drt-part: grt-part
 
 eco-part: drt-part
 	@$(call eco_spef,ete_part,$(filter %.lef,$(PART_SRAMS)))
-	@$(call layout_stage,ete_part,eco,$(PART)/8_drt.odb $(call eco_spef_files,ete_part) $(PART_SRAMS),eco.tcl,\
+	@$(call layout_stage,ete_part,eco,$(PART)/8_drt.odb $(call eco_spef_files,ete_part) $(PART_SRAMS) flow/route_markers.tcl,eco.tcl,\
 	  $(call stage_files,ete_part,8_eco.odb 8_eco.def 8_eco.v 8_eco.rpt),$(ECO_ENV))
 
 fill-part: eco-part
@@ -190,7 +190,7 @@ drt-top: grt-top
 
 eco-top: drt-top
 	@$(call eco_spef,ete_top,$(filter %.lef,$(TOP_SRAMS)) $(PART)/ete_part.lef)
-	@$(call layout_stage,ete_top,eco,$(TOP)/8_drt.odb $(call eco_spef_files,ete_top) $(TOP_SRAMS) $(PART_ABSTRACT) flow/eco_budget.tcl,eco.tcl,\
+	@$(call layout_stage,ete_top,eco,$(TOP)/8_drt.odb $(call eco_spef_files,ete_top) $(TOP_SRAMS) $(PART_ABSTRACT) flow/eco_budget.tcl flow/route_markers.tcl,eco.tcl,\
 	  $(call stage_files,ete_top,8_eco.odb 8_eco.def 8_eco.v 8_eco.rpt),$(ECO_ENV))
 
 fill-top: eco-top
