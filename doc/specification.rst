@@ -1013,8 +1013,17 @@ held with the spares. It then legalizes the new and resized cells alone, takes t
 whose cells moved, and routes those nets again in an incremental global
 route and a detailed route. Cells whose names start with ``spare_`` are kept
 as they are, and the stage stops if one of them changes. When nothing needs
-repair, ``8_eco`` is a copy of ``8_drt`` and the log says
-``eco: nothing to repair``. The ``eco:`` lines of ``build/<level>/eco.log``
+repair and detailed routing left no marker, ``8_eco`` is a copy of ``8_drt``
+and the log says ``eco: nothing to repair``.
+
+The router's detailed route stops its own iterations once its count of
+markers falls slowly, which can leave a marker at a tight spot. After its
+detailed route the stage therefore routes the last markers again, for up to
+three rounds (``flow/route_markers.tcl``): the nets named by each marker lose
+their wires, each gate pin that the router's antenna check names gets a
+diode, and those nets are routed again. The stage stops if any marker or
+antenna violation is left, and ``route_diodes`` in ``8_eco.rpt`` counts the
+diodes. The ``eco:`` lines of ``build/<level>/eco.log``
 give the worst figures before and after the repair, and
 ``build/<level>/8_eco.rpt`` gives the margins, the cells added, removed and
 resized, the nets routed again and the router's and antenna violations left.
