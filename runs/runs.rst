@@ -566,3 +566,53 @@ the SRAMs.
      - 0
      - 813,125 / 383,720 (product)
      - ``release_1.8.rst``
+   * - release 1.9 trial (f3d6d40), product / compact / 125 MHz
+     - both, three builds
+     - GDS but the compact top, stopped by hand in detailed routing with 3
+       to 5 markers at the crossing of the channels; placed cells 37,423 /
+       37,312 / 37,559 (partitions) and 16,923 / 17,023 (product and
+       125 MHz tops)
+     - 
+     - 
+     - 
+     - compact top 7 gcell edges short of free tracks near (1497.6, 1353.6) um
+     - 
+     - 
+     - ``release_1.9.rst``
+   * - release 1.9 top attempt, post-tree setup repair cut to the cells of
+       failing paths, product / 125 MHz
+     - top
+     - GDS (product, 17,258 cells); the 125 MHz top stopped before detailed
+       routing; not taken
+     - -1.106 after the tree; -0.481 at global route (125 MHz)
+     - -55.8 after the tree (product)
+     - 
+     - 
+     - 
+     - 
+     - ``release_1.9.rst``
+   * - release 1.9 first release run (41def75), product / compact / 125 MHz
+     - both, three builds
+     - compact top stopped at the routed ECO with 1 short and 2 nets over the
+       router's antenna limit; partitions of the product and the 125 MHz
+       grade SIGNOFF OPEN on the listed items; stopped by hand for 65d0b9c
+     - 
+     - 
+     - 
+     - compact top 7 gcell edges short of free tracks near (1497.6, 1353.6) um
+     - 1 (compact top)
+     - 
+     - ``release_1.9.rst``
+   * - release 1.9 (65d0b9c), product / compact / 125 MHz
+     - both, three builds
+     - GDS; SIGNOFF OPEN at every level (partitions on ``p_held_bound`` and
+       the checks that need it, tops on placed cells and levels); own checks,
+       port budgets and throughput PASS; hand-off timing of the product's and
+       125 MHz tops over 10 ps
+     - +0.853 / +1.125 (product)
+     - 0
+     - +0.063 / +0.052 (product)
+     - compact top 7 gcell edges short of free tracks near (1497.6, 1353.6) um
+     - 0
+     - 806,885 / 383,147 (product)
+     - ``release_1.9.rst``
