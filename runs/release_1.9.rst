@@ -310,6 +310,12 @@ release 1.8), its least room of any release. Global route left the compact
 top 7 gcell edges short of free tracks (above), and every other level none.
 Detailed routing and the routed ECO left no marker in any level.
 
+In each clone ``make antenna-strict`` then found no marker at either level,
+``make checks-selftest`` saw every check fail on its bad input, and ``make
+power-breakdown``, ``cell-classes`` and ``doc-pictures`` ran without redoing
+a layout stage. CI (``.ci/run``) passed on a clean clone of 80c5b1f with an
+empty home folder in 959 s.
+
 Unchecked and open
 ------------------
 

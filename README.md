@@ -12,7 +12,7 @@ domain. It is built on IHP SG13G2 with the product's restricted cell list at
 the product's outline of release 1.3, with `OUTLINE=compact` the compact
 outline of release 1.4, a derivative in a die 20% smaller, and with
 `GRADE=125` the 125 MHz speed grade of release 1.5 on the product's outline,
-all three with the RTL and layout of release 1.8.
+all three with the RTL and layout of release 1.9.
 
 ![Top-level layout, routed](doc/layout_ete_top.png)
 
@@ -23,41 +23,43 @@ The specification (`doc/specification.rst`), the interface manual
 Targets and results
 -------------------
 
-Every figure comes from the release 1.8 run (`runs/release_1.8.rst`): on
-three clean clones of commit 23acb06, `make signoff SIGNOFF_FLAGS=--record`
+Every figure comes from the release 1.9 run (`runs/release_1.9.rst`): on
+three clean clones of commit 65d0b9c, `make signoff SIGNOFF_FLAGS=--record`
 for the product, with `OUTLINE=compact` for the compact outline and with
 `GRADE=125` for the 125 MHz grade, with version 1.6d of the sign-off command.
-Both levels of the compact outline and the product's partition gave SIGNOFF
-PASS. The product's top, the 125 MHz partition and the 125 MHz top gave
-SIGNOFF OPEN and are not signed off: each fails only the placed-cell goal,
-and the 125 MHz top also the level check of its open partition. These three
-items stand in `signoff/pending`. Every own check, the port budgets, the
-throughput, the scan input proof, the hand-off timing and the FIFO and bank
-models passed in every build.
+No level is signed off: every level gave SIGNOFF OPEN. Each partition is open
+on the bench run `p_held_bound`, which the locked partition testbench fails
+by its 18-bit reading of a bound held through a long stall, and on the
+coverage, mutant and gate-level checks that need that run to pass. Each top
+is open on its placed-cell goal and on its level check of the open
+partition. These items stand in `signoff/pending`. Every own check, the port
+budgets, the throughput and the scan input proof passed in every build, and
+the FIFO and bank models passed; the hand-off timing of the product's and
+the 125 MHz tops missed its bar (`signoff/pending`).
 
-| target | limit | product (23acb06) | compact outline (23acb06) | 125 MHz grade (23acb06) | source |
+| target | limit | product (65d0b9c) | compact outline (65d0b9c) | 125 MHz grade (65d0b9c) | source |
 |---|---|---|---|---|---|
-| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.731 ns, top +1.017 ns; flat +1.017 ns | partition +0.680 ns, top +0.878 ns; flat +0.868 ns | partition +0.217 ns, top +0.601 ns at 8.000 ns (goal 125 MHz); flat +0.583 ns | sign-off; flat timing |
-| hold at slow and fast | no negative slack | partition +0.034 ns, top +0.034 ns; flat +0.035 ns | partition +0.033 ns, top +0.062 ns; flat +0.034 ns | partition +0.031 ns, top +0.039 ns; flat +0.031 ns | sign-off; flat timing |
-| power on the workload, typical | release goal: 15% below release 1.1 | partition 17.27 mW (goal 19.54), top 84.24 mW (goal 92.46) | partition 17.01 mW, top 82.97 mW (same goals) | partition 18.77 mW (goal 21.24), top 91.42 mW (goal 100.50) at 125 MHz | sign-off power and goals |
-| placed cells | release goal: 10% below release 1.1 | partition 37,964 (goal 37,970), top 17,000 (goal 16,737): missed | partition 37,831, top 16,726 | partition 38,229: missed, top 16,923: missed | sign-off goals |
+| core clock, setup at slow with 5% OCV | 115 MHz (8.695 ns) | partition +0.853 ns, top +1.125 ns; flat +1.095 ns | partition +0.819 ns, top +0.577 ns; flat +0.577 ns | partition +0.079 ns, top +0.438 ns at 8.000 ns (goal 125 MHz); flat +0.078 ns | sign-off; flat timing |
+| hold at slow and fast | no negative slack | partition +0.063 ns, top +0.052 ns; flat +0.052 ns | partition +0.040 ns, top +0.040 ns; flat +0.040 ns | partition +0.035 ns, top +0.048 ns; flat +0.036 ns | sign-off; flat timing |
+| power on the workload, typical | release goal: 15% below release 1.1 | partition 16.90 mW (goal 19.54), top 82.64 mW (goal 92.46) | partition 16.95 mW, top 82.58 mW (same goals) | partition 18.71 mW (goal 21.24), top 91.47 mW (goal 100.50) at 125 MHz | sign-off power and goals |
+| placed cells | release goal: 10% below release 1.1 | partition 37,423 (goal 37,970), top 16,923 (goal 16,737): missed | partition 37,312, top 16,846: missed | partition 37,559, top 17,023: missed | sign-off goals |
 | throughput | at least 1.2 M windows/s (1,200 per ms) | 1,467 windows per ms at LANES = 7 | 1,467 windows per ms | 1,594 windows per ms at 125 MHz | `make throughput` on the workload run |
-| core insertion delay | at most 6.0 ns from the pad | 3.491 ns (slow), flat | 3.305 ns (slow), flat | 3.471 ns (slow), flat | clock tree check |
-| skew | within 0.7 ns per domain | core 0.309 ns, uplink 0.050 ns (slow) | core 0.219 ns, uplink 0.019 ns (slow) | core 0.260 ns, uplink 0.071 ns (slow) | clock tree check |
+| core insertion delay | at most 6.0 ns from the pad | 3.538 ns (slow), flat | 3.341 ns (slow), flat | 3.615 ns (slow), flat | clock tree check |
+| skew | within 0.7 ns per domain | core 0.449 ns, uplink 0.022 ns (slow) | core 0.339 ns, uplink 0.055 ns (slow) | core 0.483 ns, uplink 0.029 ns (slow) | clock tree check |
 | plain channels | at most 40 um | 39.84 um vertical, 37.80 um horizontal | the same | the same | channels check |
-| hold buffers | under 8% of cell area | 0.50% partition, 1.18% top | 0.54% partition, 0.86% top | 0.46% partition, 0.84% top | hold buffer check |
-| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.018%, top 0.177% | partition 0.027%, top 0.438% | partition 0.020%, top 0.193% | sign-off ir |
+| hold buffers | under 8% of cell area | 0.44% partition, 1.32% top | 0.45% partition, 0.98% top | 0.45% partition, 1.46% top | hold buffer check |
+| static IR drop | 3% per rail, 1.0% partition and 2.0% top | partition 0.020%, top 0.176% | partition 0.024%, top 0.429% | partition 0.024%, top 0.196% | sign-off ir |
 | DC electromigration | within the kit's limits | every segment and via within its limit | the same | the same | grid EM check |
 | withdrawn cells | none in any final netlist or GDS | none in either level | none | none | withdrawn-cell check |
 | scan | full scan, 18 chains | 18 chains shift at 25 MHz, 167 to 3,821 flops | the same | the same | scan shift check |
 | SRAMs | 11 | 11 (2 in each partition, 3 in the top) | 11 | 11 | sign-off macros check |
 | die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it | 9,851,383 um2; partition 2,044,796 um2 | 7,812,489 um2; partition 1,601,607 um2 | the product's | sign-off goals |
-| starting utilization | product 52%, compact about 65% | 51.3% partition, 52.0% top; 55.2% and 56.5% placed | 65.6% partition, 63.7% top; 70.5% and 68.8% placed | 51.6% partition, 52.0% top; 55.3% and 56.3% placed | outline stage and utilization check |
-| mutants | 85% of 30, 70% of 20 | partition 27 of 30, 15 of 20; top 26 of 30, 17 of 20 | the same RTL and bench | the same | sign-off mutants |
+| starting utilization | product 52%, compact about 65% | 51.1% partition, 52.0% top; 54.8% and 56.4% placed | 65.3% partition, 63.7% top; 70.1% and 68.8% placed | 51.3% partition, 52.0% top; 55.0% and 56.5% placed | outline stage and utilization check |
+| mutants | 85% of 30, 70% of 20 | partition not judged (run `p_held_bound` fails); top 26 of 30, 17 of 20 | the same | the same | sign-off mutants |
 | DRC and LVS | no marker and no waiver | none at either level; LVS clean | the same | the same | sign-off drc and lvs |
-| port budgets | the specification's fixed table | every group within its budget; result group 0.209 ns left | every group within its budget; result group 0.176 ns left | every group within the grade's table; result group 0.364 ns left | `make port-budgets` |
-| hand-off timing | within 10 ps of sign-off | within 1.5 ps in 18 rows | within 3.3 ps in 18 rows | within 2.9 ps | `make handoff-timing` |
-| partition edge | sign-off within 60 ps of flat timing | within 15.9 ps in every mode | within 10.1 ps | within 10.9 ps | `make check-edge-timing` |
+| port budgets | the specification's fixed table | every group within its budget; result group 0.283 ns left | every group within its budget; result group 0.227 ns left | every group within the grade's table; result group 0.403 ns left | `make port-budgets` |
+| hand-off timing | within 10 ps of sign-off | partition within 1.7 ps; top 23.7 ps at the slow corner: missed | within 3.7 ps in 18 rows | partition within 2.6 ps; top 16.6 ps at the fast corner: missed | `make handoff-timing` |
+| partition edge | sign-off within 60 ps of flat timing | within 14.4 ps in every mode | within 7.2 ps | within 12.2 ps | `make check-edge-timing` |
 
 Cells of the release 1.3 run, against the plan's estimate and the count
 derived from the RTL (specification, "Cell count"); release 1.6 adds some 1,000
@@ -74,6 +76,56 @@ sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
 buffers, the seed queue and the reads from them, so the block is about 1.5
 times the plan's size. Both levels pass the size check.
+
+Release 1.9
+-----------
+
+Release 1.9 mends two faults that release 1.8's test at the partition's
+output stage brought, both with input that the interface manual allows:
+after a quiet time or a stall, the results of fresh seeds were dropped as
+earlier than a last result that had aged while the stream waited, and a
+bound word was sent 218,756 ticks behind the mark. Both came from comparing
+times `2**17` ticks or more apart. The RTL, the reference model and the
+documents changed (specification, "Result order and lower bound"; interface
+manual, "Result stream words", "Counters" and "Where requests meet"; design
+review rows 72, 74 and 75), and all three builds were laid out again from
+synthesis in the release run (`runs/release_1.9.rst`).
+
+Changed since release 1.8:
+
+- The partition's output stage keeps no time of the words that it has sent
+  and compares none of them. The word in the output register is read against
+  the mark at which it was first offered, as the merge ages it, and a word
+  that ages in the skid entry is still dropped.
+- New cases: `quiet_stall` in the top's runs, and `p_quiet_gap` and
+  `p_stall_bound` in `make bench-extra`. `long_stall` expects the records
+  after its stall again.
+- `make bench-extra` runs listed misses: partition cases that the testbench
+  fails by its own reading of times, which must fail by those checks alone
+  (`BENCH_MISSES_PART` in the `Makefile`).
+- The routed ECO routes the last markers of detailed routing again, with a
+  diode at each gate pin over the router's antenna limit, for up to three
+  rounds (`flow/route_markers.tcl`, specification, "Routed ECO"). The compact
+  top needed one round for a short at the crossing of the channels.
+
+Open in this release: the partition testbench orders every result and bound
+over 18 bits against the last ones received and ages none, so a result after
+a gap of `2**17` ticks, or after a word that waited in the output register
+through a long stall, reads as out of order there. The testbench is locked.
+The sign-off run `p_held_bound` fails so and stays in as a listed miss in
+`signoff/pending`, with the coverage and mutant checks that need every run
+to pass and the gate-level runs of that case. No partition is signed off, and
+no top either, since each top's level check follows its partition.
+`p_quiet_gap` and `p_stall_bound` are listed misses of `make bench-extra`.
+The placed-cell goal of 16,737 is missed by all three tops (16,923, 16,846
+and 17,023); the partitions now meet theirs. The hand-off timing of the
+product's and the 125 MHz tops is 23.7 and 16.6 ps off sign-off against its
+10 ps bar, because the hand-off constraints name one reference register for
+all three corners. The compact top's last short at the crossing of the
+channels is routed again by the routed ECO (`flow/route_markers.tcl`). In
+each build the strict antenna deck found no marker and every own check
+failed its bad input; `make release` was not run, since every level has open
+items.
 
 Release 1.8
 -----------
@@ -479,8 +531,8 @@ Open
 ----
 
 - The partition's worst setup path in the functional mode is a scan chain's
-  last flop to its `scan_out` port (+0.664 ns; +0.263 ns in the 125 MHz
-  grade at 8.000 ns), followed by the other chains'
+  last flop to its `scan_out` port (+0.664 ns in the release 1.3 run;
+  +0.263 ns in the 125 MHz grade at 8.000 ns in the release 1.5 run), followed by the other chains'
   tails (up to +0.778 ns) and `hit_ready` (+1.130 ns). The top reads `scan_out` only in `shift`, but no
   exception and proof cover that port, so it stays timed in every mode, as
   do the top's own scan ports.
@@ -511,15 +563,16 @@ Open
 - The SRAMs' power (0.03 mW in a partition) is an estimate that takes their
   enables as independent. With the enables taken as equal, the same tables
   give about 0.4 mW a partition (`runs/power_cells.rst`).
-- Mutants 9, 92 and 98 of the partition and 3, 28, 29 and 95 of the top
-  survive, each for the reason `runs/mutants.rst` gives; top mutant 107 is
+- The partition's mutants were not judged in the release 1.9 run, because
+  its run `p_held_bound` fails. Mutants 9, 92 and 98 of the partition and 3,
+  28, 29 and 95 of the top survive, each for the reason `runs/mutants.rst` gives; top mutant 107 is
   proved equivalent.
 - The hold slack at the partition's fast corner is +0.022 ns. The routed ECO
   stage repairs hold only under its margins of 0.020 ns in the partition and
   0.035 ns at the top, and pads only the endpoints under them.
-- The block has 168,856 placed cells in all levels of the product against
-  the plan's 83,000 (four partitions of 37,964 and a top of 17,000 in release
-  1.8).
+- The block has 166,615 placed cells in all levels of the product against
+  the plan's 83,000 (four partitions of 37,423 and a top of 16,923 in the
+  release 1.9 run).
 - `hit_ready`, `res_valid` and `res_ready` pass through gates in the top
   rather than starting and ending at registers. Their budgets are fixed in
   the specification ("Port budgets"), and `make port-budgets` holds every
@@ -558,8 +611,27 @@ Open
   moves one status word every two cycles and keeps a margin of 16 cycles
   around each request (`StatusFlow` in `model/ete_model.py`). Few cases send
   status requests while `rec_ready` is low or stall the result stream while
-  a result goes stale (`status_backlog`, `stall_status`, `long_stall` and
-  `p_held_bound`).
+  a result goes stale (`status_backlog`, `stall_status`, `long_stall`,
+  `quiet_stall` and `p_held_bound`).
+- The partition testbench reads every result and bound over 18 bits
+  against the last ones received and ages none, so `p_held_bound` (a
+  sign-off run), `p_quiet_gap` and `p_stall_bound` fail there as listed
+  misses, and the partition's coverage and mutant checks give no figure
+  while `p_held_bound` fails. A bound that follows a word held through a
+  stall of a whole multiple of `2**18` ticks can also equal it over 18 bits,
+  which that testbench would take as a repeated bound; no case makes one.
+- The order unit does not send a bound equal, over 18 bits, to the last one
+  that it sent. After a stall of a whole turn of `2**18` ticks the next bound
+  can equal the last one, and it then waits for the next mark word, which
+  holds the merge for up to that long.
+- A bound that the order unit makes while its oldest seed is stale already
+  lies at the stale distance behind the mark, so if it waits in the skid
+  entry it is dropped there, and the next mark word gives another.
+- The reference model releases a result every two cycles in both of its
+  timings, while the RTL takes about nine cycles a result after a stall, and
+  the model's partition offers new bounds while the merge takes none of its
+  words. The stall cases allow for both by their margins and by results that
+  may be dropped.
 - A partition takes at most 13 hits and partition words in any 16 cycles
   (interface manual, Link words). No top case deals one partition more than
   12 such words in any 16 cycles, so no case reaches that rate.
@@ -590,13 +662,19 @@ proof of that netlist against the RTL, the early sign-off run at both levels,
 the withdrawn-cell check with its self-test, and the floorplan and scan
 check. Beside them it places the compact outline's partition and the
 125 MHz grade's through detailed placement and runs their early sign-off and
-their floorplan and scan checks against their own settings and constraints. The benches, the models and the layout
+their floorplan and scan checks against their own settings and constraints. `make bench-extra` runs the
+partition cases beyond sign-off's twelve runs, and the listed misses, which
+must fail by the testbench's 18-bit order checks alone (Release 1.9). While
+the partition's sign-off run `p_held_bound` fails, the partition's bench,
+coverage and mutant checks end OPEN in CI, as `signoff/pending` lists them.
+The benches, the models and the layout
 parts run side by side. On a
 clean clone with an empty HOME it passed in 589 s on commit c49cd63, with a
 sign-off run going on beside it, in 673 s on commit 81e701a, in 590 s on
 commit de6c1cd, release 1.3, with a sign-off run beside it, and in 550 s on
 commit a4a0424, release 1.4, with its release runs beside it, and in 777 s on
-commit 0af4753, release 1.5, with its release runs beside it.
+commit 0af4753, release 1.5, with its release runs beside it, and in 959 s on
+commit 80c5b1f, release 1.9, with the release run's later steps beside it.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
