@@ -17,7 +17,7 @@ CLASSES = [
     ("fanout, slew and cap", r"fanout\d|load_slew\d|max_cap\d|max_length\d|wire\d"),
     ("port buffers", r"input\d|output\d"),
     ("scan buffers", r"scan_out_buffer"),
-    ("diodes", r"antenna|ANTENNA"),
+    ("diodes", r"antenna|ANTENNA|route_diode_"),
 ]
 FILLER = re.compile(r"sg13g2_(fill|decap)_")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
