@@ -109,9 +109,9 @@ run placed, by ``make cell-classes`` on the final DEFs:
      - 37,559 / 17,023
 
 All three partitions now meet the goal. The tops, whose RTL did not change,
-stay above it by 186, 109 and 286 cells. The compact top's 114 diodes
-include 88 from the detours of its route (below); without them it would
-have placed about 16,760. A trial layout of f3d6d40
+stay above it by 186, 109 and 286 cells. The compact top's 116 diodes
+include 91 from the sign-off antenna rounds after the detours of its route
+(below); without them it would have placed about 16,755. A trial layout of f3d6d40
 placed the same in every level but the compact top, whose detailed route it
 did not finish. Their cells by class:
 
@@ -119,7 +119,7 @@ did not finish. Their cells by class:
 
    class                    product             compact             125 MHz
                           partition       top partition       top partition       top
-   synthesized               28,184    11,818    28,050    11,764    28,206    11,824
+   synthesized               28,184    11,818    28,050    11,762    28,206    11,824
    remapped gates               147        27       172        81       185        77
    rebuffer and split         1,832     1,056     1,751       981     1,458     1,113
    fanout, slew and cap       3,999     1,597     3,986     1,544     4,346     1,537
@@ -130,7 +130,7 @@ did not finish. Their cells by class:
    clock tree, other            325       250       343       243       399       232
    spares                       990       570     1,050       600       960       540
    ties                         272       375       272       375       272       373
-   diodes                         1        35         0       114         1        31
+   diodes                         1        35         0       116         1        31
    placed cells              37,423    16,923    37,312    16,846    37,559    17,023
 
 In the product's top the setup repair after the clock tree found 127
@@ -180,7 +180,7 @@ The marker sits where the north-west partition's results, repeated along the
 horizontal channel, turn down the vertical channel, and the north-east
 partition's hits turn into its south edge. The router's detours there gave 88
 gate pins over the antenna limit, which the sign-off antenna rounds of the
-detailed-routing stage covered with diodes, and the routed ECO stopped on the
+detailed-routing stage covered with diodes (91 over three rounds), and the routed ECO stopped on the
 last short and two nets over the router's own antenna limit. Release 1.8's
 compact top had its short edges lower in the same channel, near (1526.4,
 820.8) um, and routed clean.
@@ -240,7 +240,8 @@ bank-model`` were run by hand in those two clones afterwards:
 
 The hand-off constraints name one reference register for the port budgets
 of each clock, the register nearest the mean clock arrival at all three
-corners (``u_straw_table.s1_fields[0][23]``), because the views are written
+corners (``u_straw_table.s1_fields[0][23]`` in the product, a straw table
+SRAM's clock pin in the 125 MHz grade), because the views are written
 from one session with the three corners' parasitics. Sign-off times each
 corner on its own and takes the register nearest that corner's mean, which
 at the slow corner of the product is a ``g_link[0]`` register. The link
@@ -308,7 +309,8 @@ that was not done, and the item stands in ``signoff/pending``.
 The 125 MHz partition keeps +0.079 ns of setup at 8.000 ns (+0.217 ns in
 release 1.8), its least room of any release. Global route left the compact
 top 7 gcell edges short of free tracks (above), and every other level none.
-Detailed routing and the routed ECO left no marker in any level.
+Detailed routing left one short in the compact top, which the routed ECO
+routed again, and the routed ECO left no marker in any level.
 
 In each clone ``make antenna-strict`` then found no marker at either level,
 ``make checks-selftest`` saw every check fail on its bad input, and ``make
