@@ -8,32 +8,46 @@ records on a 32-bit valid/ready bus on its east edge. Its ports, words and
 registers are given in the interface manual, its function in the
 specification.
 
-The layout handed off is that of release 1.8, commit 23acb06. Release 1.8
-changes the RTL of the partition's output stage and of the merge
-(``rtl/ete_part.sv``, ``rtl/ete_result_order.sv`` and ``rtl/ete_merge.sv``),
-so every level of the three builds was laid out again from synthesis. The
-partition is now synthesized at high effort with four tries, as the top is,
-and the top's routed ECO sizes the top's side of each partition output path
-to its port budget (specification, "Routed ECO"). Unless a figure names another source, it comes from the release 1.8 run
-(``runs/release_1.8.rst``): ``make signoff SIGNOFF_FLAGS=--record`` on three
-clean clones of commit 23acb06, for the product, with ``OUTLINE=compact`` and
-with ``GRADE=125``, then the project's own checks in each. The figures are
-read from the sign-off reports, the layout stages' reports and logs, the DEFs
-and the views of the build that the section describes.
+The layout handed off is that of release 1.9, commit 65d0b9c. Release 1.9
+changes only the partition's output stage (``rtl/ete_part.sv``), which keeps
+no time of the words that it has sent (interface manual, "Result stream
+words"), so every level of the three builds was laid out again from
+synthesis. Both levels are synthesized at high effort with four tries. The
+top's routed ECO sizes the top's side of each partition output path to its
+port budget (specification, "Routed ECO"), and it now also routes the last
+markers of detailed routing again, with a diode at each gate pin over the
+router's antenna limit (``flow/route_markers.tcl``, see Antennas). Unless a
+figure names another source, it comes from the release 1.9 run
+(``runs/release_1.9.rst``): ``make signoff SIGNOFF_FLAGS=--record`` on three
+clean clones of commit 65d0b9c, for the product, with ``OUTLINE=compact`` and
+with ``GRADE=125``, then the project's own checks in each. The layout stages
+up to detailed routing were built in the same clones at commit 41def75, whose
+flow differs only in the routed ECO, and the compact top's routed ECO was
+built there with the flow of 65d0b9c ahead of the release run, which kept
+these stages as up to date. The figures are read from the sign-off reports,
+the layout stages' reports and logs, the DEFs and the views of the build that
+the section describes.
 
-In that run the product's partition and both levels of the compact outline
-gave SIGNOFF PASS. The product's top, the 125 MHz partition and the 125 MHz
-top gave SIGNOFF OPEN, so these three levels are not signed off. Each of them
-misses its placed-cell goal (17,000 cells against 16,737 at the product's
-top, 38,229 against 37,970 in the 125 MHz partition and 16,923 against 16,737
-at the 125 MHz top), and the 125 MHz top is also held open by its partition.
-These misses stand in ``signoff/pending``. The ten checks of ``make checks``,
-the port budgets, the throughput, the scan input proof, the hand-off timing
-and the FIFO and bank models passed in all three builds.
+No level gave SIGNOFF PASS in that run, so no level is signed off. The three
+partitions gave SIGNOFF OPEN on the testbench run ``p_held_bound``, which the
+locked partition testbench fails because it reads a bound held through a
+long stall over 18 bits (``result time 114028 follows result time 117082``),
+and on the coverage, the mutants and the gate-level runs of that case, which
+need every run to pass. The three tops gave SIGNOFF OPEN on their placed-cell
+goal of 16,737 cells (16,923 at the product's top, 16,846 at the compact top
+and 17,023 at the 125 MHz top) and on their level check of the open
+partition. These misses stand in ``signoff/pending``. The ten checks of
+``make checks``, the port budgets, the throughput and the scan input proof
+passed in all three builds. The hand-off timing passed in the compact outline
+and failed at the product's top and at the 125 MHz top (Views), so ``make
+signoff`` stopped there in those two builds. The FIFO and bank models, which
+it runs last, were run on their own in those two clones afterwards and
+passed in all three builds.
 
 Figures that only older checks or one-off studies give keep the run that
 measured them, named in place, and were not measured again. These runs are
-release 1.7 (``runs/release_1.7.rst``, commit 5cfe6fe), release 1.6
+release 1.8 (``runs/release_1.8.rst``, commit 23acb06), release 1.7
+(``runs/release_1.7.rst``, commit 5cfe6fe), release 1.6
 (``runs/release_1.6.rst``, commit 38c8303), release 1.5
 (``runs/release_1.5.rst``), release 1.4 (``runs/release_1.4.rst``), release
 1.3 (``runs/release_1.3.rst``, commit de6c1cd), release 1.1
@@ -90,10 +104,24 @@ gathers only the views of the two levels that they build.
 
 The database and DEF stay in ``build/ete_top/final.odb`` and ``final.def``.
 ``make handoff-timing`` times the views alone and sets every endpoint against
-the sign-off run of the same layout (``runs/handoff_timing.rst``). In the
-release 1.8 run every level, mode and corner agreed with sign-off within
-1.5 ps in the product, 3.3 ps in the compact outline and 2.9 ps in the 125 MHz
-grade.
+the sign-off run of the same layout (``runs/handoff_timing.rst``), and fails
+on any endpoint more than 10 ps apart. In the release 1.9 run the partitions
+agreed with sign-off in every mode and corner within 1.7 ps (product), 3.2 ps
+(compact outline) and 2.6 ps (125 MHz grade), and the compact top within
+3.7 ps. The check failed at two tops. At the product's top 237 endpoints of
+the slow corner differ by up to 23.7 ps in the functional mode, and 236 in
+shift and capture. The worst setup, at the scan ports, is 1.103 ns from the
+views against 1.125 ns in sign-off, and the furthest endpoint is a link input
+register. At the 125 MHz top as many endpoints differ at the fast corner, by
+up to 16.6 ps (worst setup 2.384 ns against 2.401 ns, at the scan outputs),
+the furthest again at a link input register. The hand-off constraints count
+the port budgets of each clock from one reference pin for all three corners
+(``u_straw_table.s1_fields[0][23]`` in the product, the clock pin of a straw
+table SRAM in the 125 MHz grade), while sign-off takes a reference for each
+corner on its own (a ``g_link[0]`` register at the product's slow corner, a
+merge register at the 125 MHz grade's fast corner). Every ``core_clk`` port
+path is therefore timed apart by the difference between the two references'
+clock arrival. The chip times the views, so it sees the hand-off figure.
 
 Cell library
 ~~~~~~~~~~~~
@@ -214,12 +242,12 @@ down to Metal1 rails.
      - current per rail at 1.20 V
      - source
    * - whole block
-     - 84.24 mW
-     - 70.2 mA
+     - 82.64 mW
+     - 68.9 mA
      - sign-off run of ``ete_top``, typical corner
    * - one partition
-     - 17.27 mW
-     - 14.4 mA
+     - 16.89 mW
+     - 14.1 mA
      - sign-off run of ``ete_part``, typical corner
 
 The figures are averages, not peaks. The top's is taken over the bench's
@@ -245,16 +273,16 @@ slightly more than the north row's (``runs/ir_feed_points.rst``).
      - top (share 2.0%)
      - sum (limit 3%)
    * - ``VDD``
-     - 0.0176% (0.211 mV)
-     - 0.1773% (2.13 mV)
-     - 0.195%
+     - 0.0197% (0.236 mV)
+     - 0.1744% (2.09 mV)
+     - 0.194%
    * - ``VSS``
-     - 0.0165% (0.198 mV)
+     - 0.0195% (0.234 mV)
      - 0.1758% (2.11 mV)
-     - 0.192%
+     - 0.195%
 
 The sums add each level's worst drop, wherever it falls. In the top's static
-analysis no segment of either grid carries more than 4.44 mA, the current
+analysis no segment of either grid carries more than 4.35 mA, the current
 into a ``VSS`` strap at its west end. The grid check (``make
 check-grid-em``) finds every segment and via of both grids within the DC
 electromigration limits of the technology LEF. In run 3 its worst share was
@@ -284,14 +312,14 @@ timeout can.
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.695 ns / 40 ns
-     - 3.491 / 1.441 ns
-     - 0.309 / 0.134 ns
-     - 3.175 / 1.977 / 1.296 ns
+     - 3.538 / 1.487 ns
+     - 0.449 / 0.198 ns
+     - 3.188 / 2.005 / 1.331 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.643 / 0.259 ns
-     - 0.050 / 0.022 ns
-     - 0.579 / 0.356 / 0.231 ns
+     - 0.626 / 0.255 ns
+     - 0.022 / 0.011 ns
+     - 0.581 / 0.359 / 0.235 ns
 
 Insertion and skew are from the pin to every flop of the domain, partitions
 included, as the clock tree check (``make check-clock-tree``) measured them
@@ -302,8 +330,8 @@ the reference of the port budgets.
 
 The constraints drive every input, both clock pins included, from an
 ``sg13g2_buf_4``, and the trees were built and timed for that edge. At the
-slow corner it is 0.114 to 0.118 ns at ``core_clk`` and 0.085 to 0.089 ns at
-``up_clk``, and at the fast corner 0.042 to 0.043 ns and 0.032 to 0.034 ns
+slow corner it is 0.097 to 0.101 ns at ``core_clk`` and 0.078 to 0.080 ns at
+``up_clk``, and at the fast corner 0.036 to 0.038 ns and 0.030 to 0.031 ns
 (sign-off timing reports of ``ete_top``, which give two figures for each pin).
 The chip's clock drivers must give an edge at the pin no slower than these,
 or the insertion grows.
@@ -359,7 +387,7 @@ chains, each from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
 clocks. The lengths are those that the global placement stage stitched
 (``build/<level>/gpl.log``). The scan shift check (``make check-scan-shift``)
 shifts every chain at 25 MHz on the final netlists, and passed on those of
-release 1.8 in all three builds.
+release 1.9 in all three builds.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +398,7 @@ release 1.8 in all three builds.
      - where
    * - 0 to 3
      - ``core_clk``
-     - 2,076 in chains 0 and 2, 2,077 in chains 1 and 3
+     - 2,066 in chain 0, 2,067 in chains 1 to 3
      - ``u_part0``
    * - 4 to 7, 8 to 11, 12 to 15
      - ``core_clk``
@@ -385,7 +413,7 @@ release 1.8 in all three builds.
      - 167
      - top, uplink side
 
-All 37,212 flops are on a chain. The 437 spare flops (Spare cells) are on
+All 37,056 flops are on a chain. The 453 spare flops (Spare cells) are on
 none, because they are placed after the chains are stitched. At 25 MHz the
 longest chain takes 152.8 us to load.
 
@@ -430,7 +458,7 @@ Every budget is counted from the mean clock arrival at the port registers of
 its clock (table in Clocks), with an ``sg13g2_buf_4`` driving every input and
 10 fF on every output. An input delay of 3.5 ns thus lets the chip's data
 reach the pin up to 3.5 ns after the clock edge reaches the block's
-registers, which at the slow corner is 3.175 ns after the edge at the
+registers, which at the slow corner is 3.188 ns after the edge at the
 ``core_clk`` pin. The chip's own timing of the links and the record bus must
 allow for these insertion delays. Setup is checked at the slow corner with 5% OCV and
 0.26 ns (``core_clk``) or 0.30 ns (``up_clk``) of uncertainty, 0.30 ns for
@@ -476,8 +504,9 @@ Each partition is closed against a fixed outside delay at each group of its
 ports, counted from the mean clock arrival at the partition's own registers.
 The budgets are the specification's (Port budgets), 3.9 to 6.6 ns for -max by
 group, and the same in every mode. Every build of the top must keep within
-them. In the release 1.8 run the product's and the compact outline's tops do
-not keep the result group's budget (below).
+them. In the release 1.9 run the product's and the compact outline's tops
+kept the result group's budget only after the routed ECO had resized cells
+on its paths (below).
 
 The top registers the hit bus and the reset before they leave it and the
 result words where they arrive. The scan ports run straight to the top's own
@@ -495,8 +524,9 @@ their budget depends on its placement:
   ``res_ready`` and the enables of the slots' clock gates.
 - ``res_ready`` (partition input) leaves the register ``u_merge.res_ready[p]``,
   but the same net feeds the merge's own gate above. In the product's layout
-  the repair put one buffer on the way to ``u_part0``, two on the way to
-  ``u_part2`` and a buffer and two inverters on the way to ``u_part3``.
+  the repair put one buffer on the way to ``u_part0``, two inverters on the
+  way to ``u_part2`` and a buffer and two inverters on the way to
+  ``u_part3``.
   Inside the partition it steers the result output register and its skid
   entry through gates.
 
@@ -525,7 +555,7 @@ constraints that give those two figures against the specification's table
 with ``hit_ready``, ``res_valid`` and ``res_ready`` held to 2.0 ns
 (``tests/cases/owncheck_port_wire_cut.sdc``).
 
-The top's side of each budget in the release 1.8 run is given below in ns,
+The top's side of each budget in the release 1.9 run is given below in ns,
 as the worst figure of the four partitions at the slow corner, with what is
 left of the -max budget. The 125 MHz grade's ``scan_out`` budget is 6.2 ns
 (125 MHz grade).
@@ -540,46 +570,49 @@ left of the -max budget. The 125 MHz grade's ``scan_out`` budget is 6.2 ns
      - 125 MHz grade
    * - hit
      - 4.90
-     - 3.229 (1.671 left)
-     - 3.023 (1.877 left)
-     - 3.152 (1.748 left)
+     - 3.255 (1.645 left)
+     - 2.994 (1.906 left)
+     - 3.395 (1.505 left)
    * - hit_ready
      - 6.60
-     - 5.943 (0.657 left)
-     - 6.230 (0.370 left)
-     - 5.620 (0.980 left)
+     - 5.442 (1.158 left)
+     - 6.232 (0.368 left)
+     - 5.703 (0.897 left)
    * - result
      - 4.40
-     - 4.191 (0.209 left)
-     - 4.224 (0.176 left)
-     - 4.036 (0.364 left)
+     - 4.117 (0.283 left)
+     - 4.173 (0.227 left)
+     - 3.997 (0.403 left)
    * - res_ready
      - 3.90
-     - 2.577 (1.323 left)
-     - 2.774 (1.126 left)
-     - 2.819 (1.081 left)
+     - 3.400 (0.500 left)
+     - 2.722 (1.178 left)
+     - 2.977 (0.923 left)
    * - scan_in
      - 6.50
-     - 5.348 (1.152 left)
-     - 5.337 (1.163 left)
-     - 5.110 (1.390 left)
+     - 5.313 (1.187 left)
+     - 5.354 (1.146 left)
+     - 4.938 (1.562 left)
    * - scan_out
      - 6.30
-     - 5.524 (0.776 left)
-     - 5.533 (0.767 left)
-     - 5.344 (0.856 left)
+     - 5.559 (0.741 left)
+     - 5.631 (0.669 left)
+     - 5.424 (0.776 left)
 
 Every group keeps its budget in every mode and corner of all three builds,
-and every hold figure keeps at least 0.260 ns of its -min budget. The result
-group has the least room. Its worst path runs from a partition's
-``res_valid`` register across the band to the merge's ready register of that
-partition, whose drive-1 cells the top's repairs leave while the flat slack
-is large. The top's routed ECO resized two cells on it in the product and in
-the compact outline, where the layout before the ECO had taken 4.977 ns and
-4.537 ns against the 4.40 ns budget (``runs/release_1.8.rst``).
+and every hold figure keeps at least 0.249 ns of its -min budget. The result
+group has the least room. Its worst path runs from a result output register
+of ``u_part3`` (``res_kind`` in the product and the 125 MHz grade,
+``res_valid`` in the compact outline) across the band to the merge's ready
+register of that partition, whose drive-1 cells the top's repairs leave while
+the flat slack is large. By the routed ECO's own count the worst partition
+output missed its budget by 0.354 ns in the product and 0.384 ns in the
+compact outline before the ECO, which resized four and six cells to leave
++0.211 and +0.170 ns. In the 125 MHz grade it counted +0.323 ns and resized
+none (``build/<level>/eco.log`` of each build).
 
 The table below gives the product's worst flat slack through each group's
-pins over the four partitions, from ``make port-budgets`` in the release 1.8
+pins over the four partitions, from ``make port-budgets`` in the release 1.9
 run. The compact and 125 MHz builds write theirs to
 ``build/compact/checks/port_budgets/table.rst`` and
 ``build/grade125/checks/port_budgets/table.rst``.
@@ -587,24 +620,24 @@ run. The compact and 125 MHz builds write theirs to
 =========  =======  =======================  ==========  ==========  =========  =========
 group      mode     budget -max / -min (ns)  setup slow  setup fast  hold slow  hold fast
 =========  =======  =======================  ==========  ==========  =========  =========
-hit        func     4.90 / -0.30             +3.408      +6.605      +1.345     +0.483
-hit        shift    4.90 / -0.30             +34.673     +37.870     +1.345     +0.483
-hit        capture  4.90 / -0.30             +34.673     +37.870     +1.345     +0.483
-hit_ready  func     6.60 / -0.05             +1.653      +5.785      +1.305     +0.445
-hit_ready  shift    6.60 / -0.05             +32.918     +37.050     +1.306     +0.445
-hit_ready  capture  6.60 / -0.05             +32.918     +37.050     +1.305     +0.445
-result     func     4.40 / -0.25             +2.594      +6.289      +1.386     +0.482
-result     shift    4.40 / -0.25             +33.859     +37.554     +1.386     +0.482
-result     capture  4.40 / -0.25             +33.859     +37.554     +1.386     +0.482
-res_ready  func     3.90 / -0.15             +3.256      +6.527      +1.529     +0.510
-res_ready  shift    3.90 / -0.15             +34.521     +37.792     +1.529     +0.510
-res_ready  capture  3.90 / -0.15             +34.521     +37.792     +1.529     +0.510
-scan_in    func     6.50 / -0.25             +1.097      +3.510      +1.230     +0.385
-scan_in    shift    6.50 / -0.25             +32.362     +34.775     +1.230     +0.385
-scan_in    capture  6.50 / -0.25             +32.362     +34.775     +1.230     +0.385
-scan_out   func     6.30 / -0.25             +1.369      +2.892      +1.345     +0.484
-scan_out   shift    6.30 / -0.25             +32.633     +34.157     +1.345     +0.484
-scan_out   capture  6.30 / -0.25             +32.634     +34.157     +1.345     +0.484
+hit        func     4.90 / -0.30             +3.357      +6.531      +1.449     +0.549
+hit        shift    4.90 / -0.30             +34.622     +37.796     +1.451     +0.549
+hit        capture  4.90 / -0.30             +34.622     +37.796     +1.452     +0.549
+hit_ready  func     6.60 / -0.05             +1.952      +5.915      +1.086     +0.361
+hit_ready  shift    6.60 / -0.05             +33.217     +37.180     +1.085     +0.361
+hit_ready  capture  6.60 / -0.05             +33.217     +37.180     +1.086     +0.361
+result     func     4.40 / -0.25             +2.522      +6.241      +1.337     +0.458
+result     shift    4.40 / -0.25             +33.787     +37.506     +1.337     +0.458
+result     capture  4.40 / -0.25             +33.787     +37.506     +1.337     +0.458
+res_ready  func     3.90 / -0.15             +2.262      +6.143      +1.275     +0.465
+res_ready  shift    3.90 / -0.15             +33.527     +37.408     +1.275     +0.465
+res_ready  capture  3.90 / -0.15             +33.527     +37.408     +1.275     +0.465
+scan_in    func     6.50 / -0.25             +1.191      +3.536      +1.190     +0.422
+scan_in    shift    6.50 / -0.25             +32.456     +34.801     +1.190     +0.422
+scan_in    capture  6.50 / -0.25             +32.456     +34.801     +1.190     +0.422
+scan_out   func     6.30 / -0.25             +1.500      +2.964      +1.269     +0.403
+scan_out   shift    6.30 / -0.25             +32.765     +34.229     +1.269     +0.403
+scan_out   capture  6.30 / -0.25             +32.765     +34.229     +1.269     +0.403
 =========  =======  =======================  ==========  ==========  =========  =========
 
 Routing layers
@@ -635,7 +668,7 @@ Antennas
 
 The top's wires across a partition's edge are judged by the antenna figures
 that the partition's LEF abstract gives on each pin. The top is repaired in
-three steps with ``sg13g2_antennanp`` diodes and layer jumpers:
+four steps with ``sg13g2_antennanp`` diodes and layer jumpers:
 
 - After global routing the router places diodes on the nets over the limit,
   with a ratio margin of 10%.
@@ -646,10 +679,16 @@ three steps with ``sg13g2_antennanp`` diodes and layer jumpers:
   ``flow/antenna_check.tcl``). This step was added because the router's own
   check had passed a Metal4 wire at ``u_part3/scan_in[1]`` with a ratio of
   222.92, which sign-off's check failed against its limit of 200.
+- The routed ECO routes the last markers of detailed routing again
+  (``flow/route_markers.tcl``). The nets of each marker lose their wires,
+  each gate pin that the router's antenna check names gets a diode, and those
+  nets are routed again, for up to three rounds. This step was added in
+  release 1.9, when detailed routing of the compact top left one short at the
+  crossing of the channels and two nets over the router's antenna limit.
 
 Up to release 1.6 the top also placed a diode beside every partition input
 pin and every gate that a partition output drives, before global routing
-(349 to 355 diodes in the three builds of release 1.6). Releases 1.7 and 1.8
+(349 to 355 diodes in the three builds of release 1.6). Releases 1.7 to 1.9
 place none of these.
 
 .. list-table::
@@ -659,53 +698,65 @@ place none of these.
      - after global routing
      - detailed routing
      - sign-off check after routing
+     - routed ECO
      - diodes in the layout
    * - product
-     - 17 diodes
-     - 12 diodes, 159 jumpers
-     - one round, no pin named
-     - 29
+     - 21 diodes
+     - 13 diodes, 186 jumpers
+     - two rounds, one diode at ``u_part0/scan_in[0]`` in the first
+     - no marker
+     - 35
    * - compact outline
      - 15 diodes
-     - 17 diodes, 168 jumpers
-     - one round, no pin named
-     - 32
+     - no repair pass, one short left
+     - four rounds, 88, 2 and 1 diodes in the first three
+     - one round on the short and 2 gate pins, 10 diodes, 81 jumpers
+     - 116
    * - 125 MHz grade
-     - 22 diodes
-     - 8 diodes, 169 jumpers
+     - 18 diodes
+     - 13 diodes, 185 jumpers
      - one round, no pin named
-     - 30
+     - no marker
+     - 31
 
-The diodes are counted in the DEFs after global routing and after detailed
-routing (``7_grt.def``, ``8_drt.def``). The jumpers are those that the
-router's log (``drt.log``) reports over its repair passes. Of the product's
-29 diodes, 20 sit on the top's own input pins (``core_clk``, ``up_clk`` and
-18 link pins), 7 on ``res_data`` nets that partition outputs drive and 2 on
-``hit_data`` nets into a partition. The compact and 125 MHz tops each have 23
-diodes on their input pins (``core_clk`` and 22 link pins), and the rest on
-nets at partition pins. The router found no antenna violation after detailed
-routing (``8_drt.rpt``), and the sign-off antenna check found none at either
-level of the three builds. The kit's strict antenna deck (``make
+The diodes are counted in the DEFs after global routing, after detailed
+routing and after the routed ECO (``7_grt.def``, ``8_drt.def``,
+``8_eco.def``). The jumpers are those that the router's logs (``drt.log``,
+``eco.log``) report over its repair passes. In the compact top the router
+left one short after detailed routing and ran no repair pass there. The
+routed ECO's round then placed 2 diodes at the named gate pins, and the
+router's repair passes after it placed 8 more. Of the product's 35 diodes, 23
+sit on the top's own input pins (``core_clk`` and 22 link pins), one on a
+link input net behind its input buffer, and 11 on nets at partition pins (7
+``res_data``, 2 ``scan_in``, one ``scan_out`` and one ``hit_data``). The
+compact top has 43 diodes on its input pins (``core_clk`` and 42 link pins),
+24 on nets at partition pins and 49 on other nets inside the top. The 125 MHz
+top has 20 on its input pins (``core_clk`` and 19 link pins), 9 on nets at
+partition pins and 2 on a bus net of the dealer. After detailed routing the
+router found no antenna violation in the product and the 125 MHz grade
+(``8_drt.rpt``) and two nets over its limit in the compact top, which the
+routed ECO cleared (``8_eco.rpt``). The sign-off antenna check found none at
+either level of the three builds. The kit's strict antenna deck (``make
 antenna-strict``) found no marker in the GDS of either level of the three
-builds of release 1.8.
+builds of release 1.9.
 
 The top's other pins get no diode. Its LEF abstract (``ete_top.lef``) gives
 antenna figures for every signal pin: the partial metal, side and cut areas
 inside the block on Metal4, Metal5 and TopMetal1, and for each of the 109
 inputs its gate area and the largest cumulative ratios on its path inside the
-block. The 51 outputs and the 20 inputs with a repair diode also carry a
-diffusion area. The largest cumulative area ratio is 1,834 on TopMetal1
-(``link1_data[0]``). The compact and 125 MHz abstracts give their own
-figures, with 23 inputs each that carry a diffusion area and largest ratios
-of 1,862 (``link0_data[13]``) and 2,662 (``link0_data[5]``). The chip's
+block. The 51 outputs and the 23 inputs with a repair diode also carry a
+diffusion area. The largest cumulative area ratio is 2,032 on TopMetal1
+(``link0_data[16]``). The compact and 125 MHz abstracts give their own
+figures, with 43 and 20 inputs that carry a diffusion area and largest ratios
+of 2,331 (``link0_data[14]``) and 1,636 (``link0_data[2]``). The chip's
 router must check its wires to the block's pins against these figures, or
 place a diode at each input pin.
 
 Spare cells
 -----------
 
-Each level carries fixed groups of spare cells for metal-only fixes, 95 in
-each partition and 57 in the top's band, 437 groups in all. A group holds
+Each level carries fixed groups of spare cells for metal-only fixes, 99 in
+each partition and 57 in the top's band, 453 groups in all. A group holds
 these cells, named ``spare_<group>_<cell>`` with a three-digit group number:
 
 .. list-table::
@@ -748,10 +799,10 @@ spares are ``u_part0/spare_001_nand2_1`` and so on.
 
 The groups stand on a grid derived in the specification ("Spare cells"), one
 in the middle of the placed logic of each square that holds any, numbered
-row by row from the south-west. The partition's squares are 136.1 x 120.8 um
-in 12 columns and 9 rows, and the top's 163.2 x 106.6 um in 21 columns and
+row by row from the south-west. The partition's squares are 136.1 x 120.6 um
+in 12 columns and 9 rows, and the top's 163.1 x 106.3 um in 21 columns and
 3 rows over the band. Every logic cell of the partition lies within 130.1 um
-of a group along the wires, and every cell of the band within 144.4 um.
+of a group along the wires, and every cell of the band within 164.3 um.
 ``build/<level>/5_dpl_spares.rpt``, written by the detailed placement stage,
 gives the middle of every group in micrometres and the distance from each
 unit's farthest cell to a group, and the stage's log (``dpl.log``) gives the
@@ -934,7 +985,7 @@ a file that cannot be read or holds no cell. ``make check-withdrawn`` runs it
 on the synthesized netlist, the final DEF and the final GDS of both levels,
 and ``make check-final-withdrawn`` also on both final netlists. In the release
 1.1 run the latter (in ``make checks``) found no withdrawn cell in any of
-them, and in release 1.8 neither, in any of the three builds.
+them, and in release 1.9 neither, in any of the three builds.
 ``make check-withdrawn-selftest`` shows it failing on a netlist, a DEF and a
 GDS that hold ``sg13g2_nand4_1``. The chip can run the same script on its
 merged GDS.
@@ -949,9 +1000,10 @@ for it except the figures of this section. It is built with ``make signoff
 OUTLINE=compact`` into ``build/compact/`` and hands over the same set of
 views under ``build/compact/<level>/views/``. The outline and positions below
 were first built in release 1.4 (``runs/release_1.4.rst``) and are those of
-the release 1.8 build. The other figures come from the release 1.8 run's
+the release 1.9 build. The other figures come from the release 1.9 run's
 compact build unless a row names another source. Both levels of the compact
-outline gave SIGNOFF PASS in that run.
+outline gave SIGNOFF OPEN in that run, for the reasons given at the start of
+these notes, and are not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -994,23 +1046,23 @@ east edges.
      - compact
      - product
    * - power, workload run, typical: top / partition
-     - 82.97 / 17.01 mW
-     - 84.24 / 17.27 mW
+     - 82.58 / 16.95 mW
+     - 82.64 / 16.89 mW
    * - static drop: top / partition, worst rail
-     - 0.438% / 0.027%
-     - 0.177% / 0.018%
+     - 0.429% / 0.024%
+     - 0.176% / 0.020%
    * - partition feed points, south row, ``VDD`` / ``VSS``
      - 290 / 319
      - 384 / 429
    * - core clock insertion and skew, slow (clock tree check)
-     - 3.305 ns, 0.219 ns
-     - 3.491 ns, 0.309 ns
+     - 3.341 ns, 0.339 ns
+     - 3.538 ns, 0.449 ns
    * - setup / hold slack, top
-     - +0.878 / +0.062 ns
-     - +1.017 / +0.034 ns
+     - +0.577 / +0.040 ns
+     - +1.125 / +0.052 ns
    * - setup / hold slack, partition
-     - +0.680 / +0.033 ns
-     - +0.731 / +0.034 ns
+     - +0.819 / +0.040 ns
+     - +0.853 / +0.063 ns
 
 The top's worst static drop lies in the vertical channel, whose rows take
 their supply from the straps that the grid's channel repair placed in the
@@ -1023,7 +1075,7 @@ partition's and the top's feed points, the grid's TopMetal1 straps in the
 vertical channel and the side margins (kept out of the ways' open parts), the
 top's placement density (0.70), and five rows instead of six for the bus
 registers over the FIFO SRAM. The spare cell grid follows the placed logic,
-so the compact build has 96 groups in each partition (12 x 8 squares) and 61
+so the compact build has 105 groups in each partition (13 x 9 squares) and 60
 in the top (23 x 3). The views' timing is the compact layout's own, so a chip
 that takes the compact outline must use its Liberty views and parasitics, not
 the product's.
@@ -1040,10 +1092,9 @@ section. It is built with ``make signoff GRADE=125`` into
 ``build/grade125/<level>/views/``. Both levels were synthesized and laid out
 against 8.000 ns, so its netlists, layouts and timing views are its own and
 must not be mixed with the product's. The figures below come from the
-release 1.8 run's 125 MHz build unless they name another source. Both levels
-of the grade gave SIGNOFF OPEN in that run and are not signed off, because
-the partition places 38,229 cells against its goal of 37,970 and the top
-16,923 against 16,737 (Known limits).
+release 1.9 run's 125 MHz build unless they name another source. Both levels
+of the grade gave SIGNOFF OPEN in that run, for the reasons given at the
+start of these notes, and are not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1055,23 +1106,23 @@ the partition places 38,229 cells against its goal of 37,970 and the top
      - mean arrival at the registers, slow / typical / fast
    * - ``core_clk``
      - 8.000 ns / 40 ns
-     - 3.471 / 1.459 ns
-     - 0.260 / 0.145 ns
-     - 3.174 / 1.982 / 1.307 ns
+     - 3.615 / 1.513 ns
+     - 0.483 / 0.209 ns
+     - 3.233 / 2.027 / 1.345 ns
    * - ``up_clk``
      - 10.0 ns / 40 ns
-     - 0.669 / 0.271 ns
-     - 0.071 / 0.031 ns
-     - 0.608 / 0.373 / 0.242 ns
+     - 0.615 / 0.249 ns
+     - 0.029 / 0.014 ns
+     - 0.564 / 0.348 / 0.227 ns
 
-Insertion and skew are those of the clock tree check in the release 1.8 run.
+Insertion and skew are those of the clock tree check in the release 1.9 run.
 The mean arrivals are from the grade's sign-off run of ``ete_top``.
 
 The chip must drive ``core_clk`` at 125 MHz in the functional mode and still
 at 25 MHz for scan shift and capture. ``up_clk`` stays at 100 MHz and
 asynchronous. The port budgets at the block's edge are the product's (Port
 budgets): the links may arrive up to 3.5 ns after the clock reaches the
-block's registers, which at the slow corner is 3.174 ns after the edge at the
+block's registers, which at the slow corner is 3.233 ns after the edge at the
 ``core_clk`` pin, and the record bus leaves 4.5 ns for the chip's side on
 ``up_clk``. At 8.000 ns a link input thus keeps 4.24 ns inside the block,
 against 4.94 ns in the product, and the block's own link paths kept
@@ -1082,7 +1133,7 @@ chip's link deserializers must therefore give the same output delay at
 Inside the block only the partition's ``scan_out`` budget differs: 6.2 ns
 against the product's 6.3 ns, which gives the scan chains' last flops 0.1 ns
 more inside the partition. ``make port-budgets GRADE=125`` holds the grade's
-top to the grade's table, and in the release 1.8 run it passed every group in
+top to the grade's table, and in the release 1.9 run it passed every group in
 every mode and corner.
 
 .. list-table::
@@ -1092,47 +1143,50 @@ every mode and corner.
      - 125 MHz grade
      - product
    * - setup / hold slack, top
-     - +0.601 / +0.039 ns at 8.000 ns
-     - +1.017 / +0.034 ns at 8.695 ns
+     - +0.438 / +0.048 ns at 8.000 ns
+     - +1.125 / +0.052 ns at 8.695 ns
    * - setup / hold slack, partition
-     - +0.217 / +0.031 ns at 8.000 ns
-     - +0.731 / +0.034 ns at 8.695 ns
+     - +0.079 / +0.035 ns at 8.000 ns
+     - +0.853 / +0.063 ns at 8.695 ns
    * - power, workload run, typical: top / partition
-     - 91.42 / 18.77 mW at 125 MHz
-     - 84.24 / 17.27 mW at 115 MHz
+     - 91.47 / 18.71 mW at 125 MHz
+     - 82.64 / 16.89 mW at 115 MHz
    * - static drop: top / partition, worst rail
-     - 0.193% / 0.020%
-     - 0.177% / 0.018%
+     - 0.196% / 0.024%
+     - 0.176% / 0.020%
    * - placed cells: top / partition
-     - 16,923 / 38,229
-     - 17,000 / 37,964
+     - 17,023 / 37,559
+     - 16,923 / 37,423
 
 What differs from the product: the core clock's period, the ``scan_out``
 budget inside the block, the synthesized and routed netlists of both levels,
-their layouts (the same floorplan, grid and pins), the spare cell groups (88
-in each partition on 12 x 9 squares and 58 in the top on 21 x 3), and the
+their layouts (the same floorplan, grid and pins), the spare cell groups (96
+in each partition on 12 x 9 squares and 54 in the top on 21 x 3), and the
 timing views and power. The partition's feed points and the top's are the
 product's, because the outline and the grid are the same.
 
 Known limits and open items
 ---------------------------
 
-- The product's top, the 125 MHz partition and the 125 MHz top are not
-  signed off. In the release 1.8 run they gave SIGNOFF OPEN on their
-  placed-cell goals alone (17,000 cells against 16,737, 38,229 against
-  37,970 and 16,923 against 16,737), and the 125 MHz top also on its open
-  partition. The misses and their causes stand in ``signoff/pending``
-  (``runs/release_1.8.rst``).
+- No level of the three builds is signed off. In the release 1.9 run every
+  partition gave SIGNOFF OPEN on the bench run ``p_held_bound`` and the
+  checks that need it, and every top on its placed-cell goal and its open
+  partition (see the start of these notes). The misses and their causes
+  stand in ``signoff/pending`` (``runs/release_1.9.rst``).
+- The hand-off timing check failed at the product's and the 125 MHz tops in
+  the release 1.9 run, by up to 23.7 ps and 16.6 ps at scan ports and link
+  input registers against a limit of 10 ps (Views). ``make signoff`` stopped
+  at that check in both builds, and the miss stands in ``signoff/pending``.
 - Neither level has metal fill, so both break the kit's density rules
   (Activ at 33.6% against 35% at the top, Metal1 to Metal5 at 9% to 27%
   against 35%, TopMetal1 and TopMetal2 under 25%; ``runs/signoff_clean.rst``).
   The outline keeps out the chip's cells and wires but not its fill, which
   must cover the outline on every layer from Metal1 to TopMetal2, and Activ
-  in the channels, before the chip's density check. In release 1.8 the
+  in the channels, before the chip's density check. In release 1.9 the
   sign-off command ran the 862 rules of the main and extra decks at both
   levels of all three builds with no violation. It does not check density.
-- The block has 168,856 placed cells in all levels (4 x 37,964 in the
-  partitions and 17,000 at the top, spare cells included) against the
+- The block has 166,615 placed cells in all levels (4 x 37,423 in the
+  partitions and 16,923 at the top, spare cells included) against the
   planned 83,000. The specification ("Cell count") derives the cells from the
   RTL, before the layout adds the clock tree and the repair and port buffers.
 - ``hit_ready``, ``res_valid`` and ``res_ready`` break the plan's rule that
@@ -1140,8 +1194,8 @@ Known limits and open items
   are fixed, so ``make port-budgets`` must pass on every new layout of either
   level, and a top that fails it is mended in the top. The top's routed ECO
   sizes the top's side of each partition output path to its budget, and in
-  the release 1.8 run every group passed in all three builds, the result
-  group with the least room (0.209, 0.176 and 0.364 ns).
+  the release 1.9 run every group passed in all three builds, the result
+  group with the least room (0.283, 0.227 and 0.403 ns).
 - The flat timing check (``make check-flat-timing``) reads the hand-off
   constraints (``build/ete_top/views/ete_top_<mode>.sdc``), whose port
   budgets count from the top's own reference register, as the chip takes
@@ -1149,9 +1203,9 @@ Known limits and open items
   counted the budgets from the mean clock arrival of every register of the
   flat design, partitions included, and the product's flat hold then missed
   at three link inputs by up to 11 ps. It also passes over constant tie nets
-  without parasitics and names them in its log. In release 1.8 the flat
+  without parasitics and names them in its log. In release 1.9 the flat
   timing passes in every mode and corner of all three builds, with a worst
-  hold of +0.035 ns (product), +0.034 ns (compact) and +0.031 ns (125 MHz)
+  hold of +0.052 ns (product), +0.040 ns (compact) and +0.036 ns (125 MHz)
   at the fast corner.
 - Three status requests within a few cycles are not tested, and no tested
   pair of close requests has an event record near it.
