@@ -3653,6 +3653,25 @@ def held_bound_start(runs, name='p_held_bound'):
             raise model.CaseError('%s: no cycle without an open seed near %d' % (name, HELD_BOUND_FROM))
 
 
+# results that went stale in the stall are left out, and any other may be dropped as counted
+def write_held_bound_case(out, name, plan, runs, hold_start, stall_end):
+    marks = [(entry['cycle'], entry['info']['abs']) for entry in plan.model_words
+             if entry['op'] == 'word' and entry['kind'] == model.KIND_MARK]
+    first = max(mark for cycle, mark in marks if cycle <= hold_start)
+    settled = max(mark for cycle, mark in marks if cycle <= stall_end - STALL_SETTLE)
+    part = runs[0][0]
+    part.finish_pending(ideal=True)
+    stale = {seed for seed in part.seeds if seed.result.event >= first and model.stale(settled, seed.result.event)}
+
+    def minimum(words):
+        return [word & ~0xFFFF for word in words]
+
+    seeds = write_partition_case(out, name, plan, runs[0], 1 | 4, ideal=True, status_minimum=minimum,
+                                 leave_out=stale)
+    print('%-14s      res_ready low for %d cycles from cycle %d while the mark moves %d ticks; %d results left out '
+          'as stale, %d expected' % (name, HELD_BOUND_STALL, hold_start, settled - first, len(stale), len(seeds)))
+
+
 def part_held_bound(out):
     name = 'p_held_bound'
     plan, stall_end = held_bound_plan(None)
@@ -3675,21 +3694,7 @@ def part_held_bound(out):
         print('%-14s      %s timing: bound %d held from cycle %d, first result %d ticks after it over 18 bits'
               % (name, part.timing.name, held, hold_start, distance))
 
-    marks = [(entry['cycle'], entry['info']['abs']) for entry in plan.model_words
-             if entry['op'] == 'word' and entry['kind'] == model.KIND_MARK]
-    first = max(mark for cycle, mark in marks if cycle <= hold_start)
-    settled = max(mark for cycle, mark in marks if cycle <= stall_end - STALL_SETTLE)
-    part = runs[0][0]
-    part.finish_pending(ideal=True)
-    stale = {seed for seed in part.seeds if seed.result.event >= first and model.stale(settled, seed.result.event)}
-
-    def minimum(words):
-        return [word & ~0xFFFF for word in words]
-
-    seeds = write_partition_case(out, name, plan, runs[0], 1 | 4, ideal=True, status_minimum=minimum,
-                                 leave_out=stale)
-    print('%-14s      res_ready low for %d cycles from cycle %d while the mark moves %d ticks; %d results left out '
-          'as stale, %d expected' % (name, HELD_BOUND_STALL, hold_start, settled - first, len(stale), len(seeds)))
+    write_held_bound_case(out, name, plan, runs, hold_start, stall_end)
 
 
 # The input of p_held_bound under another seed, which leaves nine results held when res_ready rises, so
@@ -3736,21 +3741,7 @@ def part_stall_bound(out):
               'the check, the first %d ticks after the bound over 18 bits, the next bound at cycle %d'
               % (name, part.timing.name, held, hold_start, check_cycle, len(early), distance, following[0]))
 
-    marks = [(entry['cycle'], entry['info']['abs']) for entry in plan.model_words
-             if entry['op'] == 'word' and entry['kind'] == model.KIND_MARK]
-    first = max(mark for cycle, mark in marks if cycle <= hold_start)
-    settled = max(mark for cycle, mark in marks if cycle <= stall_end - STALL_SETTLE)
-    part = runs[0][0]
-    part.finish_pending(ideal=True)
-    stale = {seed for seed in part.seeds if seed.result.event >= first and model.stale(settled, seed.result.event)}
-
-    def minimum(words):
-        return [word & ~0xFFFF for word in words]
-
-    seeds = write_partition_case(out, name, plan, runs[0], 1 | 4, ideal=True, status_minimum=minimum,
-                                 leave_out=stale)
-    print('%-14s      res_ready low for %d cycles from cycle %d while the mark moves %d ticks; %d results left out '
-          'as stale, %d expected' % (name, HELD_BOUND_STALL, hold_start, settled - first, len(stale), len(seeds)))
+    write_held_bound_case(out, name, plan, runs, hold_start, stall_end)
 
 
 # Hits on random layers at about 0.3 a cycle, a layer 0 seed about every 300 cycles and a mark every
