@@ -186,7 +186,7 @@ bench-top: lib
 
 # partition cases beyond the twelve runs that sign-off takes, since the partition bench runs one
 # case a run; the runner is first seen to fail on a case that has no files
-BENCH_EXTRA_PART := test=p_end_row_jump test=p_long_stall test=p_cluster
+BENCH_EXTRA_PART := test=p_end_row_jump test=p_long_stall test=p_cluster test=p_row_wrap test=p_stale_head
 bench_cases = $(PYTHON) scripts/bench_cases.py --design designs/$(1).json $(addprefix --model ,$(CHECK_MODELS)) \
   --simulator '$(SIM_BENCH)' --work $(BUILD)/bench_cases/$(1) $(2)
 

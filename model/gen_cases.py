@@ -3022,6 +3022,52 @@ def part_drops(out):
     expect_counters(name, runs[0][-1], {1: 3, 2: 1, 3: 4, 4: 8})
 
 
+# A seed waits while ROW_WRAP_BURST rows are written into one bank, first bank 0 and then bank 1. That
+# bank's write count wraps and lies under 496 rows past the seed's first row at its load start, and the
+# other bank's lies far below, so only the seed's overrun flag drops it (counter 2).
+ROW_WRAP_BURST = 1100
+WRITE_COUNT_TURN = 1 << 10
+
+
+def part_row_wrap(out):
+    name = 'p_row_wrap'
+    rng = random.Random(0x5EED1011)
+    plan = BusPlan(rng, 140000)
+    before, start = isolated_tracks(rng, 140400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(before))
+    drain_bus(plan)
+
+    wrapped = []
+    for bank, layer in ((0, 2), (1, 3)):
+        mark = plan.mark
+        seed = lone_hit(0, 20 + 20 * bank, mark + 50, 'r%d' % bank)
+        burst = [seed]
+        burst += [lone_hit(layer, 8 + index % 5, mark + 60 + index * 40 // ROW_WRAP_BURST, 'r%dw%d' % (bank, index))
+                  for index in range(ROW_WRAP_BURST)]
+        held_hits(plan, burst)
+        drain_bus(plan)
+        wrapped.append(seed)
+    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(after))
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    runs, found = build_partition(out, name, plan, before + after)
+    expect_counters(name, runs[0][-1], {1: 0, 2: 2, 3: 0, 4: 0})
+
+    # rows since the first row: the burst's bank past a whole turn of the count, the other bank a few
+    for generations in runs:
+        part = generations[-1]
+        for hit in wrapped:
+            seed = next(seed for seed in part.seeds if seed.tag == hit.tag)
+            if seed.fate != 'overwrite' or not WRITE_COUNT_TURN <= seed.load_rows < WRITE_COUNT_TURN + model.ROW_LIMIT:
+                raise model.CaseError('%s: seed %s is %s with %d rows written at its load start under %s timing'
+                                      % (name, hit.tag, seed.fate, seed.load_rows, part.timing.name))
+    rows = [seed.load_rows for seed in runs[0][-1].seeds if seed.fate == 'overwrite']
+    print('%-14s      two seeds dropped by their flags, with %s rows written at their load starts'
+          % (name, ' and '.join(str(count) for count in rows)))
+
+
 def part_cluster(out):
     name = 'p_cluster'
     rng = random.Random(0x5EED1004)
@@ -3463,6 +3509,61 @@ def part_bound(out):
     if len([seed for seed in seeds if seed.phase == 1]) != len(after):
         raise model.CaseError('%s: not every window after the reset gives a result' % name)
     print('%-14s      bound 0 sent after the reset, held for %d cycles' % (name, 150))
+
+
+# A seed is left behind by a mark jump of STALE_JUMP ticks, so it is stale at its load start and is
+# dropped (counter 1). The next seed then waits for its window to close with the loader idle, and the
+# bound must follow that seed's time, since the queue head is now the oldest unfinished seed.
+STALE_JUMP = 110000
+STALE_HEAD_AHEAD = 300
+STALE_HEAD_MARK = 100
+
+
+def part_stale_head(out):
+    name = 'p_stale_head'
+    rng = random.Random(0x5EED1012)
+    plan = BusPlan(rng, 20000)
+    before, start = isolated_tracks(rng, 20400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(before))
+    drain_bus(plan)
+
+    mark = plan.mark
+    old = lone_hit(0, 20, mark + 50, 'old')
+    plan.hit(old, keep_mark=True)
+    plan.idle(20)
+    plan.set_mark(mark + STALE_JUMP)
+    plan.idle(100)
+    jump_mark = plan.mark
+    head = lone_hit(0, 40, jump_mark + STALE_HEAD_AHEAD, 'head')
+    plan.hit(head, keep_mark=True)
+    plan.set_mark(head.time + STALE_HEAD_MARK, wait=2)
+    plan.idle(100)
+    expected = head.time - model.HALF_WINDOW - model.DEFAULT_WIDEN
+    check_cycle = plan.expect_bound(expected)
+    drain_bus(plan)
+    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(after))
+    drain_bus(plan)
+    plan.status()
+    plan.idle(50)
+    runs, found = build_partition(out, name, plan, before + after)
+    expect_counters(name, runs[0][-1], {1: 1, 2: 0, 3: 0, 4: 0})
+
+    # the old seed is dropped as stale, and the head's bound is the latest one at the check
+    for generations in runs:
+        part = generations[-1]
+        seed = next(seed for seed in part.seeds if seed.tag == old.tag)
+        if seed.fate != 'age' or not model.stale(jump_mark, old.time):
+            raise model.CaseError('%s: the seed before the jump is %s under %s timing'
+                                  % (name, seed.fate, part.timing.name))
+        latest = [bound for cycle, bound in part.bound_log if cycle <= check_cycle]
+        if latest[-1] != expected or latest[-2] >= expected:
+            raise model.CaseError('%s: the bounds before the check end %s under %s timing, the case needs %d'
+                                  % (name, latest[-2:], part.timing.name, expected))
+    if len([seed for seed in found if seed.tag == head.tag]) != 1:
+        raise model.CaseError('%s: the seed after the jump gives no result' % name)
+    print('%-14s      a seed dropped as stale after a mark jump of %d ticks, then bound %d from the next seed, '
+          'checked at cycle %d' % (name, STALE_JUMP, expected, check_cycle))
 
 
 # A seed's end rows are the write counts at the first mark past t + 500. The mark then jumps by almost
@@ -5112,6 +5213,8 @@ CASES = [
     ('p_held_bound', part_held_bound),
     ('p_stall_bound', part_stall_bound),
     ('p_quiet_gap', part_quiet_gap),
+    ('p_row_wrap', part_row_wrap),
+    ('p_stale_head', part_stale_head),
     ('return_burst', top_return_burst),
     ('stall_status', top_stall_status),
     ('status_backlog', top_status_backlog),
