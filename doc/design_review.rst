@@ -219,7 +219,8 @@ the documents allow. Bench runs are named by their plusargs,
      - Every queued seed is checked against the write counts at least every
        16 cycles and keeps an overwrite flag, so a wrapped count cannot hide
        it.
-     - ``ete_part_tb`` ``p_drops``
+     - ``make bench-extra`` (``p_row_wrap``: 1,100 rows in one bank behind
+       a seed); ``ete_part_tb`` ``p_drops`` overwrites without a wrap
    * - 22
      - A full uplink FIFO stopped the dealer through one partition's
        ``hit_ready``, so the other partitions' bounds stopped and the merge
@@ -618,7 +619,8 @@ the documents allow. Bench runs are named by their plusargs,
        a partition, 28 blocks in the merge), and the bound floor takes the
        mark less 98,304 while the oldest seed is stale.
      - ``ete_top_tb +test=old_result,long_stall``, ``make bench-extra``
-       (``p_long_stall``)
+       (``p_long_stall``, and ``p_stale_head``: the bound follows the next
+       seed once a stale seed is dropped)
    * - 61
      - A link 125 ticks behind the others rejoined after a timeout and was
        extended from the mark plus ``SKEW``, an epoch ahead; when the others
@@ -682,7 +684,8 @@ the documents allow. Bench runs are named by their plusargs,
      - low
      - The stale tests reach from 384 buckets to 48 short of a full turn,
        and the merge's from 28 to 61 blocks.
-     - ``make bench-extra`` (``p_long_stall``)
+     - ``make bench-extra`` (``p_long_stall``, and ``p_stale_head``: one
+       step of 110,000 ticks)
    * - 69
      - Hits before the first mark after a reset are discarded, and a seed
        among them is not counted.

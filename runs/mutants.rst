@@ -168,6 +168,59 @@ partition discards every hit until its first mark word, so both write counts
 are still 0 when that mark writes its entry, and the entry already holds 0
 from the reset. The check proved it equivalent in this run.
 
+Window loader cases
+-------------------
+
+Two one-line changes to ``rtl/ete_window_loader.sv`` passed every case of
+the partition bench and of ``make bench-extra``:
+
+- Line 134, ``overwritten = back_overrun && written0 >= 10'd496 || written1
+  >= 10'd496`` in place of ``back_overrun || written0 >= 10'd496 || written1
+  >= 10'd496``. A seed is then dropped by its overrun flag only when bank 0's
+  count also shows 496 rows. The flag is needed because the 10-bit write
+  counts wrap (specification, "Hit log"), and ``p_drops`` overwrites with 520
+  rows, where the counts alone drop the seed.
+- Line 112, ``state == IDLE ? back_stale_now`` in place of ``state != IDLE ?
+  back_stale_now`` in ``oldest_stale``. While no window is searched, the
+  order unit then takes the stale flag of the last seed taken from the queue
+  for that of the queue head, and the reverse while a load runs. The flag
+  stays set after a stale seed is dropped, so the bound stops following the
+  next seed until that seed's load starts. No case dropped a stale seed
+  with another seed behind it and then checked the bound.
+
+Both are now cases of ``make bench-extra``, because the partition's twelve
+sign-off runs are full. The sign-off mutant check runs only those twelve, so
+it does not use them.
+
+- ``p_row_wrap``: a seed waits while 1,100 rows are written into bank 0, and
+  then a second seed while 1,100 rows go into bank 1. At the load starts the
+  burst's bank has taken 1,101 and 1,100 rows since the seed's first row, 77
+  and 76 past a whole turn of its count, and the other bank none and one (the
+  seed's own row), so only the flag drops each seed (counter 2 at 2).
+- ``p_stale_head``: a mark jump of 110,000 ticks leaves a queued seed stale,
+  and it is dropped at its load start (counter 1). A second seed arrives 300
+  ticks after the new mark, and the mark moves 100 ticks past it. After 100
+  cycles the bench checks that the latest bound is that seed's time less 500
+  and ``WIDEN``, 134,400.
+
+Both cases pass on the RTL. Each change was made by hand in a copy of the RTL
+and the two cases were run on it, with ``LANES`` at 7 and at 10, on the RTL of
+commit 4a7f65c. The unchanged copies passed both cases at both values. Each
+change failed its own case at both values and passed the other case. The
+lines at ``LANES`` = 7:
+
+.. code-block:: text
+
+   line 134, p_row_wrap:
+   BENCH FAIL at 23357.5 ns (cycle 2686): result 01823784 00000000 (time 145284, hits 32, caps 01, score 0, pairs 0), expected 00424bde 0003c017 (time 150494, hits 16, caps 00, score 23, pairs 15)
+   BENCH FAIL at 41158.2 ns (cycle 4733): result 01823f54 00000000 (time 147284, hits 32, caps 01, score 0, pairs 0), expected 00424bde 0003c017 (time 150494, hits 16, caps 00, score 23, pairs 15)
+   BENCH FAIL at 55515.3 ns (cycle 6384): status counter 2 is 0, expected 2
+   BENCH FAIL at 55550.0 ns (cycle 6388): status counter 5 is 2, expected 0
+   line 112, p_stale_head:
+   BENCH FAIL at 11939.6 ns (cycle 1373): latest bound is 134100, expected 134400
+
+The copies are not kept in the repository.
+
 Survivors
 ---------
 
