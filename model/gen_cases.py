@@ -2908,6 +2908,14 @@ def drain_bus(plan, ticks=2000, cycles=800):
     plan.idle(cycles)
 
 
+# three lone tracks on the bus, then drained, to open or close a directed partition case
+def bus_tracks(plan, rng, start, name):
+    tracks, _ = isolated_tracks(rng, start, 3, name, partitions=[0, 1, 2, 3], gap=1500)
+    bus_traffic(plan, tracks_to_hits(tracks))
+    drain_bus(plan)
+    return tracks
+
+
 def part_caps(out):
     name = 'p_caps'
     rng = random.Random(0x5EED1002)
@@ -3033,9 +3041,7 @@ def part_row_wrap(out):
     name = 'p_row_wrap'
     rng = random.Random(0x5EED1011)
     plan = BusPlan(rng, 140000)
-    before, start = isolated_tracks(rng, 140400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(before))
-    drain_bus(plan)
+    before = bus_tracks(plan, rng, 140400, 'a')
 
     wrapped = []
     for bank, layer in ((0, 2), (1, 3)):
@@ -3047,9 +3053,7 @@ def part_row_wrap(out):
         held_hits(plan, burst)
         drain_bus(plan)
         wrapped.append(seed)
-    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(after))
-    drain_bus(plan)
+    after = bus_tracks(plan, rng, plan.mark + 600, 'b')
     plan.status()
     plan.idle(50)
     runs, found = build_partition(out, name, plan, before + after)
@@ -3369,9 +3373,7 @@ def part_mark(out):
     name = 'p_mark'
     rng = random.Random(0x5EED100A)
     plan = BusPlan(rng, 170000)
-    before, start = isolated_tracks(rng, 170400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(before))
-    drain_bus(plan)
+    before = bus_tracks(plan, rng, 170400, 'a')
 
     # Two windows 8,200 to 12,287 ticks ahead of the one mark word before them, at both ends of the
     # part of the restore range that lies beyond 8,191 ticks. Their start buckets lie ahead of the table.
@@ -3456,9 +3458,7 @@ def part_backlog(out):
         plan.hit(hit, keep_mark=True)
         alias[track.name] = plan.cycle
     drain_bus(plan)
-    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'w', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(after))
-    drain_bus(plan)
+    after = bus_tracks(plan, rng, plan.mark + 600, 'w')
     plan.status()
     plan.idle(50)
     runs, seeds = build_partition(out, name, plan, after)
@@ -3482,9 +3482,7 @@ def part_bound(out):
     name = 'p_bound'
     rng = random.Random(0x5EED100C)
     plan = BusPlan(rng, 210000)
-    before, start = isolated_tracks(rng, 210400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(before))
-    drain_bus(plan)
+    before = bus_tracks(plan, rng, 210400, 'a')
     plan.reset(10)
     plan.marker(1)
 
@@ -3494,9 +3492,7 @@ def part_bound(out):
     plan.set_mark(zero_mark)
     plan.idle(150)
     check_cycle = plan.expect_bound(0)
-    after, stop = isolated_tracks(rng, zero_mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(after))
-    drain_bus(plan)
+    after = bus_tracks(plan, rng, zero_mark + 600, 'b')
     plan.status()
     plan.idle(50)
     runs, seeds = build_partition(out, name, plan, before + after)
@@ -3523,9 +3519,7 @@ def part_stale_head(out):
     name = 'p_stale_head'
     rng = random.Random(0x5EED1012)
     plan = BusPlan(rng, 20000)
-    before, start = isolated_tracks(rng, 20400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(before))
-    drain_bus(plan)
+    before = bus_tracks(plan, rng, 20400, 'a')
 
     mark = plan.mark
     old = lone_hit(0, 20, mark + 50, 'old')
@@ -3541,9 +3535,7 @@ def part_stale_head(out):
     expected = head.time - model.HALF_WINDOW - model.DEFAULT_WIDEN
     check_cycle = plan.expect_bound(expected)
     drain_bus(plan)
-    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(after))
-    drain_bus(plan)
+    after = bus_tracks(plan, rng, plan.mark + 600, 'b')
     plan.status()
     plan.idle(50)
     runs, found = build_partition(out, name, plan, before + after)
@@ -3576,9 +3568,7 @@ def part_end_row_jump(out):
     name = 'p_end_row_jump'
     rng = random.Random(0x5EED100D)
     plan = BusPlan(rng, 230000)
-    before, start = isolated_tracks(rng, 230400, 3, 'a', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(before))
-    drain_bus(plan)
+    before = bus_tracks(plan, rng, 230400, 'a')
 
     seeds = []
     for index, tube in enumerate((12, 30, 47)):
@@ -3591,9 +3581,7 @@ def part_end_row_jump(out):
         plan.idle(20)
         drain_bus(plan)
         seeds.append(seed)
-    after, stop = isolated_tracks(rng, plan.mark + 600, 3, 'b', partitions=[0, 1, 2, 3], gap=1500)
-    bus_traffic(plan, tracks_to_hits(after))
-    drain_bus(plan)
+    after = bus_tracks(plan, rng, plan.mark + 600, 'b')
     plan.status()
     plan.idle(50)
     runs, found = build_partition(out, name, plan, before + after)
