@@ -145,8 +145,26 @@ module ete_part_tb;
   int stim_phase;
   bit have_time;
   logic [17:0] last_time;
+  longint last_time_read;
   bit have_bound;
   logic [17:0] last_bound;
+  longint last_bound_read;
+
+  // A result or bound word lies behind the arrival mark of the cycle in which it is first offered, and its
+  // time is read against that mark (interface manual, Result stream words). Marks move forward by less
+  // than 2**17 ticks a word, so the bench counts them on without wrapping, and a word's 18-bit time is
+  // the one value at or behind the latest mark taken when the word is first offered and within 2**18 of
+  // it. The order checks compare these values, so a word that waited any time orders correctly.
+  bit have_mark;
+  logic [17:0] mark_word;
+  longint mark_count;
+  longint offer_mark;
+
+  function automatic longint read_time(input logic [17:0] word_time, input longint at_mark);
+    logic [17:0] behind;
+    behind = at_mark[17:0] - word_time;
+    return have_mark ? at_mark - longint'(behind) : longint'(word_time);
+  endfunction
   int status_pointer;
   int status_next;
   int results_received;
@@ -223,18 +241,18 @@ module ete_part_tb;
     case (kind)
       KIND_FIRST: begin
         logic [17:0] event_time;
-        logic [17:0] step;
+        longint event_read;
         event_time = word[17:0];
+        event_read = read_time(event_time, offer_mark);
         if (word[31:26] != 6'd0)
           fail($sformatf("result first word %h has bits 31:26 set", word));
-        step = event_time - last_time;
-        if (have_time && step[17])
+        if (have_time && event_read < last_time_read)
           fail($sformatf("result time %0d follows result time %0d", event_time, last_time));
-        step = event_time - last_bound;
-        if (have_bound && step[17])
+        if (have_bound && event_read < last_bound_read)
           fail($sformatf("result time %0d is earlier than the bound %0d sent before it", event_time, last_bound));
         have_time = 1;
         last_time = event_time;
+        last_time_read = event_read;
         pending = 1;
         pending_word = word;
       end
@@ -248,16 +266,17 @@ module ete_part_tb;
         pending = 0;
       end
       KIND_BOUND: begin
-        logic [17:0] step;
+        longint bound_read;
+        bound_read = read_time(word[17:0], offer_mark);
         if (word[31:18] != 14'd0)
           fail($sformatf("bound word %h has bits 31:18 set", word));
-        step = word[17:0] - last_bound;
-        if (have_bound && step[17])
+        if (have_bound && bound_read < last_bound_read)
           fail($sformatf("bound %0d moved back from %0d", word[17:0], last_bound));
-        if (have_bound && step == 18'd0)
+        if (have_bound && bound_read == last_bound_read)
           fail($sformatf("bound %0d sent again unchanged", word[17:0]));
         have_bound = 1;
         last_bound = word[17:0];
+        last_bound_read = bound_read;
         bounds_received++;
       end
       default: take_status(word);
@@ -279,6 +298,7 @@ module ete_part_tb;
     barrier_index = phase_index(new_phase);
     have_time = 0;
     have_bound = 0;
+    have_mark = 0;
     status_next = 0;
   endtask
 
@@ -416,8 +436,21 @@ module ete_part_tb;
     if (!rst_n && reset_history[0])
       enter_reset(reset_phase);
 
-    if (offering && rst_n && sample_hit_ready === 1'b1)
+    if (offering && rst_n && sample_hit_ready === 1'b1) begin
       offering = 0;
+      if (hit_kind == 2'b01) begin
+        logic [17:0] mark_step;
+        mark_step = hit_data[17:0] - mark_word;
+        mark_count = have_mark ? mark_count + longint'(mark_step) : longint'(hit_data[17:0]);
+        mark_word = hit_data[17:0];
+        have_mark = 1;
+      end
+    end
+
+    // a word is first offered when it shows with no word held from the cycle before; the second word of a
+    // result is read with its first
+    if (rst_n && sample_res_valid === 1'b1 && !(prev_valid && !prev_taken))
+      offer_mark = mark_count;
 
     taken = rst_n && sample_res_valid === 1'b1 && res_ready;
     if (taken)
@@ -457,6 +490,12 @@ module ete_part_tb;
     last_time = '0;
     have_bound = 0;
     last_bound = '0;
+    last_time_read = 0;
+    last_bound_read = 0;
+    have_mark = 0;
+    mark_word = '0;
+    mark_count = 0;
+    offer_mark = 0;
     status_pointer = 0;
     status_next = 0;
     results_received = 0;
