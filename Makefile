@@ -186,26 +186,16 @@ bench-top: lib
 
 # partition cases beyond the twelve runs that sign-off takes, since the partition bench runs one
 # case a run; the runner is first seen to fail on a case that has no files
-BENCH_EXTRA_PART := test=p_end_row_jump test=p_long_stall test=p_cluster test=p_row_wrap test=p_stale_head
+BENCH_EXTRA_PART := test=p_end_row_jump test=p_long_stall test=p_cluster test=p_row_wrap test=p_stale_head \
+  test=p_quiet_gap test=p_stall_bound
 bench_cases = $(PYTHON) scripts/bench_cases.py --design designs/$(1).json $(addprefix --model ,$(CHECK_MODELS)) \
   --simulator '$(SIM_BENCH)' --work $(BUILD)/bench_cases/$(1) $(2)
-
-# Partition cases that the testbench fails by its own reading of times. It orders every result and bound
-# over 18 bits against the last ones received and ages none, so a result that follows a gap of 2**17 ticks
-# or more, or a word held through a long stall, reads as out of order. They run as listed misses, which
-# must fail by those checks alone, and the runner is first seen to fail a listed miss that passes.
-BENCH_MISSES_PART := test=p_quiet_gap test=p_stall_bound
-BENCH_MISS_REASON := follows result time|is earlier than the bound|moved back from
-bench_misses = --miss-reason '$(BENCH_MISS_REASON)' $(addprefix --miss ,$(1)) $(1)
 
 bench-extra:
 	@$(call bench_cases,ete_part,test=no_such_case) > $(BUILD)/bench_cases_bad.txt; \
 	  test $$? -eq 1 || { cat $(BUILD)/bench_cases_bad.txt; echo "bench-extra: a case without files passed"; exit 1; }
 	@echo "bench-extra: a case without files failed, as it must"
-	@$(call bench_cases,ete_part,$(call bench_misses,test=p_normal)) > $(BUILD)/bench_cases_miss.txt; \
-	  test $$? -eq 1 || { cat $(BUILD)/bench_cases_miss.txt; echo "bench-extra: a listed miss that passes was let through"; exit 1; }
-	@echo "bench-extra: a listed miss that passes failed, as it must"
-	@$(call bench_cases,ete_part,$(call bench_misses,$(BENCH_MISSES_PART)) $(BENCH_EXTRA_PART))
+	@$(call bench_cases,ete_part,$(BENCH_EXTRA_PART))
 
 # constraints before routing; the partition on its placed DEF, the top on its netlist
 CI_STAGE ?= 5_dpl

@@ -2,7 +2,6 @@
 
 import argparse
 import json
-import re
 import shlex
 import subprocess
 import sys
@@ -30,21 +29,6 @@ def verdict(log_text, status):
     return "PASS"
 
 
-# A listed miss is a case that the testbench fails for a known reason. It counts as a miss only when
-# it fails and every failing check's line matches the listed reason, and as a failure when it passes.
-def miss_verdict(log_text, outcome, reason):
-    if outcome == "PASS":
-        return "FAIL, a listed miss passed, so it must leave the list"
-    failures = [line for line in log_text.splitlines()
-                if line.startswith("BENCH FAIL at ") or "$error" in line or "Assertion failed" in line]
-    if not failures:
-        return f"FAIL, a listed miss failed with no failing check ({outcome})"
-    other = [line for line in failures if not re.search(reason, line)]
-    if other:
-        return f"FAIL, a listed miss failed for another reason: {other[0]}"
-    return f"MISS (listed), {len(failures)} failing checks, first: {failures[0]}"
-
-
 def main():
     parser = argparse.ArgumentParser(description="run testbench cases that sign-off's runs do not list")
     parser.add_argument("--design", required=True, help="designs/LEVEL.json")
@@ -52,12 +36,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--miss", action="append", default=[], help="a case listed as a known miss")
-    parser.add_argument("--miss-reason", default="", help="pattern that every failing check of a listed miss matches")
     parser.add_argument("cases", nargs="+", help="plusargs of one run, such as test=p_long_stall")
     args = parser.parse_args()
-    if args.miss and not args.miss_reason:
-        parser.error("a listed miss needs --miss-reason")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -78,10 +58,8 @@ def main():
             outcome = f"FAIL, no result within {args.timeout} s"
         except OSError as error:
             outcome = f"FAIL, the simulator did not start: {error}"
-        if case in args.miss:
-            outcome = miss_verdict(log.read_text() if log.exists() else "", outcome, args.miss_reason)
         print(f"bench {Path(args.design).stem} {case}: {outcome}")
-        failed += not outcome.startswith(("PASS", "MISS"))
+        failed += outcome != "PASS"
 
     sys.exit(1 if failed else 0)
 
