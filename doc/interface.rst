@@ -466,7 +466,12 @@ orders it against them, so a receiver ages a word while it waits, as the merge
 does (Where requests meet): a result that the mark passes by the merge's stale
 distance is dropped, and a bound that old orders nothing. A word that the
 stale distance overtakes in the partition's skid entry is dropped there before
-it is offered (counter 4 for a result).
+it is offered (counter 4 for a result). A mark word takes part in the stale
+tests from the fifth cycle after it is taken, so a result first offered up to
+six cycles after the mark word that makes it stale is still sent, and one
+first offered later is dropped. The sixth cycle is reached by a result that
+leaves the result buffer in the fourth cycle and waits one cycle in the skid
+entry.
 
 Record format
 -------------

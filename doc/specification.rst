@@ -180,9 +180,11 @@ seed, the seeds of both window buffers, the seed of the result that waits for
 room and the eight held results carry the flag. A stale queued seed is
 dropped at its load start (counter 1). A waiting result whose seed is stale is
 discarded, and a stale held result is removed without being sent, one a
-cycle (counter 4). In normal operation nothing is stale, since ``AGE_LIMIT``
-drops seeds far younger. Only a result stream that is held until a result's
-event time is about 5,650 cycles behind the mark at 115 MHz makes it stale.
+cycle (counter 4). The interface manual gives the cycle from which a mark
+word takes part in these tests (Result stream words). In normal operation
+nothing is stale, since ``AGE_LIMIT`` drops seeds far younger. Only a result
+stream that is held until a result's event time is about 5,650 cycles behind
+the mark at 115 MHz makes it stale.
 
 Window
 ------
