@@ -719,9 +719,7 @@ the documents allow. Bench runs are named by their plusargs,
        offered. The word in the output register is read against the mark at
        which it was first offered, and the words after it are sent as they
        are (row 75).
-     - ``ete_part_tb +test=p_held_bound``, a listed miss: the testbench
-       orders the results after the stall against the held bound over 18
-       bits
+     - ``ete_part_tb +test=p_held_bound``
    * - 73
      - Eighteen status requests 40 cycles apart while ``rec_ready`` was low
        for 8,000 cycles: 55 status words were dropped at the merge heads,
@@ -741,8 +739,7 @@ the documents allow. Bench runs are named by their plusargs,
      - The output stage keeps no time of the words that it has sent, so no
        result is compared with one ``2**17`` ticks or more away.
      - ``ete_top_tb +test=old_result,long_stall,stall_status,quiet_stall``;
-       ``ete_part_tb +test=p_quiet_gap``, a listed miss: the testbench
-       orders a result after a ``2**17``-tick gap over 18 bits
+       ``ete_part_tb +test=p_quiet_gap``
    * - 75
      - The output stage sent a bound ``t - (2**17 - 1)`` in front of a
        result at ``t`` that read as earlier than a bound held through a
@@ -750,9 +747,8 @@ the documents allow. Bench runs are named by their plusargs,
      - medium
      - No bound is made at the output stage. Every bound word comes from
        the order unit and lies less than 100,900 ticks behind the mark.
-     - ``ete_part_tb +test=p_stall_bound``, a listed miss: on release 1.8
-       it fails at the check of the latest bound, and now at the
-       testbench's 18-bit order check
+     - ``ete_part_tb +test=p_stall_bound``, which fails on release 1.8 at
+       the check of the latest bound
 
 Rows 39 to 43 come from a review of the plan that puts the enable-loaded
 registers with the most power behind clock gates, which release 1.1's power

@@ -28,15 +28,15 @@ these stages as up to date. The figures are read from the sign-off reports,
 the layout stages' reports and logs, the DEFs and the views of the build that
 the section describes.
 
-No level gave SIGNOFF PASS in that run, so no level is signed off. The three
-partitions gave SIGNOFF OPEN on the testbench run ``p_held_bound``, which the
-locked partition testbench fails because it reads a bound held through a
-long stall over 18 bits (``result time 114028 follows result time 117082``),
-and on the coverage, the mutants and the gate-level runs of that case, which
-need every run to pass. The three tops gave SIGNOFF OPEN on their placed-cell
-goal of 16,737 cells (16,923 at the product's top, 16,846 at the compact top
-and 17,023 at the 125 MHz top) and on their level check of the open
-partition. These misses stand in ``signoff/pending``. The ten checks of
+The verdicts come from ``make signoff`` run again on three clean clones of
+commit e762257, with the partition testbench that reads each result and
+bound against the mark at which it was first offered. That run rebuilt every
+layout from the committed files with the same recorded figures
+(``runs/release_1.9.rst``, "Sign-off with the corrected partition
+testbench"). The three partitions gave SIGNOFF PASS. The three tops gave
+SIGNOFF OPEN on their placed-cell goal of 16,737 cells alone (16,923 at the
+product's top, 16,846 at the compact top and 17,023 at the 125 MHz top), so
+no top is signed off. These misses stand in ``signoff/pending``. The ten checks of
 ``make checks``, the port budgets, the throughput and the scan input proof
 passed in all three builds. The hand-off timing passed in the compact outline
 and failed at the product's top and at the 125 MHz top (Views), so ``make
@@ -1168,11 +1168,10 @@ product's, because the outline and the grid are the same.
 Known limits and open items
 ---------------------------
 
-- No level of the three builds is signed off. In the release 1.9 run every
-  partition gave SIGNOFF OPEN on the bench run ``p_held_bound`` and the
-  checks that need it, and every top on its placed-cell goal and its open
-  partition (see the start of these notes). The misses and their causes
-  stand in ``signoff/pending`` (``runs/release_1.9.rst``).
+- No top of the three builds is signed off. Every top gave SIGNOFF OPEN on
+  its placed-cell goal, and every partition SIGNOFF PASS (see the start of
+  these notes). The misses and their causes stand in ``signoff/pending``
+  (``runs/release_1.9.rst``).
 - The hand-off timing check failed at the product's and the 125 MHz tops in
   the release 1.9 run, by up to 23.7 ps and 16.6 ps at scan ports and link
   input registers against a limit of 10 ps (Views). ``make signoff`` stopped

@@ -10,7 +10,23 @@ that no port can show it. The design was not changed for any of them.
 Runs
 ----
 
-Both levels were run with ``signoff run signoff/NAME.toml --only
+The last run at both levels is the sign-off run of commit e762257 in the
+three builds (``runs/release_1.9.rst``, "Sign-off with the corrected
+partition testbench"). Each build drew the same mutants with the same
+outcome. The product's lines:
+
+.. code-block:: text
+
+   ete_part  PASS  mutants  2 of 2 items passed, 1500 s
+     90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+     75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+   ete_top   PASS  mutants  2 of 2 items passed, 1800 s
+     86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+     85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The draw follows the RTL, so its numbers differ from those of the earlier
+runs below. In the earlier run that this section gives next, both levels were
+run with ``signoff run signoff/NAME.toml --only
 lock,design,bench,coverage,mutants -j 3``. The partition ran on the RTL and
 bench of commit 3d3a21b, which have not changed since. The top ran on commit
 5820e6c (RTL and bench as in 3d3a21b) with the uncommitted case
@@ -224,6 +240,9 @@ The copies are not kept in the repository.
 Survivors
 ---------
 
+The survivors of the run of commit e762257. Where a reason was found for the
+same change in an earlier draw, its number there is given.
+
 .. list-table::
    :header-rows: 1
 
@@ -235,100 +254,137 @@ Survivors
      - partition, all
      - ``rtl/ete_sram_2p512x32.sv:17``: ``u_sorter.b_row[4]`` inverted at
        pin ``A_DIN`` of ``u_log1.u_macro``
-     - Not observable. Bits 7:0 of a log row hold the time over threshold.
-       The loader reads only bits 30:8 of a row (layer, tube and time), and
-       no result or status word carries the time over threshold. Synthesis
-       removes the loader's row register bits 7:0 for want of a load, so no
-       scan chain holds them either.
+     - Not observable (9 in the earlier draw). Bits 7:0 of a log row hold the
+       time over threshold. The loader reads only bits 30:8 of a row (layer,
+       tube and time), and no result or status word carries the time over
+       threshold. Synthesis removes the loader's row register bits 7:0 for
+       want of a load, so no scan chain holds them either.
+   * - 11
+     - partition, all
+     - ``rtl/ete_window_loader.sv:112``: ``state != IDLE`` inverted in
+       ``u_loader.oldest_stale``
+     - Caught by ``p_stale_head`` in ``make bench-extra`` (Window loader
+       cases). The sign-off runs do not include that case.
+   * - 22
+     - partition, all
+     - ``rtl/ete_result_order.sv:109``: ``u_order.bound[12]`` stuck at 0 in
+       ``bound > snap_mark`` (``u_order.bound_wrapped``)
+     - Not examined.
+   * - 91
+     - partition, control
+     - ``rtl/ete_window_loader.sv:58``: ``distance < 10'd976`` stuck at 0 in
+       ``u_loader.back_stale_now``
+     - Not examined.
    * - 93
      - partition, control
-     - ``rtl/ete_search_ctrl.sv:346``: ``!rst_n`` stuck at 0 in the enable
-       of ``u_search.u_fetch_gate``
-     - Not observable. The term only clocks the fetch registers during
-       reset. ``fetch_valid`` and ``fetch_last`` clear asynchronously
-       without a clock. The others (``fetch_i``, ``fetch_j``,
-       ``fetch_gap``, ``fetch_pair``, ``fetch_inside``) have no reset and
-       keep stale values, but a take clears ``fetch_done`` while
-       ``fetch_valid`` is 0, which opens the gate in the next cycle, so they
-       are loaded from the new window before ``fetch_valid`` can rise and a
-       group can issue. Until then the score sum ignores the lanes, because
-       its group tags are reset.
+     - ``rtl/ete_window_loader.sv:58``: ``distance < 10'd976`` inverted in
+       ``u_loader.front_stale_now``
+     - Not examined.
    * - 94
      - partition, control
      - ``rtl/ete_search_ctrl.sv:190``: bit 1 of ``issue_left - 6'(UNITS)``
        stuck at 1 in the update of ``u_search.issue_left``
-     - Not observable. The change can only raise the count of hits left for
-       the next radius batch, so every hit of the window still gets its
-       radius, and a later batch may also mark file entries at or above the
-       window's hit count valid. No pair reads those entries. The loader
-       builds every pair from two stored hits, and pair slots at or above the
-       pair count are masked by ``fetch_pair``, which forces their residual
-       to 0. The issue timing is set by ``batch_last`` and does not change.
-   * - 1
-     - top, all
-     - ``rtl/ete_straw_table.sv:132``: bit 1 of the next value of
-       ``u_straw_table.last_served`` inverted
-     - Caught by ``bank_turns`` in run ``table_load,bank_turns``.
+     - Not observable (94 in the earlier draw). The change can only raise the
+       count of hits left for the next radius batch, so every hit of the
+       window still gets its radius, and a later batch may also mark file
+       entries at or above the window's hit count valid. No pair reads those
+       entries. The loader builds every pair from two stored hits, and pair
+       slots at or above the pair count are masked by ``fetch_pair``, which
+       forces their residual to 0. The issue timing is set by ``batch_last``
+       and does not change.
+   * - 100
+     - partition, control
+     - ``rtl/ete_search_ctrl.sv:356``: ``!rst_n`` stuck at 0 in the enable
+       of ``u_search.u_fetch_gate``
+     - Not observable (93 in the earlier draw). The term only clocks the
+       fetch registers during reset. ``fetch_valid`` and ``fetch_last`` clear
+       asynchronously without a clock. The others (``fetch_i``,
+       ``fetch_j``, ``fetch_gap``, ``fetch_pair``, ``fetch_inside``) have no
+       reset and keep stale values, but a take clears ``fetch_done`` while
+       ``fetch_valid`` is 0, which opens the gate in the next cycle, so they
+       are loaded from the new window before ``fetch_valid`` can rise and a
+       group can issue. Until then the score sum ignores the lanes, because
+       its group tags are reset.
+   * - 110
+     - partition, control
+     - ``rtl/ete_hit_sorter.sv:316``: ``entry_distance[8:2] != 7'd0`` stuck
+       at 0 in ``u_sorter.g_queue[15].entry_closed``
+     - Not examined.
    * - 2
      - top, all
-     - ``rtl/ete_dealer.sv:235``: ``u_dealer.g_bus[1].turn`` is never reset
-     - Changes only which of two hits that reach partition 1's two bank
-       queues in the same cycle goes first. That is an order between links
-       that the interface leaves free, so a test that caught it would pin an
-       order that the specification leaves open.
-   * - 28
+     - ``rtl/ete_result_order.sv:312``: ``held_rank[slot] > remove_rank``
+       inverted in ``u_part2.u_order.held_rank``
+     - Not examined.
+   * - 4
      - top, all
-     - ``rtl/ete_window_loader.sv:451``: ``u_part1.u_loader.g_pair[31].entry``
-       is never reset
-     - Not observable. The slot's clock gate is open throughout a reset, so
-       the slot loads ``pair_data``, which is itself reset to 0, at every
-       clock edge of the reset. The partition's internal reset always spans
-       a clock edge, because the top's reset synchronizer, its partition
-       reset register and the partition's own reset register each release on
-       an edge. The slot therefore ends every reset at 0. Apart from that,
-       the search reads slot 31 only in a window of more than 31 pairs, and
-       the load of that window writes the slot before the window is copied to
-       the search.
+     - ``rtl/ete_dealer.sv:253``: ``u_dealer.g_bus[1].turn`` is never reset
+     - Seen only in an order that the interface leaves free (2 in the
+       earlier draw). It changes only which of two hits that reach partition
+       1's two bank queues in the same cycle goes first, an order between
+       links, so a test that caught it would pin an order that the
+       specification leaves open.
+   * - 15
+     - top, all
+     - ``rtl/ete_link_rx.sv:327``: ``g_link[3].u_link_rx.u_second_gate.enable``
+       stuck at 1
+     - Not examined. ``time_slots`` caught the same change at line 299 of
+       the RTL before release 1.6 (Waiting time word case). It no longer
+       does.
    * - 29
      - top, all
-     - ``rtl/ete_result_order.sv:153``: ``!head_due`` stuck at 0 in
-       ``u_part0.u_order.send_bound``
-     - Seen only in timing that the interface leaves free. Partition 0 never
-       records a bound as sent, so it offers its current bound in every cycle
-       in which its stream has nothing else to send. The merge pops each
-       bound word as it reaches the head and rewrites the same bound, so its
-       keys and the order of event records do not change. When the merge has
-       held ``res_ready`` low, the repeated words waiting in the output
-       register and skid entry go out ahead of partition 0's next result or
-       status words, which reach the merge up to two cycles later. The
-       interface gives no record latency and leaves status records unordered
-       against event records. The partition bench catches the same change in
-       every run.
-   * - 95
+     - ``rtl/ete_window_loader.sv:501``: ``u_part1.u_loader.g_pair[31].entry``
+       is never reset
+     - Not observable (28 in the earlier draw). The slot's clock gate is open
+       throughout a reset, so the slot loads ``pair_data``, which is itself
+       reset to 0, at every clock edge of the reset. The partition's
+       internal reset always spans a clock edge, because the top's reset
+       synchronizer, its partition reset register and the partition's own
+       reset register each release on an edge. The slot therefore ends every
+       reset at 0. Apart from that, the search reads slot 31 only in a window
+       of more than 31 pairs, and the load of that window writes the slot
+       before the window is copied to the search.
+   * - 96
      - top, control
-     - ``rtl/ete_arrival_mark.sv:53``: ``u_arrival_mark.candidate_valid`` is
+     - ``rtl/ete_link_rx.sv:279``: bit 0 of the constant inverted in
+       ``head_item[39:38] == 2'b01`` (``g_link[0].u_link_rx.head_hit``)
+     - Not examined.
+   * - 100
+     - top, control
+     - ``rtl/ete_arrival_mark.sv:99``: ``u_arrival_mark.candidate_valid`` is
        never reset
-     - Not observable. The flop loads ``oldest_valid``, which is reset, at
-       every core edge, and the reset synchronizer holds the core domain in
-       reset for at least one edge after ``core_rst_n`` rises, so the flop is
-       0 whenever a reset ends.
+     - Not observable (95 in the earlier draw). The flop loads
+       ``oldest_valid``, which is reset, at every core edge, and the reset
+       synchronizer holds the core domain in reset for at least one edge
+       after ``core_rst_n`` rises, so the flop is 0 whenever a reset ends.
+   * - 103
+     - top, control
+     - ``rtl/ete_result_order.sv:389``: ``discard_holdoff == 2'd0`` stuck at
+       1 in ``u_order.discard``
+     - Not examined.
 
-The check also proved these equivalent and drew others in their place:
-partition 12 (``u_sorter.b_bank`` never reset), 15 and 104, and top 107 (the
+Of the earlier draw's survivors, top 1 (``bank_turns``) is caught there, and
+top 29 (``!head_due`` stuck at 0 in ``send_bound``) was seen only in timing
+that the interface leaves free: partition 0 then offers its current bound in
+every cycle in which its stream has nothing else to send, the merge rewrites
+the same bound, and the partition bench catches the same change in every run.
+
+In the earlier draw the check also proved these equivalent and drew others
+in their place: partition 12 (``u_sorter.b_bank`` never reset), 15 and 104, and top 107 (the
 sorter's bucket table write, which the first mark makes with write counts
 that are still 0).
 
 Reasons checked in simulation
 -----------------------------
 
-The reasons for 9, 93, 94, 28, 107 and 29 were tried in simulation in an
-earlier pass. Each change was made by hand in a copy of the RTL, for 28, 107
-and 29 in every pair slot, table entry or partition. The benches were rerun
-on copies that print every port transfer, starting once with every register
-at zero and once at all ones. The traces of 9, 93, 94, 28 and 107 matched the
-unchanged RTL cycle for cycle in all partition runs of that pass, and those of
-28 and 107 in all its top runs. With 29 in all four partitions every top run gave the same
-event records, and two runs differed only in timing (``old_result`` and
+The reasons given for the earlier draw's 9, 93, 94, 28, 107 and 29 were
+tried in simulation in an earlier pass, on the RTL of that draw. Each change
+was made by hand in a copy of the RTL, for 28, 107 and 29 in every pair slot,
+table entry or partition. The benches were rerun on copies that print every
+port transfer, starting once with every register at zero and once at all
+ones. The traces of 9, 93, 94, 28 and 107 matched the unchanged RTL cycle for
+cycle in all partition runs of that pass, and those of 28 and 107 in all its
+top runs. With 29 in all four partitions every top run gave the same event
+records, and two runs differed only in timing (``old_result`` and
 ``table_load``). The trace copies are not kept, and a trace match covers only
 those stimuli. The reasons for 2 and 95 were not tried in simulation.
 

@@ -341,3 +341,94 @@ Unchecked and open
   offer bounds while the merge takes none of their words.
 - ``make release`` was not run, since every level has open items, which the
   release bars refuse.
+
+Sign-off with the corrected partition testbench
+-----------------------------------------------
+
+The partition testbench of the lock was corrected after the release run. It
+counts the arrival marks that it sends on without wrapping, notes the mark at
+which each result or bound word is first offered, and reads the word's 18-bit
+time as the one value at or behind that mark. Its order checks are unchanged
+on those values. Commit 541b021 takes it; 9695368 runs ``p_quiet_gap`` and
+``p_stall_bound`` as ordinary cases of ``make bench-extra``; e762257 takes the
+four ``p_held_bound`` rows out of ``signoff/pending``. The RTL and the flow
+are those of the release run.
+
+On the RTL of e762257, ``signoff run signoff/ete_part.toml --only
+bench,coverage,mutants -j 3`` passed all three checks, and ``make
+bench-extra`` passed its seven cases, where ``p_held_bound`` had failed with
+``result time 114028 follows result time 117082``:
+
+.. code-block:: text
+
+   bench ete_part test=p_end_row_jump: PASS
+   bench ete_part test=p_long_stall: PASS
+   bench ete_part test=p_cluster: PASS
+   bench ete_part test=p_row_wrap: PASS
+   bench ete_part test=p_stale_head: PASS
+   bench ete_part test=p_quiet_gap: PASS
+   bench ete_part test=p_stall_bound: PASS
+
+The release run's build folders were not kept, so on three clean clones of
+e762257, each with the locked limits beside it, ``make final-part`` and then
+``make signoff`` ran side by side at four layout threads: plain, with
+``OUTLINE=compact`` and with ``GRADE=125``. Every layout stage was built
+again from the committed files. The record check passed at every level, and
+every figure of ``runs/signoff.csv`` came out equal to the digits recorded
+there, the placed cells of the tops included, so the layouts are those of the
+release run. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ete_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN ete_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ete_part_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN ete_top_compact (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ete_part_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN ete_top_125 (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+The three partitions are signed off. The tops' level check now passes, and
+each top is open on its placed-cell goal alone (16,923, 16,846 and 17,023
+against 16,737), as ``signoff/pending`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release run (65d0b9c)
+     - this run (e762257), each build
+   * - partition bench
+     - failed on ``p_held_bound``
+     - 15 of 15 items
+   * - partition gate-level runs
+     - open on ``p_held_bound``
+     - 24 of 24 items
+   * - partition coverage
+     - no figure
+     - lines 99.666% (894 of 897), branches 98.928% (369 of 373)
+   * - partition mutants
+     - not judged
+     - 27 of 30 (90%), 15 of 20 (75%) in control logic
+   * - top mutants
+     - 26 of 30, 17 of 20
+     - 26 of 30 (86.7%), 17 of 20 (85%)
+   * - top coverage
+     - passed
+     - lines 99.046%, branches 97.86%
+
+The partition's lines that no sign-off run reaches are the skid entry's drop
+of the second word of a result that it dropped (``rtl/ete_part.sv`` lines 408
+and 409) and the bound floor of a stale oldest seed
+(``rtl/ete_result_order.sv`` line 89). The survivors of both
+levels stand in ``runs/mutants.rst``. Partition 22, 91, 93 and 110 and top 2,
+15, 96 and 103 were not examined.
+
+The own checks, the port budgets in every mode and corner, the throughput
+(1,467, 1,467 and 1,594 windows per ms) and the scan input proof passed in
+every build. The figures compared with the release run's above (edge timing,
+clock insertion and skew, throughput and hand-off timing) are the same. ``make handoff-timing`` failed
+again at the product's top (23.7 ps at the slow corner) and at the 125 MHz top
+(16.6 ps at the fast corner), which stopped ``make signoff`` there, so ``make
+fifo-model FIFO_SEARCH_BITS=3`` and ``make bank-model`` were run by hand in
+those two clones. ``make release``, ``antenna-strict``, ``checks-selftest`` and
+the pictures were not run again, because no layout changed.

@@ -616,3 +616,17 @@ the SRAMs.
      - 0
      - 806,885 / 383,147 (product)
      - ``release_1.9.rst``
+   * - sign-off with the corrected partition testbench (e762257), product /
+       compact / 125 MHz
+     - both, three builds
+     - GDS, layouts rebuilt with the release 1.9 figures; partitions SIGNOFF
+       PASS, tops SIGNOFF OPEN on placed cells alone; own checks, port
+       budgets and throughput PASS; hand-off timing of the product's and
+       125 MHz tops over 10 ps
+     - +0.853 / +1.125 (product)
+     - 0
+     - +0.063 / +0.052 (product)
+     - compact top 7 gcell edges short of free tracks near (1497.6, 1353.6) um
+     - 0
+     - 806,885 / 383,147 (product)
+     - ``release_1.9.rst``

@@ -27,13 +27,16 @@ Every figure comes from the release 1.9 run (`runs/release_1.9.rst`): on
 three clean clones of commit 65d0b9c, `make signoff SIGNOFF_FLAGS=--record`
 for the product, with `OUTLINE=compact` for the compact outline and with
 `GRADE=125` for the 125 MHz grade, with version 1.6d of the sign-off command.
-No level is signed off: every level gave SIGNOFF OPEN. Each partition is open
-on the bench run `p_held_bound`, which the locked partition testbench fails
-by its 18-bit reading of a bound held through a long stall, and on the
-coverage, mutant and gate-level checks that need that run to pass. Each top
-is open on its placed-cell goal and on its level check of the open
-partition. These items stand in `signoff/pending`. Every own check, the port
-budgets, the throughput and the scan input proof passed in every build, and
+The verdicts, the coverage and the mutants come from `make signoff` run again
+on three clean clones of commit e762257, whose partition testbench reads
+each result and bound against the mark at which it was first offered
+(`runs/release_1.9.rst`, "Sign-off with the corrected partition
+testbench"). That run rebuilt every layout from the committed files, and
+every level's recorded figures came out the same. All three partitions give
+SIGNOFF PASS. No top is signed off: each gives SIGNOFF OPEN on its
+placed-cell goal alone, which stands in `signoff/pending`. Every own check,
+the port budgets, the throughput and the scan input proof passed in every
+build, and
 the FIFO and bank models passed; the hand-off timing of the product's and
 the 125 MHz tops missed its bar (`signoff/pending`).
 
@@ -55,7 +58,8 @@ the 125 MHz tops missed its bar (`signoff/pending`).
 | SRAMs | 11 | 11 (2 in each partition, 3 in the top) | 11 | 11 | sign-off macros check |
 | die outline | product: 3,438.24 x 2,865.24 um, fixed at RTL freeze; compact: at most 80% of it | 9,851,383 um2; partition 2,044,796 um2 | 7,812,489 um2; partition 1,601,607 um2 | the product's | sign-off goals |
 | starting utilization | product 52%, compact about 65% | 51.1% partition, 52.0% top; 54.8% and 56.4% placed | 65.3% partition, 63.7% top; 70.1% and 68.8% placed | 51.3% partition, 52.0% top; 55.0% and 56.5% placed | outline stage and utilization check |
-| mutants | 85% of 30, 70% of 20 | partition not judged (run `p_held_bound` fails); top 26 of 30, 17 of 20 | the same | the same | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 | partition 27 of 30, 15 of 20; top 26 of 30, 17 of 20 | the same | the same | sign-off mutants |
+| coverage | 90% of lines and branches | partition 99.7% of lines, 98.9% of branches; top 99.0% and 97.9% | the same | the same | sign-off coverage |
 | DRC and LVS | no marker and no waiver | none at either level; LVS clean | the same | the same | sign-off drc and lvs |
 | port budgets | the specification's fixed table | every group within its budget; result group 0.283 ns left | every group within its budget; result group 0.227 ns left | every group within the grade's table; result group 0.403 ns left | `make port-budgets` |
 | hand-off timing | within 10 ps of sign-off | partition within 1.7 ps; top 23.7 ps at the slow corner: missed | within 3.7 ps in 18 rows | partition within 2.6 ps; top 16.6 ps at the fast corner: missed | `make handoff-timing` |
@@ -76,6 +80,21 @@ sign-off size check does, and the placed figures include the spare cells.
 The estimate of 18,000 cells a partition did not allow for the window
 buffers, the seed queue and the reads from them, so the block is about 1.5
 times the plan's size. Both levels pass the size check.
+
+After release 1.9
+-----------------
+
+The partition testbench reads each result and bound word against the
+arrival mark of the cycle in which it was first offered, as the interface
+manual gives (Result stream words), so a word that waited through a long
+stall is ordered by its true time. With it the sign-off run `p_held_bound`
+passes, and `p_quiet_gap` and `p_stall_bound` run as ordinary cases of `make
+bench-extra`. `make signoff` ran again on the three builds with the RTL and
+layouts of release 1.9. All three partitions gave SIGNOFF PASS, with 27 of
+30 and 15 of 20 mutants caught and 99.7% of lines and 98.9% of branches
+covered, and each top is open on its placed-cell goal alone
+(`runs/release_1.9.rst`). The interface manual now also gives the cycle from
+which a mark word takes part in the partition's stale tests.
 
 Release 1.9
 -----------
@@ -100,32 +119,20 @@ Changed since release 1.8:
 - New cases: `quiet_stall` in the top's runs, and `p_quiet_gap` and
   `p_stall_bound` in `make bench-extra`. `long_stall` expects the records
   after its stall again.
-- `make bench-extra` runs listed misses: partition cases that the testbench
-  fails by its own reading of times, which must fail by those checks alone
-  (`BENCH_MISSES_PART` in the `Makefile`).
 - The routed ECO routes the last markers of detailed routing again, with a
   diode at each gate pin over the router's antenna limit, for up to three
   rounds (`flow/route_markers.tcl`, specification, "Routed ECO"). The compact
   top needed one round for a short at the crossing of the channels.
 
-Open in this release: the partition testbench orders every result and bound
-over 18 bits against the last ones received and ages none, so a result after
-a gap of `2**17` ticks, or after a word that waited in the output register
-through a long stall, reads as out of order there. The testbench is locked.
-The sign-off run `p_held_bound` fails so and stays in as a listed miss in
-`signoff/pending`, with the coverage and mutant checks that need every run
-to pass and the gate-level runs of that case. No partition is signed off, and
-no top either, since each top's level check follows its partition.
-`p_quiet_gap` and `p_stall_bound` are listed misses of `make bench-extra`.
-The placed-cell goal of 16,737 is missed by all three tops (16,923, 16,846
-and 17,023); the partitions now meet theirs. The hand-off timing of the
+Open in this release: the placed-cell goal of 16,737 is missed by all three
+tops (16,923, 16,846 and 17,023); the partitions now meet theirs. The hand-off timing of the
 product's and the 125 MHz tops is 23.7 and 16.6 ps off sign-off against its
 10 ps bar, because the hand-off constraints name one reference register for
 all three corners. The compact top's last short at the crossing of the
 channels is routed again by the routed ECO (`flow/route_markers.tcl`). In
 each build the strict antenna deck found no marker and every own check
-failed its bad input; `make release` was not run, since every level has open
-items.
+failed its bad input; `make release` was not run, since every top has an
+open item.
 
 Release 1.8
 -----------
@@ -563,10 +570,14 @@ Open
 - The SRAMs' power (0.03 mW in a partition) is an estimate that takes their
   enables as independent. With the enables taken as equal, the same tables
   give about 0.4 mW a partition (`runs/power_cells.rst`).
-- The partition's mutants were not judged in the release 1.9 run, because
-  its run `p_held_bound` fails. Mutants 9, 92 and 98 of the partition and 3,
-  28, 29 and 95 of the top survive, each for the reason `runs/mutants.rst` gives; top mutant 107 is
-  proved equivalent.
+- In the sign-off run of commit e762257, mutants 9, 11, 22, 91, 93, 94, 100
+  and 110 of the partition and 2, 4, 15, 29, 96, 100 and 103 of the top
+  survive (`runs/mutants.rst`). Partition mutant 11 is caught by
+  `p_stale_head` in `make bench-extra`, which the sign-off runs do not
+  include. `runs/mutants.rst` gives the reasons for partition 9, 94 and 100
+  and top 4, 29 and 100. Partition 22, 91, 93 and 110 and top 2, 15, 96 and
+  103 have not been examined and have no case that catches them. `time_slots`
+  caught the change of top mutant 15 before release 1.6.
 - The hold slack at the partition's fast corner is +0.022 ns. The routed ECO
   stage repairs hold only under its margins of 0.020 ns in the partition and
   0.035 ns at the top, and pads only the endpoints under them.
@@ -613,13 +624,6 @@ Open
   status requests while `rec_ready` is low or stall the result stream while
   a result goes stale (`status_backlog`, `stall_status`, `long_stall`,
   `quiet_stall` and `p_held_bound`).
-- The partition testbench reads every result and bound over 18 bits
-  against the last ones received and ages none, so `p_held_bound` (a
-  sign-off run), `p_quiet_gap` and `p_stall_bound` fail there as listed
-  misses, and the partition's coverage and mutant checks give no figure
-  while `p_held_bound` fails. A bound that follows a word held through a
-  stall of a whole multiple of `2**18` ticks can also equal it over 18 bits,
-  which that testbench would take as a repeated bound; no case makes one.
 - The order unit does not send a bound equal, over 18 bits, to the last one
   that it sent. After a stall of a whole turn of `2**18` ticks the next bound
   can equal the last one, and it then waits for the next mark word, which
@@ -663,10 +667,7 @@ the withdrawn-cell check with its self-test, and the floorplan and scan
 check. Beside them it places the compact outline's partition and the
 125 MHz grade's through detailed placement and runs their early sign-off and
 their floorplan and scan checks against their own settings and constraints. `make bench-extra` runs the
-partition cases beyond sign-off's twelve runs, and the listed misses, which
-must fail by the testbench's 18-bit order checks alone (Release 1.9). While
-the partition's sign-off run `p_held_bound` fails, the partition's bench,
-coverage and mutant checks end OPEN in CI, as `signoff/pending` lists them.
+partition cases beyond sign-off's twelve runs.
 The benches, the models and the layout
 parts run side by side. On a
 clean clone with an empty HOME it passed in 589 s on commit c49cd63, with a
