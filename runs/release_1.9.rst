@@ -432,3 +432,5 @@ again at the product's top (23.7 ps at the slow corner) and at the 125 MHz top
 fifo-model FIFO_SEARCH_BITS=3`` and ``make bank-model`` were run by hand in
 those two clones. ``make release``, ``antenna-strict``, ``checks-selftest`` and
 the pictures were not run again, because no layout changed.
+CI (``.ci/run``) passed on a clean clone of b59cb02 with an empty home
+folder in 870 s, with the partition's bench, coverage and mutants passing.

@@ -675,7 +675,8 @@ sign-off run going on beside it, in 673 s on commit 81e701a, in 590 s on
 commit de6c1cd, release 1.3, with a sign-off run beside it, and in 550 s on
 commit a4a0424, release 1.4, with its release runs beside it, and in 777 s on
 commit 0af4753, release 1.5, with its release runs beside it, and in 959 s on
-commit 80c5b1f, release 1.9, with the release run's later steps beside it.
+commit 80c5b1f, release 1.9, with the release run's later steps beside it,
+and in 870 s on commit b59cb02, with the partition mutants judged.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds the
 hand-off views (`make views`, in `build/LEVEL/views/`), and runs the sign-off
